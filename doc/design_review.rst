@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by reviewers who had only the
+requirements and the plan. They worked concrete cases through it by hand
+against the kit's Liberty, LEF and SRAM datasheets and ran nothing. A second
+reading of the plan and the requirements added the SR rows. The plan was
+corrected for every finding, and the specification carries the corrections.
+The last column names the test or run that covers each one. A run that has
+not passed yet is listed as open in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - Registers only on the long channel crossing of the east lanes make
+       those partitions see each sample two cycles late. A beat then pairs
+       depth d of two beams with depth d-2 of the others, and the first beat
+       of a line mixes two lines.
+     - Every lane has the same number of registers from the admit decision
+       to the partition pins and back to the merger, and the credit counts
+       them. The merger asserts that the four tags of a beat agree.
+     - Top bench ``skew`` and every top run (beats against the model, tag
+       assertion)
+   * - DR-2
+     - serious
+     - ``rst_n`` in the store half, or power-up with random macro contents,
+       and the next firing without ``frame_start`` is compounded with lines
+       of the wrong firing or with noise.
+     - A stored-lines flag, cleared by reset, at power-up and by a cut store
+       half. A firing without it has a zero stored contribution.
+     - Partition bench ``reset_store``, gate simulation from random macro
+       contents
+   * - DR-3
+     - serious
+     - A line of 260 samples in one lane takes its partition out of
+       lockstep, and every later beat mixes depths or firings.
+     - A framer in each lane drops extra samples, pads short lines, completes
+       cut firings and counts each repair.
+     - Top bench ``framing``, with the counts read over APB
+   * - DR-4
+     - serious
+     - A weight write reaches the SRAM and ``rst_n`` follows a cycle later.
+       The ``pclk`` side reports an error although the weight changed, and a
+       request still held after a short reset is carried out later.
+     - An interrupted access ends with ``apb_pslverr``, and its write may or
+       may not have taken effect. The ``clk`` side takes a request only after
+       it has seen the request low since its reset.
+     - Top bench ``reset_clk``
+   * - DR-5
+     - serious
+     - Delay cells have the function of a buffer, so a list derived by
+       function keeps them. The kit marks the clock gates dont_use, so a
+       list that drops dont_use cells loses them.
+     - Delay cells are found by footprint, clock gates stay on the list and
+       are allowed in the flow, and the script prints what it removed.
+     - The list script's negative test and the approved-list check of each
+       level
+   * - DR-6
+     - serious
+     - The west partitions' 73 east-edge pins cannot pass a 25 um channel
+       beside the north-west partition, which would carry 146 wires.
+     - Partitions face a central spine with one pin edge, and the weight
+       pair is read once a zone and broadcast, which cuts the weight port to
+       25 pins.
+     - The floorplan check (pin sides, channel widths), global routing of
+       the top
+   * - DR-7
+     - serious
+     - On a 3,400 x 2,270 um die the partitions clear the keep-out only by a
+       10 um slot that 282 wires must pass, and the merger macros do not fit
+       east of centre.
+     - A strip as wide as the keep-out east of the partitions, the merger in
+       the spine, and the outline fixed at RTL freeze.
+     - The floorplan check (keep-out, outline, channels), global routing of
+       the top
+   * - DR-8
+     - minor
+     - The zone 0 pair requested during zone 15 of the previous line uses a
+       tag that does not exist yet, wrong after reset and after a change of
+       sweep direction.
+     - The pair is read when the zone's first sample is admitted, with that
+       sample's own tag.
+     - Top bench ``reverse`` and the first firing of every run
+   * - DR-9
+     - minor
+     - One cycle of ``sc_ready`` low puts a beat in the buffer, after which
+       every beat is written, reads starve and a firing takes about 5,700
+       cycles.
+     - Once a beat is in the buffer, compound samples wait until it is empty
+       again.
+     - Top bench ``stalls``, with the firing's cycle count
+   * - DR-10
+     - minor
+     - The data macros hold only the 128 data bits, so buffered beats lose
+       ``sc_tag``.
+     - A FIFO of one tag a line beside the buffer.
+     - Top bench ``stalls`` (``sc_tag`` against the model)
+   * - DR-11
+     - minor
+     - With one phase register written as the last sample of a segment
+       enters the rotator, that sample takes the next segment's phase.
+     - Each sample carries its segment index, and the rotator loads the held
+       phase when the next segment's first sample enters.
+     - Bit-exact comparison of every sample in the partition bench
+   * - DR-12
+     - minor
+     - No partition pin carries framing errors, so the APB error bits could
+       never be set.
+     - Framing errors are counted by the framers in the top.
+     - Top bench ``framing``
+   * - DR-13
+     - minor
+     - OpenROAD's and the sign-off tool's utilization count macros, so 53% by
+       that reading gives a 1.76 mm2 partition and a die that no longer fits.
+     - The specification uses standard-cell area over the core less macros
+       and halos, and the project's own check measures it beside the tool's
+       figure.
+     - The floorplan check in CI
+   * - DR-14
+     - minor
+     - The CORDIC gain compensation had no stage, and one more cycle makes
+       R = 16 take 43 cycles.
+     - The gain is folded into the stored weight when the pair arrives.
+     - The latency figure of the partition bench
+   * - SR-1
+     - serious
+     - A reset at a firing boundary clears FIFOs that hold different numbers
+       of samples. One lane then starts a firing late, the join pairs firing
+       k+2 of one lane with k+1 of another, and nothing realigns them.
+     - After ``rst_n``, and after a start-flag mismatch at the join, every
+       lane discards samples until all four inputs have been idle together
+       for 64 cycles, then waits for its next firing start.
+     - Top bench ``reset_clk``
+   * - SR-2
+     - serious
+     - A ``rst_n`` pulse of 5 ns during a pending APB access ends before the
+       next ``pclk`` edge, so the ``pclk`` side never sees it and waits
+       forever for an acknowledge.
+     - ``rst_n`` is captured asynchronously in the ``pclk`` domain and held
+       until synchronized there. A pending access then ends with
+       ``apb_pslverr``, whatever the pulse width.
+     - Top bench ``reset_clk`` (short pulse)
+   * - SR-3
+     - minor
+     - The plan left open whether the start flags mark one sample or a whole
+       line, and the two readings give different tags for buffered and
+       bypassed beats.
+     - The start flags mark the first sample of a firing only, at input and
+       output, and the merger regenerates them for that beat alone.
+     - Top bench ``stalls`` and the tag assertion of the top bench
+   * - SR-4
+     - serious
+     - ``presetn`` alone during a weight write clears or changes the address
+       and data that the ``clk`` side is about to write, so another word is
+       overwritten.
+     - The crossing's address, data and write flag are held in registers
+       with no reset, which change only while no access is in progress and
+       the acknowledge is low.
+     - Top bench ``reset_apb``
+   * - SR-5
+     - minor
+     - A segment whose correlation sum is zero drives a vectoring CORDIC that
+       steers by the sign of y to about 100 degrees, which then rotates the
+       next segment.
+     - A zero sum gives phase zero, in the specification, the RTL and the
+       model.
+     - Partition bench ``zero``
+
+The second reading also settled a rule that the plan left open. Samples of
+the store half produce no beat, so the top admits them without merger
+credit, and only compound samples wait for the buffer to empty.

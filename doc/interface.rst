@@ -1,0 +1,311 @@
+BOTEIN-MLTC interface
+=====================
+
+This document gives what is seen at the ports and registers of ``mltc_top``
+and of its partition ``mltc_beam``, fully enough to verify the block from it.
+The function behind the ports and the number formats are in the BOTEIN-MLTC
+specification. Every stream uses a valid/ready handshake: a transfer takes
+place at a rising edge of ``clk`` where both are high, and a source that has
+raised valid keeps it and its data until the transfer.
+
+Top ports
+---------
+
+Beamformer lane b carries bits [32b+31:32b] of ``bf_data`` and [6b+5:6b] of
+``bf_tag``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - ``clk`` domain reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 40 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - ``pclk`` domain reset, active low
+   * - ``bf_valid``
+     - in
+     - 4
+     - ``clk``
+     - one valid a lane
+   * - ``bf_ready``
+     - out
+     - 4
+     - ``clk``
+     - one ready a lane, from a register
+   * - ``bf_data``
+     - in
+     - 128
+     - ``clk``
+     - per lane {I[15:0], Q[15:0]}
+   * - ``bf_tag``
+     - in
+     - 24
+     - ``clk``
+     - per lane {frame_start, firing_start, line[3:0]}
+   * - ``sc_valid``
+     - out
+     - 1
+     - ``clk``
+     - output beat valid
+   * - ``sc_ready``
+     - in
+     - 1
+     - ``clk``
+     - scan converter ready
+   * - ``sc_data``
+     - out
+     - 128
+     - ``clk``
+     - {beam 3, beam 2, beam 1, beam 0}, 32 bits each as {I, Q}
+   * - ``sc_tag``
+     - out
+     - 6
+     - ``clk``
+     - {frame_start, firing_start, line[3:0]} of the beat
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB3 control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - ``pclk``
+     - APB3 completion and error
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static in function
+     - scan shift enable and clock-gate test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - ``clk``, ``pclk``
+     - chains 0 to 15 through the partitions, 16 to 18 of the top's ``clk``
+       domain, 19 of its ``pclk`` domain
+
+In function, ``test_mode`` and ``scan_en`` are low and ``scan_out`` is not
+specified.
+
+Beamformer inputs
+   ``bf_ready`` comes from a register and never depends on ``bf_valid`` in
+   the same cycle. It is low while ``rst_n`` is asserted, while the lane's
+   framer pads, and while the lane's FIFO is full. During a resynchronization
+   it is high and the samples are discarded.
+
+Scan-converter output
+   While ``sc_valid`` is high and ``sc_ready`` low, ``sc_valid``, ``sc_data``
+   and ``sc_tag`` hold. ``sc_valid`` is low while ``rst_n`` is asserted.
+   Beats leave in the order in which the partitions made them, eight lines of
+   256 beats a firing, and the start flags of ``sc_tag`` are high on the first
+   beat of a firing only.
+
+APB
+   The slave follows APB3. An access to a register of the ``pclk`` domain
+   completes in its first access cycle. An access that reaches the ``clk``
+   domain holds ``apb_pready`` low until the crossing has completed it.
+   ``apb_pslverr`` is high only with ``apb_pready``.
+
+Registers
+---------
+
+Addresses are byte addresses, ``apb_paddr[1:0]`` is ignored, and every
+register is 32 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - domain
+     - content
+   * - 0x000
+     - ``ID``
+     - read
+     - ``pclk``
+     - 0x4D4C5443
+   * - 0x004
+     - ``CONFIG``
+     - read
+     - ``pclk``
+     - [7:0] rotator stage count R, [15:8] partition latency R + 26
+   * - 0x010 + 4b
+     - ``ERROR_b``
+     - read, write 1 to clear
+     - ``clk``
+     - [15:0] framing errors of beam b, saturating at 0xFFFF; [31] sticky,
+       set with every error
+   * - 0x020 + 4b
+     - ``FIRINGS_b``
+     - read
+     - ``clk``
+     - [15:0] firings that beam b's framer has completed, counted when it
+       passes on the last sample of a firing, wrapping
+   * - 0x400 to 0x7FC
+     - ``WEIGHT[k]``
+     - read, write
+     - ``clk``
+     - weight table word k = paddr[9:2], with k = {line tag, zone}
+
+Writing ``ERROR_b`` with bit 31 set clears the count and the sticky bit. Any
+other address reads zero, ignores writes and completes in the ``pclk``
+domain without error. Unused bits read zero.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - weight table
+     - broadcast read and APB access in one cycle
+     - The broadcast read goes first and the APB access waits for the next
+       free cycle. A write to the word of a zone in use takes effect from
+       the next read of that word.
+   * - line-memory macro
+     - port A and port B on one address
+     - Never happens while firings are whole, since port B trails port A by
+       less than one line and works on another slot. The order is free.
+   * - merger buffer
+     - beat write and read
+     - The write goes first, and the read waits for a cycle with no write.
+   * - lane FIFO
+     - framer padding and a beamformer sample
+     - Padding goes first, and ``bf_ready`` is low while it lasts.
+   * - ``ERROR_b``
+     - clear and a new error in one cycle
+     - The clear acts first, then the error is counted: the count reads 1
+       and the sticky bit is set.
+   * - ``clk`` crossing
+     - APB access and ``rst_n``
+     - An access while the ``clk`` domain is in reset completes with
+       ``apb_pslverr`` high and no effect. One that the reset interrupts,
+       however short the reset pulse, completes with ``apb_pslverr`` high, and
+       its write may or may not have taken effect. After the reset the
+       ``clk`` side takes a request only once it has seen the request low.
+   * - ``clk`` crossing
+     - ``presetn`` during an access
+     - The ``clk`` side finishes the access with the address and data that
+       it was given, which are held in registers with no reset. The ``pclk``
+       side starts no new access until the old one has been acknowledged.
+
+Resets
+------
+
+While ``rst_n`` is asserted, ``bf_ready`` and ``sc_valid`` are low, and no
+sample is accepted. In the first cycle after the reset ends, ``bf_ready`` may
+be high, and the lanes then resynchronize (BOTEIN-MLTC specification,
+section Top). While ``presetn`` is asserted, ``apb_pready`` is low and no
+transfer takes place. In the first cycle after it ends, an access proceeds
+as usual. The specification's section Clocks and resets gives what each reset
+does to the other domain.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - main clock
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, asynchronous assert, deassert synchronous to ``clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and clock-gate test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1 each
+     - input handshake
+   * - ``in_data``
+     - in
+     - 32
+     - new sample {I, Q}
+   * - ``in_tag``
+     - in
+     - 6
+     - {frame_start, firing_start, line[3:0]}
+   * - ``out_valid``
+     - out
+     - 1
+     - compounded sample valid, no ready
+   * - ``out_data``
+     - out
+     - 32
+     - compounded sample {I, Q}
+   * - ``out_tag``
+     - out
+     - 6
+     - tag of the new sample
+   * - ``wt_valid``
+     - in
+     - 1
+     - weight pair valid, one cycle a zone
+   * - ``wt_data``
+     - in
+     - 24
+     - {w_new, w_stored}
+
+``in_ready`` is low while ``rst_n`` is asserted and high otherwise, and the
+partition ignores ``in_valid`` during reset. A sample accepted at edge t of
+the compound half appears with ``out_valid`` high in the cycle after edge
+t + L - 1, so that the receiver samples it at edge t + L, where L = R + 26.
+The pair of a zone arrives on ``wt_valid`` exactly 24 cycles after the
+zone's first sample is accepted (sampled at edge t + 24).

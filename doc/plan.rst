@@ -1,0 +1,362 @@
+BOTEIN-MLTC specification
+=========================
+
+BOTEIN-MLTC compounds multi-line-transmit ultrasound data in the receive ASIC.
+The transmitter fires four focused beams at once, and each beam returns 16
+receive lines of 256 complex samples (16-bit I and Q). Successive firings step
+by half a beam, so the first eight lines of a firing cover the same positions
+as the last eight lines of the previous firing. For each of those positions
+the block aligns the stored line to the new one in phase and outputs their
+weighted sum.
+
+The block is implemented on IHP SG13G2 at 115 MHz on the foundry's approved
+cell subset, in two levels: the partition ``mltc_beam``, which serves one beam
+and is hardened once and placed four times (``u_beam0`` to ``u_beam3``), and the
+top ``mltc_top``. The ports and registers are specified in the interface
+specification (doc/interface.rst is its source). This document gives the
+function, the number formats, the timing and the physical plan.
+
+Data flow
+---------
+
+Each beamformer lane enters the top through a framer and a small FIFO. The
+top admits one sample to all four partitions in the same cycle, only when all
+four lanes hold one. Each partition compounds its beam and returns one
+compounded sample for every sample of the first eight lines of a firing. The
+merger joins the four outputs into one 128-bit beat and sends it to the scan
+converter, through a 512-beat buffer when the output stalls.
+
+A firing is 16 lines of 256 samples, 4,096 samples in all. Lines are numbered
+by arrival inside the firing (the line index, 0 to 15) and separately carry a
+line tag (0 to 15) from the beamformer, which selects the weights. A sweep in
+increasing order sends tags 0 to 15, a reversed sweep tags 15 to 0.
+
+Lines with index 0 to 7 are the compound half of the firing. Each is paired
+with the stored line of the same index, which is line index 8 to 15 of the
+previous firing. Lines with index 8 to 15 are the store half. They are written
+to the line memory and produce no output. A firing therefore produces 2,048
+beats.
+
+Sample and tag formats
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - format
+   * - sample
+     - 32 bits, {I[15:0], Q[15:0]}, two's complement
+   * - tag
+     - 6 bits, {frame_start, firing_start, line[3:0]}
+   * - weight pair
+     - 24 bits, {w_new[11:0], w_stored[11:0]}, unsigned, 2048 is 1.0
+   * - weight table word
+     - 32 bits; bits [23:0] are the pair, bits [31:24] are stored and read back only
+   * - phase
+     - 16-bit binary angle, two's complement, 65,536 units a turn
+
+``firing_start`` is high on the first sample of a firing only, and
+``frame_start`` on the first sample of the first firing of a frame, together
+with ``firing_start``. Both rules hold at the input and at the output: at the
+output, the flags are high on the first beat of a firing only (line index 0,
+sample 0). A sample that carries ``frame_start`` is a firing start whatever
+its ``firing_start`` bit says.
+
+Compounding
+-----------
+
+All shifts below are arithmetic shifts to the right (rounding towards minus
+infinity) unless rounding is stated. Let n be the new sample and s the stored
+sample of the same line index and sample number.
+
+Stored partner
+   A firing has a stored partner when the stored-lines flag is set at its
+   first sample and that sample does not carry ``frame_start``. Without a
+   partner, s is taken as zero for the whole firing.
+
+Correlator
+   Both samples are truncated to 8 bits, n8 = n >> 8 and s8 = s >> 8 for I and
+   Q alike. The conjugate product is
+
+   * p_re = nI8 * sI8 + nQ8 * sQ8
+   * p_im = nQ8 * sI8 - nI8 * sQ8
+
+   and is accumulated over each segment of 16 samples (segment j holds samples
+   16j to 16j+15 of a line). The sums C_re and C_im are 21-bit signed.
+
+Vectoring CORDIC
+   The phase of segment j is theta_j = angle(C_re + j C_im). If both sums are
+   zero, theta_j = 0. Otherwise, with 24-bit signed x and y and a 16-bit
+   angle z that wraps:
+
+   1. If C_re >= 0: x = C_re, y = C_im, z = 0. If C_re < 0 and C_im >= 0:
+      x = C_im, y = -C_re, z = 16384. If C_re < 0 and C_im < 0: x = -C_im,
+      y = C_re, z = -16384.
+   2. For i = 0 to 13: if y >= 0, then x' = x + (y >> i), y' = y - (x >> i),
+      z' = z + ATAN[i]; else x' = x - (y >> i), y' = y + (x >> i),
+      z' = z - ATAN[i].
+   3. theta_j = z after the last step.
+
+   ATAN[i] = round(atan(2^-i) * 65536 / (2 pi)): 8192, 4836, 2555, 1297, 651,
+   326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0 for i = 0 to 15.
+
+Phase rule
+   Segment 0 of every line is rotated by zero. Segment j+1 is rotated by
+   theta_j of the same line. theta_15 is not used.
+
+Rotator
+   The stored sample s is rotated by the phase theta of its segment, with R
+   micro-rotations (R is the rotator's stage count, a design parameter from
+   11 to 16). With 20-bit signed x and y and a 16-bit angle z:
+
+   1. x = sI * 4, y = sQ * 4, z = theta.
+   2. If z > 16384: x, y = -y, x and z = z - 16384. If z < -16384: x, y = y, -x
+      and z = z + 16384.
+   3. For i = 0 to R-1: if z >= 0, then x' = x - (y >> i), y' = y + (x >> i),
+      z' = z - ATAN[i]; else x' = x + (y >> i), y' = y - (x >> i),
+      z' = z + ATAN[i].
+   4. The rotated sample is r = (x, y), which carries 2 fraction bits and the
+      CORDIC gain K_R = prod(sqrt(1 + 2^(-2i))) for i = 0 to R-1.
+
+Gain compensation
+   The gain is removed from the stored weight, once a zone, when the pair
+   arrives: w_sc = (w_stored * KINV) >> 14, with KINV = round(65536 / K_R)
+   (39,797 for R = 14). w_sc is 14-bit unsigned with 13 fraction bits.
+
+Weighting
+   For I and Q alike: sum = (n * w_new) * 16 + r * w_sc, which has 15
+   fraction bits, and out = sat16((sum + 16384) >> 15), where sat16 clamps to
+   -32,768 and 32,767.
+
+Zones
+   The weight pair for a sample is the table word at address {tag line[3:0],
+   zone[3:0]}, where zone is the segment index and the line tag is that of the
+   new line. A zone uses the pair as it was read at the zone's first sample.
+
+Stored-lines flag
+   The flag is cleared by reset and when the first sample of line index 8 is
+   accepted. It is set when the last sample of line index 15 is accepted. A
+   firing start that arrives before that leaves it clear, so a firing whose
+   store half was cut has no partner in the next firing.
+
+Partition
+---------
+
+The partition accepts one sample a cycle while ``in_ready`` is high, and its
+pipeline advances every cycle. Bubbles travel with a valid bit. The latency
+from a sample accepted at the input port to its compounded sample at the
+output port is L = R + 26 cycles, the same for every sample: 40 cycles at
+R = 14, and at most 42 at R = 16. Samples of the store half produce no output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - function
+   * - input register
+     - 1
+     - line and sample counters
+   * - line memory read, port A
+     - 1
+     - read data captured by a flop at the macro
+   * - correlator
+     - 3
+     - truncation, conjugate product, 16-sample sums
+   * - vectoring CORDIC
+     - 16
+     - one segment each 16 cycles, iterative
+   * - rotator
+     - R
+     - one micro-rotation a stage
+   * - weighting
+     - 4
+     - two multiply stages, sum, round and saturate
+   * - output register
+     - 1
+     -
+
+The line memory holds the previous firing's store half in four two-port
+512x32 macros, eight line slots of 256 words, two slots a macro. Line index i
+of the store half is written to slot i-8. Port A reads the stored sample of
+slot i as sample n of compound line i arrives. Port B reads it again D cycles
+later for the rotator, where D is the correlator and vectoring delay, and in
+the store half port B writes the arriving samples D cycles after arrival. Port
+B therefore sees one stream in arrival order, and every stored word is read
+twice before it is overwritten. The two ports never meet on one address in one
+cycle while firings are whole, because port B trails port A by D cycles and
+less than one line.
+
+The weight pair of a zone arrives on ``wt_valid`` and ``wt_data`` exactly 24
+cycles after the zone's first sample is accepted. The partition computes w_sc
+and holds the pair in a register, and the weighting stage takes it when the
+zone's first sample reaches it. Pairs of the store half are accepted and not
+used.
+
+The partition counts lines and samples itself. A sample with a firing start
+is line index 0, sample 0, and the counters then advance on every accepted
+sample. The partition relies on the top to deliver whole firings.
+
+Top
+---
+
+Framers
+   Each lane has a framer ahead of its FIFO. It repairs the lane's shape so
+   that the partitions always see whole firings, and counts each repair as a
+   framing error of that beam. A line ends at a sample whose line tag differs
+   from the current line's, or at a firing start.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - case
+        - repair
+        - errors counted
+      * - a line ends with fewer than 256 samples
+        - zero samples pad it to 256, with the line's tag
+        - 1
+      * - a 257th sample arrives in a line
+        - it and the rest of the line are dropped
+        - 1 for the line
+      * - a firing start arrives before 16 whole lines
+        - the short line is padded as above, then whole zero lines with the
+          last line's tag complete the firing
+        - 1 for the missing lines, plus 1 if a line was short
+      * - a sample arrives with no firing open
+        - dropped until the next firing start
+        - 1 for each run of such samples
+
+   The firing closes when its 16th line is whole, so a sample after that
+   without a firing start is a sample with no firing open. While the framer
+   pads, ``bf_ready`` is low. Padded samples have zero data and carry no start
+   flag.
+
+Resynchronization
+   After ``rst_n`` and after a join mismatch (below), all four framers accept
+   and discard every sample until all four ``bf_valid`` inputs have been low
+   together for 64 consecutive cycles. Each framer then waits for its next
+   firing start. Samples discarded in this way, and those dropped while the
+   framer waits for that first firing start, are not counted as errors.
+   This keeps the lanes in step after a reset that cut them at different
+   points.
+
+Join
+   The four partitions are fed in the same cycle, only when all four FIFOs
+   hold a sample and the merger has credit. A lane whose line tag differs from
+   lane 0's at the first sample of a line counts one framing error and takes
+   lane 0's tag. If the four samples at the join do not agree on the firing
+   start, every lane whose flag differs from lane 0's counts one error, the
+   samples are dropped and all lanes resynchronize.
+
+Weight broadcast
+   When the first sample of a zone is admitted, the top reads the table word
+   at {line tag, zone} and presents the pair to all four partitions 24 cycles
+   after the partitions accept that sample. The broadcast read has priority
+   over APB accesses, which use the free cycles.
+
+Merger
+   A beat is the four beams' compounded samples of one line and depth. The
+   merger forwards a beat straight to the output register when the buffer is
+   empty and the output register is free, and writes it to the buffer
+   otherwise. The buffer is two single-port 512x64 macros at the same address
+   and a FIFO of one tag a line. It is read in cycles with no write. Beats
+   leave in the order in which they were made.
+
+Flow control
+   A sample of the compound half is admitted only when the buffer has room
+   for it and for every compound sample already in flight. Once a beat has
+   been written to the buffer, compound samples are not admitted until the
+   buffer is empty again, so that the buffer drains at the full output rate.
+   Samples of the store half produce no beat and are admitted without credit.
+   With aligned lanes and ``sc_ready`` high, a firing takes 4,096 cycles.
+
+Every lane has the same number of registers from the admit decision to the
+partition pins, and from the partition pins to the merger, so the four outputs
+meet the merger aligned. The merger checks that the four tags of a beat agree.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - datapath, partitions, weight table, merger, framers, status counters
+   * - ``pclk``
+     - 25 ns (40 MHz), asynchronous to ``clk``
+     - APB slave and its side of the crossing
+
+In scan shift (mode ``shift``) both clocks run at 50 ns with ``scan_en`` high.
+
+Each domain has its own reset synchronizer, asynchronous assert and
+synchronous deassert through two flops, bypassed by ``test_mode``. The
+partition's ``rst_n`` is the top's synchronized ``clk`` reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Framers, FIFOs, partitions, merger, error and firing counters are
+       cleared. ``bf_ready`` and ``sc_valid`` are low. The stored-lines flag is
+       cleared, so the next firing has no partner. The weight table keeps its
+       contents. An APB access to the ``clk`` domain completes with
+       ``apb_pslverr`` and no effect; one that the reset interrupts completes
+       with ``apb_pslverr``, and its write may or may not have taken effect.
+       After the reset the framers resynchronize.
+   * - ``presetn`` alone
+     - The APB slave is cleared and takes no transfer (``apb_pready`` low).
+       The ``clk`` domain keeps its weights, counters and traffic. An access
+       already passed to the ``clk`` domain completes there with the address
+       and data it was given.
+
+The weight table has no reset. Its contents after power-up are undefined and
+must be written over APB before traffic starts.
+
+Cells
+-----
+
+Manufacturing ships the block on the foundry's yield-approved subset of the
+cell library. The technology set-up derives the approved list from the
+installed Liberty at build time. It removes four-input combinational cells,
+the 4:1 multiplexer, tri-state drivers, plain latches, the bus keeper and the
+delay cells, and keeps the integrated clock gates. Delay cells are found by
+their footprint, because by function they equal buffers. Synthesis,
+placement, repair and ECO use only the list, and a check reads each level's
+final netlist and layout. Hold is fixed with buffers only, and hold buffers
+stay under 10% of cell area.
+
+Physical plan
+-------------
+
+Partition
+   The four macros lie in two rows, two at the north edge (R0, pins facing
+   south) and two at the south edge (MX, pins facing north), with the logic in
+   the band between them. The south row leaves a gap at the middle of the
+   edge, and every partition pin lies in that gap. Utilization is standard-cell
+   area over the core less the macros and their halos, 53% at the start.
+   Partition signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5
+   straps that also cross the macros' Metal4 supply pins, and TopMetal1 straps
+   that carry the block's supply pins.
+
+Top
+   The die is 1.5 times as wide as it is tall. A square keep-out of a fifth of
+   the height on a side sits at the northeast corner, and nothing is placed or
+   routed below TopMetal1 inside it. The four partitions form two rows with a
+   spine of top logic between them, the north row placed R0 and the south row
+   MX, so both face the spine with their pin edge. Partitions side by side are
+   separated by a plain channel of at most 25 um. The spine holds, from west
+   to east, the input stage beside the ``bf_`` pins, the weight table, and the
+   merger with its two macros. East of the partitions a strip as wide as the
+   keep-out holds the output stage below the keep-out and the APB block beside
+   the ``apb_`` pins. Top signals use Metal1 to TopMetal1, and TopMetal2
+   carries power only.
+
+IR drop
+   The 3% static drop limit is shared: 2% in the partition and 1% at the top.

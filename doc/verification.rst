@@ -1,0 +1,170 @@
+BOTEIN-MLTC verification plan
+=============================
+
+The block is verified against a Python reference model written from the
+BOTEIN-MLTC specification. The model computes every compounded sample, beat,
+tag and status counter bit-exactly. A generator runs the model on stimulus
+that it makes itself and writes the stimulus and the expected results to
+tests/cases/ as hex files. The two self-checking benches read those files
+with ``$readmemh``, drive the design and compare every output with them.
+
+You can remake the cases with ``make cases``. The generator is seeded, so
+the files are the same on every run, and they are committed with it.
+
+Benches
+-------
+
+Both benches run under Verilator from the repository root, one run for each
+``+test=NAME`` entry of the level's design file. A run ends with
+``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` with the reason.
+Each bench has a watchdog, and all runs of one bench take less than 40
+seconds together.
+
+Partition bench (``mltc_beam_tb``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - covers
+   * - ``workload``
+     - ten firings back to back, no bubbles, changing weights; prints
+       ``FIGURE firing_cycles N`` and ``FIGURE latency_cycles N``
+     - throughput, latency, every sample against the model
+   * - ``bubbles``
+     - random gaps on ``in_valid``
+     - pipeline valid bits, weight timing
+   * - ``zero``
+     - zero and near-zero segments, then strong aligned echoes
+     - zero correlation sum gives phase zero
+   * - ``extremes``
+     - full-scale samples, weights 0 and 4095
+     - saturation and rounding
+   * - ``reset_store``
+     - reset in the store half, then a firing without ``frame_start``, and
+       a sample offered in the first cycle after the reset
+     - stored-lines flag, reset in mid-traffic
+   * - ``reset_compound``
+     - reset in the compound half
+     - reset in mid-traffic
+   * - ``frames``
+     - ``frame_start`` on a later firing, with a stored partner present
+     - partner cleared by ``frame_start``
+
+Every run checks that the latency of each output is the same and at most
+42 cycles, and prints ``FIGURE latency_cycles N``.
+
+Top bench (``mltc_top_tb``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - covers
+   * - ``workload``
+     - ten firings, aligned lanes, ``sc_ready`` high; prints
+       ``FIGURE firing_cycles N``
+     - throughput, every beat against the model
+   * - ``stalls``
+     - short and long ``sc_ready`` stalls
+     - merger bypass and buffer, ``sc_tag`` of buffered beats
+   * - ``skew``
+     - independent random gaps on each lane, one lane stalled for a while
+     - lockstep join, equal tags in every beat
+   * - ``framing``
+     - short, long and misnumbered lines, an early ``firing_start`` in one
+       lane, then ``ERROR_b`` and ``FIRINGS_b`` read over APB
+     - framers and their counts
+   * - ``reverse``
+     - a reversed sweep, the first firing after reset, and weight rewrites
+       over APB during traffic
+     - weight addressing by the new line's tag
+   * - ``reset_clk``
+     - ``rst_n`` in mid-traffic and during an APB weight write, then an
+       access in the first cycle after the reset, and a short ``rst_n`` pulse
+       during an APB access
+     - resynchronization, ``apb_pslverr``, no hang
+   * - ``reset_apb``
+     - ``presetn`` alone during traffic and during a weight write
+     - ``clk`` domain unaffected, weights intact
+
+Case files
+----------
+
+Every value is one hexadecimal word a line, most significant digit first.
+
+Partition cases, in tests/cases/beam/NAME/ for each run NAME:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line format
+     - content
+   * - ``in.hex``
+     - 10 digits, {2'b0, tag[5:0], data[31:0]}
+     - every input sample in the order of acceptance
+   * - ``wt.hex``
+     - 6 digits, {w_new, w_stored}
+     - the pair of every zone, both halves, in order
+   * - ``out.hex``
+     - 10 digits, {2'b0, tag[5:0], data[31:0]}
+     - every expected output in order
+   * - ``meta.hex``
+     - 8 digits
+     - [0] inputs, [1] zones, [2] outputs, [3] input index at which reset is
+       asserted (before that input is offered) or FFFFFFFF, [4] zone index
+       and [5] output index at which the segment after the reset starts,
+       [6] rotator stage count R, [7] percentage of idle cycles on
+       ``in_valid``
+
+At a reset the bench stops feeding, checks that the outputs seen so far are
+the first ones of ``out.hex``, drops those still in flight, asserts ``rst_n``
+for a few cycles, and then feeds from input index [3], taking zones from [4]
+and expecting outputs from [5].
+
+Top cases, in tests/cases/top/NAME/:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line format
+     - content
+   * - ``weights.hex``
+     - 8 digits
+     - the 256 table words, written over APB before traffic
+   * - ``segS_laneB.hex``
+     - 10 digits, {2'b0, tag[5:0], data[31:0]}
+     - samples offered on lane B in segment S (S from 0)
+   * - ``segS_beats.hex``
+     - 34 digits, {2'b0, tag[5:0], data[127:0]}
+     - expected beats of segment S in order
+   * - ``segS_status.hex``
+     - 8 digits
+     - expected ``ERROR_0`` to ``ERROR_3`` then ``FIRINGS_0`` to
+       ``FIRINGS_3`` at the end of segment S
+   * - ``writes.hex``
+     - 24 digits, {lane-0 sample index, k, data}
+     - weight rewrites, each issued when lane 0 has offered that sample
+   * - ``meta.hex``
+     - 8 digits
+     - [0] segments; then for each segment S, at [1+4S] the lane-0 sample
+       index at which ``rst_n`` is asserted to end the segment (FFFFFFFF for
+       none), at [2+4S] the number of beats, and [3+4S], [4+4S] reserved
+
+Between segments the bench asserts ``rst_n``, keeps every ``bf_valid`` low
+for at least 100 cycles after the reset, and starts the next segment. Weight
+rewrites only touch words that no firing in flight uses, so the expected
+beats do not depend on when a write lands.
+
+Sign-off
+--------
+
+``signoff run`` checks the benches on the RTL and on the netlists, their
+coverage and the mutants they catch, at both levels. The project's own
+scripts add a scan shift simulation through every chain and a short
+four-state simulation in Icarus in which no control output is unknown after
+reset.
