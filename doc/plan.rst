@@ -222,7 +222,7 @@ Framers
       * - a firing start arrives before 16 whole lines
         - the short line is padded as above, then whole zero lines with the
           last line's tag complete the firing
-        - 1 for the missing lines, plus 1 if a line was short
+        - 1 if any whole line is missing, plus 1 if a line was short
       * - a sample arrives with no firing open
         - dropped until the next firing start
         - 1 for each run of such samples

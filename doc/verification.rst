@@ -29,7 +29,7 @@ Partition bench (``mltc_beam_tb``)
      - what it does
      - covers
    * - ``workload``
-     - ten firings back to back, no bubbles, changing weights; prints
+     - eight firings back to back, no bubbles, changing weights; prints
        ``FIGURE firing_cycles N`` and ``FIGURE latency_cycles N``
      - throughput, latency, every sample against the model
    * - ``bubbles``
@@ -64,7 +64,7 @@ Top bench (``mltc_top_tb``)
      - what it does
      - covers
    * - ``workload``
-     - ten firings, aligned lanes, ``sc_ready`` high; prints
+     - eight firings, aligned lanes, ``sc_ready`` high; prints
        ``FIGURE firing_cycles N``
      - throughput, every beat against the model
    * - ``stalls``
@@ -118,7 +118,7 @@ Partition cases, in tests/cases/beam/NAME/ for each run NAME:
        asserted (before that input is offered) or FFFFFFFF, [4] zone index
        and [5] output index at which the segment after the reset starts,
        [6] rotator stage count R, [7] percentage of idle cycles on
-       ``in_valid``
+       ``in_valid``. Fields [3] to [5] are FFFFFFFF in a run with no reset.
 
 At a reset the bench stops feeding, checks that the outputs seen so far are
 the first ones of ``out.hex``, drops those still in flight, asserts ``rst_n``
@@ -147,8 +147,10 @@ Top cases, in tests/cases/top/NAME/:
      - expected ``ERROR_0`` to ``ERROR_3`` then ``FIRINGS_0`` to
        ``FIRINGS_3`` at the end of segment S
    * - ``writes.hex``
-     - 24 digits, {lane-0 sample index, k, data}
-     - weight rewrites, each issued when lane 0 has offered that sample
+     - 24 digits, {lane-0 sample index, k, data}, 8 digits each
+     - weight rewrites in segment 0, each issued when lane 0 has offered
+       that sample; the bench fills its array with all ones first and stops
+       at the first entry left so
    * - ``meta.hex``
      - 8 digits
      - [0] segments; then for each segment S, at [1+4S] the lane-0 sample
