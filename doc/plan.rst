@@ -165,11 +165,11 @@ R = 14, and at most 42 at R = 16. Samples of the store half produce no output.
      - 3
      - truncation, conjugate product, 16-sample sums
    * - vectoring CORDIC
-     - 16
-     - one segment each 16 cycles, iterative
+     - 15
+     - load and 14 iterations, one segment each 16 cycles
    * - rotator
-     - R
-     - one micro-rotation a stage
+     - R + 1
+     - quarter turn, then one micro-rotation a stage
    * - weighting
      - 4
      - two multiply stages, sum, round and saturate
@@ -181,7 +181,8 @@ The line memory holds the previous firing's store half in four two-port
 512x32 macros, eight line slots of 256 words, two slots a macro. Line index i
 of the store half is written to slot i-8. Port A reads the stored sample of
 slot i as sample n of compound line i arrives. Port B reads it again D cycles
-later for the rotator, where D is the correlator and vectoring delay, and in
+later for the rotator, where D = 18 cycles covers the correlator and the
+vectoring CORDIC, and in
 the store half port B writes the arriving samples D cycles after arrival. Port
 B therefore sees one stream in arrival order, and every stored word is read
 twice before it is overwritten. The two ports never meet on one address in one
