@@ -303,8 +303,10 @@ Partition ports
      - 24
      - {w_new, w_stored}
 
-``in_ready`` is low while ``rst_n`` is asserted and high otherwise, and the
-partition ignores ``in_valid`` during reset. A sample accepted at edge t of
+``in_ready`` comes from a register. It is low while ``rst_n`` is asserted,
+rises at the first clock edge after the reset ends, and then stays high, so
+a sample offered in the first cycle after the reset transfers one cycle
+later. The partition ignores ``in_valid`` during reset. A sample accepted at edge t of
 the compound half appears with ``out_valid`` high in the cycle after edge
 t + L - 1, so that the receiver samples it at edge t + L, where L = R + 26.
 The pair of a zone arrives on ``wt_valid`` exactly 24 cycles after the
