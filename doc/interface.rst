@@ -181,7 +181,7 @@ register is 32 bits wide.
      - read
      - ``clk``
      - [15:0] firings that beam b's framer has completed, counted when it
-       passes on the last sample of a firing, wrapping
+       passes on the last sample of a firing (padded firings too), wrapping
    * - 0x400 to 0x7FC
      - ``WEIGHT[k]``
      - read, write
@@ -239,9 +239,12 @@ Resets
 While ``rst_n`` is asserted, ``bf_ready`` and ``sc_valid`` are low, and no
 sample is accepted. In the first cycle after the reset ends, ``bf_ready`` may
 be high, and the lanes then resynchronize (BOTEIN-MLTC specification,
-section Top). While ``presetn`` is asserted, ``apb_pready`` is low and no
-transfer takes place. In the first cycle after it ends, an access proceeds
-as usual. The specification's section Clocks and resets gives what each reset
+section Top). The ``pclk`` domain keeps its own copy of ``rst_n``, released two
+``pclk`` edges after ``rst_n`` rises, so an access to the ``clk`` domain in
+those two cycles still completes with ``apb_pslverr``. While ``presetn`` is
+asserted, ``apb_pready`` is low and no transfer takes place. An access in the
+first cycle after ``presetn`` ends completes normally, with up to two wait
+states while the ``pclk`` reset synchronizer releases. The specification's section Clocks and resets gives what each reset
 does to the other domain.
 
 Partition ports

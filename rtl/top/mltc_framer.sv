@@ -1,0 +1,190 @@
+// Lane framer
+
+module mltc_framer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        discard,
+  input  logic        bf_valid,
+  input  logic [31:0] bf_data,
+  input  logic [5:0]  bf_tag,
+  output logic        bf_ready,
+  input  logic        fifo_room,
+  input  logic        fifo_room_next,
+  output logic        push,
+  output logic [31:0] push_data,
+  output logic [5:0]  push_tag,
+  output logic [1:0]  error_count,
+  output logic        firing_done
+);
+
+  typedef enum logic [1:0] {
+    WAIT_START,
+    FIRING_OPEN,
+    FIRING_CLOSED
+  } mode_t;
+
+  mode_t       mode;
+  mode_t       mode_next;
+  logic [11:0] position;
+  logic [11:0] position_next;
+  logic [3:0]  line_tag;
+  logic [3:0]  line_tag_next;
+  logic        overlong;
+  logic        overlong_next;
+  logic        padding;
+  logic        padding_next;
+  logic        pad_whole;
+  logic        pad_whole_next;
+  logic        held;
+  logic        held_next;
+  logic [31:0] hold_data;
+  logic [5:0]  hold_tag;
+  logic [1:0]  errors;
+  logic        closing;
+
+  logic        accept;
+  logic        replay;
+  logic        candidate;
+  logic [31:0] candidate_data;
+  logic [5:0]  candidate_tag;
+  logic        candidate_start;
+  logic        line_open;
+  logic        same_line;
+  logic        missing_lines;
+  logic        last_sample;
+
+  // Pick the candidate sample
+  assign accept = bf_valid && bf_ready;
+  assign replay = held && !padding && fifo_room;
+  assign candidate = accept || replay;
+  assign candidate_data = held ? hold_data : bf_data;
+  assign candidate_tag = held ? hold_tag : bf_tag;
+  assign candidate_start = candidate_tag[5] || candidate_tag[4];
+
+  // Locate it in the firing
+  assign line_open = position[7:0] != 8'd0;
+  assign same_line = candidate_tag[3:0] == line_tag;
+  assign missing_lines = !line_open || position[11:8] != 4'd15;
+  assign last_sample = position == 12'd4095;
+
+  // Decide the repair
+  always_comb begin
+    mode_next = mode;
+    position_next = position;
+    line_tag_next = line_tag;
+    overlong_next = overlong;
+    padding_next = padding;
+    pad_whole_next = pad_whole;
+    held_next = held && !replay;
+    push = 1'b0;
+    push_data = candidate_data;
+    push_tag = {candidate_tag[5], candidate_start, candidate_tag[3:0]};
+    errors = 2'd0;
+    closing = 1'b0;
+
+    if (discard) begin
+      mode_next = WAIT_START;
+      position_next = 12'd0;
+      padding_next = 1'b0;
+      held_next = 1'b0;
+    end else if (padding) begin
+      // Pad with zeros and the line's tag
+      if (fifo_room) begin
+        push = 1'b1;
+        push_data = 32'd0;
+        push_tag = {2'b00, line_tag};
+        position_next = position + 12'd1;
+        if (last_sample) begin
+          mode_next = FIRING_CLOSED;
+          padding_next = 1'b0;
+          closing = 1'b1;
+        end else if (position[7:0] == 8'd255 && !pad_whole) begin
+          padding_next = 1'b0;
+        end
+      end
+    end else if (candidate) begin
+      case (mode)
+        FIRING_OPEN: begin
+          if (candidate_start) begin
+            // Hold the early start and complete the firing first
+            held_next = 1'b1;
+            padding_next = 1'b1;
+            pad_whole_next = 1'b1;
+            errors = {1'b0, line_open} + {1'b0, missing_lines};
+          end else if (!same_line && line_open) begin
+            // Hold the next line's sample and complete the short line
+            held_next = 1'b1;
+            padding_next = 1'b1;
+            pad_whole_next = 1'b0;
+            errors = 2'd1;
+          end else if (line_open || !same_line) begin
+            // Pass the sample
+            push = 1'b1;
+            position_next = position + 12'd1;
+            if (!line_open) begin
+              line_tag_next = candidate_tag[3:0];
+              overlong_next = 1'b0;
+            end
+            if (last_sample) begin
+              mode_next = FIRING_CLOSED;
+              closing = 1'b1;
+            end
+          end else begin
+            // Drop samples past the end of a whole line
+            overlong_next = 1'b1;
+            errors = {1'b0, !overlong};
+          end
+        end
+        default: begin
+          // Open a firing, or count one error for a run of samples outside it
+          if (candidate_start) begin
+            push = 1'b1;
+            position_next = 12'd1;
+            line_tag_next = candidate_tag[3:0];
+            overlong_next = 1'b0;
+            mode_next = FIRING_OPEN;
+          end else if (mode == FIRING_CLOSED) begin
+            errors = 2'd1;
+            mode_next = WAIT_START;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Update the state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode <= WAIT_START;
+      position <= 12'd0;
+      line_tag <= 4'd0;
+      overlong <= 1'b0;
+      padding <= 1'b0;
+      pad_whole <= 1'b0;
+      held <= 1'b0;
+      bf_ready <= 1'b0;
+      error_count <= 2'd0;
+      firing_done <= 1'b0;
+    end else begin
+      mode <= mode_next;
+      position <= position_next;
+      line_tag <= line_tag_next;
+      overlong <= overlong_next;
+      padding <= padding_next;
+      pad_whole <= pad_whole_next;
+      held <= held_next;
+      bf_ready <= fifo_room_next && !held_next && !padding_next;
+      error_count <= errors;
+      firing_done <= closing;
+    end
+  end
+
+  // Keep the last accepted sample for a replay
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      hold_data <= bf_data;
+      hold_tag <= bf_tag;
+    end
+  end
+
+endmodule

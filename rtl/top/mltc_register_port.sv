@@ -1,0 +1,122 @@
+// Register port, clk side
+
+module mltc_register_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        request,
+  input  logic [8:0]  hold_address,
+  input  logic        hold_write,
+  input  logic [31:0] hold_write_data,
+  output logic        acknowledge,
+  output logic [31:0] read_data,
+  input  logic [63:0] error_count,
+  input  logic [3:0]  error_sticky,
+  input  logic [63:0] firing_count,
+  output logic [3:0]  error_clear,
+  output logic        table_request,
+  output logic        table_write,
+  output logic [7:0]  table_address,
+  output logic [31:0] table_write_data,
+  input  logic        table_grant,
+  input  logic        table_done,
+  input  logic [31:0] table_read_data
+);
+
+  logic        request_synced;
+  logic        armed;
+  logic        take;
+  logic        busy;
+  logic        table_wait;
+  logic        register_done;
+  logic        error_write;
+  logic [7:0]  address;
+  logic        write;
+  logic [31:0] write_data;
+  logic [1:0]  beam;
+  logic [31:0] register_value;
+
+  bit_sync u_request_sync (
+    .clk      (clk),
+    .data_in  (request),
+    .data_out (request_synced)
+  );
+
+  // Take a request only after it has been seen low since reset
+  assign take = request_synced && armed && !busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      busy <= 1'b0;
+      table_request <= 1'b0;
+      table_wait <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      if (!request_synced) begin
+        armed <= 1'b1;
+        acknowledge <= 1'b0;
+      end else if (take) begin
+        armed <= 1'b0;
+      end
+      if (take) begin
+        busy <= 1'b1;
+        table_request <= hold_address[8];
+        table_wait <= hold_address[8];
+      end else if (register_done || table_done) begin
+        busy <= 1'b0;
+        table_wait <= 1'b0;
+        acknowledge <= 1'b1;
+      end
+      if (table_grant) begin
+        table_request <= 1'b0;
+      end
+    end
+  end
+
+  // Copy the access once the request is seen
+  always_ff @(posedge clk) begin
+    if (take) begin
+      address <= hold_address[7:0];
+      write <= hold_write;
+      write_data <= hold_write_data;
+    end
+  end
+
+  // Finish status accesses in one cycle
+  assign register_done = busy && !table_wait;
+  assign beam = address[1:0];
+
+  // Select the status register
+  always_comb begin
+    register_value = 32'd0;
+    if (address[3:2] == 2'b01) begin
+      register_value = {error_sticky[beam], 15'd0, error_count[16 * beam +: 16]};
+    end else if (address[3:2] == 2'b10) begin
+      register_value = {16'd0, firing_count[16 * beam +: 16]};
+    end
+  end
+
+  // Clear error counts
+  assign error_write = register_done && write && write_data[31] && address[3:2] == 2'b01;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      error_clear[lane] = error_write && beam == lane[1:0];
+    end
+  end
+
+  // Load the read data before the acknowledge rises
+  always_ff @(posedge clk) begin
+    if (register_done) begin
+      read_data <= register_value;
+    end else if (table_done) begin
+      read_data <= table_read_data;
+    end
+  end
+
+  // Pass table accesses on
+  assign table_write = write;
+  assign table_address = address;
+  assign table_write_data = write_data;
+
+endmodule

@@ -1,0 +1,388 @@
+// BOTEIN-MLTC top
+
+module mltc_top (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         pclk,
+  input  logic         presetn,
+  input  logic [3:0]   bf_valid,
+  output logic [3:0]   bf_ready,
+  input  logic [127:0] bf_data,
+  input  logic [23:0]  bf_tag,
+  output logic         sc_valid,
+  input  logic         sc_ready,
+  output logic [127:0] sc_data,
+  output logic [5:0]   sc_tag,
+  input  logic [11:0]  apb_paddr,
+  input  logic         apb_psel,
+  input  logic         apb_penable,
+  input  logic         apb_pwrite,
+  input  logic [31:0]  apb_pwdata,
+  output logic [31:0]  apb_prdata,
+  output logic         apb_pready,
+  output logic         apb_pslverr,
+  input  logic         test_mode,
+  input  logic         scan_en,
+  input  logic [19:0]  scan_in,
+  output logic [19:0]  scan_out
+);
+
+  logic         clk_reset_n;
+  logic         pclk_reset_n;
+  logic         clk_alive;
+
+  logic [3:0]   fifo_push;
+  logic [127:0] fifo_push_data;
+  logic [23:0]  fifo_push_tag;
+  logic [3:0]   fifo_room;
+  logic [3:0]   fifo_room_next;
+  logic [3:0]   head_valid;
+  logic [127:0] head_data;
+  logic [23:0]  head_tag;
+  logic [7:0]   framer_errors;
+  logic [3:0]   firing_done;
+  logic         pop;
+  logic         flush;
+  logic         discard;
+  logic         credit;
+
+  logic         admit_valid;
+  logic [127:0] admit_data;
+  logic [5:0]   admit_tag;
+  logic [3:0]   join_errors;
+  logic         table_read;
+  logic [7:0]   table_address;
+
+  logic [3:0]   beam_in_valid;
+  logic [3:0]   beam_in_ready;
+  logic [127:0] beam_in_data;
+  logic [23:0]  beam_in_tag;
+  logic [3:0]   beam_out_valid;
+  logic [127:0] beam_out_data;
+  logic [23:0]  beam_out_tag;
+  logic [3:0]   beam_wt_valid;
+  logic [95:0]  beam_wt_data;
+  logic [3:0]   lane_valid;
+  logic [127:0] lane_data;
+  logic [23:0]  lane_tag;
+  logic         pair_valid;
+  logic [23:0]  pair_data;
+
+  logic         merged_valid;
+  logic [127:0] merged_data;
+  logic [5:0]   merged_tag;
+  logic         output_ready;
+
+  logic [63:0]  error_count;
+  logic [3:0]   error_sticky;
+  logic [63:0]  firing_count;
+  logic [3:0]   error_clear;
+
+  logic         request;
+  logic [8:0]   hold_address;
+  logic         hold_write;
+  logic [31:0]  hold_write_data;
+  logic         acknowledge;
+  logic [31:0]  read_data;
+  logic         access_request;
+  logic         access_write;
+  logic [7:0]   access_address;
+  logic [31:0]  access_write_data;
+  logic         access_grant;
+  logic         access_done;
+  logic [31:0]  access_read_data;
+
+  // Synchronize the resets
+  reset_sync u_clk_reset (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (clk_reset_n)
+  );
+
+  reset_sync u_pclk_reset (
+    .clk         (pclk),
+    .reset_in_n  (presetn),
+    .test_mode   (test_mode),
+    .reset_out_n (pclk_reset_n)
+  );
+
+  // Copy rst_n into the pclk domain, where even a short pulse asserts it at once
+  reset_sync u_clk_alive (
+    .clk         (pclk),
+    .reset_in_n  (rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (clk_alive)
+  );
+
+  // Frame and buffer each lane
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    mltc_framer u_framer (
+      .clk            (clk),
+      .rst_n          (clk_reset_n),
+      .discard        (discard),
+      .bf_valid       (bf_valid[lane]),
+      .bf_data        (bf_data[32 * lane +: 32]),
+      .bf_tag         (bf_tag[6 * lane +: 6]),
+      .bf_ready       (bf_ready[lane]),
+      .fifo_room      (fifo_room[lane]),
+      .fifo_room_next (fifo_room_next[lane]),
+      .push           (fifo_push[lane]),
+      .push_data      (fifo_push_data[32 * lane +: 32]),
+      .push_tag       (fifo_push_tag[6 * lane +: 6]),
+      .error_count    (framer_errors[2 * lane +: 2]),
+      .firing_done    (firing_done[lane])
+    );
+
+    mltc_lane_fifo #(
+      .WIDTH (38)
+    ) u_fifo (
+      .clk        (clk),
+      .rst_n      (clk_reset_n),
+      .flush      (flush),
+      .push       (fifo_push[lane]),
+      .push_data  ({fifo_push_tag[6 * lane +: 6], fifo_push_data[32 * lane +: 32]}),
+      .pop        (pop),
+      .head_valid (head_valid[lane]),
+      .head_data  ({head_tag[6 * lane +: 6], head_data[32 * lane +: 32]}),
+      .room       (fifo_room[lane]),
+      .room_next  (fifo_room_next[lane])
+    );
+  end
+
+  // Join the lanes
+  mltc_join u_join (
+    .clk           (clk),
+    .rst_n         (clk_reset_n),
+    .bf_valid      (bf_valid),
+    .head_valid    (head_valid),
+    .head_data     (head_data),
+    .head_tag      (head_tag),
+    .credit        (credit),
+    .pop           (pop),
+    .flush         (flush),
+    .discard       (discard),
+    .admit_valid   (admit_valid),
+    .admit_data    (admit_data),
+    .admit_tag     (admit_tag),
+    .table_read    (table_read),
+    .table_address (table_address),
+    .join_errors   (join_errors)
+  );
+
+  // Put one register on each side of every partition, since the partitions sit far apart
+  for (genvar beam = 0; beam < 4; beam++) begin : g_beam
+    mltc_pipe_stage #(
+      .WIDTH (38)
+    ) u_to_beam (
+      .clk       (clk),
+      .rst_n     (clk_reset_n),
+      .in_valid  (admit_valid),
+      .in_data   ({admit_tag, admit_data[32 * beam +: 32]}),
+      .out_valid (beam_in_valid[beam]),
+      .out_data  ({beam_in_tag[6 * beam +: 6], beam_in_data[32 * beam +: 32]})
+    );
+
+    mltc_pipe_stage #(
+      .WIDTH (24)
+    ) u_weight_to_beam (
+      .clk       (clk),
+      .rst_n     (clk_reset_n),
+      .in_valid  (pair_valid),
+      .in_data   (pair_data),
+      .out_valid (beam_wt_valid[beam]),
+      .out_data  (beam_wt_data[24 * beam +: 24])
+    );
+
+    mltc_pipe_stage #(
+      .WIDTH (38)
+    ) u_from_beam (
+      .clk       (clk),
+      .rst_n     (clk_reset_n),
+      .in_valid  (beam_out_valid[beam]),
+      .in_data   ({beam_out_tag[6 * beam +: 6], beam_out_data[32 * beam +: 32]}),
+      .out_valid (lane_valid[beam]),
+      .out_data  ({lane_tag[6 * beam +: 6], lane_data[32 * beam +: 32]})
+    );
+
+    // Check that the partition takes every sample
+    always_ff @(posedge clk) begin
+      if (beam_in_valid[beam]) begin
+        assert (beam_in_ready[beam]);
+      end
+    end
+  end
+
+  // Instantiate the partitions
+  mltc_beam u_beam0 (
+    .clk       (clk),
+    .rst_n     (clk_reset_n),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[3:0]),
+    .scan_out  (scan_out[3:0]),
+    .in_valid  (beam_in_valid[0]),
+    .in_ready  (beam_in_ready[0]),
+    .in_data   (beam_in_data[31:0]),
+    .in_tag    (beam_in_tag[5:0]),
+    .out_valid (beam_out_valid[0]),
+    .out_data  (beam_out_data[31:0]),
+    .out_tag   (beam_out_tag[5:0]),
+    .wt_valid  (beam_wt_valid[0]),
+    .wt_data   (beam_wt_data[23:0])
+  );
+
+  mltc_beam u_beam1 (
+    .clk       (clk),
+    .rst_n     (clk_reset_n),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[7:4]),
+    .scan_out  (scan_out[7:4]),
+    .in_valid  (beam_in_valid[1]),
+    .in_ready  (beam_in_ready[1]),
+    .in_data   (beam_in_data[63:32]),
+    .in_tag    (beam_in_tag[11:6]),
+    .out_valid (beam_out_valid[1]),
+    .out_data  (beam_out_data[63:32]),
+    .out_tag   (beam_out_tag[11:6]),
+    .wt_valid  (beam_wt_valid[1]),
+    .wt_data   (beam_wt_data[47:24])
+  );
+
+  mltc_beam u_beam2 (
+    .clk       (clk),
+    .rst_n     (clk_reset_n),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[11:8]),
+    .scan_out  (scan_out[11:8]),
+    .in_valid  (beam_in_valid[2]),
+    .in_ready  (beam_in_ready[2]),
+    .in_data   (beam_in_data[95:64]),
+    .in_tag    (beam_in_tag[17:12]),
+    .out_valid (beam_out_valid[2]),
+    .out_data  (beam_out_data[95:64]),
+    .out_tag   (beam_out_tag[17:12]),
+    .wt_valid  (beam_wt_valid[2]),
+    .wt_data   (beam_wt_data[71:48])
+  );
+
+  mltc_beam u_beam3 (
+    .clk       (clk),
+    .rst_n     (clk_reset_n),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[15:12]),
+    .scan_out  (scan_out[15:12]),
+    .in_valid  (beam_in_valid[3]),
+    .in_ready  (beam_in_ready[3]),
+    .in_data   (beam_in_data[127:96]),
+    .in_tag    (beam_in_tag[23:18]),
+    .out_valid (beam_out_valid[3]),
+    .out_data  (beam_out_data[127:96]),
+    .out_tag   (beam_out_tag[23:18]),
+    .wt_valid  (beam_wt_valid[3]),
+    .wt_data   (beam_wt_data[95:72])
+  );
+
+  // Tie off the top's own chains, which the flow stitches later
+  assign scan_out[19:16] = 4'd0;
+
+  // Read and broadcast the weights
+  mltc_weight_table u_weight_table (
+    .clk               (clk),
+    .rst_n             (clk_reset_n),
+    .table_read        (table_read),
+    .table_address     (table_address),
+    .access_request    (access_request),
+    .access_write      (access_write),
+    .access_address    (access_address),
+    .access_write_data (access_write_data),
+    .access_grant      (access_grant),
+    .access_done       (access_done),
+    .access_read_data  (access_read_data),
+    .pair_valid        (pair_valid),
+    .pair_data         (pair_data)
+  );
+
+  // Merge and send the beats
+  mltc_merger u_merger (
+    .clk        (clk),
+    .rst_n      (clk_reset_n),
+    .scan_en    (scan_en),
+    .lane_valid (lane_valid),
+    .lane_data  (lane_data),
+    .lane_tag   (lane_tag),
+    .out_ready  (output_ready),
+    .out_valid  (merged_valid),
+    .out_data   (merged_data),
+    .out_tag    (merged_tag),
+    .credit     (credit)
+  );
+
+  mltc_output_stage u_output_stage (
+    .clk      (clk),
+    .rst_n    (clk_reset_n),
+    .in_valid (merged_valid),
+    .in_data  (merged_data),
+    .in_tag   (merged_tag),
+    .in_ready (output_ready),
+    .sc_valid (sc_valid),
+    .sc_ready (sc_ready),
+    .sc_data  (sc_data),
+    .sc_tag   (sc_tag)
+  );
+
+  // Serve the registers
+  mltc_status u_status (
+    .clk           (clk),
+    .rst_n         (clk_reset_n),
+    .framer_errors (framer_errors),
+    .join_errors   (join_errors),
+    .firing_done   (firing_done),
+    .error_clear   (error_clear),
+    .error_count   (error_count),
+    .error_sticky  (error_sticky),
+    .firing_count  (firing_count)
+  );
+
+  mltc_register_port u_register_port (
+    .clk              (clk),
+    .rst_n            (clk_reset_n),
+    .request          (request),
+    .hold_address     (hold_address),
+    .hold_write       (hold_write),
+    .hold_write_data  (hold_write_data),
+    .acknowledge      (acknowledge),
+    .read_data        (read_data),
+    .error_count      (error_count),
+    .error_sticky     (error_sticky),
+    .firing_count     (firing_count),
+    .error_clear      (error_clear),
+    .table_request    (access_request),
+    .table_write      (access_write),
+    .table_address    (access_address),
+    .table_write_data (access_write_data),
+    .table_grant      (access_grant),
+    .table_done       (access_done),
+    .table_read_data  (access_read_data)
+  );
+
+  mltc_apb_slave u_apb_slave (
+    .pclk            (pclk),
+    .presetn         (pclk_reset_n),
+    .clk_alive       (clk_alive),
+    .apb_paddr       (apb_paddr),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .request         (request),
+    .hold_address    (hold_address),
+    .hold_write      (hold_write),
+    .hold_write_data (hold_write_data),
+    .acknowledge     (acknowledge),
+    .read_data       (read_data)
+  );
+
+endmodule
