@@ -197,7 +197,9 @@ used.
 
 The partition counts lines and samples itself. A sample with a firing start
 is line index 0, sample 0, and the counters then advance on every accepted
-sample. The partition relies on the top to deliver whole firings.
+sample. After reset the first accepted sample is line index 0, sample 0,
+whether or not it carries a firing start. The partition relies on the top to
+deliver whole firings.
 
 Top
 ---

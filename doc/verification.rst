@@ -36,21 +36,25 @@ Partition bench (``mltc_beam_tb``)
      - random gaps on ``in_valid``
      - pipeline valid bits, weight timing
    * - ``zero``
-     - zero and near-zero segments, then strong aligned echoes
-     - zero correlation sum gives phase zero
+     - zero and near-zero segments, correlation sums with one part zero in
+       both signs, then strong aligned echoes
+     - zero correlation sum gives phase zero, quarter and half turns
    * - ``extremes``
      - full-scale samples, weights 0 and 4095
      - saturation and rounding
    * - ``reset_store``
-     - reset in the store half, then a firing without ``frame_start``, and
-       a sample offered in the first cycle after the reset
+     - reset in the store half, then a firing with no start flag, then a
+       firing with a partner, and a sample offered in the first cycle after
+       the reset
      - stored-lines flag, reset in mid-traffic
    * - ``reset_compound``
      - reset in the compound half
      - reset in mid-traffic
    * - ``frames``
-     - ``frame_start`` on a later firing, with a stored partner present
-     - partner cleared by ``frame_start``
+     - a firing whose store half is cut by an early firing start, then a
+       firing without a partner, and ``frame_start`` on a later firing with
+       a stored partner present
+     - partner cleared by a cut store half and by ``frame_start``
 
 Every run checks that the latency of each output is the same and at most
 42 cycles, and prints ``FIGURE latency_cycles N``.
@@ -161,6 +165,42 @@ Between segments the bench asserts ``rst_n``, keeps every ``bf_valid`` low
 for at least 100 cycles after the reset, and starts the next segment. Weight
 rewrites only touch words that no firing in flight uses, so the expected
 beats do not depend on when a write lands.
+
+Surviving mutants
+-----------------
+
+The partition's benches catch 29 of 30 mutants over all modules and 20 of
+20 in control logic with the sign-off tool's default draw. The mutants below
+survive the default draw or a second draw (``--seed 2``) and have no test,
+for the reason given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - mutant
+     - reason
+   * - ``mltc_beam_weight_capture``, gain sum
+     - bit 0 of the constant term inverted
+     - Equivalent. No 12-bit weight w has (w * 39797) mod 16384 = 16383, so
+       adding one never changes w_sc. All 4,096 weights were enumerated.
+   * - ``mltc_beam_vectoring``, angle
+     - bit 15 of every arctangent step inverted
+     - Equivalent. The 14 steps add 14 times 32,768, which is zero modulo
+       65,536.
+   * - ``mltc_beam_delay_line``, stage 15
+     - valid bit not reset
+     - The valid flops are clocked every cycle and clear at the first edge
+       of the reset, which the top's synchronizer always spans.
+   * - ``mltc_beam_sequencer``, port A
+     - read enable stuck at 1
+     - The extra reads matter only without a partner, where the stored
+       sample is masked to zero.
+   * - ``mltc_beam``, zone start
+     - valid of stage 15 stuck at 1
+     - Shows only for a compound zone cut to about nine samples by an early
+       firing start with a bubble after its first sample. The top never
+       sends such a zone, and the partition relies on whole firings.
 
 Sign-off
 --------

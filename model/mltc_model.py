@@ -148,12 +148,15 @@ class Partition:
         self.kinv = gain_inverse(stages)
         self.memory = [[0] * SAMPLES_PER_LINE for _ in range(LINES_PER_FIRING - COMPOUND_LINES)]
         self.zero_phases = 0
+        self.axis_phases = 0
         self.saturated = 0
         self.reset()
 
     def reset(self):
         self.stored_valid = False
         self.partner = False
+
+        # The first sample after reset is line index 0, sample 0, even without a firing start
         self.line = 0
         self.sample = 0
         self.phase = 0
@@ -211,6 +214,7 @@ class Partition:
         if self.sample % SEGMENT_SAMPLES == SEGMENT_SAMPLES - 1:
             self.phase = vector_phase(self.sum_re, self.sum_im)
             self.zero_phases += self.partner and self.sum_re == 0 and self.sum_im == 0
+            self.axis_phases += self.partner and (self.sum_re == 0) != (self.sum_im == 0)
         return pack_sample(*result)
 
     def _store(self, data):

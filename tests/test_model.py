@@ -110,6 +110,8 @@ def test_vector_phase_quadrants(c_re, c_im, expected):
 def test_zero_rule():
     assert model.vector_phase(0, 0) == 0
     assert model.vector_phase(1, 0) != model.vector_phase(-1, 0)
+    assert model.vector_phase(0, 1) != 0
+    assert model.vector_phase(0, -1) != 0
 
 
 def test_correlator_truncates_to_eight_bits():
@@ -236,6 +238,24 @@ def test_partition_zero_sum_rotates_by_zero():
         assert abs(to_complex(outputs[sample][1]) - 8000j) < 20
 
 
+@pytest.mark.parametrize('turn', [1, 1j, -1, -1j])
+def test_partition_axis_sum_turns_next_segment(turn):
+    def stored_value(line, sample):
+        if line < 8:
+            return 0j
+        return 40 * 256 if sample < 16 else 8000
+
+    def new_value(line, sample):
+        return turn * 40 * 256 if sample < 16 else 0j
+
+    samples = make_firing(STARTS, value=stored_value) + make_firing(value=new_value)
+    partition = model.Partition(STAGES)
+    outputs = partition.run(samples, pairs_for(samples, 0, 2048))[2048:]
+    assert partition.axis_phases == 8
+    for sample in range(16, 32):
+        assert abs(to_complex(outputs[sample][1]) - 8000 * turn) < 20
+
+
 def partner_present(samples_list, segments=False):
     if segments:
         results = model.run_partition([(samples, pairs_for(samples, 0, 2048)) for samples in samples_list], STAGES)
@@ -262,6 +282,17 @@ def test_stored_lines_flag():
 def test_reset_clears_partner():
     assert not partner_present([constant_firing(STARTS), constant_firing()], segments=True)
     assert partner_present([constant_firing(STARTS), constant_firing() + constant_firing()], segments=True)
+
+
+def test_first_sample_after_reset_without_start():
+    cut = constant_firing(STARTS)[:3 * 256 + 130]
+    unflagged = constant_firing(flags=0)
+    results = model.run_partition([(samples, pairs_for(samples, 1024, 2048))
+                                   for samples in (cut, unflagged + constant_firing())], STAGES)
+    assert len(results[1]) == 2 * 2048
+    assert [tag for tag, _ in results[1][:2048:256]] == list(range(8))
+    assert {data for _, data in results[1][:2048]} == {model.pack_sample(2000, 0)}
+    assert all(data != model.pack_sample(2000, 0) for _, data in results[1][2048:])
 
 
 def test_partition_checks_pair_count():

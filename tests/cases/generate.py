@@ -18,6 +18,7 @@ INCREASING = list(range(16))
 REVERSED = list(range(15, -1, -1))
 STARTS = model.FRAME_START | model.FIRING_START
 FIRING = model.FIRING_START
+UNFLAGGED = 0
 
 # Writes must stay clear of reads that use the word, measured in admitted samples
 WRITE_LEAD = 256
@@ -128,6 +129,15 @@ class EchoField:
         return new, stored
 
 
+# Axis of the correlation sum and its sign for each axis kind
+AXIS_TURNS = {
+    'no_turn': (True, 1),
+    'half_turn': (True, -1),
+    'quarter_turn': (False, 1),
+    'minus_quarter_turn': (False, -1),
+}
+
+
 def shape_segment(kind, new, stored, segment, rng):
     first = segment * model.SEGMENT_SAMPLES
     span = range(first, first + model.SEGMENT_SAMPLES)
@@ -165,6 +175,18 @@ def shape_segment(kind, new, stored, segment, rng):
             stored[sample] = (stored_i, stored_q)
             stored[sample + 1] = (-stored_i, -stored_q)
             new[sample + 1] = new[sample]
+
+    # Keep one component of each sample pair zero after truncation, so that one sum is exactly zero
+    if kind in AXIS_TURNS:
+        on_real, sign = AXIS_TURNS[kind]
+        for sample in span:
+            stored_i = rng.choice([-1, 1]) * rng.randrange(1, 128)
+            new_value = sign * (1 if stored_i > 0 else -1) * rng.randrange(1, 128)
+            stored[sample] = (256 * stored_i + rng.randrange(256), rng.randrange(256))
+            if on_real:
+                new[sample] = (256 * new_value + rng.randrange(256), rng.randrange(256))
+            else:
+                new[sample] = (rng.randrange(256), 256 * new_value + rng.randrange(256))
 
 
 # Stimulus builders
@@ -225,20 +247,20 @@ def sample_words(samples, width=32):
 
 # Partition cases
 
-def beam_case(name, stages, field, firings, truncate=None, pairs='random', idle=0, tags=INCREASING):
+def beam_case(name, stages, field, firings, cuts=None, pairs='random', idle=0, tags=INCREASING):
     started = time.monotonic()
     rng = random.Random(f'{name}/pairs')
 
-    # Build the segments
+    # Build the segments, cutting firings short where asked
+    cuts = cuts or {}
     segments = []
     firing = 0
-    for segment, flags_list in enumerate(firings):
+    for flags_list in firings:
         samples = []
         for flags in flags_list:
-            samples += flatten(make_firing(field, firing, tags, flags))
+            firing_samples = flatten(make_firing(field, firing, tags, flags))
+            samples += firing_samples[:cuts.get(firing, len(firing_samples))]
             firing += 1
-        if segment == 0 and truncate is not None:
-            samples = samples[:truncate]
         zones = model.count_zones(samples)
         if pairs == 'extremes':
             weights = [extreme_pair(rng, zone) for zone in range(zones)]
@@ -270,6 +292,7 @@ def beam_case(name, stages, field, firings, truncate=None, pairs='random', idle=
     size += write_hex(folder / 'meta.hex', meta, 8)
     print(f'beam/{name}: {len(inputs)} inputs, {len(weights)} zones, {len(outputs)} outputs, '
           f'reset at {meta[3]:x}, {partition.zero_phases} zero-sum segments with a partner, '
+          f'{partition.axis_phases} with one sum zero, '
           f'{partition.saturated} saturated components, {size} bytes, '
           f'{time.monotonic() - started:.1f} s', flush=True)
     return size
@@ -282,8 +305,11 @@ def beam_cases(stages):
     size += beam_case('workload', stages, EchoField('beam/workload', 0), [[STARTS] + [FIRING] * 7])
     size += beam_case('bubbles', stages, EchoField('beam/bubbles', 0), [[STARTS] + plain[:2]], idle=30)
 
-    # Zero, tiny and cancelling segments in firing 1, then strong aligned echoes in firing 2
-    zero_kinds = ['zero', 'zero_new', 'zero_stored', 'tiny', 'tiny_both', 'cancel', 'echo', 'cancel']
+    # Zero, tiny, cancelling and axis segments in firing 1, mostly followed by an echo segment that shows
+    # their phase, then strong aligned echoes in firing 2
+    zero_kinds = ['zero', 'echo', 'zero_new', 'echo', 'quarter_turn', 'echo', 'zero_stored', 'aligned',
+                  'tiny', 'echo', 'half_turn', 'echo', 'tiny_both', 'cancel', 'echo', 'minus_quarter_turn',
+                  'echo', 'cancel', 'no_turn', 'echo']
 
     def zero_shape(position, segment):
         if position < 8:
@@ -303,14 +329,19 @@ def beam_cases(stages):
     field = EchoField('beam/extremes', 0, peak=30000.0, kinds=extreme_shape)
     size += beam_case('extremes', stages, field, [[STARTS] + plain[:2]], pairs='extremes')
 
-    # Cut firing 1 in its store half or compound half, then restart without frame_start
+    # Reset in the store half of firing 1, then restart with a firing that carries no start flag. A line
+    # counter that kept its value of 11 through the reset would clear the stored-lines flag late and never
+    # set it, so firing 3 would lose its partner.
     size += beam_case('reset_store', stages, EchoField('beam/reset_store', 0),
-                      [[STARTS, FIRING], [FIRING, FIRING]], truncate=4096 + 11 * 256 + 37, idle=10)
-    size += beam_case('reset_compound', stages, EchoField('beam/reset_compound', 0),
-                      [[STARTS, FIRING], [FIRING, FIRING]], truncate=4096 + 3 * 256 + 130, idle=10)
+                      [[STARTS, FIRING], [UNFLAGGED, FIRING]], cuts={1: 11 * 256 + 37}, idle=10)
 
-    size += beam_case('frames', stages, EchoField('beam/frames', 0), [[STARTS, FIRING, STARTS, FIRING]],
-                      idle=10, tags=REVERSED)
+    # Reset in the compound half of firing 1 with the flag set, then restart without frame_start
+    size += beam_case('reset_compound', stages, EchoField('beam/reset_compound', 0),
+                      [[STARTS, FIRING], [FIRING, FIRING]], cuts={1: 3 * 256 + 130}, idle=10)
+
+    # Cut the store half of firing 1 with an early firing start, so that firing 2 has no partner
+    size += beam_case('frames', stages, EchoField('beam/frames', 0), [[STARTS, FIRING, FIRING, STARTS, FIRING]],
+                      cuts={1: 11 * 256 + 90}, idle=10, tags=REVERSED)
     return size
 
 
