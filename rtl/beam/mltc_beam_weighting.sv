@@ -19,6 +19,7 @@ module mltc_beam_weighting (
   logic [4:1]      valid;
   logic [4:1][5:0] tag;
   logic [4:1]      stage_clk;
+  logic [4:1]      stage_enable;
 
   // Valid chain
   always_ff @(posedge clk or negedge rst_n) begin
@@ -29,10 +30,14 @@ module mltc_beam_weighting (
   end
 
   // Stage clocks
+  // Index the enables from a vector, because Icarus rejects a generate-time
+  // conditional on a port connection.
+  assign stage_enable = {valid[3:1], in_valid};
+
   for (genvar stage = 1; stage <= 4; stage++) begin : g_gate
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (stage == 1 ? in_valid : valid[stage-1]),
+      .enable     (stage_enable[stage]),
       .test_enable(scan_en),
       .gated_clk  (stage_clk[stage])
     );
