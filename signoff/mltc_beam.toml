@@ -23,3 +23,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and the chains are stitched after placement"
+
+# Port budgets of the partition's own choosing: the top drives and captures
+# every pin from a register, and the channel crossing takes the larger share.
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "sg13g2_buf_2"
+load_ff = 20

@@ -1,0 +1,213 @@
+# BOTEIN-MLTC implementation flow
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place-beam
+
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_splash -exit
+ODB_PYTHON ?= openroad -no_splash -python -exit
+DESIGNS ?= designs
+BUILD ?= build
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL := $(KIT)/sg13g2_stdcell
+SRAM := $(KIT)/sg13g2_sram
+CELL_LIBS := $(STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(STDCELL)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $(STDCELL)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+LIB_SLOW := $(firstword $(CELL_LIBS))
+CELL_LEFS := $(STDCELL)/lef/sg13g2_tech.lef $(STDCELL)/lef/sg13g2_stdcell.lef
+CELLS_TCL := $(BUILD)/tech/cells.tcl
+APPROVED := $(BUILD)/tech/approved_cells.txt
+STAGE := $(PYTHON) scripts/flow/run_stage.py
+
+SETUP_TCL := flow/common/setup.tcl flow/common/procs.tcl flow/common/tracks.tcl flow/common/rc.tcl $(CELLS_TCL)
+PLACE_TCL := flow/common/global_place.tcl flow/common/place_repair.tcl
+SCAN_SCRIPTS := scripts/scan/scan_stitch.py scripts/scan/netlist.py scripts/flow/settings.py
+CHECK_SCRIPTS := scripts/floorplan/check_floorplan.py
+
+# levels
+beam_TOP := mltc_beam
+beam_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist
+beam_BLACKBOXES :=
+top_TOP := mltc_top
+top_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+top_BLACKBOXES := mltc_beam
+top_INNER_SRAMS := $(beam_SRAMS)
+top_BLOCK_VIEWS := $(BUILD)/beam/mltc_beam.lef
+
+rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$($(1)_TOP).json 2>/dev/null)
+sram_libs = $(foreach macro,$($(1)_SRAMS) $($(1)_INNER_SRAMS),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+level_env = --env LEVEL=$(1) --env BUILD_DIR=$(BUILD)/$(1) --env CELLS_TCL=$(CELLS_TCL) --env SDC_FILE=flow/sdc/$($(1)_TOP).sdc
+level_floorplan = $(SETUP_TCL) flow/$(1)/config.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $($(1)_FLOORPLAN_TCL)
+level_place = $(SETUP_TCL) $(PLACE_TCL) flow/$(1)/config.tcl flow/sdc/$($(1)_TOP).sdc $($(1)_PLACE_TCL)
+
+.PHONY: cells synth-beam floorplan-beam place-beam synth-top floorplan-top place-top \
+        check-cells check-floorplan test-negative early ci cts route gds views clean-flow \
+        test-model cases check-xcheck check-scan-beam check-scan-top signoff-function early-beam early-top-synth
+
+# approved cells
+cells:
+	@$(STAGE) --name cells --stamp $(BUILD)/tech/cells.stamp --log $(BUILD)/tech/cells.log \
+	  --inputs scripts/tech/approved_cells.py scripts/tech/liberty.py $(CELL_LIBS) $(CELL_LEFS) \
+	  --outputs $(CELLS_TCL) $(APPROVED) \
+	  --step "$(PYTHON) scripts/tech/approved_cells.py --liberty $(CELL_LIBS) --lef $(lastword $(CELL_LEFS)) --out $(BUILD)/tech"
+
+# synthesis, floorplan and placement of one level
+define level_rules
+synth-$(1): cells
+	@test -f $(DESIGNS)/$($(1)_TOP).json || { echo "synth-$(1): $(DESIGNS)/$($(1)_TOP).json is missing"; exit 1; }
+	@$(STAGE) --name synth-$(1) --stamp $(BUILD)/$(1)/synth.stamp --log $(BUILD)/$(1)/synth.log \
+	  --inputs $(DESIGNS)/$($(1)_TOP).json $$(call rtl_files,$(1)) flow/yosys/synth.tcl scripts/flow/count_cells.py \
+	    $(CELLS_TCL) $(LIB_SLOW) $$(call sram_libs,$(1)) \
+	  --outputs $(BUILD)/$(1)/synth.v \
+	  --env DESIGN_TOP=$($(1)_TOP) --env OUT_DIR=$(BUILD)/$(1) --env LIB_SLOW=$(LIB_SLOW) --env CELLS_TCL=$(CELLS_TCL) \
+	  --env "MACRO_LIBS=$$(call sram_libs,$(1))" --env "BLACKBOX_MODULES=$($(1)_BLACKBOXES)" \
+	  --env "RTL_FILES=$$(call rtl_files,$(1))" --env CLOCK_PERIOD=8.695 \
+	  --step "$(YOSYS) -q -l $(BUILD)/$(1)/yosys.log -c flow/yosys/synth.tcl" \
+	  --step "$(PYTHON) scripts/flow/count_cells.py $(BUILD)/$(1)/synth_stat.json $(BUILD)/$(1)/synth_cells.rpt --level $($(1)_TOP)" \
+	  --step "$(PYTHON) scripts/tech/check_cells.py $(BUILD)/$(1)/synth.v --approved $(APPROVED) --macro 'RM_IHPSG13_*' $($(1)_BLACKBOXES)"
+
+floorplan-$(1): synth-$(1) $($(1)_FLOORPLAN_DEPENDS)
+	@$(STAGE) --name floorplan-$(1) --stamp $(BUILD)/$(1)/floorplan.stamp --log $(BUILD)/$(1)/floorplan.log \
+	  --inputs $(BUILD)/$(1)/synth.v $$(call level_floorplan,$(1)) scripts/scan/scan_insert.py $($(1)_BLOCK_VIEWS) \
+	  --outputs $(BUILD)/$(1)/floorplan.odb $($(1)_FLOORPLAN_OUTPUTS) $(call level_env,$(1)) \
+	  --step "$(OPENROAD) flow/$(1)/floorplan.tcl" \
+	  --step "$(ODB_PYTHON) scripts/scan/scan_insert.py $(BUILD)/$(1)/floorplan_macros.odb $(BUILD)/$(1)/floorplan_scan.odb" \
+	  --step "$(OPENROAD) flow/$(1)/pdn.tcl" $($(1)_FLOORPLAN_STEPS)
+
+place-$(1): floorplan-$(1) $($(1)_PLACE_DEPENDS)
+	@$(STAGE) --name place-$(1) --stamp $(BUILD)/$(1)/place.stamp --log $(BUILD)/$(1)/place.log \
+	  --inputs $(BUILD)/$(1)/floorplan.odb $$(call level_place,$(1)) $(SCAN_SCRIPTS) $(CHECK_SCRIPTS) $($(1)_BLOCK_VIEWS) \
+	    $($(1)_PLACE_VIEWS) \
+	  --outputs $(BUILD)/$(1)/place.odb $($(1)_PLACE_OUTPUTS) $(call level_env,$(1)) \
+	  --step "$(OPENROAD) flow/common/global_place.tcl" \
+	  --step "$(ODB_PYTHON) scripts/scan/scan_stitch.py $(BUILD)/$(1)/place_global.odb $(BUILD)/$(1)/place_stitched.odb --settings flow/$(1)/config.tcl" \
+	  --step "$(OPENROAD) flow/common/place_repair.tcl" \
+	  --step "$(ODB_PYTHON) scripts/floorplan/check_floorplan.py $(BUILD)/$(1)/place.odb --level $(1) --settings flow/$(1)/config.tcl" \
+	  $($(1)_PLACE_STEPS)
+endef
+
+# partition
+beam_FLOORPLAN_OUTPUTS := $(BUILD)/beam/mltc_beam.lef
+beam_FLOORPLAN_TCL := flow/beam/abstract.tcl
+beam_FLOORPLAN_STEPS := --step "$(OPENROAD) flow/beam/abstract.tcl"
+beam_PLACE_TCL := flow/beam/views.tcl
+beam_PLACE_OUTPUTS := $(foreach corner,slow typ fast,$(BUILD)/beam/mltc_beam_$(corner).lib)
+beam_PLACE_STEPS := $(foreach corner,slow typ fast,--step "VIEW_CORNER=$(corner) $(OPENROAD) flow/beam/views.tcl")
+
+# top
+top_FLOORPLAN_DEPENDS := floorplan-beam
+top_PLACE_DEPENDS := place-beam
+top_PLACE_VIEWS := $(beam_PLACE_OUTPUTS)
+
+$(eval $(call level_rules,beam))
+$(eval $(call level_rules,top))
+
+# own checks
+check-cells: cells
+	@for level in beam top; do \
+	  for design in $(BUILD)/$$level/synth.v $(BUILD)/$$level/place.odb; do \
+	    if [ -f $$design ]; then \
+	      $(PYTHON) scripts/tech/check_cells.py $$design --approved $(APPROVED) --macro 'RM_IHPSG13_*' mltc_beam || exit 1; \
+	    fi; \
+	  done; \
+	done
+
+check-floorplan:
+	@for level in beam top; do \
+	  if [ -f $(BUILD)/$$level/place.odb ]; then \
+	    $(ODB_PYTHON) scripts/floorplan/check_floorplan.py $(BUILD)/$$level/place.odb --level $$level \
+	      --settings flow/$$level/config.tcl || exit 1; \
+	  fi; \
+	done
+
+# negative tests: each own check must fail on its bad input
+CHECK_DESIGN := LEVEL=beam BUILD_DIR=$(BUILD)/beam CELLS_TCL=$(CELLS_TCL) CHECK_ODB=$(BUILD)/beam/floorplan.odb \
+  $(OPENROAD) flow/common/check_design.tcl
+
+test-negative: cells floorplan-beam
+	@mkdir -p $(BUILD)/tests
+	@echo "test-negative: four-input cell in a netlist"
+	@! $(PYTHON) scripts/tech/check_cells.py tests/cases/cells/nand4_netlist.v --approved $(APPROVED)
+	@echo "test-negative: delay-like cell in a Liberty excerpt"
+	@$(PYTHON) scripts/tech/approved_cells.py --liberty tests/cases/cells/delay_like.lib --out $(BUILD)/tests/delay_like \
+	  | tee $(BUILD)/tests/delay_like.log
+	@grep -q "removed case_slow_1 .*delay cell" $(BUILD)/tests/delay_like.log
+	@! $(PYTHON) scripts/tech/check_cells.py tests/cases/cells/delay_like_netlist.v \
+	  --approved $(BUILD)/tests/delay_like/approved_cells.txt
+	@echo "test-negative: partition constraints pass as written"
+	@SDC_FILE=flow/sdc/mltc_beam.sdc $(CHECK_DESIGN) > $(BUILD)/tests/constraints_clean.log
+	@echo "test-negative: constraint that matches nothing"
+	@! SDC_FILE=tests/cases/constraints/unmatched.sdc $(CHECK_DESIGN) > $(BUILD)/tests/unmatched.log
+	@grep -q "FLW-0001" $(BUILD)/tests/unmatched.log
+	@echo "test-negative: unconstrained endpoints"
+	@! SDC_FILE=tests/cases/constraints/unconstrained.sdc $(CHECK_DESIGN) > $(BUILD)/tests/unconstrained.log
+	@grep -q "unconstrained endpoints" $(BUILD)/tests/unconstrained.log
+	@echo "test-negative: floorplan with an overlapping macro, a turned macro, a moved pin and an open supply"
+	@$(ODB_PYTHON) tests/cases/floorplan/make_bad_floorplan.py $(BUILD)/beam/floorplan.odb $(BUILD)/tests/bad_floorplan.odb
+	@! $(ODB_PYTHON) scripts/floorplan/check_floorplan.py $(BUILD)/tests/bad_floorplan.odb --level beam \
+	  --settings flow/beam/config.tcl --stage floorplan > $(BUILD)/tests/bad_floorplan.log
+	@for item in "overlap" "its row wants MX" "north edge" "not on a supply net"; do \
+	  grep "FAIL" $(BUILD)/tests/bad_floorplan.log | grep -q "$$item" || { echo "test-negative: no failure for $$item"; exit 1; }; \
+	done
+	@echo "test-negative: control output from an unreset flop"
+	@! $(PYTHON) scripts/sim/reset_xcheck.py --level beam --top xcheck_broken_beam \
+	  --files tests/cases/xcheck/broken_beam.sv --work $(BUILD)/tests/xcheck_bad > $(BUILD)/tests/xcheck_bad.log
+	@echo "test-negative: netlist with an unstitched scan chain"
+	@! $(PYTHON) scripts/sim/scan_shift.py --netlist tests/cases/scan/missing_chain.v --clock clk \
+	  --hold rst_n=1 --work $(BUILD)/tests/scan_missing > $(BUILD)/tests/scan_missing.log
+	@echo "test-negative: 8 passed, 0 failed"
+
+# model tests and cases
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+cases:
+	$(PYTHON) tests/cases/generate.py
+
+# reset and scan simulations
+check-xcheck:
+	$(PYTHON) scripts/sim/reset_xcheck.py --work $(BUILD)/tests/xcheck
+
+check-scan-beam: place-beam
+	$(PYTHON) scripts/sim/scan_shift.py $(BUILD)/beam/place.odb --work $(BUILD)/tests/scan_beam
+
+check-scan-top: place-top
+	$(PYTHON) scripts/sim/scan_shift.py $(BUILD)/top/place.odb --block $(BUILD)/beam/place.odb \
+	  --work $(BUILD)/tests/scan_top
+
+# sign-off of the benches and of the constraints before routing
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
+
+signoff-function:
+	signoff run signoff/mltc_beam.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function/mltc_beam
+	signoff run signoff/mltc_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function/mltc_top
+
+early-beam: place-beam
+	signoff run signoff/mltc_beam.toml --early $(BUILD)/beam/place.odb --out $(BUILD)/signoff/early/mltc_beam
+
+early-top-synth: synth-top
+	signoff run signoff/mltc_top.toml --early $(BUILD)/top/synth.v --out $(BUILD)/signoff/early/mltc_top
+
+# continuous integration: benches, the partition through global placement, own checks
+ci: test-model signoff-function place-beam test-negative check-cells check-floorplan check-xcheck check-scan-beam \
+    early-beam early-top-synth
+	@echo "ci: all steps passed"
+
+# early sign-off of constraints
+early: place-top
+	signoff run signoff/mltc_beam.toml --early $(BUILD)/beam/place.odb --out $(BUILD)/signoff/early/mltc_beam
+	signoff run signoff/mltc_top.toml --early $(BUILD)/top/place.odb --out $(BUILD)/signoff/early/mltc_top
+
+# back end
+-include flow/make/backend.mk
+
+# later stages
+cts route gds views:
+	@echo "$@: not implemented yet; the flow ends at global placement" >&2
+	@exit 1
+
+clean-flow:
+	rm -rf $(BUILD)/tech $(BUILD)/beam $(BUILD)/top $(BUILD)/tests

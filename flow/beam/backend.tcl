@@ -1,0 +1,29 @@
+# Partition back-end settings
+
+# clock tree
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+
+# repair
+set setup_margin 0.05
+set hold_margin 0.03
+set repair_utilization 90
+set hold_buffer_share 0.10
+
+# routing
+set clock_layers Metal3-Metal5
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+set pre_route_scripts {}
+set detail_route_layers {Metal1 Metal5}
+set route_threads 8
+set antenna_cell sg13g2_antennanp
+set antenna_rounds 3
+
+# finish
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# engineering change
+set eco_rounds 2

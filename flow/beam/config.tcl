@@ -1,0 +1,34 @@
+# Partition settings
+set design_top mltc_beam
+set sram_macros {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set block_lefs {}
+
+# floorplan
+set target_utilization 0.53
+set buffer_allowance 0.08
+set macro_halo 20.0
+set core_margin_rows 1
+set pin_layers {Metal2 Metal4}
+set pin_order {in_valid in_ready in_tag* in_data* wt_valid wt_data* clk rst_n scan_en scan_in* scan_out* out_valid out_tag* out_data*}
+
+# routing and grid
+set signal_layers Metal2-Metal5
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set macro_strap_pitch 20.0
+
+# placement
+set place_density 0.62
+
+# scan
+set scan_chains {0:clk 1:clk 2:clk 3:clk}
+set async_ports {}
+
+# floorplan targets
+set utilization_limit 0.62
+set pin_sides {* south}
+set pins_in_macro_gap south
+set oriented_masters {RM_IHPSG13_*}
+set signal_top_layer Metal5
+set supply_layers {Metal1 Metal4 Metal5 TopMetal1}

@@ -1,0 +1,97 @@
+# Back-end procedures
+
+# load a database with both corners and the constraints as built
+proc load_stage {odb} {
+  read_db $odb
+  read_timing_libraries
+  restrict_cells
+  set_parasitics_model
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+proc instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend names [$inst getName]
+  }
+  return $names
+}
+
+# standard-cell area without fill, and the area of the named instances
+proc cell_area {{names {}}} {
+  set block [ord::get_db_block]
+  set area 0.0
+  if {[llength $names]} {
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+      }
+    }
+    return $area
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+# slack summary at both corners, in the log and in reports/STAGE_timing.txt
+proc report_stage {stage} {
+  global build_dir
+  set reports $build_dir/reports
+  file mkdir $reports
+  report_checks -scenes slow -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+    > $reports/${stage}_setup.rpt
+  report_checks -scenes fast -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+    > $reports/${stage}_hold.rpt
+  report_checks -scenes slow -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -format end \
+    -slack_max 0 > $reports/${stage}_setup_endpoints.rpt
+  report_checks -scenes fast -path_delay min -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -format end \
+    -slack_max 0 > $reports/${stage}_hold_endpoints.rpt
+
+  set lines {}
+  foreach corner {slow fast} {
+    set setup [expr {1e9 * [sta::worst_slack_scene $corner max]}]
+    set setup_total [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner max]}]
+    set hold [expr {1e9 * [sta::worst_slack_scene $corner min]}]
+    set hold_total [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner min]}]
+    lappend lines [format "%s: %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
+      $stage $corner $setup $setup_total $hold $hold_total]
+  }
+  lappend lines [format "%s: cell area %.0f um2, %d instances" $stage [cell_area] [llength [[ord::get_db_block] getInsts]]]
+  set handle [open $reports/${stage}_timing.txt w]
+  foreach line $lines {
+    puts $line
+    puts $handle $line
+  }
+  close $handle
+}
+
+# parasitics from the kit's extraction rules, scaled per corner
+# The rules give nominal wires. Capacitance is scaled by 1.12 for max RC and 0.88 for min RC, the spread that the
+# sign-off extraction applies to these rules, so that the flow and sign-off read the same loads.
+proc extract_corners {stem corners loaded} {
+  global kit
+  set rules [file dirname $kit]/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  array set scale {slow 1.12 typ 1.0 fast 0.88}
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $rules
+  write_spef $stem.spef
+  set handle [open $stem.spef]
+  set text [read $handle]
+  close $handle
+  foreach corner $corners {
+    set handle [open ${stem}_$corner.spef w]
+    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale($corner) PF"]
+    close $handle
+  }
+  foreach corner $loaded {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+  file delete $stem.spef
+}

@@ -1,0 +1,102 @@
+# Timing ECO on the routed database
+source [file dirname [file dirname [info script]]]/common/setup.tcl
+source $flow_dir/common/procs.tcl
+source $flow_dir/common/backend.tcl
+source $flow_dir/$::env(LEVEL)/backend.tcl
+
+# load the routed database
+load_stage $build_dir/route.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set reports $build_dir/reports
+file mkdir $reports
+lassign $detail_route_layers bottom_layer top_layer
+set block [ord::get_db_block]
+
+proc placement_record {} {
+  set record {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set record [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $record
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  # time the routed wires
+  extract_corners $build_dir/eco [list slow fast] [list slow fast]
+  report_stage eco_${round}_before
+  set setup [sta::worst_slack_scene slow max]
+  set hold [sta::worst_slack_scene fast min]
+  if {$setup >= 0 && $hold >= 0} {
+    puts "eco: round $round found no violation"
+    break
+  }
+
+  # repair against the extracted parasitics
+  remove_fillers
+  set before [placement_record]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization $repair_utilization
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+
+  # legalize with only new and resized cells free to move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # drop the wires of every net whose pins changed or moved
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: round $round rerouting [dict size $touched] nets"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+  # route the changed nets and repair antennas
+  set_thread_count $route_threads
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set repairs 0
+  while {[check_antennas -report_file $reports/eco_antenna.rpt] > 0 && $repairs < $antenna_rounds} {
+    incr repairs
+    repair_antennas $antenna_cell -iterations 3
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  set_thread_count 4
+  global_connect
+}
+
+# save before extraction, which drops the router's patches
+write_stage eco
+extract_corners $build_dir/eco [list slow fast] [list slow fast]
+report_stage eco

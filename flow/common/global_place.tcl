@@ -1,0 +1,14 @@
+# Global placement
+source [file dirname [file dirname [info script]]]/common/setup.tcl
+
+# load the floorplan and constraints
+read_db $build_dir/floorplan.odb
+read_timing_libraries
+restrict_cells
+set_parasitics_model
+read_constraints $::env(SDC_FILE)
+set_routing_layers -signal $signal_layers
+
+# spread cells with timing weights
+global_placement -timing_driven -density $place_density -skip_io
+write_stage place_global

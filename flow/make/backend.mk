@@ -1,0 +1,94 @@
+# Back end: clock tree, routing, layout and hand-off views
+
+PYTHON_EXE ?= python3
+SIGNOFF ?= signoff
+ECO ?= 0
+
+BACKEND_TCL := flow/common/backend.tcl flow/common/procs.tcl
+GDS_SCRIPTS := scripts/gds/stream.py
+VIEW_CORNERS := slow typ fast
+KLAYOUT_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+level_backend = $(SETUP_TCL) $(BACKEND_TCL) flow/$(1)/config.tcl flow/$(1)/backend.tcl flow/sdc/$($(1)_TOP).sdc \
+  $($(1)_BLOCK_VIEWS) $($(1)_BACKEND_VIEWS)
+routed_stage = $(if $(filter 1,$(ECO)),eco,route)
+sram_lefs = $(foreach macro,$($(1)_SRAMS) $($(1)_INNER_SRAMS),$(SRAM)/lef/$(macro).lef)
+sram_gds = $(foreach macro,$($(1)_SRAMS) $($(1)_INNER_SRAMS),$(SRAM)/gds/$(macro).gds)
+stream_step = $(PYTHON_EXE) scripts/gds/stream.py --def $(BUILD)/$(1)/final.def --top $($(1)_TOP) \
+  --lef $(CELL_LEFS) $(call sram_lefs,$(1)) $($(1)_BLOCK_VIEWS) \
+  --gds $(STDCELL)/gds/sg13g2_stdcell.gds $(call sram_gds,$(1)) --blocks $($(1)_BLOCK_GDS) \
+  --map $(KLAYOUT_MAP) --out $(BUILD)/$(1)/final.gds
+
+.PHONY: cts-beam groute-beam route-beam eco-beam finish-beam views-beam \
+        cts-top groute-top route-top eco-top finish-top views-top gds-all views-all signoff-beam signoff-top
+
+# clock tree, routing, ECO, finish and views of one level
+define backend_rules
+cts-$(1): place-$(1) $($(1)_BACKEND_DEPENDS)
+	@$(STAGE) --name cts-$(1) --stamp $(BUILD)/$(1)/cts.stamp --log $(BUILD)/$(1)/cts.log \
+	  --inputs $(BUILD)/$(1)/place.odb $$(call level_backend,$(1)) flow/common/cts.tcl \
+	  --outputs $(BUILD)/$(1)/cts.odb $(call level_env,$(1)) \
+	  --step "$(OPENROAD) flow/common/cts.tcl"
+
+groute-$(1): cts-$(1)
+	@$(STAGE) --name groute-$(1) --stamp $(BUILD)/$(1)/groute.stamp --log $(BUILD)/$(1)/groute.log \
+	  --inputs $(BUILD)/$(1)/cts.odb $$(call level_backend,$(1)) flow/common/route_global.tcl $($(1)_GROUTE_TCL) \
+	  --outputs $(BUILD)/$(1)/route_global.odb $(call level_env,$(1)) \
+	  --step "$(OPENROAD) flow/common/route_global.tcl"
+
+route-$(1): groute-$(1)
+	@$(STAGE) --name route-$(1) --stamp $(BUILD)/$(1)/route.stamp --log $(BUILD)/$(1)/route.log \
+	  --inputs $(BUILD)/$(1)/route_global.odb $$(call level_backend,$(1)) flow/common/route_detail.tcl $(RCX_RULES) \
+	  --outputs $(BUILD)/$(1)/route.odb $(call level_env,$(1)) \
+	  --step "$(OPENROAD) flow/common/route_detail.tcl"
+
+eco-$(1): route-$(1)
+	@$(STAGE) --name eco-$(1) --stamp $(BUILD)/$(1)/eco.stamp --log $(BUILD)/$(1)/eco.log \
+	  --inputs $(BUILD)/$(1)/route.odb $$(call level_backend,$(1)) flow/common/eco.tcl $(RCX_RULES) \
+	  --outputs $(BUILD)/$(1)/eco.odb $(call level_env,$(1)) \
+	  --step "$(OPENROAD) flow/common/eco.tcl"
+
+finish-$(1): $(routed_stage)-$(1) $($(1)_FINISH_DEPENDS)
+	@$(STAGE) --name finish-$(1) --stamp $(BUILD)/$(1)/finish.stamp --log $(BUILD)/$(1)/finish.log \
+	  --inputs $(BUILD)/$(1)/$(routed_stage).odb $$(call level_backend,$(1)) flow/common/finish.tcl $(GDS_SCRIPTS) \
+	    $(KLAYOUT_MAP) $($(1)_BLOCK_GDS) \
+	  --outputs $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds \
+	  $(call level_env,$(1)) --env ROUTED_ODB=$(BUILD)/$(1)/$(routed_stage).odb \
+	  --step "$(OPENROAD) flow/common/finish.tcl" \
+	  --step "$(call stream_step,$(1))"
+
+views-$(1): finish-$(1)
+	@$(STAGE) --name views-$(1) --stamp $(BUILD)/$(1)/views.stamp --log $(BUILD)/$(1)/views.log \
+	  --inputs $(BUILD)/$(1)/final.odb $$(call level_backend,$(1)) flow/common/views_parasitics.tcl \
+	    flow/common/views_model.tcl $(RCX_RULES) $($(1)_VIEW_TCL) \
+	  --outputs $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$($(1)_TOP)_$(corner).spef) $(BUILD)/$(1)/$($(1)_TOP).sdc \
+	    $($(1)_VIEW_OUTPUTS) $(call level_env,$(1)) \
+	  --step "$(OPENROAD) flow/common/views_parasitics.tcl" $($(1)_VIEW_STEPS)
+endef
+
+# partition: a timing model per corner, each in a session of its own, and the abstract of the routed block
+beam_VIEW_TCL := flow/beam/abstract_routed.tcl
+beam_VIEW_OUTPUTS := $(BUILD)/beam/mltc_beam.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/beam/mltc_beam_$(corner).lib)
+beam_VIEW_STEPS := $(foreach corner,$(VIEW_CORNERS),--step "VIEW_CORNER=$(corner) $(OPENROAD) flow/common/views_model.tcl") \
+  --step "$(OPENROAD) flow/beam/abstract_routed.tcl"
+
+# top: the partition's routed views and layout
+top_BACKEND_DEPENDS := views-beam
+top_BACKEND_VIEWS := $(BUILD)/beam/mltc_beam_slow.lib $(BUILD)/beam/mltc_beam_fast.lib
+top_GROUTE_TCL := flow/top/antenna_guard.tcl
+top_BLOCK_GDS := $(BUILD)/beam/final.gds
+
+$(eval $(call backend_rules,beam))
+$(eval $(call backend_rules,top))
+
+# layouts and views of both levels
+gds-all: finish-beam finish-top
+views-all: views-beam views-top
+
+# sign-off runs, each with its own output folder
+signoff-beam: finish-beam views-beam
+	$(SIGNOFF) run signoff/mltc_beam.toml --out $(BUILD)/signoff/mltc_beam
+
+signoff-top: finish-top views-top
+	$(SIGNOFF) run signoff/mltc_top.toml --out $(BUILD)/signoff/mltc_top

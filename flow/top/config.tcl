@@ -1,0 +1,52 @@
+# Top settings
+set design_top mltc_top
+set sram_macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set partition_master mltc_beam
+set block_lefs [list [file dirname $build_dir]/beam/mltc_beam.lef]
+set block_libs(slow) [list [file dirname $build_dir]/beam/mltc_beam_slow.lib]
+set block_libs(fast) [list [file dirname $build_dir]/beam/mltc_beam_fast.lib]
+
+# floorplan
+set die_aspect 1.5
+set keepout_fraction 0.2
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set channel_width 20.0
+set macro_halo 10.0
+set core_margin_rows 3
+set spine_order {u_weight_table u_merger}
+set spine_logic_band 60.0
+set target_utilization 0.50
+set buffer_allowance 0.10
+set edge_pin_layers {Metal3 Metal5}
+set south_pin_layers {Metal2 Metal4}
+set west_pins {bf_valid* bf_ready* bf_tag* bf_data*}
+set east_pins {sc_valid sc_ready sc_tag* sc_data*}
+set strip_pins {rst_n test_mode scan_en scan_in* scan_out* pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr apb_paddr* apb_pwdata* apb_prdata*}
+set channel_pins {clk}
+
+# routing and grid
+set signal_layers Metal2-TopMetal1
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set top_strap_width 4.0
+set top_strap_pitch 80.0
+set macro_strap_pitch 20.0
+
+# placement
+set place_density 0.55
+
+# scan
+set scan_chains {16:clk 17:clk 18:clk 19:pclk}
+set passthrough_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+set async_ports {rst_n presetn test_mode}
+
+# floorplan targets
+set utilization_limit 0.60
+set channel_limit 25.0
+set pin_sides {bf_* west sc_* east * south}
+set oriented_masters {mltc_beam}
+set signal_top_layer TopMetal1
+set supply_layers {Metal1 Metal5 TopMetal1 TopMetal2}
+# The partitions set the die, so the top's own logic only has to fit, not to fill the spine.
+set utilization_floor 0.0
