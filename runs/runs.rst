@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(setup) and the fast corner (hold), with ideal clocks before the clock tree.
+Overflow and DRC counts come from global and detailed routing, where a run
+reached them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 001
+     - both
+     - bd71f26
+     - synthesis, R from 12 to 16
+     -
+     -
+     -
+     -
+     -
+     - 308,506 (R = 14)
+   * - 002
+     - ``mltc_beam``
+     - 94fa613
+     - global placement
+     - -0.255
+     - -0.335
+     - -0.190
+     - not routed
+     - not routed
+     - 971,463 with macros
+   * - 003
+     - ``mltc_top``
+     - 94fa613
+     - global placement
+     - -3.994
+     - -1164.3
+     - -0.731
+     - not routed
+     - not routed
+     - 6,276,141 with blocks

@@ -1,0 +1,102 @@
+# BOTEIN-MLTC
+
+BOTEIN-MLTC is the multi-line-transmit compounding engine of a cardiac
+volumetric ultrasound receive ASIC. Four beams are fired at once, and each
+returns 16 receive lines of 256 complex samples. Successive firings step by
+half a beam, so for every position that two firings share the block rotates
+the stored line into phase with the new one and outputs their weighted sum.
+It is implemented on IHP SG13G2 at 115 MHz on the foundry's approved cell
+subset, as a partition `mltc_beam` (one beam, four two-port SRAMs) hardened
+once and placed four times, and a top `mltc_top` (framers, weight table,
+merger, APB) with three SRAMs.
+
+![Placed partition: line-memory macros north and south, logic band between, pins in the south gap](runs/mltc_beam_place.png)
+
+The picture is drawn by `scripts/picture/def_picture.py` from the placed partition of run 002.
+
+The design is **not signed off**. The figures below come from commit
+`94fa613` unless a row names another run. What is closed and what is open is
+listed under Status.
+
+## Targets and results
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition WNS -0.26 ns after global placement; top WNS -3.99 ns | runs 002, 003 |
+| throughput | a firing in about 4,100 cycles | 4,096 cycles at both levels | benches, `workload` |
+| latency, partition port to port | fixed, at most 42 cycles | 40 cycles for every sample | partition bench |
+| partition size | about 18,000 instances | 18,122 cells at R = 14 | run 001 |
+| top size | about 10,000 instances | 8,327 cells | run 001 |
+| rotator stages | 11 to 16 | 14 | run 001 |
+| partition utilization | 53% at the start | 52.7% planned, 50.8% placed; the sign-off tool's reading, with macros, is 69.2% | run 002 |
+| outline, partition | from the utilization | 1,474.56 x 963.90 um | run 002 |
+| outline, die | 1.5 times as wide as tall | 3,442.08 x 2,294.46 um, keep-out 459.36 um | run 003 |
+| channels between partitions | at most 25 um | 25 um | run 003 |
+| cells off the approved list | none at every level | none in both synthesized netlists and placed databases | `make check-cells` |
+| hold buffers | under 10% of cell area | not measured yet (no clock tree) | |
+| static IR drop | 3% in all, 2% partition, 1% top | not measured yet | |
+| line and branch coverage | 90% | partition 100% and 100%, top 99.5% and 98.6% | `make signoff-function` |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30 and 20 of 20, top 26 of 30 and 16 of 20 | `make signoff-function` |
+
+## Status
+
+Closed:
+- The specification, the interface and the review table, with every finding
+  of both design reviews covered by a named run.
+- RTL of both levels and the Python reference model. Both benches pass every
+  run on the RTL, with coverage and mutants above their bars.
+- The approved-list script and its check, the floorplans, power grids, scan
+  insertion and stitching, and global placement at both levels.
+- The project's own checks: the four-state reset check, the scan shift
+  simulation through every chain, the floorplan and scan targets, each shown
+  to fail on a bad input (`make test-negative`).
+
+Open:
+- The top's placed timing misses by 3.99 ns, mostly on the beamformer inputs,
+  which enter the framers without a register.
+- Clock trees, routing, GDS, the hand-off views and a whole `signoff run` at
+  either level.
+- Gate-level simulation, equivalence, crossings and every layout, deck and
+  timing check of the sign-off tool, which need the routed databases.
+
+## Tools
+
+The flow runs on the installed tools and the IHP SG13G2 kit at
+`$PDK_ROOT/ihp-sg13g2`, which is never copied into the repository:
+
+- OpenROAD with its Python (`openroad -python`) for floorplan, placement and
+  database scripts
+- Yosys with `read_slang` built in, for synthesis
+- Verilator and Icarus Verilog, for the benches and the own simulations
+- KLayout, for streaming and checking the GDS
+- Python 3 with pytest, for the reference model's tests
+- `signoff`, the project's sign-off command, configured in `signoff/`
+
+## Test command
+
+`make ci` is the test command, and `.ci/run` installs pytest and calls it.
+It runs the model tests, both benches with coverage and mutants through
+`signoff run --only lock,design,bench,coverage,mutants`, the partition's flow
+through global placement, the negative tests of the own checks, the
+approved-list and floorplan checks, the reset and scan simulations, and
+`signoff run --early` on the placed partition and on the top's synthesized
+netlist.
+
+## Layout of the repository
+
+| folder | content |
+| --- | --- |
+| `rtl/` | SystemVerilog: `beam/` the partition, `top/` the top, `common/` wrappers and the package |
+| `tb/` | the self-checking benches of both levels |
+| `model/` | the Python reference model |
+| `tests/` | model tests, case generator, cases (`tests/cases/`), own simulation benches |
+| `designs/` | the design files that the sign-off command reads |
+| `flow/` | Yosys and OpenROAD stage scripts, constraints by level (`flow/sdc/`) |
+| `scripts/` | Python on OpenDB and plain Python: cells, scan, floorplan checks, simulations |
+| `signoff/` | sign-off configurations and the locked limits |
+| `doc/` | specification, interface, verification plan, review table |
+| `runs/` | run table, run records and layout pictures |
+
+Run `make place-beam` or `make place-top` to build a level up to global
+placement. Every stage saves a database under `build/LEVEL/` and reruns only
+when the content of its inputs changes.
