@@ -101,12 +101,12 @@ Beamformer lane b carries bits [32b+31:32b] of ``bf_data`` and [6b+5:6b] of
      - out
      - 32
      - ``pclk``
-     - read data
+     - read data, from a register
    * - ``apb_pready``, ``apb_pslverr``
      - out
      - 1 each
      - ``pclk``
-     - APB3 completion and error
+     - APB3 completion and error, from registers
    * - ``test_mode``
      - in
      - 1
@@ -130,8 +130,11 @@ specified.
 Beamformer inputs
    ``bf_ready`` comes from a register and never depends on ``bf_valid`` in
    the same cycle. It is low while ``rst_n`` is asserted, while the lane's
-   framer pads, and while the lane's FIFO is full. During a resynchronization
-   it is high and the samples are discarded.
+   framer pads or holds samples back, and while the lane's FIFO holds more
+   than two samples. Every sample is registered at the pins before the
+   framer sees it, so the FIFO keeps room for the sample that can arrive in
+   the cycle after ``bf_ready`` falls. During a resynchronization
+   ``bf_ready`` is high and the samples are discarded.
 
 Scan-converter output
    While ``sc_valid`` is high and ``sc_ready`` low, ``sc_valid``, ``sc_data``
@@ -141,10 +144,11 @@ Scan-converter output
    beat of a firing only.
 
 APB
-   The slave follows APB3. An access to a register of the ``pclk`` domain
-   completes in its first access cycle. An access that reaches the ``clk``
-   domain holds ``apb_pready`` low until the crossing has completed it.
-   ``apb_pslverr`` is high only with ``apb_pready``.
+   The slave follows APB3. It decodes the address in the setup phase, so an
+   access to a register of the ``pclk`` domain completes in its first access
+   cycle. An access that reaches the ``clk`` domain holds ``apb_pready`` low
+   until the crossing has completed it. ``apb_pslverr`` is high only with
+   ``apb_pready``.
 
 Registers
 ---------

@@ -519,6 +519,19 @@ module mltc_top_tb;
       report_error($sformatf("%s at %h: expected %h, got %h", name, address, expected, data));
   endtask
 
+  // Check the first access after presetn, which may wait while the reset releases
+  task automatic apb_expect_released(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    logic error;
+    int waits;
+    bit aborted;
+    apb_access(1'b0, address, 32'hFFFF_FFFF, data, error, waits, aborted);
+    if (error || waits > 2)
+      report_error($sformatf("%s at %h: apb_pslverr %b after %0d wait cycles", name, address, error, waits));
+    if (data !== expected)
+      report_error($sformatf("%s at %h: expected %h, got %h", name, address, expected, data));
+  endtask
+
   // Wait for clk cycles
   task automatic clk_cycles(input int count);
     repeat (count) @(cycle_done);
@@ -783,7 +796,7 @@ module mltc_top_tb;
     #1ns presetn = 1'b1;
     apb_active = 1'b0;
     note($sformatf("presetn asserted alone at lane-0 sample %0d", lane_index[0]));
-    apb_expect_local(1'b0, ID_ADDRESS, IDENTIFICATION, "ID after presetn");
+    apb_expect_released(ID_ADDRESS, IDENTIFICATION, "ID after presetn");
 
     // Reset it again during a weight write
     while (lane_index[0] < write_at) @(cycle_done);

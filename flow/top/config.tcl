@@ -19,9 +19,10 @@ set target_utilization 0.50
 set buffer_allowance 0.10
 set edge_pin_layers {Metal3 Metal5}
 set south_pin_layers {Metal2 Metal4}
-set west_pins {bf_valid* bf_ready* bf_tag* bf_data*}
-set east_pins {sc_valid sc_ready sc_tag* sc_data*}
-set strip_pins {rst_n test_mode scan_en scan_in* scan_out* pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr apb_paddr* apb_pwdata* apb_prdata*}
+# The partitions' scan chains enter beside the spine of their own column, chains 0 to 3 and 8 to 11 from the west.
+set west_pins {bf_valid* bf_ready* bf_tag* bf_data* scan_*[[][0-3]? scan_*[[][89]? scan_*[[]1[01]?}
+set east_pins {sc_valid sc_ready sc_tag* sc_data* scan_*[[][4-7]? scan_*[[]1[2-5]?}
+set strip_pins {rst_n test_mode scan_en scan_*[[]1[6-9]? pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr apb_paddr* apb_pwdata* apb_prdata*}
 set channel_pins {clk}
 
 # routing and grid
@@ -44,7 +45,8 @@ set async_ports {rst_n presetn test_mode}
 # floorplan targets
 set utilization_limit 0.60
 set channel_limit 25.0
-set pin_sides {bf_* west sc_* east * south}
+# The settings reader skips values with brackets, so the chains are matched one by one, two digits first.
+set pin_sides {bf_* west sc_* east scan_*?10? west scan_*?11? west scan_*?12? east scan_*?13? east scan_*?14? east scan_*?15? east scan_*?16? south scan_*?17? south scan_*?18? south scan_*?19? south scan_*?0? west scan_*?1? west scan_*?2? west scan_*?3? west scan_*?8? west scan_*?9? west scan_*?4? east scan_*?5? east scan_*?6? east scan_*?7? east * south}
 set oriented_masters {mltc_beam}
 set signal_top_layer TopMetal1
 set supply_layers {Metal1 Metal5 TopMetal1 TopMetal2}

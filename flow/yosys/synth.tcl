@@ -6,6 +6,10 @@ set out $::env(OUT_DIR)
 set liberty $::env(LIB_SLOW)
 source $::env(CELLS_TCL)
 
+# The top keeps its units apart until every cell is mapped and named after its unit, so that placement can find
+# the units. Flattening first would also merge the equal registers that feed the four partitions into one.
+set keep_units [expr {$top eq "mltc_top"}]
+
 # read cells and macros as black boxes
 read_liberty -lib $liberty
 foreach macro_lib $::env(MACRO_LIBS) {
@@ -14,6 +18,9 @@ foreach macro_lib $::env(MACRO_LIBS) {
 
 # read the RTL
 set slang_options [list --top $top]
+if {$keep_units} {
+  lappend slang_options --keep-hierarchy
+}
 foreach name $::env(BLACKBOX_MODULES) {
   lappend slang_options --blackboxed-module $name
 }
@@ -24,22 +31,31 @@ hierarchy -check -top $top
 chformal -remove
 
 # elaborate and optimize
-synth -top $top -flatten -run begin:fine
+if {$keep_units} {
+  synth -top $top -run begin:fine
+} else {
+  synth -top $top -flatten -run begin:fine
+}
 opt -full -purge
 
 # infer clock gates
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size 4
 opt_clean
 
-# tie the inferred gates' test enable to scan_en
-tee -q -o $out/clock_gates.txt select -list t:sg13g2_slgcp_1
-set handle [open $out/clock_gates.txt]
-set gate_names [split [string trim [read $handle]] "\n"]
-close $handle
-foreach gate $gate_names {
-  set gate [lindex [split $gate /] end]
-  if {![string match {*clockgate*} $gate]} continue
-  connect -port $gate SCE scan_en
+# tie the inferred gates' test enable to scan_en, which only the top module has
+proc connect_test_enables {out} {
+  tee -q -o $out/clock_gates.txt select -list t:sg13g2_slgcp_1
+  set handle [open $out/clock_gates.txt]
+  set gate_names [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach gate $gate_names {
+    set gate [lindex [split $gate /] end]
+    if {![string match {*clockgate*} $gate]} continue
+    connect -port $gate SCE scan_en
+  }
+}
+if {!$keep_units} {
+  connect_test_enables $out
 }
 
 # map generic logic
@@ -75,6 +91,17 @@ foreach name $::env(BLACKBOX_MODULES) {
   }
 }
 
+# name the cells inside each unit, then flatten, which puts the unit's path in front of every name
+if {$keep_units} {
+  splitnets
+  yosys rename -wire -suffix _reg t:sg13g2_*dfrbp* t:sg13g2_*dfbbp*
+  yosys rename -enumerate -pattern clockgate_% t:sg13g2_slgcp_1
+  yosys rename -enumerate -pattern _%_ t:*
+  flatten
+  opt_clean -purge
+  connect_test_enables $out
+}
+
 # tie constants and split buses
 setundef -zero
 splitnets
@@ -83,7 +110,9 @@ insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
 
 # name cells after the registers they drive
-yosys rename -wire -suffix _reg t:sg13g2_*dfrbp* t:sg13g2_*dfbbp*
+if {!$keep_units} {
+  yosys rename -wire -suffix _reg t:sg13g2_*dfrbp* t:sg13g2_*dfbbp*
+}
 
 # count and write
 tee -q -o $out/synth_stat.txt stat -liberty $liberty

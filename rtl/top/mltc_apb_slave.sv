@@ -20,15 +20,16 @@ module mltc_apb_slave (
   input  logic [31:0] read_data
 );
 
-  logic        access;
-  logic        remote;
-  logic        acknowledge_synced;
+  logic        waiting;
   logic        busy;
-  logic        done;
+  logic        remote;
+  logic        begin_transfer;
+  logic        complete;
   logic        start;
   logic        finish;
+  logic        abort;
+  logic        acknowledge_synced;
   logic [31:0] local_data;
-  logic [31:0] remote_data;
 
   bit_sync u_acknowledge_sync (
     .clk      (pclk),
@@ -36,8 +37,7 @@ module mltc_apb_slave (
     .data_out (acknowledge_synced)
   );
 
-  // Decode the address
-  assign access = apb_psel && apb_penable;
+  // Decode the address as soon as the transfer is selected
   assign remote = apb_paddr[11:10] == 2'b01 || apb_paddr[11:4] == 8'h01 || apb_paddr[11:4] == 8'h02;
 
   always_comb begin
@@ -49,27 +49,41 @@ module mltc_apb_slave (
     end
   end
 
-  // Start only once the previous handshake is back to idle, also after presetn
-  assign start = access && remote && clk_alive && !busy && !done && !request && !acknowledge_synced;
-  assign finish = busy && acknowledge_synced;
+  // Normally the setup phase begins the transfer. After presetn it can be the access phase.
+  assign begin_transfer = apb_psel && !apb_pready && !waiting;
+  assign complete = apb_psel && apb_penable && apb_pready;
 
-  // Track the access
+  // Start only once the previous handshake is back to idle, also after presetn
+  assign start = ((begin_transfer && remote) || waiting) && clk_alive && !busy && !request && !acknowledge_synced;
+  assign finish = busy && acknowledge_synced;
+  assign abort = ((begin_transfer && remote) || waiting) && !clk_alive;
+
+  // Track the transfer and drive the response from flops
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
+      waiting <= 1'b0;
       busy <= 1'b0;
-      done <= 1'b0;
-    end else if (!clk_alive) begin
-      busy <= 1'b0;
-      done <= 1'b0;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+    end else if (complete) begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
     end else begin
-      if (start) begin
+      if (begin_transfer) begin
+        waiting <= remote;
+        apb_pready <= !remote;
+      end
+      if (abort) begin
+        waiting <= 1'b0;
+        busy <= 1'b0;
+        apb_pready <= 1'b1;
+        apb_pslverr <= 1'b1;
+      end else if (start) begin
         busy <= 1'b1;
       end else if (finish) begin
+        waiting <= 1'b0;
         busy <= 1'b0;
-        done <= 1'b1;
-      end
-      if (done && access) begin
-        done <= 1'b0;
+        apb_pready <= 1'b1;
       end
     end
   end
@@ -94,16 +108,13 @@ module mltc_apb_slave (
     end
   end
 
-  // Capture the read data
+  // Register the read data, from the decode or from the crossing
   always_ff @(posedge pclk) begin
-    if (finish) begin
-      remote_data <= read_data;
+    if (begin_transfer && !remote) begin
+      apb_prdata <= local_data;
+    end else if (finish) begin
+      apb_prdata <= read_data;
     end
   end
-
-  // Complete the transfer
-  assign apb_pready = presetn && access && (!remote || !clk_alive || done);
-  assign apb_pslverr = presetn && access && remote && !clk_alive;
-  assign apb_prdata = remote ? remote_data : local_data;
 
 endmodule

@@ -8,8 +8,9 @@ module mltc_framer (
   input  logic [31:0] bf_data,
   input  logic [5:0]  bf_tag,
   output logic        bf_ready,
+  output logic        pin_valid,
   input  logic        fifo_room,
-  input  logic        fifo_room_next,
+  input  logic        fifo_spare_next,
   output logic        push,
   output logic [31:0] push_data,
   output logic [5:0]  push_tag,
@@ -35,14 +36,22 @@ module mltc_framer (
   logic        padding_next;
   logic        pad_whole;
   logic        pad_whole_next;
-  logic        held;
-  logic        held_next;
-  logic [31:0] hold_data;
-  logic [5:0]  hold_tag;
+  logic [31:0] pin_data;
+  logic [5:0]  pin_tag;
+  logic        offered;
   logic [1:0]  errors;
   logic        closing;
 
-  logic        accept;
+  logic [1:0]  queued;
+  logic [1:0]  queued_next;
+  logic [37:0] queue [2];
+  logic        write_slot;
+  logic        read_slot;
+  logic        arrival;
+  logic        hold;
+  logic        shift;
+  logic        append;
+
   logic        replay;
   logic        candidate;
   logic [31:0] candidate_data;
@@ -53,12 +62,20 @@ module mltc_framer (
   logic        missing_lines;
   logic        last_sample;
 
-  // Pick the candidate sample
-  assign accept = bf_valid && bf_ready;
-  assign replay = held && !padding && fifo_room;
-  assign candidate = accept || replay;
-  assign candidate_data = held ? hold_data : bf_data;
-  assign candidate_tag = held ? hold_tag : bf_tag;
+  // Register the lane at the pins. No reset is needed, since offered qualifies every sample.
+  always_ff @(posedge clk) begin
+    pin_valid <= bf_valid;
+    pin_data <= bf_data;
+    pin_tag <= bf_tag;
+  end
+
+  // Take the registered sample only if bf_ready was high when it was on the pins
+  assign arrival = pin_valid && offered;
+
+  // Pick the candidate, queued samples first
+  assign replay = queued != 2'd0 && !padding && fifo_room;
+  assign candidate = replay || (queued == 2'd0 && !padding && arrival);
+  assign {candidate_tag, candidate_data} = queued != 2'd0 ? queue[read_slot] : {pin_tag, pin_data};
   assign candidate_start = candidate_tag[5] || candidate_tag[4];
 
   // Locate it in the firing
@@ -75,7 +92,7 @@ module mltc_framer (
     overlong_next = overlong;
     padding_next = padding;
     pad_whole_next = pad_whole;
-    held_next = held && !replay;
+    hold = 1'b0;
     push = 1'b0;
     push_data = candidate_data;
     push_tag = {candidate_tag[5], candidate_start, candidate_tag[3:0]};
@@ -86,7 +103,6 @@ module mltc_framer (
       mode_next = WAIT_START;
       position_next = 12'd0;
       padding_next = 1'b0;
-      held_next = 1'b0;
     end else if (padding) begin
       // Pad with zeros and the line's tag
       if (fifo_room) begin
@@ -107,13 +123,13 @@ module mltc_framer (
         FIRING_OPEN: begin
           if (candidate_start) begin
             // Hold the early start and complete the firing first
-            held_next = 1'b1;
+            hold = 1'b1;
             padding_next = 1'b1;
             pad_whole_next = 1'b1;
             errors = {1'b0, line_open} + {1'b0, missing_lines};
           end else if (!same_line && line_open) begin
             // Hold the next line's sample and complete the short line
-            held_next = 1'b1;
+            hold = 1'b1;
             padding_next = 1'b1;
             pad_whole_next = 1'b0;
             errors = 2'd1;
@@ -152,6 +168,21 @@ module mltc_framer (
     end
   end
 
+  // Queue a held sample and any sample that arrives behind it
+  assign shift = replay && !hold && !discard;
+  assign append = arrival && !discard && (queued != 2'd0 || padding || hold);
+
+  always_comb begin
+    queued_next = queued;
+    if (discard) begin
+      queued_next = 2'd0;
+    end else if (shift && !append) begin
+      queued_next = queued - 2'd1;
+    end else if (append && !shift) begin
+      queued_next = queued + 2'd1;
+    end
+  end
+
   // Update the state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,7 +192,10 @@ module mltc_framer (
       overlong <= 1'b0;
       padding <= 1'b0;
       pad_whole <= 1'b0;
-      held <= 1'b0;
+      queued <= 2'd0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      offered <= 1'b0;
       bf_ready <= 1'b0;
       error_count <= 2'd0;
       firing_done <= 1'b0;
@@ -172,19 +206,27 @@ module mltc_framer (
       overlong <= overlong_next;
       padding <= padding_next;
       pad_whole <= pad_whole_next;
-      held <= held_next;
-      bf_ready <= fifo_room_next && !held_next && !padding_next;
+      queued <= queued_next;
+      write_slot <= !discard && (write_slot ^ append);
+      read_slot <= !discard && (read_slot ^ shift);
+      offered <= bf_ready;
+      // Leave room in the FIFO for the sample that may sit in the pin register when bf_ready falls
+      bf_ready <= fifo_spare_next && queued_next == 2'd0 && !padding_next;
       error_count <= errors;
       firing_done <= closing;
     end
   end
 
-  // Keep the last accepted sample for a replay
+  // Write every arrival into the free slot, so that the enable waits for no decision. Only append keeps it.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      hold_data <= bf_data;
-      hold_tag <= bf_tag;
+    if (arrival) begin
+      queue[write_slot] <= {pin_tag, pin_data};
     end
+  end
+
+  // Check that the queue never overflows
+  always_ff @(posedge clk) begin
+    assert (!(arrival && queued == 2'd2));
   end
 
 endmodule

@@ -3,7 +3,7 @@
 module mltc_join (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic [3:0]   bf_valid,
+  input  logic [3:0]   pin_valid,
   input  logic [3:0]   head_valid,
   input  logic [127:0] head_data,
   input  logic [23:0]  head_tag,
@@ -60,7 +60,7 @@ module mltc_join (
       resync <= 1'b1;
       idle_cycles <= 6'd0;
     end else if (resync) begin
-      if (bf_valid != 4'd0) begin
+      if (pin_valid != 4'd0) begin
         idle_cycles <= 6'd0;
       end else if (idle_cycles == 6'(mltc_pkg::RESYNC_IDLE_CYCLES - 1)) begin
         resync <= 1'b0;

@@ -1,7 +1,8 @@
 // Lane FIFO
 
 module mltc_lane_fifo #(
-  parameter int WIDTH = 38
+  parameter int WIDTH = 38,
+  parameter int DEPTH = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,57 +13,60 @@ module mltc_lane_fifo #(
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
   output logic             room,
-  output logic             room_next
+  output logic             spare_next
 );
 
-  logic [WIDTH-1:0] entries [4];
-  logic [1:0]       write_index;
-  logic [1:0]       read_index;
-  logic [2:0]       count;
-  logic [2:0]       count_next;
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0]      entries [DEPTH];
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
 
   // Count the entries
   always_comb begin
     count_next = count;
     if (flush) begin
-      count_next = 3'd0;
+      count_next = '0;
     end else if (push && !pop) begin
-      count_next = count + 3'd1;
+      count_next = count + 1'b1;
     end else if (pop && !push) begin
-      count_next = count - 3'd1;
+      count_next = count - 1'b1;
     end
   end
 
-  assign head_valid = count != 3'd0;
+  assign head_valid = count != '0;
   assign head_data = entries[read_index];
-  assign room = count != 3'd4;
-  assign room_next = count_next != 3'd4;
+  assign room = count != COUNT_BITS'(DEPTH);
+  assign spare_next = count_next <= COUNT_BITS'(DEPTH - 2);
 
   // Advance the pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_index <= 2'd0;
-      read_index <= 2'd0;
-      count <= 3'd0;
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
     end else begin
       count <= count_next;
       if (flush) begin
-        write_index <= 2'd0;
-        read_index <= 2'd0;
+        write_index <= '0;
+        read_index <= '0;
       end else begin
         if (push) begin
-          write_index <= write_index + 2'd1;
+          write_index <= write_index + 1'b1;
         end
         if (pop) begin
-          read_index <= read_index + 2'd1;
+          read_index <= read_index + 1'b1;
         end
       end
     end
   end
 
-  // Write the entry
+  // Write the free entry whenever there is one, so that the enable waits for no push decision
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (room) begin
       entries[write_index] <= push_data;
     end
   end

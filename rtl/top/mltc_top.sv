@@ -31,11 +31,12 @@ module mltc_top (
   logic         pclk_reset_n;
   logic         clk_alive;
 
+  logic [3:0]   pin_valid;
   logic [3:0]   fifo_push;
   logic [127:0] fifo_push_data;
   logic [23:0]  fifo_push_tag;
   logic [3:0]   fifo_room;
-  logic [3:0]   fifo_room_next;
+  logic [3:0]   fifo_spare_next;
   logic [3:0]   head_valid;
   logic [127:0] head_data;
   logic [23:0]  head_tag;
@@ -115,27 +116,29 @@ module mltc_top (
     .reset_out_n (clk_alive)
   );
 
-  // Frame and buffer each lane
+  // Register, frame and buffer each lane
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     mltc_framer u_framer (
-      .clk            (clk),
-      .rst_n          (clk_reset_n),
-      .discard        (discard),
-      .bf_valid       (bf_valid[lane]),
-      .bf_data        (bf_data[32 * lane +: 32]),
-      .bf_tag         (bf_tag[6 * lane +: 6]),
-      .bf_ready       (bf_ready[lane]),
-      .fifo_room      (fifo_room[lane]),
-      .fifo_room_next (fifo_room_next[lane]),
-      .push           (fifo_push[lane]),
-      .push_data      (fifo_push_data[32 * lane +: 32]),
-      .push_tag       (fifo_push_tag[6 * lane +: 6]),
-      .error_count    (framer_errors[2 * lane +: 2]),
-      .firing_done    (firing_done[lane])
+      .clk             (clk),
+      .rst_n           (clk_reset_n),
+      .discard         (discard),
+      .bf_valid        (bf_valid[lane]),
+      .bf_data         (bf_data[32 * lane +: 32]),
+      .bf_tag          (bf_tag[6 * lane +: 6]),
+      .bf_ready        (bf_ready[lane]),
+      .pin_valid       (pin_valid[lane]),
+      .fifo_room       (fifo_room[lane]),
+      .fifo_spare_next (fifo_spare_next[lane]),
+      .push            (fifo_push[lane]),
+      .push_data       (fifo_push_data[32 * lane +: 32]),
+      .push_tag        (fifo_push_tag[6 * lane +: 6]),
+      .error_count     (framer_errors[2 * lane +: 2]),
+      .firing_done     (firing_done[lane])
     );
 
     mltc_lane_fifo #(
-      .WIDTH (38)
+      .WIDTH (38),
+      .DEPTH (4)
     ) u_fifo (
       .clk        (clk),
       .rst_n      (clk_reset_n),
@@ -146,7 +149,7 @@ module mltc_top (
       .head_valid (head_valid[lane]),
       .head_data  ({head_tag[6 * lane +: 6], head_data[32 * lane +: 32]}),
       .room       (fifo_room[lane]),
-      .room_next  (fifo_room_next[lane])
+      .spare_next (fifo_spare_next[lane])
     );
   end
 
@@ -154,7 +157,7 @@ module mltc_top (
   mltc_join u_join (
     .clk           (clk),
     .rst_n         (clk_reset_n),
-    .bf_valid      (bf_valid),
+    .pin_valid     (pin_valid),
     .head_valid    (head_valid),
     .head_data     (head_data),
     .head_tag      (head_tag),
