@@ -49,3 +49,13 @@ reached them.
      - not routed
      - not routed
      - 6,276,141 with blocks
+   * - 004
+     - ``mltc_top``
+     - f80051a
+     - global placement
+     - -0.243
+     - -0.243
+     - -0.688
+     - not routed
+     - not routed
+     - 6,296,592 with blocks
