@@ -8,6 +8,7 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 
 # repair
+set placement_options {}
 set setup_margin 0.05
 set hold_margin 0.03
 set repair_utilization 90

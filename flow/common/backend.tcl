@@ -11,12 +11,85 @@ proc load_stage {odb} {
   set_propagated_clock [all_clocks]
 }
 
+# give every group of up to fanout loads of a tie net a tie cell of its own
+proc split_tie_nets {fanout} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+
+    # order the loads by row, then along it
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $y $x $iterm]
+      }
+    }
+    if {[llength $loads] <= $fanout} continue
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+
+    # keep the first group on the old cell and move each other group to a new one
+    for {set first $fanout} {$first < [llength $loads]} {incr first $fanout} {
+      set group [lrange $loads $first [expr {$first + $fanout - 1}]]
+      set name [$net getName]_split$split
+      set tie [odb::dbInst_create $block $master $name]
+      set tie_net [odb::dbNet_create $block $name]
+      [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $tie_net
+      }
+      lassign [lindex $group 0] y x
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      incr split
+    }
+  }
+  puts "ties: $split tie cells added"
+}
+
 proc instance_names {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
     lappend names [$inst getName]
   }
   return $names
+}
+
+# setup repair without the rebuffer strings it leaves
+# Setup repair can string dozens of rebuffer cells on one net. Remove them and size again without new buffers.
+# remove_buffers with no names would strip every buffer, the clock tree too, so it runs only on a found list. With
+# global routes present it crashes (in grt::GlobalRouter::removeNet), so the strings stay after global routing.
+proc repair_setup {parasitics} {
+  global setup_margin repair_utilization
+  set existing {}
+  foreach name [instance_names] {
+    if {[string match rebuffer* $name]} {
+      dict set existing $name 1
+    }
+  }
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+  if {$parasitics ne "-placement"} {
+    return
+  }
+  set rebuffers {}
+  foreach name [instance_names] {
+    if {[string match rebuffer* $name] && ![dict exists $existing $name]} {
+      lappend rebuffers $name
+    }
+  }
+  if {[llength $rebuffers]} {
+    puts "repair: removing [llength $rebuffers] rebuffer cells"
+    remove_buffers {*}$rebuffers
+    estimate_parasitics $parasitics
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization -skip_buffering
+  }
 }
 
 # standard-cell area without fill, and the area of the named instances

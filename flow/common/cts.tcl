@@ -12,12 +12,22 @@ set_parasitics_model
 read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# split the tie nets
+# Synthesis leaves one tie cell per constant, so every flop without a reset shares one tiehi. Split the nets to the
+# fanout limit before the tree, which keeps the tie nets short and their antenna checks quick.
+split_tie_nets 8
+global_connect
+detailed_placement {*}$placement_options
+estimate_parasitics -placement
+
 # build the tree from the clock pin
 # Liberty allows a fanout of 8 on every net, the tree included, so leaves are clustered by 8 and the trunk is buffered
-# every cts_buffer_distance um. Non-default rules are left off because repair_timing stops on them (ODB-0445).
+# every cts_buffer_distance um. Non-default rules are left off because repair_timing stops on them (ODB-0445), and
+# dummy loads are left off because the tree builder finds no layout for its dummy inverter (CTS-0118).
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -macro_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance -apply_ndr none
+  -macro_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance -balance_levels \
+  -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
 # port budgets against the built tree
@@ -28,15 +38,15 @@ set_propagated_clock [all_clocks]
 # legalize the tree
 estimate_parasitics -placement
 repair_clock_nets
-detailed_placement
+detailed_placement {*}$placement_options
 estimate_parasitics -placement
 report_clock_skew -setup -digits 3
 report_stage cts_tree
 
 # repair slews and setup
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization $repair_utilization
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
-detailed_placement
+repair_setup -placement
+detailed_placement {*}$placement_options
 estimate_parasitics -placement
 
 # repair hold with buffers
@@ -50,7 +60,7 @@ foreach name [instance_names] {
     lappend hold_buffers $name
   }
 }
-detailed_placement
+detailed_placement {*}$placement_options
 check_placement -verbose
 estimate_parasitics -placement
 

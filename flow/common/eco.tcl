@@ -39,7 +39,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [placement_record]
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10 -max_utilization $repair_utilization
-  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization -skip_buffering
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 
   # legalize with only new and resized cells free to move
@@ -52,7 +52,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  detailed_placement {*}$placement_options
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -25,16 +25,13 @@ report_stage route_global
 
 # repair with routed parasitics
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization $repair_utilization
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+repair_setup -global_routing
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+detailed_placement {*}$placement_options
 check_placement -verbose
+
+# Route again from scratch, which takes seconds here, where the incremental mode took many minutes after a repair.
+global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion_repair.rpt -verbose
 
 # protect gates from long wires
 repair_antennas $antenna_cell -iterations 3

@@ -5,9 +5,10 @@ SIGNOFF ?= signoff
 ECO ?= 0
 
 BACKEND_TCL := flow/common/backend.tcl flow/common/procs.tcl
-GDS_SCRIPTS := scripts/gds/stream.py
+GDS_SCRIPTS := scripts/gds/stream.py scripts/gds/picture.py
 VIEW_CORNERS := slow typ fast
 KLAYOUT_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+KLAYOUT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 level_backend = $(SETUP_TCL) $(BACKEND_TCL) flow/$(1)/config.tcl flow/$(1)/backend.tcl flow/sdc/$($(1)_TOP).sdc \
@@ -54,9 +55,11 @@ finish-$(1): $(routed_stage)-$(1) $($(1)_FINISH_DEPENDS)
 	  --inputs $(BUILD)/$(1)/$(routed_stage).odb $$(call level_backend,$(1)) flow/common/finish.tcl $(GDS_SCRIPTS) \
 	    $(KLAYOUT_MAP) $($(1)_BLOCK_GDS) \
 	  --outputs $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds \
+	    $(BUILD)/$(1)/final.png \
 	  $(call level_env,$(1)) --env ROUTED_ODB=$(BUILD)/$(1)/$(routed_stage).odb \
 	  --step "$(OPENROAD) flow/common/finish.tcl" \
-	  --step "$(call stream_step,$(1))"
+	  --step "$(call stream_step,$(1))" \
+	  --step "$(PYTHON_EXE) scripts/gds/picture.py $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png --layers $(KLAYOUT_LAYERS)"
 
 views-$(1): finish-$(1)
 	@$(STAGE) --name views-$(1) --stamp $(BUILD)/$(1)/views.stamp --log $(BUILD)/$(1)/views.log \

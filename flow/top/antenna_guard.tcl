@@ -51,5 +51,5 @@ puts "antenna_guard: $guard_count diodes beside the partitions"
 
 # legalize and connect the new cells
 global_connect
-detailed_placement
+detailed_placement {*}$placement_options
 check_placement -verbose

@@ -10,6 +10,9 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 
 # repair
+# Tree and repair buffers that land over a partition lie far from the nearest row, beyond the default reach of
+# detailed placement.
+set placement_options {-max_displacement {1500 600}}
 set setup_margin 0.05
 set hold_margin 0.03
 set repair_utilization 90

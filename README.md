@@ -54,7 +54,7 @@ Closed:
 Open:
 - Placed timing misses by 0.26 ns in the partition (the weighting stage's
   first multiply) and by 0.24 ns at the top (one path from the lane FIFOs
-  through the join back to ``bf_ready``).
+  through the join back to `bf_ready`).
 - Clock trees, routing, GDS, the hand-off views and a whole `signoff run` at
   either level.
 - Gate-level simulation, equivalence, crossings and every layout, deck and
