@@ -363,3 +363,54 @@ Top
 
 IR drop
    The 3% static drop limit is shared: 2% in the partition and 1% at the top.
+
+Sizes and budgets
+-----------------
+
+The partition's core is derived from its synthesized cell area. At R = 14
+the cells take 308,325 um2, and the scan flops add 45,578 um2 over the plain
+flops they replace. With an allowance of 8% for buffers the placed cells
+need 382,215 um2, which at 53% is 721,160 um2 of free core. The four macros
+of 685.49 x 219.77 um take 676,620 um2 with their 20 um halos. The core is
+as wide as two macros and the pin gap: 115 pins at a 0.48 um pitch on
+alternating layers take 55.2 um, and the halos on both sides bring the gap
+to 95.52 um. The core is then 1,466.88 x 956.34 um, and the partition with
+its margin is 1,474.56 x 963.90 um.
+
+The die holds two rows of partitions with the spine between them. Its width
+is two partitions, a channel and an east strip as wide as the keep-out, a
+fifth of the height, and the width is 1.5 times the height. This gives
+3,442.08 x 2,294.46 um, a keep-out of 459.36 um and a spine 343.98 um tall,
+which holds the merger's macros (191.34 um tall) with their halos above a
+band of logic. The channels between the partitions of a row are 20 um wide.
+They carry only the clock trunk and supply straps, since every partition pin
+faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - value
+     - derivation
+   * - ``clk`` setup
+     - 8.695 ns less 0.26 ns uncertainty and 5% derate
+     - about 7.7 ns of logic and wire a stage at the slow corner
+   * - SRAM read data
+     - 6.6 ns after the clock at the slow corner
+     - leaves about 1.5 ns, so only a flop may follow it
+   * - partition inputs and outputs
+     - 60% of the period outside, 40% inside
+     - the top drives and captures every partition pin from a register in
+       the spine, and the route from the spine takes the larger share
+   * - top ports
+     - ``bf_`` 3.9 ns in, ``sc_`` 3.5 ns each way, ``apb_`` 11 ns each way
+     - from the mean clock arrival, as the specification states
+   * - crossings and asynchronous inputs
+     - at most one ``clk`` period
+     - bounded by ``set_max_delay`` with no hold check
+   * - static IR drop
+     - 2% in the partition, 1% at the top
+     - the two levels' drops add up to the 3% limit
+   * - hold buffers
+     - under 10% of cell area
+     - fixed with buffers only, since the delay cells are not approved

@@ -31,7 +31,7 @@ listed under Status.
 | partition utilization | 53% at the start | 52.7% planned, 50.8% placed; the sign-off tool's reading, with macros, is 69.2% | run 002 |
 | outline, partition | from the utilization | 1,474.56 x 963.90 um | run 002 |
 | outline, die | 1.5 times as wide as tall | 3,442.08 x 2,294.46 um, keep-out 459.36 um | run 003 |
-| channels between partitions | at most 25 um | 25 um | run 003 |
+| channels between partitions | at most 25 um | 20 um | run 003 |
 | cells off the approved list | none at every level | none in both synthesized netlists and placed databases | `make check-cells` |
 | hold buffers | under 10% of cell area | not measured yet (no clock tree) | |
 | static IR drop | 3% in all, 2% partition, 1% top | not measured yet | |
