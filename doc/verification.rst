@@ -169,7 +169,7 @@ beats do not depend on when a write lands.
 Surviving mutants
 -----------------
 
-The partition's benches catch 29 of 30 mutants over all modules and 20 of
+The partition's benches catch 28 of 30 mutants over all modules and 19 of
 20 in control logic with the sign-off tool's default draw. The mutants below
 survive the default draw or a second draw (``--seed 2``) and have no test,
 for the reason given.
@@ -196,6 +196,15 @@ for the reason given.
      - read enable stuck at 1
      - The extra reads matter only without a partner, where the stored
        sample is masked to zero.
+   * - ``mltc_beam_sequencer``, port A
+     - read enable stuck at the accept signal
+     - The extra reads change the phase only of firings with no partner,
+       whose stored sample is masked to zero.
+   * - ``mltc_beam_sequencer``, stored-lines flag
+     - accept stuck at 1 in the flag's update
+     - Not caught yet. A firing cut exactly after line index 7, with a bubble
+       after its last sample and then a firing start, would show it: the
+       next firing must keep its partner. The benches have no such case.
    * - ``mltc_beam``, zone start
      - valid of stage 15 stuck at 1
      - Shows only for a compound zone cut to about nine samples by an early

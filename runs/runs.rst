@@ -59,3 +59,13 @@ reached them.
      - not routed
      - not routed
      - 6,296,592 with blocks
+   * - 005
+     - ``mltc_beam``
+     - see record
+     - global placement
+     - +0.055
+     - 0
+     - -0.40
+     - not routed
+     - not routed
+     - 20,168 instances

@@ -41,6 +41,10 @@ module mltc_beam_sequencer (
   logic [7:0] next_sample;
   logic [3:0] next_line;
   logic       next_partner;
+  logic [7:0] count_sample;
+  logic [3:0] count_line;
+  logic       read_count;
+  logic       read_start;
 
   logic [7:0] sample_b;
   logic [3:0] line_b;
@@ -58,15 +62,21 @@ module mltc_beam_sequencer (
   assign accept = in_valid && in_ready;
 
   // Position of the arriving sample
+  // The counted position is formed from the registers alone, and the input
+  // flags only choose between it and line 0, sample 0. This keeps the input
+  // pins a few gates from the port A pins and the stored-lines flag.
+  assign count_sample = sample + 8'd1;
+  assign count_line = line + {3'd0, &sample};
+  assign firing_start = in_flags[1] || in_flags[0];
+
   always_comb begin
-    firing_start = in_flags[1] || in_flags[0];
     if (firing_start) begin
       next_sample = 8'd0;
       next_line = 4'd0;
-      next_partner = stored_lines && !in_flags[1];
+      next_partner = read_start;
     end else begin
-      next_sample = sample + 8'd1;
-      next_line = line + {3'd0, &sample};
+      next_sample = count_sample;
+      next_line = count_line;
       next_partner = partner;
     end
   end
@@ -87,18 +97,22 @@ module mltc_beam_sequencer (
   end
 
   // Stored-lines flag
+  // A firing start lands on line 0, so only a counted position can reach the
+  // first sample of line 8 or the last sample of line 15.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       stored_lines <= 1'b0;
-    else if (accept && next_line == 4'd8 && next_sample == 8'd0)
+    else if (accept && !firing_start && line == 4'd7 && sample == 8'hff)
       stored_lines <= 1'b0;
-    else if (accept && next_line == 4'd15 && next_sample == 8'hff)
+    else if (accept && !firing_start && line == 4'd15 && sample == 8'hfe)
       stored_lines <= 1'b1;
   end
 
   // Read the partner only where one exists
-  assign read_a = accept && !next_line[3] && next_partner;
-  assign macro_a = next_line[2:1];
+  assign read_count = !count_line[3] && partner;
+  assign read_start = stored_lines && !in_flags[1];
+  assign read_a = accept && (firing_start ? read_start : read_count);
+  assign macro_a = firing_start ? 2'd0 : count_line[2:1];
   assign address_a = {next_line[0], next_sample};
 
   assign compound = !line[3];

@@ -11,25 +11,28 @@ module mltc_beam_vectoring (
 );
 
   localparam int ITERATIONS = mltc_pkg::VECTOR_ITERATIONS;
+  localparam logic [ITERATIONS-1:0] FIRST_STEP = 1;
 
-  logic               busy;
-  logic [3:0]         iteration;
-  logic               zero;
-  logic signed [23:0] wide_re;
-  logic signed [23:0] wide_im;
-  logic signed [23:0] start_x;
-  logic signed [23:0] start_y;
-  logic signed [15:0] start_z;
-  logic signed [23:0] x;
-  logic signed [23:0] y;
-  logic signed [15:0] z;
-  logic signed [23:0] shifted_x;
-  logic signed [23:0] shifted_y;
-  logic signed [15:0] angle;
-  logic signed [23:0] next_x;
-  logic signed [23:0] next_y;
-  logic signed [15:0] next_z;
-  logic               vector_clk;
+  logic                  busy;
+  logic [ITERATIONS-1:0] step;
+  logic [ITERATIONS-1:0] step_low;
+  logic                  zero;
+  logic signed [23:0]    wide_re;
+  logic signed [23:0]    wide_im;
+  logic signed [23:0]    start_x;
+  logic signed [23:0]    start_y;
+  logic signed [15:0]    start_z;
+  logic signed [23:0]    x;
+  logic signed [23:0]    y;
+  logic signed [15:0]    z;
+  logic                  y_positive;
+  logic signed [23:0]    shifted_x;
+  logic signed [23:0]    shifted_y;
+  logic signed [15:0]    angle;
+  logic signed [23:0]    next_x;
+  logic signed [23:0]    next_y;
+  logic signed [15:0]    next_z;
+  logic                  vector_clk;
 
   // Fold into the right half-plane
   always_comb begin
@@ -52,11 +55,23 @@ module mltc_beam_vectoring (
   end
 
   // Micro-rotation
+  // The shift selects and the sign of y come straight from flops. The one-hot
+  // step is kept twice, once active low so that synthesis cannot merge the
+  // copies, and the sign of y has a flop of its own. A binary count and the
+  // sign bit of y each drove about 60 loads through buffer trees.
   always_comb begin
-    shifted_x = x >>> iteration;
-    shifted_y = y >>> iteration;
-    angle = mltc_pkg::arctangent(int'(iteration));
-    if (!y[23]) begin
+    shifted_x = '0;
+    shifted_y = '0;
+    angle = '0;
+    for (int index = 0; index < ITERATIONS; index++) begin
+      if (!step_low[index])
+        shifted_x = shifted_x | (x >>> index);
+      if (step[index]) begin
+        shifted_y = shifted_y | (y >>> index);
+        angle = angle | mltc_pkg::arctangent(index);
+      end
+    end
+    if (y_positive) begin
       next_x = x + shifted_y;
       next_y = y - shifted_x;
       next_z = z + angle;
@@ -72,13 +87,16 @@ module mltc_beam_vectoring (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      iteration <= 4'd0;
+      step <= '0;
+      step_low <= '1;
     end else if (start) begin
       busy <= !zero;
-      iteration <= 4'd0;
+      step <= FIRST_STEP;
+      step_low <= ~FIRST_STEP;
     end else if (busy) begin
-      busy <= iteration != 4'(ITERATIONS - 1);
-      iteration <= iteration + 4'd1;
+      busy <= !step[ITERATIONS-1];
+      step <= {step[ITERATIONS-2:0], 1'b0};
+      step_low <= {step_low[ITERATIONS-2:0], 1'b1};
     end
   end
 
@@ -95,10 +113,12 @@ module mltc_beam_vectoring (
       x <= start_x;
       y <= start_y;
       z <= start_z;
+      y_positive <= !start_y[23];
     end else begin
       x <= next_x;
       y <= next_y;
       z <= next_z;
+      y_positive <= !next_y[23];
     end
   end
 

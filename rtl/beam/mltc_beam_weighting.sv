@@ -60,10 +60,10 @@ module mltc_beam_weighting (
     logic signed [19:0] rotated_value;
     logic signed [21:0] new_low;
     logic signed [21:0] new_high;
-    logic signed [26:0] rotated_low;
-    logic signed [26:0] rotated_high;
+    logic [3:0][23:0]   rotated_slice;
     logic signed [27:0] new_product;
-    logic signed [33:0] rotated_product;
+    logic signed [27:0] rotated_low;
+    logic signed [25:0] rotated_high;
     logic signed [34:0] sum;
     logic signed [19:0] rounded;
     logic signed [15:0] saturated;
@@ -72,22 +72,26 @@ module mltc_beam_weighting (
     assign rotated_value = part == 1 ? rotated_i : rotated_q;
 
     // Partial products
-    // Each weight is split in two so that a multiply fits in one cycle.
+    // The scaled weight is cut into 4-bit slices, because a 20-bit row times
+    // seven weight bits did not fit in one cycle.
     always_ff @(posedge stage_clk[1]) begin
       new_low <= new_value * $signed({1'b0, weight_new[5:0]});
       new_high <= new_value * $signed({1'b0, weight_new[11:6]});
-      rotated_low <= rotated_value * $signed({1'b0, weight_scaled[6:0]});
-      rotated_high <= rotated_value * $signed({1'b0, weight_scaled[13:7]});
+      for (int slice = 0; slice < 4; slice++)
+        rotated_slice[slice] <= 24'(rotated_value * $signed({1'b0, 4'(weight_scaled >> (4 * slice))}));
     end
 
-    // Products
+    // Partial sums
+    // Fold the rounding constant into the new product here, which leaves
+    // three operands for the sum.
     always_ff @(posedge stage_clk[2]) begin
-      new_product <= 28'(new_low) + (28'(new_high) <<< 6);
-      rotated_product <= 34'(rotated_low) + (34'(rotated_high) <<< 7);
+      new_product <= 28'(new_low) + (28'(new_high) <<< 6) + 28'sd1024;
+      rotated_low <= 28'($signed(rotated_slice[0])) + (28'($signed(rotated_slice[1])) <<< 4);
+      rotated_high <= 26'($signed(rotated_slice[2])) + (26'($signed(rotated_slice[3])) <<< 4);
     end
 
-    // Sum with the rounding constant
-    assign sum = (35'(new_product) <<< 4) + 35'(rotated_product) + 35'sd16384;
+    // Sum
+    assign sum = (35'(new_product) <<< 4) + 35'(rotated_low) + (35'(rotated_high) <<< 8);
 
     always_ff @(posedge stage_clk[3]) begin
       rounded <= 20'(sum >>> 15);

@@ -22,21 +22,21 @@ listed under Status.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | WNS after global placement: partition -0.26 ns, top -0.24 ns | runs 002, 004 |
+| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | WNS after global placement: partition +0.06 ns, top -0.24 ns | runs 004, 005 |
 | throughput | a firing in about 4,100 cycles | 4,096 cycles at both levels | benches, `workload` |
 | latency, partition port to port | fixed, at most 42 cycles | 40 cycles for every sample | partition bench |
-| partition size | about 18,000 instances | 18,122 cells at R = 14 | run 001 |
+| partition size | about 18,000 instances | 18,530 cells at R = 14 (18,148 at the first synthesis) | runs 001, 005 |
 | top size | about 10,000 instances | 8,202 cells | run 004 |
 | rotator stages | 11 to 16 | 14 | run 001 |
 | partition utilization | 53% at the start | 52.7% planned, 50.8% placed; the sign-off tool's reading, with macros, is 69.2% | run 002 |
-| outline, partition | from the utilization | 1,474.56 x 963.90 um | run 002 |
+| outline, partition | from the utilization | 1,474.56 x 979.02 um | run 005 |
 | outline, die | 1.5 times as wide as tall | 3,442.08 x 2,294.46 um, keep-out 459.36 um | run 003 |
 | channels between partitions | at most 25 um | 20 um | run 003 |
 | cells off the approved list | none at every level | none in both synthesized netlists and placed databases | `make check-cells` |
 | hold buffers | under 10% of cell area | not measured yet (no clock tree) | |
 | static IR drop | 3% in all, 2% partition, 1% top | not measured yet | |
 | line and branch coverage | 90% | partition 100% and 100%, top 99.5% and 98.6% | `make signoff-function` |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30 and 20 of 20, top 26 of 30 and 17 of 20 | `make signoff-function` |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20, top 26 of 30 and 17 of 20 | `make signoff-function` |
 
 ## Status
 
@@ -52,9 +52,8 @@ Closed:
   to fail on a bad input (`make test-negative`).
 
 Open:
-- Placed timing misses by 0.26 ns in the partition (the weighting stage's
-  first multiply) and by 0.24 ns at the top (one path from the lane FIFOs
-  through the join back to `bf_ready`).
+- Placed timing at the top misses by 0.24 ns on one path, from the lane
+  FIFOs through the join back to `bf_ready`.
 - Clock trees, routing, GDS, the hand-off views and a whole `signoff run` at
   either level.
 - Gate-level simulation, equivalence, crossings and every layout, deck and
