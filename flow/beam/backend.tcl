@@ -6,6 +6,7 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
+set clock_delays {}
 
 # repair
 set placement_options {}
@@ -18,7 +19,6 @@ set hold_buffer_share 0.10
 set clock_layers Metal3-Metal5
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 set pre_route_scripts {}
-set detail_route_layers {Metal1 Metal5}
 set route_threads 8
 set antenna_cell sg13g2_antennanp
 set antenna_rounds 3

@@ -54,6 +54,21 @@ proc split_tie_nets {fanout} {
   puts "ties: $split tie cells added"
 }
 
+# delay the branch behind a clock gate by buffers ahead of its clock pin
+proc delay_clock_gate {name cell count} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 11 "no clock gate $name"
+  }
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [string map {\\ {} [ _ ] _ . _} $name]_skew$index
+    insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin $name/CLK]] -location [list [um $x] [um $y]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+  }
+  puts "cts: $count $cell ahead of $name"
+}
+
 proc instance_names {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -64,9 +79,9 @@ proc instance_names {} {
 
 # setup repair without the rebuffer strings it leaves
 # Setup repair can string dozens of rebuffer cells on one net. Remove them and size again without new buffers.
-# remove_buffers with no names would strip every buffer, the clock tree too, so it runs only on a found list. With
-# global routes present it crashes (in grt::GlobalRouter::removeNet), so the strings stay after global routing.
-proc repair_setup {parasitics} {
+# remove_buffers with no names would strip every buffer, the clock tree too, so it runs only on a found list. It
+# crashes while global routes exist (in grt::GlobalRouter::removeNet), so this serves placed databases only.
+proc repair_setup {} {
   global setup_margin repair_utilization
   set existing {}
   foreach name [instance_names] {
@@ -75,9 +90,6 @@ proc repair_setup {parasitics} {
     }
   }
   repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
-  if {$parasitics ne "-placement"} {
-    return
-  }
   set rebuffers {}
   foreach name [instance_names] {
     if {[string match rebuffer* $name] && ![dict exists $existing $name]} {
@@ -87,7 +99,7 @@ proc repair_setup {parasitics} {
   if {[llength $rebuffers]} {
     puts "repair: removing [llength $rebuffers] rebuffer cells"
     remove_buffers {*}$rebuffers
-    estimate_parasitics $parasitics
+    estimate_parasitics -placement
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization -skip_buffering
   }
 }

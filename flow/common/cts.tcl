@@ -35,6 +35,11 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# useful skew behind the listed clock gates
+foreach {gate cell count} $clock_delays {
+  delay_clock_gate $gate $cell $count
+}
+
 # legalize the tree
 estimate_parasitics -placement
 repair_clock_nets
@@ -45,7 +50,7 @@ report_stage cts_tree
 
 # repair slews and setup
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization $repair_utilization
-repair_setup -placement
+repair_setup
 detailed_placement {*}$placement_options
 estimate_parasitics -placement
 

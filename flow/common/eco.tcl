@@ -12,7 +12,6 @@ foreach {layer adjustment} $route_adjustments {
 }
 set reports $build_dir/reports
 file mkdir $reports
-lassign $detail_route_layers bottom_layer top_layer
 set block [ord::get_db_block]
 
 proc placement_record {} {
@@ -83,14 +82,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # route the changed nets and repair antennas
   set_thread_count $route_threads
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   set repairs 0
   while {[check_antennas -report_file $reports/eco_antenna.rpt] > 0 && $repairs < $antenna_rounds} {
     incr repairs
     repair_antennas $antenna_cell -iterations 3
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-      -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   }
   set_thread_count 4
   global_connect

@@ -13,12 +13,10 @@ if {![grt::have_routes]} {
 set_thread_count $route_threads
 set reports $build_dir/reports
 file mkdir $reports
-lassign $detail_route_layers bottom_layer top_layer
 
 # route
 set start [clock seconds]
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1 -save_guide_updates
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1 -save_guide_updates
 puts "route: detailed route took [expr {([clock seconds] - $start) / 60}] min"
 
 # repair antennas and route again until clean
@@ -28,8 +26,7 @@ while {[set antennas [check_antennas -report_file $reports/route_antenna.rpt]] >
   puts "route: antenna round $round on $antennas nets"
   repair_antennas $antenna_cell -iterations 3
   check_placement -verbose
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1 -save_guide_updates
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1 -save_guide_updates
 }
 puts "route: $antennas antenna nets left after $round repair rounds"
 

@@ -24,8 +24,10 @@ estimate_parasitics -global_routing
 report_stage route_global
 
 # repair with routed parasitics
+# Setup repair here sizes and swaps only, because its buffering strings dozens of buffers on single nets, and those
+# cannot be removed while global routes exist.
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization $repair_utilization
-repair_setup -global_routing
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement {*}$placement_options
 check_placement -verbose

@@ -2,6 +2,7 @@
 
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
 ECO ?= 0
 
 BACKEND_TCL := flow/common/backend.tcl flow/common/procs.tcl
@@ -91,7 +92,7 @@ views-all: views-beam views-top
 
 # sign-off runs, each with its own output folder
 signoff-beam: finish-beam views-beam
-	$(SIGNOFF) run signoff/mltc_beam.toml --out $(BUILD)/signoff/mltc_beam
+	$(SIGNOFF) run signoff/mltc_beam.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mltc_beam
 
 signoff-top: finish-top views-top
-	$(SIGNOFF) run signoff/mltc_top.toml --out $(BUILD)/signoff/mltc_top
+	$(SIGNOFF) run signoff/mltc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mltc_top

@@ -8,6 +8,7 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
+set clock_delays {}
 
 # repair
 # Tree and repair buffers that land over a partition lie far from the nearest row, beyond the default reach of
@@ -22,7 +23,6 @@ set hold_buffer_share 0.10
 set clock_layers Metal3-TopMetal1
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
 set pre_route_scripts {antenna_guard.tcl}
-set detail_route_layers {Metal1 TopMetal1}
 set route_threads 8
 set antenna_cell sg13g2_antennanp
 set antenna_rounds 3
