@@ -45,7 +45,7 @@ level_place = $(SETUP_TCL) $(PLACE_TCL) flow/$(1)/config.tcl flow/sdc/$($(1)_TOP
 
 .PHONY: cells synth-beam floorplan-beam place-beam synth-top floorplan-top place-top \
         check-cells check-floorplan test-negative early ci cts route gds views clean-flow \
-        test-model cases check-xcheck check-scan-beam check-scan-top signoff-function early-beam early-top-synth
+        test-model cases check-xcheck check-scan-beam check-scan-top signoff-function early-beam early-top-synth signoff
 
 # approved cells
 cells:
@@ -108,7 +108,7 @@ $(eval $(call level_rules,top))
 # own checks
 check-cells: cells
 	@for level in beam top; do \
-	  for design in $(BUILD)/$$level/synth.v $(BUILD)/$$level/place.odb; do \
+	  for design in $(BUILD)/$$level/synth.v $(BUILD)/$$level/place.odb $(BUILD)/$$level/final.v $(BUILD)/$$level/final.odb; do \
 	    if [ -f $$design ]; then \
 	      $(PYTHON) scripts/tech/check_cells.py $$design --approved $(APPROVED) --macro 'RM_IHPSG13_*' mltc_beam || exit 1; \
 	    fi; \
@@ -203,6 +203,10 @@ early: place-top
 
 # back end
 -include flow/make/backend.mk
+
+# full sign-off: both levels to GDS, the sign-off command and the own checks
+signoff: signoff-beam signoff-top
+	$(MAKE) check-cells check-floorplan check-xcheck check-scan-beam check-scan-top
 
 # later stages
 cts route gds views:
