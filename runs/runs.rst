@@ -69,3 +69,13 @@ reached them.
      - not routed
      - not routed
      - 20,168 instances
+   * - 006
+     - ``mltc_beam``
+     - 6d706bf
+     - GDS, sign-off run
+     - +0.076
+     - 0
+     - -0.032
+     - 0
+     - 0
+     - 426,796 cells
