@@ -79,3 +79,13 @@ reached them.
      - 0
      - 0
      - 426,796 cells
+   * - 007
+     - ``mltc_top``
+     - 64b2186
+     - global placement
+     - +0.061
+     - 0
+     - -0.846
+     - not routed
+     - not routed
+     - 10,049 instances

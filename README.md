@@ -10,9 +10,9 @@ subset, as a partition `mltc_beam` (one beam, four two-port SRAMs) hardened
 once and placed four times, and a top `mltc_top` (framers, weight table,
 merger, APB) with three SRAMs.
 
-![Placed partition: line-memory macros north and south, logic band between, pins in the south gap](runs/mltc_beam_place.png)
+![Routed partition: line-memory macros north and south, logic band between, pins in the south gap](runs/mltc_beam_routed.png)
 
-The picture is drawn by `scripts/picture/def_picture.py` from the placed partition of run 002.
+The picture is the routed partition of run 006, drawn from its GDS by `scripts/gds/picture.py`.
 
 The design is **not signed off**. The figures below come from commit
 `f80051a` unless a row names another run. What is closed and what is open is
@@ -22,7 +22,8 @@ listed under Status.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | WNS after global placement: partition +0.06 ns, top -0.24 ns | runs 004, 005 |
+| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition signed-off setup slack +0.076 ns; top WNS +0.06 ns after global placement | runs 006, 007 |
+| hold | met at the fast corner | partition -0.032 ns on 5 endpoints | run 006 |
 | throughput | a firing in about 4,100 cycles | 4,096 cycles at both levels | benches, `workload` |
 | latency, partition port to port | fixed, at most 42 cycles | 40 cycles for every sample | partition bench |
 | partition size | about 18,000 instances | 18,530 cells at R = 14 (18,148 at the first synthesis) | runs 001, 005 |
@@ -33,8 +34,9 @@ listed under Status.
 | outline, die | 1.5 times as wide as tall | 3,442.08 x 2,294.46 um, keep-out 459.36 um | run 003 |
 | channels between partitions | at most 25 um | 20 um | run 003 |
 | cells off the approved list | none at every level | none in both synthesized netlists and placed databases | `make check-cells` |
-| hold buffers | under 10% of cell area | not measured yet (no clock tree) | |
-| static IR drop | 3% in all, 2% partition, 1% top | not measured yet | |
+| hold buffers | under 10% of cell area | partition 227 buffers, 0.4% of cell area; top not built | run 006 |
+| static IR drop | 3% in all, 2% partition, 1% top | not measured: the power check could not read the final netlist | run 006 |
+| DRC and LVS | clean, no waiver | partition clean by the kit's decks; top not built | run 006 |
 | line and branch coverage | 90% | partition 100% and 100%, top 99.5% and 98.6% | `make signoff-function` |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20, top 26 of 30 and 17 of 20 | `make signoff-function` |
 
@@ -46,18 +48,24 @@ Closed:
 - RTL of both levels and the Python reference model. Both benches pass every
   run on the RTL, with coverage and mutants above their bars.
 - The approved-list script and its check, the floorplans, power grids, scan
-  insertion and stitching, and global placement at both levels.
+  insertion and stitching, and global placement at both levels, with setup
+  met after placement.
+- The partition's clock tree, routing and GDS, clean by the kit's DRC and
+  LVS decks, with every final cell on the approved list.
 - The project's own checks: the four-state reset check, the scan shift
   simulation through every chain, the floorplan and scan targets, each shown
   to fail on a bad input (`make test-negative`).
 
 Open:
-- Placed timing at the top misses by 0.24 ns on one path, from the lane
-  FIFOs through the join back to `bf_ready`.
-- Clock trees, routing, GDS, the hand-off views and a whole `signoff run` at
-  either level.
-- Gate-level simulation, equivalence, crossings and every layout, deck and
-  timing check of the sign-off tool, which need the routed databases.
+- The partition's first sign-off run (run 006) misses hold at the fast corner
+  by 32 ps on five endpoints and the load limit of seven SRAM read-data
+  pins. Its final netlist could not be read because tie cells carried the
+  names of their nets, which blocked gate simulation, equivalence,
+  structure, crossings, power and IR drop. The misses are listed in
+  `signoff/pending` and go to the ECO stage.
+- The top has no clock tree, routing, GDS or sign-off run yet.
+- The flat timing run across both levels is not written yet.
+- Surviving mutants are listed in the verification plan with their reasons.
 
 ## Tools
 
