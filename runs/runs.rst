@@ -89,3 +89,13 @@ reached them.
      - not routed
      - not routed
      - 10,049 instances
+   * - 008
+     - ``mltc_beam``
+     - see record
+     - GDS, sign-off run
+     - +0.130
+     - 0
+     - -0.035
+     - 0
+     - 0
+     - 427,035 cells
