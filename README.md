@@ -14,16 +14,17 @@ merger, APB) with three SRAMs.
 
 The picture is the routed partition of run 006, drawn from its GDS by `scripts/gds/picture.py`.
 
-The design is **not signed off**. The figures below come from commit
-`f80051a` unless a row names another run. What is closed and what is open is
-listed under Status.
+The design is **not signed off**. The figures below come from the runs that
+each row names, on commits up to `585866d`, and the run records in `runs/`
+give each run's commit. What is closed and what is open is listed under
+Status.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition signed-off setup slack +0.076 ns; top WNS +0.06 ns after global placement | runs 006, 007 |
-| hold | met at the fast corner | partition -0.032 ns on 5 endpoints | run 006 |
+| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition setup slack +0.130 ns in its sign-off run; top WNS +0.06 ns after global placement | runs 008, 007 |
+| hold | met at the fast corner | partition -0.035 ns on 6 of 6,860 endpoints | run 008 |
 | throughput | a firing in about 4,100 cycles | 4,096 cycles at both levels | benches, `workload` |
 | latency, partition port to port | fixed, at most 42 cycles | 40 cycles for every sample | partition bench |
 | partition size | about 18,000 instances | 18,530 cells at R = 14 (18,148 at the first synthesis) | runs 001, 005 |
@@ -35,8 +36,9 @@ listed under Status.
 | channels between partitions | at most 25 um | 20 um | run 003 |
 | cells off the approved list | none at every level | none in both synthesized netlists and placed databases | `make check-cells` |
 | hold buffers | under 10% of cell area | partition 227 buffers, 0.4% of cell area; top not built | run 006 |
-| static IR drop | 3% in all, 2% partition, 1% top | not measured: the power check could not read the final netlist | run 006 |
-| DRC and LVS | clean, no waiver | partition clean by the kit's decks; top not built | run 006 |
+| static IR drop | 3% in all, 2% partition, 1% top | partition 0.20% (2.4 mV) at 34.5 mW; top not built | run 008 |
+| DRC and LVS | clean, no waiver | partition clean by the kit's decks; top not built | run 008 |
+| electrical | Liberty's slew, load and fanout limits | partition: 8 SRAM read-data pins over 64 fF, worst 77.4 fF | run 008 |
 | line and branch coverage | 90% | partition 100% and 100%, top 99.5% and 98.6% | `make signoff-function` |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20, top 26 of 30 and 17 of 20 | `make signoff-function` |
 
@@ -51,20 +53,23 @@ Closed:
   insertion and stitching, and global placement at both levels, with setup
   met after placement.
 - The partition's clock tree, routing and GDS, clean by the kit's DRC and
-  LVS decks, with every final cell on the approved list.
+  LVS decks, with every final cell on the approved list. Its final netlist
+  is proved equal to the synthesized one and to the RTL, and passes the
+  benches from random starts.
 - The project's own checks: the four-state reset check, the scan shift
   simulation through every chain, the floorplan and scan targets, each shown
   to fail on a bad input (`make test-negative`).
 
 Open:
-- The partition's first sign-off run (run 006) misses hold at the fast corner
-  by 32 ps on five endpoints and the load limit of seven SRAM read-data
-  pins. Its final netlist could not be read because tie cells carried the
-  names of their nets, which blocked gate simulation, equivalence,
-  structure, crossings, power and IR drop. The misses are listed in
-  `signoff/pending` and go to the ECO stage.
+- The partition's sign-off run (run 008) misses hold at the fast corner by
+  35 ps on six endpoints at the line-memory macros, and the load limit of
+  eight SRAM read-data pins. Every other check passes. The misses are listed
+  in `signoff/pending` and go to the ECO stage, whose first round fixed hold
+  but lost setup.
 - The top has no clock tree, routing, GDS or sign-off run yet.
 - The flat timing run across both levels is not written yet.
+- RTL freeze is not declared, and coverage is not yet part of a frozen
+  design's CI.
 - Surviving mutants are listed in the verification plan with their reasons.
 
 ## Tools
