@@ -56,6 +56,15 @@ macros. The flow's own extraction of the routed database shows them too
 (-0.076 ns at the fast corner), since hold is repaired only before detailed
 routing. The eight load misses are read-data pins with long routes to their
 capture flops. Both go to the ECO stage. A first ECO round repaired hold (+0.030 ns at the fast corner) but
-left setup at -0.42 ns at the slow corner, so its result was not taken.
+left setup at -0.42 ns at the slow corner, and the second round's setup
+repair stopped with a segmentation fault inside ``repair_timing``, so no ECO
+result was taken.
+
+::
+
+  eco_2_before: slow setup WNS -0.424 ns TNS -3.066 ns, hold WNS 0.179 ns TNS 0.000 ns
+  eco_2_before: fast setup WNS 1.843 ns TNS 0.000 ns, hold WNS 0.030 ns TNS 0.000 ns
+  23# rsz::Resizer::repairSetup(...)
+  Segmentation fault
 
 The figures of this run are recorded in ``runs/signoff.csv``.
