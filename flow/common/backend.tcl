@@ -36,9 +36,8 @@ proc split_tie_nets {fanout} {
     # keep the first group on the old cell and move each other group to a new one
     for {set first $fanout} {$first < [llength $loads]} {incr first $fanout} {
       set group [lrange $loads $first [expr {$first + $fanout - 1}]]
-      set name [$net getName]_split$split
-      set tie [odb::dbInst_create $block $master $name]
-      set tie_net [odb::dbNet_create $block $name]
+      set tie [odb::dbInst_create $block $master tie_split$split]
+      set tie_net [odb::dbNet_create $block tie_split_net$split]
       [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
       foreach load $group {
         set iterm [lindex $load 2]

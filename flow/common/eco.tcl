@@ -32,14 +32,17 @@ proc placement_record {} {
 }
 
 # repair against the extracted parasitics
-# Hold repair keeps a wide setup margin here, because the new buffers' wires are only estimated, and in one round
-# buffers on an input shared with a memory's enable cost that path 0.47 ns once extracted.
+# Hold repair keeps a wide setup margin and leaves out the smallest buffer here. The new buffers' wires are only
+# estimated, and sg13g2_buf_1 hold buffers on an input shared with a memory's enable cost that path 0.47 ns once
+# extracted.
 remove_fillers
 set before [placement_record]
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization $repair_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization -skip_buffering
+set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {4 * $setup_margin}] \
   -max_utilization $repair_utilization
+unset_dont_use [get_lib_cells */sg13g2_buf_1]
 
 # legalize with only new and resized cells free to move
 set locked {}

@@ -29,9 +29,9 @@ stream_step = $(PYTHON_EXE) scripts/gds/stream.py --def $(BUILD)/$(1)/final.def 
 define backend_rules
 cts-$(1): place-$(1) $($(1)_BACKEND_DEPENDS)
 	@$(STAGE) --name cts-$(1) --stamp $(BUILD)/$(1)/cts.stamp --log $(BUILD)/$(1)/cts.log \
-	  --inputs $(BUILD)/$(1)/place.odb $$(call level_backend,$(1)) flow/common/cts.tcl \
+	  --inputs $(BUILD)/$(1)/place.odb $$(call level_backend,$(1)) $($(1)_CTS_TCL) \
 	  --outputs $(BUILD)/$(1)/cts.odb $(call level_env,$(1)) \
-	  --step "$(OPENROAD) flow/common/cts.tcl"
+	  --step "$(OPENROAD) $(firstword $($(1)_CTS_TCL))"
 
 groute-$(1): cts-$(1)
 	@$(STAGE) --name groute-$(1) --stamp $(BUILD)/$(1)/groute.stamp --log $(BUILD)/$(1)/groute.log \
@@ -47,7 +47,8 @@ route-$(1): groute-$(1)
 
 eco-$(1): route-$(1)
 	@$(STAGE) --name eco-$(1) --stamp $(BUILD)/$(1)/eco.stamp --log $(BUILD)/$(1)/eco.log \
-	  --inputs $(BUILD)/$(1)/route.odb $$(call level_backend,$(1)) flow/common/eco.tcl $(RCX_RULES) \
+	  --inputs $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route_slow.spef $(BUILD)/$(1)/route_fast.spef \
+	    $$(call level_backend,$(1)) flow/common/eco.tcl $(RCX_RULES) \
 	  --outputs $(BUILD)/$(1)/eco.odb $(call level_env,$(1)) \
 	  --step "$(OPENROAD) flow/common/eco.tcl"
 
@@ -71,13 +72,15 @@ views-$(1): finish-$(1)
 	  --step "$(OPENROAD) flow/common/views_parasitics.tcl" $($(1)_VIEW_STEPS)
 endef
 
-# partition: a timing model per corner, each in a session of its own, and the abstract of the routed block
+# partition: the stock tree, a timing model per corner, each in a session of its own, and the abstract of the routed block
+beam_CTS_TCL := flow/common/cts.tcl
 beam_VIEW_TCL := flow/beam/abstract_routed.tcl
 beam_VIEW_OUTPUTS := $(BUILD)/beam/mltc_beam.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/beam/mltc_beam_$(corner).lib)
 beam_VIEW_STEPS := $(foreach corner,$(VIEW_CORNERS),--step "VIEW_CORNER=$(corner) $(OPENROAD) flow/common/views_model.tcl") \
   --step "$(OPENROAD) flow/beam/abstract_routed.tcl"
 
-# top: the partition's routed views and layout
+# top: taps for its regions, the partition's routed views and layout
+top_CTS_TCL := flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_macros.tcl
 top_BACKEND_DEPENDS := views-beam
 top_BACKEND_VIEWS := $(BUILD)/beam/mltc_beam_slow.lib $(BUILD)/beam/mltc_beam_fast.lib
 top_GROUTE_TCL := flow/top/antenna_guard.tcl
