@@ -45,7 +45,8 @@
       "+test=extremes",
       "+test=reset_store",
       "+test=reset_compound",
-      "+test=frames"
+      "+test=frames",
+      "+test=store_cut"
     ]
   },
   "spec": "doc/plan.rst",

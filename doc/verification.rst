@@ -55,6 +55,12 @@ Partition bench (``mltc_beam_tb``)
        firing without a partner, and ``frame_start`` on a later firing with
        a stored partner present
      - partner cleared by a cut store half and by ``frame_start``
+   * - ``store_cut``
+     - a whole firing, a firing cut right after line index 7, then after
+       three bubbles a firing that keeps its partner and stops one sample
+       short of its end, then two short firings
+     - stored-lines flag at cuts next to its clear and set points, bubbles
+       ahead of a firing start
 
 Every run checks that the latency of each output is the same and at most
 42 cycles, and prints ``FIGURE latency_cycles N``.
@@ -87,12 +93,19 @@ Top bench (``mltc_top_tb``)
      - weight addressing by the new line's tag
    * - ``reset_clk``
      - ``rst_n`` in mid-traffic and during an APB weight write, then an
-       access in the first cycle after the reset, and a short ``rst_n`` pulse
-       during an APB access
-     - resynchronization, ``apb_pslverr``, no hang
+       access in the first cycle after the reset, a short ``rst_n`` pulse
+       during an APB access, and one release of ``rst_n`` with
+       ``test_mode`` low and one with it high
+     - resynchronization, ``apb_pslverr``, no hang, reset synchronizer
+       bypass
    * - ``reset_apb``
      - ``presetn`` alone during traffic and during a weight write
      - ``clk`` domain unaffected, weights intact
+
+In ``reset_clk`` the bench counts the cycles from the release of ``rst_n``
+until every ``bf_ready`` is high, once with ``test_mode`` low and once with
+it high. The count must be exactly two cycles shorter in test mode, since
+the bypass skips both synchronizer flops.
 
 Case files
 ----------
@@ -122,7 +135,13 @@ Partition cases, in tests/cases/beam/NAME/ for each run NAME:
        asserted (before that input is offered) or FFFFFFFF, [4] zone index
        and [5] output index at which the segment after the reset starts,
        [6] rotator stage count R, [7] percentage of idle cycles on
-       ``in_valid``. Fields [3] to [5] are FFFFFFFF in a run with no reset.
+       ``in_valid``, [8] idle cycles ahead of every firing start except at
+       input 0 (at most 16). Fields [3] to [5] are FFFFFFFF in a run with no
+       reset.
+
+The idle cycles of field [8] carry a tag with both start flags low, so a
+partition that took them as samples would see a sample inside a firing. On
+the other idle cycles the tag is random.
 
 At a reset the bench stops feeding, checks that the outputs seen so far are
 the first ones of ``out.hex``, drops those still in flight, asserts ``rst_n``
@@ -166,50 +185,167 @@ for at least 100 cycles after the reset, and starts the next segment. Weight
 rewrites only touch words that no firing in flight uses, so the expected
 beats do not depend on when a write lands.
 
-Surviving mutants
------------------
+Coverage
+--------
 
-The partition's benches catch 28 of 30 mutants over all modules and 19 of
-20 in control logic with the sign-off tool's default draw. The mutants below
-survive the default draw or a second draw (``--seed 2``) and have no test,
-for the reason given.
+All runs of a bench together reach every line and branch of the RTL that
+is counted. The partition needs no exclusion. The top's bypass of the reset
+synchronizers is reached only by the test-mode release in ``reset_clk``.
+Two points of the top cannot be reached from its ports in a run of
+reasonable length, and are excluded in the top's sign-off configuration
+with these reasons.
 
 .. list-table::
    :header-rows: 1
 
    * - place
+     - point
+     - reason
+   * - ``mltc_join``
+     - the mismatch branch of the resynchronization
+     - Every framer passes on whole firings of 4,096 samples from its first
+       firing start after a flush, and the join pops the four FIFOs
+       together. The start flags at the heads therefore always agree, and
+       the branch only guards against a framer fault.
+   * - ``mltc_status``
+     - saturation of an error count at 0xFFFF
+     - A lane makes at most three errors per 256-sample line, so saturation
+       is more than five million cycles of faulty traffic away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - excluded points
+   * - partition
+     - 250 of 250
+     - 62 of 62
+     - none
+   * - top
+     - 643 of 643
+     - 225 of 225
+     - 3 (1 in ``mltc_join``, 2 in ``mltc_status``)
+
+Before the test-mode release and the exclusions the top reached 643 of 646
+lines (99.5%) and 225 of 228 branches (98.7%).
+
+Surviving mutants
+-----------------
+
+The figures below come from
+``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``
+on the current benches, with the default draw at both levels and a second
+draw (``--seed 2``) at the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - all modules
+     - control logic
+   * - partition
+     - default
+     - 28 of 30
+     - 20 of 20
+   * - partition
+     - ``--seed 2``
+     - 29 of 30
+     - 19 of 20
+   * - top
+     - default
+     - 26 of 30
+     - 18 of 20
+
+Before ``store_cut`` the partition's default draw caught 19 of 20 in
+control logic. The run catches the stored-lines flag's accept stuck at 1 in
+the clear (default draw) and the firing start ignored in the set (second
+draw). The firing start inverted in the clear, which survives at the top,
+fails ``frames`` at the partition. Because no partition draw picks it, that
+was shown on a mutated copy of the sequencer built outside the sign-off
+command.
+
+The mutants below survive and have no test, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, draw
+     - place
      - mutant
      - reason
-   * - ``mltc_beam_weight_capture``, gain sum
+   * - partition, default
+     - ``mltc_beam_weight_capture``, gain sum
      - bit 0 of the constant term inverted
      - Equivalent. No 12-bit weight w has (w * 39797) mod 16384 = 16383, so
        adding one never changes w_sc. All 4,096 weights were enumerated.
-   * - ``mltc_beam_vectoring``, angle
-     - bit 15 of every arctangent step inverted
-     - Equivalent. The 14 steps add 14 times 32,768, which is zero modulo
-       65,536.
-   * - ``mltc_beam_delay_line``, stage 15
-     - valid bit not reset
-     - The valid flops are clocked every cycle and clear at the first edge
-       of the reset, which the top's synchronizer always spans.
-   * - ``mltc_beam_sequencer``, port A
-     - read enable stuck at 1
-     - The extra reads matter only without a partner, where the stored
-       sample is masked to zero.
-   * - ``mltc_beam_sequencer``, port A
+   * - partition, default
+     - ``mltc_beam_sequencer``, port A
      - read enable stuck at the accept signal
      - The extra reads change the phase only of firings with no partner,
        whose stored sample is masked to zero.
-   * - ``mltc_beam_sequencer``, stored-lines flag
-     - accept stuck at 1 in the flag's update
-     - Not caught yet. A firing cut exactly after line index 7, with a bubble
-       after its last sample and then a firing start, would show it: the
-       next firing must keep its partner. The benches have no such case.
-   * - ``mltc_beam``, zone start
+   * - partition, ``--seed 2``
+     - ``mltc_beam_delay_line``, stage 15
+     - valid bit not reset
+     - The valid flops are clocked every cycle and clear at the first edge
+       of the reset, which the top's synchronizer always spans.
+   * - partition, ``--seed 2``
+     - ``mltc_beam``, zone start
      - valid of stage 15 stuck at 1
      - Shows only for a compound zone cut to about nine samples by an early
        firing start with a bubble after its first sample. The top never
        sends such a zone, and the partition relies on whole firings.
+   * - top, default
+     - ``u_beam0``, gain sum
+     - bit 3 of the low partial product inverted
+     - Equivalent. Adding or removing 8 below bit 14 changes w_sc for none
+       of the 4,096 weights, which were enumerated.
+   * - top, default
+     - ``u_beam2``, rotator quarter-turn fold
+     - bit 0 of the unfolded angle stuck at 1
+     - Equivalent. Nine of the 14 arctangent steps are odd and the folds
+       add even angles, so every theta is odd or exactly 0 (segment 0 and
+       zero sums). Setting bit 0 of an odd angle changes nothing, and at 0
+       it changes no micro-rotation direction.
+   * - top, default
+     - ``u_beam1``, vectoring CORDIC
+     - bit 20 of x stuck at 0 in the subtraction
+     - Equivalent. A correlation sum has a magnitude of at most
+       16 * 2 * 128 * 128 = 2^19, so x stays below 1.6468 * 2^19, about
+       863,400, and bit 20 is never set. The largest x over all angles at
+       that magnitude is 863,384.
+   * - top, default
+     - ``u_beam0`` sequencer, stored-lines flag
+     - firing start inverted in the clear
+     - Not observable at the top. The flag then differs only after a store
+       half cut short, and the framers deliver whole firings. The
+       partition's ``frames`` run catches it.
+   * - top, default
+     - ``mltc_merger``, credit
+     - reset removed
+     - Equivalent at the ports. The flop is clocked during the reset and
+       loads 1 at the first edge, because both buffer pointers are held at
+       zero. Until that edge the lane FIFOs are empty, so the join admits
+       nothing whatever the credit says.
+   * - top, default
+     - ``u_clk_alive`` reset synchronizer
+     - first stage stuck at 1
+     - Not observable under the specification. The copy of ``rst_n`` in the
+       ``pclk`` domain then releases one ``pclk`` edge early, which only
+       moves the point after the reset from which ``clk`` domain accesses
+       stop failing. The specification leaves that point open, and the
+       real loss is metastability margin, which no simulation shows.
+
+Draws on the RTL before its weighting, vectoring and flag paths were
+shortened also left two equivalent partition mutants. With bit 15 of every
+arctangent step inverted, the 14 steps add 14 times 32,768, which is zero
+modulo 65,536. With the port A read enable stuck at 1, the extra reads
+matter only without a partner, where the stored sample is masked to zero.
+
+The top was run with the default draw only. A second draw there has not
+been run.
 
 Sign-off
 --------

@@ -67,7 +67,7 @@ module mltc_beam_tb;
   logic [39:0] input_words [MAX_INPUTS];
   logic [31:0] weight_words [MAX_ZONES];
   logic [39:0] output_words [MAX_OUTPUTS];
-  logic [35:0] meta_words [8];
+  logic [35:0] meta_words [9];
   int input_count = 0;
   int zone_count = 0;
   int output_count = 0;
@@ -75,6 +75,7 @@ module mltc_beam_tb;
   int reset_zone = 0;
   int reset_output = 0;
   int idle_percent = 0;
+  int start_gap = 0;
 
   // Run state
   int cycle = 0;
@@ -88,6 +89,8 @@ module mltc_beam_tb;
   int restart_input = 0;
   int restart_zone = 0;
   int restart_output = 0;
+  int gap_input = -1;
+  int gap_left = 0;
   bit in_reset = 1'b0;
   bit started = 1'b0;
   int reset_steps = 0;
@@ -159,8 +162,8 @@ module mltc_beam_tb;
     while (zone_count < MAX_ZONES && weight_words[zone_count][31:24] == 8'h00) zone_count++;
     while (output_count < MAX_OUTPUTS && output_words[output_count][39:38] == 2'b00) output_count++;
 
-    if (meta_words[7][35:32] != 4'h0) begin
-      finish_run("BENCH FAIL meta.hex holds fewer than 8 words");
+    if (meta_words[8][35:32] != 4'h0) begin
+      finish_run("BENCH FAIL meta.hex holds fewer than 9 words");
       return;
     end
     if (input_count != int'(meta_words[0][31:0]) || zone_count != int'(meta_words[1][31:0])
@@ -180,7 +183,13 @@ module mltc_beam_tb;
       return;
     end
 
+    if (meta_words[8][31:0] > 32'd16) begin
+      finish_run($sformatf("BENCH FAIL gap of %0d cycles before a firing start is above 16", meta_words[8][31:0]));
+      return;
+    end
+
     idle_percent = int'(meta_words[7][31:0]);
+    start_gap = int'(meta_words[8][31:0]);
     if (meta_words[3][31:0] != 32'hFFFF_FFFF) begin
       reset_input = int'(meta_words[3][31:0]);
       reset_zone = int'(meta_words[4][31:0]);
@@ -208,6 +217,28 @@ module mltc_beam_tb;
     in_tag = tag;
     holding = 1'b1;
     offer_compound = (tag[5] || tag[4]) || position < COMPOUND_SAMPLES;
+  endfunction
+
+  // Bubbles ahead of a firing start carry a tag with both start flags low, so that a design which counts
+  // them as samples sees a plain mid-firing sample.
+  function automatic bit gap_due();
+    logic [5:0] tag;
+    if (start_gap == 0 || next_input == 0 || next_input >= stop_input) return 1'b0;
+    tag = input_words[next_input][37:32];
+    if (!(tag[5] || tag[4])) return 1'b0;
+    if (gap_input != next_input) begin
+      gap_input = next_input;
+      gap_left = start_gap;
+    end
+    if (gap_left == 0) return 1'b0;
+    gap_left--;
+    return 1'b1;
+  endfunction
+
+  function automatic void drive_gap();
+    in_valid = 1'b0;
+    in_data = $urandom();
+    in_tag = {2'b00, 4'($urandom())};
   endfunction
 
   function automatic void drive_weight();
@@ -381,7 +412,8 @@ module mltc_beam_tb;
 
     // Offer a sample or a bubble
     if (!holding) begin
-      if (next_input < stop_input && $urandom_range(99) >= idle_percent) offer(next_input);
+      if (gap_due()) drive_gap();
+      else if (next_input < stop_input && $urandom_range(99) >= idle_percent) offer(next_input);
       else drive_idle();
     end
     if (holding && ready) accept();
@@ -433,8 +465,8 @@ module mltc_beam_tb;
 
     load_case();
     if (finished) return;
-    $display("test %s: %0d inputs, %0d zones, %0d outputs, %0d%% idle, R = %0d, latency %0d", test_name,
-             input_count, zone_count, output_count, idle_percent, mltc_pkg::ROTATOR_STAGES, LATENCY);
+    $display("test %s: %0d inputs, %0d zones, %0d outputs, %0d%% idle, gap %0d, R = %0d, latency %0d", test_name,
+             input_count, zone_count, output_count, idle_percent, start_gap, mltc_pkg::ROTATOR_STAGES, LATENCY);
     if (reset_input >= 0)
       $display("reset before input %0d, then zone %0d and output %0d", reset_input, reset_zone, reset_output);
     watchdog_cycles = 2 * input_count * 100 / (100 - idle_percent) + 2000;

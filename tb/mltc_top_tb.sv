@@ -849,6 +849,33 @@ module mltc_top_tb;
     for (int index = 0; index < 8; index++) apb_expect(status_address(index), '0, status_name(index));
   endtask
 
+  // Release rst_n in function and in test mode, and count the cycles until every bf_ready is high. The
+  // bypassed synchronizer must save its two stages. Clear test_mode only once both stages hold ones again.
+  task automatic reset_in_test_mode();
+    int release_cycles [2];
+    for (int mode = 0; mode < 2; mode++) begin
+      @(cycle_done);
+      #1ns test_mode = 1'(mode);
+      @(cycle_done);
+      #1ns rst_n = 1'b0;
+      clk_cycles(RESET_CYCLES);
+      #1ns rst_n = 1'b1;
+      release_cycles[mode] = 0;
+      while (ready_seen != 4'hF && release_cycles[mode] < 20) begin
+        @(cycle_done);
+        release_cycles[mode]++;
+      end
+      clk_cycles(16);
+    end
+    #1ns test_mode = 1'b0;
+    note($sformatf("bf_ready high %0d cycles after rst_n in function, %0d in test mode", release_cycles[0],
+                   release_cycles[1]));
+    if (release_cycles[0] >= 20 || release_cycles[0] - release_cycles[1] != 2)
+      report_error($sformatf("test_mode saves %0d cycles of the rst_n release, expected the 2 synchronizer stages",
+                             release_cycles[0] - release_cycles[1]));
+    apb_expect(weight_address(0), weights_now[0], "WEIGHT after the resets in test mode");
+  endtask
+
   // Reset the clk domain between segments
   task automatic reset_between_segments(input int segment);
     if (rst_n) begin
@@ -1053,7 +1080,10 @@ module mltc_top_tb;
       word = int'(rewrites[index][39:32]);
       apb_expect(weight_address(word), weights_now[word], "WEIGHT after the rewrites");
     end
-    if (test == "reset_clk") pulse_during_apb();
+    if (test == "reset_clk") begin
+      pulse_during_apb();
+      reset_in_test_mode();
+    end
 
     if (error_count != 0) begin
       fail($sformatf("%0d errors, the first: %s", error_count, first_error));

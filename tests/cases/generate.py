@@ -247,7 +247,7 @@ def sample_words(samples, width=32):
 
 # Partition cases
 
-def beam_case(name, stages, field, firings, cuts=None, pairs='random', idle=0, tags=INCREASING):
+def beam_case(name, stages, field, firings, cuts=None, pairs='random', idle=0, tags=INCREASING, gap=0):
     started = time.monotonic()
     rng = random.Random(f'{name}/pairs')
 
@@ -283,7 +283,7 @@ def beam_case(name, stages, field, firings, cuts=None, pairs='random', idle=0, t
         restart = [len(segments[0][0]), len(segments[0][1]), len(results[0])]
     else:
         restart = [UNCHECKED] * 3
-    meta = [len(inputs), len(weights), len(outputs), *restart, stages, idle]
+    meta = [len(inputs), len(weights), len(outputs), *restart, stages, idle, gap]
     folder = CASES / 'beam' / name
     folder.mkdir(parents=True, exist_ok=True)
     size = write_hex(folder / 'in.hex', sample_words(inputs), 10)
@@ -342,6 +342,12 @@ def beam_cases(stages):
     # Cut the store half of firing 1 with an early firing start, so that firing 2 has no partner
     size += beam_case('frames', stages, EchoField('beam/frames', 0), [[STARTS, FIRING, FIRING, STARTS, FIRING]],
                       cuts={1: 11 * 256 + 90}, idle=10, tags=REVERSED)
+
+    # Cut firing 1 right after line 7, with a few bubbles before the next start. The stored-lines flag stays
+    # set, so firing 2 compounds with the store half of firing 0 again. Firing 2 then stops one sample short
+    # of its end, which leaves the flag clear, and firings 3 and 4 must both go without a partner.
+    size += beam_case('store_cut', stages, EchoField('beam/store_cut', 0), [[STARTS] + [FIRING] * 4],
+                      cuts={1: 8 * 256, 2: 16 * 256 - 1, 3: 256, 4: 256}, gap=3)
     return size
 
 
