@@ -204,9 +204,14 @@ early: place-top
 # back end
 -include flow/make/backend.mk
 
+# own checks of the final layouts
+-include flow/make/checks.mk
+
 # full sign-off: both levels to GDS, the sign-off command and the own checks
-signoff: signoff-beam signoff-top
-	$(MAKE) check-cells check-floorplan check-xcheck check-scan-beam check-scan-top
+# Every part runs even when another fails (make -k), so one run gives every verdict, and the target fails if any did.
+signoff:
+	$(MAKE) -k signoff-beam signoff-top check-cells check-floorplan check-xcheck check-scan-beam check-scan-top \
+	  own-checks test-negative test-negative-checks
 
 # later stages
 cts route gds views:

@@ -11,6 +11,9 @@ KEYWORDS = {'module', 'endmodule', 'input', 'output', 'inout', 'wire', 'reg', 'l
             'supply0', 'supply1', 'tri', 'parameter', 'localparam', 'always', 'initial', 'genvar'}
 INSTANCE = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\(', re.S)
 
+# Front-end layers of the kit (Activ, GatPoly, Cont, nSD, pSD, NWell): a structure that draws any of them holds devices.
+DEVICE_LAYERS = {1, 5, 6, 7, 14, 31}
+
 
 def netlist_masters(path):
     with open(path, encoding='utf-8', errors='replace') as handle:
@@ -43,9 +46,50 @@ def layout_masters(path):
     return used, blocks
 
 
+def gds_masters(path, approved, patterns):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise SystemExit('check_cells: FAIL %s has %d top cells' % (path, len(tops)))
+    device_layers = [index for index in layout.layer_indexes() if layout.get_info(index).layer in DEVICE_LAYERS]
+    prefix = os.path.commonprefix(sorted(approved)) if len(approved) > 1 else ''
+
+    def holds_devices(cell):
+        return any(not cell.bbox_per_layer(index).empty() for index in device_layers)
+
+    # walk down from the top, into hardened blocks but not into sealed macros
+    used = collections.Counter()
+    blocks = set()
+    wiring = collections.Counter()
+    pending = [(tops[0], 1)]
+    while pending:
+        parent, copies = pending.pop()
+        for instance in parent.each_inst():
+            cell = instance.cell
+            name = cell.name
+            count = copies * (instance.na * instance.nb if instance.is_regular_array() else 1)
+            if name in approved:
+                used[name] += count
+            elif any(fnmatch.fnmatch(name, pattern) for pattern in patterns):
+                used[name] += count
+                blocks.add(name)
+                children = {child.cell.name for child in cell.each_inst()}
+                if children & approved:
+                    pending.append((cell, count))
+            elif (prefix and name.startswith(prefix)) or holds_devices(cell):
+                used[name] += count
+            else:
+                wiring[name] += count
+    print('check_cells: top cell %s, %d wiring structures without devices (%d placements)'
+          % (tops[0].name, len(wiring), sum(wiring.values())))
+    return used, blocks
+
+
 def main():
     parser = argparse.ArgumentParser(description='Fail on any cell that is not on the approved list.')
-    parser.add_argument('design', help='a Verilog netlist or an OpenDB database (.odb)')
+    parser.add_argument('design', help='a Verilog netlist, an OpenDB database (.odb) or a layout (.gds)')
     parser.add_argument('--approved', required=True, help='approved list, one cell a line')
     parser.add_argument('--macro', nargs='*', default=[], help='macro names or patterns that may stand in the design')
     options = parser.parse_args()
@@ -58,12 +102,27 @@ def main():
             script = os.path.abspath(__file__)
             os.execvp('openroad', ['openroad', '-no_splash', '-python', '-exit', script] + sys.argv[1:])
 
+    # run layouts with the klayout module
+    if options.design.endswith(('.gds', '.gds.gz')):
+        try:
+            import klayout.db  # noqa: F401
+        except ImportError:
+            python = os.environ.get('PYTHON_EXE')
+            if not python or os.path.realpath(python) == os.path.realpath(sys.executable):
+                raise SystemExit('check_cells: FAIL no klayout module in %s, and PYTHON_EXE names no other'
+                                 % sys.executable)
+            os.execv(python, [python, os.path.abspath(__file__)] + sys.argv[1:])
+
     with open(options.approved) as handle:
         approved = {line.strip() for line in handle if line.strip()}
     print('check_cells: %d approved cells, reading %s' % (len(approved), options.design))
 
     # gather the masters in use
-    if options.design.endswith('.odb'):
+    if options.design.endswith(('.gds', '.gds.gz')):
+        used, hierarchy = gds_masters(options.design, approved, options.macro)
+        macros = hierarchy
+        unexpected_blocks = set()
+    elif options.design.endswith('.odb'):
         used, hierarchy = layout_masters(options.design)
         macros = {name for name in hierarchy if any(fnmatch.fnmatch(name, pattern) for pattern in options.macro)}
         unexpected_blocks = hierarchy - macros
@@ -87,6 +146,9 @@ def main():
     print('check_cells: %d instances of %d approved cells' % (cells, len([n for n in used if n in approved])))
     for name, count in sorted(bad.items()):
         print('check_cells: FAIL %s is not approved (%d instances)' % (name, count))
+    if not cells:
+        print('check_cells: FAIL no approved cell is placed in %s' % options.design)
+        return 1
     if bad:
         print('check_cells: FAIL %d cell types off the list' % len(bad))
         return 1
