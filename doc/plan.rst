@@ -361,6 +361,20 @@ Top
    the ``apb_`` pins. Top signals use Metal1 to TopMetal1, and TopMetal2
    carries power only.
 
+Top clock
+   The ``clk`` pin lies at the south end of the channel between the two
+   partitions of the south row, and the clock runs up the channel unbuffered
+   to a root buffer at the spine's edge, since no cell may stand in the
+   channel. Below the root, the tree builder balances the top's own
+   registers. The branch behind each clock gate is brought to the same mean
+   latency by buffers ahead of the gate. Every macro gets a feed buffer of
+   its own beside its clock pin. A partition's pin runs ahead of the top's
+   registers by the partition's inner latency, as its timing view gives it,
+   so that the registers of both levels are clocked together. A memory runs
+   0.3 ns ahead of the top's registers, because its inputs need about
+   0.42 ns of hold at the fast corner and its read data must reach a flop
+   within the period.
+
 IR drop
    The 3% static drop limit is shared: 2% in the partition and 1% at the top.
 
@@ -375,14 +389,15 @@ of 685.49 x 219.77 um take 676,620 um2 with their 20 um halos. The core is
 as wide as two macros and the pin gap: 115 pins at a 0.48 um pitch on
 alternating layers take 55.2 um, and the halos on both sides bring the gap
 to 95.52 um. The core is then 1,466.88 x 956.34 um, and the partition with
-its margin is 1,474.56 x 963.90 um.
+its margin is 1,474.56 x 963.90 um. The faster weighting and vectoring of
+run 005 added cells, and the partition grew to 1,474.56 x 979.02 um.
 
 The die holds two rows of partitions with the spine between them. Its width
 is two partitions, a channel and an east strip as wide as the keep-out, a
 fifth of the height, and the width is 1.5 times the height. This gives
-3,442.08 x 2,294.46 um, a keep-out of 459.36 um and a spine 343.98 um tall,
-which holds the merger's macros (191.34 um tall) with their halos above a
-band of logic. The channels between the partitions of a row are 20 um wide.
+3,442.08 x 2,294.46 um, a keep-out of 459.36 um and, with the grown
+partition, a spine 313.74 um tall, which holds the merger's macros
+(191.34 um tall) with their halos above a band of logic. The channels between the partitions of a row are 20 um wide.
 They carry only the clock trunk and supply straps, since every partition pin
 faces the spine.
 
@@ -414,3 +429,12 @@ faces the spine.
    * - hold buffers
      - under 10% of cell area
      - fixed with buffers only, since the delay cells are not approved
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``64b2186``, the last commit that
+changed ``rtl/``. A later RTL change needs a reason from a sign-off report, a
+review finding or a failing test, and its commit message names that reason.
+From the freeze on, coverage is part of CI through the sign-off command's
+coverage check.

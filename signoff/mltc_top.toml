@@ -18,9 +18,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "mltc_beam"
-lef = "build/beam/mltc_beam.lef"
+lef = "build/beam/views/mltc_beam.lef"
 gds = "build/beam/final.gds"
-lib = { slow = "build/beam/mltc_beam_slow.lib", typical = "build/beam/mltc_beam_typ.lib", fast = "build/beam/mltc_beam_fast.lib" }
+lib = { slow = "build/beam/views/mltc_beam_slow.lib", typical = "build/beam/views/mltc_beam_typ.lib", fast = "build/beam/views/mltc_beam_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -60,3 +60,14 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 11.0]
 output_ns = [0.0, 11.0]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "mltc_join"
+text = ["else if (mismatch)"]
+reason = "Every framer passes on whole firings of 4,096 samples from its first firing start after a flush, and the join pops the four FIFOs together, so the start flags at the heads always agree. The branch guards against a framer fault that no port sequence can cause."
+
+[[coverage.exclude]]
+module = "mltc_status"
+text = ["sum[beam][16] ? 16'hFFFF"]
+reason = "A count saturates after 65,535 errors. A lane makes at most three errors per 256-sample line (a short or long line, a misnumbered line at the join and an early firing start), which puts saturation more than five million cycles away, far beyond the 40 seconds allowed for all runs."

@@ -12,8 +12,11 @@ proc load_stage {odb} {
 }
 
 # give every group of up to fanout loads of a tie net a tie cell of its own
-proc split_tie_nets {fanout} {
+# With a bin size, groups are formed inside square bins of that size, since a group in row order can span the whole
+# die at the top. Without one, loads are grouped in row order.
+proc split_tie_nets {fanout {bin 0}} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set split 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -26,16 +29,43 @@ proc split_tie_nets {fanout} {
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
+        if {$bin > 0} {
+          set box [$iterm getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+          lassign [[$iterm getInst] getLocation] x y
+        }
         lappend loads [list $y $x $iterm]
       }
     }
     if {[llength $loads] <= $fanout} continue
     set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
 
+    # cut the loads into groups
+    set groups {}
+    if {$bin > 0} {
+      set size [expr {round($bin * $dbu)}]
+      set bins {}
+      foreach load $loads {
+        lassign $load y x
+        dict lappend bins [expr {$y / $size}],[expr {$x / $size}] $load
+      }
+      dict for {key members} $bins {
+        for {set first 0} {$first < [llength $members]} {incr first $fanout} {
+          lappend groups [lrange $members $first [expr {$first + $fanout - 1}]]
+        }
+      }
+      lassign [lindex $groups 0 0] y x
+      $inst setLocation $x $y
+    } else {
+      for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+        lappend groups [lrange $loads $first [expr {$first + $fanout - 1}]]
+      }
+    }
+
     # keep the first group on the old cell and move each other group to a new one
-    for {set first $fanout} {$first < [llength $loads]} {incr first $fanout} {
-      set group [lrange $loads $first [expr {$first + $fanout - 1}]]
+    foreach group [lrange $groups 1 end] {
       set tie [odb::dbInst_create $block $master tie_split$split]
       set tie_net [odb::dbNet_create $block tie_split_net$split]
       [$tie findITerm [[$output getMTerm] getName]] connect $tie_net

@@ -20,5 +20,6 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # write the view
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $build_dir/${design_top}_$corner.lib
+file mkdir $build_dir/views
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $build_dir/views/${design_top}_$corner.lib
 puts "views: $corner model written"

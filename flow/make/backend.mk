@@ -30,26 +30,26 @@ define backend_rules
 cts-$(1): place-$(1) $($(1)_BACKEND_DEPENDS)
 	@$(STAGE) --name cts-$(1) --stamp $(BUILD)/$(1)/cts.stamp --log $(BUILD)/$(1)/cts.log \
 	  --inputs $(BUILD)/$(1)/place.odb $$(call level_backend,$(1)) $($(1)_CTS_TCL) \
-	  --outputs $(BUILD)/$(1)/cts.odb $(call level_env,$(1)) \
+	  --outputs $(BUILD)/$(1)/cts.odb $(call level_env,$(1)) $($(1)_BACKEND_ENV) \
 	  --step "$(OPENROAD) $(firstword $($(1)_CTS_TCL))"
 
 groute-$(1): cts-$(1)
 	@$(STAGE) --name groute-$(1) --stamp $(BUILD)/$(1)/groute.stamp --log $(BUILD)/$(1)/groute.log \
 	  --inputs $(BUILD)/$(1)/cts.odb $$(call level_backend,$(1)) flow/common/route_global.tcl $($(1)_GROUTE_TCL) \
-	  --outputs $(BUILD)/$(1)/route_global.odb $(call level_env,$(1)) \
+	  --outputs $(BUILD)/$(1)/route_global.odb $(call level_env,$(1)) $($(1)_BACKEND_ENV) \
 	  --step "$(OPENROAD) flow/common/route_global.tcl"
 
 route-$(1): groute-$(1)
 	@$(STAGE) --name route-$(1) --stamp $(BUILD)/$(1)/route.stamp --log $(BUILD)/$(1)/route.log \
 	  --inputs $(BUILD)/$(1)/route_global.odb $$(call level_backend,$(1)) flow/common/route_detail.tcl $(RCX_RULES) \
-	  --outputs $(BUILD)/$(1)/route.odb $(call level_env,$(1)) \
+	  --outputs $(BUILD)/$(1)/route.odb $(call level_env,$(1)) $($(1)_BACKEND_ENV) \
 	  --step "$(OPENROAD) flow/common/route_detail.tcl"
 
 eco-$(1): route-$(1)
 	@$(STAGE) --name eco-$(1) --stamp $(BUILD)/$(1)/eco.stamp --log $(BUILD)/$(1)/eco.log \
 	  --inputs $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route_slow.spef $(BUILD)/$(1)/route_fast.spef \
 	    $$(call level_backend,$(1)) flow/common/eco.tcl $(RCX_RULES) \
-	  --outputs $(BUILD)/$(1)/eco.odb $(call level_env,$(1)) \
+	  --outputs $(BUILD)/$(1)/eco.odb $(call level_env,$(1)) $($(1)_BACKEND_ENV) \
 	  --step "$(OPENROAD) flow/common/eco.tcl"
 
 finish-$(1): $(routed_stage)-$(1) $($(1)_FINISH_DEPENDS)
@@ -58,7 +58,7 @@ finish-$(1): $(routed_stage)-$(1) $($(1)_FINISH_DEPENDS)
 	    $(KLAYOUT_MAP) $($(1)_BLOCK_GDS) \
 	  --outputs $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds \
 	    $(BUILD)/$(1)/final.png \
-	  $(call level_env,$(1)) --env ROUTED_ODB=$(BUILD)/$(1)/$(routed_stage).odb \
+	  $(call level_env,$(1)) $($(1)_BACKEND_ENV) --env ROUTED_ODB=$(BUILD)/$(1)/$(routed_stage).odb \
 	  --step "$(OPENROAD) flow/common/finish.tcl" \
 	  --step "$(call stream_step,$(1))" \
 	  --step "$(PYTHON_EXE) scripts/gds/picture.py $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png --layers $(KLAYOUT_LAYERS)"
@@ -68,21 +68,22 @@ views-$(1): finish-$(1)
 	  --inputs $(BUILD)/$(1)/final.odb $$(call level_backend,$(1)) flow/common/views_parasitics.tcl \
 	    flow/common/views_model.tcl $(RCX_RULES) $($(1)_VIEW_TCL) \
 	  --outputs $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$($(1)_TOP)_$(corner).spef) $(BUILD)/$(1)/$($(1)_TOP).sdc \
-	    $($(1)_VIEW_OUTPUTS) $(call level_env,$(1)) \
+	    $($(1)_VIEW_OUTPUTS) $(call level_env,$(1)) $($(1)_BACKEND_ENV) \
 	  --step "$(OPENROAD) flow/common/views_parasitics.tcl" $($(1)_VIEW_STEPS)
 endef
 
 # partition: the stock tree, a timing model per corner, each in a session of its own, and the abstract of the routed block
 beam_CTS_TCL := flow/common/cts.tcl
 beam_VIEW_TCL := flow/beam/abstract_routed.tcl
-beam_VIEW_OUTPUTS := $(BUILD)/beam/mltc_beam.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/beam/mltc_beam_$(corner).lib)
+beam_VIEW_OUTPUTS := $(BUILD)/beam/views/mltc_beam.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/beam/views/mltc_beam_$(corner).lib)
 beam_VIEW_STEPS := $(foreach corner,$(VIEW_CORNERS),--step "VIEW_CORNER=$(corner) $(OPENROAD) flow/common/views_model.tcl") \
   --step "$(OPENROAD) flow/beam/abstract_routed.tcl"
 
 # top: taps for its regions, the partition's routed views and layout
-top_CTS_TCL := flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_macros.tcl
+top_CTS_TCL := flow/top/cts.tcl flow/top/clock_gates.tcl flow/top/clock_macros.tcl
 top_BACKEND_DEPENDS := views-beam
-top_BACKEND_VIEWS := $(BUILD)/beam/mltc_beam_slow.lib $(BUILD)/beam/mltc_beam_fast.lib
+top_BACKEND_VIEWS := $(BUILD)/beam/views/mltc_beam_slow.lib $(BUILD)/beam/views/mltc_beam_fast.lib
+top_BACKEND_ENV := --env BLOCK_VIEW_DIR=$(BUILD)/beam/views
 top_GROUTE_TCL := flow/top/antenna_guard.tcl
 top_BLOCK_GDS := $(BUILD)/beam/final.gds
 

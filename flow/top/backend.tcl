@@ -9,6 +9,16 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set clock_delays {}
+# The memories' inputs need 0.42 ns of hold at the fast corner, and their read data only a flop's setup, so they are
+# clocked this much ahead of the top's registers.
+set sram_advance 0.3e-9
+# Room left for the wire from the tree to a macro's feed buffer.
+set feed_allowance 0.4e-9
+set feed_wire_length 300
+
+# tie cells
+# The top's registers without a reset spread along the 3 mm spine, so their tie nets are split inside 40 um bins.
+set tie_bin 40
 
 # repair
 # Tree and repair buffers that land over a partition lie far from the nearest row, beyond the default reach of

@@ -3,8 +3,10 @@ set design_top mltc_top
 set sram_macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set partition_master mltc_beam
 set block_lefs [list [file dirname $build_dir]/beam/mltc_beam.lef]
-set block_libs(slow) [list [file dirname $build_dir]/beam/mltc_beam_slow.lib]
-set block_libs(fast) [list [file dirname $build_dir]/beam/mltc_beam_fast.lib]
+# Placement reads the partition's placement views, and the back end its routed views.
+set block_view_dir [expr {[info exists ::env(BLOCK_VIEW_DIR)] ? $::env(BLOCK_VIEW_DIR) : "[file dirname $build_dir]/beam"}]
+set block_libs(slow) [list $block_view_dir/mltc_beam_slow.lib]
+set block_libs(fast) [list $block_view_dir/mltc_beam_fast.lib]
 
 # floorplan
 set die_aspect 1.5

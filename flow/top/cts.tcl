@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # split the tie nets
-split_tie_nets 8
+split_tie_nets 8 $tie_bin
 global_connect
 detailed_placement {*}$placement_options
 
@@ -61,13 +61,22 @@ detailed_placement {*}$placement_options
 $root setPlacementStatus FIRM
 set_dont_touch [get_nets clk]
 
-# taps for the spine's two halves and the east strip
-source $flow_dir/top/clock_trunk.tcl
-
-# build the trees below the taps and the clock gates
+# build the register tree below the root
+# The tree builder moves a buffer that falls on a placement blockage to the blockage's edge. The channel and keep-out
+# blockages span the core, so that sent trunk buffers to the die's edge, with latencies up to 11 ns. Blockages are
+# ignored here, and the few buffers that land on a partition are moved to their loads below.
+set tree_nets [list clock_root_net pclk]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $clock_gate_cells} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend tree_nets [$net getName]
+    }
+  }
+}
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -balance_levels -apply_ndr none -dont_use_dummy_load
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none -dont_use_dummy_load -no_obstruction_aware
 
 # pull tree buffers back to their loads
 # The tree builder drops some buffers onto the partitions or into the margin at the die's edge, far from their
@@ -123,7 +132,7 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 detailed_placement {*}$placement_options
 estimate_parasitics -placement
-balance_taps
+source $flow_dir/top/clock_gates.tcl
 source $flow_dir/top/clock_macros.tcl
 
 # legalize the tree
