@@ -3,16 +3,12 @@ source [file dirname [file dirname [info script]]]/common/setup.tcl
 source $flow_dir/common/procs.tcl
 source $flow_dir/common/backend.tcl
 source $flow_dir/$::env(LEVEL)/backend.tcl
-
-# Each round runs in a session of its own on the parasitics that the previous one wrote, because extract_parasitics
-# rewrites the router's patches as diagonal wires, which the router then refuses (DRT-1010).
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set source [expr {$round == 1 ? "route" : "eco"}]
+set start [clock seconds]
 
 # load the routed database and its parasitics
-load_stage $build_dir/$source.odb
+load_stage $build_dir/route.odb
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/${source}_$corner.spef
+  read_spef -corner $corner $build_dir/route_$corner.spef
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
@@ -21,8 +17,9 @@ foreach {layer adjustment} $route_adjustments {
 set reports $build_dir/reports
 file mkdir $reports
 set block [ord::get_db_block]
-report_stage eco_${round}_before
+report_stage eco_before
 
+# record each cell's master, location and orientation
 proc placement_record {} {
   set record {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -31,25 +28,91 @@ proc placement_record {} {
   return $record
 }
 
-# repair against the extracted parasitics
-# Hold repair keeps a wide setup margin and leaves out the smallest buffer here. The new buffers' wires are only
-# estimated, and sg13g2_buf_1 hold buffers on an input shared with a memory's enable cost that path 0.47 ns once
-# extracted.
+# locate a pin in microns
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [um $x] [um $y]]
+}
+
+# note the placement ahead of the edits
 remove_fillers
 set before [placement_record]
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization $repair_utilization
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization -skip_buffering
-set_dont_use [get_lib_cells */sg13g2_buf_1]
-repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {4 * $setup_margin}] \
-  -max_utilization $repair_utilization
-unset_dont_use [get_lib_cells */sg13g2_buf_1]
 
-# legalize with only new and resized cells free to move
+# buffer drivers near their load limit
+# Each output loaded over 90% of its Liberty limit at the slow corner gets a buffer right at its pin. These are SRAM
+# read-data pins, which cannot be sized, and their long routes to the capture flops exceed the macro's 64 fF.
+set load_cell sg13g2_buf_2
+set load_share 0.90
+report_check_types -max_capacitance -scenes slow -max_count 100000 -digits 5 > $reports/eco_before_capacitance.rpt
+set handle [open $reports/eco_before_capacitance.rpt]
+set listed 0
+set loaded {}
+foreach line [split [read $handle] \n] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ } $line -> name limit load]} {
+    incr listed
+    if {$load > $load_share * $limit} {
+      lappend loaded $name
+    }
+  }
+}
+close $handle
+if {$listed == 0} {
+  utl::error FLW 30 "no pin loads read from $reports/eco_before_capacitance.rpt"
+}
+foreach name $loaded {
+  set pin [sta::find_pin $name]
+  insert_buffer -buffer_cell $load_cell -net [get_nets -of_objects $pin] -location [pin_location $pin] \
+    -buffer_name eco_load -net_name eco_load_net
+}
+puts "eco: [llength $loaded] outputs over [expr {round(100 * $load_share)}]% of their load limit buffered"
+
+# delay endpoints short of hold
+# Buffers go right in front of each endpoint's own pin, so that other loads of the net, such as a memory enable, keep
+# their timing. A buffer that takes the endpoint below the setup margin is removed again.
+set hold_cell sg13g2_buf_1
+set hold_chain 3
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin -group_path_count 1000 \
+    -endpoint_path_count 1] {
+  lappend endpoints [get_full_name [$path_end pin]]
+}
+set added 0
+foreach name $endpoints {
+  set pin [sta::find_pin $name]
+  for {set count 0} {$count < $hold_chain && [get_property $pin slack_min] < $hold_margin} {incr count} {
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -location [pin_location $pin] \
+      -buffer_name eco_hold -net_name eco_hold_net
+    if {[get_property $pin slack_max] < $setup_margin} {
+      remove_buffers [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] \
+        -filter "direction==output"]]]
+      puts "eco: $name keeps its hold miss, another buffer would break its setup margin"
+      break
+    }
+    incr added
+  }
+}
+puts [format "eco: %d hold buffers on %d endpoints under %.3f ns" $added [llength $endpoints] $hold_margin]
+
+# count all hold buffers against the cell area
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(hold|eco_hold)[0-9]+$} [$inst getName]]} {
+    lappend hold_buffers [$inst getName]
+  }
+}
+set hold_area [cell_area $hold_buffers]
+puts [format "eco: %d hold buffers in all, %.0f um2, %.2f%% of cell area" [llength $hold_buffers] $hold_area \
+  [expr {100.0 * $hold_area / [cell_area]}]]
+if {$hold_area > $hold_buffer_share * [cell_area]} {
+  utl::warn FLW 10 "hold buffers exceed [expr {100 * $hold_buffer_share}]% of cell area"
+}
+report_stage eco_placed
+
+# legalize with only new cells free to move
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -61,16 +124,15 @@ foreach inst $locked {
 check_placement -verbose
 
 # drop the wires of every net whose pins changed or moved
+set after [placement_record]
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
 }
@@ -80,33 +142,43 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-# Route globally from scratch, which takes seconds. Incremental global routing failed to rebuild the routes of
-# nets that an earlier round had changed (RSZ-0074).
-puts "eco: round $round rerouting [dict size $touched] nets"
+puts "eco: rerouting [dict size $touched] nets"
+
+# Route globally from scratch, which takes seconds. The incremental mode failed to rebuild routes of changed nets
+# (RSZ-0074).
 global_route -congestion_iterations 100 -congestion_report_file $reports/eco_congestion.rpt
 
 # route the changed nets and repair antennas
 set_thread_count $route_threads
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-set repairs 0
-while {[check_antennas -report_file $reports/eco_antenna.rpt] > 0 && $repairs < $antenna_rounds} {
-  incr repairs
+set round 0
+while {[set antennas [check_antennas -report_file $reports/eco_antenna.rpt]] > 0 && $round < $antenna_rounds} {
+  incr round
+  puts "eco: antenna round $round on $antennas nets"
   repair_antennas $antenna_cell -iterations 3
+  check_placement -verbose
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 set_thread_count 4
-global_connect
+puts "eco: $antennas antenna nets left after $round repair rounds"
 
-# save before extraction, then time the new wires
-write_stage eco
-extract_corners $build_dir/eco [list slow fast] [list slow fast]
-report_stage eco_$round
-
-# run another round while violations remain
-set setup [sta::worst_slack_scene slow max]
-set hold [sta::worst_slack_scene fast min]
-if {($setup < 0 || $hold < 0) && $round < $eco_rounds} {
-  puts "eco: starting round [expr {$round + 1}]"
-  set ::env(ECO_ROUND) [expr {$round + 1}]
-  exec openroad -no_splash -exit [info script] >@ stdout 2>@ stderr
+# count the router's markers
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set handle [open $reports/eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
 }
+puts "eco: $markers DRC markers"
+
+# save before extraction, which drops the router's patches
+global_connect
+write_stage eco
+
+# time the new wires
+extract_corners $build_dir/eco [list slow fast] [list slow fast]
+report_stage eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 5 > $reports/eco_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 5
+
+puts "eco: done in [expr {([clock seconds] - $start) / 60}] min"

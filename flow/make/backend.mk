@@ -3,7 +3,9 @@
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
-ECO ?= 0
+# The partition's hold and load misses are mended by its ECO stage on the routed database.
+beam_ECO ?= 1
+top_ECO ?= 0
 
 BACKEND_TCL := flow/common/backend.tcl flow/common/procs.tcl
 GDS_SCRIPTS := scripts/gds/stream.py scripts/gds/picture.py
@@ -14,7 +16,7 @@ RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns
 
 level_backend = $(SETUP_TCL) $(BACKEND_TCL) flow/$(1)/config.tcl flow/$(1)/backend.tcl flow/sdc/$($(1)_TOP).sdc \
   $($(1)_BLOCK_VIEWS) $($(1)_BACKEND_VIEWS)
-routed_stage = $(if $(filter 1,$(ECO)),eco,route)
+routed_stage = $(if $(filter 1,$($(1)_ECO)),eco,route)
 sram_lefs = $(foreach macro,$($(1)_SRAMS) $($(1)_INNER_SRAMS),$(SRAM)/lef/$(macro).lef)
 sram_gds = $(foreach macro,$($(1)_SRAMS) $($(1)_INNER_SRAMS),$(SRAM)/gds/$(macro).gds)
 stream_step = $(PYTHON_EXE) scripts/gds/stream.py --def $(BUILD)/$(1)/final.def --top $($(1)_TOP) \

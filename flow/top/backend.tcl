@@ -28,6 +28,9 @@ set setup_margin 0.05
 set hold_margin 0.03
 set repair_utilization 90
 set hold_buffer_share 0.10
+# A partition's scan output drove 1.3 mm of wire to its port unbuffered, with a slew of 1.6 ns. Long nets get
+# repeaters instead, since setup repair here only sizes.
+set max_wire_length 400
 
 # routing
 set clock_layers Metal3-TopMetal1
@@ -40,5 +43,3 @@ set antenna_rounds 3
 # finish
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# engineering change
-set eco_rounds 2

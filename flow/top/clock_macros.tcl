@@ -120,9 +120,47 @@ foreach entry $feeds {
 detailed_placement {*}$placement_options
 estimate_parasitics -placement
 
+# delay the register tree until no partition's registers come late
+# A partition's feed is at least as late as the root, its repeaters and the feed buffer. If that is later than the
+# top's registers less the partition's inner latency, the top's registers are delayed instead, with the memories
+# whose feeds hang on their tree.
+set root_net [[$block findInst clock_root] findITerm X]
+set root_net [$root_net getNet]
+for {set count 0} {$count < 20} {incr count} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set top_latency [dict get $means slow]
+  set late 0.0
+  foreach entry $feeds {
+    lassign $entry feed iterm wanted
+    if {[[[$iterm getInst] getMaster] getName] ne $partition_master} continue
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set late [expr {max($late, [slow_arrival $pin_name] + $inner_latency - $top_latency)}]
+  }
+  puts [format "cts: latest partition %.3f ns behind the top's registers" [expr {$late * 1e9}]]
+  if {$late < 0.06e-9} break
+  set tree_pins {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clock_macro_* [[$iterm getInst] getName]]} {
+      lappend tree_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  lassign [[$block findInst clock_root] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $tree_pins -location [list [um $x] [um [expr {$y + 2 * 3780}]]] \
+    -buffer_name clock_tree_delay$count -net_name clock_tree_delay_net$count
+  detailed_placement {*}$placement_options
+  estimate_parasitics -placement
+}
+
 # add buffers ahead of each feed until its macro's pin meets the wanted arrival
+lassign [::clock_arrival::measure clk] name pins means
+set top_latency [dict get $means slow]
 foreach entry $feeds {
   lassign $entry feed iterm wanted x y index
+  if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+    set wanted [expr {$top_latency - $inner_latency}]
+  } else {
+    set wanted [expr {$top_latency - $sram_advance}]
+  }
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   for {set count 0} {$count < 30} {incr count} {
     set arrival [slow_arrival $pin_name]
@@ -142,6 +180,11 @@ foreach entry $feeds {
 # report each macro's clock against its wanted arrival
 foreach entry $feeds {
   lassign $entry feed iterm wanted
+  if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+    set wanted [expr {$top_latency - $inner_latency}]
+  } else {
+    set wanted [expr {$top_latency - $sram_advance}]
+  }
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   puts [format "cts: %s at %.3f ns, wanted %.3f ns, from %s" $pin_name [expr {[slow_arrival $pin_name] * 1e9}] \
     [expr {$wanted * 1e9}] [[[$feed findITerm A] getNet] getName]]

@@ -16,7 +16,9 @@ set channel_width 20.0
 set macro_halo 10.0
 set core_margin_rows 3
 set spine_order {u_weight_table u_merger}
-set spine_logic_band 60.0
+# The band under the spine's macros carries every net between the west and east halves of the top. At about 100 um
+# it overflowed global routing east of the channel, so it is sized for routing rather than for cell area.
+set spine_logic_band 180.0
 set target_utilization 0.50
 set buffer_allowance 0.10
 set edge_pin_layers {Metal3 Metal5}

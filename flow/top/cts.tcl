@@ -144,7 +144,7 @@ report_clock_skew -setup -digits 3
 report_stage cts_tree
 
 # repair slews and setup
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization $repair_utilization
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length -max_utilization $repair_utilization
 repair_setup
 detailed_placement {*}$placement_options
 estimate_parasitics -placement
