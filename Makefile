@@ -208,10 +208,15 @@ early: place-top
 -include flow/make/checks.mk
 
 # full sign-off: both levels to GDS, the sign-off command and the own checks
-# Every part runs even when another fails (make -k), so one run gives every verdict, and the target fails if any did.
+# The layouts and sign-off runs come first, then the checks that read them. Every part runs even when another fails
+# (make -k), so one run gives every verdict, and the target fails if any part did.
 signoff:
-	$(MAKE) -k signoff-beam signoff-top check-cells check-floorplan check-xcheck check-scan-beam check-scan-top \
-	  own-checks test-negative test-negative-checks
+	@status=0; \
+	$(MAKE) -k signoff-beam signoff-top || status=1; \
+	$(MAKE) -k check-cells check-floorplan check-xcheck check-scan-beam check-scan-top own-checks test-negative \
+	  test-negative-checks || status=1; \
+	echo "signoff: own checks and sign-off runs finished, status $$status"; \
+	exit $$status
 
 # later stages
 cts route gds views:

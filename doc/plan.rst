@@ -356,7 +356,11 @@ Top
    MX, so both face the spine with their pin edge. Partitions side by side are
    separated by a plain channel of at most 25 um. The spine holds, from west
    to east, the input stage beside the ``bf_`` pins, the weight table, and the
-   merger with its two macros. East of the partitions a strip as wide as the
+   merger with its two macros. The macros stand in a row at the spine's north
+   edge, pins facing south, and keep 60 um clear of the north partitions' pin
+   gaps, so the east merger macro reaches 200 um into the strip. The band of
+   logic under them is 180 um tall, since it carries every net between the
+   west and east halves of the top. East of the partitions a strip as wide as the
    keep-out holds the output stage below the keep-out and the APB block beside
    the ``apb_`` pins. Top signals use Metal1 to TopMetal1, and TopMetal2
    carries power only.

@@ -19,6 +19,8 @@ set spine_order {u_weight_table u_merger}
 # The band under the spine's macros carries every net between the west and east halves of the top. At about 100 um
 # it overflowed global routing east of the channel, so it is sized for routing rather than for cell area.
 set spine_logic_band 180.0
+set pin_gap_clearance 60.0
+set spine_overhang 200.0
 set target_utilization 0.50
 set buffer_allowance 0.10
 set edge_pin_layers {Metal3 Metal5}

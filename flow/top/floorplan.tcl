@@ -94,13 +94,40 @@ foreach prefix $spine_order {
     }
   }
 }
-# Pack them from the east end, so that the input stage keeps the west part of the spine.
-set x $spine_right
+# keep the north row's pin gaps clear
+# A macro in front of a partition's pins left them only the halo to be reached through, and global routing
+# overflowed there. No macro stands within pin_gap_clearance of a gap.
+set gaps {}
+foreach inst $partitions {
+  if {[$inst getOrient] ne "R0"} continue
+  set low 1e9
+  set high -1e9
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set low [expr {min($low, [um [$box xMin]])}]
+    set high [expr {max($high, [um [$box xMax]])}]
+  }
+  lappend gaps [list [expr {$low - $pin_gap_clearance}] [expr {$high + $pin_gap_clearance}]]
+}
+
+# Pack them from the east end, so that the input stage keeps the west part of the spine. The row may reach into
+# the east strip by spine_overhang, which leaves the strip's output stage room in front of the sc_ pins.
+set x [expr {$spine_right + $spine_overhang}]
 foreach inst [lreverse $ordered] {
   set master [$inst getMaster]
   set width [um [$master getWidth]]
   set height [um [$master getHeight]]
+  foreach gap $gaps {
+    lassign $gap low high
+    if {$x - $width < $high && $x > $low} {
+      set x $low
+    }
+  }
   set x [expr {$x - $width}]
+  if {$x < $core_left + $macro_halo} {
+    utl::error FLW 14 "the spine's macros do not fit beside the partitions' pin gaps"
+  }
   fix_macro $inst [snap $x 0.005] [snap [expr {$spine_top - $height}] 0.005] R0
   set x [expr {$x - 2 * $macro_halo}]
 }
