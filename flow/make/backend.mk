@@ -3,6 +3,8 @@
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv from the run
+SIGNOFF_ARGS ?=
 # The partition's hold and load misses are mended by its ECO stage on the routed database.
 beam_ECO ?= 1
 top_ECO ?= 0
@@ -98,7 +100,7 @@ views-all: views-beam views-top
 
 # sign-off runs, each with its own output folder
 signoff-beam: finish-beam views-beam
-	$(SIGNOFF) run signoff/mltc_beam.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mltc_beam
+	$(SIGNOFF) run signoff/mltc_beam.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mltc_beam
 
 signoff-top: finish-top views-top
-	$(SIGNOFF) run signoff/mltc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mltc_top
+	$(SIGNOFF) run signoff/mltc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mltc_top
