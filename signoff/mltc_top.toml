@@ -71,3 +71,38 @@ reason = "Every framer passes on whole firings of 4,096 samples from its first f
 module = "mltc_status"
 text = ["sum[beam][16] ? 16'hFFFF"]
 reason = "A count saturates after 65,535 errors. A lane makes at most three errors per 256-sample line (a short or long line, a misnumbered line at the join and an early firing start), which puts saturation more than five million cycles away, far beyond the 40 seconds allowed for all runs."
+
+# APB addresses are byte addresses, and the registers are whole words.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "Every register is a 32-bit word, so the two byte-address bits are ignored."
+
+# Crossings between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request_reg", "u_register_port.acknowledge_reg"]
+reason = "The request toggles into clk and its acknowledge back into pclk, each through two flops."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.hold_write_reg", "u_apb_slave.hold_write_data[*]_reg", "u_apb_slave.hold_address[*]_reg"]
+reason = "The held address, data and write flag stay stable from the request until the acknowledge returns, and clk loads them on the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_data[*]_reg"]
+reason = "The read data is loaded before the acknowledge toggles and stays until the next request, and pclk takes it on the synchronized acknowledge."
+
+# Asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_alive.first_stage_reg", "u_clk_alive.second_stage_reg", "u_clk_reset.first_stage_reg", "u_clk_reset.second_stage_reg"]
+reason = "rst_n asserts asynchronously and releases through the two-flop synchronizers of clk and of the pclk copy."
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset.first_stage_reg", "u_pclk_reset.second_stage_reg"]
+reason = "presetn asserts asynchronously and releases through the two-flop synchronizer of pclk."

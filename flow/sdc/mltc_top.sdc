@@ -32,6 +32,11 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
+# Shift holds both resets released, since test_mode hands them straight to every flop and an asserted reset would
+# clear the chains. Function times them through their synchronizers.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports {rst_n presetn}]
+}
 
 # electrical environment
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
