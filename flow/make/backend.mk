@@ -5,9 +5,9 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
-# The partition's hold and load misses are mended by its ECO stage on the routed database.
+# Both levels mend their last hold and load misses by the ECO stage on the routed database.
 beam_ECO ?= 1
-top_ECO ?= 0
+top_ECO ?= 1
 
 BACKEND_TCL := flow/common/backend.tcl flow/common/procs.tcl
 GDS_SCRIPTS := scripts/gds/stream.py scripts/gds/picture.py

@@ -24,7 +24,9 @@ set tie_bin 40
 # Tree and repair buffers that land over a partition lie far from the nearest row, beyond the default reach of
 # detailed placement.
 set placement_options {-max_displacement {1500 600}}
-set setup_margin 0.05
+# Routed wires read up to 0.56 ns slower than the global routes on the top's long port paths (run 012), so the
+# tree and global-route stages repair setup to a wider margin.
+set setup_margin 0.4
 set hold_margin 0.03
 set repair_utilization 90
 set hold_buffer_share 0.10
