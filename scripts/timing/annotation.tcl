@@ -1,7 +1,7 @@
 # Parasitic annotation
 
 # Reads report_parasitic_annotation and returns a dict of pin lists: unloaded (drivers without parasitics that drive
-# no load, such as unused SRAM read bits), unannotated (loaded drivers without parasitics), partial (loads a driver's
+# no load, such as unused SRAM read bits or an input port that reaches no cell), unannotated (loaded drivers without parasitics), partial (loads a driver's
 # network does not reach, as "driver -> load") and unread (report lines of no known form).
 proc parasitic_annotation {} {
   sta::redirect_string_begin
@@ -19,6 +19,8 @@ proc parasitic_annotation {} {
       set pin [get_pins -quiet $name]
       if {[llength $pin] == 1 && ![pin_has_load $pin]} {
         dict lappend found unloaded $name
+      } elseif {[llength $pin] == 0 && [port_unloaded $name]} {
+        dict lappend found unloaded $name
       } else {
         dict lappend found unannotated $name
       }
@@ -34,6 +36,15 @@ proc parasitic_annotation {} {
     dict lappend found unread "(no driver counts in the report)"
   }
   return $found
+}
+
+# an input port whose net reaches no cell, such as an ignored address bit
+proc port_unloaded {name} {
+  if {[llength [get_ports -quiet $name]] != 1} {
+    return 0
+  }
+  set net [get_nets -quiet $name]
+  return [expr {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] == 0}]
 }
 
 proc pin_has_load {pin} {
