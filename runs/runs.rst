@@ -99,3 +99,43 @@ reached them.
      - 0
      - 0
      - 427,035 cells
+   * - 009
+     - ``mltc_top``
+     - 558cd3b
+     - clock tree
+     - +0.079
+     - 0
+     - +0.032
+     - not routed
+     - not routed
+     - 318,897 cells
+   * - 010
+     - ``mltc_beam``
+     - 558cd3b
+     - ECO, timing sign-off
+     - +0.136
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 427,928 cells
+   * - 011
+     - ``mltc_top``
+     - c81d104
+     - global route
+     - +0.058
+     - 0
+     - +0.001
+     - 0
+     - not routed
+     - 321,294 cells
+   * - 012
+     - both
+     - ba3aaeb
+     - ``make signoff`` from a clean checkout
+     - +0.136, -0.389
+     - 0, -9.816
+     - +0.056, -0.017
+     - 0, 0
+     - 0, 0
+     - 427,928 and 321,484 cells
