@@ -10,67 +10,82 @@ subset, as a partition `mltc_beam` (one beam, four two-port SRAMs) hardened
 once and placed four times, and a top `mltc_top` (framers, weight table,
 merger, APB) with three SRAMs.
 
-![Routed partition: line-memory macros north and south, logic band between, pins in the south gap](runs/mltc_beam_routed.png)
+![Routed top: four partitions in two rows, the spine with its three macros between them, the keep-out at the northeast corner](runs/mltc_top_routed.png)
 
-The picture is the routed partition of run 006, drawn from its GDS by `scripts/gds/picture.py`.
+The picture is the routed top of run 012, drawn from its GDS by
+`scripts/gds/picture.py`. The routed partition is in `runs/mltc_beam_routed.png`.
 
-The design is **not signed off**. The figures below come from the runs that
-each row names, on commits up to `585866d`, and the run records in `runs/`
-give each run's commit. What is closed and what is open is listed under
-Status.
+The design is **not signed off**. In run 012, a `make signoff` from a clean
+checkout at commit `ba3aaeb`, the partition gave SIGNOFF PASS and the top
+SIGNOFF FAIL. The figures below come from that run unless a row names
+another, and the run records in `runs/` give each run's commit. What is
+closed and what is open is listed under Status.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition setup slack +0.130 ns in its sign-off run; top WNS +0.06 ns after global placement | runs 008, 007 |
-| hold | met at the fast corner | partition -0.035 ns on 6 of 6,860 endpoints | run 008 |
-| throughput | a firing in about 4,100 cycles | 4,096 cycles at both levels | benches, `workload` |
-| latency, partition port to port | fixed, at most 42 cycles | 40 cycles for every sample | partition bench |
-| partition size | about 18,000 instances | 18,530 cells at R = 14 (18,148 at the first synthesis) | runs 001, 005 |
-| top size | about 10,000 instances | 8,202 cells | run 004 |
-| rotator stages | 11 to 16 | 14 | run 001 |
-| partition utilization | 53% at the start | 52.7% planned, 50.8% placed; the sign-off tool's reading, with macros, is 69.2% | run 002 |
-| outline, partition | from the utilization | 1,474.56 x 979.02 um | run 005 |
-| outline, die | 1.5 times as wide as tall | 3,442.08 x 2,294.46 um, keep-out 459.36 um | run 003 |
-| channels between partitions | at most 25 um | 20 um | run 003 |
-| cells off the approved list | none at every level | none in both synthesized netlists and placed databases | `make check-cells` |
-| hold buffers | under 10% of cell area | partition 227 buffers, 0.4% of cell area; top not built | run 006 |
-| static IR drop | 3% in all, 2% partition, 1% top | partition 0.20% (2.4 mV) at 34.5 mW; top not built | run 008 |
-| DRC and LVS | clean, no waiver | partition clean by the kit's decks; top not built | run 008 |
-| electrical | Liberty's slew, load and fanout limits | partition: 8 SRAM read-data pins over 64 fF, worst 77.4 fF | run 008 |
-| line and branch coverage | 90% | partition 100% and 100%, top 99.5% and 98.6% | `make signoff-function` |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20, top 26 of 30 and 17 of 20 | `make signoff-function` |
+| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition setup slack +0.136 ns; top -0.389 ns on 39 endpoints at `sc_ready` | 012 |
+| hold | met at the fast corner | partition +0.056 ns; top -0.017 ns on 6 merger macro inputs | 012 |
+| flat timing across both levels | setup and hold met | inside the partitions +0.145 and +0.031 ns, between the levels +0.613 and +0.087 ns or better, top alone -0.686 and -0.033 ns | 012 |
+| throughput | a firing in about 4,100 cycles | 4,096 cycles at both levels | 012, benches |
+| latency, partition port to port | fixed, at most 42 cycles | 40 cycles for every sample | 012, partition bench |
+| partition size | about 18,000 instances | 18,530 synthesized cells at R = 14, 22,159 placed | 012 |
+| top size | about 10,000 instances | 8,202 synthesized cells, 14,625 placed | 012 |
+| rotator stages | 11 to 16 | 14 | 001 |
+| partition utilization | 53% at the start | 52.7% planned, 50.8% placed; the sign-off tool's reading, with macros, is 72.3% | 002, 012 |
+| outline, partition | from the utilization | 1,474.56 x 979.02 um | 005, 012 |
+| outline, die | 1.5 times as wide as tall | 3,561.12 x 2,373.84 um, keep-out 475.20 um | 011, 012 |
+| channels between partitions | at most 25 um | 20 um | 012, `make check-floorplan` |
+| cells off the approved list | none at every level | none in the netlists, databases and GDS of both levels | 012, `make check-cells check-gds-cells` |
+| hold buffers | under 10% of cell area | partition 352 (0.61%), top 756 (1.71%) | 012, `make check-hold-buffers` |
+| skew at port registers | 3% of the period or 500 ps | partition 0.181 ns, top 0.328 ns, slow corner | 012, `make check-port-skew-beam check-port-skew-top` |
+| static IR drop | 3% in all, 2% partition, 1% top | partition 0.20%, top 0.39% | 012 |
+| DRC and LVS | clean, no waiver | clean at both levels | 012 |
+| electrical | Liberty's slew, load and fanout limits | met at both levels | 012 |
+| power on the workload | none given | partition 34.5 mW, top 166.5 mW with four partitions | 012 |
+| line and branch coverage | 90% | partition 100% and 100%, top 100% and 100% with 3 points excluded for a reason | 012 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93% and 100%, top 87% and 90% | 012 |
 
 ## Status
 
 Closed:
 - The specification, the interface and the review table, with every finding
   of both design reviews covered by a named run.
-- RTL of both levels and the Python reference model. Both benches pass every
-  run on the RTL, with coverage and mutants above their bars.
-- The approved-list script and its check, the floorplans, power grids, scan
-  insertion and stitching, and global placement at both levels, with setup
-  met after placement.
-- The partition's clock tree, routing and GDS, clean by the kit's DRC and
-  LVS decks, with every final cell on the approved list. Its final netlist
-  is proved equal to the synthesized one and to the RTL, and passes the
-  benches from random starts.
-- The project's own checks: the four-state reset check, the scan shift
-  simulation through every chain, the floorplan and scan targets, each shown
-  to fail on a bad input (`make test-negative`).
+- RTL of both levels and the Python reference model. The RTL is frozen at
+  commit `64b2186`, and a later RTL change needs a reason from a report, a
+  review or a failing test. Both benches pass every run on the RTL and on
+  the final netlists, with coverage and mutants above their bars, and
+  coverage is part of CI.
+- The partition, built from a clean checkout through its ECO stage to GDS,
+  gives SIGNOFF PASS in every check (run 012).
+- The top, built from the same checkout to GDS with its own clock tree,
+  routing and antenna guards, is clean by the kit's DRC and LVS decks, meets
+  IR drop, electrical limits and the function checks.
+- The own checks: the four-state reset check, the scan shift simulation
+  through all 4 chains of the partition and all 20 of the top, the floorplan
+  and approved-list checks on every netlist, database and GDS, the hold-buffer
+  share, skew at the port registers and flat timing. Each was seen to fail on
+  a bad input (`make test-negative test-negative-checks`, 18 cases).
 
 Open:
-- The partition's sign-off run (run 008) misses hold at the fast corner by
-  35 ps on six endpoints at the line-memory macros, and the load limit of
-  eight SRAM read-data pins. Every other check passes. The misses are listed
-  in `signoff/pending` and go to the ECO stage, whose first round fixed hold
-  but lost setup.
-- The top has no clock tree, routing, GDS or sign-off run yet.
-- The flat timing run across both levels is not written yet.
-- RTL freeze is not declared, and coverage is not yet part of a frozen
-  design's CI.
+- The top misses setup by 0.389 ns at `sc_ready` into the output stage and
+  hold by 0.017 ns at six merger macro inputs (run 012). Commit `af34137`
+  repairs setup to a wider margin before routing and runs the ECO stage on
+  the top as well; that build had not been signed off when this README was
+  written.
+- Run 012 also failed on the top's unlisted crossings and unread address
+  bits, which are listed since, and on shift-mode reset paths, which the
+  constraints now hold released. A `structure,crossings` run on the run-012
+  layout passes; the full top sign-off with these changes is pending.
+- Flat timing reads the top's own port paths worse than sign-off does, since
+  its port budgets count from the mean over every register of both levels.
+- The partition's hold and load misses of run 008 are closed by its ECO
+  stage; the top's ECO has not yet been signed off.
 - Surviving mutants are listed in the verification plan with their reasons.
+- The top's `sc_ready` path: routed wires read 0.56 ns slower than the global
+  routes there, and the cause was not traced beyond the long port wires and
+  the small buffers of its fanout tree.
 
 ## Tools
 
@@ -105,11 +120,21 @@ netlist.
 | `tests/` | model tests, case generator, cases (`tests/cases/`), own simulation benches |
 | `designs/` | the design files that the sign-off command reads |
 | `flow/` | Yosys and OpenROAD stage scripts, constraints by level (`flow/sdc/`) |
-| `scripts/` | Python on OpenDB and plain Python: cells, scan, floorplan checks, simulations |
+| `scripts/` | Python on OpenDB, Tcl for OpenSTA and plain Python: cells, scan, floorplan and timing checks, simulations |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, verification plan, review table |
 | `runs/` | run table, run records and layout pictures |
 
+## Building and signing off
+
 Run `make place-beam` or `make place-top` to build a level up to global
-placement. Every stage saves a database under `build/LEVEL/` and reruns only
-when the content of its inputs changes.
+placement, and `make finish-beam` or `make finish-top` to take it to GDS.
+Every stage saves a database under `build/LEVEL/` and reruns only when the
+content of its inputs changes. The partition's routed views, which the top
+reads, are written to `build/beam/views/`.
+
+`make signoff` builds both levels from whatever is missing to GDS, ECO stages
+included, runs `signoff run` on each level, and then the own checks. Use
+`make -j2 signoff SIGNOFF_JOBS=6` on a machine of 15 cores, and add
+`SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`. From a clean checkout it
+took about 2 h 10 min in run 012.
