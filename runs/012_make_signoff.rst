@@ -28,10 +28,23 @@ The top's failures were these:
                      fail setup/shift/slow_1p08V_125C: -0.62112 ns (at least 0), rst_n to u_beam3/rst_n; 3 of 6026 endpoints miss
 
 The first two are configuration: the two byte-address bits are ignored by
-design, and the top's crossings had no entries. Both are listed now, and a
-``structure,crossings`` run on this layout passes. The shift-mode misses come
-from test_mode handing the raw resets to every flop; the constraints now hold
-the resets released in shift. The setup miss sits on ``sc_ready`` into the
+design, and the top's crossings had no entries. The shift-mode misses come
+from test_mode handing the raw resets to every flop. All three were mended in
+the configuration and constraints (commit ``44a4b9e``), and
+``signoff run --only slack,structure,crossings,sdc,exceptions,constrained``
+at commit ``057256f`` on this same layout then gave:
+
+::
+
+  PASS  structure    7 of 7 items passed
+  PASS  crossings    7 of 7 items passed
+  OPEN  slack        33 of 36 items passed
+          fail setup/func/slow_1p08V_125C: -0.38927 ns ... [open: ...]
+          fail hold/func/fast_1p32V_m40C: -0.017294 ns ... [open: ...]
+          fail hold/shift/fast_1p32V_m40C: -0.017307 ns ... [open: ...]
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  sdc          23 of 23 items passed The setup miss sits on ``sc_ready`` into the
 output stage's 128 load enables, a path that global routing read with slack
 and detailed routing 0.56 ns slower. The hold miss is on six merger macro
 inputs.
