@@ -401,7 +401,10 @@ is two partitions, a channel and an east strip as wide as the keep-out, a
 fifth of the height, and the width is 1.5 times the height. This gives
 3,442.08 x 2,294.46 um, a keep-out of 459.36 um and, with the grown
 partition, a spine 313.74 um tall, which holds the merger's macros
-(191.34 um tall) with their halos above a band of logic. The channels between the partitions of a row are 20 um wide.
+(191.34 um tall) with their halos above a band of logic. That band of about
+100 um overflowed global routing, so it is sized at 180 um for routing
+(run 011). The die is then 3,561.12 x 2,373.84 um, with a keep-out of
+475.20 um and a spine 393.12 um tall. The channels between the partitions of a row are 20 um wide.
 They carry only the clock trunk and supply straps, since every partition pin
 faces the spine.
 
