@@ -93,6 +93,36 @@ foreach name $endpoints {
 }
 puts [format "eco: %d hold buffers on %d endpoints under %.3f ns" $added [llength $endpoints] $hold_margin]
 
+# delay the clock of registers short of setup, where the level asks for it
+# A buffer right ahead of a capture register's clock pin gives its paths the buffer's delay. It is placed only where
+# the register's hold and the setup of the paths it launches keep room for that delay.
+if {[info exists eco_skew_cell]} {
+  set skewed 0
+  set late {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 100 \
+      -endpoint_path_count 1] {
+    lappend late [get_full_name [$path_end pin]]
+  }
+  foreach name $late {
+    set data_pin [sta::find_pin $name]
+    set inst [[sta::sta_to_db_pin $data_pin] getInst]
+    set clock_iterm [$inst findITerm CLK]
+    set output_iterm [$inst findITerm Q]
+    if {$clock_iterm eq "NULL" || $output_iterm eq "NULL"} continue
+    set output_pin [sta::find_pin [$inst getName]/Q]
+    if {[get_property $data_pin slack_min] < $hold_margin + $eco_skew_hold_room
+        || [get_property $output_pin slack_max] < $eco_skew_setup_room} {
+      puts "eco: [get_full_name $data_pin] keeps its setup miss, its register has no room for a later clock"
+      continue
+    }
+    set clock_pin [sta::find_pin [$inst getName]/CLK]
+    insert_buffer -buffer_cell $eco_skew_cell -load_pins [list $clock_pin] -location [pin_location $clock_pin] \
+      -buffer_name eco_skew -net_name eco_skew_net
+    incr skewed
+  }
+  puts "eco: $skewed registers clocked later by $eco_skew_cell"
+}
+
 # count all hold buffers against the cell area
 set hold_buffers {}
 foreach inst [$block getInsts] {

@@ -45,3 +45,9 @@ set antenna_rounds 3
 # finish
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# engineering change
+# Registers that still miss setup after routing get a later clock through one buffer, where their hold and their
+# own launch paths leave room for it. The buffer adds about 0.15 ns at the slow corner and 0.05 ns at the fast one.
+set eco_skew_cell sg13g2_buf_4
+set eco_skew_hold_room 0.1
+set eco_skew_setup_room 0.2
