@@ -78,3 +78,22 @@ Flat timing reads the top's own paths worse than sign-off: its port budgets
 count from the mean over both levels' registers (0.15 ns later than the
 top's own), and its three hold misses of at most 7 ps sit where sign-off,
 with the partitions as timing views, reads +0.008 ns.
+
+The four setup misses were then taken on by a skew step in the ECO stage
+(commit ``2610e02``): each register still short of setup after routing gets
+one ``sg13g2_buf_4`` ahead of its clock pin, where its hold keeps 0.1 ns and
+the paths it launches 0.2 ns of room. On a copy of this run's routed top the
+step clocked 50 registers later, and
+``signoff run --only slack,clocks,electrical`` on the result gave:
+
+::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  figures: period_ns=8.695 setup_slack_ns=0.032287 hold_slack_ns=0.008342
+
+Two earlier tries of the step are not kept: one crashed in OpenSTA, because
+it held path objects across buffer insertions, and one required the full
+0.4 ns setup margin on the launch paths and left five registers unskewed
+(-0.035 ns).

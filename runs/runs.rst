@@ -139,3 +139,13 @@ reached them.
      - 0, 0
      - 0, 0
      - 427,928 and 321,484 cells
+   * - 013
+     - both
+     - af34137
+     - ``make signoff``, partition stages of run 012
+     - +0.136, -0.089
+     - 0, -0.247
+     - +0.056, +0.008
+     - 0, 0
+     - 0, 0
+     - 427,928 and 322,989 cells

@@ -15,37 +15,41 @@ merger, APB) with three SRAMs.
 The picture is the routed top of run 012, drawn from its GDS by
 `scripts/gds/picture.py`. The routed partition is in `runs/mltc_beam_routed.png`.
 
-The design is **not signed off**. In run 012, a `make signoff` from a clean
-checkout at commit `ba3aaeb`, the partition gave SIGNOFF PASS and the top
-SIGNOFF FAIL. The figures below come from that run unless a row names
-another, and the run records in `runs/` give each run's commit. What is
-closed and what is open is listed under Status.
+The design is **not signed off**. In run 013, a `make signoff` at commit
+`af34137`, the partition gave SIGNOFF PASS and the top SIGNOFF OPEN, with
+one check open: setup at the slow corner misses by 0.089 ns on four
+registers. The ECO stage of commit `2610e02` clocks such registers later, and
+a timing sign-off of run 013's routed top with it passed setup and hold; the
+full `make signoff` at that commit (run 014) was still running when this
+README was written. The figures below come from run 013 unless a row names
+another run, and the run records in `runs/` give each run's commit.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition setup slack +0.136 ns; top -0.389 ns on 39 endpoints at `sc_ready` | 012 |
-| hold | met at the fast corner | partition +0.056 ns; top -0.017 ns on 6 merger macro inputs | 012 |
-| flat timing across both levels | setup and hold met | inside the partitions +0.145 and +0.031 ns, between the levels +0.613 and +0.087 ns or better, top alone -0.686 and -0.033 ns | 012 |
-| throughput | a firing in about 4,100 cycles | 4,096 cycles at both levels | 012, benches |
-| latency, partition port to port | fixed, at most 42 cycles | 40 cycles for every sample | 012, partition bench |
-| partition size | about 18,000 instances | 18,530 synthesized cells at R = 14, 22,159 placed | 012 |
-| top size | about 10,000 instances | 8,202 synthesized cells, 14,625 placed | 012 |
+| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition setup slack +0.136 ns; top -0.089 ns on 4 endpoints, +0.032 ns in a timing-only sign-off with the skew ECO | 013 |
+| hold | met at the fast corner | partition +0.056 ns; top +0.008 ns | 013 |
+| flat timing across both levels | setup and hold met | inside the partitions +0.145 and +0.031 ns, between the levels +0.585 and +0.097 ns or better, top alone -0.252 and -0.007 ns | 013 |
+| throughput | a firing in about 4,100 cycles | 4,096 cycles at both levels | 013, benches |
+| latency, partition port to port | fixed, at most 42 cycles | 40 cycles for every sample | 013, partition bench |
+| partition size | about 18,000 instances | 18,530 synthesized cells at R = 14, 22,159 placed | 013 |
+| top size | about 10,000 instances | 8,202 synthesized cells, 14,766 placed | 013 |
 | rotator stages | 11 to 16 | 14 | 001 |
-| partition utilization | 53% at the start | 52.7% planned, 50.8% placed; the sign-off tool's reading, with macros, is 72.3% | 002, 012 |
-| outline, partition | from the utilization | 1,474.56 x 979.02 um | 005, 012 |
-| outline, die | 1.5 times as wide as tall | 3,561.12 x 2,373.84 um, keep-out 475.20 um | 011, 012 |
-| channels between partitions | at most 25 um | 20 um | 012, `make check-floorplan` |
-| cells off the approved list | none at every level | none in the netlists, databases and GDS of both levels | 012, `make check-cells check-gds-cells` |
-| hold buffers | under 10% of cell area | partition 352 (0.61%), top 756 (1.71%) | 012, `make check-hold-buffers` |
-| skew at port registers | 3% of the period or 500 ps | partition 0.181 ns, top 0.328 ns, slow corner | 012, `make check-port-skew-beam check-port-skew-top` |
-| static IR drop | 3% in all, 2% partition, 1% top | partition 0.20%, top 0.39% | 012 |
-| DRC and LVS | clean, no waiver | clean at both levels | 012 |
-| electrical | Liberty's slew, load and fanout limits | met at both levels | 012 |
-| power on the workload | none given | partition 34.5 mW, top 166.5 mW with four partitions | 012 |
-| line and branch coverage | 90% | partition 100% and 100%, top 100% and 100% with 3 points excluded for a reason | 012 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 93% and 100%, top 87% and 90% | 012 |
+| partition utilization | 53% at the start | 52.7% planned, 50.8% placed; the sign-off tool's reading, with macros, is 72.3% | 002, 013 |
+| outline, partition | from the utilization | 1,474.56 x 979.02 um | 005, 013 |
+| outline, die | 1.5 times as wide as tall | 3,561.12 x 2,373.84 um, keep-out 475.20 um (3,442.08 x 2,294.46 um before the routing band) | 011, 013 |
+| channels between partitions | at most 25 um | 20 um | 013, `make check-floorplan` |
+| cells off the approved list | none at every level | none in the netlists, databases and GDS of both levels | 013, `make check-cells check-gds-cells` |
+| hold buffers | under 10% of cell area | partition 352 (0.61%), top 898 (2.02%) | 013, `make check-hold-buffers` |
+| skew at port registers | 3% of the period or 500 ps | partition 0.181 ns, top 0.331 ns, slow corner | 013, `make check-port-skew-beam check-port-skew-top` |
+| static IR drop | 3% in all, 2% partition, 1% top | partition 0.20%, top 0.39% | 013 |
+| DRC and LVS | clean, no waiver | clean at both levels | 013 |
+| antennas | repaired | clean at both levels | 013 |
+| electrical | Liberty's slew, load and fanout limits | met at both levels | 013 |
+| power on the workload | none given | partition 34.5 mW, top 166.5 mW with four partitions | 013 |
+| line and branch coverage | 90% | partition 100% and 100%, top 100% and 100% with 3 points excluded for a reason | 013 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93% and 100%, top 87% and 90% | 012, 013 |
 
 ## Status
 
@@ -58,34 +62,29 @@ Closed:
   the final netlists, with coverage and mutants above their bars, and
   coverage is part of CI.
 - The partition, built from a clean checkout through its ECO stage to GDS,
-  gives SIGNOFF PASS in every check (run 012).
-- The top, built from the same checkout to GDS with its own clock tree,
-  routing and antenna guards, is clean by the kit's DRC and LVS decks, meets
-  IR drop, electrical limits and the function checks.
+  gives SIGNOFF PASS in every check (runs 012 and 013).
+- The top, built to GDS with its own clock tree, routing, antenna guards and
+  ECO stage, passes every check but setup (run 013): DRC and LVS with no
+  waiver, crossings, structure, IR drop, electrical limits, the function
+  checks and hold.
 - The own checks: the four-state reset check, the scan shift simulation
   through all 4 chains of the partition and all 20 of the top, the floorplan
   and approved-list checks on every netlist, database and GDS, the hold-buffer
-  share, skew at the port registers and flat timing. Each was seen to fail on
-  a bad input (`make test-negative test-negative-checks`, 18 cases).
+  share and skew at the port registers. Each was seen to fail on a bad input
+  (`make test-negative test-negative-checks`, 18 cases).
 
 Open:
-- The top misses setup by 0.389 ns at `sc_ready` into the output stage and
-  hold by 0.017 ns at six merger macro inputs (run 012). Commit `af34137`
-  repairs setup to a wider margin before routing and runs the ECO stage on
-  the top as well; that build had not been signed off when this README was
-  written.
-- Run 012 also failed on the top's unlisted crossings and unread address
-  bits, which are listed since, and on shift-mode reset paths, which the
-  constraints now hold released. A `structure,crossings` run on the run-012
-  layout passes; the full top sign-off with these changes is pending.
-- Flat timing reads the top's own port paths worse than sign-off does, since
-  its port budgets count from the mean over every register of both levels.
-- The partition's hold and load misses of run 008 are closed by its ECO
-  stage; the top's ECO has not yet been signed off.
+- The top's setup misses by 0.089 ns on four output-stage registers at the
+  end of a round trip to the merger (run 013). The skew step of the ECO stage
+  (commit `2610e02`) closes it on run 013's layout in a timing-only sign-off;
+  its full `make signoff` (run 014) has not been read yet.
+- Flat timing misses on the top's own paths: by 0.252 ns of setup on 61
+  endpoints and 0.007 ns of hold on 3 (run 013). Its port budgets count from
+  the mean over both levels' registers, and it includes the four skid
+  registers above and the reset from the top's synchronizer into a
+  partition. Inside the partitions and between the levels it is met. The
+  miss stands in `signoff/pending`.
 - Surviving mutants are listed in the verification plan with their reasons.
-- The top's `sc_ready` path: routed wires read 0.56 ns slower than the global
-  routes there, and the cause was not traced beyond the long port wires and
-  the small buffers of its fanout tree.
 
 ## Tools
 
@@ -137,4 +136,4 @@ reads, are written to `build/beam/views/`.
 included, runs `signoff run` on each level, and then the own checks. Use
 `make -j2 signoff SIGNOFF_JOBS=6` on a machine of 15 cores, and add
 `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`. From a clean checkout it
-took about 2 h 10 min in run 012.
+took about 2 h 10 min in run 012, and 1 h 18 min in run 013 with the partition's stages already built.
