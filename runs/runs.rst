@@ -149,3 +149,13 @@ reached them.
      - 0, 0
      - 0, 0
      - 427,928 and 322,989 cells
+   * - 014
+     - both
+     - 2610e02
+     - ``make signoff``, both levels SIGNOFF PASS
+     - +0.136, +0.032
+     - 0, 0
+     - +0.056, +0.008
+     - 0, 0
+     - 0, 0
+     - 427,928 and 323,714 cells
