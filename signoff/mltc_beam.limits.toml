@@ -32,12 +32,20 @@ top_supply_layer = "TopMetal1"
 figure = "bench_firing_cycles"
 max = 4100
 
-# Input port to output port, fixed, at most 42 cycles.
+# Input port to output port, fixed, at most 42 cycles. The bench prints the
+# largest latency over every output as latency_cycles and the smallest as
+# min_latency_cycles.
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 42
 
 [[goal]]
 figure = "latency_spread_cycles"
-value = "bench_max_latency_cycles - bench_min_latency_cycles"
+value = "bench_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: 53% starting utilization of the partition's standard
+# cells beside its four line memories (1,474.56 x 979.02 um).
+[[goal]]
+figure = "die_area_um2"
+max = 1443624

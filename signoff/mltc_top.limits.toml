@@ -64,3 +64,10 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_firing_cycles"
 max = 4100
+
+# Die at RTL freeze: two rows of partitions with 20 um channels, the spine
+# between them with the logic band that global routing needs, and the east
+# strip beside the keep-out, 1.5 times as wide as tall (3,561.12 x 2,373.84 um).
+[[goal]]
+figure = "die_area_um2"
+max = 8453530

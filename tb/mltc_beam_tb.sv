@@ -508,6 +508,7 @@ module mltc_beam_tb;
     end else begin
       $display("latency %0d to %0d cycles over %0d outputs", latency_min, latency_max, outputs_seen);
       $display("FIGURE latency_cycles %0d", latency_max);
+      $display("FIGURE min_latency_cycles %0d", latency_min);
       if (latency_min != latency_max)
         report_error($sformatf("latency varies from %0d to %0d cycles", latency_min, latency_max));
       if (latency_max > LATENCY_LIMIT)
