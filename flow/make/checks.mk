@@ -2,7 +2,7 @@
 
 STA ?= sta -no_splash -exit
 PYTHON_EXE ?= python3
-CHECK_THREADS ?= 4
+CHECK_THREADS ?= 3
 OWN_CHECKS := $(BUILD)/own_checks
 NEGATIVE := $(OWN_CHECKS)/negative
 FLAT_CASES := tests/cases/flat_timing
@@ -19,19 +19,23 @@ sram_corner_fast := fast_1p32V_m55C
 corner_liberty = $(STDCELL)/lib/sg13g2_stdcell_$(cell_corner_$(2)).lib \
   $(foreach macro,$($(1)_SRAMS) $($(1)_INNER_SRAMS),$(SRAM)/lib/$(macro)_$(sram_corner_$(2)).lib)
 
-# flat timing of the top with its four partitions
-flat_env = FLAT_CORNER=$(1) FLAT_CORNER_NAME=$(cell_corner_$(1)) FLAT_OUT=$(OWN_CHECKS) \
-  FLAT_LIBERTY="$(call corner_liberty,top,$(1))" \
+# flat netlist of the top with its four partitions
+flat_inputs = FLAT_LIBERTY="$(call corner_liberty,top,$(1))" \
   FLAT_TOP=$(top_TOP) FLAT_TOP_NETLIST=$(BUILD)/top/final.v FLAT_TOP_SPEF=$(BUILD)/top/$(top_TOP)_$(1).spef \
   FLAT_BLOCK=$(beam_TOP) FLAT_BLOCK_NETLIST=$(BUILD)/beam/final.v FLAT_BLOCK_SPEF=$(BUILD)/beam/$(beam_TOP)_$(1).spef \
-  FLAT_SDC=flow/sdc/$(top_TOP).sdc FLAT_COPIES=4
+  FLAT_COPIES=4
+flat_env = FLAT_CORNER=$(1) FLAT_CORNER_NAME=$(cell_corner_$(1)) FLAT_MODE=$(2) FLAT_OUT=$(OWN_CHECKS) \
+  FLAT_SDC=flow/sdc/$(top_TOP).sdc $(call flat_inputs,$(1))
+flat_stem = $(OWN_CHECKS)/flat_timing_$(if $(filter func,$(1)),,$(1)_)$(2)
+FLAT_MODES := func shift
 
-# flat timing of the stand-in top with two partitions
-standin_env = FLAT_CORNER=$(1) FLAT_CORNER_NAME=$(cell_corner_$(1)) FLAT_OUT=$(NEGATIVE)/$(2) \
-  FLAT_LIBERTY="$(call corner_liberty,beam,$(1))" \
+# flat netlist of the stand-in top with two partitions
+standin_inputs = FLAT_LIBERTY="$(call corner_liberty,beam,$(1))" \
   FLAT_TOP=flat_standin FLAT_TOP_NETLIST=$(FLAT_CASES)/standin.v FLAT_TOP_SPEF=$(NEGATIVE)/standin_$(1).spef \
   FLAT_BLOCK=$(beam_TOP) FLAT_BLOCK_NETLIST=$(BUILD)/beam/final.v FLAT_BLOCK_SPEF=$(BUILD)/beam/$(beam_TOP)_$(1).spef \
-  FLAT_SDC=$(FLAT_CASES)/standin.sdc FLAT_COPIES=2
+  FLAT_COPIES=2
+standin_env = FLAT_CORNER=$(1) FLAT_CORNER_NAME=$(cell_corner_$(1)) FLAT_OUT=$(NEGATIVE)/$(2) \
+  FLAT_SDC=$(FLAT_CASES)/standin.sdc $(call standin_inputs,$(1))
 flat_run = $(STA) -threads $(CHECK_THREADS) scripts/timing/flat_timing.tcl
 
 # clock arrival at the port registers of one level
@@ -41,20 +45,35 @@ skew_env = SKEW_LEVEL=$(1) SKEW_CORNER=$(2) SKEW_CORNER_NAME=$(cell_corner_$(2))
   $(if $(filter top,$(1)),SKEW_BLOCK_VIEWS=$(beam_TOP)=$(BUILD)/beam/views/$(beam_TOP)_$(2).lib)
 skew_run = $(OPENROAD) -threads $(CHECK_THREADS) scripts/timing/port_skew.tcl
 
-.PHONY: own-checks flat-timing check-port-skew-beam check-port-skew-top check-hold-buffers check-gds-cells \
-        test-negative-checks
+# clock arrival over the flat netlist, with the offset between the levels
+skew_flat_env = SKEW_LEVEL=flat SKEW_CORNER=$(1) SKEW_CORNER_NAME=$(cell_corner_$(1)) SKEW_OUT=$(OWN_CHECKS) \
+  SKEW_SDC=flow/sdc/$(top_TOP).sdc $(call flat_inputs,$(1))
+standin_skew_env = SKEW_LEVEL=flat SKEW_CORNER=$(1) SKEW_CORNER_NAME=$(cell_corner_$(1)) SKEW_OUT=$(NEGATIVE)/$(2) \
+  SKEW_SDC=$(FLAT_CASES)/standin.sdc $(call standin_inputs,$(1))
+skew_flat_run = $(STA) -threads $(CHECK_THREADS) scripts/timing/port_skew.tcl
 
-own-checks: flat-timing check-port-skew-beam check-port-skew-top check-hold-buffers check-gds-cells
+.PHONY: own-checks flat-timing check-port-skew-beam check-port-skew-top check-port-skew-flat check-hold-buffers \
+        check-gds-cells test-negative-checks
 
+own-checks: flat-timing check-port-skew-beam check-port-skew-top check-port-skew-flat check-hold-buffers check-gds-cells
+
+# Each flat run takes minutes, so the four start together and every status is collected before the summaries.
 flat-timing:
 	@mkdir -p $(OWN_CHECKS)
 	@for file in $(BUILD)/top/final.v $(BUILD)/beam/final.v; do \
 	  test -f $$file || { echo "flat-timing: $$file is missing, so flat timing cannot run"; exit 1; }; \
 	done
-	@failed=0; \
-	$(foreach corner,slow fast,echo "flat-timing: $(corner) corner"; \
-	  env $(call flat_env,$(corner)) $(flat_run) > $(OWN_CHECKS)/flat_timing_$(corner).log 2>&1 || failed=1; \
-	  cat $(OWN_CHECKS)/flat_timing_$(corner).txt 2>/dev/null || tail -n 20 $(OWN_CHECKS)/flat_timing_$(corner).log;) \
+	@rm -f $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(call flat_stem,$(mode),$(corner)).txt))
+	@pids=""; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,echo "flat-timing: $(mode) mode, $(corner) corner started"; \
+	  env $(call flat_env,$(corner),$(mode)) $(flat_run) > $(call flat_stem,$(mode),$(corner)).log 2>&1 & \
+	  pids="$$pids $$!";)) \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,echo; \
+	  cat $(call flat_stem,$(mode),$(corner)).txt 2>/dev/null \
+	    || { echo "flat-timing: $(mode) $(corner) wrote no summary"; tail -n 20 $(call flat_stem,$(mode),$(corner)).log; \
+	      failed=1; };)) \
 	exit $$failed
 
 define skew_rules
@@ -70,6 +89,24 @@ check-port-skew-$(1):
 endef
 $(eval $(call skew_rules,beam))
 $(eval $(call skew_rules,top))
+
+check-port-skew-flat:
+	@mkdir -p $(OWN_CHECKS)
+	@for file in $(BUILD)/top/final.v $(BUILD)/beam/final.v; do \
+	  test -f $$file || { echo "check-port-skew-flat: $$file is missing, so the check cannot run"; exit 1; }; \
+	done
+	@rm -f $(foreach corner,$(SKEW_CORNERS),$(OWN_CHECKS)/port_skew_flat_$(corner).txt)
+	@pids=""; \
+	$(foreach corner,$(SKEW_CORNERS),echo "check-port-skew-flat: $(corner) corner started"; \
+	  env $(call skew_flat_env,$(corner)) $(skew_flat_run) > $(OWN_CHECKS)/port_skew_flat_$(corner).log 2>&1 & \
+	  pids="$$pids $$!";) \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	$(foreach corner,$(SKEW_CORNERS),echo; \
+	  cat $(OWN_CHECKS)/port_skew_flat_$(corner).txt 2>/dev/null \
+	    || { echo "check-port-skew-flat: $(corner) wrote no summary"; tail -n 20 $(OWN_CHECKS)/port_skew_flat_$(corner).log; \
+	      failed=1; };) \
+	exit $$failed
 
 check-hold-buffers:
 	@mkdir -p $(OWN_CHECKS)
@@ -101,12 +138,15 @@ check-gds-cells:
 # negative tests: each new check must fail on its bad input
 test-negative-checks:
 	@for file in $(BUILD)/beam/final.v $(BUILD)/beam/final.odb $(BUILD)/beam/final.gds $(APPROVED) \
-	  $(BUILD)/beam/$(beam_TOP)_slow.spef; do \
+	  $(BUILD)/beam/$(beam_TOP)_slow.spef $(BUILD)/beam/$(beam_TOP)_fast.spef; do \
 	  test -f $$file || { echo "test-negative-checks: $$file is missing, so the tests cannot run"; exit 1; }; \
 	done
 	@rm -rf $(NEGATIVE)
 	@mkdir -p $(NEGATIVE)
-	@$(PYTHON) $(FLAT_CASES)/standin_spef.py $(FLAT_CASES)/standin.v $(NEGATIVE)/standin_slow.spef --corner slow
+	@for corner in slow fast; do \
+	  $(PYTHON) $(FLAT_CASES)/standin_spef.py $(FLAT_CASES)/standin.v $(NEGATIVE)/standin_$$corner.spef --corner $$corner \
+	    || exit 1; \
+	done
 	@echo "test-negative-checks: flat timing of the stand-in passes as written"
 	@env $(call standin_env,slow,clean) $(flat_run) > $(NEGATIVE)/flat_clean.log 2>&1 \
 	  || { tail -n 20 $(NEGATIVE)/flat_clean.log; exit 1; }
@@ -125,6 +165,23 @@ test-negative-checks:
 	@echo "test-negative-checks: flat timing at a 4 ns period"
 	@! env $(call standin_env,slow,short) STANDIN_PERIOD=4.0 $(flat_run) > $(NEGATIVE)/flat_short.log 2>&1
 	@grep -q "FAIL group .* violating endpoints, worst setup slack -" $(NEGATIVE)/short/flat_timing_slow.txt
+	@echo "test-negative-checks: flat hold of the stand-in in shift passes as written"
+	@env $(call standin_env,fast,shift) FLAT_MODE=shift $(flat_run) > $(NEGATIVE)/flat_shift.log 2>&1 \
+	  || { tail -n 20 $(NEGATIVE)/flat_shift.log; exit 1; }
+	@grep -q "scan crossings timed for hold: 16," $(NEGATIVE)/shift/flat_timing_shift_fast.txt
+	@echo "test-negative-checks: flat hold in shift with one chain crossing cut"
+	@! env $(call standin_env,fast,cut) FLAT_MODE=shift FLAT_SDC=$(FLAT_CASES)/cut_chain.sdc $(flat_run) \
+	  > $(NEGATIVE)/flat_cut.log 2>&1
+	@grep -q "FAIL no hold path crosses u_beam1/scan_in\[0\] in shift" $(NEGATIVE)/cut/flat_timing_shift_fast.txt
+	@echo "test-negative-checks: inter-level clock offset of the stand-in passes as written"
+	@env $(call standin_skew_env,slow,offset_clean) $(skew_flat_run) > $(NEGATIVE)/offset_clean.log 2>&1 \
+	  || { tail -n 20 $(NEGATIVE)/offset_clean.log; exit 1; }
+	@echo "test-negative-checks: inter-level clock offset with one copy clocked 120 ps late"
+	@! env $(call standin_skew_env,slow,offset_late) STANDIN_LATE_COPY=u_beam1 $(skew_flat_run) \
+	  > $(NEGATIVE)/offset_late.log 2>&1
+	@grep -q "FAIL inter-level clock offset of clk at u_beam1 is 0.1" $(NEGATIVE)/offset_late/port_skew_flat_slow.txt
+	@grep -q "FAIL inter-level clock offset of clk over all copies is 0.0" $(NEGATIVE)/offset_late/port_skew_flat_slow.txt
+	@! grep -q "FAIL inter-level clock offset of clk at u_beam0" $(NEGATIVE)/offset_late/port_skew_flat_slow.txt
 	@echo "test-negative-checks: port skew with a late clock buffer ahead of port registers"
 	@! env $(call skew_env,beam,slow) SKEW_OUT=$(NEGATIVE) SKEW_SDC=$(CHECK_CASES)/late_port_clock.sdc $(skew_run) \
 	  > $(NEGATIVE)/skew_late.log 2>&1
@@ -150,4 +207,4 @@ test-negative-checks:
 	  --macro 'RM_IHPSG13_*' $(beam_TOP) > $(NEGATIVE)/gds_bad.txt 2>&1
 	@grep -q "FAIL sg13g2_nand4_1 is not approved" $(NEGATIVE)/gds_bad.txt
 	@grep -q "FAIL spare_inverter is not approved" $(NEGATIVE)/gds_bad.txt
-	@echo "test-negative-checks: 10 passed, 0 failed"
+	@echo "test-negative-checks: 14 passed, 0 failed"

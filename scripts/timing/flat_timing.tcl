@@ -1,13 +1,17 @@
 # Flat timing across the hierarchy
+source [file join [file dirname [info script]] annotation.tcl]
+source [file join [file dirname [info script]] flat_link.tcl]
 set corner $::env(FLAT_CORNER)
 set delay [expr {$corner eq "fast" ? "min" : "max"}]
 set check [expr {$delay eq "min" ? "hold" : "setup"}]
+set mode [setting FLAT_MODE func]
 set out_dir $::env(FLAT_OUT)
 file mkdir $out_dir
-set stem $out_dir/flat_timing_$corner
+
+# Function keeps the report names that other places read, and any other mode adds its name.
+set stem [expr {$mode eq "func" ? "$out_dir/flat_timing_$corner" : "$out_dir/flat_timing_${mode}_$corner"}]
 set summary {}
 set failures {}
-source [file join [file dirname [info script]] annotation.tcl]
 
 proc note {line} {
   lappend ::summary $line
@@ -19,16 +23,6 @@ proc fail {line} {
   puts "flat_timing: FAIL $line"
 }
 
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail "$name is not set"
-  }
-  return $default
-}
-
 proc finish {} {
   set handle [open $::stem.txt w]
   puts $handle [join $::summary \n]
@@ -37,144 +31,21 @@ proc finish {} {
     puts $handle "FAIL $line"
   }
   set verdict [expr {[llength $::failures] ? "FAIL" : "PASS"}]
-  puts $handle "flat timing $::corner $::check: $verdict"
+  puts $handle "flat timing $::mode $::corner $::check: $verdict"
   close $handle
   puts "flat_timing: $verdict, summary in $::stem.txt"
   exit [expr {[llength $::failures] ? 1 : 0}]
 }
 
-# The printed name of a pin owned by a copy starts with the copy's path.
-proc owner {name} {
-  foreach copy $::copies {
-    if {[string first $copy/ $name] == 0} {
-      return $copy
-    }
-  }
-  return top
-}
-
-proc spef_design {path} {
-  set handle [open $path]
-  set design ""
-  for {set count 0} {$count < 40 && [gets $handle line] >= 0} {incr count} {
-    if {[regexp {^\*DESIGN\s+"([^"]*)"} $line -> design]} break
-  }
-  close $handle
-  return $design
-}
-
 # check the inputs before reading any
-set libraries [setting FLAT_LIBERTY]
-set top [setting FLAT_TOP]
-set top_netlist [setting FLAT_TOP_NETLIST]
-set top_spef [setting FLAT_TOP_SPEF]
-set block [setting FLAT_BLOCK]
-set block_netlist [setting FLAT_BLOCK_NETLIST]
-set block_spef [setting FLAT_BLOCK_SPEF]
+flat_settings
 set sdc [setting FLAT_SDC]
-set expected_copies [setting FLAT_COPIES]
-set mode [setting FLAT_MODE func]
 note "corner $corner ($check), mode $mode, top $top, partition $block"
-foreach path [list {*}$libraries $block_netlist $top_netlist $top_spef $block_spef $sdc] {
-  if {![file readable $path]} {
-    fail "input $path is missing"
-  }
-}
-if {[llength $failures]} {
-  finish
-}
 
 if {[catch {
 
-  # link both netlists
-  foreach library $libraries {
-    read_liberty $library
-  }
-  read_verilog $block_netlist
-  read_verilog $top_netlist
-  if {![link_design $top]} {
-    fail "$top does not link"
-    finish
-  }
-
-  # find the copies of the partition
-  set copies {}
-  foreach cell [get_cells *] {
-    if {[get_property $cell ref_name] eq $block} {
-      lappend copies [get_full_name $cell]
-    }
-  }
-  note "copies of $block: [join $copies {, }]"
-  if {[llength $copies] != $expected_copies} {
-    fail "$top holds [llength $copies] copies of $block, $expected_copies expected"
-    finish
-  }
-
-  # pair every copy with its parasitics
-  foreach copy $copies {
-    set copy_spef($copy) $block_spef
-  }
-  foreach pair [expr {[info exists ::env(FLAT_COPY_SPEF)] ? $::env(FLAT_COPY_SPEF) : ""}] {
-    lassign [split $pair =] copy path
-    if {$copy ni $copies} {
-      fail "FLAT_COPY_SPEF names $copy, which is no copy of $block"
-    } elseif {![file readable $path]} {
-      fail "input $path is missing"
-    }
-    set copy_spef($copy) $path
-  }
-  set design [spef_design $top_spef]
-  if {$design ne $top} {
-    fail "$top_spef was written for '$design', not for $top"
-  }
-  foreach copy $copies {
-    set design [spef_design $copy_spef($copy)]
-    if {$design ne $block} {
-      fail "$copy_spef($copy) was written for '$design', not for $copy ($block)"
-    }
-  }
-  if {[llength $failures]} {
-    finish
-  }
-
-  # read the parasitics, the top first
-  # A net of the top that enters a copy owns one network. The top's D_NET replaces whatever that net held, and a
-  # copy's port net joins the network already there, so the copies must come after the top.
-  sta::redirect_string_begin
-  read_spef $top_spef
-  foreach copy $copies {
-    read_spef -path $copy $copy_spef($copy)
-  }
-  set spef_log [sta::redirect_string_end]
-  set spef_warnings [regexp -all -inline -line {^(?:Warning|Error).*$} $spef_log]
-  note "parasitics: $top_spef for $top, [join [lmap copy $copies {format "%s for %s" $copy_spef($copy) $copy}] {, }]"
-  if {[llength $spef_warnings]} {
-    fail "reading the parasitics gave [llength $spef_warnings] warnings, the first: [lindex $spef_warnings 0]"
-  }
-
-  # list every driver whose loads lack parasitics
-  set annotation [parasitic_annotation]
-  set handle [open ${stem}_parasitics.rpt w]
-  foreach {key title} {
-    unloaded "drivers without parasitics that drive no load"
-    unannotated "loaded drivers without parasitics"
-    partial "loads without parasitics"
-    unread "unread report lines"
-  } {
-    puts $handle "# $title ([llength [dict get $annotation $key]])\n[join [dict get $annotation $key] \n]"
-  }
-  puts $handle "# warnings while reading ([llength $spef_warnings])\n[join [lrange $spef_warnings 0 199] \n]"
-  close $handle
-  dict with annotation {
-    note "annotation: [llength $unannotated] loaded drivers and [llength $partial] loads without parasitics,\
-      [llength $unloaded] drivers without loads left out"
-    if {[llength $unannotated] || [llength $partial]} {
-      fail "[llength $unannotated] drivers and [llength $partial] loads lack parasitics (${stem}_parasitics.rpt)"
-    }
-    if {[llength $unread]} {
-      fail "[llength $unread] lines of the annotation report are not understood, the first: [lindex $unread 0]"
-    }
-  }
+  # link both levels with their parasitics
+  link_flat [list $sdc]
 
   # read the constraints as sign-off does at this corner
   set ::env(SIGNOFF_MODE) $mode
@@ -329,6 +200,65 @@ if {[catch {
     set ends [find_timing_paths -path_delay $delay -path_group [list $group] -group_path_count 1]
     if {[llength $ends]} {
       fail "paths left in the default group '$group', from [get_full_name [get_property [lindex $ends 0] startpoint]]"
+    }
+  }
+
+  # find the worst path through every scan port of the copies
+  # Shift is the mode that runs the chains, so every crossing of a copy's scan port must be timed there and must fall
+  # in a group between the levels.
+  if {$mode eq "shift"} {
+    set crossing_groups {top_to_partition partition_to_top between_partitions}
+    set scan_report ${stem}_scan.rpt
+    set handle [open $scan_report w]
+    puts $handle [format "%-22s %-18s %9s   %s" "scan port" group slack "start -> end"]
+    set crossings 0
+    set worst_in ""
+    set worst_out ""
+    foreach copy $copies {
+      foreach pin [get_pins -quiet [list $copy/scan_in* $copy/scan_out*]] {
+        set name [get_full_name $pin]
+        set ends [find_timing_paths -path_delay $delay -through $pin -path_group $crossing_groups \
+          -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+        if {![llength $ends]} {
+          set elsewhere [find_timing_paths -path_delay $delay -through $pin -group_path_count 1]
+          if {[llength $elsewhere]} {
+            fail "the $check paths through $name fall outside the groups [join $crossing_groups {, }]"
+          } else {
+            fail "no $check path crosses $name in shift"
+          }
+          continue
+        }
+        incr crossings
+        set end [lindex $ends 0]
+        set slack [get_property $end slack]
+        set from [get_full_name [get_property $end startpoint]]
+        set to [get_full_name [get_property $end endpoint]]
+        set group [expr {[owner $from] eq "top" ? "top_to_partition"
+          : ([owner $to] eq "top" ? "partition_to_top" : "between_partitions")}]
+        puts $handle [format "%-22s %-18s %9.3f   %s -> %s" $name $group $slack $from $to]
+        set side [expr {[string match */scan_in* $name] ? "worst_in" : "worst_out"}]
+        if {[set $side] eq "" || $slack < [lindex [set $side] 0]} {
+          set $side [list $slack $name]
+        }
+      }
+    }
+    puts $handle ""
+    close $handle
+    foreach copy $copies {
+      foreach pin [get_pins -quiet [list $copy/scan_in* $copy/scan_out*]] {
+        report_checks -path_delay $delay -through $pin -format full_clock_expanded -fields {slew cap fanout} \
+          -digits 3 >> $scan_report
+      }
+    }
+    if {!$crossings} {
+      fail "no scan port of a copy is timed in shift"
+    }
+    note ""
+    note "scan crossings timed for $check: $crossings, each listed with its worst path in $scan_report"
+    foreach {side direction} {worst_in "into the copies" worst_out "out of the copies"} {
+      if {[set $side] ne ""} {
+        note [format "  worst %s %.3f ns, through %s" $direction {*}[set $side]]
+      }
     }
   }
 

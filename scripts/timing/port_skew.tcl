@@ -1,4 +1,6 @@
 # Clock arrival at the port registers
+source [file join [file dirname [info script]] annotation.tcl]
+source [file join [file dirname [info script]] flat_link.tcl]
 set level $::env(SKEW_LEVEL)
 set corner $::env(SKEW_CORNER)
 set out_dir $::env(SKEW_OUT)
@@ -6,7 +8,6 @@ file mkdir $out_dir
 set stem $out_dir/port_skew_${level}_$corner
 set summary {}
 set failures {}
-source [file join [file dirname [info script]] annotation.tcl]
 
 proc note {line} {
   lappend ::summary $line
@@ -33,7 +34,15 @@ proc finish {} {
 }
 
 proc ns {seconds} {
-  return [format %.3f [expr {1e9 * $seconds}]]
+  set text [format %.3f [expr {1e9 * $seconds}]]
+  if {$text eq "-0.000"} {
+    return 0.000
+  }
+  return $text
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
 # Keep the first port that reaches a register, and count the others.
@@ -62,26 +71,31 @@ proc clock_tree_path {library} {
 }
 
 # check the inputs
-set libraries $::env(SKEW_LIBERTY)
-set database $::env(SKEW_ODB)
-set parasitics $::env(SKEW_SPEF)
 set sdc $::env(SKEW_SDC)
 set mode [expr {[info exists ::env(SKEW_MODE)] ? $::env(SKEW_MODE) : "func"}]
-set block_views [expr {[info exists ::env(SKEW_BLOCK_VIEWS)] ? $::env(SKEW_BLOCK_VIEWS) : ""}]
 set view_of {}
 note "level $level, corner $corner, mode $mode"
-note "database $database, parasitics $parasitics, constraints $sdc"
-foreach path [list {*}$libraries $database $parasitics $sdc] {
-  if {![file readable $path]} {
-    fail "input $path is missing"
+if {$level eq "flat"} {
+  flat_settings
+  note "netlists $top_netlist and $block_netlist, constraints $sdc"
+} else {
+  set libraries $::env(SKEW_LIBERTY)
+  set database $::env(SKEW_ODB)
+  set parasitics $::env(SKEW_SPEF)
+  set block_views [expr {[info exists ::env(SKEW_BLOCK_VIEWS)] ? $::env(SKEW_BLOCK_VIEWS) : ""}]
+  note "database $database, parasitics $parasitics, constraints $sdc"
+  foreach path [list {*}$libraries $database $parasitics $sdc] {
+    if {![file readable $path]} {
+      fail "input $path is missing"
+    }
   }
-}
-foreach pair $block_views {
-  lassign [split $pair =] block view
-  if {![file readable $view]} {
-    fail "view $view of $block is missing"
+  foreach pair $block_views {
+    lassign [split $pair =] block view
+    if {![file readable $view]} {
+      fail "view $view of $block is missing"
+    }
+    dict set view_of $block $view
   }
-  dict set view_of $block $view
 }
 if {[llength $failures]} {
   finish
@@ -89,18 +103,22 @@ if {[llength $failures]} {
 
 if {[catch {
 
-  # load the layout at one corner
-  foreach library $libraries {
-    read_liberty $library
-  }
-  read_db $database
-  read_spef $parasitics
-  set annotation [parasitic_annotation]
-  dict with annotation {
-    note "annotation: [llength $unannotated] loaded drivers and [llength $partial] loads without parasitics"
-    if {[llength $unannotated] || [llength $partial] || [llength $unread]} {
-      fail "parasitics are missing for [llength $unannotated] drivers and [llength $partial] loads\
-        ([llength $unread] report lines unread), the first: [lindex [concat $unannotated $partial $unread] 0]"
+  # load the flat netlist, or the layout, at one corner
+  if {$level eq "flat"} {
+    link_flat [list $sdc]
+  } else {
+    foreach library $libraries {
+      read_liberty $library
+    }
+    read_db $database
+    read_spef $parasitics
+    set annotation [parasitic_annotation]
+    dict with annotation {
+      note "annotation: [llength $unannotated] loaded drivers and [llength $partial] loads without parasitics"
+      if {[llength $unannotated] || [llength $partial] || [llength $unread]} {
+        fail "parasitics are missing for [llength $unannotated] drivers and [llength $partial] loads\
+          ([llength $unread] report lines unread), the first: [lindex [concat $unannotated $partial $unread] 0]"
+      }
     }
   }
 
@@ -120,6 +138,15 @@ if {[catch {
   # The arrival of a register is midway between its early and late latency, and clock gates and macros are no
   # registers, exactly as the SDC's port budgets count them.
   set blocks [::clock_arrival::macros]
+
+  # The flat netlist has no database, so its memories are found by their Liberty cells.
+  if {$level eq "flat"} {
+    foreach cell [get_lib_cells */*] {
+      if {[get_property $cell is_memory]} {
+        lappend blocks [get_name $cell]
+      }
+    }
+  }
   set arrivals [::clock_arrival::latencies $blocks]
   set clock_of {}
   dict for {clock pins} $arrivals {
@@ -261,6 +288,61 @@ if {[catch {
   puts $handle [join $rows \n]
   close $handle
   note "each port register is listed in ${stem}_registers.rpt"
+
+  # compare each copy's mean clock arrival with the top's own
+  # The flow clocks both levels together at the slow corner, so the 50 ps limit binds there alone and the other
+  # corners are reported.
+  if {$level eq "flat"} {
+    set offset_limit 50e-12
+    set binding [expr {$corner eq "slow"}]
+    set compared 0
+    dict for {clock pins} $arrivals {
+      set parts {}
+      dict for {pin corners} $pins {
+        dict lappend parts [owner [get_full_name $pin]] [lindex [dict values $corners] 0]
+      }
+      if {![dict exists $parts top] || [dict size $parts] == 1} {
+        note ""
+        note "clock $clock reaches registers of [join [dict keys $parts] {, }] only, so it has no inter-level offset"
+        continue
+      }
+      incr compared
+      set top_mean [mean [dict get $parts top]]
+      note ""
+      set heading "inter-level clock offset of $clock (copy's mean less the top's mean), limit [ns $offset_limit] ns"
+      if {!$binding} {
+        append heading " at the slow corner, reported only here"
+      }
+      note $heading
+      note [format "  %-12s %9s %10s %12s" part registers "mean (ns)" "offset (ns)"]
+      note [format "  %-12s %9d %10s" top [llength [dict get $parts top]] [ns $top_mean]]
+      set all {}
+      set offsets {}
+      foreach copy [list {*}$copies "all copies"] {
+        if {$copy eq "all copies"} {
+          set times $all
+        } elseif {[dict exists $parts $copy]} {
+          set times [dict get $parts $copy]
+          lappend all {*}$times
+        } else {
+          fail "$clock reaches no register of $copy"
+          continue
+        }
+        set offset [expr {[mean $times] - $top_mean}]
+        note [format "  %-12s %9d %10s %12s" $copy [llength $times] [ns [mean $times]] [ns $offset]]
+        lappend offsets $copy $offset
+        if {$binding && abs($offset) > $offset_limit} {
+          set where [expr {$copy eq "all copies" ? "over all copies" : "at $copy"}]
+          fail "inter-level clock offset of $clock $where is [ns $offset] ns, beyond [ns $offset_limit] ns"
+        }
+      }
+      set per_copy [lmap {copy offset} [lrange $offsets 0 end-2] {format "%s %s ns" $copy [ns $offset]}]
+      note "inter-level clock offset $corner: [ns [lindex $offsets end]] ns ($clock), [join $per_copy {, }]"
+    }
+    if {!$compared} {
+      fail "no clock reaches registers of both the top and a copy"
+    }
+  }
 
 } message]} {
   fail "stopped: $message"
