@@ -23,7 +23,7 @@ APPROVED := $(BUILD)/tech/approved_cells.txt
 STAGE := $(PYTHON) scripts/flow/run_stage.py
 
 SETUP_TCL := flow/common/setup.tcl flow/common/procs.tcl flow/common/tracks.tcl flow/common/rc.tcl $(CELLS_TCL)
-PLACE_TCL := flow/common/global_place.tcl flow/common/place_repair.tcl
+PLACE_TCL := flow/common/global_place.tcl flow/common/place_repair.tcl flow/common/backend.tcl
 SCAN_SCRIPTS := scripts/scan/scan_stitch.py scripts/scan/netlist.py scripts/flow/settings.py
 CHECK_SCRIPTS := scripts/floorplan/check_floorplan.py
 
@@ -100,6 +100,7 @@ beam_PLACE_STEPS := $(foreach corner,slow typ fast,--step "VIEW_CORNER=$(corner)
 # top
 top_FLOORPLAN_DEPENDS := floorplan-beam
 top_PLACE_DEPENDS := place-beam
+top_PLACE_TCL := flow/top/output_stage.tcl
 top_PLACE_VIEWS := $(beam_PLACE_OUTPUTS)
 
 $(eval $(call level_rules,beam))
@@ -207,14 +208,17 @@ early: place-top
 # own checks of the final layouts
 -include flow/make/checks.mk
 
-# full sign-off: both levels to GDS, the sign-off command and the own checks
+# hand-off views for chip integration
+-include flow/make/handoff.mk
+
+# full sign-off: both levels to GDS, the sign-off command, the own checks and the hand-off views
 # The layouts and sign-off runs come first, then the checks that read them. Every part runs even when another fails
 # (make -k), so one run gives every verdict, and the target fails if any part did.
 signoff:
 	@status=0; \
 	$(MAKE) -k signoff-beam signoff-top || status=1; \
 	$(MAKE) -k check-cells check-floorplan check-xcheck check-scan-beam check-scan-top own-checks test-negative \
-	  test-negative-checks || status=1; \
+	  test-negative-checks handoff test-handoff-negative handoff-model-check || status=1; \
 	echo "signoff: own checks and sign-off runs finished, status $$status"; \
 	exit $$status
 

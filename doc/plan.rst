@@ -362,7 +362,10 @@ Top
    logic under them is 180 um tall, since it carries every net between the
    west and east halves of the top. East of the partitions a strip as wide as the
    keep-out holds the output stage below the keep-out and the APB block beside
-   the ``apb_`` pins. Top signals use Metal1 to TopMetal1, and TopMetal2
+   the ``apb_`` pins. The output stage is moved beside the ``sc_`` pins
+   after global placement, at half density, because ``sc_ready`` enables
+   all 134 output registers from an input budget and the placer had spread
+   the stage along 1.8 mm of the spine (run 017). Top signals use Metal1 to TopMetal1, and TopMetal2
    carries power only.
 
 Top clock
@@ -373,11 +376,19 @@ Top clock
    registers. The branch behind each clock gate is brought to the same mean
    latency by buffers ahead of the gate. Every macro gets a feed buffer of
    its own beside its clock pin. A partition's pin runs ahead of the top's
-   registers by the partition's inner latency, as its timing view gives it,
-   so that the registers of both levels are clocked together. A memory runs
-   0.3 ns ahead of the top's registers, because its inputs need about
-   0.42 ns of hold at the fast corner and its read data must reach a flop
-   within the period.
+   registers by the mean clock latency of the partition's registers, which
+   the partition's views stage measures at each corner with the edge that
+   the top's feed gives its pin. The midpoint of the timing view's earliest
+   and latest register lay 0.1 ns before that mean in run 014, so it is not
+   used. The clock tree stage sets each feed 0.2 ns early, because the
+   placement estimate misjudges the long feed wires (with 0.05 ns the routed
+   partitions still came up to 0.085 ns late, run 017), and the ECO stage then
+   sizes buffers ahead of each feed on the routed wires until the mean
+   arrival at the partition's registers meets that at the top's own within
+   0.015 ns at the slow corner. The flat check holds both levels to within
+   0.05 ns. A memory runs 0.3 ns ahead of the top's registers, because its
+   inputs need about 0.42 ns of hold at the fast corner and its read data
+   must reach a flop within the period.
 
 IR drop
    The 3% static drop limit is shared: 2% in the partition and 1% at the top.
@@ -436,6 +447,19 @@ faces the spine.
    * - hold buffers
      - under 10% of cell area
      - fixed with buffers only, since the delay cells are not approved
+   * - clock offset between the levels
+     - 0.05 ns at the slow corner
+     - the mean clock arrival at each partition's registers against the
+       top's own, so that port budgets counted from either mean agree
+   * - setup margin before routing, top
+     - 0.15 ns
+     - the largest loss from the global-route estimate to the routed and
+       extracted slack on the top's 200 worst endpoints, once the wire
+       model follows extraction (0.139 and 0.155 ns, run 016)
+   * - hold margin, top
+     - 0.05 ns
+     - flat timing read three of the top's own hold paths 0.015 ns worse
+       than the top's own sign-off (run 014)
 
 RTL freeze
 ----------

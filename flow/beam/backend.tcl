@@ -25,6 +25,3 @@ set antenna_rounds 3
 
 # finish
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# engineering change
-set eco_rounds 2

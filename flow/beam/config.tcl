@@ -21,6 +21,12 @@ set macro_strap_pitch 20.0
 # placement
 set place_density 0.62
 
+# tie cells
+# The partition splits its tie nets at the clock tree stage. Split at placement, before repair, its input paths came
+# out 0.29 ns short of setup after routing (run 018).
+set tie_split_stage cts
+set tie_bin 0
+
 # scan
 set scan_chains {0:clk 1:clk 2:clk 3:clk}
 set async_ports {}
@@ -32,3 +38,7 @@ set pins_in_macro_gap south
 set oriented_masters {RM_IHPSG13_*}
 set signal_top_layer Metal5
 set supply_layers {Metal1 Metal4 Metal5 TopMetal1}
+
+# views
+# The top's feed buffer gives the clock pin these edges (flat timing of run 014).
+set clock_pin_slew {slow 0.12 typ 0.07 fast 0.042}

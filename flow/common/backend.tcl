@@ -209,3 +209,25 @@ proc extract_corners {stem corners loaded} {
   }
   file delete $stem.spef
 }
+
+# the clock arrival at a pin at the slow corner, midway between early and late
+proc slow_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $pin_name]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrival clk slow]} {
+    return ""
+  }
+  return [dict get $arrival clk slow]
+}
+
+# the mean register latency that the partition's views stage measured
+proc register_latency {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp {mean_register_latency_ns ([0-9.]+)} $text -> latency]} {
+    utl::error FLW 14 "no mean register latency in $path"
+  }
+  return [expr {$latency * 1e-9}]
+}

@@ -66,6 +66,87 @@ foreach name $loaded {
 }
 puts "eco: [llength $loaded] outputs over [expr {round(100 * $load_share)}]% of their load limit buffered"
 
+# balance each partition's clock against the top's registers
+# The tree stage aims every partition early, since the placement estimate misjudges the long feed wires. On the
+# routed wires each step now sizes the feed buffer or puts a buffer ahead of it, whichever leaves the smallest
+# offset between the mean arrival at the partition's registers and at the top's own. This comes ahead of the hold
+# buffers, which must see the final clocks.
+proc partition_offset {pin_name} {
+  global inner_latency top_latency
+  return [expr {[slow_arrival $pin_name] + $inner_latency - $top_latency}]
+}
+
+proc size_cell {inst cell} {
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
+}
+
+if {[info exists eco_balance_cells]} {
+  set inner_latency [register_latency $block_view_dir/${partition_master}_slow_clock.txt]
+  lassign [::clock_arrival::measure clk] name pins means
+  set top_latency [dict get $means slow]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set pin_name [$inst getName]/clk
+    set feed [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    set feed_cell [[$feed getMaster] getName]
+    set offset [partition_offset $pin_name]
+    set start_offset $offset
+    set added 0
+    for {set step 0} {$step < $eco_balance_limit && abs($offset) > $eco_balance_tolerance} {incr step} {
+
+      # try each size of the feed
+      set best_offset $offset
+      set best_move {}
+      foreach cell $eco_feed_cells {
+        size_cell $feed $cell
+        set trial [partition_offset $pin_name]
+        if {abs($trial) < abs($best_offset)} {
+          set best_offset $trial
+          set best_move [list feed $cell]
+        }
+      }
+      size_cell $feed $feed_cell
+
+      # try a buffer of each size ahead of an early feed, with each size of the feed
+      if {$offset < 0} {
+        set feed_pin [sta::find_pin [$feed getName]/A]
+        insert_buffer -buffer_cell [lindex $eco_balance_cells 0] -load_pins [list $feed_pin] \
+          -location [pin_location $feed_pin] -buffer_name eco_clock_balance -net_name eco_clock_balance_net
+        set buffer [[[[$feed findITerm A] getNet] getFirstOutput] getInst]
+        foreach cell $eco_balance_cells {
+          size_cell $buffer $cell
+          foreach size $eco_feed_cells {
+            size_cell $feed $size
+            set trial [partition_offset $pin_name]
+            if {abs($trial) < abs($best_offset)} {
+              set best_offset $trial
+              set best_move [list buffer $size $cell]
+            }
+          }
+        }
+        size_cell $feed $feed_cell
+        if {[lindex $best_move 0] eq "buffer"} {
+          size_cell $buffer [lindex $best_move 2]
+          incr added
+        } else {
+          remove_buffers [$buffer getName]
+        }
+      }
+
+      # keep the best move
+      if {![llength $best_move]} break
+      set feed_cell [lindex $best_move 1]
+      size_cell $feed $feed_cell
+      set offset $best_offset
+    }
+    puts [format "eco: %s clock offset %.3f ns, %.3f ns after %d buffers, feed %s" [$inst getName] \
+      [expr {$start_offset * 1e9}] [expr {$offset * 1e9}] $added $feed_cell]
+    if {abs($offset) > $eco_balance_tolerance} {
+      utl::warn FLW 31 "[$inst getName] stays [format %.3f [expr {$offset * 1e9}]] ns off the top's registers"
+    }
+  }
+}
+
 # delay endpoints short of hold
 # Buffers go right in front of each endpoint's own pin, so that other loads of the net, such as a memory enable, keep
 # their timing. A buffer that takes the endpoint below the setup margin is removed again.
@@ -138,11 +219,12 @@ if {$hold_area > $hold_buffer_share * [cell_area]} {
 }
 report_stage eco_placed
 
-# legalize with only new cells free to move
+# legalize with only new and resized cells free to move
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -174,8 +256,8 @@ dict for {name net} $touched {
 }
 puts "eco: rerouting [dict size $touched] nets"
 
-# Route globally from scratch, which takes seconds. The incremental mode failed to rebuild routes of changed nets
-# (RSZ-0074).
+# Route globally from scratch, which takes seconds. In incremental mode, repair on parasitics from the global routes
+# stopped with RSZ-0074 (run 015).
 global_route -congestion_iterations 100 -congestion_report_file $reports/eco_congestion.rpt
 
 # route the changed nets and repair antennas

@@ -11,4 +11,9 @@ set_routing_layers -signal $signal_layers
 
 # spread cells with timing weights
 global_placement -timing_driven -density $place_density -skip_io
+
+# run the level's own placement steps
+foreach script [expr {[info exists post_place_scripts] ? $post_place_scripts : {}}] {
+  source $flow_dir/$::env(LEVEL)/$script
+}
 write_stage place_global

@@ -1,8 +1,19 @@
 # Repair and legalize after stitching
 source [file dirname [file dirname [info script]]]/common/setup.tcl
+source $flow_dir/common/backend.tcl
 
 # load the stitched placement
 read_db $build_dir/place_stitched.odb
+
+# split the tie nets
+# Synthesis leaves one tie cell per constant, so every register without a reset shares one tie-high cell. Each group
+# of up to eight loads gets a cell of its own before repair, which would otherwise buffer those nets.
+if {$tie_split_stage eq "place"} {
+  split_tie_nets 8 $tie_bin
+  global_connect
+}
+
+# load the libraries and constraints
 read_timing_libraries
 restrict_cells
 set_parasitics_model

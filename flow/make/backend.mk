@@ -79,14 +79,16 @@ endef
 # partition: the stock tree, a timing model per corner, each in a session of its own, and the abstract of the routed block
 beam_CTS_TCL := flow/common/cts.tcl
 beam_VIEW_TCL := flow/beam/abstract_routed.tcl
-beam_VIEW_OUTPUTS := $(BUILD)/beam/views/mltc_beam.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/beam/views/mltc_beam_$(corner).lib)
+beam_VIEW_OUTPUTS := $(BUILD)/beam/views/mltc_beam.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/beam/views/mltc_beam_$(corner).lib \
+  $(BUILD)/beam/views/mltc_beam_$(corner)_clock.txt)
 beam_VIEW_STEPS := $(foreach corner,$(VIEW_CORNERS),--step "VIEW_CORNER=$(corner) $(OPENROAD) flow/common/views_model.tcl") \
   --step "$(OPENROAD) flow/beam/abstract_routed.tcl"
 
 # top: taps for its regions, the partition's routed views and layout
 top_CTS_TCL := flow/top/cts.tcl flow/top/clock_gates.tcl flow/top/clock_macros.tcl
 top_BACKEND_DEPENDS := views-beam
-top_BACKEND_VIEWS := $(BUILD)/beam/views/mltc_beam_slow.lib $(BUILD)/beam/views/mltc_beam_fast.lib
+top_BACKEND_VIEWS := $(BUILD)/beam/views/mltc_beam_slow.lib $(BUILD)/beam/views/mltc_beam_fast.lib \
+  $(BUILD)/beam/views/mltc_beam_slow_clock.txt
 top_BACKEND_ENV := --env BLOCK_VIEW_DIR=$(BUILD)/beam/views
 top_GROUTE_TCL := flow/top/antenna_guard.tcl
 top_BLOCK_GDS := $(BUILD)/beam/final.gds

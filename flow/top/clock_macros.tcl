@@ -1,34 +1,18 @@
 # Partitions and memories on the built tree
 # Each macro gets a buffer of its own beside its clock pin, fed from the tree net whose arrival gives the wanted
-# latency. A partition's registers must meet the top's, so its pin runs ahead by the partition's inner latency. A
-# memory runs ahead of the top's registers by sram_advance, which its read path needs and its input hold allows.
+# latency. A partition's registers must meet the top's on average, so its pin runs ahead by the mean latency of its
+# registers. A memory runs ahead of the top's registers by sram_advance, which its read path needs and its input
+# hold allows.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set buffer_delay 0.15e-9
 
-proc slow_arrival {pin_name} {
-  sta::worst_slack_cmd max
-  set pin [sta::find_pin $pin_name]
-  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $arrival clk slow]} {
-    return ""
-  }
-  return [dict get $arrival clk slow]
-}
-
-proc clock_tree_path {lib} {
-  set handle [open $lib]
-  set text [read $handle]
-  close $handle
-  regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> early
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> late
-  return [expr {($early + $late) / 2 * 1e-9}]
-}
-
 # latencies at the slow corner
+# The partitions aim early by partition_clock_lead, because the ECO stage can only add delay to their feeds when it
+# balances them on the routed wires.
 lassign [::clock_arrival::measure clk] name pins means
 set top_latency [dict get $means slow]
-set inner_latency [clock_tree_path [lindex $block_libs(slow) 0]]
-puts [format "cts: top registers at %.3f ns, partition inside %.3f ns" [expr {$top_latency * 1e9}] \
+set inner_latency [expr {[register_latency $block_view_dir/${partition_master}_slow_clock.txt] + $partition_clock_lead}]
+puts [format "cts: top registers at %.3f ns, partition inside %.3f ns with its lead" [expr {$top_latency * 1e9}] \
   [expr {$inner_latency * 1e9}]]
 
 # buffers of the register tree with a free output

@@ -42,6 +42,16 @@ set macro_strap_pitch 20.0
 
 # placement
 set place_density 0.55
+set post_place_scripts {output_stage.tcl}
+set output_stage_instance u_output_stage
+set output_stage_density 0.5
+set output_stage_margin 40.0
+
+# tie cells
+# The top's registers without a reset spread along the 3 mm spine, so their tie nets are split inside 40 um bins,
+# and at placement, before repair would buffer them.
+set tie_split_stage place
+set tie_bin 40
 
 # scan
 set scan_chains {16:clk 17:clk 18:clk 19:pclk}

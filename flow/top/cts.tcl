@@ -14,11 +14,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# split the tie nets
-split_tie_nets 8 $tie_bin
-global_connect
-detailed_placement {*}$placement_options
-
 # take the partitions and memories off the clock
 # The tree builder takes a hardened block for a sink at its centre, so with the partitions on the net it spreads
 # the tree over the whole die. They join the built tree by hand below.
