@@ -1,0 +1,1254 @@
+BOTEIN-MLTC integration notes
+=============================
+
+``mltc_top`` reaches the chip as one hard block of 3,561.12 x 2,373.84 um on
+IHP SG13G2, clocked at 115 MHz on ``clk`` and 40 MHz on ``pclk``. Inside it
+the partition ``mltc_beam`` is placed four times (``u_beam0`` to ``u_beam3``),
+beside three SRAM macros of the top, and each partition holds four SRAM
+macros of its own. The function is given in the BOTEIN-MLTC specification and
+the ports and registers in the BOTEIN-MLTC interface. This guide gives what
+you need to place, connect, clock, reset, power and test the block in a chip.
+
+Figures come from run 014 (``make signoff`` at commit ``2610e02``) unless
+they name another run, and each table of figures names the file it was taken
+from. They will be brought to later runs as those are made.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels, one folder a level, and
+then reads every view back. It fails on any view that does not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``build/handoff/mltc_top/`` (``mltc_beam`` alike)
+     - content
+   * - layout
+     - ``mltc_top.gds``
+     - the whole layout, partitions included
+   * - abstract
+     - ``mltc_top.lef``
+     - pins, layers, obstructions and supply pins, and for the top the
+       keep-out
+   * - timing models
+     - ``mltc_top_slow.lib``, ``mltc_top_typ.lib``, ``mltc_top_fast.lib``
+     - one Liberty model a corner, each written in a session of its own,
+       with the clock insertion delay
+   * - netlist
+     - ``mltc_top.v``
+     - the final netlist
+   * - netlist with supplies
+     - ``mltc_top_supply.v``
+     - the final netlist with ``VDD`` and ``VSS`` pins, fill cells left out
+   * - parasitics
+     - ``mltc_top_slow.spef``, ``mltc_top_typ.spef``, ``mltc_top_fast.spef``
+     - one SPEF a corner
+   * - constraints
+     - ``mltc_top_func_slow.sdc`` and so on, one a mode (``func``,
+       ``shift``) and corner
+     - plain SDC that reads without the sign-off command's helper file
+   * - list of files
+     - ``manifest.txt``
+     - each file with its size and the start of its SHA-256 sum
+
+The constraints are written once for each corner because the port budgets
+count from the register whose clock arrival is nearest the mean, and that
+register differs between corners. Each file's header names the corner and
+the reference registers.
+
+Each Liberty model and each SPEF holds one corner. The flow extracts the
+layout once with the kit's nominal rules and scales the capacitance for each
+corner, leaving the resistance nominal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAM macros
+     - wire capacitance
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - 1.12 times nominal
+   * - typ
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - nominal
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - 0.88 times nominal
+
+The readback loads the abstract and both netlists in OpenROAD, each Liberty
+model and SPEF in OpenSTA with no warning allowed, each SDC in OpenSTA
+against the netlist, and the GDS in KLayout, where the top cell must match
+the abstract's size and keep every layer open where the abstract does.
+``make test-handoff-negative`` spoils one view at a time and checks that
+the readback fails on each.
+
+The netlist with supplies cannot be linked with its supply pins, because
+the kit's cell Liberty has no ``pg_pin``. The readback instead checks from
+the text that every instance ties each supply pin of its LEF to ``VDD`` or
+``VSS``. The timing models carry ``VDD`` and ``VSS`` as plain input pins.
+
+Partition model against flat timing
+-----------------------------------
+
+The top is signed off against the partition's Liberty model.
+``make handoff-model-check`` times the same paths both ways, with the
+partition as its model and flat with both netlists and their SPEF, and
+compares them pin by pin. On run 014 the model was optimistic for setup at
+every input and for hold behind every output:
+
+.. list-table:: Model less flat timing, run 014 (ns)
+   :header-rows: 1
+
+   * - check
+     - slow
+     - fast
+   * - input setup, 276 pins
+     - +0.066 to +0.379
+     - +0.026 to +0.138
+   * - input hold
+     - -0.073 to +0.152
+     - -0.012 to +0.056
+   * - output, late arrival, 151 pins
+     - -0.077 to -0.053
+     - -0.039 to -0.031
+   * - output, early arrival
+     - +0.078 to +0.120
+     - +0.050 to +0.067
+
+The largest difference is the setup of ``rst_n`` at ``u_beam0``, 0.379 ns
+at the slow corner. If you time the block against the partition's model,
+allow these differences, or time it flat as ``make flat-timing`` does.
+
+Signed-off figures
+------------------
+
+The sign-off command writes ``build/signoff/mltc_beam/report.json`` and
+``build/signoff/mltc_top/report.json``, which hold each level's verdict, its
+figures and every check with its items and notes. ``make signoff
+SIGNOFF_ARGS=--record`` copies the main figures to ``runs/signoff.csv``, and
+the run record of each run gives its verdicts, what changed and what failed.
+In run 014 both levels gave SIGNOFF PASS (run record "Run 014: make signoff
+with the top's skew ECO").
+
+.. list-table:: Run 014, from the two ``report.json`` files
+   :header-rows: 1
+
+   * - figure
+     - ``mltc_beam``
+     - ``mltc_top``
+   * - setup slack, slow corner, function (ns)
+     - +0.136
+     - +0.032
+   * - hold slack, fast corner (ns)
+     - +0.056
+     - +0.008
+   * - die (um)
+     - 1,474.56 x 979.02
+     - 3,561.12 x 2,373.84
+   * - placed cells
+     - 22,159
+     - 14,816
+   * - workload power, typical corner (mW)
+     - 34.5
+     - 166.8, the four partitions included
+   * - static IR drop on ``VDD``
+     - 0.20%
+     - 0.39%
+
+The block as a whole is not signed off yet. Flat timing across both levels
+misses on the top's own paths, which stands as an open item (see Figures
+that are estimates).
+
+Pins
+----
+
+Every signal pin of the top lies on its west, south or east edge, and none
+on the north edge. The beamformer lanes enter on the west edge beside the
+spine, the scan converter output leaves on the east edge, and ``clk`` enters
+at the south end of the channel between ``u_beam2`` and ``u_beam3``. The
+resets, the test pins, the top's own scan chains and the APB port lie on the
+south edge below the east strip. Each bus runs in bit order, and consecutive
+pins alternate between two layers.
+
+The tables of pins, supply pins, macro placement and the keep-out are
+generated from the final databases by ``scripts/doc/pin_table.py``, and each
+names its database and run. To bring them to a later run, renew them in
+place from the repository root, and use ``--check`` instead of ``--update``
+to fail when they are stale:
+
+.. code-block:: sh
+
+   python3 scripts/doc/pin_table.py build/top/final.odb build/beam/final.odb \
+     --run NNN --update doc/integration.rst
+
+.. generated by scripts/doc/pin_table.py: mltc_top pins
+
+Generated by ``scripts/doc/pin_table.py`` from ``build/top/final.odb`` of run
+014. Each of the 423 signal pins is 0.20 um wide and 0.80 um deep.
+
+.. list-table:: West edge, south to north
+   :header-rows: 1
+
+   * - port
+     - dir
+     - pins
+     - layer
+     - y first (um)
+     - y last (um)
+     - pitch (um)
+   * - ``bf_valid[0:3]``
+     - input
+     - 4
+     - Metal3, Metal5 in turn
+     - 1149.96
+     - 1151.22
+     - 0.42
+   * - ``bf_ready[0:3]``
+     - output
+     - 4
+     - Metal3, Metal5 in turn
+     - 1151.64
+     - 1152.90
+     - 0.42
+   * - ``bf_tag[0:23]``
+     - input
+     - 24
+     - Metal3, Metal5 in turn
+     - 1153.32
+     - 1162.98
+     - 0.42
+   * - ``bf_data[0:127]``
+     - input
+     - 128
+     - Metal3, Metal5 in turn
+     - 1163.40
+     - 1216.74
+     - 0.42
+   * - ``scan_in[0:3]``
+     - input
+     - 4
+     - Metal3, Metal5 in turn
+     - 1217.16
+     - 1218.42
+     - 0.42
+   * - ``scan_out[0:3]``
+     - output
+     - 4
+     - Metal3, Metal5 in turn
+     - 1218.84
+     - 1220.10
+     - 0.42
+   * - ``scan_in[8:9]``
+     - input
+     - 2
+     - Metal3, Metal5 in turn
+     - 1220.52
+     - 1220.94
+     - 0.42
+   * - ``scan_out[8:9]``
+     - output
+     - 2
+     - Metal3, Metal5 in turn
+     - 1221.36
+     - 1221.78
+     - 0.42
+   * - ``scan_in[10:11]``
+     - input
+     - 2
+     - Metal3, Metal5 in turn
+     - 1222.20
+     - 1222.62
+     - 0.42
+   * - ``scan_out[10:11]``
+     - output
+     - 2
+     - Metal3, Metal5 in turn
+     - 1223.04
+     - 1223.46
+     - 0.42
+
+.. list-table:: South edge, west to east
+   :header-rows: 1
+
+   * - port
+     - dir
+     - pins
+     - layer
+     - x first (um)
+     - x last (um)
+     - pitch (um)
+   * - ``clk``
+     - input
+     - 1
+     - Metal2
+     - 1496.16
+     - 1496.16
+     -
+   * - ``rst_n``
+     - input
+     - 1
+     - Metal2
+     - 3096.00
+     - 3096.00
+     -
+   * - ``test_mode``
+     - input
+     - 1
+     - Metal4
+     - 3096.48
+     - 3096.48
+     -
+   * - ``scan_en``
+     - input
+     - 1
+     - Metal2
+     - 3096.96
+     - 3096.96
+     -
+   * - ``scan_in[16:19]``
+     - input
+     - 4
+     - Metal4, Metal2 in turn
+     - 3097.44
+     - 3098.88
+     - 0.48
+   * - ``scan_out[16:19]``
+     - output
+     - 4
+     - Metal4, Metal2 in turn
+     - 3099.36
+     - 3100.80
+     - 0.48
+   * - ``pclk``
+     - input
+     - 1
+     - Metal4
+     - 3101.28
+     - 3101.28
+     -
+   * - ``presetn``
+     - input
+     - 1
+     - Metal2
+     - 3101.76
+     - 3101.76
+     -
+   * - ``apb_psel``
+     - input
+     - 1
+     - Metal4
+     - 3102.24
+     - 3102.24
+     -
+   * - ``apb_penable``
+     - input
+     - 1
+     - Metal2
+     - 3102.72
+     - 3102.72
+     -
+   * - ``apb_pwrite``
+     - input
+     - 1
+     - Metal4
+     - 3103.20
+     - 3103.20
+     -
+   * - ``apb_pready``
+     - output
+     - 1
+     - Metal2
+     - 3103.68
+     - 3103.68
+     -
+   * - ``apb_pslverr``
+     - output
+     - 1
+     - Metal4
+     - 3104.16
+     - 3104.16
+     -
+   * - ``apb_paddr[0:11]``
+     - input
+     - 12
+     - Metal2, Metal4 in turn
+     - 3104.64
+     - 3109.92
+     - 0.48
+   * - ``apb_pwdata[0:31]``
+     - input
+     - 32
+     - Metal2, Metal4 in turn
+     - 3110.40
+     - 3125.28
+     - 0.48
+   * - ``apb_prdata[0:31]``
+     - output
+     - 32
+     - Metal2, Metal4 in turn
+     - 3125.76
+     - 3140.64
+     - 0.48
+
+.. list-table:: East edge, south to north
+   :header-rows: 1
+
+   * - port
+     - dir
+     - pins
+     - layer
+     - y first (um)
+     - y last (um)
+     - pitch (um)
+   * - ``sc_valid``
+     - output
+     - 1
+     - Metal3
+     - 1155.00
+     - 1155.00
+     -
+   * - ``sc_ready``
+     - input
+     - 1
+     - Metal5
+     - 1155.42
+     - 1155.42
+     -
+   * - ``sc_tag[0:5]``
+     - output
+     - 6
+     - Metal3, Metal5 in turn
+     - 1155.84
+     - 1157.94
+     - 0.42
+   * - ``sc_data[0:127]``
+     - output
+     - 128
+     - Metal3, Metal5 in turn
+     - 1158.36
+     - 1211.70
+     - 0.42
+   * - ``scan_in[4:7]``
+     - input
+     - 4
+     - Metal3, Metal5 in turn
+     - 1212.12
+     - 1213.38
+     - 0.42
+   * - ``scan_out[4:7]``
+     - output
+     - 4
+     - Metal3, Metal5 in turn
+     - 1213.80
+     - 1215.06
+     - 0.42
+   * - ``scan_in[12:15]``
+     - input
+     - 4
+     - Metal3, Metal5 in turn
+     - 1215.48
+     - 1216.74
+     - 0.42
+   * - ``scan_out[12:15]``
+     - output
+     - 4
+     - Metal3, Metal5 in turn
+     - 1217.16
+     - 1218.42
+     - 0.42
+
+.. end of generated text
+
+``apb_paddr[1:0]`` connect to nothing inside, because every register is a
+whole word. In the final database of run 014 every other input drives one
+buffer, except ``test_mode``, which drives the select pins of the three
+reset synchronizers directly. No antenna diode stands at the top's ports.
+
+Clocks
+------
+
+``clk`` and ``pclk`` are asynchronous to each other, and every crossing
+between them is synchronized inside the block. The ``clk`` pin drives 79.1 fF
+of wire, about 1 mm up the channel, to one ``sg13g2_buf_16`` at the root of
+the tree, and ``pclk`` drives 39.9 fF to one ``sg13g2_buf_16`` (typical
+extraction, ``build/top/mltc_top_typ.spef``).
+
+The insertion delay below is the mean clock arrival over the top's own
+registers after routing. The last columns give the spread over the registers
+that the top's ports reach, grouped by port from
+``build/own_checks/port_skew_top_CORNER_registers.rpt``.
+
+.. list-table:: Run 014, from ``build/own_checks/port_skew_top_CORNER.txt``
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean (ns)
+     - ``clk``, ``bf_`` and ``sc_`` registers (ns)
+     - ``pclk`` mean (ns)
+     - ``pclk``, ``apb_`` registers (ns)
+   * - slow
+     - 2.642
+     - 2.557 to 2.826
+     - 1.233
+     - 1.221 to 1.243
+   * - typ
+     - 1.654
+     - 1.598 to 1.769
+     - 0.823
+     - 0.816 to 0.830
+   * - fast
+     - 1.105
+     - 1.068 to 1.182
+     - 0.579
+     - 0.574 to 0.584
+
+The sign-off report's ``clock_arrival`` figures agree with these within 1 ps.
+
+The port budgets count from that mean arrival, not from the edge at the pin.
+In the SDC, ``at_mean_arrival`` gives every ``set_input_delay`` and
+``set_output_delay`` the clock pin of the register nearest the mean as its
+reference, so an input budget of 3.9 ns means that data must reach the
+``bf_`` pins within 3.9 ns of the edge as the block's registers see it. At the
+slow corner that is 2.642 ns after the edge reaches ``clk``.
+
+.. list-table:: Port budgets, from ``flow/sdc/mltc_top.sdc``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input, max (ns)
+     - output, max (ns)
+     - min (ns)
+   * - ``bf_valid``, ``bf_data``, ``bf_tag``, ``bf_ready``
+     - ``clk``
+     - 3.9
+     - 3.9
+     - 0
+   * - ``sc_ready``, ``sc_valid``, ``sc_data``, ``sc_tag``
+     - ``clk``
+     - 3.5
+     - 3.5
+     - 0
+   * - ``apb_`` ports
+     - ``pclk``
+     - 11.0
+     - 11.0
+     - 0
+   * - ``scan_in``, ``scan_out`` [0:18]
+     - ``clk``
+     - half the period
+     - half the period
+     - 0
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``pclk``
+     - half the period
+     - half the period
+     - 0
+   * - ``rst_n``, ``presetn``
+     - none
+     - 8.695, without clock latency
+     -
+     - no hold check
+
+Your clock tree must therefore bring the edge to ``mltc_top/clk`` earlier
+than to the chip's registers that talk to the block, by the mean insertion
+delay of each corner, so that both sides are clocked together. Treat the
+clock pin as a sink with that delay (the Liberty models carry the range as
+the pin's minimum and maximum clock-tree path), and balance it at every
+corner, since the delay falls from 2.642 ns at the slow corner to 1.105 ns
+at the fast one. The same holds for ``pclk``. If your interface registers
+are clocked when the edge reaches the pin instead, every output budget
+shrinks by the insertion delay (for ``sc_`` at the slow corner from 3.5 ns
+to about 0.86 ns), and every input needs that much hold delay.
+
+The SDC drives every input with ``sg13g2_buf_2`` and loads every output with
+20 fF. Setup uncertainty is 0.26 ns, hold uncertainty 0.05 ns, and cells and
+wires are derated by 5% each way. The insertion delays above were measured
+with that driver at the clock pins, and a weaker driver or a long wire ahead
+of a pin slows the edge and lengthens them.
+
+Resets
+------
+
+Each domain has its own reset, active low. A reset asserts at once and is
+released through a two-flop synchronizer of its own domain, so any low pulse
+is a reset and its clock must run for the release to finish. The
+specification's section Clocks and resets and the interface's section Resets
+give the full behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - alone it does
+   * - ``rst_n``
+     - Clears the framers, FIFOs, partitions, merger and the error and firing
+       counters, and holds ``bf_ready`` and ``sc_valid`` low. The weight table
+       keeps its contents. The next firing has no stored partner, and after
+       the release the framers resynchronize. An APB access to the ``clk``
+       domain completes with ``apb_pslverr`` and no effect.
+   * - ``presetn``
+     - Clears the APB slave, which takes no transfer while ``apb_pready`` is
+       low. The ``clk`` domain keeps its weights, counters and traffic, and an
+       access already passed to it completes there.
+
+The weight table has no reset, and its contents after power-up are
+undefined. At power-up, release the block in this order:
+
+#. Hold both resets low while the supply and both clocks come up.
+#. Release ``rst_n`` and ``presetn``, in either order. The ``clk`` domain
+   leaves reset two ``clk`` edges after ``rst_n`` rises, and the ``pclk``
+   domain's copy of ``rst_n`` two ``pclk`` edges after it. Until then an
+   access to the ``clk`` domain completes with ``apb_pslverr``.
+#. Write all 256 words of the weight table over APB, and check that no
+   write ended with ``apb_pslverr``.
+#. Keep all four ``bf_valid`` low together for at least 64 ``clk`` cycles,
+   then start each lane with a firing start. The framers discard samples
+   until they have seen those 64 idle cycles.
+
+After a later ``rst_n`` alone, only the last step is needed again. After
+``presetn`` alone, nothing needs to be repeated.
+
+Power
+-----
+
+The block has one supply, ``VDD`` (1.2 V, and 1.08 V and 1.32 V at the slow
+and fast corners), and one ground, ``VSS``. The
+SRAMs' array supply is joined to ``VDD`` inside. The top's supply pins are
+horizontal TopMetal2 straps across the whole core.
+
+.. generated by scripts/doc/pin_table.py: mltc_top supply
+
+Generated by ``scripts/doc/pin_table.py`` from ``build/top/final.odb`` of run
+014.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - kind
+     - layer
+     - shapes
+     - direction
+     - width (um)
+     - pitch (um)
+     - centres (um)
+     - extent (um)
+   * - ``VDD``
+     - power
+     - TopMetal2
+     - 29
+     - horizontal
+     - 4.00
+     - 80.00
+     - y 71.34 to 2311.34
+     - 11.52 to 3549.60
+   * - ``VSS``
+     - ground
+     - TopMetal2
+     - 30
+     - horizontal
+     - 4.00
+     - 80.00
+     - y 31.34 to 2351.34
+     - 11.52 to 3549.60
+
+.. end of generated text
+
+.. list-table:: Grids, from ``flow/top/pdn.tcl`` and ``flow/beam/pdn.tcl``
+   :header-rows: 1
+
+   * - level
+     - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - top
+     - TopMetal2
+     - horizontal straps and supply pins
+     - 4.0
+     - 80.0
+   * - top
+     - TopMetal1
+     - straps, joined to TopMetal2 and to the Metal1 rails
+     - 2.2
+     - 75.6
+   * - top
+     - Metal5
+     - straps over the SRAMs, joined to their Metal4 pins and to TopMetal1
+     - 2.2
+     - 20.0
+   * - top
+     - Metal1
+     - rails along the rows
+     - 0.44
+     -
+   * - partition
+     - TopMetal1
+     - vertical straps and supply pins, reached by the top's TopMetal2
+     - 2.2
+     - 75.6
+   * - partition
+     - Metal5
+     - straps over the SRAMs, joined to their Metal4 pins and to TopMetal1
+     - 2.2
+     - 20.0
+   * - partition
+     - Metal1
+     - rails along the rows
+     - 0.44
+     -
+
+The static IR-drop limit of 3% is shared, 2% in the partition and 1% at the
+top. Each level's drop is computed in its own sign-off run, so the two are
+added.
+
+.. list-table:: Run 014, from the ``ir`` items of the two ``report.json`` files
+   :header-rows: 1
+
+   * - level
+     - share
+     - ``VDD``
+     - ``VSS``
+   * - partition
+     - 2%
+     - 0.20% (2.38 mV)
+     - 0.18% (2.21 mV)
+   * - top
+     - 1%
+     - 0.39% (4.70 mV)
+     - 0.12% (1.44 mV)
+   * - sum
+     - 3%
+     - 0.59%
+     - 0.30%
+
+On the workload of its bench at the typical corner the top draws 166.8 mW,
+about 139 mA at 1.2 V. Of this, 138.5 mW are the macros, that is the four
+partitions at 34.5 mW each and the three SRAMs of the top (``runs/signoff.csv``
+and the ``power`` figures of ``build/signoff/mltc_top/report.json``). No
+decoupling cells are placed, because their Metal1 breaks rule M1.b of the
+kit's DRC deck, so any decoupling must come from the chip.
+
+Keep-out
+--------
+
+A square keep-out of a fifth of the die height sits at the northeast corner.
+The block places no cell in it and routes no signal through it, and its
+layers below TopMetal1 are obstructed there.
+
+.. generated by scripts/doc/pin_table.py: mltc_top keepout
+
+Generated by ``scripts/doc/pin_table.py`` from ``build/top/final.odb`` of run
+014.
+
+.. list-table::
+   :header-rows: 1
+
+   * - box (um)
+     - size (um)
+     - obstructed layers
+     - inside it
+   * - 3085.92, 1898.64 to 3561.12, 2373.84
+     - 475.20 x 475.20
+     - Metal1, Metal2, Metal3, Metal4, Metal5
+     - 0 instances, supply straps on TopMetal1 (13), TopMetal2 (12), supply vias from TopMetal1 to TopMetal2 (78), no signal wire
+
+.. end of generated text
+
+Above the keep-out the block routes only its own supply, straps on
+TopMetal1 and TopMetal2 joined by vias between the two, and no signal.
+Metal1 to Metal5 inside it are left to the chip. Chip wiring on TopMetal1 and
+TopMetal2 over the keep-out must keep clear of the block's straps, as the LEF
+abstract shows them.
+
+Partitions
+----------
+
+The top places the partition four times, the north row as drawn (R0) and the
+south row mirrored (MX), so that every partition faces the spine with its
+pin edge. The top's own SRAMs stand in a row at the north edge of the spine.
+
+.. generated by scripts/doc/pin_table.py: mltc_top macros
+
+Generated by ``scripts/doc/pin_table.py`` from ``build/top/final.odb`` of run
+014.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - master
+     - orientation
+     - lower left (um)
+     - size (um)
+   * - ``u_beam0``
+     - ``mltc_beam``
+     - R0
+     - 11.52, 1383.48
+     - 1474.56 x 979.02
+   * - ``u_beam1``
+     - ``mltc_beam``
+     - R0
+     - 1506.08, 1383.48
+     - 1474.56 x 979.02
+   * - ``u_beam2``
+     - ``mltc_beam``
+     - MX
+     - 11.52, 11.34
+     - 1474.56 x 979.02
+   * - ``u_beam3``
+     - ``mltc_beam``
+     - MX
+     - 1506.08, 11.34
+     - 1474.56 x 979.02
+   * - ``u_merger.u_buffer_high.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - R0
+     - 1370.94, 1182.14
+     - 784.48 x 191.34
+   * - ``u_merger.u_buffer_low.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - R0
+     - 2396.16, 1182.14
+     - 784.48 x 191.34
+   * - ``u_weight_table.u_table.u_macro``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - R0
+     - 934.30, 1254.70
+     - 416.64 x 118.78
+
+.. end of generated text
+
+You need the partition's views only to time or check the block with the
+partitions as netlists. All partition pins lie on its south edge, in the gap
+between its two south SRAMs.
+
+.. generated by scripts/doc/pin_table.py: mltc_beam pins
+
+Generated by ``scripts/doc/pin_table.py`` from ``build/beam/final.odb`` of run
+014. Each of the 115 signal pins is 0.20 um wide and 0.80 um deep.
+
+.. list-table:: South edge, west to east
+   :header-rows: 1
+
+   * - port
+     - dir
+     - pins
+     - layer
+     - x first (um)
+     - x last (um)
+     - pitch (um)
+   * - ``in_valid``
+     - input
+     - 1
+     - Metal2
+     - 709.44
+     - 709.44
+     -
+   * - ``in_ready``
+     - output
+     - 1
+     - Metal4
+     - 709.92
+     - 709.92
+     -
+   * - ``in_tag[0:5]``
+     - input
+     - 6
+     - Metal2, Metal4 in turn
+     - 710.40
+     - 712.80
+     - 0.48
+   * - ``in_data[0:31]``
+     - input
+     - 32
+     - Metal2, Metal4 in turn
+     - 713.28
+     - 728.16
+     - 0.48
+   * - ``wt_valid``
+     - input
+     - 1
+     - Metal2
+     - 728.64
+     - 728.64
+     -
+   * - ``wt_data[0:23]``
+     - input
+     - 24
+     - Metal4, Metal2 in turn
+     - 729.12
+     - 740.16
+     - 0.48
+   * - ``clk``
+     - input
+     - 1
+     - Metal4
+     - 740.64
+     - 740.64
+     -
+   * - ``rst_n``
+     - input
+     - 1
+     - Metal2
+     - 741.12
+     - 741.12
+     -
+   * - ``scan_en``
+     - input
+     - 1
+     - Metal4
+     - 741.60
+     - 741.60
+     -
+   * - ``scan_in[0:3]``
+     - input
+     - 4
+     - Metal2, Metal4 in turn
+     - 742.08
+     - 743.52
+     - 0.48
+   * - ``scan_out[0:3]``
+     - output
+     - 4
+     - Metal2, Metal4 in turn
+     - 744.00
+     - 745.44
+     - 0.48
+   * - ``out_valid``
+     - output
+     - 1
+     - Metal2
+     - 745.92
+     - 745.92
+     -
+   * - ``out_tag[0:5]``
+     - output
+     - 6
+     - Metal4, Metal2 in turn
+     - 746.40
+     - 748.80
+     - 0.48
+   * - ``out_data[0:31]``
+     - output
+     - 32
+     - Metal4, Metal2 in turn
+     - 749.28
+     - 764.16
+     - 0.48
+
+.. end of generated text
+
+.. generated by scripts/doc/pin_table.py: mltc_beam supply
+
+Generated by ``scripts/doc/pin_table.py`` from ``build/beam/final.odb`` of run
+014.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - kind
+     - layer
+     - shapes
+     - direction
+     - width (um)
+     - pitch (um)
+     - centres (um)
+     - extent (um)
+   * - ``VDD``
+     - power
+     - TopMetal1
+     - 19
+     - vertical
+     - 2.20
+     - 75.60
+     - x 60.54 to 1421.34
+     - 3.56 to 975.46 (18 of 19)
+   * - ``VSS``
+     - ground
+     - TopMetal1
+     - 22
+     - vertical
+     - 2.20
+     - 75.60 mostly
+     - x 22.74 to 1459.14
+     - 3.56 to 975.46 (20 of 22)
+
+.. end of generated text
+
+The partition's timing model gives its clock pin this insertion delay. The
+top's tree reaches each partition's ``clk`` pin ahead of the top's registers
+by the mean of the two paths, 1.525 ns at the slow corner.
+
+.. list-table:: From ``build/beam/views/mltc_beam_CORNER.lib`` of run 014
+   :header-rows: 1
+
+   * - corner
+     - min clock-tree path (ns)
+     - max clock-tree path (ns)
+   * - slow
+     - 1.294
+     - 1.756
+   * - typ
+     - 0.824
+     - 1.116
+   * - fast
+     - 0.559
+     - 0.769
+
+SRAM macros
+-----------
+
+The block holds 19 macros of the kit, each behind a wrapper in
+``rtl/common/`` that ties off its test and BIST inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - where
+     - wrapper
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 16
+     - line memory, four in each partition
+     - ``sram_2p_512x32``
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - merger buffer
+     - ``sram_1p_512x64``
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - weight table
+     - ``sram_1p_256x32``
+
+.. list-table:: Macro pins tied in every wrapper (``A_`` and, on the two-port macro, ``B_``)
+   :header-rows: 1
+
+   * - pins
+     - tied to
+     - effect
+   * - ``BIST_EN``
+     - 0
+     - the BIST inputs are never selected
+   * - ``BIST_CLK``, ``BIST_MEN``, ``BIST_WEN``, ``BIST_REN``,
+       ``BIST_ADDR``, ``BIST_DIN``, ``BIST_BM``
+     - 0
+     - unused
+   * - ``BM``
+     - all ones
+     - every bit is written
+   * - ``DLY``
+     - 1
+     - as the kit's datasheet requires
+
+No port of the block reaches the BIST inputs, so the memories cannot be
+tested through BIST from the chip. The capture flops behind each macro's
+read data are on the scan chains, but no memory test through them has been
+written or run.
+
+Scan and test
+-------------
+
+In function, hold ``test_mode`` and ``scan_en`` low. ``scan_out`` is then not
+specified, and ``scan_in`` can be held at any level. Both pins are static in
+every mode the block is signed off in.
+
+For scan shift, set ``test_mode`` and ``scan_en`` high and hold ``rst_n`` and
+``presetn`` high. ``test_mode`` bypasses the reset synchronizers and hands
+both resets straight to every flop, so a low reset would clear the chains,
+and ``scan_en`` also opens the clock gates. Both clocks shift at 20 MHz
+(50 ns), and the scan ports then have half the period each way, while the
+functional port budgets stand as in function.
+
+.. list-table:: Chains, from the stitch lines of ``build/beam/place.log`` and ``build/top/place.log``
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain
+     - runs through
+   * - 0 to 3
+     - ``clk``
+     - 822, 822, 822, 819
+     - ``u_beam0``, its chains 0 to 3
+   * - 4 to 7
+     - ``clk``
+     - 822, 822, 822, 819
+     - ``u_beam1``
+   * - 8 to 11
+     - ``clk``
+     - 822, 822, 822, 819
+     - ``u_beam2``
+   * - 12 to 15
+     - ``clk``
+     - 822, 822, 822, 819
+     - ``u_beam3``
+   * - 16, 17, 18
+     - ``clk``
+     - 897 each
+     - the top's ``clk`` domain
+   * - 19
+     - ``pclk``
+     - 85
+     - the top's ``pclk`` domain
+
+Chain ``n`` enters at ``scan_in[n]`` and leaves at ``scan_out[n]``. A
+partition's chains hold all of its 3,285 flops, and the top's four chains
+all 2,776 of its own. The longest chain takes 897 shift cycles, or 44.85 us
+at 20 MHz.
+
+What was run and what was not:
+
+* ``make check-scan-beam check-scan-top`` shifted a pattern through all 4
+  chains of the partition and all 20 of the top in run 014, on the placed
+  databases.
+* The same simulation was run on the final databases of run 014 with
+  ``python3 scripts/sim/scan_shift.py build/top/final.odb --block
+  build/beam/final.odb --work DIR``, and on the partition's alone. Every
+  chain shifted with the lengths above (20 chains of the top in 180 s, 4 of
+  the partition in 32 s).
+* The sign-off command's equivalence and RTL checks compare the netlists
+  with ``scan_en`` and ``test_mode`` low only, and leave ``scan_out`` out.
+* The SDC has a function mode and a shift mode. Capture with ``test_mode``
+  high is timed in neither, and neither times a change of ``scan_en``.
+* No test patterns or fault coverage have been produced.
+
+Approved cells
+--------------
+
+Manufacturing ships the block on the foundry's approved subset of the cell
+library. ``make cells`` derives the list from the installed Liberty and
+writes it to ``build/tech/approved_cells.txt``, with the removed cells and
+their reasons in ``build/tech/removed_cells.txt``. Run 014's list has 60
+cells, named here without their ``sg13g2_`` prefix.
+
+.. list-table:: Approved, from ``build/tech/approved_cells.txt`` of run 014
+   :header-rows: 1
+
+   * - kind
+     - cells
+   * - buffers and inverters
+     - ``buf_1``, ``buf_2``, ``buf_4``, ``buf_8``, ``buf_16``, ``inv_1``,
+       ``inv_2``, ``inv_4``, ``inv_8``, ``inv_16``
+   * - two- and three-input gates
+     - ``and2_1``, ``and2_2``, ``and3_1``, ``and3_2``, ``nand2_1``,
+       ``nand2_2``, ``nand2b_1``, ``nand2b_2``, ``nand3_1``, ``nand3b_1``,
+       ``nor2_1``, ``nor2_2``, ``nor2b_1``, ``nor2b_2``, ``nor3_1``,
+       ``nor3_2``, ``or2_1``, ``or2_2``, ``or3_1``, ``or3_2``, ``xor2_1``,
+       ``xnor2_1``
+   * - complex gates
+     - ``a21o_1``, ``a21o_2``, ``a21oi_1``, ``a21oi_2``, ``a221oi_1``,
+       ``o21ai_1``
+   * - multiplexers
+     - ``mux2_1``, ``mux2_2``
+   * - flip-flops
+     - ``dfrbp_1``, ``dfrbp_2``, ``dfrbpq_1``, ``dfrbpq_2``, ``sdfbbp_1``,
+       ``sdfrbp_1``, ``sdfrbp_2``, ``sdfrbpq_1``, ``sdfrbpq_2``
+   * - clock gates, kept although the kit marks them dont_use
+     - ``lgcp_1``, ``slgcp_1``
+   * - ties, fill, decoupling and antenna
+     - ``tiehi``, ``tielo``, ``fill_1``, ``fill_2``, ``fill_4``, ``fill_8``,
+       ``decap_4``, ``decap_8``, ``antennanp``
+
+.. list-table:: Removed, from ``build/tech/removed_cells.txt`` of run 014
+   :header-rows: 1
+
+   * - reason
+     - cells
+   * - four-input combinational
+     - ``a22oi_1``, ``and4_1``, ``and4_2``, ``nand4_1``, ``nor4_1``,
+       ``nor4_2``, ``or4_1``, ``or4_2``
+   * - 4:1 multiplexer
+     - ``mux4_1``
+   * - tri-state driver
+     - ``ebufn_2``, ``ebufn_4``, ``ebufn_8``, ``einvn_2``, ``einvn_4``,
+       ``einvn_8``
+   * - plain latch
+     - ``dlhq_1``, ``dlhr_1``, ``dlhrq_1``, ``dllr_1``, ``dllrq_1``
+   * - bus keeper
+     - ``sighold``
+   * - delay cell, found by its footprint
+     - ``dlygate4sd1_1``, ``dlygate4sd2_1``, ``dlygate4sd3_1``
+
+``make check-cells check-gds-cells`` checks the block's own netlists,
+databases and GDS. To check an integrated chip, run the same script on the
+chip's netlist or layout from the repository root:
+
+.. code-block:: sh
+
+   make cells
+   python3 scripts/tech/check_cells.py chip.v --approved build/tech/approved_cells.txt \
+     --macro 'RM_IHPSG13_*' mltc_top mltc_beam
+   PYTHON_EXE=$PYTHON_EXE python3 scripts/tech/check_cells.py chip.gds \
+     --approved build/tech/approved_cells.txt --macro 'RM_IHPSG13_*' mltc_top mltc_beam
+
+A netlist is judged module by module, so append the hand-off netlists of
+``mltc_top`` and ``mltc_beam`` to the chip's to have their cells judged too.
+A module that is only instantiated passes when ``--macro`` names it, and is
+then not looked into. A layout is walked down from its top cell into every
+cell that ``--macro`` names and that holds approved cells, and never into
+the SRAMs. Name every other macro of the chip, pads included, with
+``--macro``. A database (``.odb``) is read the same way inside OpenROAD. The
+script prints ``check_cells: PASS`` or one ``FAIL`` line for each cell off
+the list, and exits with 1 on a failure.
+
+The netlist command was tried on the final netlists of run 014 under a
+wrapper that adds one ``sg13g2_buf_4``, and the layout command on the top's
+final GDS placed in an empty chip cell. Both passed, and the netlist check
+failed once the buffer was swapped for a delay cell.
+
+Figures that are estimates
+--------------------------
+
+These figures of run 014 rest on an abstract model, on the typical corner
+alone, or on a simplified supply, and should be read as estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rests on
+   * - top setup +0.032 ns and hold +0.008 ns
+     - The partitions as their Liberty timing models. Flat timing with the
+       partitions as netlists misses on the top's own paths by 0.188 ns of
+       setup on 35 endpoints and 0.007 ns of hold on 3
+       (``build/own_checks/flat_timing_CORNER.txt``), where it counts the
+       budgets from the mean over both levels' registers (2.797 ns against
+       the top's own 2.641 ns at the slow corner). The miss stands in
+       ``signoff/pending``.
+   * - top power 166.8 mW
+     - Each partition counted at the 34.5 mW of its own bench's workload,
+       the typical corner alone, and the SRAMs' typical Liberty. Glitch
+       power is left out.
+   * - partition power 34.5 mW
+     - The typical corner alone and the SRAMs' typical Liberty, without
+       glitch power.
+   * - top IR drop 0.39%
+     - Each partition as a single 34.5 mW load, and an ideal supply along
+       the whole length of every TopMetal2 strap. A chip that feeds the
+       straps only at their ends adds the drop along them, which has not
+       been analysed.
+   * - partition IR drop 0.20%
+     - An ideal supply on each of its TopMetal1 pin shapes, computed apart
+       from the top's drop.
+   * - hold at the fast corner
+     - SRAM models at -55 C against standard cells at -40 C.
+   * - all timing
+     - Capacitance scaled by 1.12 and 0.88 from a nominal extraction, with
+       nominal resistance.
+   * - DRC and LVS
+     - The kit's SRAMs as black boxes, with density not checked.
+   * - antennas at the top
+     - Nets into the partitions are not checked, because the partition's
+       abstract carries no antenna data. A diode stands beside each
+       partition input instead.
