@@ -180,7 +180,7 @@ puts [format "eco: %d hold buffers on %d endpoints under %.3f ns" $added [llengt
 if {[info exists eco_skew_cell]} {
   set skewed 0
   set late {}
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 100 \
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $eco_skew_slack -group_path_count 100 \
       -endpoint_path_count 1] {
     lappend late [get_full_name [$path_end pin]]
   }

@@ -57,5 +57,8 @@ set eco_balance_limit 4
 # Registers that still miss setup after routing get a later clock through one buffer, where their hold and their
 # own launch paths leave room for it. The buffer adds about 0.15 ns at the slow corner and 0.05 ns at the fast one.
 set eco_skew_cell sg13g2_buf_4
+# Registers within this slack of a miss are taken too, because the new routes after the ECO moved one endpoint from
+# above zero to -0.003 ns (run 019).
+set eco_skew_slack 0.03
 set eco_skew_hold_room 0.1
 set eco_skew_setup_room 0.2
