@@ -390,6 +390,22 @@ Top clock
    inputs need about 0.42 ns of hold at the fast corner and its read data
    must reach a flop within the period.
 
+Top ECO
+   After routing, the top's ECO stage first balances the partitions' clocks
+   as described above, then puts hold buffers in front of endpoints short of
+   0.05 ns at the fast corner. Last it applies useful skew: each register
+   whose setup slack at the slow corner is within 0.03 ns of a miss gets one
+   ``sg13g2_buf_4`` right ahead of its clock pin, which clocks it about
+   0.15 ns later at the slow corner and 0.05 ns later at the fast one. A
+   register is taken only if the hold slack at its data pin keeps 0.1 ns
+   above the hold margin and the paths it launches keep 0.2 ns of setup. In
+   run 020 the step took six output registers, ``sc_data[67]``,
+   ``sc_data[83]``, ``sc_data[84]``, ``sc_data[86]``, ``sc_data[87]`` and
+   ``sc_data[94]``, whose paths run from the output stage back to the merger
+   and forward again. Their hold slack at the fast corner stayed between
+   0.242 and 0.290 ns, and their setup slack came to between 0.075 and
+   0.139 ns.
+
 IR drop
    The 3% static drop limit is shared: 2% in the partition and 1% at the top.
 

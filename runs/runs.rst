@@ -159,3 +159,53 @@ reached them.
      - 0, 0
      - 0, 0
      - 427,928 and 323,714 cells
+   * - 015
+     - ``mltc_top``
+     - f59b73c
+     - ``repair_timing`` on run 014's routed top, no layout
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 016
+     - ``mltc_top``
+     - f59b73c
+     - wire model fitted to extraction, routed from run 014's tree
+     - +0.036
+     - 0
+     - -0.016
+     - 0
+     - 0
+     - 322,375 cells
+   * - 017
+     - ``mltc_top``
+     - f59b73c
+     - ECO, output stage at its pins, flat timing
+     - +0.195
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 320,263 cells
+   * - 018
+     - ``mltc_beam``
+     - f59b73c
+     - ECO, tie cells split at placement
+     - -0.289
+     - -0.710
+     - +0.014
+     - 0
+     - 0
+     - 428,226 cells
+   * - 019
+     - ``mltc_top``
+     - 5457531
+     - ECO, partitions balanced on the routed wires, flat timing
+     - +0.036
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 320,543 cells before the ECO
