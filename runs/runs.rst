@@ -201,7 +201,7 @@ reached them.
      - 428,226 cells
    * - 019
      - ``mltc_top``
-     - 5457531
+     - 5457531, ECO at 6a12bb5
      - ECO, partitions balanced on the routed wires, flat timing
      - +0.036
      - 0
@@ -209,3 +209,13 @@ reached them.
      - 0
      - 0
      - 320,543 cells before the ECO
+   * - 020
+     - both
+     - 6a12bb5
+     - ``make signoff`` from a clean checkout, both levels SIGNOFF PASS with ``--record`` and ``--release``, release 1.0
+     - +0.136, +0.193
+     - 0, 0
+     - +0.056, +0.037
+     - 0, 0
+     - 0, 0
+     - 427,928 and 322,254 cells
