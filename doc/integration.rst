@@ -48,7 +48,7 @@ then reads every view back. It fails on any view that does not read.
    * - constraints
      - ``mltc_top_func_slow.sdc`` and so on, one a mode (``func``,
        ``shift``) and corner
-     - plain SDC that reads without the sign-off command's helper file
+     - plain SDC that reads without the sign-off command's SDC procedures
    * - list of files
      - ``manifest.txt``
      - each file with its size and the start of its SHA-256 sum

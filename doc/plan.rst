@@ -403,8 +403,8 @@ Top ECO
    ``sc_data[83]``, ``sc_data[84]``, ``sc_data[86]``, ``sc_data[87]`` and
    ``sc_data[94]``, whose paths run from the output stage back to the merger
    and forward again. Their hold slack at the fast corner stayed between
-   0.242 and 0.290 ns, and their setup slack came to between 0.075 and
-   0.139 ns.
+   0.242 and 0.290 ns, each having given up the buffer's 0.05 ns to the
+   later clock, and their setup slack came to between 0.075 and 0.139 ns.
 
 IR drop
    The 3% static drop limit is shared: 2% in the partition and 1% at the top.
