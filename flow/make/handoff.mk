@@ -179,6 +179,12 @@ test-handoff-negative: handoff
 	  MODEL_CHECK_OUT=$(HANDOFF_NEGATIVE) MODEL_CHECK_SIDE=model $(sta_run) scripts/timing/model_check.tcl \
 	  > $(HANDOFF_NEGATIVE)/model_absent.log 2>&1
 	@grep -q "FAIL input .*absent.lib is missing" $(HANDOFF_NEGATIVE)/model_absent.log
+	@echo "test-handoff-negative: flat side of the model check without the model side's reference registers"
+	@mkdir -p $(HANDOFF_NEGATIVE)/no_reference_side
+	@rm -f $(HANDOFF_NEGATIVE)/no_reference_side/model_check_slow_reference.txt
+	@! env $(call model_check_env,partition,slow) MODEL_CHECK_OUT=$(HANDOFF_NEGATIVE)/no_reference_side \
+	  MODEL_CHECK_SIDE=flat $(sta_run) scripts/timing/model_check.tcl > $(HANDOFF_NEGATIVE)/no_reference_side.log 2>&1
+	@grep -q "FAIL .*model_check_slow_reference.txt is missing" $(HANDOFF_NEGATIVE)/no_reference_side.log
 	@echo "test-handoff-negative: partition model with the setup of in_data[3] 0.1 ns smaller"
 	@$(SPOIL) shift-arc $(BEAM_HANDOFF)_slow.lib $(HANDOFF_NEGATIVE)/shifted_slow.lib --name 'in_data[3]' \
 	  --arc setup_rising --by -0.1
@@ -198,7 +204,7 @@ test-handoff-negative: handoff
 	  $(HANDOFF_NEGATIVE)/shift/model_check_slow.txt
 	@test "$$(grep -c '^FAIL' $(HANDOFF_NEGATIVE)/shift/model_check_slow.txt)" = 1 \
 	  || { echo "test-handoff-negative: the shifted arc failed more than in_data[3]"; exit 1; }
-	@echo "test-handoff-negative: 14 passed, 0 failed"
+	@echo "test-handoff-negative: 15 passed, 0 failed"
 
 # timing models against flat timing of the same paths
 # The partition's model is timed inside the top against the sign-off constraints, the top's own model in a wrapper

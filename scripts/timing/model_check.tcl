@@ -85,12 +85,76 @@ proc plain_constraints {sdc} {
   return $path
 }
 
+# The top's constraints count its port budgets from the register nearest the mean clock arrival. With the model,
+# as in the top's sign-off, that register is one of the top's; in the flat netlist the partitions' registers count
+# too, and the choice fell on a partition register 0.024 ns later at slow in run 022, which moved every path from a
+# top input port by that much and read as model error at scan_in. The model side therefore keeps the registers it
+# chose, and the flat side counts from the same ones.
+proc reference_path {} {
+  return ${::stem}_reference.txt
+}
+
+proc keep_references {} {
+  set lines {}
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock pin
+    lappend lines "$clock $pin"
+  }
+  if {![llength $lines]} {
+    fail "the constraints chose no reference register"
+    stop
+  }
+  set handle [open [reference_path] w]
+  puts $handle [join $lines \n]
+  close $handle
+  note "reference registers of the model side: [join $lines {; }], kept in [reference_path]"
+}
+
+proc same_references {sdc} {
+  if {![file readable [reference_path]]} {
+    fail "[reference_path] is missing, so the model side has not chosen the reference registers"
+    stop
+  }
+  set handle [open [reference_path]]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  foreach line $lines {
+    if {[llength $line] != 2} {
+      fail "[reference_path] holds a line that is not a clock and a pin: '$line'"
+      stop
+    }
+    lassign $line clock pin
+    set call "\[at_mean_arrival $clock\]"
+    if {[string first $call $text] < 0} {
+      fail "$sdc does not call at_mean_arrival for $clock"
+      stop
+    }
+    set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+  }
+  if {[regexp {at_mean_arrival} [regsub -all -line {^\s*#.*$} $text {}]]} {
+    fail "$sdc calls at_mean_arrival for a clock that the model side did not"
+    stop
+  }
+  set path ${::stem}_$::side.sdc
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+  note "constraints $sdc read with the model side's reference registers, as $path"
+  return $path
+}
+
 proc load_constraints {sdc} {
   if {$::level eq "partition"} {
     set ::env(SIGNOFF_MODE) $::mode
     set ::env(SIGNOFF_CORNER) [setting MODEL_CHECK_CORNER_NAME $::corner]
     set ::env(SIGNOFF_ROLE) $::corner
     set ::clock_tree_built 1
+    if {$::side eq "flat"} {
+      set sdc [same_references $sdc]
+    }
   } else {
     set sdc [plain_constraints $sdc]
   }
@@ -106,6 +170,9 @@ proc load_constraints {sdc} {
   if {[llength $warnings]} {
     fail "$sdc gave [llength $warnings] warnings, the first: [lindex $warnings 0]"
     stop
+  }
+  if {$::level eq "partition" && $::side eq "model"} {
+    keep_references
   }
   set_propagated_clock [all_clocks]
 }

@@ -92,7 +92,7 @@ Closed:
   (`make test-negative test-negative-checks`, 24 cases).
 - The hand-off views of both levels (`make handoff`), each read back by the
   tool that consumes it and checked against the GDS that was signed off,
-  with 14 negative cases, and the integration notes (`doc/integration.rst`).
+  with 15 negative cases, and the integration notes (`doc/integration.rst`).
 - The `OUTPUT_STATUS` change: its specification, RTL, model and bench as a
   patch series, reviewed (ECO-1 to ECO-6 in the review table), with its
   bench, coverage and mutants passing in CI.
