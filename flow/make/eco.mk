@@ -90,12 +90,14 @@ eco-repair: eco-route
 	  --step "ROUTE_FROM=repair2_edit ROUTE_NETS=repair2_nets.txt ROUTE_STAGE=repair \
 	    $(LAYOUT_ECO_OPENROAD) $(LAYOUT_ECO_SCRIPTS)/route.tcl"
 
-# fill, final database, netlist, DEF and GDS, as the base finish stage writes them
+# fill, final database, netlist, DEF and GDS, as the base finish stage writes them, and the tree stage's list of hold
+# buffers, which the hold buffer check compares with what its rule finds
 eco-finish: eco-repair
 	@$(STAGE) --name eco-finish --stamp $(LAYOUT_ECO_DIR)/finish.stamp --log $(LAYOUT_ECO_DIR)/finish.log \
 	  --inputs $(LAYOUT_ECO_DIR)/repair.odb $(LAYOUT_ECO_BACKEND) flow/common/finish.tcl $(GDS_SCRIPTS) $(KLAYOUT_MAP) \
-	    $(top_BLOCK_GDS) $(LAYOUT_ECO_DIR)/synth.v $(LAYOUT_ECO_SCRIPTS)/change_set.py \
+	    $(top_BLOCK_GDS) $(LAYOUT_ECO_DIR)/synth.v $(LAYOUT_ECO_SCRIPTS)/change_set.py $(BUILD)/top/reports/hold_buffers.txt \
 	  --outputs $(LAYOUT_ECO_DIR)/final.odb $(LAYOUT_ECO_DIR)/final.def $(LAYOUT_ECO_DIR)/final.v $(LAYOUT_ECO_DIR)/final.gds $(LAYOUT_ECO_DIR)/final.png \
+	    $(LAYOUT_ECO_DIR)/reports/hold_buffers.txt \
 	  $(call layout_eco_env) --env ROUTED_ODB=$(LAYOUT_ECO_DIR)/repair.odb \
 	  --step "$(LAYOUT_ECO_OPENROAD) flow/common/finish.tcl" \
 	  --step "$(PYTHON_EXE) scripts/gds/stream.py --def $(LAYOUT_ECO_DIR)/final.def --top mltc_top \
@@ -103,7 +105,8 @@ eco-finish: eco-repair
 	    --gds $(STDCELL)/gds/sg13g2_stdcell.gds $(call sram_gds,top) --blocks $(top_BLOCK_GDS) \
 	    --map $(KLAYOUT_MAP) --out $(LAYOUT_ECO_DIR)/final.gds" \
 	  --step "$(PYTHON_EXE) scripts/gds/picture.py $(LAYOUT_ECO_DIR)/final.gds $(LAYOUT_ECO_DIR)/final.png --layers $(KLAYOUT_LAYERS)" \
-	  --step "$(call layout_eco_check,$(LAYOUT_ECO_DIR)/final.v,$(LAYOUT_ECO_DIR)/reports/final_check)"
+	  --step "$(call layout_eco_check,$(LAYOUT_ECO_DIR)/final.v,$(LAYOUT_ECO_DIR)/reports/final_check)" \
+	  --step "cp $(BUILD)/top/reports/hold_buffers.txt $(LAYOUT_ECO_DIR)/reports/hold_buffers.txt"
 
 # parasitics at three corners and the constraints, as the base views stage writes them
 eco-views: eco-finish
@@ -113,15 +116,18 @@ eco-views: eco-finish
 	  $(call layout_eco_env) \
 	  --step "$(LAYOUT_ECO_OPENROAD) flow/common/views_parasitics.tcl"
 
-# what the ECO changed against the start, and the rules it must keep
+# what the ECO changed against the start, and the rules it must keep, with the sign-off's [frozen] table against the
+# cells that this ECO removed
 eco-compare: eco-finish
 	@$(STAGE) --name eco-compare --stamp $(LAYOUT_ECO_DIR)/compare.stamp --log $(LAYOUT_ECO_DIR)/compare.log \
 	  --inputs $(LAYOUT_ECO_START) $(LAYOUT_ECO_DIR)/final.odb $(LAYOUT_ECO_DIR)/new_cells.txt $(LAYOUT_ECO_DIR)/removed_cells.txt \
-	    $(LAYOUT_ECO_SCRIPTS)/compare.py \
+	    $(LAYOUT_ECO_SCRIPTS)/compare.py $(LAYOUT_ECO_SCRIPTS)/frozen_table.py signoff/mltc_top_output_status.toml \
 	  --outputs $(LAYOUT_ECO_DIR)/reports/eco_change.rpt \
 	  --step "$(LAYOUT_ECO_PYTHON) $(LAYOUT_ECO_SCRIPTS)/compare.py $(LAYOUT_ECO_START) $(LAYOUT_ECO_DIR)/final.odb \
 	    --new-cells $(LAYOUT_ECO_DIR)/new_cells.txt --removed-cells $(LAYOUT_ECO_DIR)/removed_cells.txt \
-	    --report $(LAYOUT_ECO_DIR)/reports/eco_change.rpt"
+	    --report $(LAYOUT_ECO_DIR)/reports/eco_change.rpt" \
+	  --step "$(PYTHON) $(LAYOUT_ECO_SCRIPTS)/frozen_table.py $(LAYOUT_ECO_DIR)/removed_cells.txt \
+	    --check signoff/mltc_top_output_status.toml"
 
 eco-output-status: eco-views eco-compare
 	@echo "eco-output-status: layout, views and change report in $(LAYOUT_ECO_DIR)"
@@ -151,4 +157,10 @@ test-eco-negative: eco-place
 	@echo "test-eco-negative: the start layout checked against the patched netlist"
 	@! $(call layout_eco_check,$(BUILD)/top/final.v,$(BUILD)/tests/eco/start_check) > $(BUILD)/tests/eco/start_check.log 2>&1
 	@grep -q "FAIL .* is not " $(BUILD)/tests/eco/start_check.log
-	@echo "test-eco-negative: 3 passed, 0 failed"
+	@echo "test-eco-negative: [frozen] table that misses a removed cell"
+	@cp $(LAYOUT_ECO_DIR)/removed_cells.txt $(BUILD)/tests/eco/removed_more.txt
+	@echo "u_register_port.no_such_gate" >> $(BUILD)/tests/eco/removed_more.txt
+	@! $(PYTHON) $(LAYOUT_ECO_SCRIPTS)/frozen_table.py $(BUILD)/tests/eco/removed_more.txt \
+	  --check signoff/mltc_top_output_status.toml > $(BUILD)/tests/eco/frozen_table.log 2>&1
+	@grep -q "FAIL the \[frozen\] table .* differs" $(BUILD)/tests/eco/frozen_table.log
+	@echo "test-eco-negative: 4 passed, 0 failed"

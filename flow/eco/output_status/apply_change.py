@@ -2,7 +2,6 @@
 import argparse
 import collections
 import json
-import math
 import os
 import re
 import sys
@@ -12,16 +11,21 @@ import odb
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..', 'scripts', 'flow'))
 import settings  # noqa: E402
 
+# buffers of the back end that only repeat a signal, whose nets a new load may join
 REPEATER = re.compile(r'^(fanout|wire|max_length|load_slew|split|rebuffer|eco_load|input)\d+$')
+
+# clock
 CLOCK_BUFFER = 'sg13g2_buf_8'
 FANOUT_LIMIT = 8
 # A further stage of the tree adds about this much at the slow corner (a leaf buffer of eight registers).
 LEAF_DELAY_NS = 0.2
-# How far a new register may sit from the clock net that feeds it, and what 0.1 ns of arrival is worth in distance.
+# How far a new register may sit from the clock net that feeds it, and what 1 ns of arrival is worth in distance.
 CLOCK_REACH_UM = 400.0
+ARRIVAL_WEIGHT_UM_PER_NS = 1000.0
 # Registers behind late signals aim this far past the mean register arrival.
 LATE_CLOCK_NS = 0.25
-ARRIVAL_WEIGHT_UM_PER_NS = 1000.0
+
+# placement
 # Nets with more loads than this do not pull new cells towards them.
 PULL_FANOUT = 24
 # Connections with less estimated slack than ROOMY_SLACK_NS pull harder, by LATE_WEIGHT_PER_NS for each ns, and
@@ -35,17 +39,21 @@ GATE_NS = 0.5
 SETUP_NS = 0.4
 # Added cells fill bins of this size up to this share of their rows.
 BIN_UM = 20.0
-# New loads farther than this from the driver of a start net with less setup slack than ISOLATE_SLACK_NS get a
-# buffer of their own.
+BIN_SHARE = 0.65
+# Input ports with less setup slack than this draw the cells behind them to the port.
+TIGHT_SLACK_NS = 1.5
+# New scan flops spread wider than this are split between chains.
+CHAIN_GROUP_UM = 600.0
+
+# buffers
+# New loads farther than ISOLATE_UM from the driver of a start net get a buffer of their own, the larger one past
+# LONG_UM.
 ISOLATE_UM = 100.0
-ISOLATE_SLACK_NS = 1.5
 SPLIT_BUFFER = 'sg13g2_buf_4'
 SPLIT_BUFFER_LONG = 'sg13g2_buf_8'
 LONG_UM = 500.0
 # New nets spanning more than this get a buffer at their driver, as max_wire_length gives the base flow.
 LONG_NET_UM = 400.0
-BIN_SHARE = 0.65
-
 
 def escape(name):
     return name.replace('[', '\\[').replace(']', '\\]')
@@ -273,8 +281,26 @@ def main():
     roots = {name: edit.root(name) for name in changes['old_nets']}
 
     # find the pins that move, walking back over the buffers that serve them alone
-    moves = []
+    # Where a pin moves to the signal that another pin of the same cell leaves, as when synthesis swapped a mux's
+    # inputs and inverted its select, the two pins trade their nets as they are, taps and all. Walked back on their
+    # own, the first move took the buffer chain of an APB data input with it and left the second pin 2.2 mm from the
+    # input buffer.
+    leaving = collections.defaultdict(dict)
     for item in changes['rewired']:
+        if item['from'] is not None:
+            leaving[item['cell']][item['from']] = item['pin']
+    moves = []
+    trades = 0
+    for item in changes['rewired']:
+        target = item['to'].get('old')
+        partner = leaving[item['cell']].get(target) if target is not None else None
+        if partner is not None and partner != item['pin'] and item['from'] is not None:
+            instance = edit.instance(item['cell'])
+            partner_iterm = instance.findITerm(partner) if instance is not None else None
+            if partner_iterm is not None and partner_iterm.getNet() is not None:
+                moves.append((instance.findITerm(item['pin']), {'net': partner_iterm.getNet()}, 'input'))
+                trades += 1
+                continue
         instance = edit.instance(item['cell'])
         if instance is None:
             raise SystemExit('apply_change: FAIL no instance %s' % item['cell'])
@@ -482,16 +508,64 @@ def main():
             link = weight(input_required(item) - new_arrival.get(ref['new'], early))
             neighbours[item['name']][source] = max(link, neighbours[item['name']].get(source, 0.0))
             neighbours[source][item['name']] = max(link, neighbours[source].get(item['name'], 0.0))
-    for probe in os.environ.get('ECO_PROBE', '').split():
-        print('probe', probe, 'fixed', [(tuple(round(v) for v in point), round(w, 2)) for point, w in fixed.get(probe, [])])
-        print('probe', probe, 'links', sorted(((round(w, 2), other) for other, w in neighbours[probe].items()), reverse=True)[:12])
+    # The cone behind an input port whose paths had little slack already, up to and including its registers, goes
+    # beside the port: the port's external delay leaves its new paths less of the cycle than any path between
+    # registers, and the counters' other links (the clear, the read-back) start at registers with the whole cycle.
+    # Pulled by those links, the stall counter sat 2 mm from sc_ready and missed setup by 1.6 ns after routing. Cones
+    # behind internal signals are left to the pulls below: drawn to the start net with the least slack, the wait
+    # counter's flag went to one lane's FIFO and took long wires from the other three.
+    tight = {}
+    for name, sources in changes['old_nets'].items():
+        net = roots.get(name)
+        if net is None or net.getSigType() in ('CLOCK', 'RESET', 'SCAN') or \
+                start_slack.get(net.getName(), ROOMY_SLACK_NS) >= TIGHT_SLACK_NS:
+            continue
+        point = None
+        for source in sources:
+            if source[0] == 'port':
+                bterm = block.findBTerm(source[1])
+                if bterm is not None and bterm.getIoType() == 'INPUT':
+                    boxes = [pin.getBBox() for pin in bterm.getBPins()]
+                    if boxes:
+                        point = ((boxes[0].xMin() + boxes[0].xMax()) / 2 / edit.dbu,
+                                 (boxes[0].yMin() + boxes[0].yMax()) / 2 / edit.dbu)
+        if point is None:
+            continue
+        tight[name] = (start_slack[net.getName()], point)
+    cone = {}
+    for item in changes['added']:
+        for pin, ref in item['pins'].items():
+            if pin in item['outputs'] or pin in ('CLK', 'RESET_B', 'SCE') or ref.get('old') not in tight:
+                continue
+            if item['name'] not in cone or tight[ref['old']][0] < cone[item['name']][0]:
+                cone[item['name']] = tight[ref['old']]
+    growing = True
+    while growing:
+        growing = False
+        for item in changes['added']:
+            for pin, ref in item['pins'].items():
+                source = driver_of.get(ref.get('new')) if pin not in item['outputs'] else None
+                if source not in cone or by_name[source]['sequential'] or pin in ('CLK', 'RESET_B', 'SCE'):
+                    continue
+                if item['name'] not in cone or cone[source][0] < cone[item['name']][0]:
+                    cone[item['name']] = cone[source]
+                    growing = True
+    for name, (slack, point) in sorted(cone.items()):
+        position[name] = point
+    for name, (slack, point) in sorted(tight.items(), key=lambda item: item[1][0]):
+        members = [cell for cell, anchor in cone.items() if anchor == (slack, point)]
+        if members:
+            log('%d added cells behind %s (start slack %.3f ns) placed at %.0f %.0f' % (
+                len(members), name, slack, point[0], point[1]))
     for _ in range(60):
-        position = {name: mean(list(fixed[name]) + [(position[other], link)
-                                                   for other, link in neighbours[name].items()])
+        position = {name: position[name] if name in cone else
+                    mean(list(fixed[name]) + [(position[other], link) for other, link in neighbours[name].items()])
                     if fixed[name] or neighbours[name] else position[name] for name in position}
 
     # connect the added cells and move the pins
     def target_net(ref, point):
+        if 'net' in ref:
+            return ref['net']
         if 'const' in ref:
             return edit.tie_net(ref['const'], point)
         if 'new' in ref:
@@ -528,7 +602,7 @@ def main():
         edit.connect(iterm, net)
         if 'old' in ref:
             new_loads[net.getName()].append((iterm, None))
-    log('%d pins of kept cells moved' % len(moves))
+    log('%d pins of kept cells moved, %d of them trading nets with another pin of their cell' % (len(moves), trades))
 
     # take away the base cells that no longer drive anything
     # A cell whose output still reaches a buffer of the back end stays, with the cells that drive it, because those
@@ -627,8 +701,10 @@ def main():
         instance.setLocation(int(x * edit.dbu), int(y * edit.dbu))
         instance.setPlacementStatus('PLACED')
 
-    # give far new loads of a start net short of slack a buffer of their own beside its driver, so that the start's
-    # paths keep their load; a long new branch on the fifo heads and on pop cost the framers 0.9 ns of setup
+    # give far new loads of a start net a buffer of their own beside its driver, so that the start's paths keep their
+    # load; a long new branch on the fifo heads and on pop cost the framers 0.9 ns of setup. New loads that take a
+    # start net past the fanout limit go on a buffer too. The start's nets are not repaired as a whole, so a weak
+    # start gate would otherwise drive the new wire alone (3.4 ns of slew on a register port decode).
     splits = 0
     for name, loads in sorted(new_loads.items()):
         net = block.findNet(name)
@@ -639,7 +715,8 @@ def main():
         points = [position[owner] if owner else edit.location(iterm.getInst()) for iterm, owner in loads]
         reach = max(abs(point[0] - here[0]) + abs(point[1] - here[1]) for point in points)
         others = len(edit.loads(net)) - len(loads)
-        if reach < ISOLATE_UM or others == 0 or start_slack.get(name, 0.0) > ISOLATE_SLACK_NS:
+        crowded = len(edit.loads(net)) > FANOUT_LIMIT
+        if not crowded and reach < ISOLATE_UM:
             continue
         buffer = odb.dbInst_create(block, db.findMaster(SPLIT_BUFFER if reach < LONG_UM else SPLIT_BUFFER_LONG),
                                    'eco_output_status_split%d' % splits)
@@ -775,7 +852,26 @@ def main():
     for name, clock in clocked:
         if added[name].findITerm('SCD') is not None:
             by_clock[clock].append(added[name])
-    for clock, flops in sorted(by_clock.items()):
+    # Flops far apart (the port cones above) form groups, and each group ends a chain of its own, the one whose end is
+    # nearest, so that no chain crosses the die to reach them.
+    def groups_of(flops):
+        points = {flop.getName(): edit.location(flop) for flop in flops}
+        xs = [point[0] for point in points.values()]
+        ys = [point[1] for point in points.values()]
+        if max(xs) - min(xs) + max(ys) - min(ys) <= CHAIN_GROUP_UM or len(flops) < 2:
+            return [flops]
+        centres = [min(points.values()), max(points.values())]
+        for _ in range(20):
+            parts = [[], []]
+            for flop in flops:
+                x, y = points[flop.getName()]
+                parts[min((0, 1), key=lambda k: abs(x - centres[k][0]) + abs(y - centres[k][1]))].append(flop)
+            centres = [(sum(points[f.getName()][0] for f in part) / len(part),
+                        sum(points[f.getName()][1] for f in part) / len(part)) if part else centres[k]
+                       for k, part in enumerate(parts)]
+        return [part for part in parts if part]
+
+    for clock, all_flops in sorted(by_clock.items()):
         ends = []
         for index in chains.get(clock, []):
             bterm = block.findBTerm('scan_out[%d]' % index)
@@ -788,27 +884,34 @@ def main():
             ends.append((index, head, last))
         if not ends:
             raise SystemExit('apply_change: FAIL no scan chain of %s' % clock)
-        centre_x = sum(edit.location(flop)[0] for flop in flops) / len(flops)
-        centre_y = sum(edit.location(flop)[1] for flop in flops) / len(flops)
-        index, head, last = min(ends, key=lambda end: abs(edit.location(end[2].getInst())[0] - centre_x)
-                                + abs(edit.location(end[2].getInst())[1] - centre_y))
-        # end the chain at the flop nearest the scan output's path, whose port has an output budget
-        ordered = snake(flops, edit.location)
-        exit_point = edit.location(head.getInst())
-        distance = lambda flop: abs(edit.location(flop)[0] - exit_point[0]) + abs(edit.location(flop)[1] - exit_point[1])
-        if distance(ordered[0]) < distance(ordered[-1]):
-            ordered.reverse()
-        previous = head.getNet()
-        for flop in ordered:
-            edit.connect(flop.findITerm('SCD'), previous)
-            output = flop.findITerm('Q')
-            if output.getNet() is None:
-                net = odb.dbNet_create(block, flop.getName() + '_scan')
-                output.connect(net)
-            previous = output.getNet()
-        edit.connect(head, previous)
-        log('chain %d of %s: %d new flops after %s, %s now drives scan_out[%d]' % (
-            index, clock, len(ordered), last.getInst().getName(), ordered[-1].getName(), index))
+        groups = groups_of(all_flops)
+        if len(groups) > len(ends):
+            groups = [all_flops]
+        for flops in sorted(groups, key=len, reverse=True):
+            centre_x = sum(edit.location(flop)[0] for flop in flops) / len(flops)
+            centre_y = sum(edit.location(flop)[1] for flop in flops) / len(flops)
+            end = min(ends, key=lambda end: abs(edit.location(end[2].getInst())[0] - centre_x)
+                      + abs(edit.location(end[2].getInst())[1] - centre_y))
+            ends.remove(end)
+            index, head, last = end
+            # end the chain at the flop nearest the scan output's path, whose port has an output budget
+            ordered = snake(flops, edit.location)
+            exit_point = edit.location(head.getInst())
+            distance = lambda flop: abs(edit.location(flop)[0] - exit_point[0]) + \
+                abs(edit.location(flop)[1] - exit_point[1])
+            if distance(ordered[0]) < distance(ordered[-1]):
+                ordered.reverse()
+            previous = head.getNet()
+            for flop in ordered:
+                edit.connect(flop.findITerm('SCD'), previous)
+                output = flop.findITerm('Q')
+                if output.getNet() is None:
+                    net = odb.dbNet_create(block, flop.getName() + '_scan')
+                    output.connect(net)
+                previous = output.getNet()
+            edit.connect(head, previous)
+            log('chain %d of %s: %d new flops after %s, %s now drives scan_out[%d]' % (
+                index, clock, len(ordered), last.getInst().getName(), ordered[-1].getName(), index))
 
     # check what the edits left behind; an output left without loads is left unconnected
     problems = 0

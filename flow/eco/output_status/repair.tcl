@@ -15,8 +15,8 @@ proc read_lines {path} {
 file mkdir $reports
 
 # load the routed edit and its parasitics
-# A first round starts from the routed edit, judges on placement estimates and may clock new registers later. A second
-# round starts from the first's extraction and judges on it, which mends what the estimates misjudged.
+# A first round starts from the routed edit and judges on placement estimates. A second round starts from the first's
+# extraction and judges on it, which mends what the estimates misjudged.
 set round [expr {[info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 1}]
 set from [expr {$round == 1 ? "route" : "repair"}]
 load_stage $build_dir/$from.odb
@@ -186,85 +186,15 @@ foreach endpoint_name [late_endpoints] {
 }
 puts "repair: $splits late loads given a buffer of their own"
 
-# clock the new registers later where they still miss setup
-# Like the base ECO's later clocks, but ahead of a new leaf buffer, so that its registers move together: the counters'
-# own loops see no change, and their outputs go to registers with most of a cycle to spare. A buffer goes ahead of
-# the leaf while its registers miss the goal, their launched paths keep eco_skew_setup_room and their hold keeps
-# leaf_hold_room over the hold margin. That room is less than the base ECO's, since hold buffers follow.
-set delay_cell sg13g2_buf_4
-set delay_limit 12
-set leaf_hold_room 0.02
-set delays 0
+# New registers take no later clock here. Buffers ahead of their leaves met setup in an earlier trial, but clocked
+# the stall counter 2 ns late, which broke the port-register skew, removal from the reset and hold from sc_ready.
+# The counter now sits at its port instead (the edit's placement).
 
-# the registers behind a new clock buffer, through the new leaves below it
-proc leaf_registers {inst} {
-  set registers {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [$iterm getInst]
-    if {[$load findITerm D] ne "NULL"} {
-      lappend registers [$load getName]
-    } elseif {[string match eco_output_status_leaf* [$load getName]]} {
-      lappend registers {*}[leaf_registers $load]
-    }
-  }
-  return $registers
-}
 
-# add buffers ahead of a clock buffer while its registers want a later clock and have room for it
-proc delay_leaf {inst registers} {
-  global setup_goal eco_skew_setup_room hold_margin leaf_hold_room delay_cell delay_limit delays
-  for {set step 0} {$step < $delay_limit} {incr step} {
-    set capture 1e9
-    set launch 1e9
-    set hold 1e9
-    foreach register $registers {
-      set capture [expr {min($capture, [get_property [get_pins $register/D] slack_max])}]
-      set launch [expr {min($launch, [get_property [get_pins $register/Q] slack_max])}]
-      set hold [expr {min($hold, [get_property [get_pins $register/D] slack_min])}]
-    }
-    if {$capture >= $setup_goal || $launch < $eco_skew_setup_room || $hold < $hold_margin + $leaf_hold_room} break
-    insert_buffer -buffer_cell $delay_cell -load_pins [list [sta::find_pin [$inst getName]/A]] \
-      -location [pin_location [sta::find_pin [$inst getName]/A]] -buffer_name eco_output_status_delay \
-      -net_name eco_output_status_delay_net
-    incr delays
-  }
-  puts [format "repair: %s, %d registers, setup %.3f ns, launch %.3f ns, hold %.3f ns after %d delay buffers" \
-    [$inst getName] [llength $registers] $capture $launch $hold $step]
-}
-
-# first each new subtree as a whole, which keeps the skew between its registers, then each leaf of registers alone
-set roots {}
-set terminals {}
-foreach inst [$block getInsts] {
-  if {![string match eco_output_status_leaf* [$inst getName]]} continue
-  set source [[$inst findITerm A] getNet]
-  if {![string match eco_output_status_leaf_net* [$source getName]]} {
-    lappend roots $inst
-  }
-  set only_registers 1
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm D] eq "NULL"} {
-      set only_registers 0
-    }
-  }
-  if {$only_registers} {
-    lappend terminals $inst
-  }
-}
-if {$round == 1} {
-  foreach inst $roots {
-    delay_leaf $inst [leaf_registers $inst]
-  }
-  foreach inst $terminals {
-    delay_leaf $inst [leaf_registers $inst]
-  }
-}
-puts "repair: $delays buffers ahead of new clock leaves"
-
-# size up the gates of setup paths that the edit slowed
-# repair_timing crashes on this routed top (run 015), so each gate of the worst path to an endpoint tries the larger
-# approved sizes of its function, and keeps the one that gives the endpoint the most slack.
+# size up the added gates of setup paths that the edit slowed
+# repair_timing crashes on this routed top (run 015), so each added gate of the worst path to an endpoint tries the
+# larger approved sizes of its function, and keeps the one that gives the endpoint the most slack. Start cells keep
+# their size, so that none has to move to a wider site.
 set family_sizes {}
 foreach cell $approved_cells {
   if {[regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $cell -> family size]} {
@@ -284,7 +214,8 @@ foreach endpoint_name $late {
       if {[get_full_name $pin] ne $endpoint_name} break
       continue
     }
-    if {[get_property $pin direction] eq "output" && [$inst getName] ni $gates} {
+    if {[get_property $pin direction] eq "output" && [$inst getName] ni $gates
+        && [dict exists $edit_cells [$inst getName]]} {
       lappend gates [$inst getName]
     }
   }
