@@ -122,6 +122,12 @@ the top's.
 ``make handoff-model-check`` times the same paths both ways, with the model
 and flat with the netlists and their SPEF, and compares them pin by pin. It
 fails where a model is more than 0.020 ns optimistic or 0.150 ns pessimistic.
+The top's constraints count its port budgets from the register nearest the
+mean clock arrival. With the model, as in the top's sign-off, that register
+is one of the top's; flat, the partitions' registers count too and the
+choice can fall on one of theirs. The flat side therefore counts from the
+registers that the model side chose, so that a path from a top input port
+starts at the same time on both sides.
 
 .. list-table:: Model less flat timing, run 022 (ns, positive is optimistic)
    :header-rows: 1

@@ -10,6 +10,95 @@ synth = "build/eco/output_status/synth.v"
 odb = "build/eco/output_status/final.odb"
 gds = "build/eco/output_status/final.gds"
 
+# [frozen] written by flow/eco/output_status/frozen_table.py; do not edit by hand
+# The ECO starts from the signed-off top and changes only the cells and wires that the change set and its repair
+# need. Ports, pin shapes and their order and the outline stay. Every start cell keeps its place and its size, and
+# the clock tree keeps its cells, places and sinks, but for the exceptions below.
+[frozen]
+start = "build/top/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # Registers that the change adds, the new sinks of the tree: the counters and the sticky bit of OUTPUT_STATUS.
+  "u_status.stall_count*", "u_status.wait_count*", "u_status.stall_sticky*",
+  # Clock buffers that the ECO adds below tree nets for the new registers.
+  "eco_output_status_leaf*",
+  # Gates of the base netlist that the patched netlist no longer has, as the change set lists them: the APB
+  # slave's address decode and the register port's decode and read multiplexer, which synthesis mapped afresh.
+  "u_apb_slave._100_", "u_apb_slave._101_", "u_apb_slave._102_", "u_apb_slave._103_", "u_apb_slave._104_",
+  "u_apb_slave._125_", "u_apb_slave._126_", "u_apb_slave._127_", "u_apb_slave._130_", "u_apb_slave._131_",
+  "u_apb_slave._132_", "u_apb_slave._133_", "u_apb_slave._134_", "u_apb_slave._135_", "u_apb_slave._13_",
+  "u_apb_slave._14_", "u_apb_slave._167_", "u_apb_slave._168_", "u_apb_slave._45_", "u_apb_slave._51_",
+  "u_apb_slave._53_", "u_apb_slave._54_", "u_apb_slave._55_", "u_apb_slave._56_", "u_apb_slave._57_",
+  "u_apb_slave._58_", "u_apb_slave._59_", "u_apb_slave._60_", "u_apb_slave._61_", "u_apb_slave._62_",
+  "u_apb_slave._63_", "u_apb_slave._64_", "u_apb_slave._66_", "u_apb_slave._67_", "u_apb_slave._68_",
+  "u_apb_slave._69_", "u_apb_slave._70_", "u_apb_slave._71_", "u_apb_slave._72_", "u_apb_slave._73_",
+  "u_apb_slave._74_", "u_apb_slave._75_", "u_apb_slave._76_", "u_apb_slave._77_", "u_apb_slave._78_",
+  "u_apb_slave._79_", "u_apb_slave._80_", "u_apb_slave._81_", "u_apb_slave._82_", "u_apb_slave._83_",
+  "u_apb_slave._84_", "u_apb_slave._85_", "u_apb_slave._86_", "u_apb_slave._87_", "u_apb_slave._88_",
+  "u_apb_slave._89_", "u_apb_slave._90_", "u_apb_slave._91_", "u_apb_slave._92_", "u_apb_slave._93_",
+  "u_apb_slave._94_", "u_apb_slave._95_", "u_apb_slave._96_", "u_apb_slave._99_", "u_apb_slave._9_",
+  "u_register_port._100_", "u_register_port._103_", "u_register_port._104_", "u_register_port._105_",
+  "u_register_port._106_", "u_register_port._108_", "u_register_port._109_", "u_register_port._110_",
+  "u_register_port._112_", "u_register_port._113_", "u_register_port._114_", "u_register_port._115_",
+  "u_register_port._117_", "u_register_port._118_", "u_register_port._119_", "u_register_port._120_",
+  "u_register_port._121_", "u_register_port._122_", "u_register_port._124_", "u_register_port._125_",
+  "u_register_port._126_", "u_register_port._128_", "u_register_port._129_", "u_register_port._130_",
+  "u_register_port._131_", "u_register_port._133_", "u_register_port._134_", "u_register_port._135_",
+  "u_register_port._136_", "u_register_port._137_", "u_register_port._138_", "u_register_port._140_",
+  "u_register_port._141_", "u_register_port._144_", "u_register_port._146_", "u_register_port._147_",
+  "u_register_port._148_", "u_register_port._149_", "u_register_port._151_", "u_register_port._152_",
+  "u_register_port._153_", "u_register_port._154_", "u_register_port._155_", "u_register_port._156_",
+  "u_register_port._158_", "u_register_port._159_", "u_register_port._160_", "u_register_port._162_",
+  "u_register_port._163_", "u_register_port._164_", "u_register_port._165_", "u_register_port._166_",
+  "u_register_port._167_", "u_register_port._168_", "u_register_port._169_", "u_register_port._170_",
+  "u_register_port._171_", "u_register_port._172_", "u_register_port._174_", "u_register_port._175_",
+  "u_register_port._176_", "u_register_port._178_", "u_register_port._179_", "u_register_port._180_",
+  "u_register_port._181_", "u_register_port._182_", "u_register_port._183_", "u_register_port._184_",
+  "u_register_port._185_", "u_register_port._186_", "u_register_port._187_", "u_register_port._188_",
+  "u_register_port._190_", "u_register_port._191_", "u_register_port._192_", "u_register_port._194_",
+  "u_register_port._196_", "u_register_port._197_", "u_register_port._198_", "u_register_port._199_",
+  "u_register_port._200_", "u_register_port._201_", "u_register_port._202_", "u_register_port._203_",
+  "u_register_port._204_", "u_register_port._205_", "u_register_port._207_", "u_register_port._208_",
+  "u_register_port._209_", "u_register_port._211_", "u_register_port._212_", "u_register_port._213_",
+  "u_register_port._214_", "u_register_port._215_", "u_register_port._216_", "u_register_port._217_",
+  "u_register_port._218_", "u_register_port._219_", "u_register_port._220_", "u_register_port._221_",
+  "u_register_port._223_", "u_register_port._224_", "u_register_port._225_", "u_register_port._227_",
+  "u_register_port._228_", "u_register_port._229_", "u_register_port._230_", "u_register_port._231_",
+  "u_register_port._232_", "u_register_port._233_", "u_register_port._234_", "u_register_port._235_",
+  "u_register_port._236_", "u_register_port._237_", "u_register_port._238_", "u_register_port._239_",
+  "u_register_port._240_", "u_register_port._244_", "u_register_port._245_", "u_register_port._246_",
+  "u_register_port._248_", "u_register_port._249_", "u_register_port._253_", "u_register_port._254_",
+  "u_register_port._255_", "u_register_port._256_", "u_register_port._257_", "u_register_port._258_",
+  "u_register_port._259_", "u_register_port._260_", "u_register_port._263_", "u_register_port._264_",
+  "u_register_port._265_", "u_register_port._266_", "u_register_port._269_", "u_register_port._270_",
+  "u_register_port._271_", "u_register_port._272_", "u_register_port._273_", "u_register_port._274_",
+  "u_register_port._275_", "u_register_port._276_", "u_register_port._279_", "u_register_port._280_",
+  "u_register_port._281_", "u_register_port._282_", "u_register_port._283_", "u_register_port._286_",
+  "u_register_port._287_", "u_register_port._288_", "u_register_port._289_", "u_register_port._290_",
+  "u_register_port._291_", "u_register_port._292_", "u_register_port._295_", "u_register_port._296_",
+  "u_register_port._297_", "u_register_port._298_", "u_register_port._299_", "u_register_port._302_",
+  "u_register_port._303_", "u_register_port._304_", "u_register_port._305_", "u_register_port._306_",
+  "u_register_port._307_", "u_register_port._308_", "u_register_port._30_", "u_register_port._310_",
+  "u_register_port._311_", "u_register_port._312_", "u_register_port._313_", "u_register_port._314_",
+  "u_register_port._317_", "u_register_port._318_", "u_register_port._319_", "u_register_port._326_",
+  "u_register_port._327_", "u_register_port._328_", "u_register_port._32_", "u_register_port._330_",
+  "u_register_port._336_", "u_register_port._337_", "u_register_port._338_", "u_register_port._339_",
+  "u_register_port._341_", "u_register_port._343_", "u_register_port._344_", "u_register_port._345_",
+  "u_register_port._346_", "u_register_port._347_", "u_register_port._348_", "u_register_port._349_",
+  "u_register_port._352_", "u_register_port._353_", "u_register_port._35_", "u_register_port._36_",
+  "u_register_port._38_", "u_register_port._39_", "u_register_port._41_", "u_register_port._42_",
+  "u_register_port._44_", "u_register_port._46_", "u_register_port._48_", "u_register_port._49_",
+  "u_register_port._51_", "u_register_port._52_", "u_register_port._54_", "u_register_port._55_",
+  "u_register_port._57_", "u_register_port._58_", "u_register_port._60_", "u_register_port._61_",
+  "u_register_port._63_", "u_register_port._64_", "u_register_port._66_", "u_register_port._67_",
+  "u_register_port._69_", "u_register_port._70_", "u_register_port._72_", "u_register_port._73_",
+  "u_register_port._77_", "u_register_port._78_", "u_register_port._82_", "u_register_port._83_",
+  "u_register_port._84_", "u_register_port._86_", "u_register_port._87_", "u_register_port._89_",
+  "u_register_port._93_", "u_register_port._94_", "u_register_port._99_",
+]
+reason = "The change set adds the counters of OUTPUT_STATUS with their clock buffers and takes away the base gates that the patched netlist replaced; no other start cell moves or changes size."
+# end of the table written by flow/eco/output_status/frozen_table.py
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -36,35 +36,14 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# the cells and nets of the edit
+# the cells of the edit
 set edit_cells {}
 foreach name [read_lines $build_dir/new_cells.txt] {
   dict set edit_cells $name 1
 }
-set edit_nets {}
-foreach name [read_lines $build_dir/touched_nets.txt] {
-  dict set edit_nets $name 1
-}
-
-# a path is the edit's if it passes a cell or a net of the edit
-proc edit_path {path_end} {
-  global edit_cells edit_nets
-  foreach pin [[$path_end path] pins] {
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {$db_pin eq "NULL"} continue
-    if {[dict exists $edit_cells [[$db_pin getInst] getName]]} {
-      return 1
-    }
-    set net [$db_pin getNet]
-    if {$net ne "NULL" && [dict exists $edit_nets [$net getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# An endpoint is the edit's to mend if its worst path passes the edit, and the start did not have it near a miss or had
-# it with more slack. A change under 5 ps is taken as the extraction's noise.
+# An endpoint is the edit's to mend if the start did not have it near a miss or had it with more slack, whether or not
+# its worst path passes the edit: the new wires beside a start net add to its coupling, and on the spine that took
+# 0.33 ns from a path of the output stage. A change under 5 ps is taken as the extraction's noise.
 set setup_goal 0.05
 set noise 0.005
 proc made_worse {check name slack} {
@@ -145,7 +124,7 @@ proc late_endpoints {} {
   foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_goal -group_path_count 1000 \
       -endpoint_path_count 1] {
     set name [get_full_name [$path_end pin]]
-    if {[edit_path $path_end] && [made_worse setup $name [expr {[$path_end slack] * 1e9}]]} {
+    if {[made_worse setup $name [expr {[$path_end slack] * 1e9}]]} {
       lappend late $name
     }
   }
@@ -255,7 +234,7 @@ foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hol
     -endpoint_path_count 1] {
   set name [get_full_name [$path_end pin]]
   if {[sta::sta_to_db_pin [$path_end pin]] eq "NULL"} continue
-  if {[edit_path $path_end] && [made_worse hold $name [expr {[$path_end slack] * 1e9}]]} {
+  if {[made_worse hold $name [expr {[$path_end slack] * 1e9}]]} {
     lappend endpoints $name
   }
 }
