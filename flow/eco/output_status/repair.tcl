@@ -15,8 +15,7 @@ proc read_lines {path} {
 file mkdir $reports
 
 # load the routed edit and its parasitics
-# A first round starts from the routed edit and judges on placement estimates. A second round starts from the first's
-# extraction and judges on it, which mends what the estimates misjudged.
+# A first round starts from the routed edit and its extraction, a second from the first's routes and extraction.
 set round [expr {[info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 1}]
 set from [expr {$round == 1 ? "route" : "repair"}]
 load_stage $build_dir/$from.odb
@@ -44,7 +43,7 @@ foreach name [read_lines $build_dir/new_cells.txt] {
 # An endpoint is the edit's to mend if the start did not have it near a miss or had it with more slack, whether or not
 # its worst path passes the edit: the new wires beside a start net add to its coupling, and on the spine that took
 # 0.33 ns from a path of the output stage. A change under 5 ps is taken as the extraction's noise.
-set setup_goal 0.05
+set setup_goal 0.1
 set noise 0.005
 proc made_worse {check name slack} {
   global start_slack noise
@@ -109,10 +108,11 @@ foreach name $loaded {
 }
 puts "repair: [llength $loaded] outputs over [expr {round(100 * $load_share)}]% of their load limit buffered"
 
-# Judge the rest on placement estimates, which the resizer keeps up to date as cells change. The extracted wires of
-# a net that gained a buffer still hold its old loads, and made every later choice wrong. The top's wire values follow
-# extraction, and its setup margin of 0.15 ns covers the difference (run 016).
-if {$round == 1} {
+# Judge the rest on the extraction where no net gained a buffer above, and on placement estimates, which the resizer
+# keeps up to date as cells change, where one did: the extracted wires of such a net still hold its old loads, and
+# made every later choice wrong. On estimates the edit's long wires read up to 0.9 ns faster than extracted, so a
+# round judged on them found three endpoints of the dozen that missed.
+if {[llength $loaded]} {
   estimate_parasitics -placement
   set setup_goal $setup_margin
 }
