@@ -131,40 +131,6 @@ proc late_endpoints {} {
   return $late
 }
 
-# give the late load of a heavily loaded net a buffer of its own beside the driver
-set heavy_load 0.15e-12
-set split_cell sg13g2_buf_4
-set split_reach 100.0
-set splits 0
-foreach endpoint_name [late_endpoints] {
-  set endpoint [expr {[llength [get_ports -quiet $endpoint_name]] ? [get_ports $endpoint_name] : [get_pins $endpoint_name]}]
-  if {[get_property $endpoint slack_max] >= $setup_goal} continue
-  set pins [lreverse [[[lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow] 0] path] pins]]
-  set candidates {}
-  for {set index 0} {$index < [llength $pins] - 1} {incr index} {
-    set pin [lindex $pins $index]
-    if {[sta::is_clock $pin] || [get_property $pin direction] ne "output"} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net] || [llength [get_pins -of_objects $net -filter "direction==input"]] < 2} continue
-    set load [lindex $pins [expr {$index + 1}]]
-    if {[sta::sta_to_db_pin $load] eq "NULL"} continue
-    if {[$net capacitance [sta::find_scene slow] max] > $heavy_load} {
-      lappend candidates [list [get_full_name $pin] [get_full_name $load]]
-    }
-  }
-  # The new nets carry no parasitics until the next extraction, so a split is judged by distance, not by slack.
-  foreach candidate $candidates {
-    lassign $candidate driver_name load_name
-    lassign [pin_location [sta::find_pin $driver_name]] driver_x driver_y
-    lassign [pin_location [sta::find_pin $load_name]] load_x load_y
-    if {abs($load_x - $driver_x) + abs($load_y - $driver_y) < $split_reach} continue
-    insert_buffer -buffer_cell $split_cell -load_pins [list [sta::find_pin $load_name]] \
-      -location [list $driver_x $driver_y] -buffer_name eco_output_status_load -net_name eco_output_status_load_net
-    incr splits
-  }
-}
-puts "repair: $splits late loads given a buffer of their own"
-
 # New registers take no later clock here. Buffers ahead of their leaves met setup in an earlier trial, but clocked
 # the stall counter 2 ns late, which broke the port-register skew, removal from the reset and hold from sc_ready.
 # The counter now sits at its port instead (the edit's placement).
@@ -185,18 +151,13 @@ set late [late_endpoints]
 foreach endpoint_name $late {
   set endpoint [expr {[llength [get_ports -quiet $endpoint_name]] ? [get_ports $endpoint_name] : [get_pins $endpoint_name]}]
   set gates {}
+  # The path begins at the launching register's clock pin, which is passed over with the register itself.
   foreach pin [[[lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow] 0] path] pins] {
     set db_pin [sta::sta_to_db_pin $pin]
-    if {$db_pin eq "NULL" || [sta::is_clock $pin]} break
+    if {$db_pin eq "NULL" || [get_property $pin direction] ne "output"} continue
     set inst [$db_pin getInst]
-    if {[$inst findITerm CLK] ne "NULL"} {
-      if {[get_full_name $pin] ne $endpoint_name} break
-      continue
-    }
-    if {[get_property $pin direction] eq "output" && [$inst getName] ni $gates
-        && [dict exists $edit_cells [$inst getName]]} {
-      lappend gates [$inst getName]
-    }
+    if {[$inst findITerm CLK] ne "NULL" || [$inst getName] in $gates || ![dict exists $edit_cells [$inst getName]]} continue
+    lappend gates [$inst getName]
   }
   set start_slack_ns [get_property $endpoint slack_max]
   foreach gate $gates {
@@ -225,6 +186,41 @@ foreach endpoint_name $late {
     [get_property $endpoint slack_max]]
 }
 puts "repair: [llength $late] setup endpoints the edit slowed, [dict size $resized] gates resized"
+
+# give the late load of a heavily loaded net a buffer of its own beside the driver
+set heavy_load 0.15e-12
+set split_cell sg13g2_buf_4
+set split_reach 100.0
+set splits 0
+foreach endpoint_name [late_endpoints] {
+  set endpoint [expr {[llength [get_ports -quiet $endpoint_name]] ? [get_ports $endpoint_name] : [get_pins $endpoint_name]}]
+  if {[get_property $endpoint slack_max] >= $setup_goal} continue
+  set pins [lreverse [[[lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow] 0] path] pins]]
+  set candidates {}
+  for {set index 0} {$index < [llength $pins] - 1} {incr index} {
+    set pin [lindex $pins $index]
+    if {[sta::is_clock $pin] || [get_property $pin direction] ne "output"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || [llength [get_pins -of_objects $net -filter "direction==input"]] < 2} continue
+    set load [lindex $pins [expr {$index + 1}]]
+    if {[sta::sta_to_db_pin $load] eq "NULL"} continue
+    if {[$net capacitance [sta::find_scene slow] max] > $heavy_load} {
+      lappend candidates [list [get_full_name $pin] [get_full_name $load]]
+    }
+  }
+  # The new nets carry no parasitics until the next extraction, so a split is judged by distance, not by slack, and
+  # comes after the sizing, which it would otherwise mislead.
+  foreach candidate $candidates {
+    lassign $candidate driver_name load_name
+    lassign [pin_location [sta::find_pin $driver_name]] driver_x driver_y
+    lassign [pin_location [sta::find_pin $load_name]] load_x load_y
+    if {abs($load_x - $driver_x) + abs($load_y - $driver_y) < $split_reach} continue
+    insert_buffer -buffer_cell $split_cell -load_pins [list [sta::find_pin $load_name]] \
+      -location [list $driver_x $driver_y] -buffer_name eco_output_status_load -net_name eco_output_status_load_net
+    incr splits
+  }
+}
+puts "repair: $splits late loads given a buffer of their own"
 
 # delay endpoints that the edit brought short of hold, as the base ECO stage does
 set hold_cell sg13g2_buf_1
