@@ -239,7 +239,8 @@ early: place-top
 # on both tops and the hand-off views of the release
 # The layouts and sign-off runs come first, then the checks that read them. Every part runs even when another fails
 # (make -k), so one run gives every verdict, and the target fails if any part did.
-# --release belongs to make release, since the sign-off command refuses it beside --record.
+# --release belongs to make release, since the sign-off command refuses it beside --record. Both tops' LVS reads the
+# partition's sign-off report, so the partition is signed off first, and the two tops after it, side by side under -j.
 ECO_TOP_BUILD := $(BUILD)/eco/output_status
 ECO_CHECKS := check-cells check-floorplan-final-top check-scan-final-top flat-timing check-port-skew-top \
   check-port-skew-flat check-hold-buffers check-gds-cells
@@ -248,7 +249,8 @@ signoff:
 	@case " $(SIGNOFF_ARGS) " in *" --release "*) \
 	  echo "signoff: run the release check with make release, not with SIGNOFF_ARGS=--release"; exit 1;; esac
 	@status=0; \
-	$(MAKE) -k signoff-beam signoff-top signoff-eco || status=1; \
+	$(MAKE) -k signoff-beam || status=1; \
+	$(MAKE) -k signoff-top signoff-eco || status=1; \
 	$(MAKE) -k check-cells check-floorplan check-xcheck check-scan-final-beam check-scan-final-top own-checks \
 	  test-negative test-negative-checks || status=1; \
 	echo "signoff: own checks of the output-status top"; \
