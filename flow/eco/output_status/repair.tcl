@@ -187,24 +187,40 @@ foreach endpoint_name $late {
 }
 puts "repair: [llength $late] setup endpoints the edit slowed, [dict size $resized] gates resized"
 
-# give the late load of a heavily loaded net a buffer of its own beside the driver
+# give the late load of a heavily loaded net a buffer of its own beside the driver, and a weak added gate that drives
+# a long wire on a late path a strong buffer at its output
+# Single-size gates of the wait counter's flag (nand3b_1, a21oi_2) drove 0.05 to 0.06 pF across the lanes' FIFOs
+# with 0.5 to 0.7 ns of slew, which no size of theirs mends.
 set heavy_load 0.15e-12
+set wire_load 0.035e-12
 set split_cell sg13g2_buf_4
+set wire_cell sg13g2_buf_8
 set split_reach 100.0
 set splits 0
+set drivers 0
 foreach endpoint_name [late_endpoints] {
   set endpoint [expr {[llength [get_ports -quiet $endpoint_name]] ? [get_ports $endpoint_name] : [get_pins $endpoint_name]}]
   if {[get_property $endpoint slack_max] >= $setup_goal} continue
-  set pins [lreverse [[[lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow] 0] path] pins]]
+  set pins [[[lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow] 0] path] pins]
   set candidates {}
+  set weak {}
   for {set index 0} {$index < [llength $pins] - 1} {incr index} {
     set pin [lindex $pins $index]
     if {[sta::is_clock $pin] || [get_property $pin direction] ne "output"} continue
+    set db_pin [sta::sta_to_db_pin $pin]
     set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net] || [llength [get_pins -of_objects $net -filter "direction==input"]] < 2} continue
+    if {$db_pin eq "NULL" || ![llength $net]} continue
     set load [lindex $pins [expr {$index + 1}]]
     if {[sta::sta_to_db_pin $load] eq "NULL"} continue
-    if {[$net capacitance [sta::find_scene slow] max] > $heavy_load} {
+    set capacitance [$net capacitance [sta::find_scene slow] max]
+    set inst [$db_pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $edit_cells [$inst getName]] && $capacitance > $wire_load && [$inst findITerm CLK] eq "NULL"
+        && ![regexp {^sg13g2_buf_(4|8|16)$} $master]} {
+      lappend weak [get_full_name $pin]
+      continue
+    }
+    if {[llength [get_pins -of_objects $net -filter "direction==input"]] >= 2 && $capacitance > $heavy_load} {
       lappend candidates [list [get_full_name $pin] [get_full_name $load]]
     }
   }
@@ -219,8 +235,14 @@ foreach endpoint_name [late_endpoints] {
       -location [list $driver_x $driver_y] -buffer_name eco_output_status_load -net_name eco_output_status_load_net
     incr splits
   }
+  foreach driver_name $weak {
+    set pin [sta::find_pin $driver_name]
+    insert_buffer -buffer_cell $wire_cell -net [get_nets -of_objects $pin] -location [pin_location $pin] \
+      -buffer_name eco_output_status_load -net_name eco_output_status_load_net
+    incr drivers
+  }
 }
-puts "repair: $splits late loads given a buffer of their own"
+puts "repair: $splits late loads given a buffer of their own, $drivers weak added gates given a buffer at their output"
 
 # delay endpoints that the edit brought short of hold, as the base ECO stage does
 set hold_cell sg13g2_buf_1
