@@ -20,7 +20,7 @@ layout_eco_check = $(PYTHON) $(LAYOUT_ECO_SCRIPTS)/change_set.py $(1) $(LAYOUT_E
 # The patched sources come from make eco-source where that rule is present.
 LAYOUT_ECO_SOURCE := $(if $(wildcard flow/make/eco_source.mk),eco-source)
 
-.PHONY: eco-synth eco-change eco-place eco-route eco-repair eco-finish eco-views eco-compare eco-output-status \
+.PHONY: eco-synth eco-change eco-place eco-route eco-repair eco-skew eco-finish eco-views eco-compare eco-output-status \
         signoff-eco test-eco-negative
 
 # synthesis of the patched top with the base settings
@@ -90,15 +90,27 @@ eco-repair: eco-route
 	  --step "ROUTE_FROM=repair2_edit ROUTE_NETS=repair2_nets.txt ROUTE_STAGE=repair \
 	    $(LAYOUT_ECO_OPENROAD) $(LAYOUT_ECO_SCRIPTS)/route.tcl"
 
+# later clocks for new registers that still miss setup, routed and extracted again
+eco-skew: eco-repair
+	@$(STAGE) --name eco-skew --stamp $(LAYOUT_ECO_DIR)/skew.stamp --log $(LAYOUT_ECO_DIR)/skew.log \
+	  --inputs $(LAYOUT_ECO_DIR)/repair.odb $(LAYOUT_ECO_DIR)/repair_slow.spef $(LAYOUT_ECO_DIR)/repair_fast.spef \
+	    $(LAYOUT_ECO_SCRIPTS)/skew.tcl $(LAYOUT_ECO_SCRIPTS)/route.tcl $(LAYOUT_ECO_SCRIPTS)/reroute.tcl \
+	    $(LAYOUT_ECO_BACKEND) $(RCX_RULES) \
+	  --outputs $(LAYOUT_ECO_DIR)/skew.odb $(LAYOUT_ECO_DIR)/skew_slow.spef $(LAYOUT_ECO_DIR)/skew_fast.spef \
+	  $(call layout_eco_env) \
+	  --step "$(LAYOUT_ECO_OPENROAD) $(LAYOUT_ECO_SCRIPTS)/skew.tcl" \
+	  --step "ROUTE_FROM=skew_edit ROUTE_NETS=skew_nets.txt ROUTE_STAGE=skew \
+	    $(LAYOUT_ECO_OPENROAD) $(LAYOUT_ECO_SCRIPTS)/route.tcl"
+
 # fill, final database, netlist, DEF and GDS, as the base finish stage writes them, and the tree stage's list of hold
 # buffers, which the hold buffer check compares with what its rule finds
-eco-finish: eco-repair
+eco-finish: eco-skew
 	@$(STAGE) --name eco-finish --stamp $(LAYOUT_ECO_DIR)/finish.stamp --log $(LAYOUT_ECO_DIR)/finish.log \
-	  --inputs $(LAYOUT_ECO_DIR)/repair.odb $(LAYOUT_ECO_BACKEND) flow/common/finish.tcl $(GDS_SCRIPTS) $(KLAYOUT_MAP) \
+	  --inputs $(LAYOUT_ECO_DIR)/skew.odb $(LAYOUT_ECO_BACKEND) flow/common/finish.tcl $(GDS_SCRIPTS) $(KLAYOUT_MAP) \
 	    $(top_BLOCK_GDS) $(LAYOUT_ECO_DIR)/synth.v $(LAYOUT_ECO_SCRIPTS)/change_set.py $(BUILD)/top/reports/hold_buffers.txt \
 	  --outputs $(LAYOUT_ECO_DIR)/final.odb $(LAYOUT_ECO_DIR)/final.def $(LAYOUT_ECO_DIR)/final.v $(LAYOUT_ECO_DIR)/final.gds $(LAYOUT_ECO_DIR)/final.png \
 	    $(LAYOUT_ECO_DIR)/reports/hold_buffers.txt \
-	  $(call layout_eco_env) --env ROUTED_ODB=$(LAYOUT_ECO_DIR)/repair.odb \
+	  $(call layout_eco_env) --env ROUTED_ODB=$(LAYOUT_ECO_DIR)/skew.odb \
 	  --step "$(LAYOUT_ECO_OPENROAD) flow/common/finish.tcl" \
 	  --step "$(PYTHON_EXE) scripts/gds/stream.py --def $(LAYOUT_ECO_DIR)/final.def --top mltc_top \
 	    --lef $(CELL_LEFS) $(call sram_lefs,top) $(top_BLOCK_VIEWS) \

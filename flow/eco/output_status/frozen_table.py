@@ -21,8 +21,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # Registers that the change adds, the new sinks of the tree: the counters and the sticky bit of OUTPUT_STATUS.
   "u_status.stall_count*", "u_status.wait_count*", "u_status.stall_sticky*",
-  # Clock buffers that the ECO adds below tree nets for the new registers.
-  "eco_output_status_leaf*",
+  # Clock buffers that the ECO adds below tree nets for the new registers, and those ahead of them that clock the
+  # wait counter later.
+  "eco_output_status_leaf*", "eco_output_status_delay*",
   # Gates of the base netlist that the patched netlist no longer has, as the change set lists them: the APB
   # slave's address decode and the register port's decode and read multiplexer, which synthesis mapped afresh.
 '''
