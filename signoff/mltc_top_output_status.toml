@@ -100,6 +100,25 @@ except = [
 reason = "The change set adds the counters of OUTPUT_STATUS with their clock buffers and takes away the base gates that the patched netlist replaced; no other start cell moves or changes size."
 # end of the table written by flow/eco/output_status/frozen_table.py
 
+# Bounds on the size of the change against the start, as the frozen check counts it: about 10% over what the ECO of
+# release 1.1 needed (752 cells added, 296 removed, 1,905 nets rerouted), and no start cell resized, as the ECO keeps
+# every start cell's size.
+[[goal]]
+figure = "cells_added"
+max = 830
+
+[[goal]]
+figure = "cells_removed"
+max = 330
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2100
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
