@@ -90,11 +90,12 @@ eco-repair: eco-route
 	  --step "ROUTE_FROM=repair2_edit ROUTE_NETS=repair2_nets.txt ROUTE_STAGE=repair \
 	    $(LAYOUT_ECO_OPENROAD) $(LAYOUT_ECO_SCRIPTS)/route.tcl"
 
-# later clocks for new registers that still miss setup, routed and extracted again
+# later clocks for new registers that still miss setup, the original last flop back at each scan output, fanout and
+# slew on the nets that the edit joined, routed and extracted again
 eco-skew: eco-repair
 	@$(STAGE) --name eco-skew --stamp $(LAYOUT_ECO_DIR)/skew.stamp --log $(LAYOUT_ECO_DIR)/skew.log \
 	  --inputs $(LAYOUT_ECO_DIR)/repair.odb $(LAYOUT_ECO_DIR)/repair_slow.spef $(LAYOUT_ECO_DIR)/repair_fast.spef \
-	    $(LAYOUT_ECO_SCRIPTS)/skew.tcl $(LAYOUT_ECO_SCRIPTS)/route.tcl $(LAYOUT_ECO_SCRIPTS)/reroute.tcl \
+	    $(LAYOUT_ECO_DIR)/new_cells.txt $(LAYOUT_ECO_SCRIPTS)/skew.tcl $(LAYOUT_ECO_SCRIPTS)/route.tcl $(LAYOUT_ECO_SCRIPTS)/reroute.tcl \
 	    $(LAYOUT_ECO_BACKEND) $(RCX_RULES) \
 	  --outputs $(LAYOUT_ECO_DIR)/skew.odb $(LAYOUT_ECO_DIR)/skew_slow.spef $(LAYOUT_ECO_DIR)/skew_fast.spef \
 	  $(call layout_eco_env) \

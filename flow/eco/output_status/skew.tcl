@@ -1,4 +1,4 @@
-# Later clocks for the ECO's new registers that still miss setup after the repair rounds
+# Later clocks for the ECO's new registers that still miss setup after the repair rounds, scan order, fanout and slew
 source [file dirname [file dirname [file dirname [file normalize [info script]]]]]/common/setup.tcl
 source $flow_dir/common/procs.tcl
 source $flow_dir/common/backend.tcl
@@ -115,6 +115,184 @@ foreach inst [$block getInsts] {
   delay_leaf $inst $registers
 }
 puts "skew: $delays buffers ahead of new clock leaves"
+
+# the cells that the edit added
+set edit_cells {}
+set handle [open $build_dir/new_cells.txt]
+foreach name [split [string trim [read $handle]] \n] {
+  dict set edit_cells $name 1
+}
+close $handle
+proc added {inst} {
+  global edit_cells
+  return [expr {[dict exists $edit_cells [$inst getName]] || [string match eco_output_status_* [$inst getName]]}]
+}
+
+# the flop whose output a pin reads, through buffers that serve it alone
+proc flop_behind {iterm} {
+  set current $iterm
+  while {1} {
+    set net [$current getNet]
+    if {$net eq "NULL"} {
+      return [list "NULL" $current]
+    }
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list "NULL" $current]
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm SCD] ne "NULL"} {
+      return [list $inst $current]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [list "NULL" $current]
+    }
+    set current $input
+  }
+}
+
+# Give each chain that ends on an added flop its original last flop back as the flop at its scan output. Added at the
+# end of chain 17, the wait counter's flop became a port register, and its later clock broke the skew at the port
+# registers. The added flops now sit ahead of the original last flop, as the method allows ("before its scan_out").
+set restitched 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out\[*\]} [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+  lassign [flop_behind [[$driver getInst] findITerm A]] last_new head
+  if {$last_new eq "NULL" || ![added $last_new]} continue
+  # walk back over the added flops to the first chain flop that the start had
+  set first_new $last_new
+  set original "NULL"
+  while {1} {
+    lassign [flop_behind [$first_new findITerm SCD]] previous pin
+    if {$previous eq "NULL"} break
+    if {![added $previous]} {
+      set original $previous
+      break
+    }
+    set first_new $previous
+  }
+  if {$original eq "NULL"} {
+    utl::error FLW 42 "skew: no start flop ahead of the added flops that end [$bterm getName]"
+  }
+  set before_original [[$original findITerm SCD] getNet]
+  set original_q [[$original findITerm Q] getNet]
+  set last_q [[$last_new findITerm Q] getNet]
+  set first_scd [$first_new findITerm SCD]
+  set original_scd [$original findITerm SCD]
+  # the first added flop's scan input may sit behind buffers that serve it alone; move the pin at their head
+  lassign [flop_behind $first_scd] unused first_head
+  $first_head disconnect
+  $first_head connect $before_original
+  $original_scd disconnect
+  $original_scd connect $last_q
+  $head disconnect
+  $head connect $original_q
+  incr restitched
+  puts "skew: [$bterm getName] driven again by [$original getName], the added flops [$first_new getName] to\
+    [$last_new getName] ahead of it"
+}
+puts "skew: $restitched chains given their original last flop back"
+
+# hold at the scan inputs of the added flops, which the later clock and the new order shift
+set hold_cell sg13g2_buf_1
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {![added $inst] || [$inst findITerm SCD] eq "NULL"} continue
+  set pin [sta::find_pin [$inst getName]/SCD]
+  for {set count 0} {$count < 4 && [get_property $pin slack_min] < $hold_margin} {incr count} {
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -location [pin_location $pin] \
+      -buffer_name eco_output_status_hold -net_name eco_output_status_hold_net
+    incr hold_buffers
+  }
+}
+puts "skew: $hold_buffers hold buffers at the scan inputs of added flops"
+
+# Loads over the fanout limit on nets that the edit joined, and slews over the limit behind added gates. Loads of
+# added cells that took a start buffer's net past eight (19 on one) move to a buffer of their own, and an added gate
+# whose long wire breaks the slew limit gets a buffer at its output.
+set fanout_limit 8
+set fanout_cell sg13g2_buf_4
+set fanouts 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
+  set edit_loads {}
+  set start_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_antenna* [$master getName]] || [string match sg13g2_tie* [$master getName]]} continue
+    if {[added [$iterm getInst]]} {
+      lappend edit_loads $iterm
+    } else {
+      lappend start_loads $iterm
+    }
+  }
+  set count [expr {[llength $edit_loads] + [llength $start_loads]}]
+  if {$count <= $fanout_limit || ![llength $edit_loads]} continue
+  # Each buffer takes up to eight loads, added ones first: the new flops' scan enables and resets had joined the
+  # nearest taps of those trees, 25 loads on one. A start load moves only where added ones are too few.
+  set candidates [concat $edit_loads $start_loads]
+  set moved_start 0
+  while {$count > $fanout_limit} {
+    set size [expr {min($fanout_limit, $count - $fanout_limit + 1)}]
+    set size [expr {max($size, 2)}]
+    set moving [lrange $candidates 0 [expr {$size - 1}]]
+    set candidates [lrange $candidates $size end]
+    set x 0.0
+    set y 0.0
+    foreach iterm $moving {
+      if {$iterm in $start_loads} {
+        incr moved_start
+      }
+      lassign [$iterm getAvgXY] found px py
+      set x [expr {$x + [um $px] / [llength $moving]}]
+      set y [expr {$y + [um $py] / [llength $moving]}]
+    }
+    insert_buffer -buffer_cell $fanout_cell \
+      -load_pins [lmap iterm $moving {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
+      -location [list $x $y] -buffer_name eco_output_status_fanout -net_name eco_output_status_fanout_net
+    incr fanouts
+    set count [expr {$count - [llength $moving] + 1}]
+  }
+  puts "skew: [$net getName] had [expr {[llength $edit_loads] + [llength $start_loads]}] loads, now $count,\
+    $moved_start start loads moved"
+}
+puts "skew: $fanouts nets over the fanout limit given a buffer"
+
+set slew_cell sg13g2_buf_8
+set slews 0
+set buffered {}
+report_check_types -max_slew -violators -scenes slow -digits 4 > $reports/eco_skew_slew.rpt
+set handle [open $reports/eco_skew_slew.rpt]
+foreach line [split [read $handle] \n] {
+  if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} continue
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net] || [get_full_name $net] in $buffered} continue
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+  if {$driver eq "" || [sta::sta_to_db_pin $driver] eq "NULL" || ![added [[sta::sta_to_db_pin $driver] getInst]]} continue
+  lappend buffered [get_full_name $net]
+  insert_buffer -buffer_cell $slew_cell -net $net -location [pin_location $driver] \
+    -buffer_name eco_output_status_load -net_name eco_output_status_load_net
+  incr slews
+}
+close $handle
+puts "skew: $slews nets of added gates over the slew limit given a buffer"
 
 # legalize with only the new cells free to move
 set after [placement_record]
