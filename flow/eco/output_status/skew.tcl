@@ -161,6 +161,7 @@ proc flop_behind {iterm} {
 # end of chain 17, the wait counter's flop became a port register, and its later clock broke the skew at the port
 # registers. The added flops now sit ahead of the original last flop, as the method allows ("before its scan_out").
 set restitched 0
+set restitched_nets {}
 foreach bterm [$block getBTerms] {
   if {![string match {scan_out\[*\]} [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
   set net [$bterm getNet]
@@ -195,6 +196,10 @@ foreach bterm [$block getBTerms] {
   set original_scd [$original findITerm SCD]
   # the first added flop's scan input may sit behind buffers that serve it alone; move the pin at their head
   lassign [flop_behind $first_scd] unused first_head
+  # the router must take every net whose pins change, though no cell moves
+  foreach net [list [$first_head getNet] $before_original $original_q $last_q] {
+    dict set restitched_nets [$net getName] 1
+  }
   $first_head disconnect
   $first_head connect $before_original
   $original_scd disconnect
@@ -327,6 +332,9 @@ dict for {name record} $after {
       dict set touched [$net getName] 1
     }
   }
+}
+foreach name [dict keys $restitched_nets] {
+  dict set touched $name 1
 }
 set handle [open $build_dir/skew_nets.txt w]
 puts -nonewline $handle [join [dict keys $touched] \n]
