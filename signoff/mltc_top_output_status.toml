@@ -96,8 +96,12 @@ except = [
   "u_register_port._77_", "u_register_port._78_", "u_register_port._82_", "u_register_port._83_",
   "u_register_port._84_", "u_register_port._86_", "u_register_port._87_", "u_register_port._89_",
   "u_register_port._93_", "u_register_port._94_", "u_register_port._99_",
+  # Start registers of the output stage whose setup the new wires' coupling took under the goal, each clocked
+  # later by one buffer, as the base ECO clocks its late registers.
+  "u_output_stage.sc_data[67]_reg", "u_output_stage.sc_data[83]_reg", "u_output_stage.sc_data[86]_reg",
+  "u_output_stage.sc_data[94]_reg",
 ]
-reason = "The change set adds the counters of OUTPUT_STATUS with their clock buffers and takes away the base gates that the patched netlist replaced; no other start cell moves or changes size."
+reason = "The change set adds the counters of OUTPUT_STATUS with their clock buffers and takes away the base gates that the patched netlist replaced, and the skew stage clocks a few start registers of the output stage later by one buffer each; no other start cell moves or changes size."
 # end of the table written by flow/eco/output_status/frozen_table.py
 
 # Bounds on the size of the change against the start, as the frozen check counts it: about 10% over what the ECO of

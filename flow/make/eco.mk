@@ -95,9 +95,10 @@ eco-repair: eco-route
 eco-skew: eco-repair
 	@$(STAGE) --name eco-skew --stamp $(LAYOUT_ECO_DIR)/skew.stamp --log $(LAYOUT_ECO_DIR)/skew.log \
 	  --inputs $(LAYOUT_ECO_DIR)/repair.odb $(LAYOUT_ECO_DIR)/repair_slow.spef $(LAYOUT_ECO_DIR)/repair_fast.spef \
-	    $(LAYOUT_ECO_DIR)/new_cells.txt $(LAYOUT_ECO_SCRIPTS)/skew.tcl $(LAYOUT_ECO_SCRIPTS)/route.tcl $(LAYOUT_ECO_SCRIPTS)/reroute.tcl \
+	    $(LAYOUT_ECO_DIR)/new_cells.txt $(LAYOUT_ECO_DIR)/start_endpoints.tsv $(LAYOUT_ECO_SCRIPTS)/skew.tcl $(LAYOUT_ECO_SCRIPTS)/route.tcl $(LAYOUT_ECO_SCRIPTS)/reroute.tcl \
 	    $(LAYOUT_ECO_BACKEND) $(RCX_RULES) \
 	  --outputs $(LAYOUT_ECO_DIR)/skew.odb $(LAYOUT_ECO_DIR)/skew_slow.spef $(LAYOUT_ECO_DIR)/skew_fast.spef \
+	    $(LAYOUT_ECO_DIR)/skew_registers.txt \
 	  $(call layout_eco_env) \
 	  --step "$(LAYOUT_ECO_OPENROAD) $(LAYOUT_ECO_SCRIPTS)/skew.tcl" \
 	  --step "ROUTE_FROM=skew_edit ROUTE_NETS=skew_nets.txt ROUTE_STAGE=skew \
@@ -134,13 +135,14 @@ eco-views: eco-finish
 eco-compare: eco-finish
 	@$(STAGE) --name eco-compare --stamp $(LAYOUT_ECO_DIR)/compare.stamp --log $(LAYOUT_ECO_DIR)/compare.log \
 	  --inputs $(LAYOUT_ECO_START) $(LAYOUT_ECO_DIR)/final.odb $(LAYOUT_ECO_DIR)/new_cells.txt $(LAYOUT_ECO_DIR)/removed_cells.txt \
+	    $(LAYOUT_ECO_DIR)/skew_registers.txt \
 	    $(LAYOUT_ECO_SCRIPTS)/compare.py $(LAYOUT_ECO_SCRIPTS)/frozen_table.py signoff/mltc_top_output_status.toml \
 	  --outputs $(LAYOUT_ECO_DIR)/reports/eco_change.rpt \
 	  --step "$(LAYOUT_ECO_PYTHON) $(LAYOUT_ECO_SCRIPTS)/compare.py $(LAYOUT_ECO_START) $(LAYOUT_ECO_DIR)/final.odb \
 	    --new-cells $(LAYOUT_ECO_DIR)/new_cells.txt --removed-cells $(LAYOUT_ECO_DIR)/removed_cells.txt \
 	    --report $(LAYOUT_ECO_DIR)/reports/eco_change.rpt" \
 	  --step "$(PYTHON) $(LAYOUT_ECO_SCRIPTS)/frozen_table.py $(LAYOUT_ECO_DIR)/removed_cells.txt \
-	    --check signoff/mltc_top_output_status.toml"
+	    --skewed $(LAYOUT_ECO_DIR)/skew_registers.txt --check signoff/mltc_top_output_status.toml"
 
 eco-output-status: eco-views eco-compare
 	@echo "eco-output-status: layout, views and change report in $(LAYOUT_ECO_DIR)"

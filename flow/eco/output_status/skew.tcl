@@ -116,6 +116,7 @@ foreach inst [$block getInsts] {
 }
 puts "skew: $delays buffers ahead of new clock leaves"
 
+
 # the cells that the edit added
 set edit_cells {}
 set handle [open $build_dir/new_cells.txt]
@@ -127,6 +128,66 @@ proc added {inst} {
   global edit_cells
   return [expr {[dict exists $edit_cells [$inst getName]] || [string match eco_output_status_* [$inst getName]]}]
 }
+
+# Start registers whose setup the edit took under the goal get one buffer ahead of their clock pin, as the base ECO
+# clocks its late registers later. The new wires beside the spine add to its nets' coupling, and took a path of the
+# output stage from +0.195 ns to -0.039 ns, with no cell of it changed. A register is left alone where its hold, its
+# launched paths or the skew at the port registers (0.5 ns) would lose their room.
+set start_slack {}
+set handle [open $build_dir/start_endpoints.tsv]
+gets $handle
+while {[gets $handle line] >= 0} {
+  lassign [split $line \t] check name slack
+  dict set start_slack $check $name $slack
+}
+close $handle
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set value [get_property $pin arrival_max_rise]
+  if {[string is double -strict $value] && abs($value) < 1e6} {
+    lappend arrivals $value
+  }
+}
+set mean_arrival [expr {[::tcl::mathop::+ 0.0 {*}$arrivals] / max(1, [llength $arrivals])}]
+set skew_room 0.35
+set start_delay_cell sg13g2_buf_4
+set start_hold_room 0.15
+set skewed {}
+# Paths go stale once a buffer goes in, so the endpoints are read into names first.
+set late_names {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_goal -group_path_count 100 \
+    -endpoint_path_count 1] {
+  set db_pin [sta::sta_to_db_pin [$path_end pin]]
+  if {$db_pin eq "NULL" || [[$db_pin getMTerm] getName] ne "D"} continue
+  lappend late_names [get_full_name [$path_end pin]]
+}
+foreach name $late_names {
+  set pin [sta::find_pin $name]
+  set db_pin [sta::sta_to_db_pin $pin]
+  set inst [$db_pin getInst]
+  if {[added $inst] || [$inst findITerm CLK] eq "NULL"} continue
+  set slack [get_property $pin slack_max]
+  if {$slack >= $setup_goal} continue
+  if {[dict exists $start_slack setup $name] && $slack >= [dict get $start_slack setup $name] - 0.005} continue
+  set clock_pin [sta::find_pin "[$inst getName]/CLK"]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  set hold [get_property $pin slack_min]
+  set launch [get_property [sta::find_pin "[$inst getName]/Q"] slack_max]
+  if {$arrival - $mean_arrival > $skew_room || $hold < $hold_margin + $start_hold_room || $launch < $launch_room} {
+    puts [format "skew: %s left alone, setup %.3f ns, hold %.3f ns, launch %.3f ns, clock %.3f ns after the mean" \
+      [$inst getName] $slack $hold $launch [expr {$arrival - $mean_arrival}]]
+    continue
+  }
+  insert_buffer -buffer_cell $start_delay_cell -load_pins [list $clock_pin] -location [pin_location $clock_pin] \
+    -buffer_name eco_output_status_delay -net_name eco_output_status_delay_net
+  lappend skewed [$inst getName]
+  puts [format "skew: %s clocked later, setup %.3f ns, now %.3f ns" [$inst getName] $slack \
+    [get_property $pin slack_max]]
+}
+set handle [open $build_dir/skew_registers.txt w]
+puts -nonewline $handle [join $skewed \n]
+close $handle
+puts "skew: [llength $skewed] start registers clocked later"
 
 # the flop whose output a pin reads, through buffers that serve it alone
 proc flop_behind {iterm} {
