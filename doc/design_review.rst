@@ -246,11 +246,14 @@ written.
      - Incremental routing with ``repair_timing`` crashed on this top
        (run 015: signal 11 at the first upsize, RSZ-0074, GRT-0116), and
        sizing by repair moves start cells.
-     - Repair by buffer insertion and scripted cell replacement with the
-       start cells locked, global routing from scratch, and detailed
-       rerouting of the nets that the ECO touched.
-     - The ECO's run record; ``[frozen]`` placement kept or excepted with a
-       reason
+     - Before routing, ``repair_design`` and ``repair_timing`` on placement
+       estimates with every start cell and every start net held by
+       ``dont_touch`` and no global route loaded; after routing, buffer
+       insertion and scripted replacement of added cells only, with the
+       start cells locked and at their size; global routing from scratch,
+       and detailed rerouting of the nets that the ECO touched.
+     - Run 024; ``[frozen]`` placement kept, with only the removed gates
+       excepted, and the goal of no resized start cell
    * - ECO-6
      - minor
      - The largest buffer occupancy reads about 45 for a stall of one cycle

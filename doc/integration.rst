@@ -14,7 +14,34 @@ they name another run, and each table of figures names the file it was taken
 from. Release 1.0.1 (run 022, commit ``16d8943``) keeps the RTL, pins, outline
 and macro places of run 020 and rebuilt the top against corrected timing
 models. Its timing models and their check against flat timing are given
-below, and its other figures are in its run record.
+below, and its other figures are in its run record. Release 1.1 (run 024)
+adds ``OUTPUT_STATUS`` to the release 1.0.1 top as an ECO; what it changes
+for you is in the section "Release 1.1".
+
+Release 1.1
+-----------
+
+Release 1.1 adds one register, ``OUTPUT_STATUS`` at 0x030 in the ``clk``
+domain, which counts the cycles in which the scan converter holds the output
+back and those in which admission waits for the merger's buffer (the
+BOTEIN-MLTC interface, section Output status). Nothing else changes for you:
+the ports, their pins and order, the outline, the partition and its views,
+the macros and their places, the clock tree of the release 1.0.1 top and
+the latency, throughput and order of every beat are those of release 1.0.1.
+The change was made as an ECO on the release 1.0.1 top's routed database:
+770 cells added and 296 removed, no start cell moved or resized, 1,931 nets
+rerouted (run 025, the sign-off command's frozen check). Four registers of
+the output stage (``sc_data[67]``, ``[83]``, ``[86]``, ``[94]``) are clocked
+one buffer later than in release 1.0.1. Release 1.1 signs off with setup
++0.243 ns at slow and hold +0.065 ns at fast, static IR drop 0.40% and
+167.6 mW on the workload (run 025).
+
+``make handoff`` writes the top's views from the ECO's database, so the
+views in ``build/handoff/mltc_top/`` are those of release 1.1. Scan chains
+17 and 18 are 15 and 17 flops longer: the new registers sit ahead of each
+chain's original last flop, which still drives ``scan_out``. The figures of
+release 1.1 are in the run record "Run 024: release 1.1"; those below are of
+release 1.0 and 1.0.1 unless marked.
 
 Hand-off views
 --------------
@@ -129,7 +156,7 @@ choice can fall on one of theirs. The flat side therefore counts from the
 registers that the model side chose, so that a path from a top input port
 starts at the same time on both sides.
 
-.. list-table:: Model less flat timing, run 022 (ns, positive is optimistic)
+.. list-table:: Model less flat timing, run 025 (ns, positive is optimistic)
    :header-rows: 1
 
    * - check
@@ -138,32 +165,34 @@ starts at the same time on both sides.
      - top, slow
      - top, fast
    * - input setup
-     - +0.033 to -0.087
-     - +0.006 to -0.042
-     - +0.016 to -0.026
-     - +0.012 to -0.012
+     - +0.013 to -0.088
+     - +0.006 to -0.043
+     - +0.017 to -0.026
+     - +0.013 to -0.012
    * - input hold
      - -0.020 to -0.035
-     - +0.011 to -0.022
-     - -0.031 to -0.085
-     - -0.019 to -0.051
+     - -0.011 to -0.022
+     - -0.031 to -0.087
+     - -0.019 to -0.052
    * - output, late arrival
      - -0.024 to -0.047
      - -0.012 to -0.027
-     - -0.035 to -0.090
-     - -0.020 to -0.053
+     - -0.035 to -0.092
+     - -0.020 to -0.054
    * - output, early arrival
      - +0.019 to -0.005
      - +0.008 to -0.007
-     - +0.017 to -0.009
-     - +0.013 to -0.001
+     - +0.019 to -0.009
+     - +0.014 to -0.001
 
-The partition's four scan inputs read 0.033 ns optimistic for setup at slow,
-beyond the bound, and the cause was not traced. Every other pin of both
-models lies within the bounds. The models of release 1.0 were up to 0.374 ns
-optimistic (the setup of ``rst_n``), because the stock writer left the
-derates out of its checks and measured from ideal edges (run record "Run
-021: the partition's timing model against flat timing").
+Every pin of both models lies within the bounds; the top's model is release
+1.1's. In run 022 the partition's four scan inputs had read 0.033 ns
+optimistic for setup at slow: the flat side had counted the top's input
+budgets from a partition register 0.024 ns later than the model side's
+(run record "Runs 024 and 025: release 1.1"). The models of release 1.0
+were up to 0.374 ns optimistic (the setup of ``rst_n``), because the stock
+writer left the derates out of its checks and measured from ideal edges
+(run record "Run 021: the partition's timing model against flat timing").
 
 Signed-off figures
 ------------------
@@ -1156,7 +1185,9 @@ functional port budgets stand as in function.
 Chain ``n`` enters at ``scan_in[n]`` and leaves at ``scan_out[n]``. A
 partition's chains hold all of its 3,285 flops, and the top's four chains
 all 2,776 of its own. The longest chain takes 897 shift cycles, or 44.85 us
-at 20 MHz.
+at 20 MHz. In release 1.1 chain 17 holds 912 flops and chain 18 holds 914
+(the 32 registers of ``OUTPUT_STATUS``), so the longest chain takes 914
+shift cycles, or 45.70 us.
 
 What was run and what was not:
 
@@ -1272,8 +1303,8 @@ alone, or on a simplified supply, and should be read as estimates.
    * - top setup +0.193 ns and hold +0.037 ns (run 020), +0.342 ns and
        +0.063 ns (run 022)
      - The partitions as their Liberty timing models. Those of run 020 are
-       up to 0.374 ns optimistic against flat timing, those of run 022 up to
-       0.033 ns (see Timing models against flat timing). Flat timing with
+       up to 0.374 ns optimistic against flat timing, those of run 025 within
+       0.020 ns (see Timing models against flat timing). Flat timing with
        the partitions as netlists passes with +0.036 ns and +0.024 ns on the
        top's own paths in run 020, and +0.195 ns and +0.051 ns in run 022.
    * - top power 167.3 mW

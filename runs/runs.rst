@@ -249,3 +249,23 @@ reached them.
      - 0
      - 0
      - 328,245 cells
+   * - 024
+     - both
+     - 961b85c, ECO at e69fe36
+     - release 1.0.1 from a clean checkout (both levels SIGNOFF PASS with ``--record`` and ``--release``), the output-status ECO on its top: SIGNOFF PASS with ``--record``, flat timing missed by 0.039 ns at one register
+     - +0.136, +0.342, +0.107
+     - 0, 0, 0
+     - +0.056, +0.063, +0.065
+     - 0
+     - 0
+     - 427,928, 321,570 and 330,128 cells
+   * - 025
+     - ``mltc_top``
+     - ECO from its skew stage at 78b93df
+     - release 1.1: the ECO with four output-stage registers clocked later; SIGNOFF PASS with ``--record`` and ``--release``, every own check passing on its top, hand-off from its database
+     - +0.243
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 330,186 cells

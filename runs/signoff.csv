@@ -29,3 +29,17 @@ mltc_top,setup_slack_ns,0.341745
 mltc_top,synth_cells,8202
 mltc_top,timed_endpoints,12825
 mltc_top,wire_length_um,1.80247e+06
+mltc_top_output_status,bench_firing_cycles,4096
+mltc_top_output_status,cell_area_um2,330186
+mltc_top_output_status,core_area_um2,8.31859e+06
+mltc_top_output_status,die_area_um2,8.45353e+06
+mltc_top_output_status,excepted_endpoints,330
+mltc_top_output_status,exceptions,10
+mltc_top_output_status,hold_slack_ns,0.065239
+mltc_top_output_status,max_delays_ns,8.695
+mltc_top_output_status,period_ns,8.695
+mltc_top_output_status,power_mw,167.616
+mltc_top_output_status,setup_slack_ns,0.242853
+mltc_top_output_status,synth_cells,8371
+mltc_top_output_status,timed_endpoints,12985
+mltc_top_output_status,wire_length_um,1.9625e+06

@@ -13,77 +13,87 @@ merger, APB) with three SRAMs.
 ![Routed top: four partitions in two rows, the spine with its three macros between them, the keep-out at the northeast corner](runs/mltc_top_routed.png)
 
 The picture is the routed top of run 022, drawn from its GDS by
-`scripts/gds/picture.py`. The routed partition is in `runs/mltc_beam_routed.png`.
+`scripts/gds/picture.py`. The routed partition is in
+`runs/mltc_beam_routed.png`, and the top after the `OUTPUT_STATUS` ECO
+(run 025) in `runs/mltc_top_output_status_routed.png`.
+
+**Release 1.1 is commit `78b93df`.** It adds the register `OUTPUT_STATUS`
+(0x030, back-pressure counts in the `clk` domain) to the release 1.0.1 top as
+a functional ECO: the frozen sources stay as they are, the change is a patch
+series in `eco/output_status/`, and the ECO stages of `flow/make/eco.mk`
+apply the netlist difference to the signed-off top's routed database. Run
+024 built release 1.0.1 from a clean checkout and signed off both levels;
+run 025, in the same checkout, applied the final ECO and signed it off.
+All three configurations, `mltc_beam`, `mltc_top` and
+`mltc_top_output_status`, give SIGNOFF PASS with `--record` and again with
+`--release`, and every own check passes on both tops. The hand-off views are written from the ECO's database,
+and both timing models lie within their bounds against flat timing.
 
 **Release 1.0.1 is commit `16d8943`.** It keeps the RTL of release 1.0
 (commit `6a12bb5`) and corrects the flow: the timing models of both levels
 are measured with their derates, edges and loads and checked against flat
 timing within bounds, scan shift runs through the final netlists, the
 hand-off GDS is checked against the GDS that was signed off, and the release
-check is `make release`. Run 022 built it, the partition from a clean
-checkout and the top from its floorplan in the same checkout, and both
-levels gave SIGNOFF PASS with `--record` and again with `--release`. Every
-own check passed but one: the partition's timing model reads its four scan
-inputs 0.033 ns optimistic at slow, against a bound of 0.020 ns (see Status).
+check is `make release`. Runs 022 and 024 built it, and both levels gave
+SIGNOFF PASS with `--record` and again with `--release`.
 
-**Release 1.1**, which adds the register `OUTPUT_STATUS` as a functional ECO
-on the release 1.0.1 top, is not complete. Its specification, RTL, model and
-bench are a patch series in `eco/output_status/`, whose bench, coverage and
-mutants pass under `signoff/mltc_top_output_status.toml` in CI. The ECO
-stages (`flow/make/eco.mk`) reached routing in a trial on run 020's top
-(run 023), with 484 cells added and 321 removed in the change set. A first
-repair left it 0.749 ns short of setup and 0.608 ns short of hold at slow. The ECO has not been run on the release 1.0.1 top
-or signed off (see Status).
-
-The figures below come from run 022 unless a row names another run.
+The figures below come from runs 024 and 025 (commits `961b85c` for both
+levels and `78b93df` for the ECO), as each row names. Run 024's partition and
+release 1.0.1 top equal run 022's, figure for figure.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition setup slack +0.136 ns, top +0.342 ns | 022 |
-| hold | met at the fast corner | partition +0.056 ns, top +0.063 ns | 022 |
-| flat timing across both levels | setup and hold met in both modes | func: setup +0.145 ns, hold +0.031 ns (worst over every group); shift: setup +7.491 ns, hold +0.031 ns | 022, `make flat-timing` |
-| clock offset between the levels | within 0.05 ns at the slow corner | +0.011 ns over all copies, worst copy +0.037 ns | 022, `make check-port-skew-flat` |
-| timing models against flat timing | at most 0.020 ns optimistic and 0.150 ns pessimistic | top model +0.017 to -0.090 ns; partition model +0.033 to -0.087 ns at slow (four scan inputs over the bound), +0.011 to -0.042 ns at fast | 022, `make handoff-model-check` |
-| throughput | a firing in about 4,100 cycles | 4,096 cycles at both levels | 022, benches |
-| latency, partition port to port | fixed, at most 42 cycles | 40 cycles for every sample (largest and smallest 40) | 022, partition bench |
-| partition size | about 18,000 instances | 18,530 synthesized cells at R = 14, 22,159 placed | 022 |
-| top size | about 10,000 instances | 8,202 synthesized cells, 14,664 placed | 022 |
+| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition setup slack +0.136 ns; top +0.342 ns (1.0.1), +0.243 ns (1.1) | 024, 025 |
+| hold | met at the fast corner | partition +0.056 ns; top +0.063 ns (1.0.1), +0.065 ns (1.1) | 024, 025 |
+| flat timing across both levels | setup and hold met in both modes | release 1.1 top: func setup +0.096 ns, hold +0.031 ns (worst over every group); shift setup +6.687 ns, hold +0.031 ns; release 1.0.1 top as run 022 | 025, 024, `make flat-timing` |
+| clock offset between the levels | within 0.05 ns at the slow corner | -0.012 ns over all copies, worst copy -0.041 ns (1.1) | 025, `make check-port-skew-flat` |
+| timing models against flat timing | at most 0.020 ns optimistic and 0.150 ns pessimistic | partition model +0.019 to -0.088 ns at slow, +0.008 to -0.043 ns at fast; top model (release 1.1) +0.019 to -0.092 ns at slow, +0.014 to -0.054 ns at fast | 025, `make handoff-model-check` |
+| throughput | a firing in about 4,100 cycles | 4,096 cycles at both levels | 024, 025, benches |
+| latency, partition port to port | fixed, at most 42 cycles | 40 cycles for every sample (largest and smallest 40) | 024, partition bench |
+| partition size | about 18,000 instances | 18,530 synthesized cells at R = 14, 22,159 placed | 024 |
+| top size | about 10,000 instances | 8,202 synthesized cells, 14,664 placed (1.0.1); 8,371 synthesized with `OUTPUT_STATUS`, 15,183 after the ECO (1.1) | 024, 025 |
+| the ECO's size | bounded by its own goals | 770 cells added (goal 830), 296 removed (330), 0 resized (0), 0 start cells moved, 1,931 nets rerouted (2,100) | 025, the frozen check |
 | rotator stages | 11 to 16 | 14 | 001 |
 | partition utilization | 53% at the start | 52.7% planned, 50.8% placed; the sign-off tool's reading, with macros, is 72.3% | 002, 022 |
-| outline, partition | at most 1,443,624 um2, the outline at RTL freeze | 1,474.56 x 979.02 um (1,443,623.7 um2) | 022 |
-| outline, die | at most 8,453,530 um2, 1.5 times as wide as tall | 3,561.12 x 2,373.84 um (8,453,529.1 um2), keep-out 475.20 um | 022 |
-| channels between partitions | at most 25 um | 20 um | 022, `make check-floorplan` |
-| cells off the approved list | none at every level | none in the netlists, databases and GDS of both levels | 022, `make check-cells check-gds-cells` |
-| hold buffers | under 10% of cell area | partition 352 (0.61%), top 892 (2.01%) | 022, `make check-hold-buffers` |
-| skew at port registers | 3% of the period or 500 ps | partition 0.014 ns, top 0.308 ns, flat 0.212 ns, slow corner | 022, `make check-port-skew-beam check-port-skew-top check-port-skew-flat` |
-| static IR drop | 3% in all, 2% partition, 1% top | partition 0.20%, top 0.39% | 022 |
-| DRC and LVS | clean, no waiver | clean at both levels | 022 |
-| antennas | repaired | clean at both levels | 022 |
-| electrical | Liberty's slew, load and fanout limits | met at both levels | 022 |
-| power on the workload | none given | partition 34.5 mW, top 167.2 mW with four partitions | 022 |
-| line and branch coverage | 90% | partition 100% and 100%, top 100% and 100% with 3 points excluded for a reason; with `OUTPUT_STATUS`, 100% and 100% | 022 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 93% and 100%, top 87% and 90%; with `OUTPUT_STATUS`, 87% and 90% | 022 |
+| outline, partition | at most 1,443,624 um2, the outline at RTL freeze | 1,474.56 x 979.02 um (1,443,623.7 um2) | 024 |
+| outline, die | at most 8,453,530 um2, 1.5 times as wide as tall | 3,561.12 x 2,373.84 um (8,453,529.1 um2), keep-out 475.20 um, unchanged by the ECO | 024, 025 |
+| channels between partitions | at most 25 um | 20 um | 025, `make check-floorplan-final-top` |
+| cells off the approved list | none at every level | none in the netlists, databases and GDS of both levels and of the ECO's top | 024, 025, `make check-cells check-gds-cells` |
+| hold buffers | under 10% of cell area | partition 352 (0.61%), top 892 (2.01% in 1.0.1, 1.96% in 1.1) | 024, 025, `make check-hold-buffers` |
+| skew at port registers | 3% of the period or 500 ps | partition 0.014 ns, top 0.334 ns, flat 0.204 ns, slow corner (1.1) | 025, `make check-port-skew-beam check-port-skew-top check-port-skew-flat` |
+| static IR drop | 3% in all, 2% partition, 1% top | partition 0.20%, top 0.40% (1.1) | 024, 025 |
+| DRC and LVS | clean, no waiver | clean at both levels and on the ECO's top | 024, 025 |
+| antennas | repaired | clean at both levels and on the ECO's top | 024, 025 |
+| electrical | Liberty's slew, load and fanout limits | met at both levels and on the ECO's top | 024, 025 |
+| power on the workload | none given | partition 34.5 mW, top 167.2 mW (1.0.1), 167.6 mW (1.1), each with four partitions | 024, 025 |
+| line and branch coverage | 90% | partition 100% and 100%, top 100% and 100% with 3 points excluded for a reason; with `OUTPUT_STATUS`, 100% and 100% | 024, 025 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93% and 100%, top 87% and 90%; with `OUTPUT_STATUS`, 87% and 90% | 024, 025 |
 
 ## Status
 
 Closed:
 - The specification, the interface and the review table, with every finding
-  of both design reviews covered by a named run.
+  of both design reviews and of the ECO review (ECO-1 to ECO-6) covered by a
+  named run.
 - RTL of both levels and the Python reference model. The RTL is frozen at
-  commit `64b2186`, and no RTL has changed since. Both benches pass every
-  run on the RTL and on the final netlists, with coverage and mutants above
-  their bars, and coverage is part of CI.
+  commit `64b2186`, and no RTL has changed since; `OUTPUT_STATUS` is a patch
+  series over it. Both benches pass every run on the RTL and on the final
+  netlists, with coverage and mutants above their bars, and coverage is
+  part of CI.
 - Both levels of release 1.0.1 give SIGNOFF PASS in every check, and again
-  with `--release`, which allows no open item (run 022).
+  with `--release`, which allows no open item (runs 022 and 024).
 - The timing models are written by `flow/common/timing_model.tcl`, which
   measures every check and clock-to-output arc with the derates, over the
   clock pin's edge and the input edge or load, and gives each output its
-  latest and earliest arc (run 021). On run 020's partition the model's
-  largest optimism fell from 0.374 ns to 0.012 ns.
+  latest and earliest arc (run 021). The model check's flat side now counts
+  the top's port budgets from the same reference registers as the model
+  side (run 024), which removed the 0.033 ns that run 022 read at the
+  partition's scan inputs.
 - Flat timing of the top with its four partitions as netlists passes at the
-  slow and fast corners in both modes.
+  slow and fast corners in both modes, on the release 1.0.1 top and on the
+  ECO's top.
 - The own checks: flat timing, skew at the port registers and the clock
   offset between the levels, the hold-buffer share, the approved-list checks
   on every netlist, database and GDS, the scan shift simulation through all
@@ -93,28 +103,35 @@ Closed:
 - The hand-off views of both levels (`make handoff`), each read back by the
   tool that consumes it and checked against the GDS that was signed off,
   with 15 negative cases, and the integration notes (`doc/integration.rst`).
-- The `OUTPUT_STATUS` change: its specification, RTL, model and bench as a
-  patch series, reviewed (ECO-1 to ECO-6 in the review table), with its
-  bench, coverage and mutants passing in CI.
+- The `OUTPUT_STATUS` ECO: specification, RTL, model and bench as a patch
+  series; the ECO stages on the routed top (change set, placement, repair,
+  routing, skew, fill, GDS) with 4 negative cases (`make test-eco-negative`);
+  its sign-off under `signoff/mltc_top_output_status.toml` with a `[frozen]`
+  table against the release 1.0.1 top and goals on the size of the change;
+  the own checks on the ECO's top; and the hand-off from its database
+  (run 025).
 
 Open:
-- The partition's timing model reads `scan_in[0]` to `scan_in[3]` 0.033 ns
-  optimistic for setup at slow in run 022's top, against a bound of
-  0.020 ns, and 0.024 ns pessimistic for hold. On run 020's top the same
-  pins read +0.011 ns. The cause was not traced. It stands in
-  `signoff/pending`.
-- Release 1.1: the ECO stages on the routed top have not been run to the
-  end. The trial on run 020's top (run 023) reached GDS after a first repair
-  with setup -0.749 ns and hold -0.608 ns at slow and hold -0.307 ns at fast,
-  and its repair moved 14 start cells. Its `[frozen]` table and its goals on the
-  size of the change are not written, and its sign-off under
-  `signoff/mltc_top_output_status.toml`, the own checks on the ECO's top and
-  the hand-off from its database have not run.
+- Release 1.1 was built by the targets of `make signoff` and `make release`
+  run one at a time in one clean checkout, while the ECO stages were still
+  being written (runs 024 and 025), and not by a single `make signoff` from
+  a clean checkout of the release commit.
+- The ECO's placement estimates read its long new wires up to 0.9 ns faster
+  than the routed extraction, so its repair before routing leaves most of
+  the work to the rounds after it.
+- `u_beam2`'s clock pin sees a 0.214 ns edge at slow, beyond the partition
+  model's clock table (0.16 ns), which the timer then extrapolates; the model
+  check still passes at that copy.
 - The partition splits its tie nets at the clock tree stage. Split at
   placement, its input paths lost 0.29 ns of setup (run 018), and the cause
   was not traced. The top splits them at placement.
 - OpenROAD's `repair_timing` crashes when it sizes cells on the routed top
-  (run 015), so the ECO stages only add and size buffers.
+  (run 015). The ECO runs it only before routing, on placement estimates,
+  with every start cell and start net held; after routing it sizes added
+  gates by script and inserts buffers.
+- The ECO's own timing reads the release 1.0.1 top 0.147 ns more pessimistic
+  than the sign-off command does on the same path (`sc_data[83]`, +0.195 ns
+  against +0.342 ns); the cause was not traced.
 - The top's IR drop is judged with every TopMetal2 supply pin fed along its
   whole length. A chip that feeds them only at their ends would see more
   drop, which was not analysed.
@@ -126,7 +143,8 @@ Open:
 On the sign-off command: with `--only goals` it stops with an error, rather
 than passing, on a goal whose figure the run did not measure. `--record` and
 `--release` cannot be given in one run, so the release check is `make
-release`.
+release`. A top's LVS reads the partition's sign-off report, so the
+partition is signed off first.
 
 ## Tools
 
@@ -187,14 +205,14 @@ status 0. Use `-j2 SIGNOFF_JOBS=6` on a machine of 15 cores. In run 022 the
 partition took 60 minutes from a clean checkout, the top 53 minutes from its
 floorplan, and each sign-off run about 40 minutes.
 
-`make signoff` also builds the `OUTPUT_STATUS` ECO on the routed top and
-signs it off under `signoff/mltc_top_output_status.toml`. That part of the
-flow has not run to the end yet.
+`make signoff` also builds the `OUTPUT_STATUS` ECO on the routed top
+(`make eco-output-status`, about 1 h 45 min in run 024, most of it in
+routing) and signs it off under `signoff/mltc_top_output_status.toml`.
 
 `make handoff` writes the views for chip integration to
 `build/handoff/LEVEL/` and reads each back before it writes the manifest.
 `make handoff-model-check` compares the timing models of both levels with
 flat timing and fails beyond 0.020 ns optimistic or 0.150 ns pessimistic.
-By default `make handoff` hands off the top after the `OUTPUT_STATUS` ECO.
-Give `HANDOFF_TOP_BUILD=build/top HANDOFF_TOP_CONFIG=mltc_top` for the top of
-release 1.0.1, as run 022 did. `doc/integration.rst` describes the views.
+By default `make handoff` hands off the top after the `OUTPUT_STATUS` ECO,
+as run 024 did. Give `HANDOFF_TOP_BUILD=build/top HANDOFF_TOP_CONFIG=mltc_top`
+for the top of release 1.0.1, as run 022 did. `doc/integration.rst` describes the views.
