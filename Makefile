@@ -237,27 +237,62 @@ early: place-top
 
 # full sign-off: both levels to GDS, the output-status ECO on the top, the sign-off command on each, the own checks
 # on both tops and the hand-off views of the release
-# The layouts and sign-off runs come first, then the checks that read them. Every part runs even when another fails
+# Each sign-off run follows its layout as soon as that is built: the partition's run goes beside the top's layout, and
+# the top's run and its own checks beside the ECO. Both tops' LVS reads the partition's sign-off report, so in the
+# first part the top's run waits for the partition's, and in the second the hand-off, which checks its GDS against the
+# sign-off reports, waits for the ECO's run (SIGNOFF_ORDER, set only here). Every part runs even when another fails
 # (make -k), so one run gives every verdict, and the target fails if any part did.
-# --release belongs to make release, since the sign-off command refuses it beside --record. Both tops' LVS reads the
-# partition's sign-off report, so the partition is signed off first, and the two tops after it, side by side under -j.
+# --release belongs to the release check, since the sign-off command refuses it beside --record. With
+# SIGNOFF_RELEASE=1 and SIGNOFF_ARGS=--record, the release check of each configuration follows its recorded run in the
+# same make, so that the whole release procedure is one command.
 ECO_TOP_BUILD := $(BUILD)/eco/output_status
 ECO_CHECKS := check-cells check-floorplan-final-top check-scan-final-top flat-timing check-port-skew-top \
   check-port-skew-flat check-hold-buffers check-gds-cells
+BASE_CHECKS := check-cells check-floorplan check-xcheck check-scan-final-beam check-scan-final-top own-checks \
+  test-negative test-negative-checks
+SIGNOFF_RELEASE ?=
+signoff_release_first := $(if $(filter 1,$(SIGNOFF_RELEASE)),release-mltc_beam release-mltc_top)
+signoff_release_second := $(if $(filter 1,$(SIGNOFF_RELEASE)),release-mltc_top_output_status)
+
+.PHONY: signoff signoff-base-checks signoff-eco-checks
 
 signoff:
 	@case " $(SIGNOFF_ARGS) " in *" --release "*) \
-	  echo "signoff: run the release check with make release, not with SIGNOFF_ARGS=--release"; exit 1;; esac
+	  echo "signoff: run the release check with make release or SIGNOFF_RELEASE=1, not with SIGNOFF_ARGS=--release"; \
+	  exit 1;; esac
+	@case "$(SIGNOFF_RELEASE)" in 1) case " $(SIGNOFF_ARGS) " in *" --record "*) ;; *) \
+	  echo "signoff: SIGNOFF_RELEASE=1 needs SIGNOFF_ARGS=--record, since the release check compares with the record"; \
+	  exit 1;; esac;; esac
 	@status=0; \
-	$(MAKE) -k signoff-beam || status=1; \
-	$(MAKE) -k signoff-top signoff-eco || status=1; \
-	$(MAKE) -k check-cells check-floorplan check-xcheck check-scan-final-beam check-scan-final-top own-checks \
-	  test-negative test-negative-checks || status=1; \
-	echo "signoff: own checks of the output-status top"; \
-	$(MAKE) -k $(ECO_CHECKS) TOP_BUILD=$(ECO_TOP_BUILD) OWN_CHECKS=$(BUILD)/own_checks/output_status || status=1; \
-	$(MAKE) -k handoff test-handoff-negative handoff-model-check || status=1; \
+	$(MAKE) -k signoff-beam signoff-top eco-output-status signoff-base-checks $(signoff_release_first) \
+	  SIGNOFF_ORDER=1 || status=1; \
+	$(MAKE) -k signoff-eco signoff-eco-checks handoff test-handoff-negative handoff-model-check \
+	  $(signoff_release_second) SIGNOFF_ORDER=2 || status=1; \
+	$(if $(filter 1,$(SIGNOFF_RELEASE)),$(MAKE) release-verdicts || status=1;) \
 	echo "signoff: own checks and sign-off runs finished, status $$status"; \
 	exit $$status
+
+# the own checks of release 1.0.1's top, and of the output-status top
+signoff-base-checks:
+	@echo "signoff: own checks of both levels"
+	@$(MAKE) -k $(BASE_CHECKS)
+
+signoff-eco-checks:
+	@echo "signoff: own checks of the output-status top"
+	@$(MAKE) -k $(ECO_CHECKS) TOP_BUILD=$(ECO_TOP_BUILD) OWN_CHECKS=$(BUILD)/own_checks/output_status
+
+# order inside make signoff (above); a release check also waits for the top's recorded run, so that no run reads the
+# record while another writes it
+ifeq ($(SIGNOFF_ORDER),1)
+signoff-top: | signoff-beam
+signoff-base-checks: | signoff-top
+release-mltc_beam: | signoff-top
+release-mltc_top: | signoff-top
+endif
+ifeq ($(SIGNOFF_ORDER),2)
+handoff-beam: | signoff-eco
+release-mltc_top_output_status: | signoff-eco
+endif
 
 # later stages
 cts route gds views:

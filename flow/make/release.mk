@@ -4,13 +4,18 @@ SIGNOFF_CONFIGS ?= mltc_beam mltc_top mltc_top_output_status
 RELEASE_OUT := $(BUILD)/signoff/release
 release_targets := $(addprefix release-,$(SIGNOFF_CONFIGS))
 
-.PHONY: release $(release_targets)
+.PHONY: release release-verdicts $(release_targets)
 
 # Every configuration runs even when another fails (make -k), and the verdicts are read from the reports after.
 # A run that leaves no report, or one without the release bars, counts as failed.
 release:
 	@status=0; \
 	$(MAKE) -k $(release_targets) || status=1; \
+	$(MAKE) release-verdicts || status=1; \
+	exit $$status
+
+release-verdicts:
+	@status=0; \
 	echo; \
 	for name in $(SIGNOFF_CONFIGS); do \
 	  report=$(RELEASE_OUT)/$$name/report.json; \

@@ -198,12 +198,19 @@ reads, are written to `build/beam/views/`.
 Sign-off is two runs on the same build. `make signoff SIGNOFF_ARGS=--record`
 builds whatever is missing to GDS, ECO stages included, runs `signoff run`
 with `--record` on each configuration, then the own checks and the hand-off.
+Each sign-off run starts as soon as its layout is built: the partition's
+beside the top's layout, the top's and its own checks beside the ECO.
 `make release` then runs `signoff run signoff/NAME.toml --release` for every
 configuration in `SIGNOFF_CONFIGS`, each in its own folder under
 `build/signoff/release/`, and prints every verdict. Both must end with
-status 0. Use `-j2 SIGNOFF_JOBS=6` on a machine of 15 cores. In run 022 the
-partition took 60 minutes from a clean checkout, the top 53 minutes from its
-floorplan, and each sign-off run about 40 minutes.
+status 0. The whole release procedure is also one command:
+
+    make -j3 signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1 SIGNOFF_JOBS=5
+
+where each configuration's release check follows its recorded run. Use
+`-j2 SIGNOFF_JOBS=6` or `-j3 SIGNOFF_JOBS=5` on a machine of 15 cores. In
+run 022 the partition took 60 minutes from a clean checkout, the top 53
+minutes from its floorplan, and each sign-off run about 40 minutes.
 
 `make signoff` also builds the `OUTPUT_STATUS` ECO on the routed top
 (`make eco-output-status`, about 1 h 45 min in run 024, most of it in
