@@ -7,6 +7,25 @@ synth = "build/top/synth.v"
 odb = "build/top/final.odb"
 gds = "build/top/final.gds"
 
+# Standard cells are timed with the kit's own Liberty under $PDK_ROOT, which the flow, the flat check and the
+# hand-off timing models read as well. Without these entries the sign-off command takes an older revision of the same
+# library (0.1.3, against the kit's 0.1.4), which times the cells faster: on release 1.0.1's top it read the worst
+# output-stage path 0.147 ns faster than the flow and the flat check did (run 026).
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
