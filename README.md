@@ -103,6 +103,13 @@ Closed:
 - The hand-off views of both levels (`make handoff`), each read back by the
   tool that consumes it and checked against the GDS that was signed off,
   with 15 negative cases, and the integration notes (`doc/integration.rst`).
+- The 0.147 ns by which the flow and the flat check read the top's worst
+  output-stage path slower than the sign-off command was the standard-cell
+  Liberty (run 026): the command reads an older revision of the library
+  unless told otherwise. With the kit's own file the sign-off command reads
+  the flat check's figures, and all three configurations still meet timing:
+  setup +0.068 ns (partition), +0.195 ns (top 1.0.1), +0.096 ns (top 1.1);
+  hold +0.028, +0.051, +0.049 ns (decks not run).
 - The `OUTPUT_STATUS` ECO: specification, RTL, model and bench as a patch
   series; the ECO stages on the routed top (change set, placement, repair,
   routing, skew, fill, GDS) with 4 negative cases (`make test-eco-negative`);
@@ -129,9 +136,12 @@ Open:
   (run 015). The ECO runs it only before routing, on placement estimates,
   with every start cell and start net held; after routing it sizes added
   gates by script and inserts buffers.
-- The ECO's own timing reads the release 1.0.1 top 0.147 ns more pessimistic
-  than the sign-off command does on the same path (`sc_data[83]`, +0.195 ns
-  against +0.342 ns); the cause was not traced.
+- Runs 012 to 025 were signed off with the sign-off command's default
+  standard-cell Liberty, an older revision (0.1.3) of the kit's library than
+  the one that the flow, the flat check and the hand-off models read (0.1.4,
+  under `$PDK_ROOT`). The configurations now name the kit's file for each
+  corner (run 026); the figures in the table above are still those of runs
+  024 and 025.
 - The top's IR drop is judged with every TopMetal2 supply pin fed along its
   whole length. A chip that feeds them only at their ends would see more
   drop, which was not analysed.
