@@ -10,6 +10,10 @@ ODB_PYTHON ?= openroad -no_splash -python -exit
 DESIGNS ?= designs
 BUILD ?= build
 
+# the kit's root, where the machine installs it unless the environment says otherwise; exported for the sign-off
+# configurations, which name the kit's Liberty under it
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL := $(KIT)/sg13g2_stdcell
 SRAM := $(KIT)/sg13g2_sram
