@@ -94,6 +94,14 @@ Each Liberty model and each SPEF holds one corner. The flow extracts the
 layout once with the kit's nominal rules and scales the capacitance for each
 corner, leaving the resistance nominal.
 
+The models and every figure of the flow were timed with the kit's own
+standard-cell Liberty under ``$PDK_ROOT`` (``sg13g2_stdcell``, revision
+0.1.4); time the views with the same files. An older revision (0.1.3),
+which the sign-off command reads unless its configuration names the kit's
+file, times the cells faster: 0.147 ns on the top's worst output-stage path
+(run record "Run 026: the sign-off command's standard-cell Liberty"). The
+sign-off configurations name the kit's file for every corner.
+
 .. list-table::
    :header-rows: 1
 

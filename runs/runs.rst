@@ -279,3 +279,13 @@ reached them.
      - 0
      - 0
      - 427,928, 321,570 and 330,186 cells
+   * - 028
+     - ``mltc_top``
+     - probe scripts at this record's commit, on run 025's ECO layout
+     - the ECO's placement estimate against its routed extraction: the new nets' capacitance 1.40 times the estimate (longer wires, and a wire model without the slow corner's scale); no stage changed
+     - -0.074 (estimate), -0.966 (routed)
+     -
+     -
+     -
+     -
+     -

@@ -123,9 +123,12 @@ Open:
   run one at a time in one clean checkout, while the ECO stages were still
   being written (runs 024 and 025), and not by a single `make signoff` from
   a clean checkout of the release commit.
-- The ECO's placement estimates read its long new wires up to 0.9 ns faster
+- The ECO's placement estimates read its new paths up to 0.9 ns faster
   than the routed extraction, so its repair before routing leaves most of
-  the work to the rounds after it.
+  the work to the rounds after it. Run 028 traced it to the new nets: their
+  routed capacitance is a median 1.40 times the estimate, from wires 16%
+  longer in all and a placement wire model without the slow corner's
+  scale. The place stage was not changed.
 - `u_beam2`'s clock pin sees a 0.214 ns edge at slow, beyond the partition
   model's clock table (0.16 ns), which the timer then extrapolates; the model
   check still passes at that copy.
