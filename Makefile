@@ -281,7 +281,7 @@ signoff-base-checks:
 	@echo "signoff: own checks of both levels"
 	@$(MAKE) -k $(BASE_CHECKS)
 
-signoff-eco-checks:
+signoff-eco-checks: eco-output-status
 	@echo "signoff: own checks of the output-status top"
 	@$(MAKE) -k $(ECO_CHECKS) TOP_BUILD=$(ECO_TOP_BUILD) OWN_CHECKS=$(BUILD)/own_checks/output_status
 

@@ -24,7 +24,8 @@ LAYOUT_ECO_SOURCE := $(if $(wildcard flow/make/eco_source.mk),eco-source)
         signoff-eco test-eco-negative
 
 # synthesis of the patched top with the base settings
-eco-synth: $(LAYOUT_ECO_SOURCE)
+# It reads the approved cells, which make cells writes.
+eco-synth: $(LAYOUT_ECO_SOURCE) cells
 	@test -f $(LAYOUT_ECO_DESIGN) || { echo "eco-synth: $(LAYOUT_ECO_DESIGN) is missing, run make eco-source"; exit 1; }
 	@$(STAGE) --name eco-synth --stamp $(LAYOUT_ECO_DIR)/synth.stamp --log $(LAYOUT_ECO_DIR)/synth.log \
 	  --inputs $(LAYOUT_ECO_DESIGN) $(call layout_eco_rtl_files) flow/yosys/synth.tcl scripts/flow/count_cells.py \
@@ -38,7 +39,8 @@ eco-synth: $(LAYOUT_ECO_SOURCE)
 	  --step "$(PYTHON) scripts/tech/check_cells.py $(LAYOUT_ECO_DIR)/synth.v --approved $(APPROVED) --macro 'RM_IHPSG13_*' $(top_BLACKBOXES)"
 
 # cells and nets that differ between the base and the patched netlists
-eco-change: eco-synth
+# It reads the base top's synthesized netlist and the partition's abstract.
+eco-change: eco-synth synth-top views-beam
 	@$(STAGE) --name eco-change --stamp $(LAYOUT_ECO_DIR)/change.stamp --log $(LAYOUT_ECO_DIR)/change.log \
 	  --inputs $(BUILD)/top/synth.v $(LAYOUT_ECO_DIR)/synth.v $(LAYOUT_ECO_SCRIPTS)/change_set.py scripts/tech/liberty.py \
 	    $(LAYOUT_ECO_LEFS) $(LIB_SLOW) \
@@ -48,7 +50,8 @@ eco-change: eco-synth
 	    --liberty $(LIB_SLOW) --out $(LAYOUT_ECO_DIR)/change.json --report $(LAYOUT_ECO_DIR)/reports/change_set.rpt"
 
 # the change on the start database: clock nets and slacks of the start, the edit, and legal places
-eco-place: eco-change
+# It starts from the base top's final database and parasitics, so the base top's layout and views come first.
+eco-place: eco-change views-top
 	@$(STAGE) --name eco-place --stamp $(LAYOUT_ECO_DIR)/place.stamp --log $(LAYOUT_ECO_DIR)/place.log \
 	  --inputs $(LAYOUT_ECO_START) $(LAYOUT_ECO_START_STEM)_slow.spef $(LAYOUT_ECO_START_STEM)_fast.spef $(LAYOUT_ECO_DIR)/change.json \
 	    $(LAYOUT_ECO_SCRIPTS)/start.tcl $(LAYOUT_ECO_SCRIPTS)/apply_change.py $(LAYOUT_ECO_SCRIPTS)/place.tcl scripts/flow/settings.py \
