@@ -33,8 +33,11 @@ The change was made as an ECO on the release 1.0.1 top's routed database:
 rerouted (run 025, the sign-off command's frozen check). Four registers of
 the output stage (``sc_data[67]``, ``[83]``, ``[86]``, ``[94]``) are clocked
 one buffer later than in release 1.0.1. Release 1.1 signs off with setup
-+0.243 ns at slow and hold +0.065 ns at fast, static IR drop 0.40% and
-167.6 mW on the workload (run 025).
++0.096 ns at slow and hold +0.049 ns at fast, static IR drop 0.40% and
+169.3 mW on the workload, timed with the kit's own standard-cell Liberty
+(run record "Run 026: the sign-off command's standard-cell Liberty"); with
+the older revision that the sign-off command reads by default, run 025 read
++0.243 ns and +0.065 ns.
 
 ``make handoff`` writes the top's views from the ECO's database, so the
 views in ``build/handoff/mltc_top/`` are those of release 1.1. Scan chains

@@ -57,9 +57,9 @@ Sign-off with the kit's Liberty
 
 Since the flow, the own checks and the hand-off views all time with the
 kit's file, and chip integration will too, the three sign-off configurations
-now name it for each corner (commit ``21c92cb``). Each was run on the
-layouts of runs 024 and 025 with ``--only function,logic,timing,layout,project``
-(the decks read no Liberty and were left out here):
+now name it for each corner (commit ``21c92cb``). Each was first run on
+the layouts of runs 024 and 025 with ``--only function,logic,timing,layout,project``
+(the decks read no Liberty and were left out):
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +91,49 @@ layouts of runs 024 and 025 with ``--only function,logic,timing,layout,project``
 
 Every configuration still meets setup and hold with the newer revision, with
 less margin: the partition loses 0.068 ns of setup and 0.028 ns of hold, the
-tops 0.147 ns of setup. Run 027 signs off release 1.1 with these entries in
-place.
+tops 0.147 ns of setup.
+
+Full sign-off of release 1.1's layouts
+--------------------------------------
+
+The same layouts were then signed off in full with these configurations,
+every check included: the partition with ``--record``, then both tops with
+``--record`` side by side, then all three with ``--release`` (``signoff run
+... -j 3`` for each, in the scratch checkout). ``runs/signoff.csv`` holds the
+figures of these recorded runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``--record``
+     - ``--release``
+     - setup, hold (ns)
+     - power (mW)
+     - static IR drop
+   * - ``mltc_beam``
+     - SIGNOFF PASS (29)
+     - SIGNOFF PASS (30)
+     - +0.068, +0.028
+     - 34.86
+     - 0.20%
+   * - ``mltc_top`` (release 1.0.1)
+     - SIGNOFF PASS (30)
+     - SIGNOFF PASS (31)
+     - +0.195, +0.051
+     - 168.87
+     - 0.39%
+   * - ``mltc_top_output_status`` (release 1.1)
+     - SIGNOFF PASS (31)
+     - SIGNOFF PASS (32)
+     - +0.096, +0.049
+     - 169.31
+     - 0.40%
+
+The tops' power counts each partition at its own sign-off figure, which the
+newer library raised from 34.50 to 34.86 mW. The ECO's figures on the size
+of the change are those of run 025 (770 cells added, 296 removed, none
+resized or moved, 1,931 nets rerouted).
 
 What this leaves
 ----------------

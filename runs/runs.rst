@@ -271,8 +271,8 @@ reached them.
      - 330,186 cells
    * - 026
      - all three
-     - 21c92cb, on the layouts of runs 024 and 025
-     - sign-off with the kit's own standard-cell Liberty in place of the older revision that the command takes by default (no decks): no check failed
+     - configurations of 21c92cb, on the layouts of runs 024 and 025
+     - sign-off with the kit's own standard-cell Liberty in place of the older revision that the command takes by default: all three SIGNOFF PASS with ``--record`` and ``--release``
      - +0.068, +0.195, +0.096
      - 0, 0, 0
      - +0.028, +0.051, +0.049

@@ -7,11 +7,11 @@ mltc_beam,core_area_um2,1.42502e+06
 mltc_beam,die_area_um2,1.44362e+06
 mltc_beam,excepted_endpoints,0
 mltc_beam,exceptions,2
-mltc_beam,hold_slack_ns,0.055938
+mltc_beam,hold_slack_ns,0.027691
 mltc_beam,latency_spread_cycles,0
 mltc_beam,period_ns,8.695
-mltc_beam,power_mw,34.4997
-mltc_beam,setup_slack_ns,0.136199
+mltc_beam,power_mw,34.8631
+mltc_beam,setup_slack_ns,0.067621
 mltc_beam,synth_cells,18530
 mltc_beam,timed_endpoints,14058
 mltc_beam,wire_length_um,1.41664e+06
@@ -21,11 +21,11 @@ mltc_top,core_area_um2,8.31859e+06
 mltc_top,die_area_um2,8.45353e+06
 mltc_top,excepted_endpoints,330
 mltc_top,exceptions,10
-mltc_top,hold_slack_ns,0.062648
+mltc_top,hold_slack_ns,0.05111
 mltc_top,max_delays_ns,8.695
 mltc_top,period_ns,8.695
-mltc_top,power_mw,167.176
-mltc_top,setup_slack_ns,0.341745
+mltc_top,power_mw,168.872
+mltc_top,setup_slack_ns,0.195102
 mltc_top,synth_cells,8202
 mltc_top,timed_endpoints,12825
 mltc_top,wire_length_um,1.80247e+06
@@ -35,11 +35,11 @@ mltc_top_output_status,core_area_um2,8.31859e+06
 mltc_top_output_status,die_area_um2,8.45353e+06
 mltc_top_output_status,excepted_endpoints,330
 mltc_top_output_status,exceptions,10
-mltc_top_output_status,hold_slack_ns,0.065239
+mltc_top_output_status,hold_slack_ns,0.048845
 mltc_top_output_status,max_delays_ns,8.695
 mltc_top_output_status,period_ns,8.695
-mltc_top_output_status,power_mw,167.616
-mltc_top_output_status,setup_slack_ns,0.242853
+mltc_top_output_status,power_mw,169.313
+mltc_top_output_status,setup_slack_ns,0.095831
 mltc_top_output_status,synth_cells,8371
 mltc_top_output_status,timed_endpoints,12985
 mltc_top_output_status,wire_length_um,1.9625e+06

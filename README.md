@@ -24,10 +24,15 @@ series in `eco/output_status/`, and the ECO stages of `flow/make/eco.mk`
 apply the netlist difference to the signed-off top's routed database. Run
 024 built release 1.0.1 from a clean checkout and signed off both levels;
 run 025, in the same checkout, applied the final ECO and signed it off.
-All three configurations, `mltc_beam`, `mltc_top` and
-`mltc_top_output_status`, give SIGNOFF PASS with `--record` and again with
-`--release`, and every own check passes on both tops. The hand-off views are written from the ECO's database,
-and both timing models lie within their bounds against flat timing.
+Since commit `21c92cb` the sign-off configurations time standard cells with
+the kit's own Liberty, as the flow does, in place of an older revision of
+the library that the sign-off command takes by default (run 026). With
+them, on the layouts of runs 024 and 025, all three configurations,
+`mltc_beam`, `mltc_top` and `mltc_top_output_status`, give SIGNOFF PASS with
+`--record` and again with `--release` (run 026), and every own check passes
+on both tops (runs 024 and 025; the own checks always read the kit's
+Liberty). The hand-off views are written from the ECO's database, and both
+timing models lie within their bounds against flat timing.
 
 **Release 1.0.1 is commit `16d8943`.** It keeps the RTL of release 1.0
 (commit `6a12bb5`) and corrects the flow: the timing models of both levels
@@ -38,15 +43,17 @@ check is `make release`. Runs 022 and 024 built it, and both levels gave
 SIGNOFF PASS with `--record` and again with `--release`.
 
 The figures below come from runs 024 and 025 (commits `961b85c` for both
-levels and `78b93df` for the ECO), as each row names. Run 024's partition and
-release 1.0.1 top equal run 022's, figure for figure.
+levels and `78b93df` for the ECO), and the sign-off figures from run 026
+(configurations of commit `21c92cb` on those layouts), as each row names.
+Run 024's partition and release 1.0.1 top equal run 022's, figure for
+figure.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition setup slack +0.136 ns; top +0.342 ns (1.0.1), +0.243 ns (1.1) | 024, 025 |
-| hold | met at the fast corner | partition +0.056 ns; top +0.063 ns (1.0.1), +0.065 ns (1.1) | 024, 025 |
+| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition setup slack +0.068 ns; top +0.195 ns (1.0.1), +0.096 ns (1.1); with the sign-off command's older default Liberty +0.136, +0.342 and +0.243 ns | 026 (024, 025) |
+| hold | met at the fast corner | partition +0.028 ns; top +0.051 ns (1.0.1), +0.049 ns (1.1); with the older Liberty +0.056, +0.063 and +0.065 ns | 026 (024, 025) |
 | flat timing across both levels | setup and hold met in both modes | release 1.1 top: func setup +0.096 ns, hold +0.031 ns (worst over every group); shift setup +6.687 ns, hold +0.031 ns; release 1.0.1 top as run 022 | 025, 024, `make flat-timing` |
 | clock offset between the levels | within 0.05 ns at the slow corner | -0.012 ns over all copies, worst copy -0.041 ns (1.1) | 025, `make check-port-skew-flat` |
 | timing models against flat timing | at most 0.020 ns optimistic and 0.150 ns pessimistic | partition model +0.019 to -0.088 ns at slow, +0.008 to -0.043 ns at fast; top model (release 1.1) +0.019 to -0.092 ns at slow, +0.014 to -0.054 ns at fast | 025, `make handoff-model-check` |
@@ -67,7 +74,7 @@ release 1.0.1 top equal run 022's, figure for figure.
 | DRC and LVS | clean, no waiver | clean at both levels and on the ECO's top | 024, 025 |
 | antennas | repaired | clean at both levels and on the ECO's top | 024, 025 |
 | electrical | Liberty's slew, load and fanout limits | met at both levels and on the ECO's top | 024, 025 |
-| power on the workload | none given | partition 34.5 mW, top 167.2 mW (1.0.1), 167.6 mW (1.1), each with four partitions | 024, 025 |
+| power on the workload | none given | partition 34.9 mW, top 168.9 mW (1.0.1), 169.3 mW (1.1), each with four partitions | 026 |
 | line and branch coverage | 90% | partition 100% and 100%, top 100% and 100% with 3 points excluded for a reason; with `OUTPUT_STATUS`, 100% and 100% | 024, 025 |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 93% and 100%, top 87% and 90%; with `OUTPUT_STATUS`, 87% and 90% | 024, 025 |
 
@@ -83,7 +90,8 @@ Closed:
   netlists, with coverage and mutants above their bars, and coverage is
   part of CI.
 - Both levels of release 1.0.1 give SIGNOFF PASS in every check, and again
-  with `--release`, which allows no open item (runs 022 and 024).
+  with `--release`, which allows no open item (runs 022 and 024, and with
+  the kit's own Liberty run 026).
 - The timing models are written by `flow/common/timing_model.tcl`, which
   measures every check and clock-to-output arc with the derates, over the
   clock pin's edge and the input edge or load, and gives each output its
@@ -107,9 +115,9 @@ Closed:
   output-stage path slower than the sign-off command was the standard-cell
   Liberty (run 026): the command reads an older revision of the library
   unless told otherwise. With the kit's own file the sign-off command reads
-  the flat check's figures, and all three configurations still meet timing:
-  setup +0.068 ns (partition), +0.195 ns (top 1.0.1), +0.096 ns (top 1.1);
-  hold +0.028, +0.051, +0.049 ns (decks not run).
+  the flat check's figures, and all three configurations pass sign-off with
+  `--record` and `--release`: setup +0.068 ns (partition), +0.195 ns (top
+  1.0.1), +0.096 ns (top 1.1); hold +0.028, +0.051, +0.049 ns.
 - The `OUTPUT_STATUS` ECO: specification, RTL, model and bench as a patch
   series; the ECO stages on the routed top (change set, placement, repair,
   routing, skew, fill, GDS) with 4 negative cases (`make test-eco-negative`);
@@ -142,9 +150,8 @@ Open:
 - Runs 012 to 025 were signed off with the sign-off command's default
   standard-cell Liberty, an older revision (0.1.3) of the kit's library than
   the one that the flow, the flat check and the hand-off models read (0.1.4,
-  under `$PDK_ROOT`). The configurations now name the kit's file for each
-  corner (run 026); the figures in the table above are still those of runs
-  024 and 025.
+  under `$PDK_ROOT`). Only release 1.0.1 and 1.1 were signed off again with
+  the kit's file (run 026); the earlier records keep their figures.
 - The top's IR drop is judged with every TopMetal2 supply pin fed along its
   whole length. A chip that feeds them only at their ends would see more
   drop, which was not analysed.
