@@ -1312,12 +1312,14 @@ alone, or on a simplified supply, and should be read as estimates.
    * - figure
      - rests on
    * - top setup +0.193 ns and hold +0.037 ns (run 020), +0.342 ns and
-       +0.063 ns (run 022)
+       +0.063 ns (run 022), +0.195 ns and +0.051 ns (run 026)
      - The partitions as their Liberty timing models. Those of run 020 are
        up to 0.374 ns optimistic against flat timing, those of run 025 within
        0.020 ns (see Timing models against flat timing). Flat timing with
        the partitions as netlists passes with +0.036 ns and +0.024 ns on the
        top's own paths in run 020, and +0.195 ns and +0.051 ns in run 022.
+       Runs 020 and 022 signed off with the older standard-cell Liberty that
+       the sign-off command reads by default, run 026 with the kit's own.
    * - top power 167.3 mW
      - Each partition counted at the 34.5 mW of its own bench's workload,
        the typical corner alone, and the SRAMs' typical Liberty. Glitch
