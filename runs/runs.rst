@@ -289,3 +289,13 @@ reached them.
      -
      -
      -
+   * - 027
+     - all three
+     - 6026036, from a clean checkout
+     - release 1.1 by one ``make -j3 signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1``: every layout equal to runs 024 and 025, all three SIGNOFF PASS with ``--record`` and ``--release``, every own check and the hand-off passing, status 0 in 4 h 13 min
+     - +0.068, +0.195, +0.096
+     - 0, 0, 0
+     - +0.028, +0.051, +0.049
+     - 0
+     - 0
+     - 427,928, 321,570 and 330,186 cells

@@ -17,22 +17,22 @@ The picture is the routed top of run 022, drawn from its GDS by
 `runs/mltc_beam_routed.png`, and the top after the `OUTPUT_STATUS` ECO
 (run 025) in `runs/mltc_top_output_status_routed.png`.
 
-**Release 1.1 is commit `78b93df`.** It adds the register `OUTPUT_STATUS`
+**Release 1.1 is commit `6026036`.** It adds the register `OUTPUT_STATUS`
 (0x030, back-pressure counts in the `clk` domain) to the release 1.0.1 top as
 a functional ECO: the frozen sources stay as they are, the change is a patch
 series in `eco/output_status/`, and the ECO stages of `flow/make/eco.mk`
 apply the netlist difference to the signed-off top's routed database. Run
-024 built release 1.0.1 from a clean checkout and signed off both levels;
-run 025, in the same checkout, applied the final ECO and signed it off.
-Since commit `21c92cb` the sign-off configurations time standard cells with
-the kit's own Liberty, as the flow does, in place of an older revision of
-the library that the sign-off command takes by default (run 026). With
-them, on the layouts of runs 024 and 025, all three configurations,
-`mltc_beam`, `mltc_top` and `mltc_top_output_status`, give SIGNOFF PASS with
-`--record` and again with `--release` (run 026), and every own check passes
-on both tops (runs 024 and 025; the own checks always read the kit's
-Liberty). The hand-off views are written from the ECO's database, and both
-timing models lie within their bounds against flat timing.
+027 built it from a clean checkout with one command, `make -j3 signoff
+SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1 SIGNOFF_JOBS=5`, in 4 h 13 min with
+status 0: release 1.0.1, the ECO on its top, all three configurations
+(`mltc_beam`, `mltc_top`, `mltc_top_output_status`) with SIGNOFF PASS under
+`--record` and again under `--release`, every own check on both tops, and
+the hand-off views from the ECO's database, with both timing models within
+their bounds against flat timing. Its layouts equal those of commit
+`78b93df` (runs 024 and 025) line for line. Since commit `21c92cb` sign-off
+times standard cells with the kit's own Liberty, as the flow does, in place
+of an older revision of the library that the sign-off command takes by
+default (run 026).
 
 **Release 1.0.1 is commit `16d8943`.** It keeps the RTL of release 1.0
 (commit `6a12bb5`) and corrects the flow: the timing models of both levels
@@ -45,8 +45,8 @@ SIGNOFF PASS with `--record` and again with `--release`.
 The figures below come from runs 024 and 025 (commits `961b85c` for both
 levels and `78b93df` for the ECO), and the sign-off figures from run 026
 (configurations of commit `21c92cb` on those layouts), as each row names.
-Run 024's partition and release 1.0.1 top equal run 022's, figure for
-figure.
+Run 027 (commit `6026036`) rebuilt every layout and repeated every figure;
+run 024's partition and release 1.0.1 top equal run 022's.
 
 ## Targets and results
 
@@ -118,6 +118,10 @@ Closed:
   the flat check's figures, and all three configurations pass sign-off with
   `--record` and `--release`: setup +0.068 ns (partition), +0.195 ns (top
   1.0.1), +0.096 ns (top 1.1); hold +0.028, +0.051, +0.049 ns.
+- Release 1.1 by one `make signoff` from a clean checkout (run 027). Its
+  first attempt found the ECO stages ordered only among themselves, so that
+  under `make -j3` the first ran before the approved-cell list existed; they
+  now depend on the base stages they read.
 - The `OUTPUT_STATUS` ECO: specification, RTL, model and bench as a patch
   series; the ECO stages on the routed top (change set, placement, repair,
   routing, skew, fill, GDS) with 4 negative cases (`make test-eco-negative`);
@@ -127,10 +131,6 @@ Closed:
   (run 025).
 
 Open:
-- Release 1.1 was built by the targets of `make signoff` and `make release`
-  run one at a time in one clean checkout, while the ECO stages were still
-  being written (runs 024 and 025), and not by a single `make signoff` from
-  a clean checkout of the release commit.
 - The ECO's placement estimates read its new paths up to 0.9 ns faster
   than the routed extraction, so its repair before routing leaves most of
   the work to the rounds after it. Run 028 traced it to the new nets: their
@@ -229,8 +229,9 @@ status 0. The whole release procedure is also one command:
 
 where each configuration's release check follows its recorded run. Use
 `-j2 SIGNOFF_JOBS=6` or `-j3 SIGNOFF_JOBS=5` on a machine of 15 cores. In
-run 022 the partition took 60 minutes from a clean checkout, the top 53
-minutes from its floorplan, and each sign-off run about 40 minutes.
+run 027 this command took 4 h 13 min from a clean checkout: the partition
+51 minutes, the top 33 minutes more from its clock tree, the ECO 1 h 42 min,
+and each sign-off run about 40 minutes.
 
 `make signoff` also builds the `OUTPUT_STATUS` ECO on the routed top
 (`make eco-output-status`, about 1 h 45 min in run 024, most of it in
