@@ -56,9 +56,9 @@ Stage times of the layouts (seconds):
              views 37, change report 7
 
 The critical path ran through the partition's layout (51 min), the top's
-clock tree to its views (33 min), and the ECO (1 h 42 min). The top's and
-the partition's sign-off and release runs and the own checks of release
-1.0.1 all ran beside it.
+clock tree to its views (38 min), the ECO (1 h 43 min), and then the ECO's
+recorded and release runs. The top's and the partition's sign-off and
+release runs and the own checks of release 1.0.1 all ran beside it.
 
 Every layout equals those of runs 024 and 025 line for line: the final
 netlists and DEF files of the partition, the release 1.0.1 top and the ECO's

@@ -230,7 +230,7 @@ status 0. The whole release procedure is also one command:
 where each configuration's release check follows its recorded run. Use
 `-j2 SIGNOFF_JOBS=6` or `-j3 SIGNOFF_JOBS=5` on a machine of 15 cores. In
 run 027 this command took 4 h 13 min from a clean checkout: the partition
-51 minutes, the top 33 minutes more from its clock tree, the ECO 1 h 42 min,
+51 minutes, the top 38 minutes more from its clock tree, the ECO 1 h 43 min,
 and each sign-off run about 40 minutes.
 
 `make signoff` also builds the `OUTPUT_STATUS` ECO on the routed top
