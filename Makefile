@@ -239,6 +239,9 @@ early: place-top
 # the output-status ECO on the routed top
 -include flow/make/eco.mk
 
+# power over the firing interval and IR drop fed at the strap ends
+-include flow/make/interval.mk
+
 # full sign-off: both levels to GDS, the output-status ECO on the top, the sign-off command on each, the own checks
 # on both tops and the hand-off views of the release
 # Each sign-off run follows its layout as soon as that is built: the partition's run goes beside the top's layout, and
