@@ -48,6 +48,8 @@ def main():
     parser.add_argument('--include', required=True)
     parser.add_argument('--layer', default='TopMetal2')
     parser.add_argument('--every', type=int, default=1, help='feed every Nth strap of each net')
+    parser.add_argument('--side', choices=('both', 'low', 'high'), default='both',
+                        help='feed both ends, or only the west/south or the east/north one')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
@@ -65,7 +67,8 @@ def main():
         if not ends:
             sys.exit('strap_ends: %s has no %s strap across the die' % (net.getName(), args.layer))
         pairs = [ends[index:index + 2] for index in range(0, len(ends), 2)]
-        chosen = [point for pair in pairs[::args.every] for point in pair]
+        keep = {'both': slice(0, 2), 'low': slice(0, 1), 'high': slice(1, 2)}[args.side]
+        chosen = [point for pair in pairs[::args.every] for point in pair[keep]]
         say('%s: %d straps, %d fed, %d points' % (net.getName(), len(pairs), len(pairs[::args.every]), len(chosen)))
         points = ',\n  '.join('["%s", %.3f, %.3f]' % (args.layer, x, y) for x, y in chosen)
         lines.append('sources.%s = [\n  %s,\n]\n' % (net.getName(), points))
