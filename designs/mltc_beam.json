@@ -46,7 +46,8 @@
       "+test=reset_store",
       "+test=reset_compound",
       "+test=frames",
-      "+test=store_cut"
+      "+test=store_cut",
+      "+test=interval"
     ]
   },
   "spec": "doc/plan.rst",

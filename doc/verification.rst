@@ -61,6 +61,18 @@ Partition bench (``mltc_beam_tb``)
        short of its end, then two short firings
      - stored-lines flag at cuts next to its clear and set points, bubbles
        ahead of a firing start
+   * - ``interval``
+     - three whole firings whose first samples are accepted exactly 22,427
+       cycles (195 us) apart, with every input idle and held at zero in
+       between; prints ``FIGURE interval_start_ns``,
+       ``FIGURE interval_busy_end_ns`` and ``FIGURE interval_end_ns``
+     - activity of one firing interval for power, restart after the idle
+       time, every sample against the model
+
+In ``interval`` the figures are the times of the rising edges at which
+firing 2's first sample is accepted, its last output is sampled and firing
+3's first sample is accepted. Firing 1 only fills the line memory. The run
+fails unless the three are in that order.
 
 Every run checks that the latency of each output is the same and at most
 42 cycles, and prints ``FIGURE latency_cycles N``.
@@ -136,12 +148,13 @@ Partition cases, in tests/cases/beam/NAME/ for each run NAME:
        and [5] output index at which the segment after the reset starts,
        [6] rotator stage count R, [7] percentage of idle cycles on
        ``in_valid``, [8] idle cycles ahead of every firing start except at
-       input 0 (at most 16). Fields [3] to [5] are FFFFFFFF in a run with no
-       reset.
+       input 0 (at most 16), and in the ``interval`` case only, [9] the
+       cycles from one accepted firing start to the next. Fields [3] to [5]
+       are FFFFFFFF in a run with no reset.
 
 The idle cycles of field [8] carry a tag with both start flags low, so a
 partition that took them as samples would see a sample inside a firing. On
-the other idle cycles the tag is random.
+the other idle cycles the tag is random, except in ``interval``.
 
 At a reset the bench stops feeding, checks that the outputs seen so far are
 the first ones of ``out.hex``, drops those still in flight, asserts ``rst_n``

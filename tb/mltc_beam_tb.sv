@@ -67,7 +67,7 @@ module mltc_beam_tb;
   logic [39:0] input_words [MAX_INPUTS];
   logic [31:0] weight_words [MAX_ZONES];
   logic [39:0] output_words [MAX_OUTPUTS];
-  logic [35:0] meta_words [9];
+  logic [35:0] meta_words [10];
   int input_count = 0;
   int zone_count = 0;
   int output_count = 0;
@@ -76,6 +76,7 @@ module mltc_beam_tb;
   int reset_output = 0;
   int idle_percent = 0;
   int start_gap = 0;
+  int firing_interval = 0;
 
   // Run state
   int cycle = 0;
@@ -108,6 +109,16 @@ module mltc_beam_tb;
   int latency_wrong = 0;
   int outputs_seen = 0;
   int watchdog_cycles = 0;
+
+  // Measured interval, from the start of firing 2 to the start of firing 3
+  int interval_first_input = -1;
+  int interval_next_input = -1;
+  int interval_start_cycle = -1;
+  int busy_end_cycle = -1;
+  int interval_end_cycle = -1;
+  realtime interval_start_ns = -1.0;
+  realtime busy_end_ns = -1.0;
+  realtime interval_end_ns = -1.0;
 
   // Verdict
   int error_count = 0;
@@ -188,6 +199,15 @@ module mltc_beam_tb;
       return;
     end
 
+    // Firing interval, given by interval cases only
+    if (meta_words[9][35:32] == 4'h0) begin
+      if (meta_words[9][31:0] == 32'd0 || meta_words[9][31:0] > 32'd65536) begin
+        finish_run($sformatf("BENCH FAIL firing interval of %0d cycles is outside 1 to 65536", meta_words[9][31:0]));
+        return;
+      end
+      firing_interval = int'(meta_words[9][31:0]);
+    end
+
     idle_percent = int'(meta_words[7][31:0]);
     start_gap = int'(meta_words[8][31:0]);
     if (meta_words[3][31:0] != 32'hFFFF_FFFF) begin
@@ -202,11 +222,17 @@ module mltc_beam_tb;
     end
   endtask
 
-  // Stimulus drive. Random data goes out on idle cycles to catch a design that ignores in_valid.
+  // Stimulus drive. Random data goes out on idle cycles to catch a design that ignores in_valid. Interval
+  // cases hold the idle inputs at zero instead, so that the activity between firings is the partition's own.
   function automatic void drive_idle();
     in_valid = 1'b0;
-    in_data = $urandom();
-    in_tag = 6'($urandom());
+    if (firing_interval > 0) begin
+      in_data = '0;
+      in_tag = '0;
+    end else begin
+      in_data = $urandom();
+      in_tag = 6'($urandom());
+    end
   endfunction
 
   function automatic void offer(int index);
@@ -235,6 +261,14 @@ module mltc_beam_tb;
     return 1'b1;
   endfunction
 
+  // Hold a firing start back until the firing interval has passed since the previous start
+  function automatic bit interval_wait();
+    logic [5:0] tag;
+    if (firing_interval == 0 || firing_cycle < 0 || next_input >= stop_input) return 1'b0;
+    tag = input_words[next_input][37:32];
+    return (tag[5] || tag[4]) && cycle < firing_cycle + firing_interval;
+  endfunction
+
   function automatic void drive_gap();
     in_valid = 1'b0;
     in_data = $urandom();
@@ -249,7 +283,7 @@ module mltc_beam_tb;
       void'(pending_zone.pop_front());
     end else begin
       wt_valid = 1'b0;
-      wt_data = 24'($urandom());
+      wt_data = firing_interval > 0 ? '0 : 24'($urandom());
     end
   endfunction
 
@@ -266,10 +300,23 @@ module mltc_beam_tb;
     if (tag[5] || tag[4]) begin
       position = 0;
       if (firing_cycle >= 0 && cycle - firing_cycle > firing_cycles) firing_cycles = cycle - firing_cycle;
+      if (firing_interval > 0 && firing_cycle >= 0 && cycle - firing_cycle != firing_interval)
+        report_error($sformatf("firing %0d starts %0d cycles after the previous one, expected %0d", firings + 1,
+                               cycle - firing_cycle, firing_interval));
       firing_cycle = cycle;
       firings++;
       if (tag[5]) $display("cycle %0d: firing %0d starts at input %0d with frame_start", cycle, firings, index);
       else $display("cycle %0d: firing %0d starts at input %0d", cycle, firings, index);
+
+      // Mark the measured interval
+      if (firing_interval > 0 && firings == 2) begin
+        interval_first_input = index;
+        interval_start_cycle = cycle;
+      end
+      if (firing_interval > 0 && firings == 3) begin
+        interval_next_input = index;
+        interval_end_cycle = cycle;
+      end
     end
 
     // Schedule the zone's pair
@@ -323,6 +370,9 @@ module mltc_beam_tb;
     if (outputs_seen == 0 || latency < latency_min) latency_min = latency;
     if (outputs_seen == 0 || latency > latency_max) latency_max = latency;
     outputs_seen++;
+    if (interval_first_input >= 0 && source >= interval_first_input
+        && (interval_next_input < 0 || source < interval_next_input))
+      busy_end_cycle = cycle;
     if (latency != LATENCY && latency != latency_wrong) begin
       latency_wrong = latency;
       report_error($sformatf("output %0d (input %0d) has latency %0d, expected R + 26 = %0d", output_index, source,
@@ -413,6 +463,7 @@ module mltc_beam_tb;
     // Offer a sample or a bubble
     if (!holding) begin
       if (gap_due()) drive_gap();
+      else if (interval_wait()) drive_idle();
       else if (next_input < stop_input && $urandom_range(99) >= idle_percent) offer(next_input);
       else drive_idle();
     end
@@ -450,6 +501,29 @@ module mltc_beam_tb;
              zone_index, output_index);
   endtask
 
+  function automatic int count_starts();
+    int starts = 0;
+    for (int index = 0; index < input_count; index++)
+      if (input_words[index][37] || input_words[index][36]) starts++;
+    return starts;
+  endfunction
+
+  // Interval figures
+  function automatic void report_interval();
+    if (interval_end_cycle < 0 || busy_end_cycle < 0) begin
+      report_error("no third firing or no output of firing 2, so no interval figures");
+      return;
+    end
+    $display("interval: firing 2 starts at cycle %0d, gives its last output at cycle %0d, firing 3 starts at cycle %0d",
+             interval_start_cycle, busy_end_cycle, interval_end_cycle);
+    $display("FIGURE interval_start_ns %0.3f", interval_start_ns);
+    $display("FIGURE interval_busy_end_ns %0.3f", busy_end_ns);
+    $display("FIGURE interval_end_ns %0.3f", interval_end_ns);
+    if (!(interval_start_ns < busy_end_ns && busy_end_ns < interval_end_ns))
+      report_error($sformatf("interval figures out of order: start %0.3f, busy end %0.3f, end %0.3f ns",
+                             interval_start_ns, busy_end_ns, interval_end_ns));
+  endfunction
+
   task automatic feed();
     while (!finished && (next_input < stop_input || holding)) next_cycle();
   endtask
@@ -469,7 +543,8 @@ module mltc_beam_tb;
              input_count, zone_count, output_count, idle_percent, start_gap, mltc_pkg::ROTATOR_STAGES, LATENCY);
     if (reset_input >= 0)
       $display("reset before input %0d, then zone %0d and output %0d", reset_input, reset_zone, reset_output);
-    watchdog_cycles = 2 * input_count * 100 / (100 - idle_percent) + 2000;
+    watchdog_cycles = 2 * input_count * 100 / (100 - idle_percent) + 2000 + count_starts() * firing_interval;
+    if (firing_interval > 0) $display("firing starts %0d cycles apart", firing_interval);
 
     // Feed up to the reset point
     reset_partition(1'b1);
@@ -518,6 +593,7 @@ module mltc_beam_tb;
       if (firings < 2) report_error("fewer than two firings, no firing_cycles figure");
       else $display("FIGURE firing_cycles %0d", firing_cycles);
     end
+    if (firing_interval > 0) report_interval();
 
     if (error_count == 0) finish_run("BENCH PASS");
     else finish_run($sformatf("BENCH FAIL %s (%0d errors)", first_error, error_count));
@@ -530,6 +606,14 @@ module mltc_beam_tb;
     wait (watchdog_cycles > 0);
     repeat (watchdog_cycles) @(posedge clk);
     finish_run($sformatf("BENCH FAIL watchdog: run not done after %0d cycles", watchdog_cycles));
+  end
+
+  // Take the edge times of the interval figures. The step before each rising edge sets cycle to that edge's
+  // number, so the marks match at the edge of the transfer itself.
+  always @(posedge clk) begin
+    if (cycle == interval_start_cycle) interval_start_ns = $realtime;
+    if (cycle == busy_end_cycle) busy_end_ns = $realtime;
+    if (cycle == interval_end_cycle) interval_end_ns = $realtime;
   end
 
   // Interface assertions

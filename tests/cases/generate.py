@@ -247,7 +247,8 @@ def sample_words(samples, width=32):
 
 # Partition cases
 
-def beam_case(name, stages, field, firings, cuts=None, pairs='random', idle=0, tags=INCREASING, gap=0):
+def beam_case(name, stages, field, firings, cuts=None, pairs='random', idle=0, tags=INCREASING, gap=0,
+              interval=None):
     started = time.monotonic()
     rng = random.Random(f'{name}/pairs')
 
@@ -284,6 +285,8 @@ def beam_case(name, stages, field, firings, cuts=None, pairs='random', idle=0, t
     else:
         restart = [UNCHECKED] * 3
     meta = [len(inputs), len(weights), len(outputs), *restart, stages, idle, gap]
+    if interval is not None:
+        meta.append(interval)
     folder = CASES / 'beam' / name
     folder.mkdir(parents=True, exist_ok=True)
     size = write_hex(folder / 'in.hex', sample_words(inputs), 10)
@@ -348,6 +351,10 @@ def beam_cases(stages):
     # of its end, which leaves the flag clear, and firings 3 and 4 must both go without a partner.
     size += beam_case('store_cut', stages, EchoField('beam/store_cut', 0), [[STARTS] + [FIRING] * 4],
                       cuts={1: 8 * 256, 2: 16 * 256 - 1, 3: 256, 4: 256}, gap=3)
+
+    # Three whole firings at the firing interval of 195 us, 22,427 cycles at 8.695 ns
+    size += beam_case('interval', stages, EchoField('beam/interval', 0), [[STARTS, FIRING, FIRING]],
+                      interval=22427)
     return size
 
 
