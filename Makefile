@@ -174,6 +174,35 @@ test-model:
 cases:
 	$(PYTHON) tests/cases/generate.py
 
+# negative tests of the partition bench: each interval check must fail on a case that breaks it
+# The bench is built outside the sign-off command, so the kit's clock gate cell takes a model of its own here.
+BENCH_BEAM := $(BUILD)/tests/bench_beam
+BENCH_BEAM_SOURCES = tests/cases/beam_negative/sg13g2_slgcp_1.sv $(SRAM)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(call rtl_files,beam) tb/mltc_beam_tb.sv
+
+.PHONY: test-bench-negative-beam
+ci: test-bench-negative-beam
+
+test-bench-negative-beam:
+	@mkdir -p $(BENCH_BEAM)
+	@echo "test-bench-negative-beam: building the partition bench"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --Mdir $(BENCH_BEAM)/obj \
+	  --top-module mltc_beam_tb -o bench $(BENCH_BEAM_SOURCES) > $(BENCH_BEAM)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_BEAM)/build.log; exit 1; }
+	@echo "test-bench-negative-beam: interval run passes as written"
+	@$(BENCH_BEAM)/obj/bench +test=interval > $(BENCH_BEAM)/interval.log
+	@grep -qx "BENCH PASS" $(BENCH_BEAM)/interval.log && ! grep -q "BENCH FAIL" $(BENCH_BEAM)/interval.log \
+	  || { echo "test-bench-negative-beam: the interval run did not pass"; exit 1; }
+	@echo "test-bench-negative-beam: firing 2 still gives outputs after firing 3 starts"
+	@$(BENCH_BEAM)/obj/bench +test=interval_overlap +cases=tests/cases/beam_negative > $(BENCH_BEAM)/interval_overlap.log
+	@grep -q "^BENCH FAIL interval figures out of order" $(BENCH_BEAM)/interval_overlap.log \
+	  || { echo "test-bench-negative-beam: no failure for figures out of order"; exit 1; }
+	@echo "test-bench-negative-beam: firings too long for their interval"
+	@$(BENCH_BEAM)/obj/bench +test=interval_late +cases=tests/cases/beam_negative > $(BENCH_BEAM)/interval_late.log
+	@grep -q "^BENCH FAIL firing 2 starts 300 cycles after the previous one, expected 200" \
+	  $(BENCH_BEAM)/interval_late.log || { echo "test-bench-negative-beam: no failure for a late firing start"; exit 1; }
+	@echo "test-bench-negative-beam: 2 passed, 0 failed"
+
 # reset and scan simulations
 check-xcheck:
 	$(PYTHON) scripts/sim/reset_xcheck.py --work $(BUILD)/tests/xcheck

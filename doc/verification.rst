@@ -156,6 +156,10 @@ The idle cycles of field [8] carry a tag with both start flags low, so a
 partition that took them as samples would see a sample inside a firing. On
 the other idle cycles the tag is random, except in ``interval``.
 
+The cases in tests/cases/beam_negative/ give firings too long for their
+interval. ``make test-bench-negative-beam`` runs the bench on them and
+passes only when each run fails with the expected reason.
+
 At a reset the bench stops feeding, checks that the outputs seen so far are
 the first ones of ``out.hex``, drops those still in flight, asserts ``rst_n``
 for a few cycles, and then feeds from input index [3], taking zones from [4]

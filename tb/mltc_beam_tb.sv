@@ -62,6 +62,7 @@ module mltc_beam_tb;
 
   // Case data
   string test_name = "";
+  string case_root = "tests/cases/beam";
   string case_path = "";
   int seed = 1;
   logic [39:0] input_words [MAX_INPUTS];
@@ -151,7 +152,7 @@ module mltc_beam_tb;
   endfunction
 
   task automatic load_case();
-    case_path = $sformatf("tests/cases/beam/%s/", test_name);
+    case_path = $sformatf("%s/%s/", case_root, test_name);
     foreach (input_words[index]) input_words[index] = '1;
     foreach (weight_words[index]) weight_words[index] = '1;
     foreach (output_words[index]) output_words[index] = '1;
@@ -534,6 +535,7 @@ module mltc_beam_tb;
       return;
     end
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
 

@@ -248,7 +248,7 @@ def sample_words(samples, width=32):
 # Partition cases
 
 def beam_case(name, stages, field, firings, cuts=None, pairs='random', idle=0, tags=INCREASING, gap=0,
-              interval=None):
+              interval=None, root='beam'):
     started = time.monotonic()
     rng = random.Random(f'{name}/pairs')
 
@@ -287,13 +287,13 @@ def beam_case(name, stages, field, firings, cuts=None, pairs='random', idle=0, t
     meta = [len(inputs), len(weights), len(outputs), *restart, stages, idle, gap]
     if interval is not None:
         meta.append(interval)
-    folder = CASES / 'beam' / name
+    folder = CASES / root / name
     folder.mkdir(parents=True, exist_ok=True)
     size = write_hex(folder / 'in.hex', sample_words(inputs), 10)
     size += write_hex(folder / 'wt.hex', weights, 6)
     size += write_hex(folder / 'out.hex', sample_words(outputs), 10)
     size += write_hex(folder / 'meta.hex', meta, 8)
-    print(f'beam/{name}: {len(inputs)} inputs, {len(weights)} zones, {len(outputs)} outputs, '
+    print(f'{folder.relative_to(CASES)}: {len(inputs)} inputs, {len(weights)} zones, {len(outputs)} outputs, '
           f'reset at {meta[3]:x}, {partition.zero_phases} zero-sum segments with a partner, '
           f'{partition.axis_phases} with one sum zero, '
           f'{partition.saturated} saturated components, {size} bytes, '
@@ -355,6 +355,21 @@ def beam_cases(stages):
     # Three whole firings at the firing interval of 195 us, 22,427 cycles at 8.695 ns
     size += beam_case('interval', stages, EchoField('beam/interval', 0), [[STARTS, FIRING, FIRING]],
                       interval=22427)
+    size += beam_negative_cases(stages)
+    return size
+
+
+def beam_negative_cases(stages):
+    short = {0: 300, 1: 300, 2: 300}
+    size = 0
+
+    # Space firings of 300 samples 310 cycles apart, so that firing 2 still gives outputs after firing 3 starts
+    size += beam_case('interval_overlap', stages, EchoField('beam/interval_overlap', 0), [[STARTS, FIRING, FIRING]],
+                      cuts=short, interval=310, root='beam_negative')
+
+    # Ask for starts 200 cycles apart, which firings of 300 samples cannot keep
+    size += beam_case('interval_late', stages, EchoField('beam/interval_late', 0), [[STARTS, FIRING, FIRING]],
+                      cuts=short, interval=200, root='beam_negative')
     return size
 
 
