@@ -65,14 +65,17 @@ Partition bench (``mltc_beam_tb``)
      - three whole firings whose first samples are accepted exactly 22,427
        cycles (195 us) apart, with every input idle and held at zero in
        between; prints ``FIGURE interval_start_ns``,
-       ``FIGURE interval_busy_end_ns`` and ``FIGURE interval_end_ns``
+       ``FIGURE interval_busy_end_ns``, ``FIGURE interval_input_end_ns`` and
+       ``FIGURE interval_end_ns``
      - activity of one firing interval for power, restart after the idle
        time, every sample against the model
 
 In ``interval`` the figures are the times of the rising edges at which
-firing 2's first sample is accepted, its last output is sampled and firing
-3's first sample is accepted. Firing 1 only fills the line memory. The run
-fails unless the three are in that order.
+firing 2's first sample is accepted, its last output is sampled, its last
+sample is accepted and firing 3's first sample is accepted. The store half
+of a firing gives no output, so the last sample comes about 2,000 cycles
+after the last output. Firing 1 only fills the line memory. The run fails
+unless every figure lies between the first and the last.
 
 Every run checks that the latency of each output is the same and at most
 42 cycles, and prints ``FIGURE latency_cycles N``.

@@ -116,9 +116,11 @@ module mltc_beam_tb;
   int interval_next_input = -1;
   int interval_start_cycle = -1;
   int busy_end_cycle = -1;
+  int input_end_cycle = -1;
   int interval_end_cycle = -1;
   realtime interval_start_ns = -1.0;
   realtime busy_end_ns = -1.0;
+  realtime input_end_ns = -1.0;
   realtime interval_end_ns = -1.0;
 
   // Verdict
@@ -320,6 +322,9 @@ module mltc_beam_tb;
       end
     end
 
+    // Mark firing 2's last accepted sample
+    if (firing_interval > 0 && firings == 2) input_end_cycle = cycle;
+
     // Schedule the zone's pair
     if (position % ZONE_SAMPLES == 0) begin
       if (zone_index >= zone_count) begin
@@ -519,10 +524,14 @@ module mltc_beam_tb;
              interval_start_cycle, busy_end_cycle, interval_end_cycle);
     $display("FIGURE interval_start_ns %0.3f", interval_start_ns);
     $display("FIGURE interval_busy_end_ns %0.3f", busy_end_ns);
+    $display("FIGURE interval_input_end_ns %0.3f", input_end_ns);
     $display("FIGURE interval_end_ns %0.3f", interval_end_ns);
     if (!(interval_start_ns < busy_end_ns && busy_end_ns < interval_end_ns))
       report_error($sformatf("interval figures out of order: start %0.3f, busy end %0.3f, end %0.3f ns",
                              interval_start_ns, busy_end_ns, interval_end_ns));
+    if (!(interval_start_ns < input_end_ns && input_end_ns < interval_end_ns))
+      report_error($sformatf("firing 2's last sample at %0.3f ns is outside its interval, %0.3f to %0.3f ns",
+                             input_end_ns, interval_start_ns, interval_end_ns));
   endfunction
 
   task automatic feed();
@@ -615,6 +624,7 @@ module mltc_beam_tb;
   always @(posedge clk) begin
     if (cycle == interval_start_cycle) interval_start_ns = $realtime;
     if (cycle == busy_end_cycle) busy_end_ns = $realtime;
+    if (cycle == input_end_cycle) input_end_ns = $realtime;
     if (cycle == interval_end_cycle) interval_end_ns = $realtime;
   end
 
