@@ -821,6 +821,55 @@ added.
      - 0.60%
      - 0.32%
 
+The sign-off runs above feed each TopMetal2 strap along its whole length,
+as if the chip's grid met the block everywhere. A chip feeds the block only
+where its ring or grid meets the straps, so the drop was also computed on
+release 1.1's top with the supply fed at the strap ends alone (run 029,
+``make signoff-strap-ends``, at the workload's 169.3 mW). The feed points lie
+2 um inside each end of a strap, at x = 13.52 um and x = 3547.60 um.
+
+.. list-table:: Top drop with feeds at the strap ends only, run 029
+   :header-rows: 1
+
+   * - straps fed, per net
+     - ends fed
+     - ``VDD``
+     - ``VSS``
+     - within 1%
+   * - every strap (80 um pitch)
+     - both
+     - 0.77% (9.20 mV)
+     - 0.71% (8.47 mV)
+     - yes
+   * - every second strap (160 um)
+     - both
+     - 0.87% (10.4 mV)
+     - 0.82% (9.88 mV)
+     - yes
+   * - every third strap (240 um)
+     - both
+     - 0.98% (11.7 mV)
+     - 0.99% (11.9 mV)
+     - yes, without margin
+   * - every fourth strap (320 um)
+     - both
+     - 1.07% (12.9 mV)
+     - 1.09% (13.1 mV)
+     - no
+   * - every strap
+     - west only
+     - 1.70% (20.4 mV)
+     - 1.47% (17.6 mV)
+     - no
+
+The worst point lies near the middle of the core (x about 1,870 um), so the
+drop comes mostly from the 1.8 mm run along each strap and little from the
+pitch of the feeds. With the partition's 0.20% the sum stays within 3% in
+every row that meets 1%. The chip must therefore meet every TopMetal2 strap
+of ``VDD`` and ``VSS`` at both the west and the east edge, and must never
+feed them at one edge only. Feeding every second strap of each net at both
+ends is the sparsest feed with margin left.
+
 On the workload of its bench at the typical corner the top draws 167.3 mW,
 about 139 mA at 1.2 V. Of this, 138.5 mW are the macros, that is the four
 partitions at 34.5 mW each and the three SRAMs of the top (``runs/signoff.csv``
