@@ -41,3 +41,14 @@ test-strap-ends-negative: check-strap-ends-config
 	@! $(MAKE) --no-print-directory check-strap-ends-config STRAP_ENDS_CONFIG=$(BUILD)/tests/strap_ends/spoiled.toml \
 	  || { echo "test-strap-ends-negative: the spoiled configuration passed"; exit 1; }
 	@echo "test-strap-ends-negative: the check failed on the spoiled configuration, as it must"
+
+# Busy and idle parts of the partition's interval, and the breakdown of all three windows
+.PHONY: signoff-interval-beam-parts power-breakdown-beam
+
+signoff-interval-beam-parts: finish-beam
+	$(SIGNOFF) run signoff/mltc_beam_interval_busy.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam_busy
+	$(SIGNOFF) run signoff/mltc_beam_interval_idle.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam_idle
+
+power-breakdown-beam: signoff-interval-beam signoff-interval-beam-parts
+	$(PYTHON) scripts/power/breakdown.py --interval $(INTERVAL_OUT)/mltc_beam --busy $(INTERVAL_OUT)/mltc_beam_busy \
+	  --idle $(INTERVAL_OUT)/mltc_beam_idle | tee $(INTERVAL_OUT)/breakdown_beam.txt
