@@ -51,4 +51,6 @@ signoff-interval-beam-parts: finish-beam
 
 power-breakdown-beam: signoff-interval-beam signoff-interval-beam-parts
 	$(PYTHON) scripts/power/breakdown.py --interval $(INTERVAL_OUT)/mltc_beam --busy $(INTERVAL_OUT)/mltc_beam_busy \
-	  --idle $(INTERVAL_OUT)/mltc_beam_idle | tee $(INTERVAL_OUT)/breakdown_beam.txt
+	  --idle $(INTERVAL_OUT)/mltc_beam_idle > $(INTERVAL_OUT)/breakdown_beam.txt \
+	  || { cat $(INTERVAL_OUT)/breakdown_beam.txt; exit 1; }
+	@cat $(INTERVAL_OUT)/breakdown_beam.txt
