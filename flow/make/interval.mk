@@ -2,9 +2,10 @@
 
 INTERVAL_OUT := $(BUILD)/signoff/interval
 STRAP_ENDS_CONFIG := signoff/mltc_top_output_status_strap_ends.toml
+MACRO_POWER_CASES := tests/cases/ir/macro_power
 
 .PHONY: signoff-interval signoff-interval-beam signoff-interval-top strap-ends-config check-strap-ends-config \
-        signoff-strap-ends
+        check-beam-run signoff-strap-ends signoff-strap-ends-variants
 
 # These runs judge the power and IR checks only, each in an output folder of its own, so the recorded
 # figures of the three sign-off configurations stay those of the workload run.
@@ -30,8 +31,29 @@ check-strap-ends-config: eco-output-status
 	  || { echo "check-strap-ends-config: $(STRAP_ENDS_CONFIG) differs from the layout; run make strap-ends-config"; exit 1; }
 	@echo "check-strap-ends-config: $(STRAP_ENDS_CONFIG) matches the layout"
 
-signoff-strap-ends: check-strap-ends-config
-	$(SIGNOFF) run $(STRAP_ENDS_CONFIG) --only power,ir -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/strap_ends
+# The top counts each partition copy at its own recorded run's power, and at nothing when that run is missing,
+# so check the run before and the counted macro power after.
+BEAM_RUN := $(BUILD)/signoff/mltc_beam
+STRAP_ENDS_OUT := $(BUILD)/signoff/strap_ends
+STRAP_VARIANTS := every2 every3 every4 west
+strap_variant_args = $(if $(filter west,$(1)),--side low,--every $(patsubst every%,%,$(1)))
+
+check-beam-run:
+	$(PYTHON) scripts/ir/check_macro_power.py --block $(BEAM_RUN)
+
+signoff-strap-ends: check-strap-ends-config check-beam-run
+	$(SIGNOFF) run $(STRAP_ENDS_CONFIG) --only power,ir -j $(SIGNOFF_JOBS) --out $(STRAP_ENDS_OUT)/all
+	$(PYTHON) scripts/ir/check_macro_power.py --block $(BEAM_RUN) --top $(STRAP_ENDS_OUT)/all --copies 4
+
+# Feed fewer straps: every second, third or fourth one at both ends, or every strap at its west end only
+signoff-strap-ends-variants: check-strap-ends-config check-beam-run
+	@mkdir -p $(STRAP_ENDS_OUT)
+	$(foreach variant,$(STRAP_VARIANTS),\
+	  $(ODB_PYTHON) scripts/ir/strap_ends.py $(ECO_TOP_BUILD)/final.odb --include signoff/mltc_top_output_status.toml \
+	    $(call strap_variant_args,$(variant)) --out $(STRAP_ENDS_OUT)/$(variant).toml && \
+	  $(SIGNOFF) run $(STRAP_ENDS_OUT)/$(variant).toml --only power,ir -j $(SIGNOFF_JOBS) \
+	    --out $(STRAP_ENDS_OUT)/$(variant) && \
+	  $(PYTHON) scripts/ir/check_macro_power.py --block $(BEAM_RUN) --top $(STRAP_ENDS_OUT)/$(variant) --copies 4 &&) true
 
 # The configuration check must fail when a feed point is missing
 .PHONY: test-strap-ends-negative
@@ -48,9 +70,33 @@ test-strap-ends-negative: check-strap-ends-config
 signoff-interval-beam-parts: finish-beam
 	$(SIGNOFF) run signoff/mltc_beam_interval_busy.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam_busy
 	$(SIGNOFF) run signoff/mltc_beam_interval_idle.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam_idle
+	$(SIGNOFF) run signoff/mltc_beam_interval_compound.toml --only power -j $(SIGNOFF_JOBS) \
+	  --out $(INTERVAL_OUT)/mltc_beam_compound
+	$(SIGNOFF) run signoff/mltc_beam_interval_store.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam_store
 
 power-breakdown-beam: signoff-interval-beam signoff-interval-beam-parts
 	$(PYTHON) scripts/power/breakdown.py --interval $(INTERVAL_OUT)/mltc_beam --busy $(INTERVAL_OUT)/mltc_beam_busy \
 	  --idle $(INTERVAL_OUT)/mltc_beam_idle > $(INTERVAL_OUT)/breakdown_beam.txt \
 	  || { cat $(INTERVAL_OUT)/breakdown_beam.txt; exit 1; }
 	@cat $(INTERVAL_OUT)/breakdown_beam.txt
+
+# The partition power check must fail on a missing or failed partition run, and on copies counted at nothing
+.PHONY: test-macro-power-negative
+ci: test-macro-power-negative
+
+test-macro-power-negative:
+	@mkdir -p $(BUILD)/tests
+	@echo "test-macro-power-negative: copies counted at the partition's power"
+	@$(PYTHON) scripts/ir/check_macro_power.py --block $(MACRO_POWER_CASES)/beam_pass --top $(MACRO_POWER_CASES)/top_counted \
+	  > /dev/null || { echo "test-macro-power-negative: the good case failed"; exit 1; }
+	@for item in "missing:is missing" "beam_fail:says FAIL, not PASS" "top_uncounted:counts 0.000 mW"; do \
+	  folder=$${item%%:*}; message=$${item#*:}; top=; \
+	  if [ $$folder = top_uncounted ]; then block=beam_pass; top="--top $(MACRO_POWER_CASES)/$$folder"; \
+	  else block=$$folder; fi; \
+	  echo "test-macro-power-negative: $$folder"; \
+	  if $(PYTHON) scripts/ir/check_macro_power.py --block $(MACRO_POWER_CASES)/$$block $$top \
+	    > $(BUILD)/tests/macro_power_$$folder.log; then echo "test-macro-power-negative: $$folder passed"; exit 1; fi; \
+	  grep -q "FAIL.*$$message" $(BUILD)/tests/macro_power_$$folder.log \
+	    || { echo "test-macro-power-negative: $$folder failed for another reason"; cat $(BUILD)/tests/macro_power_$$folder.log; exit 1; }; \
+	done
+	@echo "test-macro-power-negative: 3 failed as they must, 1 passed"
