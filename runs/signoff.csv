@@ -1,5 +1,9 @@
 name,figure,value
 mltc_beam,bench_firing_cycles,4096
+mltc_beam,bench_interval_busy_end_ns,213230
+mltc_beam,bench_interval_end_ns,390107
+mltc_beam,bench_interval_input_end_ns,230692
+mltc_beam,bench_interval_start_ns,195082
 mltc_beam,bench_latency_cycles,40
 mltc_beam,bench_min_latency_cycles,40
 mltc_beam,cell_area_um2,427928
