@@ -3,6 +3,7 @@
 INTERVAL_OUT := $(BUILD)/signoff/interval
 STRAP_ENDS_CONFIG := signoff/mltc_top_output_status_strap_ends.toml
 MACRO_POWER_CASES := tests/cases/ir/macro_power
+TOP_WINDOW_CASES := tests/cases/power/top_windows
 
 .PHONY: signoff-interval signoff-interval-beam signoff-interval-top strap-ends-config check-strap-ends-config \
         check-beam-run signoff-strap-ends signoff-strap-ends-variants
@@ -14,9 +15,38 @@ signoff-interval: signoff-interval-beam signoff-interval-top
 signoff-interval-beam: finish-beam
 	$(SIGNOFF) run signoff/mltc_beam_interval.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam
 
-signoff-interval-top: eco-output-status
-	$(SIGNOFF) run signoff/mltc_top_output_status_interval.toml --only power -j $(SIGNOFF_JOBS) \
-	  --out $(INTERVAL_OUT)/mltc_top_output_status
+# The top's windows come from the patched top's interval run, built here with a probe that times each
+# firing's first sample at the lanes and at u_beam0. Each partition copy is counted at the power of its own
+# interval run over the same window, shifted by that lag.
+TOP_WINDOWS := $(BUILD)/power/top_windows
+TOP_WINDOW_NAMES := interval busy idle
+TOP_PROBE_SOURCES = tests/cases/beam_negative/sg13g2_slgcp_1.sv $(SRAM)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(SRAM)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(call layout_eco_rtl_files) $(ECO_BUILD)/src/tb/mltc_top_tb.sv tb/mltc_top_lag_probe.sv
+
+.PHONY: top-interval-figures signoff-interval-top-beam
+top-interval-figures: eco-source test-bench-negative-beam
+	@mkdir -p $(TOP_WINDOWS)
+	@echo "top-interval-figures: building the patched top's bench with the lag probe"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --Mdir $(TOP_WINDOWS)/obj \
+	  --top-module mltc_top_lag_probe -o bench $(TOP_PROBE_SOURCES) > $(TOP_WINDOWS)/build.log 2>&1 \
+	  || { tail -20 $(TOP_WINDOWS)/build.log; exit 1; }
+	@echo "top-interval-figures: running +test=interval"
+	@cd $(ECO_BUILD)/src && $(abspath $(TOP_WINDOWS))/obj/bench +test=interval > $(abspath $(TOP_WINDOWS))/interval.log
+	@grep -qx "BENCH PASS" $(TOP_WINDOWS)/interval.log || { echo "top-interval-figures: the interval run failed"; exit 1; }
+	@grep -E "^(FIGURE interval|PROBE)" $(TOP_WINDOWS)/interval.log
+
+signoff-interval-top-beam: finish-beam top-interval-figures
+	$(PYTHON) scripts/power/top_windows.py --out $(TOP_WINDOWS) beam --top-log $(TOP_WINDOWS)/interval.log \
+	  --beam-log $(BENCH_BEAM)/interval.log --lag-log $(TOP_WINDOWS)/interval.log
+	$(foreach window,$(TOP_WINDOW_NAMES),$(SIGNOFF) run $(TOP_WINDOWS)/mltc_beam_top_$(window).toml --only power \
+	  -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam_top_$(window) &&) true
+
+signoff-interval-top: eco-output-status signoff-interval-top-beam
+	$(PYTHON) scripts/power/top_windows.py --out $(TOP_WINDOWS) top --beam-runs $(INTERVAL_OUT)
+	$(foreach window,$(TOP_WINDOW_NAMES),$(SIGNOFF) run $(TOP_WINDOWS)/mltc_top_output_status_$(window).toml \
+	  --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_top_output_status_$(window) &&) true
 
 # Write the strap-end feeds of release 1.1's top; the committed configuration must match the layout.
 strap-ends-config: eco-output-status
@@ -100,3 +130,25 @@ test-macro-power-negative:
 	    || { echo "test-macro-power-negative: $$folder failed for another reason"; cat $(BUILD)/tests/macro_power_$$folder.log; exit 1; }; \
 	done
 	@echo "test-macro-power-negative: 3 failed as they must, 1 passed"
+
+# The window generator must fail on a top run without its idle start, and on firings with different lags
+.PHONY: test-top-windows-negative
+ci: test-top-windows-negative
+
+test-top-windows-negative:
+	@mkdir -p $(BUILD)/tests/top_windows
+	@echo "test-top-windows-negative: windows from a good pair of runs"
+	@$(PYTHON) scripts/power/top_windows.py --out $(BUILD)/tests/top_windows/good beam --top-log $(TOP_WINDOW_CASES)/top.log \
+	  --beam-log $(TOP_WINDOW_CASES)/beam.log --lag-log $(TOP_WINDOW_CASES)/top.log > /dev/null \
+	  || { echo "test-top-windows-negative: the good case failed"; exit 1; }
+	@for item in "top_no_idle_start:prints interval_idle_start_ns 0 times" "top_lag_varies:gives the lags \[4, 5\], not one"; do \
+	  case=$${item%%:*}; message=$${item#*:}; \
+	  echo "test-top-windows-negative: $$case"; \
+	  if $(PYTHON) scripts/power/top_windows.py --out $(BUILD)/tests/top_windows/$$case beam \
+	    --top-log $(TOP_WINDOW_CASES)/$$case.log --beam-log $(TOP_WINDOW_CASES)/beam.log \
+	    --lag-log $(TOP_WINDOW_CASES)/$$case.log > $(BUILD)/tests/top_windows/$$case.log; then \
+	    echo "test-top-windows-negative: $$case passed"; exit 1; fi; \
+	  grep -q "FAIL.*$$message" $(BUILD)/tests/top_windows/$$case.log \
+	    || { echo "test-top-windows-negative: $$case failed for another reason"; exit 1; }; \
+	done
+	@echo "test-top-windows-negative: 2 failed as they must, 1 passed"
