@@ -119,7 +119,7 @@ test-macro-power-negative:
 	@echo "test-macro-power-negative: copies counted at the partition's power"
 	@$(PYTHON) scripts/ir/check_macro_power.py --block $(MACRO_POWER_CASES)/beam_pass --top $(MACRO_POWER_CASES)/top_counted \
 	  > /dev/null || { echo "test-macro-power-negative: the good case failed"; exit 1; }
-	@for item in "missing:is missing" "beam_fail:says FAIL, not PASS" "top_uncounted:counts 0.000 mW"; do \
+	@for item in "missing:is missing" "beam_fail:says FAIL, not PASS" "top_uncounted:copy counts 0.000 mW"; do \
 	  folder=$${item%%:*}; message=$${item#*:}; top=; \
 	  if [ $$folder = top_uncounted ]; then block=beam_pass; top="--top $(MACRO_POWER_CASES)/$$folder"; \
 	  else block=$$folder; fi; \

@@ -41,33 +41,38 @@ def main():
     if args.top is None:
         return
 
-    # Check each copy's row in the top's instance table
-    read_report(args.top)
+    # Take the other macros from the instance table and the copies from the macro figure
+    top = read_report(args.top)
+    macro_mw = top.get("figures", {}).get("macro_power_mw")
+    if not isinstance(macro_mw, (int, float)):
+        fail(f"{args.top} gives no macro_power_mw")
     table = args.top / "power" / "instances.tsv"
     if not table.is_file():
         fail(f"{table} is missing")
     lines = table.read_text().splitlines()
-    if not lines or lines[0].split("\t")[:2] != ["instance", "cell"]:
-        fail(f"{table} has no header")
+    if not lines or lines[0].split("\t")[:2] != ["instance", "cell"] or "total_w" not in lines[0].split("\t"):
+        fail(f"{table} has no header with total_w")
     header = lines[0].split("\t")
-    if "total_w" not in header:
-        fail(f"{table} has no total_w column: {header}")
     total_column = header.index("total_w")
-    copies = []
+    copies = 0
+    other_mw = 0.0
     for line in lines[1:]:
         fields = line.split("\t")
         if len(fields) != len(header):
             fail(f"unparsed line in {table}: {line}")
         if fields[1] == args.cell:
-            copies.append((fields[0], float(fields[total_column]) * 1000))
-    if len(copies) != args.copies:
-        fail(f"{table} has {len(copies)} instances of {args.cell}, expected {args.copies}")
-    for name, power in copies:
-        deviation = abs(power - block_mw) / block_mw * 100
-        if deviation > args.tolerance:
-            fail(f"{name} counts {power:.3f} mW, not the partition's {block_mw:.3f} mW")
-        print(f"check_macro_power: {name} counts {power:.3f} mW", flush=True)
-    print(f"check_macro_power: PASS {args.copies} copies at the partition's own power", flush=True)
+            copies += 1
+        elif not fields[1].startswith("sg13g2_"):
+            other_mw += float(fields[total_column]) * 1000
+    if copies != args.copies:
+        fail(f"{table} has {copies} instances of {args.cell}, expected {args.copies}")
+
+    # Compare what the copies were counted at with the partition's run
+    counted_mw = (macro_mw - other_mw) / copies
+    print(f"check_macro_power: macro power {macro_mw:.3f} mW, {other_mw:.3f} mW of it in the other macros", flush=True)
+    if abs(counted_mw - block_mw) / block_mw * 100 > args.tolerance:
+        fail(f"each {args.cell} copy counts {counted_mw:.3f} mW, not the partition's {block_mw:.3f} mW")
+    print(f"check_macro_power: PASS {copies} copies at {counted_mw:.3f} mW, the partition's own power", flush=True)
 
 
 if __name__ == "__main__":
