@@ -33,7 +33,7 @@ top-interval-figures: eco-source test-bench-negative-beam
 	  --top-module mltc_top_lag_probe -o bench $(TOP_PROBE_SOURCES) > $(TOP_WINDOWS)/build.log 2>&1 \
 	  || { tail -20 $(TOP_WINDOWS)/build.log; exit 1; }
 	@echo "top-interval-figures: running +test=interval"
-	@cd $(ECO_BUILD)/src && $(abspath $(TOP_WINDOWS))/obj/bench +test=interval > $(abspath $(TOP_WINDOWS))/interval.log
+	@$(TOP_WINDOWS)/obj/bench +test=interval > $(TOP_WINDOWS)/interval.log
 	@grep -qx "BENCH PASS" $(TOP_WINDOWS)/interval.log || { echo "top-interval-figures: the interval run failed"; exit 1; }
 	@grep -E "^(FIGURE interval|PROBE)" $(TOP_WINDOWS)/interval.log
 

@@ -44,6 +44,15 @@ def beam_configs(args):
     if abs(top_period - beam_period) > 1e-3:
         fail(f"the benches run clk at {top_period:.4f} and {beam_period:.4f} ns")
 
+    # Read the lag of every firing, which must agree
+    if not args.lag_log.is_file():
+        fail(f"{args.lag_log} is missing")
+    lags = {int(value) for value in re.findall(r"^PROBE lag (\d+) cycles", args.lag_log.read_text(), re.M)}
+    if len(lags) != 1:
+        fail(f"{args.lag_log} gives the lags {sorted(lags)}, not one")
+    args.lag_cycles = lags.pop()
+    print(f"top_windows: the partition sees each sample {args.lag_cycles} cycles after the top's lanes", flush=True)
+
     # A top window starts lag cycles before the partition sees the same sample
     shift = beam["interval_start_ns"] - top["interval_start_ns"] - args.lag_cycles * beam_period
     args.out.mkdir(parents=True, exist_ok=True)
@@ -94,7 +103,7 @@ def main():
     beam = commands.add_parser("beam", help="partition configurations over the top's windows")
     beam.add_argument("--top-log", type=Path, required=True)
     beam.add_argument("--beam-log", type=Path, required=True)
-    beam.add_argument("--lag-cycles", type=int, required=True)
+    beam.add_argument("--lag-log", type=Path, required=True, help="log of the lag probe on the top's interval run")
     top = commands.add_parser("top", help="top configurations with the partition's matching power")
     top.add_argument("--beam-runs", type=Path, required=True)
     args = parser.parse_args()
