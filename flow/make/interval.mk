@@ -66,7 +66,6 @@ check-strap-ends-config: eco-output-status
 BEAM_RUN := $(BUILD)/signoff/mltc_beam
 STRAP_ENDS_OUT := $(BUILD)/signoff/strap_ends
 STRAP_VARIANTS := every2 every3 every4 west
-strap_variant_args = $(if $(filter west,$(1)),--side low,--every $(patsubst every%,%,$(1)))
 
 check-beam-run:
 	$(PYTHON) scripts/ir/check_macro_power.py --block $(BEAM_RUN)
@@ -75,15 +74,19 @@ signoff-strap-ends: check-strap-ends-config check-beam-run
 	$(SIGNOFF) run $(STRAP_ENDS_CONFIG) --only power,ir -j $(SIGNOFF_JOBS) --out $(STRAP_ENDS_OUT)/all
 	$(PYTHON) scripts/ir/check_macro_power.py --block $(BEAM_RUN) --top $(STRAP_ENDS_OUT)/all --copies 4
 
-# Feed fewer straps: every second, third or fourth one at both ends, or every strap at its west end only
+# Feed fewer straps: every second, third or fourth one at both ends, or every strap at its west end only.
+# A variant may fail the IR limit, which is its result, so only a run that could not judge stops the loop.
 signoff-strap-ends-variants: check-strap-ends-config check-beam-run
 	@mkdir -p $(STRAP_ENDS_OUT)
-	$(foreach variant,$(STRAP_VARIANTS),\
+	@for variant in $(STRAP_VARIANTS); do \
+	  case $$variant in west) feed="--side low";; *) feed="--every $${variant#every}";; esac; \
 	  $(ODB_PYTHON) scripts/ir/strap_ends.py $(ECO_TOP_BUILD)/final.odb --include signoff/mltc_top_output_status.toml \
-	    $(call strap_variant_args,$(variant)) --out $(STRAP_ENDS_OUT)/$(variant).toml && \
-	  $(SIGNOFF) run $(STRAP_ENDS_OUT)/$(variant).toml --only power,ir -j $(SIGNOFF_JOBS) \
-	    --out $(STRAP_ENDS_OUT)/$(variant) && \
-	  $(PYTHON) scripts/ir/check_macro_power.py --block $(BEAM_RUN) --top $(STRAP_ENDS_OUT)/$(variant) --copies 4 &&) true
+	    $$feed --out $(STRAP_ENDS_OUT)/$$variant.toml || exit 1; \
+	  $(SIGNOFF) run $(STRAP_ENDS_OUT)/$$variant.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(STRAP_ENDS_OUT)/$$variant; \
+	  status=$$?; [ $$status -le 1 ] || { echo "signoff-strap-ends-variants: $$variant did not run"; exit 1; }; \
+	  $(PYTHON) scripts/ir/check_macro_power.py --block $(BEAM_RUN) --top $(STRAP_ENDS_OUT)/$$variant --copies 4 || exit 1; \
+	done
+	@$(PYTHON) scripts/ir/strap_table.py $(foreach variant,all $(STRAP_VARIANTS),$(STRAP_ENDS_OUT)/$(variant))
 
 # The configuration check must fail when a feed point is missing
 .PHONY: test-strap-ends-negative
