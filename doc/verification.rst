@@ -126,6 +126,8 @@ Case files
 ----------
 
 Every value is one hexadecimal word a line, most significant digit first.
+Each file opens with a comment line that names the generator, which
+``$readmemh`` skips.
 
 Partition cases, in tests/cases/beam/NAME/ for each run NAME:
 
