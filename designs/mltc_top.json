@@ -72,7 +72,8 @@
       "+test=framing",
       "+test=reverse",
       "+test=reset_clk",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=interval"
     ]
   },
   "spec": "doc/plan.rst",

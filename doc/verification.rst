@@ -116,11 +116,32 @@ Top bench (``mltc_top_tb``)
    * - ``reset_apb``
      - ``presetn`` alone during traffic and during a weight write
      - ``clk`` domain unaffected, weights intact
+   * - ``interval``
+     - three whole firings whose first samples are accepted exactly 22,427
+       cycles (195 us) apart, with the lanes idle and held at zero in
+       between, ``sc_ready`` high and the APB idle; prints
+       ``FIGURE interval_start_ns``, ``FIGURE interval_input_end_ns``,
+       ``FIGURE interval_busy_end_ns``, ``FIGURE interval_idle_start_ns``
+       and ``FIGURE interval_end_ns``
+     - activity of one firing interval for power, restart after the idle
+       time, every beat against the model
 
 In ``reset_clk`` the bench counts the cycles from the release of ``rst_n``
 until every ``bf_ready`` is high, once with ``test_mode`` low and once with
 it high. The count must be exactly two cycles shorter in test mode, since
 the bypass skips both synchronizer flops.
+
+In ``interval`` the figures are the times of the rising edges at which
+firing 2's first sample is accepted, its last sample is accepted, its last
+beat is taken, and firing 3's first sample is accepted. A firing starts at
+the edge at which the last of the four lanes takes its first sample.
+``interval_idle_start_ns`` is the later of firing 2's last sample and its
+last beat, because the merger can still release beats after the last
+sample while ``sc_ready`` is low. With ``sc_ready`` high the last beat comes
+about 2,000 cycles before the last sample, as at the partition. The run
+fails when a firing starts at another spacing, when it has no third firing
+or no beat of firing 2, and unless both ends of firing 2 lie after the start
+and the idle start lies before the end.
 
 Case files
 ----------
@@ -200,7 +221,9 @@ Top cases, in tests/cases/top/NAME/:
      - 8 digits
      - [0] segments; then for each segment S, at [1+4S] the lane-0 sample
        index at which ``rst_n`` is asserted to end the segment (FFFFFFFF for
-       none), at [2+4S] the number of beats, and [3+4S], [4+4S] reserved
+       none), at [2+4S] the number of beats, at [3+4S] the cycles from one
+       accepted firing start to the next (0 for firings back to back), and
+       [4+4S] reserved
 
 Between segments the bench asserts ``rst_n``, keeps every ``bf_valid`` low
 for at least 100 cycles after the reset, and starts the next segment. Weight

@@ -19,6 +19,7 @@ module mltc_top_tb;
   localparam int PROGRESS_TIMEOUT = 20000;
   localparam int APB_TIMEOUT = 1000;
   localparam int MAX_ERRORS = 10;
+  localparam int INTERVAL_FIRINGS = 3;
   localparam realtime PCLK_PERIOD = 25.0ns;
   localparam realtime RUN_LIMIT = 8ms;
 
@@ -86,6 +87,7 @@ module mltc_top_tb;
 
   // Run settings
   string test = "workload";
+  string case_root = "tests/cases/top";
   string case_path = "";
   int unsigned seed = 1;
   real clk_period = 8.695;
@@ -126,6 +128,20 @@ module mltc_top_tb;
   int output_wait_cycles = 0;
   int lane_wait_cycles [LANES] = '{default: 0};
   event cycle_done;
+
+  // Measured interval, from firing 2's first accepted sample to firing 3's
+  int firing_interval = 0;
+  bit interval_waiting = 1'b0;
+  int lane_firings [LANES] = '{default: 0};
+  longint lane_start_cycle [LANES] = '{default: 0};
+  int start_lanes [INTERVAL_FIRINGS + 1] = '{default: 0};
+  longint start_edge [INTERVAL_FIRINGS + 1] = '{default: -1};
+  longint input_end_cycle = -1;
+  longint busy_end_cycle = -1;
+  realtime interval_start_ns = -1.0;
+  realtime input_end_ns = -1.0;
+  realtime busy_end_ns = -1.0;
+  realtime interval_end_ns = -1.0;
 
   // Checker state
   int beat_index = 0;
@@ -287,7 +303,54 @@ module mltc_top_tb;
     end else begin
       firing_beat++;
     end
+
+    // Mark firing 2's last beat
+    if (firing_interval > 0 && firing_start_cycles.size() == 2) begin
+      busy_end_cycle = cycle;
+      busy_end_ns = $realtime;
+    end
     beat_index++;
+  endfunction
+
+  // Take a firing start once every lane has accepted it, and check its spacing
+  function automatic void take_firing_start(input int firing);
+    start_edge[firing] = cycle;
+    note($sformatf("firing %0d starts at cycle %0d", firing, cycle));
+    if (firing == 2) interval_start_ns = $realtime;
+    if (firing == INTERVAL_FIRINGS) interval_end_ns = $realtime;
+    if (firing > 1 && cycle - start_edge[firing - 1] != firing_interval)
+      fail($sformatf("firing %0d starts %0d cycles after firing %0d, expected %0d", firing,
+                     cycle - start_edge[firing - 1], firing - 1, firing_interval));
+  endfunction
+
+  // Follow the firings of an accepted lane sample
+  function automatic void take_interval_sample(input int lane);
+    logic [5:0] tag;
+    int firing;
+    tag = bf_tag[6 * lane +: 6];
+    if (tag[5] || tag[4]) begin
+      lane_firings[lane]++;
+      lane_start_cycle[lane] = cycle;
+      firing = lane_firings[lane];
+      if (firing <= INTERVAL_FIRINGS) begin
+        start_lanes[firing]++;
+        if (start_lanes[firing] == LANES) take_firing_start(firing);
+      end
+    end
+
+    // Mark firing 2's last accepted sample
+    if (lane_firings[lane] == 2) begin
+      input_end_cycle = cycle;
+      input_end_ns = $realtime;
+    end
+  endfunction
+
+  // Hold a firing start back until the interval has passed since the lane's previous one
+  function automatic bit interval_hold(input int lane);
+    logic [39:0] word;
+    if (firing_interval == 0 || lane_firings[lane] == 0 || lane_index[lane] >= lane_limit[lane]) return 1'b0;
+    word = lane_words[lane * LANE_DEPTH + lane_index[lane]];
+    return (word[37] || word[36]) && cycle + 1 < lane_start_cycle[lane] + firing_interval;
   endfunction
 
   // Drive the lanes and sc_ready, and check the output
@@ -330,6 +393,7 @@ module mltc_top_tb;
     tag_next = bf_tag;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!clk_reset_hit && bf_valid[lane] && ready_seen[lane]) begin
+        if (firing_interval > 0) take_interval_sample(lane);
         lane_index[lane]++;
         valid_next[lane] = 1'b0;
         progress = 1'b1;
@@ -344,19 +408,28 @@ module mltc_top_tb;
     if (stalled_lane_left > 0) stalled_lane_left--;
 
     // Offer the next samples
+    interval_waiting = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!feeding) begin
         valid_next[lane] = 1'b0;
       end else if (!valid_next[lane]) begin
         lane_random[lane] = shuffle(lane_random[lane]);
-        if (lane_index[lane] < lane_limit[lane]
-            && !(lane_gaps && lane_random[lane] % 100 < lane_gap_percent)
-            && !(lane == 2 && stalled_lane_left > 0)) begin
+        if (interval_hold(lane)) begin
+          interval_waiting = 1'b1;
+        end else if (lane_index[lane] < lane_limit[lane]
+                     && !(lane_gaps && lane_random[lane] % 100 < lane_gap_percent)
+                     && !(lane == 2 && stalled_lane_left > 0)) begin
           word = lane_words[lane * LANE_DEPTH + lane_index[lane]];
           valid_next[lane] = 1'b1;
           data_next[32 * lane +: 32] = word[31:0];
           tag_next[6 * lane +: 6] = word[37:32];
         end
+      end
+
+      // Hold an idle lane at zero between firings, so that the interval's activity is the design's own
+      if (firing_interval > 0 && !valid_next[lane]) begin
+        data_next[32 * lane +: 32] = '0;
+        tag_next[6 * lane +: 6] = '0;
       end
     end
     bf_valid <= valid_next;
@@ -383,7 +456,8 @@ module mltc_top_tb;
     end
 
     // Watch for progress
-    if (progress || !feeding || (lanes_done() && beat_index >= beat_expected)) last_progress = cycle;
+    if (progress || !feeding || interval_waiting || (lanes_done() && beat_index >= beat_expected))
+      last_progress = cycle;
     if (cycle - last_progress > PROGRESS_TIMEOUT)
       fail($sformatf("watchdog: segment %0d stuck for %0d cycles, lane samples %0d %0d %0d %0d, beats %0d of %0d",
                      segment_now, PROGRESS_TIMEOUT, lane_index[0], lane_index[1], lane_index[2], lane_index[3],
@@ -929,6 +1003,46 @@ module mltc_top_tb;
     return 1'b1;
   endfunction
 
+  // Take the segment's firing interval from meta.hex, where 0 means firings back to back
+  task automatic set_interval(input int segment);
+    logic [31:0] cycles;
+    cycles = meta[3 + 4 * segment];
+    if (cycles > 32'd65536) fail($sformatf("segment %0d gives a firing interval of %0d cycles, above 65536",
+                                           segment, cycles));
+    firing_interval = int'(cycles);
+    lane_firings = '{default: 0};
+    lane_start_cycle = '{default: 0};
+    start_lanes = '{default: 0};
+    start_edge = '{default: -1};
+    input_end_cycle = -1;
+    busy_end_cycle = -1;
+    if (firing_interval > 0) note($sformatf("firing starts %0d cycles apart", firing_interval));
+  endtask
+
+  // Print the interval figures and check their order
+  task automatic report_interval();
+    realtime idle_start_ns;
+    string figures;
+    if (start_lanes[INTERVAL_FIRINGS] < LANES || busy_end_cycle < 0) begin
+      fail("no third firing or no beat of firing 2, so no interval figures");
+      return;
+    end
+    idle_start_ns = busy_end_ns > input_end_ns ? busy_end_ns : input_end_ns;
+    note($sformatf("firing 2 starts at cycle %0d, takes its last sample at cycle %0d and gives its last beat at %0d",
+                   start_edge[2], input_end_cycle, busy_end_cycle));
+    if (!stopped) begin
+      $display("FIGURE interval_start_ns %0.3f", interval_start_ns);
+      $display("FIGURE interval_input_end_ns %0.3f", input_end_ns);
+      $display("FIGURE interval_busy_end_ns %0.3f", busy_end_ns);
+      $display("FIGURE interval_idle_start_ns %0.3f", idle_start_ns);
+      $display("FIGURE interval_end_ns %0.3f", interval_end_ns);
+    end
+    figures = $sformatf("start %0.3f, input end %0.3f, busy end %0.3f, idle start %0.3f, end %0.3f ns",
+                        interval_start_ns, input_end_ns, busy_end_ns, idle_start_ns, interval_end_ns);
+    if (!(interval_start_ns < input_end_ns && interval_start_ns < busy_end_ns && idle_start_ns < interval_end_ns))
+      fail({"interval figures out of order: ", figures});
+  endtask
+
   // Run one segment
   int total_beats = 0;
 
@@ -947,6 +1061,7 @@ module mltc_top_tb;
     beat_index = 0;
     firing_beat = 0;
     firing_start_cycles.delete();
+    set_interval(segment);
     for (int lane = 0; lane < LANES; lane++) begin
       lane_index[lane] = 0;
       lane_limit[lane] = (cut !== UNCHECKED && int'(cut) < lane_count[lane]) ? int'(cut) : lane_count[lane];
@@ -1045,7 +1160,8 @@ module mltc_top_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
-    case_path = {"tests/cases/top/", test};
+    void'($value$plusargs("cases=%s", case_root));
+    case_path = {case_root, "/", test};
     lane_gaps = test == "skew";
     lane_gap_percent = lane_gaps ? 25 : 0;
     output_stalls = test == "stalls" || test == "framing";
@@ -1063,6 +1179,7 @@ module mltc_top_tb;
     for (int segment = 0; segment < segments; segment++) begin
       if (segment > 0) reset_between_segments(segment);
       run_segment(segment);
+      if (firing_interval > 0) report_interval();
       if (meta[1 + 4 * segment] === UNCHECKED) check_status(segment);
       if (test == "workload" && segment == 0) report_firing_cycles();
     end

@@ -1,11 +1,11 @@
 --- a/designs/mltc_top.json
 +++ b/designs/mltc_top.json
-@@ -72,7 +72,8 @@
-       "+test=framing",
+@@ -73,7 +73,8 @@
        "+test=reverse",
        "+test=reset_clk",
--      "+test=reset_apb"
-+      "+test=reset_apb",
+       "+test=reset_apb",
+-      "+test=interval"
++      "+test=interval",
 +      "+test=output_status"
      ]
    },
@@ -19,10 +19,10 @@
 +  localparam int STALL_LIMIT = 16'hFFFF;
 +  localparam int HOLD_LIMIT = 15'h7FFF;
 +  localparam int TRACE_DEPTH = 1024;
+   localparam int INTERVAL_FIRINGS = 3;
    localparam realtime PCLK_PERIOD = 25.0ns;
    localparam realtime RUN_LIMIT = 8ms;
- 
-@@ -29,6 +32,7 @@
+@@ -30,6 +33,7 @@
    localparam logic [11:0] CONFIG_ADDRESS = 12'h004;
    localparam logic [11:0] ERROR_ADDRESS = 12'h010;
    localparam logic [11:0] FIRINGS_ADDRESS = 12'h020;
@@ -30,7 +30,7 @@
    localparam logic [11:0] WEIGHT_ADDRESS = 12'h400;
  
    // Ports
-@@ -125,8 +129,22 @@
+@@ -127,8 +131,22 @@
    longint segment_start = 0;
    int output_wait_cycles = 0;
    int lane_wait_cycles [LANES] = '{default: 0};
@@ -50,10 +50,10 @@
 +  int status_pass = 0;
 +  longint firing_start_waits [$];
 +
-   // Checker state
-   int beat_index = 0;
-   int beat_expected = 0;
-@@ -163,6 +181,10 @@
+   // Measured interval, from firing 2's first accepted sample to firing 3's
+   int firing_interval = 0;
+   bit interval_waiting = 1'b0;
+@@ -179,6 +197,10 @@
    int resets_seen = 0;
    int resets_while_waiting = 0;
    int interrupted_word = -1;
@@ -64,7 +64,7 @@
  
    // Print the first failure only, because other processes may still run in the time step of $finish
    function automatic void fail(input string reason);
-@@ -284,6 +306,7 @@
+@@ -300,6 +322,7 @@
      if (start) begin
        firing_beat = 1;
        firing_start_cycles.push_back(cycle);
@@ -72,7 +72,7 @@
      end else begin
        firing_beat++;
      end
-@@ -324,6 +347,19 @@
+@@ -387,6 +410,19 @@
      for (int lane = 0; lane < LANES; lane++)
        if (!clk_reset_hit && bf_valid[lane] && !ready_seen[lane]) lane_wait_cycles[lane]++;
  
@@ -92,7 +92,7 @@
      // Count lane transfers
      valid_next = bf_valid;
      data_next = bf_data;
-@@ -365,7 +401,9 @@
+@@ -438,7 +474,9 @@
  
      // Stall the output
      output_random = shuffle(output_random);
@@ -103,17 +103,17 @@
        output_hold_left--;
        sc_ready <= 1'b0;
      end else if (output_stall_left > 0) begin
-@@ -383,7 +421,8 @@
+@@ -456,7 +494,8 @@
      end
  
      // Watch for progress
--    if (progress || !feeding || (lanes_done() && beat_index >= beat_expected)) last_progress = cycle;
-+    if (progress || !feeding || cycle < stall_until || (lanes_done() && beat_index >= beat_expected))
-+      last_progress = cycle;
+-    if (progress || !feeding || interval_waiting || (lanes_done() && beat_index >= beat_expected))
++    if (progress || !feeding || cycle < stall_until || interval_waiting
++        || (lanes_done() && beat_index >= beat_expected))
+       last_progress = cycle;
      if (cycle - last_progress > PROGRESS_TIMEOUT)
        fail($sformatf("watchdog: segment %0d stuck for %0d cycles, lane samples %0d %0d %0d %0d, beats %0d of %0d",
-                      segment_now, PROGRESS_TIMEOUT, lane_index[0], lane_index[1], lane_index[2], lane_index[3],
-@@ -439,7 +478,7 @@
+@@ -513,7 +552,7 @@
      @(posedge pclk);
      apb_paddr <= address;
      apb_pwrite <= write;
@@ -122,7 +122,7 @@
      apb_psel <= 1'b1;
      apb_penable <= 1'b0;
      apb_phase = 1;
-@@ -448,6 +487,9 @@
+@@ -522,6 +561,9 @@
      @(posedge pclk);
      apb_penable <= 1'b1;
      apb_phase = 2;
@@ -132,7 +132,7 @@
  
      // Wait for apb_pready
      forever begin
-@@ -459,6 +501,7 @@
+@@ -533,6 +575,7 @@
        if (pready_seen) begin
          read_data = prdata_seen;
          error = pslverr_seen;
@@ -140,7 +140,7 @@
          break;
        end
        waits++;
-@@ -634,7 +677,7 @@
+@@ -708,7 +751,7 @@
      int waits;
      bit aborted;
      int words [8] = '{0, 1, 2, 127, 128, 170, 254, 255};
@@ -149,7 +149,7 @@
  
      // Write every table word
      note($sformatf("writing %0d table words", TABLE_WORDS));
-@@ -652,6 +695,7 @@
+@@ -726,6 +769,7 @@
      if (data[7:0] < 11 || data[7:0] > 16 || data[15:8] != data[7:0] + 8'd26 || data[31:16] != '0)
        report_error($sformatf("CONFIG reads %h", data));
      note($sformatf("ID and CONFIG read, rotator stages %0d, partition latency %0d", data[7:0], data[15:8]));
@@ -157,7 +157,7 @@
  
      // Check that unused addresses read zero and ignore writes
      foreach (unused[index]) begin
-@@ -797,6 +841,7 @@
+@@ -871,6 +915,7 @@
      apb_active = 1'b0;
      note($sformatf("presetn asserted alone at lane-0 sample %0d", lane_index[0]));
      apb_expect_released(ID_ADDRESS, IDENTIFICATION, "ID after presetn");
@@ -165,7 +165,7 @@
  
      // Reset it again during a weight write
      while (lane_index[0] < write_at) @(cycle_done);
-@@ -847,6 +892,7 @@
+@@ -921,6 +966,7 @@
      clk_cycles(8);
      apb_expect(weight_address(WORD), weights_now[WORD], "WEIGHT after the rst_n pulse");
      for (int index = 0; index < 8; index++) apb_expect(status_address(index), '0, status_name(index));
@@ -173,7 +173,7 @@
    endtask
  
    // Release rst_n in function and in test mode, and count the cycles until every bf_ready is high. The
-@@ -932,9 +978,7 @@
+@@ -1046,9 +1092,7 @@
    // Run one segment
    int total_beats = 0;
  
@@ -184,15 +184,15 @@
      load_segment(segment);
      if (meta[2 + 4 * segment] > beat_file_count)
        fail($sformatf("segment %0d expects %0d beats, its file holds %0d", segment, meta[2 + 4 * segment],
-@@ -947,6 +991,7 @@
+@@ -1061,6 +1105,7 @@
      beat_index = 0;
      firing_beat = 0;
      firing_start_cycles.delete();
 +    firing_start_waits.delete();
+     set_interval(segment);
      for (int lane = 0; lane < LANES; lane++) begin
        lane_index[lane] = 0;
-       lane_limit[lane] = (cut !== UNCHECKED && int'(cut) < lane_count[lane]) ? int'(cut) : lane_count[lane];
-@@ -963,12 +1008,15 @@
+@@ -1078,12 +1123,15 @@
      note($sformatf("segment %0d, lane samples %0d %0d %0d %0d, %0d beats expected", segment,
                     lane_limit[0], lane_limit[1], lane_limit[2], lane_limit[3], beat_expected));
      feeding = 1'b1;
@@ -208,7 +208,7 @@
      total_beats += beat_index;
    endtask
  
-@@ -1040,17 +1088,361 @@
+@@ -1155,18 +1203,382 @@
      if (worst != FIRING_CYCLES) report_error($sformatf("firing period %0d cycles, expected %0d", worst, FIRING_CYCLES));
    endtask
  
@@ -264,6 +264,26 @@
 +    expect_output_status("after a write without bit 31");
 +    clear_output_status();
 +    expect_output_status("after a clear");
++  endtask
++
++  // Compare OUTPUT_STATUS after the measured interval with the model's value and with the bench's own count
++  task automatic check_interval_output();
++    logic [31:0] model_value [1];
++    logic [31:0] data;
++    string path;
++    path = {case_path, "/output_status.hex"};
++    if (!file_exists(path)) begin
++      fail({"missing ", path});
++      return;
++    end
++    model_value[0] = 'x;
++    $readmemh(path, model_value);
++    if ($isunknown(model_value[0])) fail({path, " holds no value"});
++    apb_read(OUTPUT_ADDRESS, data);
++    note($sformatf("OUTPUT_STATUS after the measured interval: %h, the model gives %h", data, model_value[0]));
++    if (data !== model_value[0])
++      fail($sformatf("OUTPUT_STATUS after the measured interval reads %h, the model gives %h", data, model_value[0]));
++    compare_output(data, "after the measured interval");
 +  endtask
 +
 +  task automatic wait_beat(input int beat);
@@ -560,8 +580,9 @@
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", clk_period));
--    case_path = {"tests/cases/top/", test};
-+    case_path = {"tests/cases/top/", test == "output_status" ? "workload" : test};
+     void'($value$plusargs("cases=%s", case_root));
+-    case_path = {case_root, "/", test};
++    case_path = {case_root, "/", test == "output_status" ? "workload" : test};
      lane_gaps = test == "skew";
      lane_gap_percent = lane_gaps ? 25 : 0;
      output_stalls = test == "stalls" || test == "framing";
@@ -571,13 +592,14 @@
      note($sformatf("clk period %0.3f ns, seed %0d", clk_period, seed));
  
      // Prepare the block
-@@ -1060,11 +1452,15 @@
+@@ -1176,12 +1588,19 @@
      load_table();
  
      // Run the segments
 -    for (int segment = 0; segment < segments; segment++) begin
 -      if (segment > 0) reset_between_segments(segment);
 -      run_segment(segment);
+-      if (firing_interval > 0) report_interval();
 -      if (meta[1 + 4 * segment] === UNCHECKED) check_status(segment);
 -      if (test == "workload" && segment == 0) report_firing_cycles();
 +    if (test == "output_status") begin
@@ -586,13 +608,17 @@
 +      for (int segment = 0; segment < segments; segment++) begin
 +        if (segment > 0) reset_between_segments(segment);
 +        run_segment(segment, meta[1 + 4 * segment]);
++        if (firing_interval > 0) begin
++          report_interval();
++          check_interval_output();
++        end
 +        if (meta[1 + 4 * segment] === UNCHECKED) check_status(segment);
 +        if (test == "workload" && segment == 0) report_firing_cycles();
 +      end
      end
  
      // Check the registers after the traffic
-@@ -1075,6 +1471,7 @@
+@@ -1192,6 +1611,7 @@
        clk_cycles(4);
      end
      check_error_clear();
@@ -600,3 +626,22 @@
      for (int index = 0; index < rewrite_count; index++) begin
        int word;
        word = int'(rewrites[index][39:32]);
+--- a/tests/cases/generate.py
++++ b/tests/cases/generate.py
+@@ -516,6 +516,11 @@
+     size += top_case('interval', stages, random_table(random.Random('top/interval/table')),
+                      [(lane_firings('interval', 3, [STARTS, FIRING, FIRING]), None)],
+                      interval=FIRING_INTERVAL)
++
++    # OUTPUT_STATUS after the interval run. sc_ready stays high, so no cycle stalls, and the merger's buffer is
++    # never written, so admission never waits.
++    quiet = [(False, False, None)] * (2 * FIRING_INTERVAL + model.LINES_PER_FIRING * model.SAMPLES_PER_LINE)
++    size += write_hex(CASES / 'top' / 'interval' / 'output_status.hex', [model.count_output_status(quiet)], 8)
+     return size
+ 
+ 
+--- /dev/null
++++ b/tests/cases/top/interval/output_status.hex
+@@ -0,0 +1,2 @@
++// Generated by tests/cases/generate.py from the reference model; remake with make cases
++00000000

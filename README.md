@@ -158,8 +158,8 @@ Open:
   its whole length. Fed at both ends of every strap it is 0.77% (run 029),
   so the chip must meet each strap at both edges (see the integration guide).
 - Power over the firing interval is measured for the partition only (run
-  029). The top's bench has no interval run yet, so the top's interval
-  power and the clock stop of each top unit are open, and the breakdown
+  029). The top's bench has an interval run, but the top's interval power
+  and the clock stop of each top unit are still open, and the breakdown
   script has no negative test.
 - The latency file that balances the partitions reads them from an ideal
   port with a fixed edge, and its figures run 0.010 to 0.020 ns above the
