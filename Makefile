@@ -203,6 +203,59 @@ test-bench-negative-beam:
 	  $(BENCH_BEAM)/interval_late.log || { echo "test-bench-negative-beam: no failure for a late firing start"; exit 1; }
 	@echo "test-bench-negative-beam: 2 passed, 0 failed"
 
+# negative tests of the top bench, and of the output-status top's bench, built the same way
+BENCH_TOP := $(BUILD)/tests/bench_top
+BENCH_TOP_ECO := $(BUILD)/tests/bench_top_output_status
+BENCH_TOP_MODELS = tests/cases/beam_negative/sg13g2_slgcp_1.sv \
+  $(foreach macro,$(top_SRAMS) $(beam_SRAMS),$(SRAM)/verilog/$(macro).v) \
+  $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_TOP_ECO_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(ECO_BUILD)/mltc_top.json)
+VERILATE_TOP_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  --top-module mltc_top_tb -o bench
+
+.PHONY: test-bench-negative-top
+ci: test-bench-negative-top
+
+test-bench-negative-top: eco-source
+	@mkdir -p $(BENCH_TOP) $(BENCH_TOP_ECO)
+	@echo "test-bench-negative-top: building the top bench"
+	@$(VERILATE_TOP_BENCH) --Mdir $(BENCH_TOP)/obj $(BENCH_TOP_MODELS) $(call rtl_files,top) tb/mltc_top_tb.sv \
+	  > $(BENCH_TOP)/build.log 2>&1 || { tail -20 $(BENCH_TOP)/build.log; exit 1; }
+	@echo "test-bench-negative-top: interval run passes as written"
+	@$(BENCH_TOP)/obj/bench +test=interval > $(BENCH_TOP)/interval.log
+	@grep -qx "BENCH PASS" $(BENCH_TOP)/interval.log && ! grep -q "BENCH FAIL" $(BENCH_TOP)/interval.log \
+	  || { echo "test-bench-negative-top: the interval run did not pass"; exit 1; }
+	@echo "test-bench-negative-top: firing 2 still gives beats after firing 3 starts"
+	@$(BENCH_TOP)/obj/bench +test=interval_overlap +cases=tests/cases/top_negative > $(BENCH_TOP)/interval_overlap.log
+	@grep -q "^BENCH FAIL interval_overlap: interval figures out of order: " $(BENCH_TOP)/interval_overlap.log \
+	  || { echo "test-bench-negative-top: no failure for figures out of order"; exit 1; }
+	@echo "test-bench-negative-top: firings too long for their interval"
+	@$(BENCH_TOP)/obj/bench +test=interval_late +cases=tests/cases/top_negative > $(BENCH_TOP)/interval_late.log
+	@grep -qx "BENCH FAIL interval_late: firing 2 starts 300 cycles after firing 1, expected 200" \
+	  $(BENCH_TOP)/interval_late.log || { echo "test-bench-negative-top: no failure for a late firing start"; exit 1; }
+	@echo "test-bench-negative-top: two firings, so the interval has no end"
+	@$(BENCH_TOP)/obj/bench +test=interval_short +cases=tests/cases/top_negative > $(BENCH_TOP)/interval_short.log
+	@grep -qx "BENCH FAIL interval_short: no third firing or no beat of firing 2, so no interval figures" \
+	  $(BENCH_TOP)/interval_short.log || { echo "test-bench-negative-top: no failure for a missing firing"; exit 1; }
+	@echo "test-bench-negative-top: building the output-status top's bench"
+	@$(VERILATE_TOP_BENCH) --Mdir $(BENCH_TOP_ECO)/obj $(BENCH_TOP_MODELS) $(BENCH_TOP_ECO_RTL) \
+	  $(ECO_BUILD)/src/tb/mltc_top_tb.sv \
+	  > $(BENCH_TOP_ECO)/build.log 2>&1 || { tail -20 $(BENCH_TOP_ECO)/build.log; exit 1; }
+	@echo "test-bench-negative-top: interval run of the output-status top passes as written"
+	@$(BENCH_TOP_ECO)/obj/bench +test=interval +cases=$(ECO_BUILD)/src/tests/cases/top > $(BENCH_TOP_ECO)/interval.log
+	@grep -qx "BENCH PASS" $(BENCH_TOP_ECO)/interval.log && ! grep -q "BENCH FAIL" $(BENCH_TOP_ECO)/interval.log \
+	  || { echo "test-bench-negative-top: the output-status top's interval run did not pass"; exit 1; }
+	@echo "test-bench-negative-top: OUTPUT_STATUS against a changed model value"
+	@rm -rf $(BENCH_TOP_ECO)/cases && mkdir -p $(BENCH_TOP_ECO)/cases
+	@cp -r $(ECO_BUILD)/src/tests/cases/top/interval $(BENCH_TOP_ECO)/cases/
+	@sed -i '/^[0-9a-f]\{8\}$$/y/0123456789abcdef/123456789abcdef0/' $(BENCH_TOP_ECO)/cases/interval/output_status.hex
+	@$(BENCH_TOP_ECO)/obj/bench +test=interval +cases=$(BENCH_TOP_ECO)/cases > $(BENCH_TOP_ECO)/interval_status.log
+	@grep -q "^BENCH FAIL interval: OUTPUT_STATUS after the measured interval reads .*, the model gives " \
+	  $(BENCH_TOP_ECO)/interval_status.log \
+	  || { echo "test-bench-negative-top: no failure for OUTPUT_STATUS against a changed model value"; exit 1; }
+	@echo "test-bench-negative-top: 6 passed, 0 failed"
+
 # reset and scan simulations
 check-xcheck:
 	$(PYTHON) scripts/sim/reset_xcheck.py --work $(BUILD)/tests/xcheck

@@ -131,17 +131,53 @@ until every ``bf_ready`` is high, once with ``test_mode`` low and once with
 it high. The count must be exactly two cycles shorter in test mode, since
 the bypass skips both synchronizer flops.
 
-In ``interval`` the figures are the times of the rising edges at which
-firing 2's first sample is accepted, its last sample is accepted, its last
-beat is taken, and firing 3's first sample is accepted. A firing starts at
-the edge at which the last of the four lanes takes its first sample.
-``interval_idle_start_ns`` is the later of firing 2's last sample and its
-last beat, because the merger can still release beats after the last
-sample while ``sc_ready`` is low. With ``sc_ready`` high the last beat comes
-about 2,000 cycles before the last sample, as at the partition. The run
-fails when a firing starts at another spacing, when it has no third firing
-or no beat of firing 2, and unless both ends of firing 2 lie after the start
-and the idle start lies before the end.
+In ``interval`` each figure is the time of a rising edge of ``clk``.
+Firing 1 only fills the line memories, and firing 2 is measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - edge
+   * - ``interval_start_ns``
+     - the last of the four lanes accepts firing 2's first sample
+   * - ``interval_input_end_ns``
+     - firing 2's last sample is accepted
+   * - ``interval_busy_end_ns``
+     - firing 2's last beat is taken at the output
+   * - ``interval_idle_start_ns``
+     - the later of the two above
+   * - ``interval_end_ns``
+     - the last of the four lanes accepts firing 3's first sample
+
+The merger can still release beats after the last sample while ``sc_ready``
+is low, so the idle part of the interval starts at
+``interval_idle_start_ns``. With ``sc_ready`` high, as in this run, the last
+beat comes about 2,000 cycles before the last sample, as at the partition.
+
+The run checks the spacing and the order of the figures. Each check has a
+negative case in tests/cases/top_negative/, and
+``make test-bench-negative-top`` builds the bench with Verilator outside the
+sign-off command, runs ``interval`` as written and then each case, which
+must fail with its message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - message after ``BENCH FAIL NAME:``
+     - negative case
+   * - every firing starts exactly the interval after the previous one
+     - ``firing N starts M cycles after firing N-1, expected I``
+     - ``interval_late``, firings of 300 samples asked for 200 cycles apart
+   * - three firings, and a beat of firing 2
+     - ``no third firing or no beat of firing 2, so no interval figures``
+     - ``interval_short``, two firings of 300 samples
+   * - both ends of firing 2 after the start, the idle start before the end
+     - ``interval figures out of order:`` and the five figures
+     - ``interval_overlap``, firings 2 and 3 cut to 300 samples and started
+       4,100 cycles apart, so that the framer pads firing 2 only after
+       firing 3 has started
 
 Case files
 ----------
@@ -407,7 +443,13 @@ Output status change
 ``OUTPUT_STATUS`` is added as a patch series in ``eco/output_status/``, and
 ``make eco-source`` applies it to a copy under ``build/``. Its bench patch
 adds the run ``output_status`` to the top bench and reads the register at the
-end of every other run. The bench predicts the stall count from
+end of every other run. In ``interval`` it also reads the register once
+firing 3 has drained and compares it with the model's value, which the
+patched generator writes to tests/cases/top/interval/output_status.hex.
+``make test-bench-negative-top`` builds this bench too, runs ``interval`` and
+then runs it again on a copy of the case with that value changed, where it
+must fail with ``OUTPUT_STATUS after the measured interval reads R, the
+model gives M``. The bench predicts the stall count from
 ``sc_valid`` and ``sc_ready`` at the ports. It predicts the wait count from
 the cycles in which ``bf_ready`` is low, which equal the wait cycles two
 cycles earlier while all four lanes offer in step, and checks single stalls

@@ -637,8 +637,8 @@
 +    # never written, so admission never waits.
 +    quiet = [(False, False, None)] * (2 * FIRING_INTERVAL + model.LINES_PER_FIRING * model.SAMPLES_PER_LINE)
 +    size += write_hex(CASES / 'top' / 'interval' / 'output_status.hex', [model.count_output_status(quiet)], 8)
+     size += top_negative_cases(stages)
      return size
- 
  
 --- /dev/null
 +++ b/tests/cases/top/interval/output_status.hex

@@ -516,6 +516,44 @@ def top_cases(stages):
     size += top_case('interval', stages, random_table(random.Random('top/interval/table')),
                      [(lane_firings('interval', 3, [STARTS, FIRING, FIRING]), None)],
                      interval=FIRING_INTERVAL)
+    size += top_negative_cases(stages)
+    return size
+
+
+def cut_firing(lines, length):
+    kept = []
+    for line in lines:
+        if length <= 0:
+            break
+        kept.append(line[:length])
+        length -= len(line)
+    return kept
+
+
+def cut_lanes(lanes, cuts):
+    for lane in lanes:
+        for firing, length in cuts.items():
+            lane[firing] = cut_firing(lane[firing], length)
+    return lanes
+
+
+def top_negative_cases(stages):
+    table = random_table(random.Random('top_negative/table'))
+    flags = [STARTS, FIRING, FIRING]
+    size = 0
+
+    # Cut firings 2 and 3 to 300 samples. Firing 3 starts on time, and only then does the framer pad firing 2,
+    # whose compound half gives its last beats after firing 3 has started.
+    lanes = cut_lanes(lane_firings('interval_overlap', 3, flags), {1: 300, 2: 300})
+    size += top_case('interval_overlap', stages, table, [(lanes, None)], interval=4100, root='top_negative')
+
+    # Ask for starts 200 cycles apart, which firings of 300 samples cannot keep
+    lanes = cut_lanes(lane_firings('interval_late', 3, flags), {0: 300, 1: 300, 2: 300})
+    size += top_case('interval_late', stages, table, [(lanes, None)], interval=200, root='top_negative')
+
+    # Send two firings only, so that the interval has no end
+    lanes = cut_lanes(lane_firings('interval_short', 2, flags[:2]), {0: 300, 1: 300})
+    size += top_case('interval_short', stages, table, [(lanes, None)], interval=310, root='top_negative')
     return size
 
 
