@@ -445,7 +445,9 @@ Output status change
 adds the run ``output_status`` to the top bench and reads the register at the
 end of every other run. In ``interval`` it also reads the register once
 firing 3 has drained and compares it with the model's value, which the
-patched generator writes to tests/cases/top/interval/output_status.hex.
+patched generator writes to tests/cases/top/interval/output_status.hex. The
+patched bench reads every case from the patched copy, because the sign-off
+command runs it from the repository's root.
 ``make test-bench-negative-top`` builds this bench too, runs ``interval`` and
 then runs it again on a copy of the case with that value changed, where it
 must fail with ``OUTPUT_STATUS after the measured interval reads R, the
@@ -462,7 +464,7 @@ first cycle after each reset. The new run fails on the frozen RTL, where the
 register reads zero.
 
 ``signoff/mltc_top_output_status.toml`` signs off the patched top. Its bench
-passes all eight runs, with 100% of lines and branches, and 26 of 30
+passes all nine runs, with 100% of lines and branches, and 26 of 30
 mutants (18 of 20 in control logic) are caught, every one that landed in the
 new logic among them. The wait count is exact only while the lanes offer in
 step. In the ``framing`` run it is checked only while no stall has been

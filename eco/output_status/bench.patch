@@ -30,7 +30,18 @@
    localparam logic [11:0] WEIGHT_ADDRESS = 12'h400;
  
    // Ports
-@@ -127,8 +131,22 @@
+@@ -87,7 +91,9 @@
+ 
+   // Run settings
+   string test = "workload";
+-  string case_root = "tests/cases/top";
++  // The sign-off command runs the bench from the repository's root, so read the cases from the copy that make
++  // eco-source patched, which alone holds the model's OUTPUT_STATUS values
++  string case_root = "build/eco/output_status/src/tests/cases/top";
+   string case_path = "";
+   int unsigned seed = 1;
+   real clk_period = 8.695;
+@@ -127,8 +133,22 @@
    longint segment_start = 0;
    int output_wait_cycles = 0;
    int lane_wait_cycles [LANES] = '{default: 0};
@@ -53,7 +64,7 @@
    // Measured interval, from firing 2's first accepted sample to firing 3's
    int firing_interval = 0;
    bit interval_waiting = 1'b0;
-@@ -179,6 +197,10 @@
+@@ -179,6 +199,10 @@
    int resets_seen = 0;
    int resets_while_waiting = 0;
    int interrupted_word = -1;
@@ -64,7 +75,7 @@
  
    // Print the first failure only, because other processes may still run in the time step of $finish
    function automatic void fail(input string reason);
-@@ -300,6 +322,7 @@
+@@ -300,6 +324,7 @@
      if (start) begin
        firing_beat = 1;
        firing_start_cycles.push_back(cycle);
@@ -72,7 +83,7 @@
      end else begin
        firing_beat++;
      end
-@@ -387,6 +410,19 @@
+@@ -387,6 +412,19 @@
      for (int lane = 0; lane < LANES; lane++)
        if (!clk_reset_hit && bf_valid[lane] && !ready_seen[lane]) lane_wait_cycles[lane]++;
  
@@ -92,7 +103,7 @@
      // Count lane transfers
      valid_next = bf_valid;
      data_next = bf_data;
-@@ -438,7 +474,9 @@
+@@ -438,7 +476,9 @@
  
      // Stall the output
      output_random = shuffle(output_random);
@@ -103,7 +114,7 @@
        output_hold_left--;
        sc_ready <= 1'b0;
      end else if (output_stall_left > 0) begin
-@@ -456,7 +494,8 @@
+@@ -456,7 +496,8 @@
      end
  
      // Watch for progress
@@ -113,7 +124,7 @@
        last_progress = cycle;
      if (cycle - last_progress > PROGRESS_TIMEOUT)
        fail($sformatf("watchdog: segment %0d stuck for %0d cycles, lane samples %0d %0d %0d %0d, beats %0d of %0d",
-@@ -513,7 +552,7 @@
+@@ -513,7 +554,7 @@
      @(posedge pclk);
      apb_paddr <= address;
      apb_pwrite <= write;
@@ -122,7 +133,7 @@
      apb_psel <= 1'b1;
      apb_penable <= 1'b0;
      apb_phase = 1;
-@@ -522,6 +561,9 @@
+@@ -522,6 +563,9 @@
      @(posedge pclk);
      apb_penable <= 1'b1;
      apb_phase = 2;
@@ -132,7 +143,7 @@
  
      // Wait for apb_pready
      forever begin
-@@ -533,6 +575,7 @@
+@@ -533,6 +577,7 @@
        if (pready_seen) begin
          read_data = prdata_seen;
          error = pslverr_seen;
@@ -140,7 +151,7 @@
          break;
        end
        waits++;
-@@ -708,7 +751,7 @@
+@@ -708,7 +753,7 @@
      int waits;
      bit aborted;
      int words [8] = '{0, 1, 2, 127, 128, 170, 254, 255};
@@ -149,7 +160,7 @@
  
      // Write every table word
      note($sformatf("writing %0d table words", TABLE_WORDS));
-@@ -726,6 +769,7 @@
+@@ -726,6 +771,7 @@
      if (data[7:0] < 11 || data[7:0] > 16 || data[15:8] != data[7:0] + 8'd26 || data[31:16] != '0)
        report_error($sformatf("CONFIG reads %h", data));
      note($sformatf("ID and CONFIG read, rotator stages %0d, partition latency %0d", data[7:0], data[15:8]));
@@ -157,7 +168,7 @@
  
      // Check that unused addresses read zero and ignore writes
      foreach (unused[index]) begin
-@@ -871,6 +915,7 @@
+@@ -871,6 +917,7 @@
      apb_active = 1'b0;
      note($sformatf("presetn asserted alone at lane-0 sample %0d", lane_index[0]));
      apb_expect_released(ID_ADDRESS, IDENTIFICATION, "ID after presetn");
@@ -165,7 +176,7 @@
  
      // Reset it again during a weight write
      while (lane_index[0] < write_at) @(cycle_done);
-@@ -921,6 +966,7 @@
+@@ -921,6 +968,7 @@
      clk_cycles(8);
      apb_expect(weight_address(WORD), weights_now[WORD], "WEIGHT after the rst_n pulse");
      for (int index = 0; index < 8; index++) apb_expect(status_address(index), '0, status_name(index));
@@ -173,7 +184,7 @@
    endtask
  
    // Release rst_n in function and in test mode, and count the cycles until every bf_ready is high. The
-@@ -1046,9 +1092,7 @@
+@@ -1046,9 +1094,7 @@
    // Run one segment
    int total_beats = 0;
  
@@ -184,7 +195,7 @@
      load_segment(segment);
      if (meta[2 + 4 * segment] > beat_file_count)
        fail($sformatf("segment %0d expects %0d beats, its file holds %0d", segment, meta[2 + 4 * segment],
-@@ -1061,6 +1105,7 @@
+@@ -1061,6 +1107,7 @@
      beat_index = 0;
      firing_beat = 0;
      firing_start_cycles.delete();
@@ -192,7 +203,7 @@
      set_interval(segment);
      for (int lane = 0; lane < LANES; lane++) begin
        lane_index[lane] = 0;
-@@ -1078,12 +1123,15 @@
+@@ -1078,12 +1125,15 @@
      note($sformatf("segment %0d, lane samples %0d %0d %0d %0d, %0d beats expected", segment,
                     lane_limit[0], lane_limit[1], lane_limit[2], lane_limit[3], beat_expected));
      feeding = 1'b1;
@@ -208,7 +219,7 @@
      total_beats += beat_index;
    endtask
  
-@@ -1155,18 +1203,382 @@
+@@ -1155,18 +1205,382 @@
      if (worst != FIRING_CYCLES) report_error($sformatf("firing period %0d cycles, expected %0d", worst, FIRING_CYCLES));
    endtask
  
@@ -592,7 +603,7 @@
      note($sformatf("clk period %0.3f ns, seed %0d", clk_period, seed));
  
      // Prepare the block
-@@ -1176,12 +1588,19 @@
+@@ -1176,12 +1590,19 @@
      load_table();
  
      // Run the segments
@@ -618,7 +629,7 @@
      end
  
      // Check the registers after the traffic
-@@ -1192,6 +1611,7 @@
+@@ -1192,6 +1613,7 @@
        clk_cycles(4);
      end
      check_error_clear();
