@@ -155,6 +155,28 @@ is low, so the idle part of the interval starts at
 ``interval_idle_start_ns``. With ``sc_ready`` high, as in this run, the last
 beat comes about 2,000 cycles before the last sample, as at the partition.
 
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - both tops, RTL and netlists
+   * - ``interval_start_ns``
+     - 251,083.956
+   * - ``interval_input_end_ns``
+     - 286,694.076
+   * - ``interval_busy_end_ns``
+     - 269,293.380
+   * - ``interval_idle_start_ns``
+     - 286,694.076
+   * - ``interval_end_ns``
+     - 446,109.148
+
+Both tops give these figures on the RTL and, under
+``signoff run CONFIG --only gatesim``, on their synthesized and final
+netlists from every start. The interval is 22,427 cycles of 8.696 ns,
+because the bench's 1 ps resolution rounds each half period of ``clk`` up
+to 4.348 ns.
+
 The run checks the spacing and the order of the figures. Each check has a
 negative case in tests/cases/top_negative/, and
 ``make test-bench-negative-top`` builds the bench with Verilator outside the
