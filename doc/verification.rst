@@ -116,16 +116,97 @@ Top bench (``mltc_top_tb``)
    * - ``reset_apb``
      - ``presetn`` alone during traffic and during a weight write
      - ``clk`` domain unaffected, weights intact
+   * - ``interval``
+     - three whole firings whose first samples are accepted exactly 22,427
+       cycles (195 us) apart, with the lanes idle and held at zero in
+       between, ``sc_ready`` high and the APB idle; prints
+       ``FIGURE interval_start_ns``, ``FIGURE interval_input_end_ns``,
+       ``FIGURE interval_busy_end_ns``, ``FIGURE interval_idle_start_ns``
+       and ``FIGURE interval_end_ns``
+     - activity of one firing interval for power, restart after the idle
+       time, every beat against the model
 
 In ``reset_clk`` the bench counts the cycles from the release of ``rst_n``
 until every ``bf_ready`` is high, once with ``test_mode`` low and once with
 it high. The count must be exactly two cycles shorter in test mode, since
 the bypass skips both synchronizer flops.
 
+In ``interval`` each figure is the time of a rising edge of ``clk``.
+Firing 1 only fills the line memories, and firing 2 is measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - edge
+   * - ``interval_start_ns``
+     - the last of the four lanes accepts firing 2's first sample
+   * - ``interval_input_end_ns``
+     - firing 2's last sample is accepted
+   * - ``interval_busy_end_ns``
+     - firing 2's last beat is taken at the output
+   * - ``interval_idle_start_ns``
+     - the later of the two above
+   * - ``interval_end_ns``
+     - the last of the four lanes accepts firing 3's first sample
+
+The merger can still release beats after the last sample while ``sc_ready``
+is low, so the idle part of the interval starts at
+``interval_idle_start_ns``. With ``sc_ready`` high, as in this run, the last
+beat comes about 2,000 cycles before the last sample, as at the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - both tops, RTL and netlists
+   * - ``interval_start_ns``
+     - 251,083.956
+   * - ``interval_input_end_ns``
+     - 286,694.076
+   * - ``interval_busy_end_ns``
+     - 269,293.380
+   * - ``interval_idle_start_ns``
+     - 286,694.076
+   * - ``interval_end_ns``
+     - 446,109.148
+
+Both tops give these figures on the RTL and, under
+``signoff run CONFIG --only gatesim``, on their synthesized and final
+netlists from every start. The interval is 22,427 cycles of 8.696 ns,
+because the bench's 1 ps resolution rounds each half period of ``clk`` up
+to 4.348 ns.
+
+The run checks the spacing and the order of the figures. Each check has a
+negative case in tests/cases/top_negative/, and
+``make test-bench-negative-top`` builds the bench with Verilator outside the
+sign-off command, runs ``interval`` as written and then each case, which
+must fail with its message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - message after ``BENCH FAIL NAME:``
+     - negative case
+   * - every firing starts exactly the interval after the previous one
+     - ``firing N starts M cycles after firing N-1, expected I``
+     - ``interval_late``, firings of 300 samples asked for 200 cycles apart
+   * - three firings, and a beat of firing 2
+     - ``no third firing or no beat of firing 2, so no interval figures``
+     - ``interval_short``, two firings of 300 samples
+   * - both ends of firing 2 after the start, the idle start before the end
+     - ``interval figures out of order:`` and the five figures
+     - ``interval_overlap``, firings 2 and 3 cut to 300 samples and started
+       4,100 cycles apart, so that the framer pads firing 2 only after
+       firing 3 has started
+
 Case files
 ----------
 
 Every value is one hexadecimal word a line, most significant digit first.
+Each file opens with a comment line that names the generator, which
+``$readmemh`` skips.
 
 Partition cases, in tests/cases/beam/NAME/ for each run NAME:
 
@@ -198,7 +279,9 @@ Top cases, in tests/cases/top/NAME/:
      - 8 digits
      - [0] segments; then for each segment S, at [1+4S] the lane-0 sample
        index at which ``rst_n`` is asserted to end the segment (FFFFFFFF for
-       none), at [2+4S] the number of beats, and [3+4S], [4+4S] reserved
+       none), at [2+4S] the number of beats, at [3+4S] the cycles from one
+       accepted firing start to the next (0 for firings back to back), and
+       [4+4S] reserved
 
 Between segments the bench asserts ``rst_n``, keeps every ``bf_valid`` low
 for at least 100 cycles after the reset, and starts the next segment. Weight
@@ -382,7 +465,15 @@ Output status change
 ``OUTPUT_STATUS`` is added as a patch series in ``eco/output_status/``, and
 ``make eco-source`` applies it to a copy under ``build/``. Its bench patch
 adds the run ``output_status`` to the top bench and reads the register at the
-end of every other run. The bench predicts the stall count from
+end of every other run. In ``interval`` it also reads the register once
+firing 3 has drained and compares it with the model's value, which the
+patched generator writes to tests/cases/top/interval/output_status.hex. The
+patched bench reads every case from the patched copy, because the sign-off
+command runs it from the repository's root.
+``make test-bench-negative-top`` builds this bench too, runs ``interval`` and
+then runs it again on a copy of the case with that value changed, where it
+must fail with ``OUTPUT_STATUS after the measured interval reads R, the
+model gives M``. The bench predicts the stall count from
 ``sc_valid`` and ``sc_ready`` at the ports. It predicts the wait count from
 the cycles in which ``bf_ready`` is low, which equal the wait cycles two
 cycles earlier while all four lanes offer in step, and checks single stalls
@@ -395,7 +486,7 @@ first cycle after each reset. The new run fails on the frozen RTL, where the
 register reads zero.
 
 ``signoff/mltc_top_output_status.toml`` signs off the patched top. Its bench
-passes all eight runs, with 100% of lines and branches, and 26 of 30
+passes all nine runs, with 100% of lines and branches, and 26 of 30
 mutants (18 of 20 in control logic) are caught, every one that landed in the
 new logic among them. The wait count is exact only while the lanes offer in
 step. In the ``framing`` run it is checked only while no stall has been
