@@ -351,7 +351,7 @@ draw (``--seed 2``) at the partition.
      - control logic
    * - partition
      - default
-     - 28 of 30
+     - 29 of 30
      - 20 of 20
    * - partition
      - ``--seed 2``
