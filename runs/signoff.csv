@@ -20,6 +20,11 @@ mltc_beam,synth_cells,18530
 mltc_beam,timed_endpoints,14058
 mltc_beam,wire_length_um,1.41664e+06
 mltc_top,bench_firing_cycles,4096
+mltc_top,bench_interval_busy_end_ns,269293
+mltc_top,bench_interval_end_ns,446109
+mltc_top,bench_interval_idle_start_ns,286694
+mltc_top,bench_interval_input_end_ns,286694
+mltc_top,bench_interval_start_ns,251084
 mltc_top,cell_area_um2,321570
 mltc_top,core_area_um2,8.31859e+06
 mltc_top,die_area_um2,8.45353e+06
@@ -34,6 +39,11 @@ mltc_top,synth_cells,8202
 mltc_top,timed_endpoints,12825
 mltc_top,wire_length_um,1.80247e+06
 mltc_top_output_status,bench_firing_cycles,4096
+mltc_top_output_status,bench_interval_busy_end_ns,269293
+mltc_top_output_status,bench_interval_end_ns,446109
+mltc_top_output_status,bench_interval_idle_start_ns,286694
+mltc_top_output_status,bench_interval_input_end_ns,286694
+mltc_top_output_status,bench_interval_start_ns,251084
 mltc_top_output_status,cell_area_um2,330186
 mltc_top_output_status,core_area_um2,8.31859e+06
 mltc_top_output_status,die_area_um2,8.45353e+06
