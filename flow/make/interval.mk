@@ -54,3 +54,37 @@ power-breakdown-beam: signoff-interval-beam signoff-interval-beam-parts
 	  --idle $(INTERVAL_OUT)/mltc_beam_idle > $(INTERVAL_OUT)/breakdown_beam.txt \
 	  || { cat $(INTERVAL_OUT)/breakdown_beam.txt; exit 1; }
 	@cat $(INTERVAL_OUT)/breakdown_beam.txt
+
+# class and unit of every cell of a level's final database
+# The timer's clock nets decide the clock network, the RTL top's wires and the netlist's cones the units.
+POWER_OUT := $(BUILD)/power
+beam_POWER_ODB := $(BUILD)/beam/final.odb
+beam_POWER_SYNTH := $(BUILD)/beam/synth.v
+beam_POWER_RTL = $(call rtl_files,beam)
+top_POWER_ODB := $(ECO_TOP_BUILD)/final.odb
+top_POWER_SYNTH := $(ECO_TOP_BUILD)/synth.v
+top_POWER_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(ECO_TOP_BUILD)/mltc_top.json 2>/dev/null)
+
+define power_map_rules
+.PHONY: power-cell-map-$(1)
+power-cell-map-$(1):
+	@for file in $$($(1)_POWER_ODB) $$($(1)_POWER_SYNTH); do \
+	  test -f $$$$file || { echo "power-cell-map-$(1): $$$$file is missing"; exit 1; }; done
+	@mkdir -p $(POWER_OUT)/$(1)
+	@echo "power-cell-map-$(1): units of the RTL top"
+	@DESIGN_TOP=$($(1)_TOP) RTL_FILES="$$($(1)_POWER_RTL)" BLACKBOX_MODULES="$($(1)_BLACKBOXES)" \
+	  LIBERTY_FILES="$(LIB_SLOW) $$(call sram_libs,$(1))" OUT_FILE=$(POWER_OUT)/$(1)/rtl.json \
+	  $(YOSYS) -q -l $(POWER_OUT)/$(1)/rtl.log -c scripts/power/rtl_units.tcl
+	@echo "power-cell-map-$(1): clock nets and registers from the timer"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELLS_TCL=$(CELLS_TCL) FINAL_ODB=$$($(1)_POWER_ODB) \
+	  SDC_FILE=flow/sdc/$($(1)_TOP).sdc OUT_FILE=$(POWER_OUT)/$(1)/timer.tsv \
+	  $(OPENROAD) scripts/power/clock_network.tcl > $(POWER_OUT)/$(1)/timer.log 2>&1 \
+	  || { tail -20 $(POWER_OUT)/$(1)/timer.log; exit 1; }
+	@tail -1 $(POWER_OUT)/$(1)/timer.log
+	$(ODB_PYTHON) scripts/power/cell_map.py $$($(1)_POWER_ODB) --top $($(1)_TOP) --rtl $(POWER_OUT)/$(1)/rtl.json \
+	  --timer $(POWER_OUT)/$(1)/timer.tsv --synth $$($(1)_POWER_SYNTH) --out $(POWER_OUT)/$(1)/cell_map.tsv
+endef
+
+$(eval $(call power_map_rules,beam))
+$(eval $(call power_map_rules,top))
