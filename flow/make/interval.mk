@@ -42,18 +42,19 @@ test-strap-ends-negative: check-strap-ends-config
 	  || { echo "test-strap-ends-negative: the spoiled configuration passed"; exit 1; }
 	@echo "test-strap-ends-negative: the check failed on the spoiled configuration, as it must"
 
-# Busy and idle parts of the partition's interval, and the breakdown of all three windows
-.PHONY: signoff-interval-beam-parts power-breakdown-beam
+# Busy and idle parts of the partition's interval, the compounding and store halves of the busy part, and the
+# breakdown of every window
+.PHONY: signoff-interval-beam-parts power-breakdown-beam power-breakdown-beam-windows
 
 signoff-interval-beam-parts: finish-beam
 	$(SIGNOFF) run signoff/mltc_beam_interval_busy.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam_busy
 	$(SIGNOFF) run signoff/mltc_beam_interval_idle.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam_idle
+	$(SIGNOFF) run signoff/mltc_beam_interval_compound.toml --only power -j $(SIGNOFF_JOBS) \
+	  --out $(INTERVAL_OUT)/mltc_beam_compound
+	$(SIGNOFF) run signoff/mltc_beam_interval_store.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam_store
 
 power-breakdown-beam: signoff-interval-beam signoff-interval-beam-parts
-	$(PYTHON) scripts/power/breakdown.py --interval $(INTERVAL_OUT)/mltc_beam --busy $(INTERVAL_OUT)/mltc_beam_busy \
-	  --idle $(INTERVAL_OUT)/mltc_beam_idle > $(INTERVAL_OUT)/breakdown_beam.txt \
-	  || { cat $(INTERVAL_OUT)/breakdown_beam.txt; exit 1; }
-	@cat $(INTERVAL_OUT)/breakdown_beam.txt
+	@$(MAKE) --no-print-directory power-breakdown-beam-windows
 
 # class and unit of every cell of a level's final database
 # The timer's clock nets decide the clock network, the RTL top's wires and the netlist's cones the units.
@@ -88,3 +89,31 @@ endef
 
 $(eval $(call power_map_rules,beam))
 $(eval $(call power_map_rules,top))
+
+# register power with its clock pins alone, for every window of the partition
+# This evaluation is the project's own, on the flow's typical parasitics, and it must give the registers' power of
+# the sign-off table within the breakdown's tolerance before its split is used.
+POWER_WINDOWS := interval busy idle compound store
+window_folder = $(INTERVAL_OUT)/mltc_beam$(if $(filter interval,$(1)),,_$(1))
+
+.PHONY: power-clock-pins-beam
+power-clock-pins-beam:
+	@for window in $(POWER_WINDOWS); do \
+	  folder=$(INTERVAL_OUT)/mltc_beam$$( [ $$window = interval ] || echo _$$window ); \
+	  mkdir -p $(POWER_OUT)/beam/clock_pins/$$window; \
+	  echo "power-clock-pins-beam: $$window window"; \
+	  LEVEL=beam BUILD_DIR=$(BUILD)/beam CELLS_TCL=$(CELLS_TCL) FINAL_ODB=$(beam_POWER_ODB) \
+	    SDC_FILE=flow/sdc/mltc_beam.sdc SPEF_FILE=$(BUILD)/beam/mltc_beam_typ.spef \
+	    ACTIVITY_FILE=$$folder/activity/activity.tcl OUT_DIR=$(POWER_OUT)/beam/clock_pins/$$window \
+	    $(OPENROAD) scripts/power/clock_pins.tcl > $(POWER_OUT)/beam/clock_pins/$$window.log 2>&1 \
+	    || { tail -20 $(POWER_OUT)/beam/clock_pins/$$window.log; exit 1; }; \
+	done
+
+# breakdown of the windows in the build folder; builds nothing
+power-breakdown-beam-windows: power-cell-map-beam power-clock-pins-beam
+	$(PYTHON) scripts/power/breakdown.py --cell-map $(POWER_OUT)/beam/cell_map.tsv \
+	  $(foreach window,$(POWER_WINDOWS),--$(window) $(call window_folder,$(window))) \
+	  $(foreach window,$(POWER_WINDOWS),--clock-pins $(window)=$(POWER_OUT)/beam/clock_pins/$(window)) \
+	  --summary $(INTERVAL_OUT)/breakdown_beam.json > $(INTERVAL_OUT)/breakdown_beam.txt \
+	  || { cat $(INTERVAL_OUT)/breakdown_beam.txt; exit 1; }
+	@cat $(INTERVAL_OUT)/breakdown_beam.txt
