@@ -117,3 +117,43 @@ power-breakdown-beam-windows: power-cell-map-beam power-clock-pins-beam
 	  --summary $(INTERVAL_OUT)/breakdown_beam.json > $(INTERVAL_OUT)/breakdown_beam.txt \
 	  || { cat $(INTERVAL_OUT)/breakdown_beam.txt; exit 1; }
 	@cat $(INTERVAL_OUT)/breakdown_beam.txt
+
+# The breakdown must pass on the complete windows of its cases, and fail on each spoiled one with its message.
+POWER_CASES := tests/cases/power
+POWER_GOOD := $(POWER_CASES)/good
+POWER_TESTS := $(BUILD)/tests/power
+power_args = --cell-map $(POWER_GOOD)/cell_map.tsv \
+  $(foreach window,$(POWER_WINDOWS),--$(window) $(if $(filter $(window),$(1)),$(2),$(POWER_GOOD)/$(window))) \
+  $(foreach window,$(POWER_WINDOWS),--clock-pins \
+    $(window)=$(if $(filter $(window),$(3)),$(4),$(POWER_GOOD)/clock_pins/$(window)))
+
+define power_case
+	@echo "test-power-breakdown: $(1)"
+	@! $(PYTHON) scripts/power/breakdown.py $(2) > $(POWER_TESTS)/$(1).log \
+	  || { echo "test-power-breakdown: $(1) passed"; exit 1; }
+	@grep -q "^breakdown: FAIL $(3)" $(POWER_TESTS)/$(1).log \
+	  || { cat $(POWER_TESTS)/$(1).log; echo "test-power-breakdown: no failure for $(1)"; exit 1; }
+endef
+
+.PHONY: test-power-breakdown
+ci: test-power-breakdown
+
+test-power-breakdown:
+	@mkdir -p $(POWER_TESTS)
+	@echo "test-power-breakdown: complete windows"
+	@$(PYTHON) scripts/power/breakdown.py $(call power_args) > $(POWER_TESTS)/good.log \
+	  || { cat $(POWER_TESTS)/good.log; exit 1; }
+	@grep -qx "breakdown: PASS" $(POWER_TESTS)/good.log
+	@grep -q "^  class registers, clock pin  *0.285 mW" $(POWER_TESTS)/good.log \
+	  || { echo "test-power-breakdown: no clock pin split of the idle registers"; exit 1; }
+	@grep -q "^ *50.000 uW on  *1 nets, at most  *3 transitions, from _1000_ (u_sequencer)$$" $(POWER_TESTS)/good.log \
+	  || { echo "test-power-breakdown: no source of the idle nets"; exit 1; }
+	$(call power_case,bad_sum,$(call power_args,idle,$(POWER_CASES)/bad_sum/idle),window idle: the instance table sums to)
+	$(call power_case,absent,$(call power_args,busy,$(POWER_CASES)/absent/busy),window busy: .*absent/busy is missing)
+	$(call power_case,missing_table,$(call power_args,busy,$(POWER_CASES)/missing_table/busy),window busy: .*instances.tsv is missing)
+	$(call power_case,unmapped,$(call power_args,idle,$(POWER_CASES)/unmapped/idle),window idle: 1 instances are not in the cell map)
+	$(call power_case,late,$(call power_args,store,$(POWER_CASES)/late/store),the compound and store windows do not tile the busy window)
+	$(call power_case,bad_activity,$(call power_args,idle,$(POWER_CASES)/bad_activity/idle),unparsed line 4 in)
+	$(call power_case,clock_over,$(call power_args,,,idle,$(POWER_CASES)/clock_over/idle),window idle: _1000_ takes .* with its clock alone)
+	$(call power_case,wrong_group,$(call power_args,busy,$(POWER_CASES)/wrong_group/busy),window busy: class clock network gives)
+	@echo "test-power-breakdown: 1 passed, 8 failed as they must"
