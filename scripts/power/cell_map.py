@@ -153,12 +153,20 @@ def main():
     inserted = {name for name in cells if name not in synthesized}
     unit_set = set(units)
 
+    # Units inside generate blocks carry dots of their own (g_lane[0].u_fifo), so the longest unit prefix is taken.
     def head_unit(name):
-        head = name.split("/")[0].split(".")[0]
-        return head if head in unit_set else None
+        parts = name.split("/")[0].split(".")
+        for count in range(len(parts), 0, -1):
+            head = ".".join(parts[:count])
+            if head in unit_set:
+                return head
+        return None
 
     # name and net name of synthesized cells
     found = {}
+    for name in cells:
+        if classes[name] == "clock network" and name not in inserted and head_unit(name):
+            found[name] = (head_unit(name), "name")
     for name in cells:
         if name in inserted or classes[name] in ("clock network", "physical"):
             continue
@@ -292,9 +300,6 @@ def main():
         return reached
 
     sys.setrecursionlimit(10000)
-    for name in cells:
-        if classes[name] == "clock network" and name not in inserted and head_unit(name):
-            found[name] = (head_unit(name), "name")
     for name in cells:
         if classes[name] == "clock network" and name not in found:
             reached = sinks(name, {name})
