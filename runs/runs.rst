@@ -299,3 +299,13 @@ reached them.
      - 0
      - 0
      - 427,928, 321,570 and 330,186 cells
+   * - 030
+     - ``mltc_beam``
+     - 47fe0a3, breakdown on the five interval power checks
+     - power breakdown by the timer's clock nets and a unit for every cell: idle clock network 2.991 mW (was 1.682), idle combinational 0.001 mW (was 1.310), no cell without a unit
+     -
+     -
+     -
+     -
+     -
+     - 55,277 instances
