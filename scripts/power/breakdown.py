@@ -260,9 +260,10 @@ def main():
                 fail(f"window {key}: class {' and '.join(kinds)} gives {own:.3f} mW, the sign-off's {group} is "
                      f"{window['groups'][group]:.3f} mW")
         print(f"breakdown: window {key}: every class agrees with the sign-off's group within {GROUP_TOLERANCE}%")
-        for name, value in by_class.items():
-            if value or name in CLASSES[:4]:
-                print(f"  class {name:<22} {value:8.3f} mW")
+        for name in ("clock network", "registers", "registers, clock pin", "registers, other", "combinational",
+                     "macros", "physical", "leakage"):
+            if name in by_class and (by_class[name] or name != "physical"):
+                print(f"  class {name:<22} {by_class[name]:8.3f} mW")
         for name, value in sorted(by_unit.items(), key=lambda item: -item[1]):
             print(f"  unit  {name:<22} {value:8.3f} mW")
         summary[key] = {"length_us": length, "figure_mw": window["figure"], "total_mw": total,

@@ -316,8 +316,11 @@ def main():
         if kind == "cell" and source in found:
             found[name] = (found[source][0], "driver")
         else:
-            others = Counter(found[other][0] for kind, other in loads[inputs[name][0][1]] if other in found)
-            found[name] = (others.most_common(1)[0][0], "loads") if len(others) == 1 else (args.top, "loads in several units")
+            others = {found[other][0] for kind, other in loads[inputs[name][0][1]] if other in found}
+            if len(others) == 1:
+                found[name] = (others.pop(), "loads")
+            else:
+                found[name] = (args.top, "loads in several units")
 
     # physical cells carry no signal
     for name in cells:
