@@ -281,6 +281,7 @@ Not checked
 - The activity file gives averages over the window, so the drain at the
   start of the idle window is inferred from the transition counts, not seen
   in time.
-- ``make power-cell-map-top`` ran on the rebuilt top before the output-status
-  ECO (125,906 instances, 34 units, 359 cells in ``clock root``). The ECO
-  top's database was not built yet, and the top has no interval windows.
+- ``make power-cell-map-top`` ran on release 1.1's top, after the
+  output-status ECO. It placed all 125,968 instances in 34 units, with 669
+  cells in the clock network and 363 of them in ``clock root``. The top has
+  no interval windows, so no breakdown of its power was made.

@@ -62,8 +62,8 @@ POWER_OUT := $(BUILD)/power
 beam_POWER_ODB := $(BUILD)/beam/final.odb
 beam_POWER_SYNTH := $(BUILD)/beam/synth.v
 beam_POWER_RTL = $(call rtl_files,beam)
-top_POWER_ODB := $(ECO_TOP_BUILD)/final.odb
-top_POWER_SYNTH := $(ECO_TOP_BUILD)/synth.v
+top_POWER_ODB = $(ECO_TOP_BUILD)/final.odb
+top_POWER_SYNTH = $(ECO_TOP_BUILD)/synth.v
 top_POWER_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(ECO_TOP_BUILD)/mltc_top.json 2>/dev/null)
 
