@@ -299,7 +299,7 @@ def main():
         else:
             pin_rate[("", key)] = rate
     driver = net_graph(cells)
-    unknown = sum(1 for name, _ in pin_rate if name == "" and _ not in driver)
+    unknown = sum(1 for name, key in pin_rate if name == "" and key not in driver)
     print(f"breakdown: idle activity: {len(activity)} pins and ports, {unknown} of them outside the cell map")
 
     def rate(net):
