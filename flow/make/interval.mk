@@ -90,33 +90,46 @@ endef
 $(eval $(call power_map_rules,beam))
 $(eval $(call power_map_rules,top))
 
-# register power with its clock pins alone, for every window of the partition
+# register power with its clock pins alone, for every window of a level
 # This evaluation is the project's own, on the flow's typical parasitics, and it must give the registers' power of
 # the sign-off table within the breakdown's tolerance before its split is used.
 POWER_WINDOWS := interval busy idle compound store
-window_folder = $(INTERVAL_OUT)/mltc_beam$(if $(filter interval,$(1)),,_$(1))
+beam_POWER_WINDOWS := $(POWER_WINDOWS)
+beam_POWER_SPEF := $(BUILD)/beam/mltc_beam_typ.spef
+beam_window_folder = $(INTERVAL_OUT)/mltc_beam$(if $(filter interval,$(1)),,_$(1))
+beam_POWER_BLOCKS :=
 
-.PHONY: power-clock-pins-beam
-power-clock-pins-beam:
-	@for window in $(POWER_WINDOWS); do \
-	  folder=$(INTERVAL_OUT)/mltc_beam$$( [ $$window = interval ] || echo _$$window ); \
-	  mkdir -p $(POWER_OUT)/beam/clock_pins/$$window; \
-	  echo "power-clock-pins-beam: $$window window"; \
-	  LEVEL=beam BUILD_DIR=$(BUILD)/beam CELLS_TCL=$(CELLS_TCL) FINAL_ODB=$(beam_POWER_ODB) \
-	    SDC_FILE=flow/sdc/mltc_beam.sdc SPEF_FILE=$(BUILD)/beam/mltc_beam_typ.spef \
-	    ACTIVITY_FILE=$$folder/activity/activity.tcl OUT_DIR=$(POWER_OUT)/beam/clock_pins/$$window \
-	    $(OPENROAD) scripts/power/clock_pins.tcl > $(POWER_OUT)/beam/clock_pins/$$window.log 2>&1 \
-	    || { tail -20 $(POWER_OUT)/beam/clock_pins/$$window.log; exit 1; }; \
-	done
+# The top's windows count each partition copy at the partition's run of the same window under the top's bench.
+top_POWER_WINDOWS := interval busy idle
+top_POWER_SPEF = $(ECO_TOP_BUILD)/mltc_top_typ.spef
+top_window_folder = $(INTERVAL_OUT)/mltc_top_output_status_$(1)
+top_POWER_BLOCKS = $(foreach window,$(top_POWER_WINDOWS),--block $(window):mltc_beam=$(INTERVAL_OUT)/mltc_beam_top_$(window))
+
+define power_window_rules
+.PHONY: power-clock-pins-$(1) power-breakdown-$(1)-windows
+power-clock-pins-$(1):
+	@$$(foreach window,$$($(1)_POWER_WINDOWS),mkdir -p $(POWER_OUT)/$(1)/clock_pins/$$(window); \
+	  echo "power-clock-pins-$(1): $$(window) window"; \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELLS_TCL=$(CELLS_TCL) FINAL_ODB=$$($(1)_POWER_ODB) \
+	    SDC_FILE=flow/sdc/$($(1)_TOP).sdc SPEF_FILE=$$($(1)_POWER_SPEF) \
+	    ACTIVITY_FILE=$$(call $(1)_window_folder,$$(window))/activity/activity.tcl \
+	    OUT_DIR=$(POWER_OUT)/$(1)/clock_pins/$$(window) \
+	    $(OPENROAD) scripts/power/clock_pins.tcl > $(POWER_OUT)/$(1)/clock_pins/$$(window).log 2>&1 \
+	    || { tail -20 $(POWER_OUT)/$(1)/clock_pins/$$(window).log; exit 1; }; \
+	  tail -1 $(POWER_OUT)/$(1)/clock_pins/$$(window).log;)
 
 # breakdown of the windows in the build folder; builds nothing
-power-breakdown-beam-windows: power-cell-map-beam power-clock-pins-beam
-	$(PYTHON) scripts/power/breakdown.py --cell-map $(POWER_OUT)/beam/cell_map.tsv \
-	  $(foreach window,$(POWER_WINDOWS),--$(window) $(call window_folder,$(window))) \
-	  $(foreach window,$(POWER_WINDOWS),--clock-pins $(window)=$(POWER_OUT)/beam/clock_pins/$(window)) \
-	  --summary $(INTERVAL_OUT)/breakdown_beam.json > $(INTERVAL_OUT)/breakdown_beam.txt \
-	  || { cat $(INTERVAL_OUT)/breakdown_beam.txt; exit 1; }
-	@cat $(INTERVAL_OUT)/breakdown_beam.txt
+power-breakdown-$(1)-windows: power-cell-map-$(1) power-clock-pins-$(1)
+	$(PYTHON) scripts/power/breakdown.py --cell-map $(POWER_OUT)/$(1)/cell_map.tsv \
+	  $$(foreach window,$$($(1)_POWER_WINDOWS),--$$(window) $$(call $(1)_window_folder,$$(window))) \
+	  $$(foreach window,$$($(1)_POWER_WINDOWS),--clock-pins $$(window)=$(POWER_OUT)/$(1)/clock_pins/$$(window)) \
+	  $$($(1)_POWER_BLOCKS) --summary $(INTERVAL_OUT)/breakdown_$(1).json > $(INTERVAL_OUT)/breakdown_$(1).txt \
+	  || { cat $(INTERVAL_OUT)/breakdown_$(1).txt; exit 1; }
+	@cat $(INTERVAL_OUT)/breakdown_$(1).txt
+endef
+
+$(eval $(call power_window_rules,beam))
+$(eval $(call power_window_rules,top))
 
 # The breakdown must pass on the complete windows of its cases, and fail on each spoiled one with its message.
 POWER_CASES := tests/cases/power
@@ -156,4 +169,5 @@ test-power-breakdown:
 	$(call power_case,bad_activity,$(call power_args,idle,$(POWER_CASES)/bad_activity/idle),unparsed line 4 in)
 	$(call power_case,clock_over,$(call power_args,,,idle,$(POWER_CASES)/clock_over/idle),window idle: _1000_ takes .* with its clock alone)
 	$(call power_case,wrong_group,$(call power_args,busy,$(POWER_CASES)/wrong_group/busy),window busy: class clock network gives)
-	@echo "test-power-breakdown: 1 passed, 8 failed as they must"
+	$(call power_case,absent_block,$(call power_args) --block idle:sg13g2_buf_1=$(POWER_CASES)/absent_block,window idle: .*absent_block/report.json is missing)
+	@echo "test-power-breakdown: 1 passed, 9 failed as they must"

@@ -148,6 +148,31 @@ def read_clock_pins(key, folder, window, cells, tolerance):
     return shares
 
 
+# The sign-off table gives a hardened block no power of its own, and the figure counts each copy at the block's own
+# run of the same window, so each copy takes that run's power here.
+def add_block(item, windows):
+    head, _, folder = item.partition("=")
+    key, _, cell = head.partition(":")
+    if key not in windows or not cell or not folder:
+        fail(f"--block {item} names no window that was read, or no cell and folder")
+    report = Path(folder) / "report.json"
+    if not report.is_file():
+        fail(f"window {key}: {report} is missing")
+    try:
+        figures = json.loads(report.read_text())["figures"]
+        power, leakage = float(figures["power_mw"]), float(figures["leakage_power_mw"])
+    except (ValueError, KeyError, TypeError):
+        fail(f"window {key}: {report} gives no power_mw and leakage_power_mw")
+    rows = windows[key]["rows"]
+    copies = [name for name, row in rows.items() if row[0] == cell]
+    if not copies:
+        fail(f"window {key}: no instance of {cell}")
+    for name in copies:
+        kind, internal, switching, leak = rows[name]
+        rows[name] = (kind, internal + power - leakage, switching, leak + leakage)
+    print(f"breakdown: window {key}: {len(copies)} instances of {cell} at {power:.3f} mW each from {report}")
+
+
 def check_cells(key, window, cells):
     rows = window["rows"]
     unknown = [name for name in rows if name not in cells]
@@ -215,6 +240,7 @@ def main():
     for key in WINDOWS:
         parser.add_argument(f"--{key}", type=Path, required=key in ("interval", "busy", "idle"))
     parser.add_argument("--clock-pins", action="append", default=[], metavar="WINDOW=FOLDER")
+    parser.add_argument("--block", action="append", default=[], metavar="WINDOW:CELL=FOLDER")
     parser.add_argument("--tolerance", type=float, default=1.0, help="percent")
     parser.add_argument("--contributors", type=int, default=10)
     parser.add_argument("--nets", type=int, default=25)
@@ -232,6 +258,8 @@ def main():
         windows[key] = read_window(key, getattr(args, key))
         check_cells(key, windows[key], cells)
         print(f"breakdown: window {key}: {len(windows[key]['rows'])} instances, every one mapped")
+    for item in args.block:
+        add_block(item, windows)
     shares = {}
     for item in args.clock_pins:
         key, _, path = item.partition("=")
@@ -307,7 +335,7 @@ def main():
             return pin_rate.get(driver[net], 0.0)
         return pin_rate.get(("", net), 0.0)
 
-    gates = [name for name, item in cells.items() if item["cell"].startswith("sg13g2_slgcp")]
+    gates = [name for name, item in cells.items() if re.match(r"sg13g2_s?lgcp", item["cell"])]
     running = [name for name in gates if pin_rate.get((name, "GCLK"), 0) > 0]
     registers = [name for name, item in cells.items() if item["class"] == "registers"]
     changing = [name for name in registers if any(pin_rate.get((name, pin), 0) > 0 for pin in ("Q", "Q_N"))]
