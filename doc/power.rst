@@ -298,7 +298,18 @@ test-power-breakdown`` shows each of these failures on the cases in
 Top
 ---
 
-The top's interval power has not been measured. The APB slave, the framers
-that wait for the next firing and the status counters must stay clocked
-between firings. ``make power-cell-map-top`` maps the top's cells the same
-way, with the four partitions as units ``u_beam0`` to ``u_beam3``.
+The APB slave, the framers that wait for the next firing and the status
+counters must stay clocked between firings. ``make power-cell-map-top`` maps
+the top's cells the same way, with the four partitions as units
+``u_beam0`` to ``u_beam3``. ``make power-breakdown-top-windows`` reads the
+top's interval, busy and idle power checks of release 1.1
+(``mltc_top_output_status_interval``, ``_busy`` and ``_idle`` in the
+interval build folder), and counts each partition copy at the partition's
+own run of the same window under the top's bench (``mltc_beam_top_*``),
+because the sign-off table gives a hardened block no power of its own.
+
+On the first such runs (run 030) the top's cells take 22.8 mW while idle
+without the partitions, of which 6.25 mW is the clock tree above several
+units and 13.0 mW the registers, almost all of it their clock pins, since
+only two clock gates sit at the top. The top's own interval power is not yet recorded by a
+run of this project, so these figures are estimates.

@@ -270,6 +270,61 @@ eight spoiled ones fail with its message:
   breakdown: FAIL window idle: _1000_ takes 0.400000 mW with its clock alone, more than the 0.210000 mW with every pin
   breakdown: FAIL window busy: class clock network gives 10.803 mW, the sign-off's clock_power_mw is 10.703 mW
 
+Top
+---
+
+The top's interval, busy and idle power checks of release 1.1 were found in
+the rebuild's build folder, with the partition's runs under the top's bench
+beside them. Their configurations are not part of this record. The
+breakdown on copies of them passed with each partition copy counted at its
+own run (10.292, 35.980 and 3.882 mW):
+
+.. list-table:: Top power by class (mW)
+   :header-rows: 1
+
+   * - window
+     - sign-off
+     - clock network
+     - register clock pins
+     - registers, rest
+     - combinational
+     - macros with partitions
+     - leakage
+   * - interval
+     - 65.324
+     - 9.721
+     - 12.273
+     - 0.836
+     - 1.219
+     - 41.241
+     - 0.035
+   * - busy
+     - 176.009
+     - 9.721
+     - 10.790
+     - 4.346
+     - 6.661
+     - 144.456
+     - 0.035
+   * - idle
+     - 38.291
+     - 9.721
+     - 12.977
+     - 0.060
+     - 0.001
+     - 15.498
+     - 0.035
+
+Without the partition copies' 15.53 mW, the top's cells take 22.76 mW while
+idle: the clock tree above several units 6.248 mW, then the registers of ``u_output_stage`` (1.342 mW),
+``u_merger`` (1.062 mW), ``u_status`` (0.812 mW) and ``u_join``
+(0.803 mW). Its gates take 0.7 uW on 2,528 nets, none moving more than
+three times. The largest share, 0.306 uW on 554 nets, starts at the ``bf_data``
+input ports. The registers' own evaluation reads 0.24% to 0.45% below the
+sign-off table. The clock pin power of the top's registers is lower in the
+busy window than while idle, which the state-dependent tables allow and
+which was not examined further.
+
 Not checked
 -----------
 
@@ -283,5 +338,6 @@ Not checked
   in time.
 - ``make power-cell-map-top`` ran on release 1.1's top, after the
   output-status ECO. It placed all 125,968 instances in 34 units, with 669
-  cells in the clock network and 363 of them in ``clock root``. The top has
-  no interval windows, so no breakdown of its power was made.
+  cells in the clock network and 363 of them in ``clock root``. The top's
+  window runs come from configurations outside this record, so the top's
+  figures above are estimates until its own runs are recorded.
