@@ -257,7 +257,7 @@ Negative tests
 --------------
 
 ``make test-power-breakdown`` passed the complete cases and saw each of the
-eight spoiled ones fail with its message:
+nine spoiled ones fail with its message:
 
 ::
 
@@ -269,6 +269,7 @@ eight spoiled ones fail with its message:
   breakdown: FAIL unparsed line 4 in tests/cases/power/bad_activity/idle/activity/activity.tcl: ...
   breakdown: FAIL window idle: _1000_ takes 0.400000 mW with its clock alone, more than the 0.210000 mW with every pin
   breakdown: FAIL window busy: class clock network gives 10.803 mW, the sign-off's clock_power_mw is 10.703 mW
+  breakdown: FAIL window idle: tests/cases/power/absent_block/report.json is missing
 
 Top
 ---
