@@ -97,8 +97,9 @@ test-strap-ends-negative: check-strap-ends-config
 	  || { echo "test-strap-ends-negative: the spoiled configuration passed"; exit 1; }
 	@echo "test-strap-ends-negative: the check failed on the spoiled configuration, as it must"
 
-# Busy and idle parts of the partition's interval, and the breakdown of all three windows
-.PHONY: signoff-interval-beam-parts power-breakdown-beam
+# Busy and idle parts of the partition's interval, the compounding and store halves of the busy part, and the
+# breakdown of every window
+.PHONY: signoff-interval-beam-parts power-breakdown-beam power-breakdown-beam-windows
 
 signoff-interval-beam-parts: finish-beam
 	$(SIGNOFF) run signoff/mltc_beam_interval_busy.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam_busy
@@ -108,10 +109,7 @@ signoff-interval-beam-parts: finish-beam
 	$(SIGNOFF) run signoff/mltc_beam_interval_store.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam_store
 
 power-breakdown-beam: signoff-interval-beam signoff-interval-beam-parts
-	$(PYTHON) scripts/power/breakdown.py --interval $(INTERVAL_OUT)/mltc_beam --busy $(INTERVAL_OUT)/mltc_beam_busy \
-	  --idle $(INTERVAL_OUT)/mltc_beam_idle > $(INTERVAL_OUT)/breakdown_beam.txt \
-	  || { cat $(INTERVAL_OUT)/breakdown_beam.txt; exit 1; }
-	@cat $(INTERVAL_OUT)/breakdown_beam.txt
+	@$(MAKE) --no-print-directory power-breakdown-beam-windows
 
 # The partition power check must fail on a missing or failed partition run, and on copies counted at nothing
 .PHONY: test-macro-power-negative
@@ -155,3 +153,120 @@ test-top-windows-negative:
 	    || { echo "test-top-windows-negative: $$case failed for another reason"; exit 1; }; \
 	done
 	@echo "test-top-windows-negative: 2 failed as they must, 1 passed"
+
+
+# class and unit of every cell of a level's final database
+# The timer's clock nets decide the clock network, the RTL top's wires and the netlist's cones the units.
+POWER_OUT := $(BUILD)/power
+beam_POWER_ODB := $(BUILD)/beam/final.odb
+beam_POWER_SYNTH := $(BUILD)/beam/synth.v
+beam_POWER_RTL = $(call rtl_files,beam)
+top_POWER_ODB = $(ECO_TOP_BUILD)/final.odb
+top_POWER_SYNTH = $(ECO_TOP_BUILD)/synth.v
+top_POWER_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(ECO_TOP_BUILD)/mltc_top.json 2>/dev/null)
+
+define power_map_rules
+.PHONY: power-cell-map-$(1)
+power-cell-map-$(1):
+	@for file in $$($(1)_POWER_ODB) $$($(1)_POWER_SYNTH); do \
+	  test -f $$$$file || { echo "power-cell-map-$(1): $$$$file is missing"; exit 1; }; done
+	@mkdir -p $(POWER_OUT)/$(1)
+	@echo "power-cell-map-$(1): units of the RTL top"
+	@DESIGN_TOP=$($(1)_TOP) RTL_FILES="$$($(1)_POWER_RTL)" BLACKBOX_MODULES="$($(1)_BLACKBOXES)" \
+	  LIBERTY_FILES="$(LIB_SLOW) $$(call sram_libs,$(1))" OUT_FILE=$(POWER_OUT)/$(1)/rtl.json \
+	  $(YOSYS) -q -l $(POWER_OUT)/$(1)/rtl.log -c scripts/power/rtl_units.tcl
+	@echo "power-cell-map-$(1): clock nets and registers from the timer"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELLS_TCL=$(CELLS_TCL) FINAL_ODB=$$($(1)_POWER_ODB) \
+	  SDC_FILE=flow/sdc/$($(1)_TOP).sdc OUT_FILE=$(POWER_OUT)/$(1)/timer.tsv \
+	  $(OPENROAD) scripts/power/clock_network.tcl > $(POWER_OUT)/$(1)/timer.log 2>&1 \
+	  || { tail -20 $(POWER_OUT)/$(1)/timer.log; exit 1; }
+	@tail -1 $(POWER_OUT)/$(1)/timer.log
+	$(ODB_PYTHON) scripts/power/cell_map.py $$($(1)_POWER_ODB) --top $($(1)_TOP) --rtl $(POWER_OUT)/$(1)/rtl.json \
+	  --timer $(POWER_OUT)/$(1)/timer.tsv --synth $$($(1)_POWER_SYNTH) --out $(POWER_OUT)/$(1)/cell_map.tsv
+endef
+
+$(eval $(call power_map_rules,beam))
+$(eval $(call power_map_rules,top))
+
+# register power with its clock pins alone, for every window of a level
+# This evaluation is the project's own, on the flow's typical parasitics, and it must give the registers' power of
+# the sign-off table within the breakdown's tolerance before its split is used.
+POWER_WINDOWS := interval busy idle compound store
+beam_POWER_WINDOWS := $(POWER_WINDOWS)
+beam_POWER_SPEF := $(BUILD)/beam/mltc_beam_typ.spef
+beam_window_folder = $(INTERVAL_OUT)/mltc_beam$(if $(filter interval,$(1)),,_$(1))
+beam_POWER_BLOCKS :=
+
+# The top's windows count each partition copy at the partition's run of the same window under the top's bench.
+top_POWER_WINDOWS := interval busy idle
+top_POWER_SPEF = $(ECO_TOP_BUILD)/mltc_top_typ.spef
+top_window_folder = $(INTERVAL_OUT)/mltc_top_output_status_$(1)
+top_POWER_BLOCKS = $(foreach window,$(top_POWER_WINDOWS),--block $(window):mltc_beam=$(INTERVAL_OUT)/mltc_beam_top_$(window))
+
+define power_window_rules
+.PHONY: power-clock-pins-$(1) power-breakdown-$(1)-windows
+power-clock-pins-$(1):
+	@$$(foreach window,$$($(1)_POWER_WINDOWS),mkdir -p $(POWER_OUT)/$(1)/clock_pins/$$(window); \
+	  echo "power-clock-pins-$(1): $$(window) window"; \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CELLS_TCL=$(CELLS_TCL) FINAL_ODB=$$($(1)_POWER_ODB) \
+	    SDC_FILE=flow/sdc/$($(1)_TOP).sdc SPEF_FILE=$$($(1)_POWER_SPEF) \
+	    ACTIVITY_FILE=$$(call $(1)_window_folder,$$(window))/activity/activity.tcl \
+	    OUT_DIR=$(POWER_OUT)/$(1)/clock_pins/$$(window) \
+	    $(OPENROAD) scripts/power/clock_pins.tcl > $(POWER_OUT)/$(1)/clock_pins/$$(window).log 2>&1 \
+	    || { tail -20 $(POWER_OUT)/$(1)/clock_pins/$$(window).log; exit 1; }; \
+	  tail -1 $(POWER_OUT)/$(1)/clock_pins/$$(window).log;)
+
+# breakdown of the windows in the build folder; builds nothing
+power-breakdown-$(1)-windows: power-cell-map-$(1) power-clock-pins-$(1)
+	$(PYTHON) scripts/power/breakdown.py --cell-map $(POWER_OUT)/$(1)/cell_map.tsv \
+	  $$(foreach window,$$($(1)_POWER_WINDOWS),--$$(window) $$(call $(1)_window_folder,$$(window))) \
+	  $$(foreach window,$$($(1)_POWER_WINDOWS),--clock-pins $$(window)=$(POWER_OUT)/$(1)/clock_pins/$$(window)) \
+	  $$($(1)_POWER_BLOCKS) --summary $(INTERVAL_OUT)/breakdown_$(1).json > $(INTERVAL_OUT)/breakdown_$(1).txt \
+	  || { cat $(INTERVAL_OUT)/breakdown_$(1).txt; exit 1; }
+	@cat $(INTERVAL_OUT)/breakdown_$(1).txt
+endef
+
+$(eval $(call power_window_rules,beam))
+$(eval $(call power_window_rules,top))
+
+# The breakdown must pass on the complete windows of its cases, and fail on each spoiled one with its message.
+POWER_CASES := tests/cases/power
+POWER_GOOD := $(POWER_CASES)/good
+POWER_TESTS := $(BUILD)/tests/power
+power_args = --cell-map $(POWER_GOOD)/cell_map.tsv \
+  $(foreach window,$(POWER_WINDOWS),--$(window) $(if $(filter $(window),$(1)),$(2),$(POWER_GOOD)/$(window))) \
+  $(foreach window,$(POWER_WINDOWS),--clock-pins \
+    $(window)=$(if $(filter $(window),$(3)),$(4),$(POWER_GOOD)/clock_pins/$(window)))
+
+define power_case
+	@echo "test-power-breakdown: $(1)"
+	@! $(PYTHON) scripts/power/breakdown.py $(2) > $(POWER_TESTS)/$(1).log \
+	  || { echo "test-power-breakdown: $(1) passed"; exit 1; }
+	@grep -q "^breakdown: FAIL $(3)" $(POWER_TESTS)/$(1).log \
+	  || { cat $(POWER_TESTS)/$(1).log; echo "test-power-breakdown: no failure for $(1)"; exit 1; }
+endef
+
+.PHONY: test-power-breakdown
+ci: test-power-breakdown
+
+test-power-breakdown:
+	@mkdir -p $(POWER_TESTS)
+	@echo "test-power-breakdown: complete windows"
+	@$(PYTHON) scripts/power/breakdown.py $(call power_args) > $(POWER_TESTS)/good.log \
+	  || { cat $(POWER_TESTS)/good.log; exit 1; }
+	@grep -qx "breakdown: PASS" $(POWER_TESTS)/good.log
+	@grep -q "^  class registers, clock pin  *0.285 mW" $(POWER_TESTS)/good.log \
+	  || { echo "test-power-breakdown: no clock pin split of the idle registers"; exit 1; }
+	@grep -q "^ *50.000 uW on  *1 nets, at most  *3 transitions, from _1000_ (u_sequencer)$$" $(POWER_TESTS)/good.log \
+	  || { echo "test-power-breakdown: no source of the idle nets"; exit 1; }
+	$(call power_case,bad_sum,$(call power_args,idle,$(POWER_CASES)/bad_sum/idle),window idle: the instance table sums to)
+	$(call power_case,absent,$(call power_args,busy,$(POWER_CASES)/absent/busy),window busy: .*absent/busy is missing)
+	$(call power_case,missing_table,$(call power_args,busy,$(POWER_CASES)/missing_table/busy),window busy: .*instances.tsv is missing)
+	$(call power_case,unmapped,$(call power_args,idle,$(POWER_CASES)/unmapped/idle),window idle: 1 instances are not in the cell map)
+	$(call power_case,late,$(call power_args,store,$(POWER_CASES)/late/store),the compound and store windows do not tile the busy window)
+	$(call power_case,bad_activity,$(call power_args,idle,$(POWER_CASES)/bad_activity/idle),unparsed line 4 in)
+	$(call power_case,clock_over,$(call power_args,,,idle,$(POWER_CASES)/clock_over/idle),window idle: _1000_ takes .* with its clock alone)
+	$(call power_case,wrong_group,$(call power_args,busy,$(POWER_CASES)/wrong_group/busy),window busy: class clock network gives)
+	$(call power_case,absent_block,$(call power_args) --block idle:sg13g2_buf_1=$(POWER_CASES)/absent_block,window idle: .*absent_block/report.json is missing)
+	@echo "test-power-breakdown: 1 passed, 9 failed as they must"
