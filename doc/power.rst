@@ -298,18 +298,254 @@ test-power-breakdown`` shows each of these failures on the cases in
 Top
 ---
 
-The APB slave, the framers that wait for the next firing and the status
-counters must stay clocked between firings. ``make power-cell-map-top`` maps
-the top's cells the same way, with the four partitions as units
-``u_beam0`` to ``u_beam3``. ``make power-breakdown-top-windows`` reads the
-top's interval, busy and idle power checks of release 1.1
-(``mltc_top_output_status_interval``, ``_busy`` and ``_idle`` in the
-interval build folder), and counts each partition copy at the partition's
-own run of the same window under the top's bench (``mltc_beam_top_*``),
-because the sign-off table gives a hardened block no power of its own.
+The top's bench has the same interval run as the partition's
+(``+test=interval``), and its figures come from release 1.1's top. The
+top's idle window starts at ``interval_idle_start_ns``, the later of the
+last accepted sample and the last output beat. In this run both fall on the
+same edge, so the top's busy window is exactly as long as the partition's.
 
-On the first such runs (run 030) the top's cells take 22.8 mW while idle
-without the partitions, of which 6.25 mW is the clock tree above several
-units and 13.0 mW the registers, almost all of it their clock pins, since
-only two clock gates sit at the top. The top's own interval power is not yet recorded by a
-run of this project, so these figures are estimates.
+.. list-table:: Windows of the top's interval run
+   :header-rows: 1
+
+   * - figure
+     - top (ns)
+     - partition under the top's bench (ns)
+   * - ``interval_start_ns``
+     - 251,083.956
+     - 195,046.932
+   * - ``interval_busy_end_ns``
+     - 269,293.380
+     -
+   * - ``interval_idle_start_ns``
+     - 286,694.076
+     - 230,657.052
+   * - ``interval_end_ns``
+     - 446,109.148
+     - 390,072.124
+
+A partition copy sees each sample 4 cycles after the top's lanes accept it
+(``u_to_beam`` and the join's registers), so the top's windows line up with
+the partition's own interval run shifted by 4 cycles (34.78 ns) against
+its first accepted sample. ``scripts/power/top_windows.py`` writes the
+partition's power checks over those shifted windows, and each top window
+counts every partition copy at the figure of its matching window:
+10.292 mW over the interval, 35.980 mW busy and 3.882 mW idle. The lag comes
+from the probe ``tb/mltc_top_lag_probe.sv`` on the top's interval run, which
+must give the same lag for all three firings. ``make signoff-interval-top``
+runs the whole chain.
+
+.. list-table:: Power per level over the interval (mW, energy in nJ)
+   :header-rows: 1
+
+   * - level
+     - interval
+     - energy
+     - busy, 35.610 us
+     - idle, 159.415 us
+   * - partition, one copy
+     - 10.292
+     - 2,007.2
+     - 35.980
+     - 3.882
+   * - top with four partitions
+     - 65.324
+     - 12,739.9
+     - 176.009
+     - 38.291
+   * - top without the partitions
+     - 24.156
+     - 4,711.0
+     - 32.089
+     - 22.763
+
+The top's busy and idle energies add up to 12,371.9 nJ, 2.9% below the
+interval's, for the reason given for the partition. Note that the top's
+own cells spend 71% as much while idle as while busy, because only two
+clock gates sit at the top (the capture gates of the merger's SRAMs), so
+every other top register is clocked on every cycle.
+
+.. list-table:: Top power by class, partitions as macros (mW)
+   :header-rows: 1
+
+   * - window
+     - clock network
+     - register clock pins
+     - registers, rest
+     - combinational
+     - macros
+     - leakage
+   * - interval
+     - 9.721
+     - 12.273
+     - 0.836
+     - 1.219
+     - 41.241
+     - 0.035
+   * - busy
+     - 9.721
+     - 10.790
+     - 4.346
+     - 6.661
+     - 144.456
+     - 0.035
+   * - idle
+     - 9.721
+     - 12.977
+     - 0.060
+     - 0.001
+     - 15.498
+     - 0.035
+
+The clock network takes the same power in every window because nothing
+gates it. The register clock pins read lower in busy than in idle. The
+flip-flops' clock-pin tables depend on the state of their other pins, which
+may explain it, but this was not traced.
+
+What the top spends while it waits
+----------------------------------
+
+Between firings the top's clock reaches every register except those behind
+the merger's two capture gates, which stay closed. The SRAMs' ``A_CLK`` pins
+toggle on every cycle, but with their memory enable low the three top SRAMs
+take 0.001 mW. Of the 2,808 top registers, 744 change state in the idle
+window, each at most a few times as the firing's last samples drain through
+the lanes, the join and ``u_to_beam``. The combinational logic takes 0.7 uW.
+
+The table gives each unit's idle power with leakage, the idle power left if
+``clk`` were stopped at the unit (its leakage), and the number of cycles
+between the next firing's first sample at the lanes and the first cycle in
+which the unit must act on it. The partitions count here with their clock
+tree at the top and their own idle power of 3.882 mW.
+
+.. list-table:: Top units while idle
+   :header-rows: 1
+
+   * - unit
+     - idle (mW)
+     - left with ``clk`` stopped (mW)
+     - registers, of them changing state
+     - notice (cycles)
+     - must stay awake
+   * - clock tree above several units
+     - 6.248
+     - 0.000
+     -
+     -
+     - no
+   * - ``u_beam0`` to ``u_beam3``, each
+     - 3.944 to 3.985
+     - 0.007
+     -
+     - 4
+     - no
+   * - ``u_output_stage``
+     - 2.046
+     - 0.000
+     - 270, 0
+     - 46
+     - no
+   * - ``u_merger``
+     - 1.518
+     - 0.002
+     - 342, 0
+     - 45
+     - no
+   * - ``u_status``
+     - 1.078
+     - 0.000
+     - 164, 8
+     - 0
+     - yes
+   * - ``g_lane[*].u_fifo``, each
+     - 0.929 to 0.990
+     - 0.000
+     - 155 to 159, 43 to 57
+     - 1
+     - no
+   * - ``g_lane[*].u_framer``, each
+     - 0.818 to 0.944
+     - 0.000
+     - 145, 53 to 56
+     - 0
+     - yes
+   * - ``u_join``
+     - 0.818
+     - 0.000
+     - 162, 121
+     - 2
+     - no
+   * - ``u_weight_table``
+     - 0.618
+     - 0.000
+     - 108, 13
+     - 3
+     - yes
+   * - ``u_register_port``
+     - 0.413
+     - 0.000
+     - 80, 0
+     - 0
+     - yes
+   * - ``u_apb_slave`` (``pclk``)
+     - 0.275
+     - 0.000
+     - 81, 0
+     - 0
+     - yes
+   * - ``g_beam[*].u_to_beam``, each
+     - 0.193 to 0.205
+     - 0.000
+     - 39, 32 to 36
+     - 3
+     - no
+   * - ``g_beam[*].u_from_beam``, each
+     - 0.175 to 0.209
+     - 0.000
+     - 32 to 39, 0
+     - 44
+     - no
+   * - ``g_beam[*].u_weight_to_beam``, each
+     - 0.124 to 0.125
+     - 0.000
+     - 25, 13
+     - 27
+     - no
+   * - reset synchronizers
+     - 0.018
+     - 0.000
+     - 6, 0
+     - 0
+     - yes
+
+Leakage at the top is 0.035 mW in all, 0.028 mW of it in the partitions, so
+stopping ``clk`` at a top unit leaves nearly nothing. The notice is the
+number of cycles after the lanes accept the next firing's first sample at
+which the unit first receives it, measured by the lag probe on the
+interval run: the lane FIFOs take it 1 cycle later, the join's head 2, its
+admission and the weight table's read 3, the partitions 4, the weights
+reach the partitions at 28, their first output reaches ``u_from_beam`` at
+44, the merger at 45 and the output stage at 46, and ``sc_valid`` rises at
+47.
+
+These units must stay awake between firings:
+
+- ``u_apb_slave`` and the ``clk`` side of ``u_register_port``, because the
+  interface allows an APB access at any time, and the weight table, which
+  serves APB reads and writes of ``WEIGHT[k]`` while idle.
+- The framers, which wait for the next firing's first sample and get no
+  notice of it. A gate for them would have to open on ``bf_valid`` in the
+  cycle in which it arrives.
+- ``u_status``, which keeps ``ERROR_b``, ``FIRINGS_b`` and
+  ``OUTPUT_STATUS``. Its counters change only on events of a firing and on
+  a clear over APB, so its clock could be gated by those events, but an
+  APB clear can come at any time.
+- The reset synchronizers, so that a reset can be released at any time.
+
+Every other unit could have its clock stopped between firings and woken by
+the lanes' ``bf_valid`` with at least one cycle to spare, by the notice in
+the table. The units that must stay awake take 5.9 mW of the top's 38.3 mW
+while idle, 4.6 mW of it in the framers and ``u_status``, almost all in
+their registers' clock pins, which a gate enabled by their own events could
+recover. The rest, 32.4 mW, includes the partitions' 15.5 mW and the
+6.25 mW of the clock tree above several units, part of which still feeds
+the units that stay awake.

@@ -309,3 +309,23 @@ reached them.
      -
      -
      - 55,277 instances
+   * - 029
+     - ``mltc_beam``, ``mltc_top``
+     - 8ef0003, release 1.1's layouts rebuilt from a clean clone
+     - the partition's power over the firing interval (10.29 mW, 2,007 nJ, busy 35.99 mW, idle 3.88 mW) and the top's IR drop fed at the strap ends (0.77% VDD); no stage changed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 031
+     - all three
+     - a79d3bb on release 1.1's layouts rebuilt from 47fe0a3
+     - all three SIGNOFF PASS with ``--record`` after the benches' interval runs; the top over the interval 65.32 mW (12,740 nJ), busy 176.01 mW, idle 38.29 mW, each partition copy at its own run of the same window; the partition's compounding and store halves 51.46 and 19.97 mW; strap-end IR drop 0.77% at every strap, 1.09% at every fourth (fails); no stage changed
+     - +0.068, +0.195, +0.096
+     - 0, 0, 0
+     - +0.028, +0.051, +0.049
+     - 0
+     - 0
+     - 427,928, 321,570 and 330,186 cells

@@ -46,7 +46,12 @@ The figures below come from runs 024 and 025 (commits `961b85c` for both
 levels and `78b93df` for the ECO), and the sign-off figures from run 026
 (configurations of commit `21c92cb` on those layouts), as each row names.
 Run 027 (commit `6026036`) rebuilt every layout and repeated every figure;
-run 024's partition and release 1.0.1 top equal run 022's.
+run 024's partition and release 1.0.1 top equal run 022's. The power over
+the firing interval and the IR drop fed at the strap ends come from runs 029
+to 032, on release 1.1's layouts rebuilt from commit `47fe0a3`, which equal
+run 027's. Runs 030 to 032 used the sources of commit `a79d3bb`, release
+1.1's with the benches' interval runs added, under which all three
+configurations give SIGNOFF PASS with `--record`.
 
 ## Targets and results
 
@@ -75,10 +80,10 @@ run 024's partition and release 1.0.1 top equal run 022's.
 | antennas | repaired | clean at both levels and on the ECO's top | 024, 025 |
 | electrical | Liberty's slew, load and fanout limits | met at both levels and on the ECO's top | 024, 025 |
 | power on the workload | none given | partition 34.9 mW, top 168.9 mW (1.0.1), 169.3 mW (1.1), each with four partitions | 026 |
-| power over the firing interval | none given | partition 10.29 mW average, 2,007 nJ per 195 us interval, 35.99 mW busy, 3.88 mW idle (2.99 mW of it clock network); top not measured (open) | 029, 030, `make power-breakdown-beam` |
-| IR drop fed at the strap ends | 1% top, 3% in all | every TopMetal2 strap fed at both ends: VDD 0.77%, VSS 0.71%; every second strap 0.87% and 0.82%; one end only 1.70% (fails) | 029, `make signoff-strap-ends` |
+| power over the firing interval | none given | partition 10.29 mW average, 2,007 nJ per 195 us interval, 35.99 mW busy (51.46 mW compounding, 19.97 mW storing), 3.88 mW idle; top with four partitions 65.32 mW average, 12,740 nJ per interval, 176.01 mW busy, 38.29 mW idle, of which 22.76 mW in the top's own cells; a flat reading of the top within 0.3% in every window | 030, 031, 032, `make power-breakdown-beam signoff-interval-top power-breakdown-top-windows power-flat-top` |
+| IR drop fed at the strap ends | 1% top, 3% in all | every TopMetal2 strap fed at both ends: VDD 0.77%, VSS 0.71%; every second strap 0.87% and 0.82%; every third 0.98% and 0.99%; every fourth 1.07% and 1.09% (fails); one end only 1.70% (fails) | 031, `make signoff-strap-ends signoff-strap-ends-variants` |
 | line and branch coverage | 90% | partition 100% and 100%, top 100% and 100% with 3 points excluded for a reason; with `OUTPUT_STATUS`, 100% and 100% | 024, 025 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 93% and 100%, top 87% and 90%; with `OUTPUT_STATUS`, 87% and 90% | 024, 025 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 97% and 100%, top 87% and 90%; with `OUTPUT_STATUS`, 87% and 90% | 024, 025, 031 (partition) |
 
 ## Status
 
@@ -155,12 +160,32 @@ Open:
   under `$PDK_ROOT`). Only release 1.0.1 and 1.1 were signed off again with
   the kit's file (run 026); the earlier records keep their figures.
 - The top's IR drop is signed off with every TopMetal2 supply pin fed along
-  its whole length. Fed at both ends of every strap it is 0.77% (run 029),
-  so the chip must meet each strap at both edges (see the integration guide).
-- Power over the firing interval is measured for the partition only (run
-  029). The top's bench has an interval run, but the top's interval power
-  and the clock stop of each top unit are still open, and the breakdown
-  script has no negative test.
+  its whole length. Fed at both ends of every strap it is 0.77% (run 031),
+  so the chip must meet each strap at both edges, or every second strap at
+  least (see the integration guide).
+- Power over the firing interval is measured at both levels (runs 030 to
+  032), with every cell placed in a class and a unit, and the power guide
+  gives each top unit's idle power, what stopping its clock would leave and
+  its notice before the next firing. These are measurements. No clock stop
+  or other power recovery is designed.
+- The busy and idle energies of each level add up to less than the
+  interval's (2.9% at the top, 5.3% in the partition), because the timer
+  evaluates state-dependent cell power from window-average pin duties (runs
+  029 and 031). The split windows are the better reading, and this was not
+  corrected.
+- The breakdown places the partition's flattened gates in units by the
+  registers that their logic reaches. On the cells whose net names give the
+  unit, this rule agrees in 93.7% of cases (run 030).
+- The flat reading of the top differs from sign-off by 0.06 mW at the
+  weight table's `read_data` registers, which OpenSTA gives half the
+  internal power that the sign-off check gives with the same activity. The
+  cause was not traced (run 032).
+- The top's sign-off power on the workload run counts each partition copy at
+  the partition's own workload figure (34.86 mW), but the copies take
+  29.4 mW in the top's slower workload, so the top's workload figure of
+  169.3 mW reads about 22 mW high (run 032).
+- Power is read at the typical corner only, without glitches, and the SRAM
+  power rests on the kit's SRAM Liberty, so these figures are estimates.
 - The latency file that balances the partitions reads them from an ideal
   port with a fixed edge, and its figures run 0.010 to 0.020 ns above the
   flat check's (runs 017 and 019).
