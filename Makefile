@@ -390,3 +390,6 @@ cts route gds views:
 
 clean-flow:
 	rm -rf $(BUILD)/tech $(BUILD)/beam $(BUILD)/top $(BUILD)/tests
+
+# flat power of the output-status top over its windows
+-include flow/make/power_flat.mk

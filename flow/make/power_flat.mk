@@ -1,0 +1,74 @@
+# Flat power of release 1.1's top with its four partitions
+
+POWER_FLAT := $(BUILD)/power_flat
+POWER_FLAT_TEST ?= interval
+POWER_FLAT_WORK = $(POWER_FLAT)/$(POWER_FLAT_TEST)
+POWER_FLAT_BENCH := $(ECO_TOP_BUILD)/src/tb/mltc_top_tb.sv
+POWER_FLAT_NETLISTS := $(ECO_TOP_BUILD)/final.v $(BUILD)/beam/final.v
+POWER_FLAT_SIM := $(POWER_FLAT)/obj/Vflat_power_tb
+POWER_FLAT_JOBS ?= 4
+POWER_FLAT_BUILD_JOBS ?= $(POWER_FLAT_JOBS)
+POWER_FLAT_SCOPE := flat_power_tb/bench/dut
+
+# Windows as NAME=FROM:TO, each a figure the bench prints, a time in ns, or "end" for the end of the run.
+POWER_FLAT_WINDOWS_interval := interval=interval_start_ns:interval_end_ns busy=interval_start_ns:interval_idle_start_ns \
+  idle=interval_idle_start_ns:interval_end_ns
+POWER_FLAT_WINDOWS_workload := workload=0:end
+POWER_FLAT_WINDOWS ?= $(POWER_FLAT_WINDOWS_$(POWER_FLAT_TEST))
+
+# sign-off runs of the same windows, for the comparison
+POWER_FLAT_SIGNOFF_interval := interval=$(INTERVAL_OUT)/mltc_top_output_status busy=$(INTERVAL_OUT)/mltc_top_output_status_busy \
+  idle=$(INTERVAL_OUT)/mltc_top_output_status_idle
+POWER_FLAT_SIGNOFF_workload := workload=$(BUILD)/signoff/workload/mltc_top_output_status
+POWER_FLAT_SIGNOFF ?= $(POWER_FLAT_SIGNOFF_$(POWER_FLAT_TEST))
+
+# flat netlist at the typical corner, as the flat timing check links it
+power_flat_env = FLAT_LIBERTY="$(call corner_liberty,top,typ)" FLAT_TOP=$(top_TOP) \
+  FLAT_TOP_NETLIST=$(ECO_TOP_BUILD)/final.v FLAT_TOP_SPEF=$(ECO_TOP_BUILD)/$(top_TOP)_typ.spef \
+  FLAT_BLOCK=$(beam_TOP) FLAT_BLOCK_NETLIST=$(BUILD)/beam/final.v FLAT_BLOCK_SPEF=$(BUILD)/beam/$(beam_TOP)_typ.spef \
+  FLAT_COPIES=4 FLAT_SDC=flow/sdc/$(top_TOP).sdc FLAT_CORNER_NAME=$(cell_corner_typ)
+
+.PHONY: power-flat-top power-flat-compare power-flat-workload signoff-power-workload-top signoff-interval-top-parts test-power-flat-negative
+
+# kit models in a form Verilator simulates
+$(POWER_FLAT)/models/models.f: scripts/sim/gate_models.py
+	$(PYTHON) scripts/sim/gate_models.py $(foreach macro,$(top_SRAMS) $(beam_SRAMS),--macro $(macro)) --out $(POWER_FLAT)/models
+
+# gate-level bench of the top on the final netlists
+# make eco-source rewrites the patched bench on every run, so the build depends on the bench and its patch instead,
+# and waits for eco-source by order only.
+$(POWER_FLAT_SIM): $(POWER_FLAT)/models/models.f scripts/power/flat_power_tb.sv $(POWER_FLAT_NETLISTS) tb/mltc_top_tb.sv \
+  $(ECO_DIR)/bench.patch | eco-source
+	@echo "power-flat: building the gate-level bench, several minutes"
+	@mkdir -p $(POWER_FLAT)
+	verilator --binary --timing --trace-saif --trace-underscore -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	  -Wno-style -j $(POWER_FLAT_BUILD_JOBS) --Mdir $(POWER_FLAT)/obj --top-module flat_power_tb \
+	  scripts/power/flat_power_tb.sv $(POWER_FLAT_BENCH) $(POWER_FLAT_NETLISTS) -f $(POWER_FLAT)/models/models.f \
+	  > $(POWER_FLAT)/build.log 2>&1 || { tail -20 $(POWER_FLAT)/build.log; exit 1; }
+
+# simulation, activity of each window and flat power, then the comparison with the sign-off runs
+power-flat-top: eco-output-status $(POWER_FLAT_SIM)
+	env $(power_flat_env) $(PYTHON) scripts/power/flat_power.py --simulation $(POWER_FLAT_SIM) --test $(POWER_FLAT_TEST) \
+	  $(foreach window,$(POWER_FLAT_WINDOWS),--window $(window)) --scope $(POWER_FLAT_SCOPE) --jobs $(POWER_FLAT_JOBS) \
+	  --work $(POWER_FLAT_WORK)
+	$(MAKE) --no-print-directory power-flat-compare POWER_FLAT_TEST=$(POWER_FLAT_TEST)
+
+# The sign-off runs are not made here, since each takes many minutes: make signoff-interval-top
+# signoff-interval-top-parts, or signoff-power-workload-top for the workload.
+power-flat-compare:
+	$(PYTHON) scripts/power/flat_compare.py $(POWER_FLAT_WORK)/summary.json \
+	  $(foreach run,$(POWER_FLAT_SIGNOFF),--signoff $(run)) --out $(POWER_FLAT_WORK)/compare.txt
+
+power-flat-workload:
+	$(MAKE) --no-print-directory power-flat-top POWER_FLAT_TEST=workload
+
+# the sign-off power check on the workload run, in a folder of its own
+signoff-power-workload-top: eco-output-status
+	$(SIGNOFF) run signoff/mltc_top_output_status.toml --only power -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/workload/mltc_top_output_status
+
+signoff-interval-top-parts: eco-output-status
+	$(SIGNOFF) run signoff/mltc_top_output_status_interval_busy.toml --only power -j $(SIGNOFF_JOBS) \
+	  --out $(INTERVAL_OUT)/mltc_top_output_status_busy
+	$(SIGNOFF) run signoff/mltc_top_output_status_interval_idle.toml --only power -j $(SIGNOFF_JOBS) \
+	  --out $(INTERVAL_OUT)/mltc_top_output_status_idle
