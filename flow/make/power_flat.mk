@@ -21,6 +21,10 @@ POWER_FLAT_SIGNOFF_interval := interval=$(INTERVAL_OUT)/mltc_top_output_status b
   idle=$(INTERVAL_OUT)/mltc_top_output_status_idle
 POWER_FLAT_SIGNOFF_workload := workload=$(BUILD)/signoff/workload/mltc_top_output_status
 POWER_FLAT_SIGNOFF ?= $(POWER_FLAT_SIGNOFF_$(POWER_FLAT_TEST))
+POWER_FLAT_PARTITION_interval := interval=$(INTERVAL_OUT)/mltc_beam busy=$(INTERVAL_OUT)/mltc_beam_busy \
+  idle=$(INTERVAL_OUT)/mltc_beam_idle
+POWER_FLAT_PARTITION_workload := workload=$(BUILD)/signoff/mltc_beam
+POWER_FLAT_PARTITION ?= $(POWER_FLAT_PARTITION_$(POWER_FLAT_TEST))
 
 # flat netlist at the typical corner, as the flat timing check links it
 power_flat_env = FLAT_LIBERTY="$(call corner_liberty,top,typ)" FLAT_TOP=$(top_TOP) \
@@ -53,11 +57,12 @@ power-flat-top: eco-output-status $(POWER_FLAT_SIM)
 	  --work $(POWER_FLAT_WORK)
 	$(MAKE) --no-print-directory power-flat-compare POWER_FLAT_TEST=$(POWER_FLAT_TEST)
 
-# The sign-off runs are not made here, since each takes many minutes: make signoff-interval-top
-# signoff-interval-top-parts, or signoff-power-workload-top for the workload.
+# The sign-off runs are not made here: make signoff-interval-top signoff-interval-top-parts, or
+# signoff-power-workload-top for the workload, and the partition's own runs, make power-breakdown-beam or signoff-beam.
 power-flat-compare:
 	$(PYTHON) scripts/power/flat_compare.py $(POWER_FLAT_WORK)/summary.json \
-	  $(foreach run,$(POWER_FLAT_SIGNOFF),--signoff $(run)) --out $(POWER_FLAT_WORK)/compare.txt
+	  $(foreach run,$(POWER_FLAT_SIGNOFF),--signoff $(run)) $(foreach run,$(POWER_FLAT_PARTITION),--partition $(run)) \
+	  --out $(POWER_FLAT_WORK)/compare.txt
 
 power-flat-workload:
 	$(MAKE) --no-print-directory power-flat-top POWER_FLAT_TEST=workload
@@ -72,3 +77,32 @@ signoff-interval-top-parts: eco-output-status
 	  --out $(INTERVAL_OUT)/mltc_top_output_status_busy
 	$(SIGNOFF) run signoff/mltc_top_output_status_interval_idle.toml --only power -j $(SIGNOFF_JOBS) \
 	  --out $(INTERVAL_OUT)/mltc_top_output_status_idle
+
+# The flat reading must fail on a bad input. It reads the interval results of make power-flat-top.
+POWER_FLAT_NEGATIVE := $(POWER_FLAT)/negative
+
+test-power-flat-negative:
+	@for file in $(POWER_FLAT_SIM) $(POWER_FLAT)/interval/run.log $(POWER_FLAT)/interval/dump_end.saif \
+	  $(POWER_FLAT)/interval/window_busy.saif; do \
+	  test -f $$file || { echo "test-power-flat-negative: $$file is missing, run make power-flat-top first"; exit 1; }; \
+	done
+	@rm -rf $(POWER_FLAT_NEGATIVE)
+	@mkdir -p $(POWER_FLAT_NEGATIVE)/figure $(POWER_FLAT_NEGATIVE)/scope
+	@echo "test-power-flat-negative: interval run whose log lacks FIGURE interval_idle_start_ns"
+	@grep -v "^FIGURE interval_idle_start_ns " $(POWER_FLAT)/interval/run.log > $(POWER_FLAT_NEGATIVE)/figure/run.log
+	@ln -s $(abspath $(POWER_FLAT))/interval/dump_end.saif $(POWER_FLAT_NEGATIVE)/figure/dump_end.saif
+	@! env $(power_flat_env) $(PYTHON) scripts/power/flat_power.py --simulation $(POWER_FLAT_SIM) --test interval \
+	  $(foreach window,$(POWER_FLAT_WINDOWS_interval),--window $(window)) --scope $(POWER_FLAT_SCOPE) --summarize \
+	  --work $(POWER_FLAT_NEGATIVE)/figure > $(POWER_FLAT_NEGATIVE)/figure.log 2>&1
+	@grep -q "FAIL window busy: the run printed no FIGURE interval_idle_start_ns" $(POWER_FLAT_NEGATIVE)/figure.log
+	@echo "test-power-flat-negative: busy window read under a scope that the dump does not hold"
+	@! env $(power_flat_env) POWER_WINDOW=busy POWER_SAIF=$(POWER_FLAT)/interval/window_busy.saif \
+	  POWER_OUT=$(POWER_FLAT_NEGATIVE)/scope POWER_SCOPE=$(POWER_FLAT_SCOPE)_missing $(STA) scripts/power/flat_power.tcl \
+	  > $(POWER_FLAT_NEGATIVE)/scope.log 2>&1
+	@grep -q "FAIL only 0.00% of the pins have activity from the simulation, 95% needed" \
+	  $(POWER_FLAT_NEGATIVE)/scope/flat_power_busy.txt
+	@echo "test-power-flat-negative: bench run without case files"
+	@! $(PYTHON) scripts/power/flat_power.py --simulation $(POWER_FLAT_SIM) --test missing_case --window whole=0:end \
+	  --scope $(POWER_FLAT_SCOPE) --work $(POWER_FLAT_NEGATIVE)/simulation > $(POWER_FLAT_NEGATIVE)/simulation.log 2>&1
+	@grep -q "FAIL the gate-level run failed: BENCH FAIL missing_case" $(POWER_FLAT_NEGATIVE)/simulation.log
+	@echo "test-power-flat-negative: 3 passed, 0 failed"
