@@ -112,10 +112,12 @@ def main():
             lines.append('  sign-off counts each partition copy at %.3f mW' % copy_mw)
 
             # by class, the top's own cells alone, since sign-off counts each copy as one macro
+            # The sign-off class figures hold each class's leakage as well, so the flat ones do here too, and the
+            # leakage line is the sum over all classes.
             copies = sorted(part for part in flat['parts_mw'] if part != 'top')
             for key in CLASSES + ('leakage',):
                 signoff = figures[SIGNOFF_CLASSES[key]] - (len(copies) * copy_mw if key == 'macros' else 0.0)
-                ours = flat['parts_mw']['top'].get(key, 0.0)
+                ours = (flat['part_totals_mw']['top'] if key != 'leakage' else flat['parts_mw']['top']).get(key, 0.0)
                 value = change(ours, signoff)
                 lines.append('  top class %-18s flat %9.3f  sign-off %9.3f mW  %+8.2f%%%s' % (
                     CLASS_NAMES[key], ours, signoff, value, flag(value)))
@@ -126,8 +128,9 @@ def main():
                 lines.append("  partition's own run (%s): %.3f mW" % (partitions[name], own['power_mw']))
                 for key in CLASSES + ('leakage',):
                     theirs = own[SIGNOFF_CLASSES[key]]
-                    row = ', '.join('%s %.3f (%+.1f%%)' % (copy, flat['parts_mw'][copy].get(key, 0.0),
-                                                           change(flat['parts_mw'][copy].get(key, 0.0), theirs))
+                    table = flat['part_totals_mw'] if key != 'leakage' else flat['parts_mw']
+                    row = ', '.join('%s %.3f (%+.1f%%)' % (copy, table[copy].get(key, 0.0),
+                                                           change(table[copy].get(key, 0.0), theirs))
                                     for copy in copies)
                     lines.append('  copy class %-18s own run %9.3f mW, flat %s' % (CLASS_NAMES[key], theirs, row))
 

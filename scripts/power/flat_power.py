@@ -203,6 +203,7 @@ def breakdown(table):
     groups = defaultdict(float)
     units = defaultdict(float)
     parts = defaultdict(lambda: defaultdict(float))
+    part_totals = defaultdict(lambda: defaultdict(float))
     leakage = 0.0
     with open(table) as handle:
         header = handle.readline().rstrip('\n').split('\t')
@@ -220,8 +221,9 @@ def breakdown(table):
             part = fields[0].split('/')[0] if '/' in fields[0] else 'top'
             parts[part][fields[2]] += internal + switching
             parts[part]['leakage'] += leak
+            part_totals[part][fields[2]] += internal + switching + leak
     classes['leakage'] = leakage
-    return classes, groups, units, parts
+    return classes, groups, units, parts, part_totals
 
 
 def activity_and_power(options, work, times, whole_run):
@@ -296,7 +298,7 @@ def main():
             if not os.path.isfile(table):
                 failures.append('window %s: no instance table' % name)
                 continue
-            classes, class_totals, units, parts = breakdown(table)
+            classes, class_totals, units, parts, part_totals = breakdown(table)
             groups = {match.group(1): float(match.group(2)) for match in
                       re.finditer(r'^group (\w+) .* total (\S+) mW$', text, re.M)}
             annotated = re.search(r'^annotated pins: (.*)$', text, re.M)
@@ -322,7 +324,8 @@ def main():
                 lines.append('  part  %-8s %9.3f mW: %s' % (part, sum(parts[part].values()), ', '.join(
                     '%s %.3f' % (CLASS_NAMES[key], parts[part][key]) for key in CLASSES + ('leakage',))))
             summary[name] = {'from_ns': start, 'to_ns': end, 'duration_ns': duration_ns, 'power_mw': total,
-                             'classes_mw': classes, 'units_mw': units, 'parts_mw': parts,
+                             'classes_mw': classes, 'class_totals_mw': class_totals, 'units_mw': units,
+                             'parts_mw': parts, 'part_totals_mw': part_totals,
                              'annotated': annotated.group(1) if annotated else None}
 
 

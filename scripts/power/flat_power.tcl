@@ -86,9 +86,13 @@ if {[catch {
       dict set counts $origin $count
     }
   }
-  if {![dict exists $counts saif] || ![dict exists $counts unannotated]} {
-    fail "report_activity_annotation gave no saif and unannotated counts (${stem}_annotation.rpt)"
+  # The report leaves out an origin that no pin has, so a dump that annotates nothing gives no saif line.
+  if {![dict size $counts]} {
+    fail "report_activity_annotation gave no pin counts (${stem}_annotation.rpt)"
     finish
+  }
+  if {![dict exists $counts saif]} {
+    dict set counts saif 0
   }
   set pins [tcl::mathop::+ {*}[dict values $counts]]
   set fraction [expr {double([dict get $counts saif]) / $pins}]
