@@ -299,3 +299,13 @@ reached them.
      - 0
      - 0
      - 427,928, 321,570 and 330,186 cells
+   * - 030
+     - ``mltc_top``
+     - this record's commit, on release 1.1's layouts
+     - flat power of release 1.1's top with its four partitions simulated as final netlists: interval 65.17 mW, busy 175.52 mW, idle 38.23 mW, within 0.31% of sign-off; workload 147.59 mW, 12.83% below sign-off's fixed partition figure; no stage changed
+     -
+     -
+     -
+     -
+     -
+     -

@@ -101,8 +101,17 @@ test-power-flat-negative:
 	  > $(POWER_FLAT_NEGATIVE)/scope.log 2>&1
 	@grep -q "FAIL only 0.00% of the pins have activity from the simulation, 95% needed" \
 	  $(POWER_FLAT_NEGATIVE)/scope/flat_power_busy.txt
+	@echo "test-power-flat-negative: run whose dump shows test_mode high for 1 ns"
+	@mkdir -p $(POWER_FLAT_NEGATIVE)/test_mode
+	@cp $(POWER_FLAT)/interval/run.log $(POWER_FLAT_NEGATIVE)/test_mode/run.log
+	@sed -E 's/^( +\(test_mode )\(T0 ([0-9]+)\) \(T1 0\)(.*)\(TC 0\)\)$$/\1(T0 \2) (T1 1000)\3(TC 2))/' \
+	  $(POWER_FLAT)/interval/dump_end.saif > $(POWER_FLAT_NEGATIVE)/test_mode/dump_end.saif
+	@! env $(power_flat_env) $(PYTHON) scripts/power/flat_power.py --simulation $(POWER_FLAT_SIM) --test interval \
+	  $(foreach window,$(POWER_FLAT_WINDOWS_interval),--window $(window)) --scope $(POWER_FLAT_SCOPE) --summarize \
+	  --work $(POWER_FLAT_NEGATIVE)/test_mode > $(POWER_FLAT_NEGATIVE)/test_mode.log 2>&1
+	@grep -q "FAIL test_mode rose during the run" $(POWER_FLAT_NEGATIVE)/test_mode.log
 	@echo "test-power-flat-negative: bench run without case files"
 	@! $(PYTHON) scripts/power/flat_power.py --simulation $(POWER_FLAT_SIM) --test missing_case --window whole=0:end \
 	  --scope $(POWER_FLAT_SCOPE) --work $(POWER_FLAT_NEGATIVE)/simulation > $(POWER_FLAT_NEGATIVE)/simulation.log 2>&1
 	@grep -q "FAIL the gate-level run failed: BENCH FAIL missing_case" $(POWER_FLAT_NEGATIVE)/simulation.log
-	@echo "test-power-flat-negative: 3 passed, 0 failed"
+	@echo "test-power-flat-negative: 4 passed, 0 failed"

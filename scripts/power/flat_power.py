@@ -78,6 +78,24 @@ def run_figures(log, saif, code=0, seconds=0.0):
     return figures, saif
 
 
+# The scan inputs and test_mode must stay low for the whole run, as in function.
+def check_held_low(saif, scope):
+    depth = len(scope.split('/'))
+    pattern = re.compile(r'^ {%d}\((test_mode|scan_en|scan_in\\\[\d+\\\]) \(T0 \d+\) \(T1 (\d+)\).*\(TC (\d+)\)\)$' % (depth + 2))
+    found = {}
+    with open(saif) as handle:
+        for line in handle:
+            match = pattern.match(line.rstrip('\n'))
+            if match:
+                found[match.group(1)] = int(match.group(2)) + int(match.group(3))
+    if len(found) < 3:
+        raise FlowError('%s holds no scan_en, test_mode or scan_in of the top' % shown(saif))
+    raised = sorted(name for name, value in found.items() if value)
+    if raised:
+        raise FlowError('%s rose during the run, %d of them' % (raised[0].replace('\\', ''), len(raised)))
+    say('%d scan and test inputs held low for the whole run' % len(found))
+
+
 def resolve(token, figures, window):
     if token == 'end':
         return None
@@ -271,6 +289,7 @@ def main():
             figures, whole_run = run_figures(os.path.join(work, 'run.log'), os.path.join(work, 'dump_end.saif'))
         else:
             figures, whole_run = functional_run(options, work)
+        check_held_low(whole_run, options.scope)
         times = {}
         for name, (first, last) in windows.items():
             start, end = resolve(first, figures, name), resolve(last, figures, name)

@@ -75,7 +75,7 @@ run 024's partition and release 1.0.1 top equal run 022's.
 | antennas | repaired | clean at both levels and on the ECO's top | 024, 025 |
 | electrical | Liberty's slew, load and fanout limits | met at both levels and on the ECO's top | 024, 025 |
 | power on the workload | none given | partition 34.9 mW, top 168.9 mW (1.0.1), 169.3 mW (1.1), each with four partitions | 026 |
-| power over the firing interval | none given | partition 10.29 mW average, 2,007 nJ per 195 us interval, 35.99 mW busy, 3.88 mW idle; top not measured (open) | 029, `make power-breakdown-beam` |
+| power over the firing interval | none given | partition 10.29 mW average, 2,007 nJ per 195 us interval, 35.99 mW busy, 3.88 mW idle; top (1.1) 65.32 mW, 12,740 nJ, 176.06 mW busy, 38.28 mW idle, read flat with every partition simulated 65.17, 175.52 and 38.23 mW | 029, 030, `make power-breakdown-beam power-flat-top` |
 | IR drop fed at the strap ends | 1% top, 3% in all | every TopMetal2 strap fed at both ends: VDD 0.77%, VSS 0.71%; every second strap 0.87% and 0.82%; one end only 1.70% (fails) | 029, `make signoff-strap-ends` |
 | line and branch coverage | 90% | partition 100% and 100%, top 100% and 100% with 3 points excluded for a reason; with `OUTPUT_STATUS`, 100% and 100% | 024, 025 |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 93% and 100%, top 87% and 90%; with `OUTPUT_STATUS`, 87% and 90% | 024, 025 |
@@ -157,10 +157,10 @@ Open:
 - The top's IR drop is signed off with every TopMetal2 supply pin fed along
   its whole length. Fed at both ends of every strap it is 0.77% (run 029),
   so the chip must meet each strap at both edges (see the integration guide).
-- Power over the firing interval is measured for the partition only (run
-  029). The top's bench has an interval run, but the top's interval power
-  and the clock stop of each top unit are still open, and the breakdown
-  script has no negative test.
+- Power over the firing interval is measured for the partition (run 029)
+  and for release 1.1's top (run 030), whose flat reading agrees with its
+  sign-off figures within 0.31%. The clock stop of each top unit is still
+  open, and the partition's breakdown script has no negative test.
 - The latency file that balances the partitions reads them from an ideal
   port with a fixed edge, and its figures run 0.010 to 0.020 ns above the
   flat check's (runs 017 and 019).
