@@ -32,7 +32,8 @@ power_flat_env = FLAT_LIBERTY="$(call corner_liberty,top,typ)" FLAT_TOP=$(top_TO
   FLAT_BLOCK=$(beam_TOP) FLAT_BLOCK_NETLIST=$(BUILD)/beam/final.v FLAT_BLOCK_SPEF=$(BUILD)/beam/$(beam_TOP)_typ.spef \
   FLAT_COPIES=4 FLAT_SDC=flow/sdc/$(top_TOP).sdc FLAT_CORNER_NAME=$(cell_corner_typ)
 
-.PHONY: power-flat-top power-flat-compare power-flat-workload signoff-power-workload-top signoff-interval-top-parts test-power-flat-negative
+.PHONY: power-flat-top power-flat-compare power-flat-workload signoff-power-workload-top signoff-interval-top-parts \
+        test-power-flat-negative
 
 # kit models in a form Verilator simulates
 $(POWER_FLAT)/models/models.f: scripts/sim/gate_models.py

@@ -81,7 +81,8 @@ def run_figures(log, saif, code=0, seconds=0.0):
 # The scan inputs and test_mode must stay low for the whole run, as in function.
 def check_held_low(saif, scope):
     depth = len(scope.split('/'))
-    pattern = re.compile(r'^ {%d}\((test_mode|scan_en|scan_in\\\[\d+\\\]) \(T0 \d+\) \(T1 (\d+)\).*\(TC (\d+)\)\)$' % (depth + 2))
+    pattern = re.compile(r'^ {%d}\((test_mode|scan_en|scan_in\\\[\d+\\\]) \(T0 \d+\) \(T1 (\d+)\).*\(TC (\d+)\)\)$'
+                         % (depth + 2))
     found = {}
     with open(saif) as handle:
         for line in handle:
@@ -346,7 +347,6 @@ def main():
                              'classes_mw': classes, 'class_totals_mw': class_totals, 'units_mw': units,
                              'parts_mw': parts, 'part_totals_mw': part_totals,
                              'annotated': annotated.group(1) if annotated else None}
-
 
         verdict = 'FAIL' if failures else 'PASS'
         lines += ['FAIL %s' % line for line in failures]
