@@ -279,9 +279,9 @@ differences of more than 2% remain.
    * - The weight table's SRAM is 6.6% (busy) and 14.8% (interval) below.
      - OpenSTA gives no switching power to the SRAMs' read data outputs,
        while sign-off counts 1.1 uW there, and about 4 uW for each of a
-       partition's SRAMs in its busy run. Every SRAM pin has the same
-       activity in both. The flat busy figure is about 0.07 mW low for
-       this reason.
+       partition's SRAMs in its busy run. The weight table SRAM's 186 pins
+       have the same activity in both readings of the busy window. The
+       flat busy figure is about 0.07 mW low for this reason.
 
 Neither reading counts glitches, since both simulations have no cell delays.
 In the interval windows the clock network of each copy matches the
