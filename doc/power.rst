@@ -3,9 +3,11 @@ Power over the firing interval
 
 The block is busy for about 36 us of each 195 us firing interval. The
 sign-off power figure comes from the workload run, which fires back to back,
-so it gives the busy power only. This page gives the partition's power over
-a whole interval, where it goes and what it spends while it waits. The
-figures come from run 030 at the typical corner, on release 1.1's partition.
+so it gives the busy power only. This page gives the power of the partition
+and of the top over a whole interval, where it goes and what each level
+spends while it waits. The figures are at the typical corner on release
+1.1's layouts, from runs 030 (partition breakdown), 031 (top) and 032 (flat
+reading of the top).
 
 Partition
 ---------
@@ -549,3 +551,79 @@ their registers' clock pins, which a gate enabled by their own events could
 recover. The rest, 32.4 mW, includes the partitions' 15.5 mW and the
 6.25 mW of the clock tree above several units, part of which still feeds
 the units that stay awake.
+
+Flat reading of the top
+-----------------------
+
+The sign-off check simulates the partitions as RTL and counts each copy at a
+fixed figure. ``make power-flat-top`` reads the same windows flat instead: the
+top and its four partition copies are linked as final netlists with their
+typical parasitics, as the flat timing check links them, and every pin takes
+its activity from a gate-level run of the top bench's ``interval`` run on
+those netlists. It compares each window with the sign-off runs of ``make
+signoff-interval-top``, which must have run first. ``make
+power-flat-workload`` does the same for the workload run, against ``make
+signoff-power-workload-top``.
+
+.. list-table:: Top power read flat (run 032)
+   :header-rows: 1
+
+   * - window
+     - flat (mW)
+     - sign-off (mW)
+     - difference
+     - each copy, flat (mW)
+   * - interval
+     - 65.174
+     - 65.324
+     - -0.23%
+     - 10.237 to 10.287
+   * - busy
+     - 175.522
+     - 176.009
+     - -0.28%
+     - 35.724 to 35.952
+   * - idle
+     - 38.232
+     - 38.291
+     - -0.15%
+     - 3.882
+   * - workload run
+     - 147.593
+     - 169.313
+     - -12.83%
+     - 29.415 to 29.433
+
+Every one of the 359,034 pins has its activity from the simulation in each
+window. The top's own cells agree with sign-off within 0.5% in every class
+of more than 0.01 mW, and every top unit but the weight table within 0.2%.
+These differences of more than 2% remain:
+
+- In the workload run each copy takes 15.6% less than the 34.86 mW that
+  sign-off counts, because the partition's own workload run fires its eight
+  firings in 285.6 us and the top's in 349.0 us. The partition's energy
+  spread over the top's run, with its idle power for the rest, gives
+  29.24 mW per copy, 0.6% from the flat figure. The top's sign-off power on
+  the workload run therefore reads about 22 mW high.
+- ``u_weight_table`` is 8.6% (interval) and 11.2% (idle) below sign-off,
+  0.06 mW. Its 32 ``read_data`` registers take 2.50 uW each flat and
+  5.02 uW in sign-off, with the same activity on every pin. OpenSTA gives
+  2.50 uW with either activity, so the difference lies inside the sign-off
+  check's evaluation and was not traced.
+- OpenSTA gives the SRAMs' read data outputs no switching power, which
+  sign-off counts (1.1 uW at the weight table's SRAM, about 4 uW for each
+  partition SRAM while busy). The flat busy figure is about 0.07 mW low for
+  this reason.
+
+The simulation runs the bench under Verilator on the kit's cell and SRAM
+models, which ``scripts/sim/gate_models.py`` rewrites into the build folder.
+It wires the delayed nets of the timing checks to their pins, because
+Verilator leaves those of ``$recrem`` unconnected, and it delays every flop
+and SRAM output by 10 ps, so that a flop behind a deeper clock buffer does
+not take the data of the same edge. The simulation has two states, so the
+SRAM contents and every flop start at zero. Verilator writes activity from
+time 0 only, so each window is the difference of two dumps of the same run.
+The reading fails when the bench fails, when a window's figure is missing,
+when ``scan_en``, ``test_mode`` or a ``scan_in`` bit rises, or when fewer
+than 95% of the pins have activity from the simulation. ``make
+test-power-flat-negative`` shows each of these failures on a bad input.

@@ -1,5 +1,5 @@
 Run 031: the top's power over the firing interval, and IR drop fed at the strap ends
-===================================================================================
+====================================================================================
 
 Release 1.1's layouts were rebuilt from a clean clone of commit ``47fe0a3``
 with ``make -j3 eco-output-status signoff-beam``. The power and IR runs below
