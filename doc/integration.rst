@@ -824,11 +824,13 @@ added.
 The sign-off runs above feed each TopMetal2 strap along its whole length,
 as if the chip's grid met the block everywhere. A chip feeds the block only
 where its ring or grid meets the straps, so the drop was also computed on
-release 1.1's top with the supply fed at the strap ends alone (run 029,
-``make signoff-strap-ends``, at the workload's 169.3 mW). The feed points lie
+release 1.1's top with the supply fed at the strap ends alone (runs 029 and
+031, ``make signoff-strap-ends signoff-strap-ends-variants``, at the
+workload's 169.3 mW, with each partition copy at its own sign-off run's
+34.86 mW). The feed points lie
 2 um inside each end of a strap, at x = 13.52 um and x = 3547.60 um.
 
-.. list-table:: Top drop with feeds at the strap ends only, run 029
+.. list-table:: Top drop with feeds at the strap ends only, run 031
    :header-rows: 1
 
    * - straps fed, per net
@@ -870,10 +872,14 @@ of ``VDD`` and ``VSS`` at both the west and the east edge, and must never
 feed them at one edge only. Feeding every second strap of each net at both
 ends is the sparsest feed with margin left.
 
-On the workload of its bench at the typical corner the top draws 167.3 mW,
-about 139 mA at 1.2 V. Of this, 138.5 mW are the macros, that is the four
-partitions at 34.5 mW each and the three SRAMs of the top (``runs/signoff.csv``
-and the ``power`` figures of ``build/signoff/mltc_top/report.json``). No
+On the workload of its bench at the typical corner release 1.1's top draws
+169.3 mW, about 141 mA at 1.2 V. Of this, 139.9 mW are the macros, that is
+the four partitions at 34.86 mW each and the three SRAMs of the top
+(``runs/signoff.csv`` and the ``power`` figures of the top's sign-off
+report). The partitions count there at their own workload run, which fires
+faster than the top's, so the figure is on the safe side: read flat, the top
+takes 147.6 mW on the same run (run 032). Over a whole firing interval it
+averages 65.3 mW, with 176.0 mW while busy (run 031). No
 decoupling cells are placed, because their Metal1 breaks rule M1.b of the
 kit's DRC deck, so any decoupling must come from the chip.
 
