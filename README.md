@@ -136,6 +136,13 @@ Closed:
   table against the release 1.0.1 top and goals on the size of the change;
   the own checks on the ECO's top; and the hand-off from its database
   (run 025).
+- Power over the firing interval at both levels (runs 030 to 032): both
+  benches have an interval run with its negative cases, every cell of both
+  levels has a class and a unit, each top window counts the partition
+  copies at their own run of the same window, a flat reading of the top
+  agrees within 0.3%, and the strap-end IR runs check that each copy counts
+  at the partition's recorded power. With the interval figures recorded,
+  all three configurations give SIGNOFF PASS again (run 031).
 
 Open:
 - The ECO's placement estimates read its new paths up to 0.9 ns faster
@@ -220,7 +227,10 @@ approved-list and floorplan checks, the reset and scan simulations, and
 `signoff run --early` on the placed partition and on the top's synthesized
 netlist. It also applies the `OUTPUT_STATUS` patch series (`make eco-source`)
 and runs the patched model tests and the patched top's bench, coverage and
-mutants.
+mutants. The negative cases of the benches' interval runs, of the power
+breakdown, of the top's power windows and of the partition power counted at
+the top run there too. The layout, sign-off, power and IR runs are not part
+of CI: `make signoff` and the targets named in the table above make them.
 
 ## Layout of the repository
 
