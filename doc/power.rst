@@ -51,7 +51,10 @@ runs from the last accepted sample to the start of the next interval. Note
 that the interval figure is 5.3% above the sum of busy and idle, because the
 timer evaluates the state-dependent power of the scan flip-flops and SRAMs
 with window-average pin duties (run 029). The two halves add up to the busy
-energy within 0.1%.
+energy within 0.1%. During the store half every clock gate of the partition stays
+closed except the 18 of ``u_front``, whose delay line carries every sample,
+and the SRAMs take more than in the compounding half (5.61 against
+2.72 mW) because the store half writes the lines that the next firing reads.
 
 You can repeat the figures with ``make power-breakdown-beam``, which runs the
 five power checks and then the breakdown. If the five output folders are
@@ -402,6 +405,102 @@ The clock network takes the same power in every window because nothing
 gates it. The register clock pins read lower in busy than in idle. The
 flip-flops' clock-pin tables depend on the state of their other pins, which
 may explain it, but this was not traced.
+
+Each partition copy counts with its own power for the window and the
+clock-tree cells at the top that feed only that copy. The SRAM rows are
+part of the unit above them.
+
+.. list-table:: Top power by unit, leakage included (mW)
+   :header-rows: 1
+
+   * - unit
+     - interval
+     - busy
+     - idle
+   * - ``u_beam0``
+     - 10.436
+     - 36.361
+     - 3.972
+   * - ``u_beam1``
+     - 10.421
+     - 36.222
+     - 3.985
+   * - ``u_beam2``
+     - 10.369
+     - 36.121
+     - 3.944
+   * - ``u_beam3``
+     - 10.368
+     - 36.062
+     - 3.956
+   * - clock tree above several units
+     - 6.248
+     - 6.248
+     - 6.248
+   * - ``g_lane[*].u_framer``, four lanes
+     - 4.077
+     - 7.007
+     - 3.514
+   * - ``g_lane[*].u_fifo``, four lanes
+     - 4.072
+     - 5.726
+     - 3.838
+   * - ``u_output_stage``
+     - 2.151
+     - 2.692
+     - 2.046
+   * - ``u_merger``
+     - 1.849
+     - 3.369
+     - 1.518
+   * - of it ``u_buffer_high`` (512x64 SRAM)
+     - 0.051
+     - 0.277
+     - 0.000
+   * - of it ``u_buffer_low`` (512x64 SRAM)
+     - 0.050
+     - 0.274
+     - 0.000
+   * - ``u_status``
+     - 1.074
+     - 1.089
+     - 1.078
+   * - ``u_join``
+     - 0.850
+     - 1.149
+     - 0.818
+   * - ``g_beam[*].u_to_beam``, four copies
+     - 0.833
+     - 1.216
+     - 0.785
+   * - ``g_beam[*].u_from_beam``, four copies
+     - 0.798
+     - 0.968
+     - 0.768
+   * - ``u_weight_table``
+     - 0.606
+     - 0.640
+     - 0.618
+   * - of it ``u_table`` (256x32 SRAM)
+     - 0.001
+     - 0.016
+     - 0.000
+   * - ``g_beam[*].u_weight_to_beam``, four copies
+     - 0.468
+     - 0.434
+     - 0.498
+   * - ``u_register_port``
+     - 0.413
+     - 0.414
+     - 0.413
+   * - ``u_apb_slave``
+     - 0.275
+     - 0.275
+     - 0.275
+   * - reset synchronizers
+     - 0.017
+     - 0.017
+     - 0.017
 
 What the top spends while it waits
 ----------------------------------
