@@ -193,6 +193,12 @@ Open:
   169.3 mW reads about 22 mW high (run 032).
 - Power is read at the typical corner only, without glitches, and the SRAM
   power rests on the kit's SRAM Liberty, so these figures are estimates.
+- The flat reading simulates the kit's cell and SRAM models as rewritten at
+  build time (timing checks dropped, 10 ps output delays, two states), and
+  its correct function rests on the bench passing. It takes about 30
+  minutes and is not in CI. The cell map's own failures on a missing
+  database or activity file were seen by hand only, since it needs the
+  database.
 - The latency file that balances the partitions reads them from an ideal
   port with a fixed edge, and its figures run 0.010 to 0.020 ns above the
   flat check's (runs 017 and 019).
