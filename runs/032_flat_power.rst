@@ -26,6 +26,18 @@ which the gate-level bench build took about 11 min, and gave the same
 figures. In the same clone ``make power-flat-workload`` took 580 s and
 ``make test-power-flat-negative`` 76 s, both with status 0.
 
+At commit ``c9e240d``, with the reading compared against run 031's window
+runs, ``make power-flat-top POWER_FLAT_JOBS=4`` in run 031's build folder
+gave the same figures again, every pin annotated, in 1,048 s:
+
+::
+
+  window interval: flat 65.174 mW, sign-off 65.324 mW (build/signoff/interval/mltc_top_output_status_interval), -0.23%
+  window busy: flat 175.522 mW, sign-off 176.009 mW (build/signoff/interval/mltc_top_output_status_busy), -0.28%
+  window idle: flat 38.232 mW, sign-off 38.291 mW (build/signoff/interval/mltc_top_output_status_idle), -0.15%
+  annotated pins: 359034 of 359034 (100.00%), saif 359034, unannotated 0
+  flat power against sign-off: PASS
+
 Gate-level simulation
 ---------------------
 
