@@ -73,7 +73,8 @@
       "+test=reverse",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=interval"
+      "+test=interval",
+      "+test=output_status"
     ]
   },
   "spec": "doc/plan.rst",

@@ -278,6 +278,21 @@ Every lane has the same number of registers from the admit decision to the
 partition pins, and from the partition pins to the merger, so the four outputs
 meet the merger aligned. The merger checks that the four tags of a beat agree.
 
+Output status
+   ``mltc_status`` keeps the two counters and the sticky bit of
+   ``OUTPUT_STATUS`` in the ``clk`` domain, beside the error and firing
+   counters. The stall count and the sticky bit follow ``sc_valid`` and
+   ``sc_ready`` at the output port. The wait count is formed from the join's
+   ports: a cycle counts when all four FIFO heads are valid and agree on the
+   firing start and the join does not pop them. The join then holds a
+   compound-half sample back because the merger's ``credit`` is low, so the
+   wait count is the throughput that back-pressure cost. The join and the
+   merger themselves are unchanged. The stall count saturates at 0xFFFF
+   (about 0.57 ms of stall) and the wait count at 0x7FFF. The register port
+   decodes 0x030 exactly and passes the clear on, and the APB slave sends the
+   access to the ``clk`` domain. No register on the data path changes, so
+   latency, throughput and beat order stay as above.
+
 Clocks and resets
 -----------------
 
@@ -306,12 +321,13 @@ partition's ``rst_n`` is the top's synchronized ``clk`` reset.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Framers, FIFOs, partitions, merger, error and firing counters are
-       cleared. ``bf_ready`` and ``sc_valid`` are low. The stored-lines flag is
-       cleared, so the next firing has no partner. The weight table keeps its
-       contents. An APB access to the ``clk`` domain completes with
-       ``apb_pslverr`` and no effect; one that the reset interrupts completes
-       with ``apb_pslverr``, and its write may or may not have taken effect.
+     - Framers, FIFOs, partitions, merger, error and firing counters and
+       ``OUTPUT_STATUS`` are cleared. ``bf_ready`` and ``sc_valid`` are low.
+       The stored-lines flag is cleared, so the next firing has no partner.
+       The weight table keeps its contents. An APB access to the ``clk``
+       domain completes with ``apb_pslverr`` and no effect; one that the reset
+       interrupts completes with ``apb_pslverr``, and its write may or may not
+       have taken effect.
        After the reset the framers resynchronize.
    * - ``presetn`` alone
      - The APB slave is cleared and takes no transfer (``apb_pready`` low).

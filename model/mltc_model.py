@@ -20,6 +20,10 @@ ATAN = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0)
 COUNT_LIMIT = 0xFFFF
 STICKY = 0x80000000
 
+STALL_LIMIT = 0xFFFF
+WAIT_LIMIT = 0x7FFF
+WAIT_SHIFT = 16
+
 
 # Number formats
 
@@ -490,6 +494,49 @@ class FiringCounter:
     @property
     def value(self):
         return self.count
+
+
+class OutputStatus:
+    def __init__(self):
+        self.reset()
+
+    def reset(self, clock='clk'):
+        # The register sits in the clk domain, so presetn alone keeps it
+        if clock == 'clk':
+            self.stall_count = 0
+            self.wait_count = 0
+            self.sticky = False
+
+    def update(self, stall=False, wait=False, write=None):
+        if write is not None and write & STICKY:
+            self.stall_count = 0
+            self.wait_count = 0
+            self.sticky = False
+        if stall:
+            self.stall_count = min(self.stall_count + 1, STALL_LIMIT)
+            self.sticky = True
+        if wait:
+            self.wait_count = min(self.wait_count + 1, WAIT_LIMIT)
+
+    def write(self, data):
+        self.update(write=data)
+
+    @property
+    def value(self):
+        return (STICKY if self.sticky else 0) | (self.wait_count << WAIT_SHIFT) | self.stall_count
+
+
+def count_output_status(cycles, status=None):
+    status = status or OutputStatus()
+    for cycle in cycles:
+        status.update(*cycle)
+    return status.value
+
+
+def isolated_stall_wait(stall_cycles, latency):
+    # A stall shorter than latency + 7 cycles still buffers every beat in flight, so it costs as much as
+    # a stall of that length
+    return max(stall_cycles, latency + 7) + latency + 2
 
 
 # Top

@@ -37,8 +37,10 @@ module mltc_apb_slave (
     .data_out (acknowledge_synced)
   );
 
-  // Decode the address as soon as the transfer is selected
-  assign remote = apb_paddr[11:10] == 2'b01 || apb_paddr[11:4] == 8'h01 || apb_paddr[11:4] == 8'h02;
+  // Decode the address as soon as the transfer is selected. Match 0x030 on every word bit, so that
+  // 0x034 to 0x03C stay local and read zero.
+  assign remote = apb_paddr[11:10] == 2'b01 || apb_paddr[11:4] == 8'h01 || apb_paddr[11:4] == 8'h02
+               || apb_paddr[11:2] == 10'h00C;
 
   always_comb begin
     local_data = 32'd0;

@@ -12,7 +12,11 @@ module mltc_register_port (
   input  logic [63:0] error_count,
   input  logic [3:0]  error_sticky,
   input  logic [63:0] firing_count,
+  input  logic [15:0] stall_count,
+  input  logic [14:0] wait_count,
+  input  logic        stall_sticky,
   output logic [3:0]  error_clear,
+  output logic        status_clear,
   output logic        table_request,
   output logic        table_write,
   output logic [7:0]  table_address,
@@ -29,6 +33,7 @@ module mltc_register_port (
   logic        table_wait;
   logic        register_done;
   logic        error_write;
+  logic        status_address;
   logic [7:0]  address;
   logic        write;
   logic [31:0] write_data;
@@ -87,12 +92,16 @@ module mltc_register_port (
   assign beam = address[1:0];
 
   // Select the status register
+  assign status_address = address == 8'h0C;
+
   always_comb begin
     register_value = 32'd0;
     if (address[3:2] == 2'b01) begin
       register_value = {error_sticky[beam], 15'd0, error_count[16 * beam +: 16]};
     end else if (address[3:2] == 2'b10) begin
       register_value = {16'd0, firing_count[16 * beam +: 16]};
+    end else if (status_address) begin
+      register_value = {stall_sticky, wait_count, stall_count};
     end
   end
 
@@ -104,6 +113,9 @@ module mltc_register_port (
       error_clear[lane] = error_write && beam == lane[1:0];
     end
   end
+
+  // Clear the output status
+  assign status_clear = register_done && write && write_data[31] && status_address;
 
   // Load the read data before the acknowledge rises
   always_ff @(posedge clk) begin

@@ -7,14 +7,28 @@ module mltc_status (
   input  logic [3:0]  join_errors,
   input  logic [3:0]  firing_done,
   input  logic [3:0]  error_clear,
+  input  logic        sc_valid,
+  input  logic        sc_ready,
+  input  logic [3:0]  head_valid,
+  input  logic [3:0]  head_start,
+  input  logic        pop,
+  input  logic        status_clear,
   output logic [63:0] error_count,
   output logic [3:0]  error_sticky,
-  output logic [63:0] firing_count
+  output logic [63:0] firing_count,
+  output logic [15:0] stall_count,
+  output logic [14:0] wait_count,
+  output logic        stall_sticky
 );
 
   logic [1:0]  increment [4];
   logic [15:0] base [4];
   logic [16:0] sum [4];
+
+  logic        output_stall;
+  logic        credit_wait;
+  logic [15:0] stall_base;
+  logic [14:0] wait_base;
 
   // Clear first, then count this cycle's errors
   always_comb begin
@@ -38,6 +52,38 @@ module mltc_status (
         if (firing_done[beam]) begin
           firing_count[16 * beam +: 16] <= firing_count[16 * beam +: 16] + 16'd1;
         end
+      end
+    end
+  end
+
+  // Find the stall at the output port
+  assign output_stall = sc_valid && !sc_ready;
+
+  // Find a wait for credit. Valid heads that agree on the firing start are popped unless they are of the
+  // compound half and the merger has no credit. The flag is formed here because a change inside the join
+  // renumbers its unnamed cells, a register among them.
+  assign credit_wait = (&head_valid) && (head_start == 4'b0000 || head_start == 4'b1111) && !pop;
+
+  // Clear the output status first, then count this cycle's stall and wait
+  assign stall_base = status_clear ? 16'd0 : stall_count;
+  assign wait_base = status_clear ? 15'd0 : wait_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall_count <= 16'd0;
+      stall_sticky <= 1'b0;
+      wait_count <= 15'd0;
+    end else begin
+      if (output_stall && stall_base != 16'hFFFF) begin
+        stall_count <= stall_base + 16'd1;
+      end else begin
+        stall_count <= stall_base;
+      end
+      stall_sticky <= (stall_sticky && !status_clear) || output_stall;
+      if (credit_wait && wait_base != 15'h7FFF) begin
+        wait_count <= wait_base + 15'd1;
+      end else begin
+        wait_count <= wait_base;
       end
     end
   end

@@ -78,6 +78,10 @@ module mltc_top (
   logic [3:0]   error_sticky;
   logic [63:0]  firing_count;
   logic [3:0]   error_clear;
+  logic [15:0]  stall_count;
+  logic [14:0]  wait_count;
+  logic         stall_sticky;
+  logic         status_clear;
 
   logic         request;
   logic [8:0]   hold_address;
@@ -341,9 +345,18 @@ module mltc_top (
     .join_errors   (join_errors),
     .firing_done   (firing_done),
     .error_clear   (error_clear),
+    .sc_valid      (sc_valid),
+    .sc_ready      (sc_ready),
+    .head_valid    (head_valid),
+    .head_start    ({head_tag[22], head_tag[16], head_tag[10], head_tag[4]}),
+    .pop           (pop),
+    .status_clear  (status_clear),
     .error_count   (error_count),
     .error_sticky  (error_sticky),
-    .firing_count  (firing_count)
+    .firing_count  (firing_count),
+    .stall_count   (stall_count),
+    .wait_count    (wait_count),
+    .stall_sticky  (stall_sticky)
   );
 
   mltc_register_port u_register_port (
@@ -358,7 +371,11 @@ module mltc_top (
     .error_count      (error_count),
     .error_sticky     (error_sticky),
     .firing_count     (firing_count),
+    .stall_count      (stall_count),
+    .wait_count       (wait_count),
+    .stall_sticky     (stall_sticky),
     .error_clear      (error_clear),
+    .status_clear     (status_clear),
     .table_request    (access_request),
     .table_write      (access_write),
     .table_address    (access_address),

@@ -516,6 +516,11 @@ def top_cases(stages):
     size += top_case('interval', stages, random_table(random.Random('top/interval/table')),
                      [(lane_firings('interval', 3, [STARTS, FIRING, FIRING]), None)],
                      interval=FIRING_INTERVAL)
+
+    # OUTPUT_STATUS after the interval run. sc_ready stays high, so no cycle stalls, and the merger's buffer is
+    # never written, so admission never waits.
+    quiet = [(False, False, None)] * (2 * FIRING_INTERVAL + model.LINES_PER_FIRING * model.SAMPLES_PER_LINE)
+    size += write_hex(CASES / 'top' / 'interval' / 'output_status.hex', [model.count_output_status(quiet)], 8)
     size += top_negative_cases(stages)
     return size
 
