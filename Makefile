@@ -112,7 +112,7 @@ $(eval $(call level_rules,beam))
 $(eval $(call level_rules,top))
 
 # own checks
-# The top's files come from TOP_BUILD, so that an ECO'd top is checked by the same target.
+# The top's files come from TOP_BUILD, so that another top layout can be checked by the same target.
 check-cells: cells
 	@for directory in $(BUILD)/beam $(TOP_BUILD); do \
 	  for design in $$directory/synth.v $$directory/place.odb $$directory/final.v $$directory/final.odb; do \
@@ -203,22 +203,19 @@ test-bench-negative-beam:
 	  $(BENCH_BEAM)/interval_late.log || { echo "test-bench-negative-beam: no failure for a late firing start"; exit 1; }
 	@echo "test-bench-negative-beam: 2 passed, 0 failed"
 
-# negative tests of the top bench, and of the output-status top's bench, built the same way
+# negative tests of the top bench, built the same way
 BENCH_TOP := $(BUILD)/tests/bench_top
-BENCH_TOP_ECO := $(BUILD)/tests/bench_top_output_status
 BENCH_TOP_MODELS = tests/cases/beam_negative/sg13g2_slgcp_1.sv \
   $(foreach macro,$(top_SRAMS) $(beam_SRAMS),$(SRAM)/verilog/$(macro).v) \
   $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-BENCH_TOP_ECO_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-  $(ECO_BUILD)/mltc_top.json)
 VERILATE_TOP_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --top-module mltc_top_tb -o bench
 
 .PHONY: test-bench-negative-top
 ci: test-bench-negative-top
 
-test-bench-negative-top: eco-source
-	@mkdir -p $(BENCH_TOP) $(BENCH_TOP_ECO)
+test-bench-negative-top:
+	@mkdir -p $(BENCH_TOP)
 	@echo "test-bench-negative-top: building the top bench"
 	@$(VERILATE_TOP_BENCH) --Mdir $(BENCH_TOP)/obj $(BENCH_TOP_MODELS) $(call rtl_files,top) tb/mltc_top_tb.sv \
 	  > $(BENCH_TOP)/build.log 2>&1 || { tail -20 $(BENCH_TOP)/build.log; exit 1; }
@@ -238,23 +235,15 @@ test-bench-negative-top: eco-source
 	@$(BENCH_TOP)/obj/bench +test=interval_short +cases=tests/cases/top_negative > $(BENCH_TOP)/interval_short.log
 	@grep -qx "BENCH FAIL interval_short: no third firing or no beat of firing 2, so no interval figures" \
 	  $(BENCH_TOP)/interval_short.log || { echo "test-bench-negative-top: no failure for a missing firing"; exit 1; }
-	@echo "test-bench-negative-top: building the output-status top's bench"
-	@$(VERILATE_TOP_BENCH) --Mdir $(BENCH_TOP_ECO)/obj $(BENCH_TOP_MODELS) $(BENCH_TOP_ECO_RTL) \
-	  $(ECO_BUILD)/src/tb/mltc_top_tb.sv \
-	  > $(BENCH_TOP_ECO)/build.log 2>&1 || { tail -20 $(BENCH_TOP_ECO)/build.log; exit 1; }
-	@echo "test-bench-negative-top: interval run of the output-status top passes as written"
-	@$(BENCH_TOP_ECO)/obj/bench +test=interval +cases=$(ECO_BUILD)/src/tests/cases/top > $(BENCH_TOP_ECO)/interval.log
-	@grep -qx "BENCH PASS" $(BENCH_TOP_ECO)/interval.log && ! grep -q "BENCH FAIL" $(BENCH_TOP_ECO)/interval.log \
-	  || { echo "test-bench-negative-top: the output-status top's interval run did not pass"; exit 1; }
 	@echo "test-bench-negative-top: OUTPUT_STATUS against a changed model value"
-	@rm -rf $(BENCH_TOP_ECO)/cases && mkdir -p $(BENCH_TOP_ECO)/cases
-	@cp -r $(ECO_BUILD)/src/tests/cases/top/interval $(BENCH_TOP_ECO)/cases/
-	@sed -i '/^[0-9a-f]\{8\}$$/y/0123456789abcdef/123456789abcdef0/' $(BENCH_TOP_ECO)/cases/interval/output_status.hex
-	@$(BENCH_TOP_ECO)/obj/bench +test=interval +cases=$(BENCH_TOP_ECO)/cases > $(BENCH_TOP_ECO)/interval_status.log
+	@rm -rf $(BENCH_TOP)/cases && mkdir -p $(BENCH_TOP)/cases
+	@cp -r tests/cases/top/interval $(BENCH_TOP)/cases/
+	@sed -i '/^[0-9a-f]\{8\}$$/y/0123456789abcdef/123456789abcdef0/' $(BENCH_TOP)/cases/interval/output_status.hex
+	@$(BENCH_TOP)/obj/bench +test=interval +cases=$(BENCH_TOP)/cases > $(BENCH_TOP)/interval_status.log
 	@grep -q "^BENCH FAIL interval: OUTPUT_STATUS after the measured interval reads .*, the model gives " \
-	  $(BENCH_TOP_ECO)/interval_status.log \
+	  $(BENCH_TOP)/interval_status.log \
 	  || { echo "test-bench-negative-top: no failure for OUTPUT_STATUS against a changed model value"; exit 1; }
-	@echo "test-bench-negative-top: 6 passed, 0 failed"
+	@echo "test-bench-negative-top: 5 passed, 0 failed"
 
 # reset and scan simulations
 check-xcheck:
@@ -267,8 +256,8 @@ check-scan-top: place-top
 	$(PYTHON) scripts/sim/scan_shift.py $(BUILD)/top/place.odb --block $(BUILD)/beam/place.odb \
 	  --work $(BUILD)/tests/scan_top
 
-# scan shift through the shipped netlists, with the clock tree, hold buffers and ECO buffers
-# Neither target builds anything, so an ECO'd top can be checked with SCAN_TOP_NETLIST.
+# scan shift through the shipped netlists, with the clock tree, hold buffers and repair buffers
+# Neither target builds anything, so another layout can be checked with SCAN_TOP_NETLIST.
 SCAN_BEAM_NETLIST ?= $(BUILD)/beam/final.v
 SCAN_TOP_NETLIST ?= $(TOP_BUILD)/final.v
 
@@ -295,7 +284,7 @@ early-top-synth: synth-top
 
 # continuous integration: benches, the partition through global placement, own checks
 ci: test-model signoff-function place-beam test-negative check-cells check-floorplan check-xcheck check-scan-beam \
-    early-beam early-top-synth test-model-eco signoff-function-eco
+    early-beam early-top-synth
 	@echo "ci: all steps passed"
 
 # early sign-off of constraints
@@ -315,35 +304,23 @@ early: place-top
 # release check of every sign-off configuration
 -include flow/make/release.mk
 
-# sources of the output-status ECO
--include flow/make/eco_source.mk
-
-# the output-status ECO on the routed top
--include flow/make/eco.mk
-
 # power over the firing interval and IR drop fed at the strap ends
 -include flow/make/interval.mk
 
-# full sign-off: both levels to GDS, the output-status ECO on the top, the sign-off command on each, the own checks
-# on both tops and the hand-off views of the release
-# Each sign-off run follows its layout as soon as that is built: the partition's run goes beside the top's layout, and
-# the top's run and its own checks beside the ECO. Both tops' LVS reads the partition's sign-off report, so in the
-# first part the top's run waits for the partition's, and in the second the hand-off, which checks its GDS against the
-# sign-off reports, waits for the ECO's run (SIGNOFF_ORDER, set only here). Every part runs even when another fails
-# (make -k), so one run gives every verdict, and the target fails if any part did.
+# full sign-off: both levels to GDS, the sign-off command on each, the own checks and the hand-off views
+# Each sign-off run follows its layout as soon as that is built, so the partition's run goes beside the top's layout.
+# The top's LVS reads the partition's sign-off report, so the top's run waits for the partition's, and the hand-off,
+# which checks its GDS against the sign-off reports, waits for both (SIGNOFF_ORDER, set only here). Every part runs even
+# when another fails (make -k), so one run gives every verdict, and the target fails if any part did.
 # --release belongs to the release check, since the sign-off command refuses it beside --record. With
 # SIGNOFF_RELEASE=1 and SIGNOFF_ARGS=--record, the release check of each configuration follows its recorded run in the
 # same make, so that the whole release procedure is one command.
-ECO_TOP_BUILD := $(BUILD)/eco/output_status
-ECO_CHECKS := check-cells check-floorplan-final-top check-scan-final-top flat-timing check-port-skew-top \
-  check-port-skew-flat check-hold-buffers check-gds-cells
-BASE_CHECKS := check-cells check-floorplan check-xcheck check-scan-final-beam check-scan-final-top own-checks \
-  test-negative test-negative-checks
+SIGNOFF_CHECKS := check-cells check-floorplan check-floorplan-final-top check-xcheck check-scan-final-beam \
+  check-scan-final-top own-checks test-negative test-negative-checks test-gating
 SIGNOFF_RELEASE ?=
-signoff_release_first := $(if $(filter 1,$(SIGNOFF_RELEASE)),release-mltc_beam release-mltc_top)
-signoff_release_second := $(if $(filter 1,$(SIGNOFF_RELEASE)),release-mltc_top_output_status)
+signoff_release := $(if $(filter 1,$(SIGNOFF_RELEASE)),release-mltc_beam release-mltc_top)
 
-.PHONY: signoff signoff-base-checks signoff-eco-checks
+.PHONY: signoff signoff-checks
 
 signoff:
 	@case " $(SIGNOFF_ARGS) " in *" --release "*) \
@@ -353,43 +330,29 @@ signoff:
 	  echo "signoff: SIGNOFF_RELEASE=1 needs SIGNOFF_ARGS=--record, since the release check compares with the record"; \
 	  exit 1;; esac;; esac
 	@status=0; \
-	$(MAKE) -k signoff-beam signoff-top eco-output-status signoff-base-checks $(signoff_release_first) \
-	  SIGNOFF_ORDER=1 || status=1; \
-	$(MAKE) -k signoff-eco signoff-eco-checks handoff test-handoff-negative handoff-model-check \
-	  $(signoff_release_second) SIGNOFF_ORDER=2 || status=1; \
+	$(MAKE) -k signoff-beam signoff-top signoff-checks handoff test-handoff-negative handoff-model-check \
+	  $(signoff_release) SIGNOFF_ORDER=1 || status=1; \
 	$(if $(filter 1,$(SIGNOFF_RELEASE)),$(MAKE) release-verdicts || status=1;) \
 	echo "signoff: own checks and sign-off runs finished, status $$status"; \
 	exit $$status
 
-# the own checks of release 1.0.1's top, and of the output-status top
-signoff-base-checks:
+# the own checks of both levels
+signoff-checks:
 	@echo "signoff: own checks of both levels"
-	@$(MAKE) -k $(BASE_CHECKS)
-
-signoff-eco-checks: eco-output-status
-	@echo "signoff: own checks of the output-status top"
-	@$(MAKE) -k $(ECO_CHECKS) TOP_BUILD=$(ECO_TOP_BUILD) OWN_CHECKS=$(BUILD)/own_checks/output_status
+	@$(MAKE) -k $(SIGNOFF_CHECKS)
 
 # order inside make signoff (above); a release check also waits for the top's recorded run, so that no run reads the
 # record while another writes it
 ifeq ($(SIGNOFF_ORDER),1)
 signoff-top: | signoff-beam
-signoff-base-checks: | signoff-top
+signoff-checks: | signoff-top
+handoff-beam: | signoff-top
 release-mltc_beam: | signoff-top
 release-mltc_top: | signoff-top
 endif
-ifeq ($(SIGNOFF_ORDER),2)
-handoff-beam: | signoff-eco
-release-mltc_top_output_status: | signoff-eco
-endif
-
-# later stages
-cts route gds views:
-	@echo "$@: not implemented yet; the flow ends at global placement" >&2
-	@exit 1
 
 clean-flow:
 	rm -rf $(BUILD)/tech $(BUILD)/beam $(BUILD)/top $(BUILD)/tests
 
-# flat power of the output-status top over its windows
+# flat power of the top over its windows
 -include flow/make/power_flat.mk

@@ -4,7 +4,7 @@ STA ?= sta -no_splash -exit
 PYTHON_EXE ?= python3
 CHECK_THREADS ?= 3
 OWN_CHECKS ?= $(BUILD)/own_checks
-# The top's checks read this folder's final views, so that an ECO'd top can be checked as well.
+# The top's checks read this folder's final views, so that another top layout can be checked as well.
 TOP_BUILD ?= $(BUILD)/top
 check_build_beam = $(BUILD)/beam
 check_build_top = $(TOP_BUILD)

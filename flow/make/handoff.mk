@@ -14,10 +14,8 @@ HANDOFF_PY := flow/handoff/readback_gds.py flow/handoff/manifest.py scripts/gds/
 sta_run = $(STA) -threads $(HANDOFF_THREADS)
 
 # where each level's final views and sign-off come from
-# Release 1.1 hands off the top after the output-status ECO, signed off under its own configuration. Give
-# HANDOFF_TOP_BUILD=$(BUILD)/top HANDOFF_TOP_CONFIG=mltc_top for the top without it.
-HANDOFF_TOP_BUILD ?= $(BUILD)/eco/output_status
-HANDOFF_TOP_CONFIG ?= mltc_top_output_status
+HANDOFF_TOP_BUILD ?= $(BUILD)/top
+HANDOFF_TOP_CONFIG ?= mltc_top
 handoff_build_beam = $(BUILD)/beam
 handoff_build_top = $(HANDOFF_TOP_BUILD)
 handoff_config_beam = $(beam_TOP)

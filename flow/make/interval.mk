@@ -1,7 +1,7 @@
 # Power over the firing interval, and IR drop fed at the strap ends
 
 INTERVAL_OUT := $(BUILD)/signoff/interval
-STRAP_ENDS_CONFIG := signoff/mltc_top_output_status_strap_ends.toml
+STRAP_ENDS_CONFIG := signoff/mltc_top_strap_ends.toml
 MACRO_POWER_CASES := tests/cases/ir/macro_power
 TOP_WINDOW_CASES := tests/cases/power/top_windows
 
@@ -9,13 +9,13 @@ TOP_WINDOW_CASES := tests/cases/power/top_windows
         check-beam-run signoff-strap-ends signoff-strap-ends-variants
 
 # These runs judge the power and IR checks only, each in an output folder of its own, so the recorded
-# figures of the three sign-off configurations stay those of the workload run.
+# figures of the sign-off configurations stay those of the workload run.
 signoff-interval: signoff-interval-beam signoff-interval-top
 
 signoff-interval-beam: finish-beam
 	$(SIGNOFF) run signoff/mltc_beam_interval.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam
 
-# The top's windows come from the patched top's interval run, built here with a probe that times each
+# The top's windows come from the top's interval run, built here with a probe that times each
 # firing's first sample at the lanes and at u_beam0. Each partition copy is counted at the power of its own
 # interval run over the same window, shifted by that lag.
 TOP_WINDOWS := $(BUILD)/power/top_windows
@@ -23,12 +23,12 @@ TOP_WINDOW_NAMES := interval busy idle
 TOP_PROBE_SOURCES = tests/cases/beam_negative/sg13g2_slgcp_1.sv $(SRAM)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(SRAM)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(call layout_eco_rtl_files) $(ECO_BUILD)/src/tb/mltc_top_tb.sv tb/mltc_top_lag_probe.sv
+  $(call rtl_files,top) tb/mltc_top_tb.sv tb/mltc_top_lag_probe.sv
 
 .PHONY: top-interval-figures signoff-interval-top-beam
-top-interval-figures: eco-source test-bench-negative-beam
+top-interval-figures: test-bench-negative-beam
 	@mkdir -p $(TOP_WINDOWS)
-	@echo "top-interval-figures: building the patched top's bench with the lag probe"
+	@echo "top-interval-figures: building the top bench with the lag probe"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --Mdir $(TOP_WINDOWS)/obj \
 	  --top-module mltc_top_lag_probe -o bench $(TOP_PROBE_SOURCES) > $(TOP_WINDOWS)/build.log 2>&1 \
 	  || { tail -20 $(TOP_WINDOWS)/build.log; exit 1; }
@@ -43,19 +43,19 @@ signoff-interval-top-beam: finish-beam top-interval-figures
 	$(foreach window,$(TOP_WINDOW_NAMES),$(SIGNOFF) run $(TOP_WINDOWS)/mltc_beam_top_$(window).toml --only power \
 	  -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam_top_$(window) &&) true
 
-signoff-interval-top: eco-output-status signoff-interval-top-beam
+signoff-interval-top: finish-top signoff-interval-top-beam
 	$(PYTHON) scripts/power/top_windows.py --out $(TOP_WINDOWS) top --beam-runs $(INTERVAL_OUT)
-	$(foreach window,$(TOP_WINDOW_NAMES),$(SIGNOFF) run $(TOP_WINDOWS)/mltc_top_output_status_$(window).toml \
-	  --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_top_output_status_$(window) &&) true
+	$(foreach window,$(TOP_WINDOW_NAMES),$(SIGNOFF) run $(TOP_WINDOWS)/mltc_top_$(window).toml \
+	  --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_top_$(window) &&) true
 
-# Write the strap-end feeds of release 1.1's top; the committed configuration must match the layout.
-strap-ends-config: eco-output-status
-	$(ODB_PYTHON) scripts/ir/strap_ends.py $(ECO_TOP_BUILD)/final.odb --include signoff/mltc_top_output_status.toml \
+# Write the strap-end feeds of the top; the committed configuration must match the layout.
+strap-ends-config: finish-top
+	$(ODB_PYTHON) scripts/ir/strap_ends.py $(TOP_BUILD)/final.odb --include signoff/mltc_top.toml \
 	  --out $(STRAP_ENDS_CONFIG)
 
-check-strap-ends-config: eco-output-status
+check-strap-ends-config: finish-top
 	@mkdir -p $(BUILD)/tests/strap_ends
-	$(ODB_PYTHON) scripts/ir/strap_ends.py $(ECO_TOP_BUILD)/final.odb --include signoff/mltc_top_output_status.toml \
+	$(ODB_PYTHON) scripts/ir/strap_ends.py $(TOP_BUILD)/final.odb --include signoff/mltc_top.toml \
 	  --out $(BUILD)/tests/strap_ends/config.toml
 	@diff -q $(STRAP_ENDS_CONFIG) $(BUILD)/tests/strap_ends/config.toml \
 	  || { echo "check-strap-ends-config: $(STRAP_ENDS_CONFIG) differs from the layout; run make strap-ends-config"; exit 1; }
@@ -80,7 +80,7 @@ signoff-strap-ends-variants: check-strap-ends-config check-beam-run
 	@mkdir -p $(STRAP_ENDS_OUT)
 	@for variant in $(STRAP_VARIANTS); do \
 	  case $$variant in west) feed="--side low";; *) feed="--every $${variant#every}";; esac; \
-	  $(ODB_PYTHON) scripts/ir/strap_ends.py $(ECO_TOP_BUILD)/final.odb --include signoff/mltc_top_output_status.toml \
+	  $(ODB_PYTHON) scripts/ir/strap_ends.py $(TOP_BUILD)/final.odb --include signoff/mltc_top.toml \
 	    $$feed --out $(STRAP_ENDS_OUT)/$$variant.toml || exit 1; \
 	  $(SIGNOFF) run $(STRAP_ENDS_OUT)/$$variant.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(STRAP_ENDS_OUT)/$$variant; \
 	  status=$$?; [ $$status -le 1 ] || { echo "signoff-strap-ends-variants: $$variant did not run"; exit 1; }; \
@@ -161,10 +161,9 @@ POWER_OUT := $(BUILD)/power
 beam_POWER_ODB := $(BUILD)/beam/final.odb
 beam_POWER_SYNTH := $(BUILD)/beam/synth.v
 beam_POWER_RTL = $(call rtl_files,beam)
-top_POWER_ODB = $(ECO_TOP_BUILD)/final.odb
-top_POWER_SYNTH = $(ECO_TOP_BUILD)/synth.v
-top_POWER_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-  $(ECO_TOP_BUILD)/mltc_top.json 2>/dev/null)
+top_POWER_ODB = $(TOP_BUILD)/final.odb
+top_POWER_SYNTH = $(TOP_BUILD)/synth.v
+top_POWER_RTL = $(call rtl_files,top)
 
 define power_map_rules
 .PHONY: power-cell-map-$(1)
@@ -200,8 +199,8 @@ beam_POWER_BLOCKS :=
 
 # The top's windows count each partition copy at the partition's run of the same window under the top's bench.
 top_POWER_WINDOWS := interval busy idle
-top_POWER_SPEF = $(ECO_TOP_BUILD)/mltc_top_typ.spef
-top_window_folder = $(INTERVAL_OUT)/mltc_top_output_status_$(1)
+top_POWER_SPEF = $(TOP_BUILD)/mltc_top_typ.spef
+top_window_folder = $(INTERVAL_OUT)/mltc_top_$(1)
 top_POWER_BLOCKS = $(foreach window,$(top_POWER_WINDOWS),--block $(window):mltc_beam=$(INTERVAL_OUT)/mltc_beam_top_$(window))
 
 define power_window_rules

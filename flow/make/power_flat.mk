@@ -1,10 +1,10 @@
-# Flat power of release 1.1's top with its four partitions
+# Flat power of the top with its four partitions
 
 POWER_FLAT := $(BUILD)/power_flat
 POWER_FLAT_TEST ?= interval
 POWER_FLAT_WORK = $(POWER_FLAT)/$(POWER_FLAT_TEST)
-POWER_FLAT_BENCH := $(ECO_TOP_BUILD)/src/tb/mltc_top_tb.sv
-POWER_FLAT_NETLISTS := $(ECO_TOP_BUILD)/final.v $(BUILD)/beam/final.v
+POWER_FLAT_BENCH := tb/mltc_top_tb.sv
+POWER_FLAT_NETLISTS := $(TOP_BUILD)/final.v $(BUILD)/beam/final.v
 POWER_FLAT_SIM := $(POWER_FLAT)/obj/Vflat_power_tb
 POWER_FLAT_JOBS ?= 4
 POWER_FLAT_BUILD_JOBS ?= $(POWER_FLAT_JOBS)
@@ -17,8 +17,8 @@ POWER_FLAT_WINDOWS_workload := workload=0:end
 POWER_FLAT_WINDOWS ?= $(POWER_FLAT_WINDOWS_$(POWER_FLAT_TEST))
 
 # sign-off runs of the same windows, for the comparison
-POWER_FLAT_SIGNOFF_interval := $(foreach window,interval busy idle,$(window)=$(INTERVAL_OUT)/mltc_top_output_status_$(window))
-POWER_FLAT_SIGNOFF_workload := workload=$(BUILD)/signoff/workload/mltc_top_output_status
+POWER_FLAT_SIGNOFF_interval := $(foreach window,interval busy idle,$(window)=$(INTERVAL_OUT)/mltc_top_$(window))
+POWER_FLAT_SIGNOFF_workload := workload=$(BUILD)/signoff/workload/mltc_top
 POWER_FLAT_SIGNOFF ?= $(POWER_FLAT_SIGNOFF_$(POWER_FLAT_TEST))
 POWER_FLAT_PARTITION_interval := $(foreach window,interval busy idle,$(window)=$(INTERVAL_OUT)/mltc_beam_top_$(window))
 POWER_FLAT_PARTITION_workload := workload=$(BUILD)/signoff/mltc_beam
@@ -26,7 +26,7 @@ POWER_FLAT_PARTITION ?= $(POWER_FLAT_PARTITION_$(POWER_FLAT_TEST))
 
 # flat netlist at the typical corner, as the flat timing check links it
 power_flat_env = FLAT_LIBERTY="$(call corner_liberty,top,typ)" FLAT_TOP=$(top_TOP) \
-  FLAT_TOP_NETLIST=$(ECO_TOP_BUILD)/final.v FLAT_TOP_SPEF=$(ECO_TOP_BUILD)/$(top_TOP)_typ.spef \
+  FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_TOP_SPEF=$(TOP_BUILD)/$(top_TOP)_typ.spef \
   FLAT_BLOCK=$(beam_TOP) FLAT_BLOCK_NETLIST=$(BUILD)/beam/final.v FLAT_BLOCK_SPEF=$(BUILD)/beam/$(beam_TOP)_typ.spef \
   FLAT_COPIES=4 FLAT_SDC=flow/sdc/$(top_TOP).sdc FLAT_CORNER_NAME=$(cell_corner_typ)
 
@@ -38,10 +38,7 @@ $(POWER_FLAT)/models/models.f: scripts/sim/gate_models.py
 	$(PYTHON) scripts/sim/gate_models.py $(foreach macro,$(top_SRAMS) $(beam_SRAMS),--macro $(macro)) --out $(POWER_FLAT)/models
 
 # gate-level bench of the top on the final netlists
-# make eco-source rewrites the patched bench on every run, so the build depends on the bench and its patch instead,
-# and waits for eco-source by order only.
-$(POWER_FLAT_SIM): $(POWER_FLAT)/models/models.f scripts/power/flat_power_tb.sv $(POWER_FLAT_NETLISTS) tb/mltc_top_tb.sv \
-  $(ECO_DIR)/bench.patch | eco-source
+$(POWER_FLAT_SIM): $(POWER_FLAT)/models/models.f scripts/power/flat_power_tb.sv $(POWER_FLAT_NETLISTS) tb/mltc_top_tb.sv
 	@echo "power-flat: building the gate-level bench, several minutes"
 	@mkdir -p $(POWER_FLAT)
 	verilator --binary --timing --trace-saif --trace-underscore -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint \
@@ -50,7 +47,7 @@ $(POWER_FLAT_SIM): $(POWER_FLAT)/models/models.f scripts/power/flat_power_tb.sv 
 	  > $(POWER_FLAT)/build.log 2>&1 || { tail -20 $(POWER_FLAT)/build.log; exit 1; }
 
 # simulation, activity of each window and flat power, then the comparison with the sign-off runs
-power-flat-top: eco-output-status $(POWER_FLAT_SIM)
+power-flat-top: finish-top $(POWER_FLAT_SIM)
 	env $(power_flat_env) $(PYTHON) scripts/power/flat_power.py --simulation $(POWER_FLAT_SIM) --test $(POWER_FLAT_TEST) \
 	  $(foreach window,$(POWER_FLAT_WINDOWS),--window $(window)) --scope $(POWER_FLAT_SCOPE) --jobs $(POWER_FLAT_JOBS) \
 	  --work $(POWER_FLAT_WORK)
@@ -67,9 +64,8 @@ power-flat-workload:
 	$(MAKE) --no-print-directory power-flat-top POWER_FLAT_TEST=workload
 
 # the sign-off power check on the workload run, in a folder of its own
-signoff-power-workload-top: eco-output-status
-	$(SIGNOFF) run signoff/mltc_top_output_status.toml --only power -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/workload/mltc_top_output_status
+signoff-power-workload-top: finish-top
+	$(SIGNOFF) run signoff/mltc_top.toml --only power -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/workload/mltc_top
 
 # The flat reading must fail on a bad input. It reads the interval results of make power-flat-top.
 POWER_FLAT_NEGATIVE := $(POWER_FLAT)/negative

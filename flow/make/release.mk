@@ -1,6 +1,6 @@
 # Release check
 
-SIGNOFF_CONFIGS ?= mltc_beam mltc_top mltc_top_output_status
+SIGNOFF_CONFIGS ?= mltc_beam mltc_top
 RELEASE_OUT := $(BUILD)/signoff/release
 release_targets := $(addprefix release-,$(SIGNOFF_CONFIGS))
 

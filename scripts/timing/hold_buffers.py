@@ -10,12 +10,11 @@ import odb
 
 # Hold buffers are found by name and by kind. repair_timing names every buffer that its hold repair inserts "hold"
 # followed by a number, at the clock tree, at global routing and in each ECO round, and keeps that name when it later
-# resizes the buffer. The ECO stage names its own hold buffers "eco_hold" followed by a number, and the output-status
-# ECO's repair "eco_output_status_hold" followed by a number. The finish stage
+# resizes the buffer. The ECO stage names its own hold buffers "eco_hold" followed by a number. The finish stage
 # prefixes "cell_" to an instance that shares its name with a net. Delay cells
 # are counted under any name, since nothing but hold repair places them. The flow's own list of the tree stage's
 # hold buffers must be a subset of what the rule finds.
-HOLD_NAME = re.compile(r'^(cell_)?(eco_|eco_output_status_)?hold\d+$')
+HOLD_NAME = re.compile(r'^(cell_)?(eco_)?hold\d+$')
 DELAY_MASTER = re.compile(r'dlygate')
 
 

@@ -1,4 +1,0 @@
-spec.patch
-rtl.patch
-model.patch
-bench.patch
