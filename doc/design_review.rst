@@ -184,7 +184,9 @@ Output status change
 The change that adds ``OUTPUT_STATUS`` after release 1.0 was reviewed in the
 same way, by a reviewer who had the requirements, the plan and the signed-off
 sources. The plan was corrected for each finding before the patch was
-written.
+written. The rows are kept as the history of release 1.1. The sources now
+contain ``OUTPUT_STATUS``, and the top is built from them, so the ECO stages
+that several rows name exist only at release 1.1's commit.
 
 .. list-table::
    :header-rows: 1

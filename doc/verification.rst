@@ -462,16 +462,13 @@ output is unknown after reset.
 Output status change
 --------------------
 
-``OUTPUT_STATUS`` is added as a patch series in ``eco/output_status/``, and
-``make eco-source`` applies it to a copy under ``build/``. Its bench patch
-adds the run ``output_status`` to the top bench and reads the register at the
-end of every other run. In ``interval`` it also reads the register once
-firing 3 has drained and compares it with the model's value, which the
-patched generator writes to tests/cases/top/interval/output_status.hex. The
-patched bench reads every case from the patched copy, because the sign-off
-command runs it from the repository's root.
-``make test-bench-negative-top`` builds this bench too, runs ``interval`` and
-then runs it again on a copy of the case with that value changed, where it
+Release 1.1 added ``OUTPUT_STATUS`` as a patch series over the frozen
+sources, and the sources now contain it. The top bench has the run
+``output_status`` and reads the register at the end of every other run. In
+``interval`` it also reads the register once firing 3 has drained and
+compares it with the model's value, which the case generator writes to
+tests/cases/top/interval/output_status.hex.
+``make test-bench-negative-top`` runs ``interval`` and then runs it again on a copy of the case with that value changed, where it
 must fail with ``OUTPUT_STATUS after the measured interval reads R, the
 model gives M``. The bench predicts the stall count from
 ``sc_valid`` and ``sc_ready`` at the ports. It predicts the wait count from
@@ -482,11 +479,10 @@ high, stalls of 1, 30, 100, 200, 300 and 65,600 cycles, saturation of both
 fields, the unused addresses 0x034 to 0x03C and addresses one bit away from
 0x030, a clear in the last cycle of a stall and one during a wait, ``rst_n``
 alone in mid-traffic, ``presetn`` alone during a stall, and an access in the
-first cycle after each reset. The new run fails on the frozen RTL, where the
-register reads zero.
+first cycle after each reset. The new run fails on the RTL of release 1.0,
+where the register reads zero.
 
-``signoff/mltc_top_output_status.toml`` signs off the patched top. Its bench
-passes all nine runs, with 100% of lines and branches, and 26 of 30
+On release 1.1's patched top the bench passed all nine runs, with 100% of lines and branches, and 26 of 30
 mutants (18 of 20 in control logic) are caught, every one that landed in the
 new logic among them. The wait count is exact only while the lanes offer in
 step. In the ``framing`` run it is checked only while no stall has been

@@ -17,11 +17,18 @@ The picture is the routed top of run 022, drawn from its GDS by
 `runs/mltc_beam_routed.png`, and the top after the `OUTPUT_STATUS` ECO
 (run 025) in `runs/mltc_top_output_status_routed.png`.
 
+The main line now builds `mltc_top` with `OUTPUT_STATUS` from its RTL: the
+patch series of release 1.1 is part of the specification, RTL, model, bench
+and cases, and the ECO stages and their configuration have left the main
+line. The benches and their cases are fixed for release 2.0, which adds
+clock gating at both levels. Release 2.0 is not built yet, so every layout
+figure below is still release 1.1's.
+
 **Release 1.1 is commit `6026036`.** It adds the register `OUTPUT_STATUS`
 (0x030, back-pressure counts in the `clk` domain) to the release 1.0.1 top as
 a functional ECO: the frozen sources stay as they are, the change is a patch
-series in `eco/output_status/`, and the ECO stages of `flow/make/eco.mk`
-apply the netlist difference to the signed-off top's routed database. Run
+series in `eco/output_status/` at that commit, and the ECO stages of
+`flow/make/eco.mk` apply the netlist difference to the signed-off top's routed database. Run
 027 built it from a clean checkout with one command, `make -j3 signoff
 SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1 SIGNOFF_JOBS=5`, in 4 h 13 min with
 status 0: release 1.0.1, the ECO on its top, all three configurations
@@ -41,6 +48,15 @@ timing within bounds, scan shift runs through the final netlists, the
 hand-off GDS is checked against the GDS that was signed off, and the release
 check is `make release`. Runs 022 and 024 built it, and both levels gave
 SIGNOFF PASS with `--record` and again with `--release`.
+
+To rebuild either release, check out its commit in a fresh clone and run
+`make -j3 signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1 SIGNOFF_JOBS=5`
+(release 1.1, 4 h 13 min in run 027), or `make signoff
+SIGNOFF_ARGS=--record` and then `make release` (release 1.0.1). Both
+commits predate the fixed benches of release 2.0, so their lock check fails
+on the top bench and its interval case, which now include `OUTPUT_STATUS`.
+Release 1.0.1 also signs off with the sign-off command's older default
+Liberty (run 026).
 
 The figures below come from runs 024 and 025 (commits `961b85c` for both
 levels and `78b93df` for the ECO), and the sign-off figures from run 026
@@ -91,11 +107,12 @@ Closed:
 - The specification, the interface and the review table, with every finding
   of both design reviews and of the ECO review (ECO-1 to ECO-6) covered by a
   named run.
-- RTL of both levels and the Python reference model. The RTL is frozen at
-  commit `64b2186`, and no RTL has changed since; `OUTPUT_STATUS` is a patch
-  series over it. Both benches pass every run on the RTL and on the final
-  netlists, with coverage and mutants above their bars, and coverage is
-  part of CI.
+- RTL of both levels and the Python reference model. The RTL of release
+  1.0 is commit `64b2186`, and release 1.1 added `OUTPUT_STATUS` as a patch
+  series over it, which the main line has folded into its sources. The
+  folded sources reproduce the fixed cases exactly (`make cases`). Both
+  benches pass every run on the RTL, with coverage and mutants above their
+  bars, and coverage is part of CI.
 - Both levels of release 1.0.1 give SIGNOFF PASS in every check, and again
   with `--release`, which allows no open item (runs 022 and 024, and with
   the kit's own Liberty run 026).
@@ -129,8 +146,8 @@ Closed:
   first attempt found the ECO stages ordered only among themselves, so that
   under `make -j3` the first ran before the approved-cell list existed; they
   now depend on the base stages they read.
-- The `OUTPUT_STATUS` ECO: specification, RTL, model and bench as a patch
-  series; the ECO stages on the routed top (change set, placement, repair,
+- The `OUTPUT_STATUS` ECO of release 1.1, at its commit: specification,
+  RTL, model and bench as a patch series; the ECO stages on the routed top (change set, placement, repair,
   routing, skew, fill, GDS) with 4 negative cases (`make test-eco-negative`);
   its sign-off under `signoff/mltc_top_output_status.toml` with a `[frozen]`
   table against the release 1.0.1 top and goals on the size of the change;
@@ -231,9 +248,7 @@ It runs the model tests, both benches with coverage and mutants through
 through global placement, the negative tests of the own checks, the
 approved-list and floorplan checks, the reset and scan simulations, and
 `signoff run --early` on the placed partition and on the top's synthesized
-netlist. It also applies the `OUTPUT_STATUS` patch series (`make eco-source`)
-and runs the patched model tests and the patched top's bench, coverage and
-mutants. The negative cases of the benches' interval runs, of the power
+netlist. The negative cases of the benches' interval runs, of the power
 breakdown, of the top's power windows and of the partition power counted at
 the top run there too. The layout, sign-off, power and IR runs are not part
 of CI: `make signoff` and the targets named in the table above make them.
@@ -243,14 +258,13 @@ of CI: `make signoff` and the targets named in the table above make them.
 | folder | content |
 | --- | --- |
 | `rtl/` | SystemVerilog: `beam/` the partition, `top/` the top, `common/` wrappers and the package |
-| `tb/` | the self-checking benches of both levels |
+| `tb/` | the self-checking benches of both levels, and the pending list (`tb/pending`) |
 | `model/` | the Python reference model |
 | `tests/` | model tests, case generator, cases (`tests/cases/`), own simulation benches |
 | `designs/` | the design files that the sign-off command reads |
 | `flow/` | Yosys and OpenROAD stage scripts, constraints by level (`flow/sdc/`) |
 | `scripts/` | Python on OpenDB, Tcl for OpenSTA and plain Python: cells, scan, floorplan and timing checks, simulations |
 | `signoff/` | sign-off configurations and the locked limits |
-| `eco/` | the `OUTPUT_STATUS` change as a patch series over the frozen sources |
 | `doc/` | specification, interface, verification plan, review table, integration notes |
 | `runs/` | run table, run records and layout pictures |
 
@@ -263,10 +277,10 @@ content of its inputs changes. The partition's routed views, which the top
 reads, are written to `build/beam/views/`.
 
 Sign-off is two runs on the same build. `make signoff SIGNOFF_ARGS=--record`
-builds whatever is missing to GDS, ECO stages included, runs `signoff run`
-with `--record` on each configuration, then the own checks and the hand-off.
-Each sign-off run starts as soon as its layout is built: the partition's
-beside the top's layout, the top's and its own checks beside the ECO.
+builds whatever is missing to GDS, runs `signoff run` with `--record` on
+each configuration, then the own checks and the hand-off. Each sign-off run
+starts as soon as its layout is built, so the partition's runs beside the
+top's layout.
 `make release` then runs `signoff run signoff/NAME.toml --release` for every
 configuration in `SIGNOFF_CONFIGS`, each in its own folder under
 `build/signoff/release/`, and prints every verdict. Both must end with
@@ -280,14 +294,8 @@ run 027 this command took 4 h 13 min from a clean checkout: the partition
 51 minutes, the top 38 minutes more from its clock tree, the ECO 1 h 43 min,
 and each sign-off run about 40 minutes.
 
-`make signoff` also builds the `OUTPUT_STATUS` ECO on the routed top
-(`make eco-output-status`, about 1 h 45 min in run 024, most of it in
-routing) and signs it off under `signoff/mltc_top_output_status.toml`.
-
 `make handoff` writes the views for chip integration to
 `build/handoff/LEVEL/` and reads each back before it writes the manifest.
 `make handoff-model-check` compares the timing models of both levels with
 flat timing and fails beyond 0.020 ns optimistic or 0.150 ns pessimistic.
-By default `make handoff` hands off the top after the `OUTPUT_STATUS` ECO,
-as run 024 did. Give `HANDOFF_TOP_BUILD=build/top HANDOFF_TOP_CONFIG=mltc_top`
-for the top of release 1.0.1, as run 022 did. `doc/integration.rst` describes the views.
+`doc/integration.rst` describes the views.
