@@ -265,3 +265,109 @@ that several rows name exist only at release 1.1's commit.
        to empty, which is the throughput that back-pressure cost.
      - Top bench ``output_status`` (stalls of 1, 30, 100, 200, 300 and
        65,600 cycles against the specification's formula) and ``stalls``
+
+Clock gating
+------------
+
+The clock-gating plan of release 2.0 was reviewed in the same way, by working
+cases by hand against release 1.1's RTL. The five serious findings share one
+cause. The enables were first written as the events that start a group's
+work, while several groups reset to, or finish on, values that are not their
+idle values. The rule for every gate now keeps it open while any register of
+its group differs from its idle value. No timing budget fault was found, and
+the estimate leaves about 1 ns on every gating check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - CG-1
+     - serious
+     - ``in_ready`` resets to 0 and loads 1 at the first edge after reset,
+       but ``u_gate_core`` is closed then. The firing-start sample opens the
+       gate while ``accept`` still sees ``in_ready`` low, so every partition
+       drops it, counts the next sample as line 0, sample 0, and never sets
+       the stored-lines flag.
+     - ``core_busy`` includes ``in_ready`` low. A gate stays open while a
+       register of its group is away from its idle value.
+     - Every run of both benches, each of which starts from reset;
+       ``make test-gating``
+   * - CG-2
+     - serious
+     - The register port's ``armed`` resets to 0 and is set only at an edge
+       with ``request_synced`` low, when a request-enabled gate is closed, so
+       the first access after reset (the weight load) never completes. With
+       ``armed`` set, the gate closes as the request falls and
+       ``acknowledge`` stays high, so the next access hangs.
+     - The handshake state and its synchronizers are on the always-on
+       branch, and only the data registers are gated.
+     - Top bench runs ``reset_apb`` and ``reset_clk``; ``make test-gating``
+       with an access in the first cycle after each reset
+   * - CG-3
+     - serious
+     - The 64-cycle idle count of the resynchronization is in ``u_join``,
+       on the datapath branch. After reset the datapath gate is closed, so
+       the count stays 0, and after a firing the gate closes one edge after
+       the lanes go idle. ``discard`` stays high and no sample is admitted.
+     - The join's resynchronization state and idle-cycle count are always
+       on.
+     - Top bench runs ``reset_clk`` and ``framing``; ``make test-gating``
+       with a join mismatch followed by resynchronization
+   * - CG-4
+     - serious
+     - A framer gate enabled by ``bf_valid`` closes after the last sample of
+       a burst with ``pin_valid`` still 1, so the sample is seen again every
+       cycle. One-cycle gaps in the ``skew`` run duplicate samples, and with
+       ``firing_done`` held high ``u_status`` counts a firing in every idle
+       cycle.
+     - A lane's gate stays open while its ``bf_valid`` is high or any of its
+       framer registers is away from its idle value.
+     - Top bench runs ``skew``, ``framing`` and ``interval`` with
+       ``FIRINGS_b`` and ``ERROR_b`` checked; ``make test-gating``
+   * - CG-5
+     - serious
+     - A weight-table gate enabled only in the request cycle freezes
+       ``read_data``, ``pairs`` and the 24-stage ``present`` pipeline, so
+       each pair reaches the partitions about 368 cycles late, and an APB
+       ``WEIGHT`` access never sees ``access_done``.
+     - The enable includes ``present`` and ``access_stage`` not zero and
+       ``access_request``.
+     - Every top bench run (a pair per zone) and ``reverse`` (weight writes
+       in traffic); ``make test-gating``
+   * - CG-6
+     - minor
+     - A lane that ends its firing ahead of the others closes its gate with
+       ``bf_ready`` low and keeps it low through the idle time, which the
+       interface does not allow.
+     - ``bf_ready`` low is a non-idle value of the framer's group.
+     - ``make test-gating``, which compares ``bf_ready`` in every cycle,
+       with a lane that ends its firing early
+   * - CG-7
+     - minor
+     - The merger's ``credit`` is one bit (the buffer is empty), not a count
+       of samples in flight. With the lanes paused after line 7, beats reach
+       a closed ``u_from_beam`` about 40 cycles later.
+     - A count of compound samples in flight feeds the datapath enable.
+     - Top bench run ``stalls``; ``make test-gating`` with lanes that pause
+       after the compound half
+   * - CG-8
+     - minor
+     - The reset rule said that every gated group resets to its idle
+       state, which is false for ``in_ready``, ``bf_ready``, ``armed`` and
+       the resynchronization count.
+     - Each gate stays open after reset until its group has settled.
+     - As CG-1 to CG-4
+   * - CG-9
+     - minor
+     - The partition's power goals conflicted at their limits: idle
+       0.30 mW, workload 2% up and the measured 5.6% gap between the
+       interval and busy plus idle give 7.34 mW against an interval goal of
+       7.2 mW.
+     - The partition's interval goal is 7.5 mW. The top's goals hold
+       together.
+     - The goals of the interval configurations in the release run

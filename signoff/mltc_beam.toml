@@ -51,3 +51,9 @@ input_pct = [0, 60]
 output_pct = [0, 60]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Own goal of release 2.0: the clock gates may raise the workload's power by at most 2% over release 1.1's, counted
+# as run 026 counted it.
+[[goal]]
+figure = "power_mw"
+max = 35.56

@@ -8,3 +8,8 @@ include = "signoff/mltc_beam.toml"
 workload = "test=interval"
 from_ns = "interval_start_ns"
 to_ns = "interval_end_ns"
+
+# own goal of release 2.0 with its clock gating: interval average
+[[goal]]
+figure = "power_mw"
+max = 7.5

@@ -7,3 +7,8 @@ include = "signoff/mltc_beam.toml"
 workload = "test=interval"
 from_ns = "interval_input_end_ns"
 to_ns = "interval_end_ns"
+
+# own goal of release 2.0 with its clock gating: idle power
+[[goal]]
+figure = "power_mw"
+max = 0.3

@@ -125,3 +125,9 @@ scheme = "reset"
 from = ["presetn"]
 to = ["u_pclk_reset.first_stage_reg", "u_pclk_reset.second_stage_reg"]
 reason = "presetn asserts asynchronously and releases through the two-flop synchronizer of pclk."
+
+# Own goal of release 2.0: the clock gates may raise the workload's power by at most 2% over release 1.1's, counted
+# as run 026 counted it.
+[[goal]]
+figure = "power_mw"
+max = 172.7
