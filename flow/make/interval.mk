@@ -12,8 +12,13 @@ TOP_WINDOW_CASES := tests/cases/power/top_windows
 # figures of the sign-off configurations stay those of the workload run.
 signoff-interval: signoff-interval-beam signoff-interval-top
 
+# The interval and idle windows carry goals of their own. A power-only run measures no bench or layout figure, so
+# the sign-off command ends those runs in errors on the locked goals, and window_goals.py reads the own goals' items.
+WINDOW_GOALS := $(PYTHON) scripts/power/window_goals.py
+
 signoff-interval-beam: finish-beam
-	$(SIGNOFF) run signoff/mltc_beam_interval.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam
+	-$(SIGNOFF) run signoff/mltc_beam_interval.toml --only power,goals -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam
+	$(WINDOW_GOALS) $(INTERVAL_OUT)/mltc_beam --goal power_mw
 
 # The top's windows come from the top's interval run, built here with a probe that times each
 # firing's first sample at the lanes and at u_beam0. Each partition copy is counted at the power of its own
@@ -45,8 +50,12 @@ signoff-interval-top-beam: finish-beam top-interval-figures
 
 signoff-interval-top: finish-top signoff-interval-top-beam
 	$(PYTHON) scripts/power/top_windows.py --out $(TOP_WINDOWS) top --beam-runs $(INTERVAL_OUT)
-	$(foreach window,$(TOP_WINDOW_NAMES),$(SIGNOFF) run $(TOP_WINDOWS)/mltc_top_$(window).toml \
-	  --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_top_$(window) &&) true
+	$(SIGNOFF) run $(TOP_WINDOWS)/mltc_top_busy.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_top_busy
+	-$(SIGNOFF) run $(TOP_WINDOWS)/mltc_top_interval.toml --only power,goals -j $(SIGNOFF_JOBS) \
+	  --out $(INTERVAL_OUT)/mltc_top_interval
+	-$(SIGNOFF) run $(TOP_WINDOWS)/mltc_top_idle.toml --only power,goals -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_top_idle
+	$(WINDOW_GOALS) $(INTERVAL_OUT)/mltc_top_interval --goal power_mw --goal workload_energy_nj
+	$(WINDOW_GOALS) $(INTERVAL_OUT)/mltc_top_idle --goal power_mw
 
 # Write the strap-end feeds of the top; the committed configuration must match the layout.
 strap-ends-config: finish-top
@@ -103,7 +112,9 @@ test-strap-ends-negative: check-strap-ends-config
 
 signoff-interval-beam-parts: finish-beam
 	$(SIGNOFF) run signoff/mltc_beam_interval_busy.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam_busy
-	$(SIGNOFF) run signoff/mltc_beam_interval_idle.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam_idle
+	-$(SIGNOFF) run signoff/mltc_beam_interval_idle.toml --only power,goals -j $(SIGNOFF_JOBS) \
+	  --out $(INTERVAL_OUT)/mltc_beam_idle
+	$(WINDOW_GOALS) $(INTERVAL_OUT)/mltc_beam_idle --goal power_mw
 	$(SIGNOFF) run signoff/mltc_beam_interval_compound.toml --only power -j $(SIGNOFF_JOBS) \
 	  --out $(INTERVAL_OUT)/mltc_beam_compound
 	$(SIGNOFF) run signoff/mltc_beam_interval_store.toml --only power -j $(SIGNOFF_JOBS) --out $(INTERVAL_OUT)/mltc_beam_store
@@ -131,6 +142,28 @@ test-macro-power-negative:
 	    || { echo "test-macro-power-negative: $$folder failed for another reason"; cat $(BUILD)/tests/macro_power_$$folder.log; exit 1; }; \
 	done
 	@echo "test-macro-power-negative: 3 failed as they must, 1 passed"
+
+# The window goals must fail on a missed goal, on a goal that the run did not judge and on a missing run
+.PHONY: test-window-goals-negative
+ci: test-window-goals-negative
+
+WINDOW_GOAL_CASES := tests/cases/power/window_goals
+
+test-window-goals-negative:
+	@mkdir -p $(BUILD)/tests/window_goals
+	@echo "test-window-goals-negative: goal met"
+	@$(WINDOW_GOALS) $(WINDOW_GOAL_CASES)/met --goal power_mw > /dev/null \
+	  || { echo "test-window-goals-negative: the met goal failed"; exit 1; }
+	@for item in "missed:power_mw:misses its goal on power_mw: 3.878" "met:workload_energy_nj:judges no goal on workload_energy_nj" \
+	  "absent:power_mw:report.json is missing"; do \
+	  case=$${item%%:*}; rest=$${item#*:}; goal=$${rest%%:*}; message=$${rest#*:}; \
+	  echo "test-window-goals-negative: $$case, $$goal"; \
+	  if $(WINDOW_GOALS) $(WINDOW_GOAL_CASES)/$$case --goal $$goal > $(BUILD)/tests/window_goals/$$case.log; then \
+	    echo "test-window-goals-negative: $$case passed"; exit 1; fi; \
+	  grep -q "FAIL.*$$message" $(BUILD)/tests/window_goals/$$case.log \
+	    || { echo "test-window-goals-negative: $$case failed for another reason"; exit 1; }; \
+	done
+	@echo "test-window-goals-negative: 3 failed as they must, 1 passed"
 
 # The window generator must fail on a top run without its idle start, and on firings with different lags
 .PHONY: test-top-windows-negative
