@@ -302,3 +302,38 @@ test-power-breakdown:
 	$(call power_case,wrong_group,$(call power_args,busy,$(POWER_CASES)/wrong_group/busy),window busy: class clock network gives)
 	$(call power_case,absent_block,$(call power_args) --block idle:sg13g2_buf_1=$(POWER_CASES)/absent_block,window idle: .*absent_block/report.json is missing)
 	@echo "test-power-breakdown: 1 passed, 9 failed as they must"
+
+# share of busy and idle cycles in which each clock gate is open, from the top's interval run with a probe bound
+# to every clock gate
+GATE_DUTY := $(BUILD)/power/gate_duty
+GATE_DUTY_SOURCES = tests/cases/beam_negative/sg13g2_slgcp_1.sv $(SRAM)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(SRAM)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(call rtl_files,top) tb/mltc_top_tb.sv tb/gate_duty_probe.sv
+
+.PHONY: gate-duty test-gate-duty-negative
+ci: test-gate-duty-negative
+gate-duty:
+	@mkdir -p $(GATE_DUTY)
+	@echo "gate-duty: building the top bench with a probe on every clock gate"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --Mdir $(GATE_DUTY)/obj \
+	  --top-module mltc_top_tb -o bench $(GATE_DUTY_SOURCES) > $(GATE_DUTY)/build.log 2>&1 \
+	  || { tail -20 $(GATE_DUTY)/build.log; exit 1; }
+	@echo "gate-duty: running +test=interval"
+	@$(GATE_DUTY)/obj/bench +test=interval > $(GATE_DUTY)/interval.log
+	$(PYTHON) scripts/power/gate_duty.py $(GATE_DUTY)/interval.log --out $(GATE_DUTY)/gates.tsv | tee $(GATE_DUTY)/summary.txt
+
+# The duty reading must fail on a run without its window figures and on one without probe lines
+test-gate-duty-negative: gate-duty
+	@mkdir -p $(BUILD)/tests/gate_duty
+	@echo "test-gate-duty-negative: run without FIGURE interval_idle_start_ns"
+	@grep -v "^FIGURE interval_idle_start_ns" $(GATE_DUTY)/interval.log > $(BUILD)/tests/gate_duty/figure.log
+	@! $(PYTHON) scripts/power/gate_duty.py $(BUILD)/tests/gate_duty/figure.log --out $(BUILD)/tests/gate_duty/figure.tsv \
+	  > $(BUILD)/tests/gate_duty/figure.out
+	@grep -q "FAIL .*prints no FIGURE interval_idle_start_ns" $(BUILD)/tests/gate_duty/figure.out
+	@echo "test-gate-duty-negative: run without probe lines"
+	@grep -v "^GATE " $(GATE_DUTY)/interval.log > $(BUILD)/tests/gate_duty/unbound.log
+	@! $(PYTHON) scripts/power/gate_duty.py $(BUILD)/tests/gate_duty/unbound.log --out $(BUILD)/tests/gate_duty/unbound.tsv \
+	  > $(BUILD)/tests/gate_duty/unbound.out
+	@grep -q "FAIL .*holds no gate line" $(BUILD)/tests/gate_duty/unbound.out
+	@echo "test-gate-duty-negative: 2 failed as they must"
