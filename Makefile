@@ -98,14 +98,14 @@ endef
 beam_FLOORPLAN_OUTPUTS := $(BUILD)/beam/mltc_beam.lef
 beam_FLOORPLAN_TCL := flow/beam/abstract.tcl
 beam_FLOORPLAN_STEPS := --step "$(OPENROAD) flow/beam/abstract.tcl"
-beam_PLACE_TCL := flow/beam/views.tcl
+beam_PLACE_TCL := flow/beam/views.tcl flow/beam/root_gate.tcl
 beam_PLACE_OUTPUTS := $(foreach corner,slow typ fast,$(BUILD)/beam/mltc_beam_$(corner).lib)
 beam_PLACE_STEPS := $(foreach corner,slow typ fast,--step "VIEW_CORNER=$(corner) $(OPENROAD) flow/beam/views.tcl")
 
 # top
 top_FLOORPLAN_DEPENDS := floorplan-beam
 top_PLACE_DEPENDS := place-beam
-top_PLACE_TCL := flow/top/output_stage.tcl
+top_PLACE_TCL := flow/top/output_stage.tcl flow/top/root_gates.tcl
 top_PLACE_VIEWS := $(beam_PLACE_OUTPUTS)
 
 $(eval $(call level_rules,beam))

@@ -34,6 +34,11 @@ set blocked_area [expr {4 * ($macro_width + $macro_halo) * ($macro_height + $mac
 set core_height [expr {($free_area + $blocked_area) / $core_width}]
 set core_height [expr {max($core_height, 2 * ($macro_height + $macro_halo) + 20 * $row_height)}]
 set core_height [snap $core_height $row_height]
+set kept_height [expr {$core_rows * $row_height}]
+if {$core_height > $kept_height + 0.001} {
+  utl::error FLW 15 [format "the synthesized area needs a core of %.2f um, over the kept %.2f um" $core_height $kept_height]
+}
+set core_height $kept_height
 
 set margin_x [expr {$core_margin_rows * 8 * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]

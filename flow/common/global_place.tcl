@@ -9,6 +9,11 @@ set_parasitics_model
 read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers
 
+# fix the level's own cells before placement
+foreach script [expr {[info exists pre_place_scripts] ? $pre_place_scripts : {}}] {
+  source $flow_dir/$::env(LEVEL)/$script
+}
+
 # spread cells with timing weights
 global_placement -timing_driven -density $place_density -skip_io
 

@@ -25,7 +25,15 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # repair slews, loads and long wires
+# A level may keep weak buffers out of this repair, whose fanout trees otherwise string them on its worst paths.
+set fanout_skipped [expr {[info exists fanout_dont_use] ? $fanout_dont_use : {}}]
+foreach cell $fanout_skipped {
+  set_dont_use [get_lib_cells */$cell]
+}
 repair_design -slew_margin 10 -cap_margin 10
+foreach cell $fanout_skipped {
+  unset_dont_use [get_lib_cells */$cell]
+}
 report_worst_slack -max -digits 3
 
 # repair setup

@@ -97,3 +97,13 @@ proc fix_macro {inst x y orientation} {
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %s at %.3f %.3f %s" [$inst getName] $x $y $orientation]
 }
+
+# orientation of the rows at a height
+proc row_orient {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      return [$row getOrient]
+    }
+  }
+  utl::error FLW 18 "no row at [um $y] um"
+}

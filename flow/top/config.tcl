@@ -42,6 +42,11 @@ set macro_strap_pitch 20.0
 
 # placement
 set place_density 0.55
+set pre_place_scripts {root_gates.tcl}
+# Each lane's clock gate stands beside its bf_valid pin, the others beside the clock root.
+set lane_gate_pattern {^g_lane\\?\[([0-3])\\?\]\.u_gate_framer\.u_cell$}
+# Release 1.1's worst path ran through two sg13g2_buf_1 of a fanout tree into the output stage.
+set fanout_dont_use {sg13g2_buf_1}
 set post_place_scripts {output_stage.tcl}
 set output_stage_instance u_output_stage
 set output_stage_density 0.5
