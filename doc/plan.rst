@@ -338,6 +338,163 @@ partition's ``rst_n`` is the top's synchronized ``clk`` reset.
 The weight table has no reset. Its contents after power-up are undefined and
 must be written over APB before traffic starts.
 
+Clock gating
+------------
+
+Clock gates (``sg13g2_slgcp_1`` through the ``clock_gate`` wrapper) stop
+the clock of each unit while it has nothing to do. A gate's enable is high
+in every cycle in which an input acts on its group, and in every cycle in
+which any register of the group differs from its idle value. The idle value of a
+register is the value that it keeps with its clock running and no input.
+A register whose reset value is not its idle value therefore keeps its gate
+open after reset until it has settled. State that moves while the block
+waits, such as an idle-cycle count, a synchronizer or a handshake, either
+stays on an ungated branch or keeps its gate open until it holds.
+
+Partition
+~~~~~~~~~
+
+One root gate, ``u_gate_core``, stands at the partition's ``clk`` pin. Its
+output clocks every register of the partition and the ``A_CLK`` and
+``B_CLK`` pins of the four line-memory macros, and the 71 gates of the
+pipeline stages, the SRAM capture flops and the weight registers stand
+below it. No register is clocked from ``clk`` itself. An idle partition
+therefore draws only leakage and the power of the tree between its pin and
+the gate.
+
+The enable is
+
+.. code-block:: text
+
+   core_enable = in_valid | wt_valid | core_busy
+
+``core_busy`` is the OR of the terms below, each formed from registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - high while
+   * - ``!in_ready``
+     - ``in_ready`` is low, which it is only after reset
+   * - front valid
+     - any of the 18 stages from the input register to port B holds a
+       sample, that is, a sample that port B has not yet read or written
+   * - back valid
+     - any of the R + 3 stages from port B to the weighting holds a sample
+   * - vectoring busy
+     - the vectoring CORDIC is iterating
+   * - weight capture busy
+     - a pair has been taken and its gain multiply is not yet done
+   * - weighting valid
+     - any of the four weighting stages holds a sample
+   * - ``out_valid``
+     - the output register holds a sample
+
+The enable is combinational from ``in_valid``, ``wt_valid`` and registers,
+so the gate passes the very edge at which a sample or a weight pair is
+taken. The partition therefore needs no notice, and the top may raise
+``in_valid`` or ``wt_valid`` in the same cycle in which it presents the
+sample or the pair.
+The paths from both pins to the gate are timed as gating checks inside the
+40% of the period that the partition's input budget leaves.
+
+The table gives each register group, its idle value and the term that
+holds the gate open while the group differs from it. A group whose
+registers only load behind an accepted sample, a pair or a valid stage is
+idle with any value it holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - idle value
+     - kept open by
+   * - input handshake
+     - ``in_ready``
+     - 1
+     - ``!in_ready``
+   * - port A counters
+     - line and sample count, partner, stored-lines flag
+     - any, loaded only on an accepted sample
+     - ``in_valid``
+   * - front delay line
+     - 18 valid bits and sample registers
+     - valid bits 0
+     - front valid
+   * - port B counters
+     - line and sample count, partner, segment-zero flag
+     - counters any, segment-zero flag equal to port B's sample count
+       [7:4] = 0
+     - front valid (stages 16 and 17)
+   * - SRAM read tracking
+     - pending and read-valid flags of both ports, capture flops
+     - flags 0, capture flops any
+     - front valid (stages 0 and 1) for port A, back valid (stages 0 and 1)
+       for port B
+   * - correlator
+     - valid, segment-first and segment-last flags, segment done, products,
+       sums
+     - valid and segment done 0, each segment flag equal to that of port
+       A's sample count
+     - front valid (stages 0 to 4)
+   * - vectoring CORDIC
+     - busy, iteration step, x, y, z
+     - busy 0, the rest any
+     - vectoring busy
+   * - back delay line
+     - R + 3 valid bits and sample registers
+     - valid bits 0
+     - back valid
+   * - phase select and rotator
+     - phase, quarter-turn and micro-rotation stages
+     - any
+     - back valid
+   * - weight capture
+     - held pair, pair-taken flag, gain products, active pair
+     - pair-taken flag 0, the rest any
+     - ``wt_valid``, weight capture busy
+   * - weighting
+     - four valid bits, tags, partial products, sums
+     - valid bits 0
+     - weighting valid
+   * - output register
+     - ``out_valid``, ``out_data``, ``out_tag``
+     - ``out_valid`` 0
+     - ``out_valid``
+
+The groups with no term of their own copy a stage of a delay line one to
+four cycles later, and settle while that stage is still valid. The port B
+counters, for example, move at the edge that takes a sample out of front
+stage 16, and the segment-zero flag follows them at the next edge, which
+front stage 17 keeps open.
+
+A sample accepted at edge t of the compound half holds the gate open up to
+and including edge t + L (L = R + 26), which clears ``out_valid`` behind
+it.
+A sample of the store half holds it open up to edge t + 18, at which port B
+writes it. A pair of the store half opens the gate for the one edge at
+which it is presented, and no register changes.
+
+Reset and scan
+   ``rst_n`` clears the valid bits, the flags and the counters
+   asynchronously, without a clock edge. Every register then holds its idle
+   value except ``in_ready``, which resets to 0 and must load 1 through an
+   open gate. The ``!in_ready`` term keeps the gate open for the first edge
+   after the reset ends, and the gate then closes unless a sample or a pair
+   arrives. Without the term the first sample of a firing would open the
+   gate but find ``in_ready`` low, so it would be refused, the next sample
+   would be counted as line index 0, sample 0, and the stored-lines flag
+   would never be set. The correlator's segment-last flags reset to 1, the
+   value that they load from the sample count's reset position (sample
+   255), so that they need no open edge after reset.
+
+   The gate's test enable is ``scan_en``, as for the 71 gates below it. In
+   scan shift every edge therefore reaches every scan flop and both clocks
+   of every macro, and the four chains and the shift frequency stay as
+   they are. The gate holds no register of its own.
+
 Cells
 -----
 
