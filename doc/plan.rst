@@ -344,10 +344,10 @@ Clock gating
 Clock gates (``sg13g2_slgcp_1`` through the ``clock_gate`` wrapper) stop
 the clock of each unit while it has nothing to do. A gate's enable is high
 in every cycle in which an input acts on its group, and in every cycle in
-which any register of the group differs from its idle value. The idle value of a
-register is the value that it keeps with its clock running and no input.
-A register whose reset value is not its idle value therefore keeps its gate
-open after reset until it has settled. State that moves while the block
+which any register of the group differs from its idle value. The idle
+value of a register is the value that it keeps with its clock running and
+no input. A register whose reset value is not its idle value therefore
+keeps its gate open after reset until it has settled. State that moves while the block
 waits, such as an idle-cycle count, a synchronizer or a handshake, either
 stays on an ungated branch or keeps its gate open until it holds.
 
@@ -376,7 +376,8 @@ The enable is
    * - term
      - high while
    * - ``!in_ready``
-     - ``in_ready`` is low, which it is only after reset
+     - ``in_ready`` is low, which happens only during reset and in the
+       first cycle after it
    * - front valid
      - any of the 18 stages from the input register to port B holds a
        sample, that is, a sample that port B has not yet read or written
@@ -395,9 +396,9 @@ The enable is combinational from ``in_valid``, ``wt_valid`` and registers,
 so the gate passes the very edge at which a sample or a weight pair is
 taken. The partition therefore needs no notice, and the top may raise
 ``in_valid`` or ``wt_valid`` in the same cycle in which it presents the
-sample or the pair.
-The paths from both pins to the gate are timed as gating checks inside the
-40% of the period that the partition's input budget leaves.
+sample or the pair. The paths from both pins to the gate are timed as
+gating checks inside the 40% of the period that the partition's input
+budget leaves.
 
 The table gives each register group, its idle value and the term that
 holds the gate open while the group differs from it. A group whose
@@ -425,19 +426,17 @@ idle with any value it holds.
      - front valid
    * - port B counters
      - line and sample count, partner, segment-zero flag
-     - counters any, segment-zero flag equal to port B's sample count
-       [7:4] = 0
-     - front valid (stages 16 and 17)
+     - any, loaded only behind a sample in front stage 16 or 17
+     - front valid
    * - SRAM read tracking
      - pending and read-valid flags of both ports, capture flops
      - flags 0, capture flops any
      - front valid (stages 0 and 1) for port A, back valid (stages 0 and 1)
        for port B
    * - correlator
-     - valid, segment-first and segment-last flags, segment done, products,
+     - valid, segment done, segment-first and segment-last flags, products,
        sums
-     - valid and segment done 0, each segment flag equal to that of port
-       A's sample count
+     - valid and segment done 0, the rest any
      - front valid (stages 0 to 4)
    * - vectoring CORDIC
      - busy, iteration step, x, y, z
@@ -464,21 +463,22 @@ idle with any value it holds.
      - ``out_valid`` 0
      - ``out_valid``
 
-The groups with no term of their own copy a stage of a delay line one to
-four cycles later, and settle while that stage is still valid. The port B
-counters, for example, move at the edge that takes a sample out of front
-stage 16, and the segment-zero flag follows them at the next edge, which
-front stage 17 keeps open.
+The groups with no term of their own either load only behind a valid
+stage of a delay line, or hold valid flags that follow such a stage by one
+to four cycles and clear while it is still valid. The correlator's segment
+done, for example, is high only while its sample is in front stage 4. The
+correlator's segment flags and the port B segment-zero flag are taken from
+sample counts that move while the gate may close, so they load only behind
+a valid sample.
 
 A sample accepted at edge t of the compound half holds the gate open up to
 and including edge t + L (L = R + 26), which clears ``out_valid`` behind
-it.
-A sample of the store half holds it open up to edge t + 18, at which port B
-writes it. A pair of the store half opens the gate for the one edge at
+it. A sample of the store half holds it open up to edge t + 18, at which
+port B writes it. A pair of the store half opens the gate for the one edge at
 which it is presented, and no register changes.
 
 Reset and scan
-   ``rst_n`` clears the valid bits, the flags and the counters
+   ``rst_n`` resets the valid bits, the flags and the counters
    asynchronously, without a clock edge. Every register then holds its idle
    value except ``in_ready``, which resets to 0 and must load 1 through an
    open gate. The ``!in_ready`` term keeps the gate open for the first edge
@@ -486,9 +486,7 @@ Reset and scan
    arrives. Without the term the first sample of a firing would open the
    gate but find ``in_ready`` low, so it would be refused, the next sample
    would be counted as line index 0, sample 0, and the stored-lines flag
-   would never be set. The correlator's segment-last flags reset to 1, the
-   value that they load from the sample count's reset position (sample
-   255), so that they need no open edge after reset.
+   would never be set.
 
    The gate's test enable is ``scan_en``, as for the 71 gates below it. In
    scan shift every edge therefore reaches every scan flop and both clocks
