@@ -67,6 +67,11 @@ module mltc_beam (
   logic [5:0]                   weighted_tag;
   logic [31:0]                  weighted_data;
   logic                         output_clk;
+  logic                         vectoring_busy;
+  logic                         weight_busy;
+  logic                         weighting_busy;
+  logic                         core_busy;
+  logic                         core_clk;
 
   // Delay line taps and port A are read in part only
   /* verilator lint_off UNUSEDSIGNAL */
@@ -83,8 +88,27 @@ module mltc_beam (
   assign scan_out = 4'd0;
   assign unused_scan = ^scan_in;
 
+  // Root clock gate
+  // The enable takes in_valid and wt_valid straight from the pins, so the
+  // gate passes the edge that takes a sample or a pair. in_ready resets low
+  // and can only load 1 through an open gate, so it counts as busy.
+  assign core_busy = !in_ready
+                  || |front_valid
+                  || |back_valid
+                  || vectoring_busy
+                  || weight_busy
+                  || weighting_busy
+                  || out_valid;
+
+  clock_gate u_gate_core (
+    .clk        (clk),
+    .enable     (in_valid || wt_valid || core_busy),
+    .test_enable(scan_en),
+    .gated_clk  (core_clk)
+  );
+
   mltc_beam_sequencer u_sequencer (
-    .clk          (clk),
+    .clk          (core_clk),
     .rst_n        (rst_n),
     .in_valid     (in_valid),
     .in_flags     (in_tag[5:4]),
@@ -113,7 +137,7 @@ module mltc_beam (
     .WIDTH (38),
     .LENGTH(FRONT_LENGTH)
   ) u_front (
-    .clk        (clk),
+    .clk        (core_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .in_valid   (accept),
@@ -123,7 +147,7 @@ module mltc_beam (
   );
 
   mltc_beam_line_memory u_line_memory (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .read_a      (read_a),
@@ -139,7 +163,7 @@ module mltc_beam (
   );
 
   mltc_beam_correlator u_correlator (
-    .clk          (clk),
+    .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .in_valid     (front_valid[0] && compound),
@@ -153,12 +177,13 @@ module mltc_beam (
   );
 
   mltc_beam_vectoring u_vectoring (
-    .clk    (clk),
+    .clk    (core_clk),
     .rst_n  (rst_n),
     .scan_en(scan_en),
     .start  (segment_done),
     .sum_re (sum_re),
     .sum_im (sum_im),
+    .busy   (vectoring_busy),
     .theta  (theta)
   );
 
@@ -167,7 +192,7 @@ module mltc_beam (
     .WIDTH (39),
     .LENGTH(BACK_LENGTH)
   ) u_back (
-    .clk        (clk),
+    .clk        (core_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .in_valid   (front_valid[FRONT_LENGTH-1] && compound_b),
@@ -177,7 +202,7 @@ module mltc_beam (
   );
 
   mltc_beam_phase_select u_phase_select (
-    .clk         (clk),
+    .clk         (core_clk),
     .scan_en     (scan_en),
     .load        (back_valid[0] && back_data[0][38]),
     .segment_zero(segment_zero),
@@ -188,7 +213,7 @@ module mltc_beam (
   mltc_beam_rotator #(
     .STAGES(STAGES)
   ) u_rotator (
-    .clk          (clk),
+    .clk          (core_clk),
     .scan_en      (scan_en),
     .stage_enable (back_valid[STAGES+1:1]),
     .stored_sample(stored_b),
@@ -198,19 +223,20 @@ module mltc_beam (
   );
 
   mltc_beam_weight_capture u_weight_capture (
-    .clk          (clk),
+    .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .wt_valid     (wt_valid),
     .wt_data      (wt_data),
     .pair_expected(back_valid[PAIR_TAP]),
     .zone_start   (back_valid[STAGES+1] && back_data[STAGES+1][38]),
+    .busy         (weight_busy),
     .weight_new   (weight_new),
     .weight_scaled(weight_scaled)
   );
 
   mltc_beam_weighting u_weighting (
-    .clk          (clk),
+    .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .in_valid     (back_valid[STAGES+2]),
@@ -220,13 +246,14 @@ module mltc_beam (
     .rotated_q    (rotated_q),
     .weight_new   (weight_new),
     .weight_scaled(weight_scaled),
+    .busy         (weighting_busy),
     .out_valid    (weighted_valid),
     .out_tag      (weighted_tag),
     .out_data     (weighted_data)
   );
 
   // Output register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n)
       out_valid <= 1'b0;
     else
@@ -234,7 +261,7 @@ module mltc_beam (
   end
 
   clock_gate u_gate_output (
-    .clk        (clk),
+    .clk        (core_clk),
     .enable     (weighted_valid),
     .test_enable(scan_en),
     .gated_clk  (output_clk)

@@ -40,18 +40,37 @@ module mltc_beam_correlator (
   logic product_clk;
   logic sum_clk;
 
-  // Flag pipeline
+  // Valid pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
-      first <= '0;
-      last <= '0;
       segment_done <= 1'b0;
     end else begin
       valid <= {valid[2:1], in_valid};
-      first <= {first[2:1], segment_first};
-      last <= {last[2:1], segment_last};
       segment_done <= valid[3] && last[3];
+    end
+  end
+
+  // Segment flags
+  // Load each stage only behind a valid sample, so that every flag holds
+  // its value while the root clock gate is closed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first <= '0;
+      last <= '0;
+    end else begin
+      if (in_valid) begin
+        first[1] <= segment_first;
+        last[1] <= segment_last;
+      end
+      if (valid[1]) begin
+        first[2] <= first[1];
+        last[2] <= last[1];
+      end
+      if (valid[2]) begin
+        first[3] <= first[2];
+        last[3] <= last[2];
+      end
     end
   end
 

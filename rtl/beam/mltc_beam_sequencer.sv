@@ -150,10 +150,12 @@ module mltc_beam_sequencer (
   assign first_b = sample_b[3:0] == 4'd0;
 
   // Segment zero of the sample leaving port B
+  // Load only as the sample leaves, so that the flag holds while the root
+  // clock gate is closed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       segment_zero <= 1'b0;
-    else
+    else if (store_valid)
       segment_zero <= sample_b[7:4] == 4'd0;
   end
 

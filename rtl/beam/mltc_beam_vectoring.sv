@@ -7,13 +7,13 @@ module mltc_beam_vectoring (
   input  logic               start,
   input  logic signed [20:0] sum_re,
   input  logic signed [20:0] sum_im,
+  output logic               busy,
   output logic signed [15:0] theta
 );
 
   localparam int ITERATIONS = mltc_pkg::VECTOR_ITERATIONS;
   localparam logic [ITERATIONS-1:0] FIRST_STEP = 1;
 
-  logic                  busy;
   logic [ITERATIONS-1:0] step;
   logic [ITERATIONS-1:0] step_low;
   logic                  zero;

@@ -13,6 +13,9 @@ module mltc_beam_weight_capture (
   // The zone's first sample enters the last rotator stage
   input  logic        zone_start,
 
+  // Gain multiply still to load
+  output logic        busy,
+
   output logic [11:0] weight_new,
   output logic [13:0] weight_scaled
 );
@@ -72,6 +75,8 @@ module mltc_beam_weight_capture (
     product_low <= held_stored * GAIN_LOW;
     product_high <= held_stored * GAIN_HIGH;
   end
+
+  assign busy = pair_taken;
 
   // Gain compensation, second half
   assign scaled = 14'(({8'd0, product_low} + {product_high, 8'd0}) >> 14);

@@ -11,6 +11,7 @@ module mltc_beam_weighting (
   input  logic signed [19:0] rotated_q,
   input  logic [11:0]        weight_new,
   input  logic [13:0]        weight_scaled,
+  output logic               busy,
   output logic               out_valid,
   output logic [5:0]         out_tag,
   output logic [31:0]        out_data
@@ -110,6 +111,7 @@ module mltc_beam_weighting (
     assign out_data[16*part +: 16] = saturated;
   end
 
+  assign busy = |valid;
   assign out_valid = valid[4];
   assign out_tag = tag[4];
 
