@@ -323,8 +323,8 @@ with these reasons.
      - branches
      - excluded points
    * - partition
-     - 250 of 250
-     - 62 of 62
+     - 261 of 261
+     - 71 of 71
      - none
    * - top
      - 643 of 643
@@ -351,16 +351,22 @@ draw (``--seed 2``) at the partition.
      - control logic
    * - partition
      - default
-     - 29 of 30
+     - 27 of 30
      - 20 of 20
    * - partition
      - ``--seed 2``
-     - 29 of 30
-     - 19 of 20
+     - 28 of 30
+     - 17 of 20
    * - top
      - default
      - 26 of 30
      - 18 of 20
+
+Before the root clock gate ``u_gate_core`` the partition's draws caught
+29 of 30 (20 of 20 in control logic) and 29 of 30 (19 of 20). Every
+mutant drawn in the gate's enable survives, for the reasons in the table
+below. The mutants in the segment flags that now load only behind a valid
+sample were caught or proved equivalent.
 
 Before ``store_cut`` the partition's default draw caught 19 of 20 in
 control logic. The run catches the stored-lines flag's accept stuck at 1 in
@@ -389,6 +395,29 @@ The mutants below survive and have no test, for the reason given.
      - read enable stuck at the accept signal
      - The extra reads change the phase only of firings with no partner,
        whose stored sample is masked to zero.
+   * - partition, both draws
+     - ``mltc_beam``, ``u_gate_core`` enable
+     - ``wt_valid`` stuck at 0
+     - A pair acts only while back stage 5 holds a sample, which
+       ``core_busy`` already covers, so the term never opens the gate in a
+       cycle in which a register would change. The specification keeps it
+       in the enable.
+   * - partition, default
+     - ``mltc_beam``, ``core_busy``
+     - ``!in_ready`` stuck at 1
+     - Power only. The gate never closes, and no output changes, because
+       every register holds while the gate would be closed. The prover ran
+       out of time on the whole partition.
+   * - partition, ``--seed 2``
+     - ``mltc_beam``, ``core_busy``
+     - front valid stuck at 1
+     - Power only, as above.
+   * - partition, ``--seed 2``
+     - ``mltc_beam``, ``core_busy``
+     - back valid stuck at 0
+     - No run has a cycle in which the back line alone holds the gate
+       open, so the gate passes the same edges as without the mutant (see
+       Root clock gate below).
    * - partition, ``--seed 2``
      - ``mltc_beam_delay_line``, stage 15
      - valid bit not reset
@@ -449,6 +478,50 @@ matter only without a partner, where the stored sample is masked to zero.
 
 The top was run with the default draw only. A second draw there has not
 been run.
+
+Root clock gate
+---------------
+
+The partition bench reaches only some terms of ``core_enable`` on their
+own. A counter bound into the partition, built from the sign-off bench
+outside the sign-off command, counted the cycles in which each term alone
+was high in the nine runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - cycles alone
+     - runs
+   * - ``in_valid``
+     - 1 to 3 a run
+     - all
+   * - ``!in_ready``
+     - 3 to 5 a run
+     - all
+   * - front valid
+     - 6 to 2,364 a run
+     - all
+   * - ``out_valid``
+     - 1
+     - ``store_cut``
+   * - ``wt_valid``, back valid, vectoring busy, weight capture busy,
+       weighting valid
+     - 0
+     - none
+
+No run leaves a sample in the back line while the front line, the
+vectoring CORDIC, the weighting and the output register are all idle, so
+the deeper terms always overlap. With back valid removed from
+``core_busy`` the gate passed exactly the same number of edges in every
+run, and every run passed. A term of the last row could be removed in the
+same way without failing a run, so the bench does not show a gate that
+closes early behind port B. Reaching these terms needs a pause in the
+input after a short burst of compound samples. The partition bench is fixed
+for this release, so no such run has been added.
+
+In ``interval`` the gate passed 12,348 of 49,029 edges, and in the other
+runs all but 33 to 55 edges, since they keep the partition busy.
 
 Sign-off
 --------
