@@ -338,6 +338,286 @@ partition's ``rst_n`` is the top's synchronized ``clk`` reset.
 The weight table has no reset. Its contents after power-up are undefined and
 must be written over APB before traffic starts.
 
+Clock gating
+------------
+
+Top level
+~~~~~~~~~
+
+The ``clk`` root buffer at the spine's south edge drives one always-on
+branch and eight gated branches. The eight root gates stand beside the root
+buffer, so the trunk behind each gate stops when the gate closes, and each
+branch runs from there to its unit. The four framer gates stand at the west
+end of the spine beside each lane's ``bf_`` pins. The partitions' clock pins
+stay on the always-on branch, because every partition stops its own clock
+at ``u_gate_core``. Every gate is a ``clock_gate`` (``sg13g2_slgcp_1``) with
+its test enable on ``scan_en``.
+
+In the tables below, cycle 0 is the cycle in which the lanes' first sample
+of a burst is on ``bf_valid``. The notice of a group is the number of cycles
+from cycle 0 to the first cycle in which an input acts on the group, that is
+the first edge the group must see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - feeds
+     - enable
+     - notice
+   * - ``g_lane[b].u_gate_framer``
+     - ``g_lane[b].u_framer``
+     - ``bf_valid[b]``, ``discard``, or the framer's ``busy``
+     - 0
+   * - ``u_gate_fifo``
+     - the four ``g_lane[b].u_fifo``
+     - ``data_enable``
+     - 1
+   * - ``u_gate_join``
+     - ``u_join`` except its resynchronization
+     - ``data_enable``
+     - 2
+   * - ``u_gate_table``
+     - ``u_weight_table`` with its macro
+     - ``table_enable``
+     - 3
+   * - ``u_gate_to_beam``
+     - the four ``g_beam[b].u_to_beam``
+     - ``data_enable``
+     - 3
+   * - ``u_gate_weight_to_beam``
+     - the four ``g_beam[b].u_weight_to_beam``
+     - ``data_enable``
+     - 27
+   * - ``u_gate_from_beam``
+     - the four ``g_beam[b].u_from_beam``
+     - ``data_enable``
+     - 44
+   * - ``u_gate_merger``
+     - ``u_merger`` with both buffer macros
+     - ``data_enable``
+     - 45
+   * - ``u_gate_output``
+     - ``u_output_stage``
+     - ``data_enable``
+     - 46
+
+The partitions take their first sample in cycle 4.
+
+The rule for every gate is that its enable is high in every cycle in which
+an input acts on its group, and in every cycle in which a register of the
+group differs from its idle value. The idle value is the value that a
+register keeps with its clock running and no input. A register that only
+loads under a condition (a position, a pointer, a line tag) keeps any value,
+so every value is idle for it. The groups have these registers away from
+their idle values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - idle values
+   * - framer
+     - ``pin_valid`` 0, ``queued`` 0, ``padding`` 0, ``offered`` 1,
+       ``bf_ready`` 1, ``error_count`` 0, ``firing_done`` 0
+   * - lane FIFO
+     - ``count`` 0
+   * - join
+     - ``admit_valid`` 0, ``table_read`` 0, ``join_errors`` 0
+   * - pipeline stages
+     - ``out_valid`` 0
+   * - merger
+     - ``beat_valid`` 0, buffer empty, ``read_pending`` 0, ``capture_valid`` 0
+   * - output stage
+     - ``sc_valid`` 0, ``skid_valid`` 0
+   * - weight table
+     - ``present`` 0, ``access_stage`` 0
+
+Note that ``bf_ready`` and ``offered`` reset to 0, so a framer's gate stays
+open after reset until both are 1. A framer whose lane ends its firing ahead
+of the others keeps ``bf_ready`` low only while its FIFO is full, and its
+gate stays open for that time.
+
+Framer enable
+   The pin register takes the first sample at the edge that ends cycle 0, so
+   the framer's gate takes ``bf_valid`` from its pin without a register. The
+   gate stands beside the pins, so the path from the pin to its enable is
+   short and fits in what the 3.9 ns input budget leaves of the period. The framer's ``busy`` is high while any of its
+   registers is away from its idle value, which keeps the gate open for the
+   edge that clears ``pin_valid`` after the last sample of a burst, while
+   ``bf_ready`` is low and while an error or firing pulse is out. ``discard``
+   keeps it open during resynchronization, when the framer is flushed.
+
+Datapath enable
+   ``data_enable`` is a register on the always-on branch, so its path to
+   the root gates starts at a flop and has the whole period to cross the
+   die. It is loaded with the condition for the next cycle, which is true
+   when any of these holds:
+
+   * ``bf_valid`` of any lane,
+   * a framer holds a sample (``pin_valid``, a queued sample or padding),
+   * a FIFO is not empty,
+   * ``admit_valid``,
+   * a weight pair is due (``present`` of the weight table not zero),
+   * compound samples are in flight (below),
+   * ``lane_valid`` of ``u_from_beam``,
+   * the merger is busy (``beat_valid``, the buffer not empty,
+     ``read_pending`` or ``capture_valid``),
+   * ``sc_valid``.
+
+   A sample on ``bf_valid`` in cycle 0 raises ``data_enable`` in cycle 1,
+   which is the FIFOs' notice and the shortest of the datapath groups.
+   Every later group is covered because each valid register of the chain is
+   loaded from a term of the list one cycle earlier: ``beam_in_valid`` from
+   ``admit_valid``, ``beam_wt_valid`` from ``present``, the partitions'
+   ``out_valid`` from the count in flight, ``beat_valid`` from
+   ``lane_valid``, and ``sc_valid`` and ``skid_valid`` from the merger. The
+   enable therefore stays high for the edge that clears each valid bit.
+
+Weight table enable
+   ``table_enable`` is a register on the always-on branch, loaded with the
+   join's ``pop``, ``table_read``, a register access requested
+   (``table_request``) or being taken by the register port, or ``present``
+   or ``access_stage`` not zero. The join pops the first sample in cycle 2,
+   so the enable is high in cycle 3, when ``table_read`` reaches the macro.
+   The read data capture at the macro follows the read by one cycle and is
+   covered by ``present`` and ``access_stage``.
+
+Compound samples in flight
+   The merger's ``credit`` only says that the buffer is empty. A six-bit
+   count ``in_flight`` on the always-on branch adds one for each sample of
+   the compound half that the join admits and subtracts one for each
+   ``out_valid`` of ``u_beam0``, whose outputs are in lockstep with the
+   other three. A sample is counted from the edge after its admission to the
+   edge at which its compounded sample leaves the partition, 42 cycles at
+   R = 14 (the join's and ``u_to_beam``'s registers and the partition's
+   latency of 40 cycles). The count therefore never exceeds 42, or 44 at
+   R = 16. While it is not zero, ``u_from_beam``, the merger and the output
+   stage stay clocked, also when the lanes pause after line index 7. Samples
+   of the store half produce no output and are not counted. The count is
+   cleared by ``rst_n`` together with the partitions.
+
+Data registers that load in every cycle (the pin register's data,
+``admit_data``, the pipeline stages' data, ``beat_data``) hold their last
+value while their gate is closed. They are read only with their valid bit.
+The output register follows the merger's output while no beat is offered,
+and the enable stays high for one cycle after the merger last changes, so
+``sc_data`` is the same as with the clock running.
+
+Gates inside the units
+   Registers that load under a condition have a gate of their own below the
+   gate of their unit, or on the always-on branch for the status counters
+   and the register port. Each stands beside its registers.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - gate
+        - registers
+        - enable
+      * - ``u_framer.g_slot[i].u_gate_slot``
+        - queue slot i
+        - an arrival with ``write_slot`` = i
+      * - ``u_fifo.g_entry[i].u_gate_entry``
+        - FIFO entry i
+        - ``room`` with ``write_index`` = i
+      * - ``u_merger.g_tag[i].u_gate_tag``
+        - tag slot i
+        - ``tag_push`` with ``tag_push_index[0]`` = i
+      * - ``u_output_stage.u_gate_data``
+        - ``sc_data``, ``sc_tag``
+        - the output register is free
+      * - ``u_output_stage.u_gate_skid``
+        - ``skid_data``, ``skid_tag``
+        - ``in_valid``
+      * - ``u_weight_table.g_pair[i].u_gate_pair``
+        - pair i
+        - ``present[1]`` with ``push_index`` = i
+      * - ``u_status.g_beam[b].u_gate_errors``
+        - ``ERROR_b`` count and sticky bit
+        - an error of beam b or its clear
+      * - ``u_status.g_beam[b].u_gate_firings``
+        - ``FIRINGS_b``
+        - ``firing_done[b]``
+      * - ``u_status.u_gate_output_status``
+        - ``OUTPUT_STATUS``
+        - ``sc_valid``, a credit wait or the clear
+      * - ``u_register_port.u_gate_access``
+        - address, write flag and write data
+        - ``take``
+      * - ``u_register_port.u_gate_read_data``
+        - ``read_data``
+        - a status access or a table access done
+      * - ``u_apb_slave.u_gate_hold``
+        - ``hold_address``, ``hold_write``, ``hold_write_data``
+        - ``start``
+      * - ``u_apb_slave.u_gate_read_data``
+        - ``apb_prdata``
+        - a local read or ``finish``
+
+   The output status gate opens with ``sc_valid`` rather than with the
+   stall itself, to keep ``sc_ready`` out of its enable. The merger's two
+   capture gates stay as they are, below ``u_gate_merger``.
+
+Always-on branch
+   These registers stay on the always-on branch of their clock, because
+   they must move or be seen while their neighbours wait:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - registers
+        - reason
+      * - reset synchronizers ``u_clk_reset``, ``u_pclk_reset``,
+          ``u_clk_alive``
+        - they release the resets, before any enable can be trusted
+      * - ``u_register_port``: request synchronizer, ``armed``, ``busy``,
+          ``table_request``, ``table_wait``, ``acknowledge``
+        - ``armed`` resets to 0 and must see the request low after reset,
+          and ``acknowledge`` must fall after the request falls, while no
+          access is open
+      * - ``u_apb_slave``: acknowledge synchronizer, ``waiting``, ``busy``,
+          ``apb_pready``, ``apb_pslverr``, ``request``
+        - the ``pclk`` side of the same handshake
+      * - ``u_join``: ``resync`` and ``idle_cycles``
+        - they count 64 cycles with all four ``bf_valid`` low, when no
+          datapath gate is open
+      * - ``data_enable``, ``table_enable``, ``in_flight``
+        - they open the gates
+      * - the four partition clock pins
+        - each partition gates itself
+
+Resets
+   The gate control registers reset with ``rst_n`` (``data_enable`` and
+   ``table_enable`` to 1, ``in_flight`` to 0), so every root gate is open
+   while ``rst_n`` is asserted and for the first cycle after it. The framer
+   gates are open then too, because ``bf_ready`` is low and ``discard`` is
+   high. After the reset each gate closes once its group has reached its
+   idle values. The framer gates close once the resynchronization has
+   ended. The datapath and weight table gates pass the first edge after
+   the reset and then close if no sample arrives. A ``rst_n`` in
+   mid-firing clears the datapath and the count together, so no gate waits
+   for a beat that will not come. ``presetn`` alone resets only the
+   ``pclk`` side's handshake. Every ``clk`` gate and the ``clk`` side's
+   handshake keep running, so an access already passed to the ``clk``
+   domain finishes.
+
+Scan
+   With ``scan_en`` high every gate passes the clock, so shift clocks every
+   chain. The gate control registers are ordinary scan flops on the
+   ``clk`` chains 16 to 18, and the number of chains and the shift
+   frequency do not change. In capture (``scan_en`` low) the gates follow
+   their enables as in function.
+
+Timing
+   The root gates' enables start at flops on the always-on branch, so each
+   gating check is a register path of one period. The framer gates' check
+   starts at the ``bf_valid`` pins and is timed against the 3.9 ns input
+   budget. The gates inside the units take their enables from nearby
+   registers, apart from ``u_gate_data`` of the output stage, which
+   takes ``sc_ready`` from its pin, as the output registers' enable did
+   before.
+
 Cells
 -----
 
