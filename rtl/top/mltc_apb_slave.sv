@@ -3,6 +3,7 @@
 module mltc_apb_slave (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        scan_en,
   input  logic        clk_alive,
   input  logic [11:0] apb_paddr,
   input  logic        apb_psel,
@@ -30,6 +31,9 @@ module mltc_apb_slave (
   logic        abort;
   logic        acknowledge_synced;
   logic [31:0] local_data;
+  logic        local_read;
+  logic        hold_clk;
+  logic        read_data_clk;
 
   bit_sync u_acknowledge_sync (
     .clk      (pclk),
@@ -102,19 +106,33 @@ module mltc_apb_slave (
   end
 
   // Hold the access without reset, so that presetn never changes one the clk side is still using
-  always_ff @(posedge pclk) begin
-    if (start) begin
-      hold_address <= apb_paddr[10:2];
-      hold_write <= apb_pwrite;
-      hold_write_data <= apb_pwdata;
-    end
+  clock_gate u_gate_hold (
+    .clk         (pclk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_address <= apb_paddr[10:2];
+    hold_write <= apb_pwrite;
+    hold_write_data <= apb_pwdata;
   end
 
   // Register the read data, from the decode or from the crossing
-  always_ff @(posedge pclk) begin
-    if (begin_transfer && !remote) begin
+  assign local_read = begin_transfer && !remote;
+
+  clock_gate u_gate_read_data (
+    .clk         (pclk),
+    .enable      (local_read || finish),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (local_read) begin
       apb_prdata <= local_data;
-    end else if (finish) begin
+    end else begin
       apb_prdata <= read_data;
     end
   end

@@ -3,6 +3,7 @@
 module mltc_framer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        discard,
   input  logic        bf_valid,
   input  logic [31:0] bf_data,
@@ -15,7 +16,9 @@ module mltc_framer (
   output logic [31:0] push_data,
   output logic [5:0]  push_tag,
   output logic [1:0]  error_count,
-  output logic        firing_done
+  output logic        firing_done,
+  output logic        holding,
+  output logic        busy
 );
 
   typedef enum logic [1:0] {
@@ -44,7 +47,7 @@ module mltc_framer (
 
   logic [1:0]  queued;
   logic [1:0]  queued_next;
-  logic [37:0] queue [2];
+  logic [1:0][37:0] queue;
   logic        write_slot;
   logic        read_slot;
   logic        arrival;
@@ -61,6 +64,7 @@ module mltc_framer (
   logic        same_line;
   logic        missing_lines;
   logic        last_sample;
+  logic [1:0]  slot_clk;
 
   // Register the lane at the pins. No reset is needed, since offered qualifies every sample.
   always_ff @(posedge clk) begin
@@ -218,11 +222,22 @@ module mltc_framer (
   end
 
   // Write every arrival into the free slot, so that the enable waits for no decision. Only append keeps it.
-  always_ff @(posedge clk) begin
-    if (arrival) begin
-      queue[write_slot] <= {pin_tag, pin_data};
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      (arrival && write_slot == 1'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
+      queue[slot] <= {pin_tag, pin_data};
     end
   end
+
+  // Report a sample still to pass, and any register away from its idle value
+  assign holding = pin_valid || queued != 2'd0 || padding;
+  assign busy = holding || !offered || !bf_ready || error_count != 2'd0 || firing_done;
 
   // Check that the queue never overflows
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 
 module mltc_join (
   input  logic         clk,
+  input  logic         data_clk,
   input  logic         rst_n,
   input  logic [3:0]   pin_valid,
   input  logic [3:0]   head_valid,
@@ -11,6 +12,7 @@ module mltc_join (
   output logic         pop,
   output logic         flush,
   output logic         discard,
+  output logic         compound_admit,
   output logic         admit_valid,
   output logic [127:0] admit_data,
   output logic [5:0]   admit_tag,
@@ -50,8 +52,10 @@ module mltc_join (
   assign pop = admit;
   assign discard = resync || mismatch;
   assign flush = discard;
+  assign compound_admit = admit && !head_position[11];
 
-  // Resynchronize after reset or a mismatch
+  // Resynchronize after reset or a mismatch. This state stays on the free-running clock, because it
+  // must count idle cycles while everything else waits for traffic.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resync <= 1'b1;
@@ -72,7 +76,7 @@ module mltc_join (
   end
 
   // Count positions and errors
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= 12'd0;
       admit_valid <= 1'b0;
@@ -89,7 +93,7 @@ module mltc_join (
   end
 
   // Register the samples with lane 0's tag
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     admit_data <= head_data;
     admit_tag <= head_tag[5:0];
     table_address <= {head_tag[3:0], head_position[7:4]};

@@ -6,6 +6,7 @@ module mltc_lane_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             flush,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -19,11 +20,12 @@ module mltc_lane_fifo #(
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0]      entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
+  logic [DEPTH-1:0]      entry_clk;
 
   // Count the entries
   always_comb begin
@@ -65,9 +67,16 @@ module mltc_lane_fifo #(
   end
 
   // Write the free entry whenever there is one, so that the enable waits for no push decision
-  always_ff @(posedge clk) begin
-    if (room) begin
-      entries[write_index] <= push_data;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (room && write_index == INDEX_BITS'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      entries[entry] <= push_data;
     end
   end
 

@@ -11,7 +11,8 @@ module mltc_merger (
   output logic         out_valid,
   output logic [127:0] out_data,
   output logic [5:0]   out_tag,
-  output logic         credit
+  output logic         credit,
+  output logic         busy
 );
 
   logic         beat_valid;
@@ -39,14 +40,15 @@ module mltc_merger (
   logic [5:0]   pending_tag;
   logic [5:0]   capture_tag;
 
-  logic [8:0]   tag_address [2];
-  logic [5:0]   tag_value [2];
+  logic [1:0][8:0] tag_address;
+  logic [1:0][5:0] tag_value;
   logic [1:0]   tag_push_index;
   logic [1:0]   tag_pop_index;
   logic         tag_push;
   logic         tag_match;
   logic [3:0]   current_line;
   logic [5:0]   read_tag;
+  logic [1:0]   tag_clk;
 
   // Check that the four partitions made one beat
   always_ff @(posedge clk) begin
@@ -151,11 +153,21 @@ module mltc_merger (
   end
 
   // Store two line tags, which is all that 45 buffered beats can span
-  always_ff @(posedge clk) begin
-    if (tag_push) begin
-      tag_address[tag_push_index[0]] <= write_pointer;
-      tag_value[tag_push_index[0]] <= beat_tag;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_tag
+    clock_gate u_gate_tag (
+      .clk         (clk),
+      .enable      (tag_push && tag_push_index[0] == 1'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk[slot])
+    );
+
+    always_ff @(posedge tag_clk[slot]) begin
+      tag_address[slot] <= write_pointer;
+      tag_value[slot] <= beat_tag;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (read) begin
       pending_tag <= read_tag;
     end
@@ -169,6 +181,9 @@ module mltc_merger (
     assert (!(write && write_pointer_next == read_pointer));
     assert (!(tag_push && tag_push_index[1] != tag_pop_index[1] && tag_push_index[0] == tag_pop_index[0]));
   end
+
+  // Report a beat to pass or the buffer not yet drained
+  assign busy = beat_valid || !buffer_empty || read_pending || capture_valid;
 
   // Send the beat on
   assign out_valid = bypass || capture_take;

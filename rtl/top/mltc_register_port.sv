@@ -3,6 +3,7 @@
 module mltc_register_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        request,
   input  logic [8:0]  hold_address,
   input  logic        hold_write,
@@ -17,6 +18,7 @@ module mltc_register_port (
   input  logic        stall_sticky,
   output logic [3:0]  error_clear,
   output logic        status_clear,
+  output logic        table_take,
   output logic        table_request,
   output logic        table_write,
   output logic [7:0]  table_address,
@@ -39,6 +41,8 @@ module mltc_register_port (
   logic [31:0] write_data;
   logic [1:0]  beam;
   logic [31:0] register_value;
+  logic        access_clk;
+  logic        read_data_clk;
 
   bit_sync u_request_sync (
     .clk      (clk),
@@ -48,7 +52,9 @@ module mltc_register_port (
 
   // Take a request only after it has been seen low since reset
   assign take = request_synced && armed && !busy;
+  assign table_take = take && hold_address[8];
 
+  // Keep the handshake on the free-running clock. It must see the request fall while no access is open.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
@@ -79,12 +85,17 @@ module mltc_register_port (
   end
 
   // Copy the access once the request is seen
-  always_ff @(posedge clk) begin
-    if (take) begin
-      address <= hold_address[7:0];
-      write <= hold_write;
-      write_data <= hold_write_data;
-    end
+  clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    address <= hold_address[7:0];
+    write <= hold_write;
+    write_data <= hold_write_data;
   end
 
   // Finish status accesses in one cycle
@@ -118,10 +129,17 @@ module mltc_register_port (
   assign status_clear = register_done && write && write_data[31] && status_address;
 
   // Load the read data before the acknowledge rises
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_read_data (
+    .clk         (clk),
+    .enable      (register_done || table_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     if (register_done) begin
       read_data <= register_value;
-    end else if (table_done) begin
+    end else begin
       read_data <= table_read_data;
     end
   end

@@ -3,6 +3,7 @@
 module mltc_status (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [7:0]  framer_errors,
   input  logic [3:0]  join_errors,
   input  logic [3:0]  firing_done,
@@ -29,6 +30,7 @@ module mltc_status (
   logic        credit_wait;
   logic [15:0] stall_base;
   logic [14:0] wait_base;
+  logic        output_clk;
 
   // Clear first, then count this cycle's errors
   always_comb begin
@@ -39,19 +41,40 @@ module mltc_status (
     end
   end
 
-  // Update the counters
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      error_count <= 64'd0;
-      error_sticky <= 4'd0;
-      firing_count <= 64'd0;
-    end else begin
-      for (int beam = 0; beam < 4; beam++) begin
+  // Update the counters, each behind its own gate
+  for (genvar beam = 0; beam < 4; beam++) begin : g_beam
+    logic error_clk;
+    logic firing_clk;
+
+    clock_gate u_gate_errors (
+      .clk         (clk),
+      .enable      (increment[beam] != 2'd0 || error_clear[beam]),
+      .test_enable (scan_en),
+      .gated_clk   (error_clk)
+    );
+
+    always_ff @(posedge error_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        error_count[16 * beam +: 16] <= 16'd0;
+        error_sticky[beam] <= 1'b0;
+      end else begin
         error_count[16 * beam +: 16] <= sum[beam][16] ? 16'hFFFF : sum[beam][15:0];
         error_sticky[beam] <= (error_sticky[beam] && !error_clear[beam]) || increment[beam] != 2'd0;
-        if (firing_done[beam]) begin
-          firing_count[16 * beam +: 16] <= firing_count[16 * beam +: 16] + 16'd1;
-        end
+      end
+    end
+
+    clock_gate u_gate_firings (
+      .clk         (clk),
+      .enable      (firing_done[beam]),
+      .test_enable (scan_en),
+      .gated_clk   (firing_clk)
+    );
+
+    always_ff @(posedge firing_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        firing_count[16 * beam +: 16] <= 16'd0;
+      end else begin
+        firing_count[16 * beam +: 16] <= firing_count[16 * beam +: 16] + 16'd1;
       end
     end
   end
@@ -68,7 +91,15 @@ module mltc_status (
   assign stall_base = status_clear ? 16'd0 : stall_count;
   assign wait_base = status_clear ? 15'd0 : wait_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the output status gate while a beat is offered, since only then can the port stall
+  clock_gate u_gate_output_status (
+    .clk         (clk),
+    .enable      (sc_valid || credit_wait || status_clear),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       stall_count <= 16'd0;
       stall_sticky <= 1'b0;

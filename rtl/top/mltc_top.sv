@@ -31,6 +31,28 @@ module mltc_top (
   logic         pclk_reset_n;
   logic         clk_alive;
 
+  logic [3:0]   lane_clk;
+  logic         fifo_clk;
+  logic         join_clk;
+  logic         to_beam_clk;
+  logic         weight_to_beam_clk;
+  logic         from_beam_clk;
+  logic         merger_clk;
+  logic         output_clk;
+  logic         table_clk;
+  logic         data_enable;
+  logic         data_enable_next;
+  logic         table_enable;
+  logic         table_enable_next;
+  logic [5:0]   in_flight;
+  logic [3:0]   framer_holding;
+  logic [3:0]   framer_busy;
+  logic         compound_admit;
+  logic         merger_busy;
+  logic         pair_due;
+  logic         table_busy;
+  logic         table_take;
+
   logic [3:0]   pin_valid;
   logic [3:0]   fifo_push;
   logic [127:0] fifo_push_data;
@@ -120,11 +142,99 @@ module mltc_top (
     .reset_out_n (clk_alive)
   );
 
+  // Look one cycle ahead for the datapath. A registered enable reaches the gates at the root in time,
+  // where a path from the west-edge ports would not.
+  assign data_enable_next = (|bf_valid) || (|framer_holding) || (|head_valid) || admit_valid || pair_due
+                         || in_flight != 6'd0 || lane_valid[0] || merger_busy || sc_valid;
+
+  assign table_enable_next = pop || table_read || table_busy || access_request || table_take;
+
+  // Register the enables, and count compound samples inside the partitions. The enables reset to 1,
+  // so every gated group is clocked through the reset and in the first cycle after it.
+  always_ff @(posedge clk or negedge clk_reset_n) begin
+    if (!clk_reset_n) begin
+      data_enable <= 1'b1;
+      table_enable <= 1'b1;
+      in_flight <= 6'd0;
+    end else begin
+      data_enable <= data_enable_next;
+      table_enable <= table_enable_next;
+      in_flight <= in_flight + 6'(compound_admit) - 6'(beam_out_valid[0]);
+    end
+  end
+
+  // Gate each unit's branch at the root
+  clock_gate u_gate_fifo (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_clk)
+  );
+
+  clock_gate u_gate_join (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (join_clk)
+  );
+
+  clock_gate u_gate_to_beam (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (to_beam_clk)
+  );
+
+  clock_gate u_gate_weight_to_beam (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (weight_to_beam_clk)
+  );
+
+  clock_gate u_gate_from_beam (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (from_beam_clk)
+  );
+
+  clock_gate u_gate_merger (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (merger_clk)
+  );
+
+  clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  clock_gate u_gate_table (
+    .clk         (clk),
+    .enable      (table_enable),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
   // Register, frame and buffer each lane
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    // Enable the framer straight from its bf_valid pin. The gate stands beside the pins, since the pin
+    // register takes the first sample at the edge that ends its cycle.
+    clock_gate u_gate_framer (
+      .clk         (clk),
+      .enable      (bf_valid[lane] || discard || framer_busy[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk[lane])
+    );
+
     mltc_framer u_framer (
-      .clk             (clk),
+      .clk             (lane_clk[lane]),
       .rst_n           (clk_reset_n),
+      .scan_en         (scan_en),
       .discard         (discard),
       .bf_valid        (bf_valid[lane]),
       .bf_data         (bf_data[32 * lane +: 32]),
@@ -137,15 +247,18 @@ module mltc_top (
       .push_data       (fifo_push_data[32 * lane +: 32]),
       .push_tag        (fifo_push_tag[6 * lane +: 6]),
       .error_count     (framer_errors[2 * lane +: 2]),
-      .firing_done     (firing_done[lane])
+      .firing_done     (firing_done[lane]),
+      .holding         (framer_holding[lane]),
+      .busy            (framer_busy[lane])
     );
 
     mltc_lane_fifo #(
       .WIDTH (38),
       .DEPTH (4)
     ) u_fifo (
-      .clk        (clk),
+      .clk        (fifo_clk),
       .rst_n      (clk_reset_n),
+      .scan_en    (scan_en),
       .flush      (flush),
       .push       (fifo_push[lane]),
       .push_data  ({fifo_push_tag[6 * lane +: 6], fifo_push_data[32 * lane +: 32]}),
@@ -159,22 +272,24 @@ module mltc_top (
 
   // Join the lanes
   mltc_join u_join (
-    .clk           (clk),
-    .rst_n         (clk_reset_n),
-    .pin_valid     (pin_valid),
-    .head_valid    (head_valid),
-    .head_data     (head_data),
-    .head_tag      (head_tag),
-    .credit        (credit),
-    .pop           (pop),
-    .flush         (flush),
-    .discard       (discard),
-    .admit_valid   (admit_valid),
-    .admit_data    (admit_data),
-    .admit_tag     (admit_tag),
-    .table_read    (table_read),
-    .table_address (table_address),
-    .join_errors   (join_errors)
+    .clk            (clk),
+    .data_clk       (join_clk),
+    .rst_n          (clk_reset_n),
+    .pin_valid      (pin_valid),
+    .head_valid     (head_valid),
+    .head_data      (head_data),
+    .head_tag       (head_tag),
+    .credit         (credit),
+    .pop            (pop),
+    .flush          (flush),
+    .discard        (discard),
+    .compound_admit (compound_admit),
+    .admit_valid    (admit_valid),
+    .admit_data     (admit_data),
+    .admit_tag      (admit_tag),
+    .table_read     (table_read),
+    .table_address  (table_address),
+    .join_errors    (join_errors)
   );
 
   // Put one register on each side of every partition, since the partitions sit far apart
@@ -182,7 +297,7 @@ module mltc_top (
     mltc_pipe_stage #(
       .WIDTH (38)
     ) u_to_beam (
-      .clk       (clk),
+      .clk       (to_beam_clk),
       .rst_n     (clk_reset_n),
       .in_valid  (admit_valid),
       .in_data   ({admit_tag, admit_data[32 * beam +: 32]}),
@@ -193,7 +308,7 @@ module mltc_top (
     mltc_pipe_stage #(
       .WIDTH (24)
     ) u_weight_to_beam (
-      .clk       (clk),
+      .clk       (weight_to_beam_clk),
       .rst_n     (clk_reset_n),
       .in_valid  (pair_valid),
       .in_data   (pair_data),
@@ -204,7 +319,7 @@ module mltc_top (
     mltc_pipe_stage #(
       .WIDTH (38)
     ) u_from_beam (
-      .clk       (clk),
+      .clk       (from_beam_clk),
       .rst_n     (clk_reset_n),
       .in_valid  (beam_out_valid[beam]),
       .in_data   ({beam_out_tag[6 * beam +: 6], beam_out_data[32 * beam +: 32]}),
@@ -294,8 +409,9 @@ module mltc_top (
 
   // Read and broadcast the weights
   mltc_weight_table u_weight_table (
-    .clk               (clk),
+    .clk               (table_clk),
     .rst_n             (clk_reset_n),
+    .scan_en           (scan_en),
     .table_read        (table_read),
     .table_address     (table_address),
     .access_request    (access_request),
@@ -306,12 +422,14 @@ module mltc_top (
     .access_done       (access_done),
     .access_read_data  (access_read_data),
     .pair_valid        (pair_valid),
-    .pair_data         (pair_data)
+    .pair_data         (pair_data),
+    .pair_due          (pair_due),
+    .busy              (table_busy)
   );
 
   // Merge and send the beats
   mltc_merger u_merger (
-    .clk        (clk),
+    .clk        (merger_clk),
     .rst_n      (clk_reset_n),
     .scan_en    (scan_en),
     .lane_valid (lane_valid),
@@ -321,12 +439,14 @@ module mltc_top (
     .out_valid  (merged_valid),
     .out_data   (merged_data),
     .out_tag    (merged_tag),
-    .credit     (credit)
+    .credit     (credit),
+    .busy       (merger_busy)
   );
 
   mltc_output_stage u_output_stage (
-    .clk      (clk),
+    .clk      (output_clk),
     .rst_n    (clk_reset_n),
+    .scan_en  (scan_en),
     .in_valid (merged_valid),
     .in_data  (merged_data),
     .in_tag   (merged_tag),
@@ -341,6 +461,7 @@ module mltc_top (
   mltc_status u_status (
     .clk           (clk),
     .rst_n         (clk_reset_n),
+    .scan_en       (scan_en),
     .framer_errors (framer_errors),
     .join_errors   (join_errors),
     .firing_done   (firing_done),
@@ -362,6 +483,7 @@ module mltc_top (
   mltc_register_port u_register_port (
     .clk              (clk),
     .rst_n            (clk_reset_n),
+    .scan_en          (scan_en),
     .request          (request),
     .hold_address     (hold_address),
     .hold_write       (hold_write),
@@ -376,6 +498,7 @@ module mltc_top (
     .stall_sticky     (stall_sticky),
     .error_clear      (error_clear),
     .status_clear     (status_clear),
+    .table_take       (table_take),
     .table_request    (access_request),
     .table_write      (access_write),
     .table_address    (access_address),
@@ -388,6 +511,7 @@ module mltc_top (
   mltc_apb_slave u_apb_slave (
     .pclk            (pclk),
     .presetn         (pclk_reset_n),
+    .scan_en         (scan_en),
     .clk_alive       (clk_alive),
     .apb_paddr       (apb_paddr),
     .apb_psel        (apb_psel),

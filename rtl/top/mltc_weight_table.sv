@@ -3,6 +3,7 @@
 module mltc_weight_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        table_read,
   input  logic [7:0]  table_address,
   input  logic        access_request,
@@ -13,7 +14,9 @@ module mltc_weight_table (
   output logic        access_done,
   output logic [31:0] access_read_data,
   output logic        pair_valid,
-  output logic [23:0] pair_data
+  output logic [23:0] pair_data,
+  output logic        pair_due,
+  output logic        busy
 );
 
   localparam int OFFSET = mltc_pkg::WEIGHT_OFFSET;
@@ -21,9 +24,10 @@ module mltc_weight_table (
   logic [31:0]       table_data;
   logic [OFFSET-1:0] present;
   logic [1:0]        access_stage;
-  logic [23:0]       pairs [2];
+  logic [1:0][23:0]  pairs;
   logic              push_index;
   logic              pop_index;
+  logic [1:0]        pair_clk;
 
   // Give broadcast reads priority over register accesses
   assign access_grant = access_request && !table_read;
@@ -61,9 +65,16 @@ module mltc_weight_table (
   end
 
   // Hold up to two pairs, since zone starts are at least 16 cycles apart
-  always_ff @(posedge clk) begin
-    if (present[1]) begin
-      pairs[push_index] <= table_data[23:0];
+  for (genvar slot = 0; slot < 2; slot++) begin : g_pair
+    clock_gate u_gate_pair (
+      .clk         (clk),
+      .enable      (present[1] && push_index == 1'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk[slot])
+    );
+
+    always_ff @(posedge pair_clk[slot]) begin
+      pairs[slot] <= table_data[23:0];
     end
   end
 
@@ -72,5 +83,9 @@ module mltc_weight_table (
   // shift length is exactly the offset.
   assign pair_valid = present[OFFSET-1];
   assign pair_data = pairs[pop_index];
+
+  // Report reads and accesses still in the pipelines
+  assign pair_due = present != '0;
+  assign busy = pair_due || access_stage != 2'd0;
 
 endmodule
