@@ -460,7 +460,7 @@ Datapath enable
    * ``admit_valid``,
    * a weight pair is due (``present`` of the weight table not zero),
    * compound samples are in flight (below),
-   * ``lane_valid`` of ``u_from_beam``,
+   * ``lane_valid`` of beam 0's ``u_from_beam``,
    * the merger is busy (``beat_valid``, the buffer not empty,
      ``read_pending`` or ``capture_valid``),
    * ``sc_valid``.

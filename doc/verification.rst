@@ -327,12 +327,16 @@ with these reasons.
      - 62 of 62
      - none
    * - top
-     - 643 of 643
-     - 225 of 225
+     - 670 of 670
+     - 220 of 220
      - 3 (1 in ``mltc_join``, 2 in ``mltc_status``)
 
 Before the test-mode release and the exclusions the top reached 643 of 646
-lines (99.5%) and 225 of 228 branches (98.7%).
+lines (99.5%) and 225 of 228 branches (98.7%). Release 1.1's top with
+``OUTPUT_STATUS`` reached 662 of 662 lines and 236 of 236 branches. The
+clock gates of release 2.0 add lines and remove branches, because a
+register behind its own gate loads at every edge that the gate passes, and
+its load condition has moved from an ``if`` into the gate's enable.
 
 Surviving mutants
 -----------------
@@ -413,12 +417,13 @@ The mutants below survive and have no test, for the reason given.
        zero sums). Setting bit 0 of an odd angle changes nothing, and at 0
        it changes no micro-rotation direction.
    * - top, default
-     - ``u_beam1``, vectoring CORDIC
-     - bit 20 of x stuck at 0 in the subtraction
-     - Equivalent. A correlation sum has a magnitude of at most
-       16 * 2 * 128 * 128 = 2^19, so x stays below 1.6468 * 2^19, about
-       863,400, and bit 20 is never set. The largest x over all angles at
-       that magnitude is 863,384.
+     - ``mltc_top``, weight table enable
+     - ``table_take`` stuck at 1
+     - Equivalent at the ports. The weight table's gate then opens in every
+       cycle. Its registers are at their idle values whenever no read or
+       access is under way, so the extra edges change none of them, and the
+       capture register takes the macro's unchanged output again. The proof
+       did not finish within its time.
    * - top, default
      - ``u_beam0`` sequencer, stored-lines flag
      - firing start inverted in the clear
@@ -428,7 +433,8 @@ The mutants below survive and have no test, for the reason given.
    * - top, default
      - ``mltc_merger``, credit
      - reset removed
-     - Equivalent at the ports. The flop is clocked during the reset and
+     - Equivalent at the ports. The flop is clocked during the reset,
+       since ``data_enable`` resets to 1 and opens the merger's gate, and
        loads 1 at the first edge, because both buffer pointers are held at
        zero. Until that edge the lane FIFOs are empty, so the join admits
        nothing whatever the credit says.
@@ -447,8 +453,44 @@ arctangent step inverted, the 14 steps add 14 times 32,768, which is zero
 modulo 65,536. With the port A read enable stuck at 1, the extra reads
 matter only without a partner, where the stored sample is masked to zero.
 
+The top's default draw of release 1.1 also left bit 20 of x in
+``u_beam1``'s vectoring CORDIC stuck at 0 in the subtraction. It is
+equivalent, because a correlation sum has a magnitude of at most
+16 * 2 * 128 * 128 = 2^19, so x stays below 1.6468 * 2^19, about 863,400.
+The clock gates of release 2.0 added expressions to the top, and the draw
+now takes ``table_take`` in its place.
+
 The top was run with the default draw only. A second draw there has not
 been run.
+
+Clock gating
+------------
+
+The benches check the top's clock gates through the function alone. Every
+run starts from reset, so each gate must open for its group after a reset,
+and ``reset_clk`` and ``reset_apb`` give the register port's handshake and
+the join's resynchronization a reset in mid-traffic and an access in the
+first cycle after it. Two changes to the enables were tried on a modified
+copy outside the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - result
+   * - framer gates enabled by ``bf_valid`` alone
+     - all nine runs fail on their watchdog, with no beat out
+   * - the count of compound samples in flight left out of
+       ``data_enable``
+     - every run passes
+
+The count is therefore not exercised by the benches. In every run, more
+samples or a weight pair in the table's 24-cycle pipeline keep
+``data_enable`` high until the last beat of the compound half has arrived.
+Without the count, a pause of the lanes right after line index 7 would let
+the gates of ``u_from_beam`` and the merger close before the partitions
+return the last beats, which come 42 cycles after admission. The
+gated-against-ungated comparison must cover that case.
 
 Sign-off
 --------
