@@ -435,18 +435,19 @@ their idle values:
 
 Note that ``bf_ready`` and ``offered`` reset to 0, so a framer's gate stays
 open after reset until both are 1. A framer whose lane ends its firing ahead
-of the others keeps ``bf_ready`` low only while its FIFO is full, and its
-gate stays open for that time.
+of the others keeps ``bf_ready`` low while its FIFO holds three or four
+samples, and its gate stays open for that time.
 
 Framer enable
    The pin register takes the first sample at the edge that ends cycle 0, so
    the framer's gate takes ``bf_valid`` from its pin without a register. The
    gate stands beside the pins, so the path from the pin to its enable is
-   short and fits in what the 3.9 ns input budget leaves of the period. The framer's ``busy`` is high while any of its
-   registers is away from its idle value, which keeps the gate open for the
-   edge that clears ``pin_valid`` after the last sample of a burst, while
-   ``bf_ready`` is low and while an error or firing pulse is out. ``discard``
-   keeps it open during resynchronization, when the framer is flushed.
+   short and fits in what the 3.9 ns input budget leaves of the period. The
+   framer's ``busy`` is high while any of its registers is away from its
+   idle value. It keeps the gate open for the edge that clears
+   ``pin_valid`` after the last sample of a burst, while ``bf_ready`` is
+   low and while an error or firing pulse is out. ``discard`` keeps the
+   gate open during resynchronization, when the framer is flushed.
 
 Datapath enable
    ``data_enable`` is a register on the always-on branch, so its path to
@@ -598,8 +599,8 @@ Resets
    the reset and then close if no sample arrives. A ``rst_n`` in
    mid-firing clears the datapath and the count together, so no gate waits
    for a beat that will not come. ``presetn`` alone resets only the
-   ``pclk`` side's handshake. Every ``clk`` gate and the ``clk`` side's
-   handshake keep running, so an access already passed to the ``clk``
+   ``pclk`` side's handshake. It touches no ``clk`` gate and not the
+   ``clk`` side's handshake, so an access already passed to the ``clk``
    domain finishes.
 
 Scan
@@ -614,9 +615,10 @@ Timing
    gating check is a register path of one period. The framer gates' check
    starts at the ``bf_valid`` pins and is timed against the 3.9 ns input
    budget. The gates inside the units take their enables from nearby
-   registers, apart from ``u_gate_data`` of the output stage, which
+   registers, with two exceptions. ``u_gate_data`` of the output stage
    takes ``sc_ready`` from its pin, as the output registers' enable did
-   before.
+   before, and the APB slave's gates take the ``apb_`` inputs within the
+   11 ns APB budget.
 
 Cells
 -----
