@@ -167,6 +167,7 @@ module mltc_merger (
     end
   end
 
+  // Carry the tag of each read along with its data
   always_ff @(posedge clk) begin
     if (read) begin
       pending_tag <= read_tag;
