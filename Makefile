@@ -294,8 +294,8 @@ early-top-synth: synth-top
 	signoff run signoff/mltc_top.toml --early $(BUILD)/top/synth.v --out $(BUILD)/signoff/early/mltc_top
 
 # continuous integration: benches, the partition through global placement, own checks
-ci: test-model signoff-function place-beam test-negative check-cells check-floorplan check-xcheck check-scan-beam \
-    early-beam early-top-synth test-model-eco signoff-function-eco
+ci: test-model signoff-function place-beam test-negative test-gating check-cells check-floorplan check-xcheck \
+    check-scan-beam early-beam early-top-synth test-model-eco signoff-function-eco
 	@echo "ci: all steps passed"
 
 # early sign-off of constraints
@@ -393,3 +393,6 @@ clean-flow:
 
 # flat power of the output-status top over its windows
 -include flow/make/power_flat.mk
+
+# gated against ungated simulation
+include flow/make/gating.mk

@@ -1,0 +1,282 @@
+// Directed top stimulus for the gating simulation
+
+module mltc_top_directed_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real CLK_PERIOD_NS = 8.695;
+  localparam real PCLK_PERIOD_NS = 25.0;
+  localparam int LANES = 4;
+  localparam int LINE_SAMPLES = 256;
+  localparam int FIRING_BEATS = 2048;
+  localparam int PAUSE_CYCLES = 300;
+  localparam int RESYNC_CYCLES = 100;
+  localparam int APB_TIMEOUT = 1000;
+  localparam int RUN_CYCLES = 200000;
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] ERROR_ADDRESS = 12'h010;
+  localparam logic [11:0] FIRINGS_ADDRESS = 12'h020;
+  localparam logic [11:0] OUTPUT_ADDRESS = 12'h030;
+  localparam logic [11:0] WEIGHT_ADDRESS = 12'h400;
+  localparam logic [38:0] IDLE = 39'h40_0000_0000;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         pclk = 1'b0;
+  logic         presetn = 1'b0;
+  logic [3:0]   bf_valid = '0;
+  logic [3:0]   bf_ready;
+  logic [127:0] bf_data = '0;
+  logic [23:0]  bf_tag = '0;
+  logic         sc_valid;
+  logic         sc_ready = 1'b1;
+  logic [127:0] sc_data;
+  logic [5:0]   sc_tag;
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [19:0]  scan_in = '0;
+  logic [19:0]  scan_out;
+
+  mltc_top dut (.*);
+
+  always #(CLK_PERIOD_NS / 2.0) clk = ~clk;
+
+  initial begin
+    #3.3ns;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  end
+
+  // Cycle and beat counts
+  int edge_count = 0;
+  int beats = 0;
+
+  always @(posedge clk) begin
+    edge_count++;
+    if (sc_valid && sc_ready) beats++;
+    if (edge_count == RUN_CYCLES) begin
+      $display("DIRECTED FAIL run not done after %0d cycles", RUN_CYCLES);
+      $finish;
+    end
+  end
+
+  // Lane streams: one entry a sample {1'b0, tag, data}, or IDLE for one cycle without valid
+  logic [38:0] stream [LANES][$];
+
+  // Drive each lane one cycle ahead of the edge; bf_ready comes from a register, so it holds until the edge
+  always @(negedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      bf_valid[lane] = 1'b0;
+      bf_data[32 * lane +: 32] = '0;
+      bf_tag[6 * lane +: 6] = '0;
+      if (stream[lane].size() > 0) begin
+        if (stream[lane][0] == IDLE) begin
+          void'(stream[lane].pop_front());
+        end else begin
+          bf_valid[lane] = 1'b1;
+          {bf_tag[6 * lane +: 6], bf_data[32 * lane +: 32]} = stream[lane][0][37:0];
+          if (bf_ready[lane]) void'(stream[lane].pop_front());
+        end
+      end
+    end
+  end
+
+  function automatic void add_idle(int lane, int cycles);
+    repeat (cycles) stream[lane].push_back(IDLE);
+  endfunction
+
+  // Add a firing of up to 16 lines, with a pause after line 7
+  function automatic void add_firing(int lane, bit frame, int lines = 16, int pause = 0);
+    for (int line = 0; line < lines; line++) begin
+      for (int sample = 0; sample < LINE_SAMPLES; sample++) begin
+        logic [5:0] tag;
+        tag = {frame && line == 0 && sample == 0, line == 0 && sample == 0, 4'(line)};
+        stream[lane].push_back({1'b0, tag, 32'($urandom())});
+      end
+      if (line == 7) add_idle(lane, pause);
+    end
+  endfunction
+
+  function automatic void add_all(bit frame, int pause = 0);
+    for (int lane = 0; lane < LANES; lane++) add_firing(lane, frame, 16, pause);
+  endfunction
+
+  function automatic void add_idle_all(int cycles);
+    for (int lane = 0; lane < LANES; lane++) add_idle(lane, cycles);
+  endfunction
+
+  function automatic bit lanes_done();
+    for (int lane = 0; lane < LANES; lane++)
+      if (stream[lane].size() > 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void clear_lanes();
+    for (int lane = 0; lane < LANES; lane++) stream[lane].delete();
+  endfunction
+
+  task automatic clk_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_lanes();
+    while (!lanes_done()) @(posedge clk);
+    clk_cycles(200);
+  endtask
+
+  // APB access, started at the next rising edge of pclk
+  task automatic apb_access(logic write, logic [11:0] address, logic [31:0] write_data);
+    int waits = 0;
+    @(posedge pclk);
+    apb_paddr <= address;
+    apb_pwrite <= write;
+    apb_pwdata <= write_data;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready) break;
+      waits++;
+      if (waits == APB_TIMEOUT) begin
+        $display("DIRECTED FAIL APB access to %h still waiting after %0d cycles", address, waits);
+        $finish;
+      end
+    end
+    $display("cycle %0d: APB %s %h data %h error %b after %0d wait states", edge_count, write ? "write" : "read",
+             address, write ? write_data : apb_prdata, apb_pslverr, waits);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+  endtask
+
+  task automatic load_weights();
+    for (int word = 0; word < 128; word++)
+      apb_access(1'b1, WEIGHT_ADDRESS + 12'(4 * word), {8'h00, 12'($urandom_range(4095)), 12'($urandom_range(4095))});
+  endtask
+
+  task automatic read_registers();
+    apb_access(1'b0, ID_ADDRESS, '0);
+    for (int lane = 0; lane < LANES; lane++) apb_access(1'b0, ERROR_ADDRESS + 12'(4 * lane), '0);
+    for (int lane = 0; lane < LANES; lane++) apb_access(1'b0, FIRINGS_ADDRESS + 12'(4 * lane), '0);
+    apb_access(1'b0, OUTPUT_ADDRESS, '0);
+  endtask
+
+  // Release a reset just after a rising edge of its clock
+  task automatic start();
+    clk_cycles(8);
+    @(posedge clk);
+    #1ns rst_n = 1'b1;
+    @(posedge pclk);
+    #2ns presetn = 1'b1;
+    clk_cycles(RESYNC_CYCLES);
+    load_weights();
+  endtask
+
+  // Cases
+  task automatic pause_after_compound();
+    add_all(1'b1, PAUSE_CYCLES);
+    add_all(1'b0, PAUSE_CYCLES);
+    add_all(1'b0, PAUSE_CYCLES);
+    wait_lanes();
+  endtask
+
+  task automatic lane_ends_early();
+    add_all(1'b1);
+    for (int lane = 0; lane < LANES; lane++) add_firing(lane, 1'b0, lane == 2 ? 10 : 16);
+    add_idle_all(PAUSE_CYCLES);
+    add_all(1'b0);
+    wait_lanes();
+  endtask
+
+  task automatic apb_after_rst_n();
+    add_all(1'b1);
+    add_all(1'b0);
+    while (stream[0].size() >= 3 * 1024) @(posedge clk);
+    @(posedge clk);
+    #2ns rst_n = 1'b0;
+    clear_lanes();
+    clk_cycles(16);
+    @(posedge clk);
+    #1ns rst_n = 1'b1;
+    apb_access(1'b0, WEIGHT_ADDRESS + 12'h010, '0);
+    apb_access(1'b1, WEIGHT_ADDRESS + 12'h014, 32'h0012_3456);
+    apb_access(1'b0, FIRINGS_ADDRESS, '0);
+    clk_cycles(RESYNC_CYCLES);
+    add_all(1'b1);
+    add_all(1'b0);
+    wait_lanes();
+  endtask
+
+  task automatic apb_after_presetn();
+    add_all(1'b1);
+    add_all(1'b0);
+    while (stream[0].size() >= 3 * 1024) @(posedge clk);
+    @(posedge pclk);
+    #2ns presetn = 1'b0;
+    repeat (8) @(posedge pclk);
+    #2ns presetn = 1'b1;
+    apb_access(1'b0, WEIGHT_ADDRESS + 12'h010, '0);
+    apb_access(1'b1, WEIGHT_ADDRESS + 12'h014, 32'h0065_4321);
+    apb_access(1'b0, ID_ADDRESS, '0);
+    wait_lanes();
+  endtask
+
+  // Force lane 3's firing start at the join in both copies for one cycle, since the framers keep the lanes in
+  // step and no stimulus at the pins can make them differ
+  task automatic join_mismatch();
+    add_all(1'b1);
+    add_all(1'b0);
+    while (stream[0].size() >= 3 * 1024) @(posedge clk);
+    @(negedge clk);
+    force dut.head_tag[22] = 1'b1;
+    force dut.u_gating.u_ungated.head_tag[22] = 1'b1;
+    @(negedge clk);
+    release dut.head_tag[22];
+    release dut.u_gating.u_ungated.head_tag[22];
+    $display("cycle %0d: forced a firing start on lane 3 at the join, %0d beats so far", edge_count, beats);
+    wait_lanes();
+    add_idle_all(RESYNC_CYCLES);
+    add_all(1'b0);
+    add_all(1'b0);
+    wait_lanes();
+  endtask
+
+  initial begin
+    string name = "";
+
+    void'($urandom(11));
+    void'($value$plusargs("case=%s", name));
+    start();
+
+    case (name)
+      "pause_after_compound": pause_after_compound();
+      "lane_ends_early": lane_ends_early();
+      "apb_after_rst_n": apb_after_rst_n();
+      "apb_after_presetn": apb_after_presetn();
+      "join_mismatch": join_mismatch();
+      default: begin
+        $display("DIRECTED FAIL no case %s", name);
+        $finish;
+      end
+    endcase
+
+    read_registers();
+    $display("cycle %0d: %0d beats", edge_count, beats);
+    if (beats == 0)
+      $display("DIRECTED FAIL no beat");
+    else
+      $display("DIRECTED DONE %s", name);
+    $finish;
+  end
+
+endmodule
