@@ -169,8 +169,6 @@ def main():
             jobs.append(('%s %s' % (level, run), binary, [plusarg], os.path.join(level_work, 'bench', run + '.log'),
                          'run'))
 
-        if not setting['directed']:
-            continue
         directed_file, directed_top, cases = setting['directed']
         binary = build('%s with the directed bench' % level, os.path.join(level_work, 'directed'), directed_top,
                        args.models + design['files'] + shadow + [directed_file], args.build_timeout)
@@ -207,17 +205,22 @@ def main():
                           os.path.join(case_work, 'copy.log')):
             say('FAIL negative case %s: the mutation does not apply' % name)
             return 1
-        if '+test=' + fields.get('run', '') not in bench['plusargs']:
-            say('FAIL negative case %s: run %s is not a run of the %s bench' % (name, fields.get('run'), level))
+        run = fields.get('run', '')
+        directed_file, directed_top, cases = setting['directed']
+        if '+test=' + run in bench['plusargs']:
+            top, files, plusarg = bench['top'], bench['files'], '+test=' + run
+        elif run in cases:
+            top, files, plusarg = directed_top, [directed_file], '+case=' + run
+        else:
+            say('FAIL negative case %s: %s is neither a run nor a directed case of %s' % (name, run, level))
             return 1
         ungated = os.path.join(work, level, 'ungated', 'files.f')
-        binary = build('negative case %s' % name, case_work, bench['top'],
+        binary = build('negative case %s' % name, case_work, top,
                        args.models + ['-f', os.path.join(case_work, 'gated', 'files.f'), '-f', ungated, COMPARE,
-                                      setting['shadow']] + bench['files'], args.build_timeout)
+                                      setting['shadow']] + files, args.build_timeout)
         if binary is None:
             return 1
-        jobs.append(('negative %s' % name, binary, ['+test=' + fields['run']], os.path.join(case_work, 'run.log'),
-                     fields['expect']))
+        jobs.append(('negative %s' % name, binary, [plusarg], os.path.join(case_work, 'run.log'), fields['expect']))
 
     # Run at most four simulations at once
     say('running %d simulations, four at a time' % len(jobs))

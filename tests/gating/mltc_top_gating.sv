@@ -73,11 +73,11 @@ module mltc_top_gating (
   );
 
   gating_compare #(.WIDTH(128), .NAME("sc_data")) u_sc_data (
-    .clock(clk), .active(sc_valid), .gated(sc_data), .ungated(open_sc_data)
+    .clock(clk), .active(1'b1), .gated(sc_data), .ungated(open_sc_data)
   );
 
   gating_compare #(.WIDTH(6), .NAME("sc_tag")) u_sc_tag (
-    .clock(clk), .active(sc_valid), .gated(sc_tag), .ungated(open_sc_tag)
+    .clock(clk), .active(1'b1), .gated(sc_tag), .ungated(open_sc_tag)
   );
 
   gating_compare #(.WIDTH(20), .NAME("scan_out")) u_scan_out (
