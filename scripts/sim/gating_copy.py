@@ -86,66 +86,63 @@ def mutate(sources, mutation):
     say('applied "%s" to %s' % (mutation['title'], name))
 
 
-def keep_gates(sources, keep, suffix):
-    """Leave the gates named module:instance, or every gate of a module, closing as in the design."""
-    kept_name = GATE_MODULE + suffix + '_kept'
+def module_body(text, name):
+    return re.search(r'^\s*module\s+%s\b.*?^\s*endmodule\b[^\n]*\n?' % name, text, re.MULTILINE | re.DOTALL)
+
+
+def count_sites(sources, name):
+    return sum(len(re.findall(r'^\s*%s\s+\w+\s*\(' % name, text, re.MULTILINE)) for text in sources.values())
+
+
+def keep_gates(sources, keep, gate_name, kept_name, suffix):
+    """Let the gates named module:instance, or every gate of a module, close as in the design."""
     for item in keep:
         module, _, instance = item.partition(':')
-        if not any(re.search(r'^\s*module\s+%s\b' % (module + suffix), text, re.MULTILINE)
-                   for text in sources.values()):
-            say('%s is not in this level' % item)
-            continue
+        site = re.compile(r'^(\s*)%s(\s+%s\b)' % (gate_name, instance or r'\w+'), re.MULTILINE)
         found = 0
+        present = False
         for name, text in sources.items():
-            body = re.search(r'^\s*module\s+%s\b.*?^\s*endmodule\b' % (module + suffix), text,
-                             re.MULTILINE | re.DOTALL)
+            body = module_body(text, module + suffix)
             if not body:
                 continue
-            site = r'^(\s*)%s(\s+%s\b)' % (GATE_MODULE + suffix, instance or r'\w+')
-            new_body, count = re.subn(site, r'\g<1>%s\g<2>' % kept_name, body.group(0), flags=re.MULTILINE)
+            present = True
+            new_body, count = site.subn(r'\g<1>%s\g<2>' % kept_name, body.group(0))
             sources[name] = text[:body.start()] + new_body + text[body.end():]
             found += count
-        if found == 0:
+        if not present:
+            say('%s is not in this level' % item)
+        elif found == 0:
             fail('no gate %s to keep' % item)
-        say('kept %d gate sites of %s' % (found, item))
-    return kept_name
+        else:
+            say('kept %d gate sites of %s' % (found, item))
 
 
 def open_gates(sources, suffix, keep):
     modules = []
     for text in sources.values():
         modules += MODULE_RE.findall(text)
-    if GATE_MODULE not in modules:
-        fail('no module %s among the sources' % GATE_MODULE)
+    wrappers = [name for name, text in sources.items() if module_body(text, GATE_MODULE)]
+    if len(wrappers) != 1:
+        fail('found %d definitions of %s, expected one' % (len(wrappers), GATE_MODULE))
+    sites = count_sites(sources, GATE_MODULE)
 
     # Rename every module, longest name first so that no name is cut inside a longer one
     pattern = re.compile(r'\b(%s)\b' % '|'.join(sorted(modules, key=len, reverse=True)))
-    instances = 0
     for name, text in sources.items():
-        instances += len(re.findall(r'^\s*%s\b' % GATE_MODULE, text, re.MULTILINE))
         sources[name] = pattern.sub(lambda match: match.group(1) + suffix, text)
 
-    # Replace the gate wrapper's body by a plain wire from clk
+    # Pass the clock in the wrapper, and keep a second wrapper with the cell for the gates that stay
     gate_name = GATE_MODULE + suffix
-    gate_re = re.compile(r'^\s*module\s+%s\b.*?^\s*endmodule\b[^\n]*\n?' % gate_name, re.MULTILINE | re.DOTALL)
-    replaced = 0
-    original_gate = ''
-    for name, text in sources.items():
-        found = gate_re.search(text)
-        if found:
-            original_gate = found.group(0)
-        text, count = gate_re.subn(OPEN_GATE.format(name=gate_name), text)
-        sources[name] = text
-        replaced += count
-    if replaced != 1:
-        fail('found %d definitions of %s, expected one' % (replaced, GATE_MODULE))
-    # Keep a renamed copy of the wrapper for the gates that stay
-    if keep:
-        kept_name = keep_gates(sources, keep, suffix)
-        wrapper = [name for name, text in sources.items() if gate_name in text][0]
-        sources[wrapper] += '\n' + re.sub(r'\b%s\b' % gate_name, kept_name, original_gate)
-    say('renamed %d modules with suffix %s, %d %s instances in the text now pass the clock'
-        % (len(modules), suffix, instances, GATE_MODULE))
+    kept_name = gate_name + '_kept'
+    wrapper = wrappers[0]
+    body = module_body(sources[wrapper], gate_name)
+    kept = re.sub(r'\b%s\b' % gate_name, kept_name, body.group(0))
+    sources[wrapper] = sources[wrapper].replace(body.group(0), OPEN_GATE.format(name=gate_name) + '\n' + kept)
+    keep_gates(sources, keep, gate_name, kept_name, suffix)
+
+    kept_sites = count_sites(sources, kept_name)
+    say('renamed %d modules with suffix %s; of %d gate sites, %d pass the clock and %d are kept'
+        % (len(modules), suffix, sites, sites - kept_sites, kept_sites))
 
 
 def write_copy(sources, out):

@@ -98,26 +98,34 @@ def build(name, work, top, sources, timeout):
     return binary
 
 
-def simulate(job):
-    name, binary, plusargs, log, timeout = job
-    code, seconds = run_step([binary] + plusargs, log, timeout)
-    with open(log, errors='replace') as handle:
-        text = handle.read()
-    return name, code, seconds, text
+def simulate(job, timeout):
+    code, seconds = run_step([job['binary']] + job['plusargs'], job['log'], timeout)
+    with open(job['log'], errors='replace') as handle:
+        return code, seconds, handle.read()
 
 
-def judge_run(name, code, seconds, text, bench_verdict):
-    """A run passes with its shadow's pass line, no failure line and, for a locked bench, the bench's pass."""
+def judge(job, code, seconds, text):
+    """Return whether a run gave what it should, and the line that shows it."""
     passed = re.search(r'^GATING PASS (.*)$', text, re.MULTILINE)
     failed = re.search(r'^GATING FAIL .*$', text, re.MULTILINE)
     if code is None:
         return False, 'timed out after %.0f s' % seconds
+
+    # A negative case must fail with its message
+    if 'expect' in job:
+        if failed and re.search(job['expect'], failed.group(0)):
+            return True, 'fails as expected: ' + failed.group(0)
+        if failed:
+            return False, 'fails with another message: ' + failed.group(0)
+        return False, 'the check missed the mutation, exit code %d' % code
+
+    # Any other run needs its shadow's pass and the bench's own verdict, so that the whole stimulus was run
     if failed:
         return False, failed.group(0)
     if not passed:
         return False, 'no verdict from the shadow, exit code %d' % code
-    if bench_verdict and not re.search(r'^%s$' % bench_verdict, text, re.MULTILINE):
-        return False, 'the bench did not pass, so its stimulus was not run to the end'
+    if not re.search(r'^%s$' % job['verdict'], text, re.MULTILINE):
+        return False, 'the bench did not end with %s' % job['verdict']
     return True, passed.group(1)
 
 
@@ -166,8 +174,8 @@ def main():
             return 1
         for plusarg in bench['plusargs']:
             run = plusarg.split('=', 1)[1]
-            jobs.append(('%s %s' % (level, run), binary, [plusarg], os.path.join(level_work, 'bench', run + '.log'),
-                         'run'))
+            jobs.append({'name': '%s %s' % (level, run), 'binary': binary, 'plusargs': [plusarg],
+                         'log': os.path.join(level_work, 'bench', run + '.log'), 'verdict': 'BENCH PASS'})
 
         directed_file, directed_top, cases = setting['directed']
         binary = build('%s with the directed bench' % level, os.path.join(level_work, 'directed'), directed_top,
@@ -175,8 +183,8 @@ def main():
         if binary is None:
             return 1
         for case in cases:
-            jobs.append(('%s %s' % (level, case), binary, ['+case=' + case],
-                         os.path.join(level_work, 'directed', case + '.log'), 'directed'))
+            jobs.append({'name': '%s %s' % (level, case), 'binary': binary, 'plusargs': ['+case=' + case],
+                         'log': os.path.join(level_work, 'directed', case + '.log'), 'verdict': 'DIRECTED DONE .*'})
 
     # Every gate kept must be found in one of the levels, so that a renamed gate is not opened unnoticed
     if set(args.levels) == set(LEVELS):
@@ -220,29 +228,16 @@ def main():
                                       setting['shadow']] + files, args.build_timeout)
         if binary is None:
             return 1
-        jobs.append(('negative %s' % name, binary, [plusarg], os.path.join(case_work, 'run.log'), fields['expect']))
+        jobs.append({'name': 'negative %s' % name, 'binary': binary, 'plusargs': [plusarg],
+                     'log': os.path.join(case_work, 'run.log'), 'expect': fields['expect']})
 
     # Run at most four simulations at once
     say('running %d simulations, four at a time' % len(jobs))
-    kinds = {job[0]: job[4] for job in jobs}
     with ThreadPoolExecutor(max_workers=4) as pool:
-        for name, code, seconds, text in pool.map(simulate, [job[:4] + (args.timeout,) for job in jobs]):
-            kind = kinds[name]
-            if kind in ('run', 'directed'):
-                verdict = 'BENCH PASS' if kind == 'run' else 'DIRECTED DONE .*'
-                passed, detail = judge_run(name, code, seconds, text, verdict)
-            else:
-                failure = re.search(r'^GATING FAIL .*$', text, re.MULTILINE)
-                if code is None:
-                    passed, detail = False, 'timed out after %.0f s' % seconds
-                elif failure and re.search(kind, failure.group(0)):
-                    passed, detail = True, 'fails as expected: ' + failure.group(0)
-                elif failure:
-                    passed, detail = False, 'fails with another message: ' + failure.group(0)
-                else:
-                    passed, detail = False, 'the check missed the mutation'
-            results.append((name, passed, seconds))
-            say('%s %s (%.1f s): %s' % ('PASS' if passed else 'FAIL', name, seconds, detail))
+        for job, (code, seconds, text) in zip(jobs, pool.map(lambda job: simulate(job, args.timeout), jobs)):
+            passed, detail = judge(job, code, seconds, text)
+            results.append((job['name'], passed, seconds))
+            say('%s %s (%.1f s): %s' % ('PASS' if passed else 'FAIL', job['name'], seconds, detail))
 
     failed = [name for name, passed, _ in results if not passed]
     say('%d passed, %d failed, %.0f s in all' % (len(results) - len(failed), len(failed), time.time() - start))
