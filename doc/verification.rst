@@ -494,3 +494,210 @@ counted, and the case of a lane held back rests on the lane that waited
 least. Both clear collisions assume that reads and writes are served the
 same number of ``clk`` cycles after their setup phase, which the run measures
 once.
+
+Clock gates against an ungated copy
+-----------------------------------
+
+Every clock gate of the design is an instance of the wrapper ``clock_gate``,
+and a gate must never change what the ports show. ``make test-gating``
+checks this at both levels. It simulates the design as written together
+with a copy of the same level in which the wrapper passes the clock
+(``gated_clk = clk``), drives both with the same inputs and compares their
+outputs in every cycle. The first difference stops the run with a line of
+this form::
+
+    GATING FAIL clk cycle 2094 (18205.076 ns): out_data gated 00ea0537, ungated fc020362
+
+The cycle is counted from the start of the run at the rising edges of the
+port's clock. A run that passes ends with a line such as
+``GATING PASS mltc_top: 40129 clk and 13959 pclk cycles, no difference``.
+
+How the copy is made
+   ``scripts/sim/gating_copy.py`` reads the level's file list from its
+   design file, appends ``_ungated`` to the name of every module and replaces
+   the body of ``clock_gate_ungated`` by the assignment. A module in
+   ``tests/gating/`` is attached to ``mltc_beam`` or ``mltc_top`` with
+   ``bind``, so the locked benches stay as they are. It instantiates the
+   copy on the design's input ports and compares the outputs listed below.
+   The design itself is built from the unchanged sources.
+
+Compared outputs
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outputs
+     - compared at
+   * - ``mltc_beam``
+     - ``in_ready``, ``out_valid``, ``scan_out``
+     - every rising edge of ``clk``
+   * - ``mltc_beam``
+     - ``out_data``, ``out_tag``
+     - every rising edge of ``clk`` with ``out_valid`` high
+   * - ``mltc_top``
+     - ``bf_ready``, ``sc_valid``, ``sc_data``, ``sc_tag``, ``scan_out``
+     - every rising edge of ``clk``
+   * - ``mltc_top``
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - every rising edge of ``pclk``
+
+The partition's ``out_data`` and ``out_tag`` are compared only with
+``out_valid``, because its pipeline data registers load whatever reaches
+them once their clock runs: idle inputs, and store-half samples that give
+no output. In the copy ``out_tag`` therefore differs in cycle 42 of every
+partition run (cycle 44 in ``interval``), although no output sample is
+affected. You can see this by adding ``+gating_every_cycle`` to a run. At
+the top every output matches in every cycle.
+
+Gates that stay in the copy
+   Some gates serve as load enables: their registers have no hold of their
+   own and keep a value only because the clock stops. Opening them changes
+   the function, so they close as in the design in the copy as well. They
+   are listed in ``tests/gating/load_enable_gates.txt`` as
+   ``module:instance``, and the target fails if one of them is no longer
+   found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - gate
+     - held value
+   * - ``mltc_beam_correlator``
+     - ``u_gate_sum``
+     - correlation sum of a segment
+   * - ``mltc_beam_weight_capture``
+     - ``u_gate_hold``, ``u_gate_active``
+     - held and active weight pair
+   * - ``mltc_beam_vectoring``
+     - ``u_gate``
+     - CORDIC state between iterations
+   * - ``mltc_beam_phase_select``
+     - ``u_gate``
+     - phase of the current segment
+   * - ``sram_1p_512x64``
+     - ``u_capture_gate``
+     - merger read data while the output is stalled
+
+Of the 71 gates in a partition, 66 pass the clock in the copy. At the top,
+264 of 286 do (four partitions and the merger's two capture gates).
+
+Stimulus
+   Every run that the design files list is simulated: the nine runs of
+   ``mltc_beam_tb`` and the nine of ``mltc_top_tb``. A run passes only if
+   the bench also ends with ``BENCH PASS``, so that its whole stimulus was
+   applied. Two small directed benches in ``tests/gating/`` add the cases
+   that the locked benches lack. They check nothing against the model and
+   end with ``DIRECTED DONE NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - case
+     - stimulus
+   * - ``mltc_beam``
+     - ``pause_after_compound``
+     - three firings with 300 idle cycles after line 7, eight idle cycles
+       after reset
+   * - ``mltc_top``
+     - ``pause_after_compound``
+     - three firings, all lanes idle for 300 cycles after line 7
+   * - ``mltc_top``
+     - ``lane_ends_early``
+     - lane 2 stops after line 9 of firing 2 while the others send all 16
+       lines, then all lanes start firing 3
+   * - ``mltc_top``
+     - ``apb_after_rst_n``
+     - ``rst_n`` in mid-firing, then a weight read, a weight write and a
+       ``FIRINGS_0`` read from the first ``pclk`` cycle after its release
+   * - ``mltc_top``
+     - ``apb_after_presetn``
+     - ``presetn`` in mid-firing, then a weight read, a weight write and an
+       ``ID`` read from the first ``pclk`` cycle after its release
+   * - ``mltc_top``
+     - ``join_mismatch``
+     - a firing start forced on lane 3 at the join for one cycle in
+       firing 2, then the rest of firing 2, 100 idle cycles and two more
+       firings
+
+Every top case loads 128 weight words first and reads the status registers
+at the end. The join mismatch is forced in both the design and the copy,
+because the framers keep every lane at whole firings of 4,096 samples, so
+no stimulus at the pins makes the lanes differ at the join.
+
+Negative cases
+   Each file in ``tests/cases/gating/`` describes a mutation of the design
+   side only: the level, the run that must catch it, the source file, an
+   exact text to find with its number of occurrences (``count``, one if not
+   given), its replacement and a regular expression that the ``GATING FAIL``
+   line must match. The target passes only if every mutated design fails
+   with its line. A find text that does not occur exactly as often as
+   stated fails the whole target, so a case cannot pass by missing its
+   gate. To move a case to another gate, you edit its file: point ``file``
+   at the new source, paste the new gate's lines into the find block and
+   the faulty version into the replace block, and adjust ``run`` and
+   ``expect`` if another run or port shows the fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - mutation
+     - run
+     - first difference
+   * - ``early_close``
+     - the second weighting stage's gate closes one cycle before the last
+       sample of a burst
+     - ``workload``
+     - ``out_data`` at cycle 2094
+   * - ``missing_idle_term``
+     - the vectoring gate loses its ``busy`` term
+     - ``workload``
+     - ``out_data`` at cycle 4159
+   * - ``ready_after_reset``
+     - a sequencer gate on samples and work in flight, without ``in_ready``
+       low after reset
+     - ``pause_after_compound`` (partition)
+     - ``in_ready`` at cycle 6
+   * - ``handshake_gate``
+     - the register port's handshake state behind a gate on the
+       synchronized request
+     - ``reset_apb``
+     - ``apb_pready`` at ``pclk`` cycle 25
+   * - ``merger_missing_term``
+     - the merger's capture gates lose the term of a capture register taken
+       in the same cycle
+     - ``stalls``
+     - ``sc_data`` at cycle 6546
+   * - ``in_flight``
+     - a gate on ``u_from_beam`` that follows the lanes and the join but
+       not the samples in the partitions
+     - ``pause_after_compound`` (top)
+     - ``sc_data`` at cycle 5102
+
+Run time
+   The target builds ten benches with Verilator (``-j 4``), one locked and
+   one directed bench a level and one for each negative case, and then runs
+   30 simulations, four at a time. On 4 threads it takes about 100 seconds,
+   of which the builds take about 95. A simulation that runs longer than
+   300 seconds, a build longer than 900 seconds, a missing model or tool, a
+   crash or a run without a verdict fails the target.
+
+Results on the current RTL
+   With every gate open, the partition differs from the design in every
+   run (``out_data`` in cycle 47). With the partition's load enables kept
+   and the merger's capture gates open, the top still differs in
+   ``stalls``, ``framing`` and ``output_status``, the runs in which
+   ``sc_ready`` falls. This is how the load-enable gates above were found. With them kept, all 18 runs of the locked benches and
+   all six directed cases give the same outputs in every compared cycle.
+
+   Two faults are caught only by the directed cases. The sequencer gate
+   without ``in_ready`` passes all nine partition runs, because the bench
+   offers a sample in the first cycle after reset and so opens the gate
+   itself. The ``u_from_beam`` gate without the samples in flight passes
+   all nine top runs, ``stalls`` included, because no run pauses the lanes
+   after line 7. At the top the sequencer fault stops the run at the top's
+   own assertion that a partition takes every sample, before any output
+   differs.

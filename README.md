@@ -231,7 +231,8 @@ It runs the model tests, both benches with coverage and mutants through
 through global placement, the negative tests of the own checks, the
 approved-list and floorplan checks, the reset and scan simulations, and
 `signoff run --early` on the placed partition and on the top's synthesized
-netlist. It also applies the `OUTPUT_STATUS` patch series (`make eco-source`)
+netlist, and the simulation of each level with its clock gates against an
+ungated copy with its negative cases (`make test-gating`). It also applies the `OUTPUT_STATUS` patch series (`make eco-source`)
 and runs the patched model tests and the patched top's bench, coverage and
 mutants. The negative cases of the benches' interval runs, of the power
 breakdown, of the top's power windows and of the partition power counted at
