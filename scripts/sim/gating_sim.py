@@ -199,11 +199,12 @@ def main():
         name = os.path.splitext(os.path.basename(path))[0]
         fields = read_mutation(path)
         level = fields.get('level')
-        if level not in args.levels:
-            if level in LEVELS:
-                continue
+        if level not in LEVELS:
             say('FAIL %s names no level of %s' % (shown(path), ', '.join(LEVELS)))
             return 1
+        if level not in args.levels:
+            say('negative case %s left out with its level %s' % (name, level))
+            continue
         setting = LEVELS[level]
         design = read_json(setting['design'])
         bench = design['bench']

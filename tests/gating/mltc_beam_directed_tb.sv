@@ -41,7 +41,7 @@ module mltc_beam_directed_tb;
     if (out_valid) outputs++;
   end
 
-  // Drive one cycle ahead of the edge; a pair is due 24 edges after its zone's first sample is taken
+  // Drive half a cycle ahead of the edge. A pair is due 24 edges after its zone's first sample is taken.
   task automatic next_cycle();
     @(negedge clk);
     wt_valid = 1'b0;

@@ -71,7 +71,7 @@ module mltc_top_directed_tb;
   // Lane streams: one entry a sample {1'b0, tag, data}, or IDLE for one cycle without valid
   logic [38:0] stream [LANES][$];
 
-  // Drive each lane one cycle ahead of the edge; bf_ready comes from a register, so it holds until the edge
+  // Drive each lane half a cycle ahead of the edge. bf_ready comes from a register and holds until the edge.
   always @(negedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       bf_valid[lane] = 1'b0;
@@ -171,7 +171,7 @@ module mltc_top_directed_tb;
     apb_access(1'b0, OUTPUT_ADDRESS, '0);
   endtask
 
-  // Release a reset just after a rising edge of its clock
+  // Release both resets, wait out the resynchronization and load the weights
   task automatic start();
     clk_cycles(8);
     @(posedge clk);
