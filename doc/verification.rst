@@ -503,8 +503,8 @@ and a gate must never change what the ports show. ``make test-gating``
 checks this at both levels. It simulates the design as written together
 with a copy of the same level in which the wrapper passes the clock
 (``gated_clk = clk``), drives both with the same inputs and compares their
-outputs in every cycle. The first difference stops the run with a line of
-this form::
+outputs in every cycle. At the first edge with a difference the run prints
+a line for each port that differs and stops half a cycle later::
 
     GATING FAIL clk cycle 2094 (18205.076 ns): out_data gated 00ea0537, ungated fc020362
 
@@ -633,7 +633,7 @@ Negative cases
    exact text to find with its number of occurrences (``count``, one if not
    given), its replacement and a regular expression that the ``GATING FAIL``
    line must match. The target passes only if every mutated design fails
-   with its line. A find text that does not occur exactly as often as
+   with such a line at its first failing edge. A find text that does not occur exactly as often as
    stated fails the whole target, so a case cannot pass by missing its
    gate. To move a case to another gate, you edit its file: point ``file``
    at the new source, paste the new gate's lines into the find block and
@@ -676,12 +676,21 @@ Negative cases
        not the samples in the partitions
      - ``pause_after_compound`` (top)
      - ``sc_data`` at cycle 5102
+   * - ``framer_valid_only``
+     - the framer's pin register behind a gate on ``bf_valid`` alone
+     - ``skew``
+     - ``bf_ready`` at cycle 6454
+   * - ``resync_on_datapath``
+     - the join's resynchronization state and idle count behind a gate on
+       lane and join activity
+     - ``workload``
+     - ``sc_valid`` and ``sc_tag`` at cycle 68
 
 Run time
-   The target builds ten benches with Verilator (``-j 4``), one locked and
-   one directed bench a level and one for each negative case, and then runs
-   30 simulations, four at a time. On 4 threads it takes about 100 seconds,
-   of which the builds take about 95. A simulation that runs longer than
+   The target builds twelve benches with Verilator (``-j 4``), one locked
+   and one directed bench a level and one for each negative case, and then
+   runs 32 simulations, four at a time. On 4 threads it takes about 130
+   seconds, of which the builds take about 125. A simulation that runs longer than
    300 seconds, a build longer than 900 seconds, a missing model or tool, a
    crash or a run without a verdict fails the target.
 

@@ -111,10 +111,12 @@ def judge(job, code, seconds, text):
     if code is None:
         return False, 'timed out after %.0f s' % seconds
 
-    # A negative case must fail with its message
+    # A negative case must fail with its message, on one of the ports that differ first
     if 'expect' in job:
-        if failed and re.search(job['expect'], failed.group(0)):
-            return True, 'fails as expected: ' + failed.group(0)
+        expected = [line for line in re.findall(r'^GATING FAIL .*$', text, re.MULTILINE)
+                    if re.search(job['expect'], line)]
+        if expected:
+            return True, 'fails as expected: ' + expected[0]
         if failed:
             return False, 'fails with another message: ' + failed.group(0)
         return False, 'the check missed the mutation, exit code %d' % code

@@ -3,6 +3,7 @@
 package gating_pkg;
 
   bit failed = 1'b0;
+  realtime failed_at = 0.0;
 
 endpackage
 
@@ -19,18 +20,28 @@ module gating_compare #(
 
   longint cycle = 0;
   bit every_cycle = 1'b0;
+  bit stop = 1'b0;
 
   initial every_cycle = $test$plusargs("gating_every_cycle");
 
-  // Stop at the first difference, since every later one follows from it
+  // Report every port that differs at the first failing edge
   always @(posedge clock) begin
     cycle++;
-    if ((active || every_cycle) && gated !== ungated && !gating_pkg::failed) begin
-      gating_pkg::failed = 1'b1;
+    if ((active || every_cycle) && gated !== ungated
+        && (!gating_pkg::failed || $realtime == gating_pkg::failed_at)) begin
+      if (!gating_pkg::failed) begin
+        gating_pkg::failed = 1'b1;
+        gating_pkg::failed_at = $realtime;
+        stop = 1'b1;
+      end
       $display("GATING FAIL %s cycle %0d (%0.3f ns): %s gated %h, ungated %h", CLOCK, cycle, $realtime, NAME,
                gated, ungated);
-      $finish;
     end
+  end
+
+  // Stop half a cycle later, since every later difference follows from the first
+  always @(negedge clock) begin
+    if (stop) $finish;
   end
 
 endmodule
