@@ -628,17 +628,17 @@ because the framers keep every lane at whole firings of 4,096 samples, so
 no stimulus at the pins makes the lanes differ at the join.
 
 Negative cases
-   Each file in ``tests/cases/gating/`` describes a mutation of the design
-   side only: the level, the run that must catch it, the source file, an
-   exact text to find with its number of occurrences (``count``, one if not
+   Each file in ``tests/cases/gating/`` describes a mutation of the design side
+   only: the level, the run that must catch it, the source file, an exact
+   text to find with its number of occurrences (``count``, one if not
    given), its replacement and a regular expression that the ``GATING FAIL``
    line must match. The target passes only if every mutated design fails
-   with such a line at its first failing edge. A find text that does not occur exactly as often as
-   stated fails the whole target, so a case cannot pass by missing its
-   gate. To move a case to another gate, you edit its file: point ``file``
-   at the new source, paste the new gate's lines into the find block and
-   the faulty version into the replace block, and adjust ``run`` and
-   ``expect`` if another run or port shows the fault.
+   with such a line at its first failing edge. A find text that does not
+   occur exactly as often as stated fails the whole target, so a case cannot
+   pass by missing its gate. To move a case to another gate, you edit its
+   file: point ``file`` at the new source, paste the new gate's lines into
+   the find block and the faulty version into the replace block, and adjust
+   ``run`` and ``expect`` if another run or port shows the fault.
 
 .. list-table::
    :header-rows: 1
@@ -687,20 +687,21 @@ Negative cases
      - ``sc_valid`` and ``sc_tag`` at cycle 68
 
 Run time
-   The target builds twelve benches with Verilator (``-j 4``), one locked
-   and one directed bench a level and one for each negative case, and then
-   runs 32 simulations, four at a time. On 4 threads it takes about 130
-   seconds, of which the builds take about 125. A simulation that runs longer than
+   The target builds twelve benches with Verilator (``-j 4``), one locked and
+   one directed bench a level and one for each negative case, and then runs
+   32 simulations, four at a time. On 4 threads it takes about 130 seconds,
+   of which the builds take about 125. A simulation that runs longer than
    300 seconds, a build longer than 900 seconds, a missing model or tool, a
    crash or a run without a verdict fails the target.
 
 Results on the current RTL
-   With every gate open, the partition differs from the design in every
-   run (``out_data`` in cycle 47). With the partition's load enables kept
-   and the merger's capture gates open, the top still differs in
-   ``stalls``, ``framing`` and ``output_status``, the runs in which
-   ``sc_ready`` falls. This is how the load-enable gates above were found. With them kept, all 18 runs of the locked benches and
-   all six directed cases give the same outputs in every compared cycle.
+   With every gate open, the partition differs from the design in every run
+   (``out_data`` in cycle 47). With the partition's load enables kept and
+   the merger's capture gates open, the top still differs in ``stalls``,
+   ``framing`` and ``output_status``, the runs in which ``sc_ready`` falls.
+   This is how the load-enable gates above were found. With them kept, all
+   18 runs of the locked benches and all six directed cases give the same
+   outputs in every compared cycle.
 
    Two faults are caught only by the directed cases. The sequencer gate
    without ``in_ready`` passes all nine partition runs, because the bench
