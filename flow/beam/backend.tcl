@@ -6,7 +6,9 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
-set clock_delays {}
+# The weighting's first stage takes the scaled weight through a 12-bit multiply that reached the root gate's deeper
+# tree 0.66 ns late at global routing, with 1.08 ns to spare behind it, so its gate is clocked later.
+set clock_delays [list {u_weighting.g_gate\[1\].u_gate.u_cell} sg13g2_buf_4 3]
 
 # repair
 set placement_options {}

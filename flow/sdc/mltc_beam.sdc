@@ -36,15 +36,21 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_budget [expr {0.6 * $period}]
 set output_budget [expr {0.6 * $period}]
+# in_valid and wt_valid also open u_gate_core at the clock pin, which sees the clock about 2.7 ns before the
+# registers. The top drives both from a register beside the pin (0.42 ns after its clock in release 1.1), so they
+# get a quarter of the period, which leaves the gating check its own path through the enable.
+set enable_budget [expr {0.25 * $period}]
 
 # input stream
-set_input_delay {*}$outside -max $input_budget [get_ports {in_valid in_data[*] in_tag[*]}]
+set_input_delay {*}$outside -max $input_budget [get_ports {in_data[*] in_tag[*]}]
+set_input_delay {*}$outside -max $enable_budget [get_ports in_valid]
 set_input_delay {*}$outside -min 0 [get_ports {in_valid in_data[*] in_tag[*]}]
 set_output_delay {*}$outside -max $output_budget [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
 # weights
-set_input_delay {*}$outside -max $input_budget [get_ports {wt_valid wt_data[*]}]
+set_input_delay {*}$outside -max $input_budget [get_ports {wt_data[*]}]
+set_input_delay {*}$outside -max $enable_budget [get_ports wt_valid]
 set_input_delay {*}$outside -min 0 [get_ports {wt_valid wt_data[*]}]
 
 # output stream
