@@ -12,10 +12,18 @@ set clock_delays [list {u_weighting.g_gate\[1\].u_gate.u_cell} sg13g2_buf_4 3]
 
 # repair
 set placement_options {}
-set setup_margin 0.05
+# Repair aims 0.12 ns past setup, since the root gate's longer tree gives the routed partition up to 0.07 ns less
+# than the tree stage estimated.
+set setup_margin 0.12
 set hold_margin 0.03
 set repair_utilization 90
 set hold_buffer_share 0.10
+# The routed ECO round takes hold to 0.06 ns, since its reroute cost up to 0.06 ns at the SRAM inputs, buffers
+# outputs from 80% of their load limit, as a rerouted SRAM output grew from 85% to 112%, and sizes cells on paths
+# short of setup.
+set eco_hold_margin 0.06
+set eco_load_share 0.80
+set eco_setup_sizing 1
 
 # routing
 set clock_layers Metal3-Metal5

@@ -42,7 +42,7 @@ set before [placement_record]
 # Each output loaded over 90% of its Liberty limit at the slow corner gets a buffer right at its pin. These are SRAM
 # read-data pins, which cannot be sized, and their long routes to the capture flops exceed the macro's 64 fF.
 set load_cell sg13g2_buf_2
-set load_share 0.90
+set load_share [expr {[info exists eco_load_share] ? $eco_load_share : 0.90}]
 report_check_types -max_capacitance -scenes slow -max_count 100000 -digits 5 > $reports/eco_before_capacitance.rpt
 set handle [open $reports/eco_before_capacitance.rpt]
 set listed 0
@@ -153,6 +153,7 @@ if {[info exists eco_balance_cells]} {
 set hold_cell sg13g2_buf_1
 set hold_chain 3
 set endpoints {}
+set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin -group_path_count 1000 \
     -endpoint_path_count 1] {
   lappend endpoints [get_full_name [$path_end pin]]
@@ -216,6 +217,12 @@ puts [format "eco: %d hold buffers in all, %.0f um2, %.2f%% of cell area" [lleng
   [expr {100.0 * $hold_area / [cell_area]}]]
 if {$hold_area > $hold_buffer_share * [cell_area]} {
   utl::warn FLW 10 "hold buffers exceed [expr {100 * $hold_buffer_share}]% of cell area"
+}
+
+# size cells on paths short of setup, where the level asks for it
+# Cells are only resized, and the wires of every resized cell's nets are routed again below.
+if {[info exists eco_setup_sizing] && $eco_setup_sizing} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_pin_swap -max_utilization $repair_utilization
 }
 report_stage eco_placed
 

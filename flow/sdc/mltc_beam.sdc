@@ -40,9 +40,13 @@ set output_budget [expr {0.6 * $period}]
 # registers. The top drives both from a register beside the pin (0.42 ns after its clock in release 1.1), so they
 # get a quarter of the period, which leaves the gating check its own path through the enable.
 set enable_budget [expr {0.25 * $period}]
+# The sample's tag starts a port A read of a line memory in the same cycle. Its 60% left no room for the hold buffers
+# that the memories' 0.42 ns of hold needs behind it (setup and hold both missed by 0.04 ns at A_MEN), so the stream's
+# data and tag get 40%, still five times what the top's register beside the pin takes.
+set stream_budget [expr {0.4 * $period}]
 
 # input stream
-set_input_delay {*}$outside -max $input_budget [get_ports {in_data[*] in_tag[*]}]
+set_input_delay {*}$outside -max $stream_budget [get_ports {in_data[*] in_tag[*]}]
 set_input_delay {*}$outside -max $enable_budget [get_ports in_valid]
 set_input_delay {*}$outside -min 0 [get_ports {in_valid in_data[*] in_tag[*]}]
 set_output_delay {*}$outside -max $output_budget [get_ports in_ready]

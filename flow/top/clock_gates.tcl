@@ -23,13 +23,23 @@ foreach inst [$block getInsts] {
   set gate [$inst getName]
   lassign [$inst getLocation] x y
 
+  # find the clock of the branch, since the APB slave's gates are on pclk
+  set gate_clock ""
+  foreach clock {clk pclk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {[branch_mean $pins [$gated getName]] ne ""} {
+      set gate_clock $clock
+      break
+    }
+  }
+  if {$gate_clock eq ""} {
+    utl::error FLW 12 "no registers found behind clock gate $gate"
+  }
+
   # add one buffer at a time until the branch reaches the mean
   for {set index 0} {$index < 20} {incr index} {
-    lassign [::clock_arrival::measure clk] name pins means
+    lassign [::clock_arrival::measure $gate_clock] name pins means
     set mean [branch_mean $pins [$gated getName]]
-    if {$mean eq ""} {
-      utl::error FLW 12 "no registers found behind clock gate $gate"
-    }
     set early [expr {[dict get $means slow] - $mean}]
     puts [format "cts: %s branch %.3f ns ahead of the mean" $gate [expr {$early * 1e9}]]
     if {$early < 0.06e-9} break

@@ -53,12 +53,22 @@ dict for {lane gate} $lane_gates {
 set gate_width [[[lindex $gates 0] getMaster] getWidth]
 set pitch [expr {($gate_width / $site + 2) * $site}]
 set first_x [expr {(($root_x + round(20 * $dbu) - [$core xMin]) / $site) * $site + [$core xMin]}]
-set base_y [expr {(($root_y - [$core yMin]) / $row) * $row + [$core yMin]}]
+# The partitions' halo cuts the rows right above them, so start at the first row that the root's spot reaches.
+set base_y ""
+foreach candidate [[ord::get_db_block] getRows] {
+  set box [$candidate getBBox]
+  if {[$box yMin] >= $root_y && [$box xMin] <= $first_x && ($base_y eq "" || [$box yMin] < $base_y)} {
+    set base_y [$box yMin]
+  }
+}
+if {$base_y eq ""} {
+  utl::error FLW 19 "no row above the root's spot"
+}
 set rows_per_column 6
 set index 0
 foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
   set x [expr {$first_x + ($index / $rows_per_column) * $pitch}]
-  set y [expr {$base_y + ($index % $rows_per_column - 2) * $row}]
+  set y [expr {$base_y + ($index % $rows_per_column) * $row}]
   $gate setOrient [row_orient $y]
   $gate setLocation $x $y
   $gate setPlacementStatus FIRM

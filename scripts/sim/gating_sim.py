@@ -22,14 +22,14 @@ LEVELS = {
     'beam': {
         'design': 'designs/mltc_beam.json',
         'shadow': 'tests/gating/mltc_beam_gating.sv',
-        'directed': ('tests/gating/mltc_beam_directed_tb.sv', 'mltc_beam_directed_tb', ['pause_after_compound']),
+        'directed': ('tests/gating/mltc_beam_directed_tb.sv', 'mltc_beam_directed_tb', ['pause_after_compound', 'bursts']),
     },
     'top': {
         'design': 'designs/mltc_top.json',
         'shadow': 'tests/gating/mltc_top_gating.sv',
         'directed': ('tests/gating/mltc_top_directed_tb.sv', 'mltc_top_directed_tb',
-                     ['pause_after_compound', 'lane_ends_early', 'apb_after_rst_n', 'apb_after_presetn',
-                      'join_mismatch']),
+                     ['pause_after_compound', 'bursts', 'ready_toggles', 'lane_ends_early', 'apb_after_rst_n',
+                      'apb_after_presetn', 'join_mismatch']),
     },
 }
 

@@ -88,6 +88,25 @@ module mltc_beam_directed_tb;
     end
   endtask
 
+  // Send the compound half in short bursts with pauses between them, so that samples sit in the back line, the
+  // CORDIC or the weighting while every stage ahead of them is empty
+  task automatic bursts();
+    for (int firing = 0; firing < FIRINGS; firing++) begin
+      for (int line = 0; line < 16; line++) begin
+        int left = 0;
+        for (int sample = 0; sample < LINE_SAMPLES; sample++) begin
+          if (line < 8 && left == 0) begin
+            idle($urandom_range(60, 1));
+            left = $urandom_range(20, 1);
+          end
+          send({firing == 0 && line == 0 && sample == 0, line == 0 && sample == 0, 4'(line)}, sample);
+          left--;
+        end
+      end
+      $display("cycle %0d: firing %0d sent in bursts, %0d outputs so far", edge_count, firing, outputs);
+    end
+  endtask
+
   initial begin
     string name = "";
 
@@ -99,6 +118,7 @@ module mltc_beam_directed_tb;
 
     case (name)
       "pause_after_compound": pause_after_compound();
+      "bursts": bursts();
       default: begin
         $display("DIRECTED FAIL no case %s", name);
         $finish;

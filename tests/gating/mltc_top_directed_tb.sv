@@ -109,6 +109,25 @@ module mltc_top_directed_tb;
     for (int lane = 0; lane < LANES; lane++) add_firing(lane, frame, 16, pause);
   endfunction
 
+  // Add a firing to every lane alike, with the compound half sent in short bursts and pauses between them, so that
+  // only the samples in flight in the partitions keep the datapath busy
+  function automatic void add_bursts_all(bit frame);
+    int left = 0;
+    for (int line = 0; line < 16; line++) begin
+      for (int sample = 0; sample < LINE_SAMPLES; sample++) begin
+        logic [5:0] tag;
+        if (line < 8 && left == 0) begin
+          int pause = $urandom_range(80, 1);
+          for (int lane = 0; lane < LANES; lane++) add_idle(lane, pause);
+          left = $urandom_range(12, 1);
+        end
+        tag = {frame && line == 0 && sample == 0, line == 0 && sample == 0, 4'(line)};
+        for (int lane = 0; lane < LANES; lane++) stream[lane].push_back({1'b0, tag, 32'($urandom())});
+        left--;
+      end
+    end
+  endfunction
+
   function automatic void add_idle_all(int cycles);
     for (int lane = 0; lane < LANES; lane++) add_idle(lane, cycles);
   endfunction
@@ -182,7 +201,32 @@ module mltc_top_directed_tb;
     load_weights();
   endtask
 
+  // Random output stalls, ready in one cycle of four, drawn half a cycle ahead of the edge while the case asks
+  // for them
+  bit ready_random = 1'b0;
+
+  always @(negedge clk) begin
+    if (ready_random) sc_ready = $urandom_range(3, 0) == 0;
+  end
+
   // Cases
+  task automatic bursts();
+    add_bursts_all(1'b1);
+    add_bursts_all(1'b0);
+    wait_lanes();
+  endtask
+
+  task automatic ready_toggles();
+    ready_random = 1'b1;
+    add_bursts_all(1'b1);
+    add_bursts_all(1'b0);
+    wait_lanes();
+    clk_cycles(400);
+    ready_random = 1'b0;
+    sc_ready = 1'b1;
+    clk_cycles(100);
+  endtask
+
   task automatic pause_after_compound();
     add_all(1'b1, PAUSE_CYCLES);
     add_all(1'b0, PAUSE_CYCLES);
@@ -260,6 +304,8 @@ module mltc_top_directed_tb;
 
     case (name)
       "pause_after_compound": pause_after_compound();
+      "bursts": bursts();
+      "ready_toggles": ready_toggles();
       "lane_ends_early": lane_ends_early();
       "apb_after_rst_n": apb_after_rst_n();
       "apb_after_presetn": apb_after_presetn();
