@@ -397,8 +397,9 @@ so the gate passes the very edge at which a sample or a weight pair is
 taken. The partition therefore needs no notice, and the top may raise
 ``in_valid`` or ``wt_valid`` in the same cycle in which it presents the
 sample or the pair. The paths from both pins to the gate are timed as
-gating checks inside the 40% of the period that the partition's input
-budget leaves.
+gating checks. The gate sees the clock about 2.7 ns before the registers
+do, so the partition keeps 75% of the period for ``in_valid`` and
+``wt_valid`` (see the budgets below).
 
 The table gives each register group, its idle value and the term that
 holds the gate open while the group differs from it. A group whose
@@ -497,10 +498,15 @@ Top level
 ~~~~~~~~~
 
 The ``clk`` root buffer at the spine's south edge drives one always-on
-branch and eight gated branches. The eight root gates stand beside the root
-buffer, so the trunk behind each gate stops when the gate closes, and each
-branch runs from there to its unit. The four framer gates stand at the west
-end of the spine beside each lane's ``bf_`` pins. The partitions' clock pins
+branch and the gated branches. The eight root gates of the table, the nine
+gates of ``u_status`` and the two data gates of ``u_register_port`` are
+fixed in six rows beside the root buffer before placement
+(``flow/top/root_gates.tcl``), so the trunk behind each gate stops when the
+gate closes, and each branch runs from there to its unit. The four framer
+gates are fixed at the west edge, one row apart beside each lane's
+``bf_valid`` pin, because their enables come straight from the pins. The
+other gates inside the units stand where the placer puts them, below the
+gate of their unit, and the two gates of ``u_apb_slave`` are on ``pclk``. The partitions' clock pins
 stay on the always-on branch, because every partition stops its own clock
 at ``u_gate_core``. Every gate is a ``clock_gate`` (``sg13g2_slgcp_1``) with
 its test enable on ``scan_en``.
@@ -901,6 +907,15 @@ faces the spine.
      - 60% of the period outside, 40% inside
      - the top drives and captures every partition pin from a register in
        the spine, and the route from the spine takes the larger share
+   * - ``in_data`` and ``in_tag``
+     - 40% outside, 60% inside
+     - the tag starts a port A read in the same cycle, and the memories'
+       0.42 ns of hold needs buffers on that path; the top drives both from
+       a register beside the pin, 0.42 ns after its clock
+   * - ``in_valid`` and ``wt_valid``
+     - 25% outside, 75% inside
+     - both also open ``u_gate_core``, which sees the clock about 2.7 ns
+       before the partition's registers
    * - top ports
      - ``bf_`` 3.9 ns in, ``sc_`` 3.5 ns each way, ``apb_`` 11 ns each way
      - from the mean clock arrival, as the specification states
