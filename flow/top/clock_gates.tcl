@@ -16,8 +16,39 @@ proc branch_mean {pins net_name} {
   return [expr {$count ? $sum / $count : ""}]
 }
 
+# number of clock gates between a gate and the root
+# Walk up the tree from the gate's clock pin through buffers and count the gates passed.
+proc gate_depth {inst} {
+  global clock_gate_cells
+  set depth 0
+  set current $inst
+  for {set step 0} {$step < 200} {incr step} {
+    set net [[$current findITerm [expr {[[$current getMaster] getName] in $clock_gate_cells ? "CLK" : "A"}]] getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set current [$driver getInst]
+    set master [[$current getMaster] getName]
+    if {$master in $clock_gate_cells} {
+      incr depth
+    } elseif {[$current findITerm A] eq "NULL"} {
+      break
+    }
+  }
+  return $depth
+}
+
+# Balance the gates nearest the root first, because a buffer ahead of a gate also delays every gate below it.
+set ranked {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $clock_gate_cells} continue
+  if {[[$inst getMaster] getName] in $clock_gate_cells} {
+    lappend ranked [list [gate_depth $inst] [$inst getName] $inst]
+  }
+}
+set gates [lmap item [lsort -integer -index 0 [lsort -index 1 $ranked]] {lindex $item 2}]
+puts "cts: [llength $gates] clock gates, [llength [lsearch -all -index 0 $ranked 0]] on the root's tree"
+
+foreach inst $gates {
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
   set gate [$inst getName]
@@ -36,16 +67,22 @@ foreach inst [$block getInsts] {
     utl::error FLW 12 "no registers found behind clock gate $gate"
   }
 
-  # add one buffer at a time until the branch reaches the mean
-  for {set index 0} {$index < 20} {incr index} {
+  # Add buffers until the branch reaches the mean, as many at a time as its lead covers at about 0.12 ns each, since
+  # every measurement times the whole top.
+  set index 0
+  for {set round 0} {$round < 12} {incr round} {
     lassign [::clock_arrival::measure $gate_clock] name pins means
     set mean [branch_mean $pins [$gated getName]]
     set early [expr {[dict get $means slow] - $mean}]
     puts [format "cts: %s branch %.3f ns ahead of the mean" $gate [expr {$early * 1e9}]]
-    if {$early < 0.06e-9} break
-    set buffer [string map {. _ [ _ ] _} $gate]_delay$index
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin $gate/CLK]] \
-      -location [list [um $x] [um $y]] -buffer_name $buffer -net_name ${buffer}_net
+    if {$early < 0.06e-9 || $index >= 40} break
+    set count [expr {max(1, int($early / 0.14e-9))}]
+    for {set added 0} {$added < $count} {incr added} {
+      set buffer [string map {. _ [ _ ] _} $gate]_delay$index
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin $gate/CLK]] \
+        -location [list [um $x] [um $y]] -buffer_name $buffer -net_name ${buffer}_net
+      incr index
+    }
     detailed_placement {*}$placement_options
     estimate_parasitics -placement
   }
