@@ -690,9 +690,26 @@ Gates that stay in the copy
    * - ``sram_1p_512x64``
      - ``u_capture_gate``
      - merger read data while the output is stalled
+   * - ``mltc_framer``, ``mltc_lane_fifo``
+     - ``u_gate_slot``, ``u_gate_entry``
+     - queued samples and FIFO entries
+   * - ``mltc_merger``, ``mltc_weight_table``
+     - ``u_gate_tag``, ``u_gate_pair``
+     - tag slots and weight pairs
+   * - ``mltc_output_stage``
+     - ``u_gate_data``, ``u_gate_skid``
+     - output and skid registers
+   * - ``mltc_register_port``, ``mltc_apb_slave``
+     - ``u_gate_access``, ``u_gate_read_data``, ``u_gate_hold``
+     - access data and read data
+   * - ``mltc_status``
+     - ``u_gate_errors``, ``u_gate_firings``, ``u_gate_output_status``
+     - status counters
 
-Of the 71 gates in a partition, 66 pass the clock in the copy. At the top,
-264 of 286 do (four partitions and the merger's two capture gates).
+Of the 72 gates in a partition, 67 pass the clock in the copy, ``u_gate_core``
+among them. At the top the framer gates, the eight gates of the datapath
+and the weight table and every partition gate but the load enables pass
+it.
 
 Stimulus
    Every run that the design files list is simulated: the nine runs of
@@ -712,9 +729,21 @@ Stimulus
      - ``pause_after_compound``
      - three firings with 300 idle cycles after line 7, eight idle cycles
        after reset
+   * - ``mltc_beam``
+     - ``bursts``
+     - three firings whose compound half comes in bursts of 1 to 20
+       samples with 1 to 60 idle cycles between them
    * - ``mltc_top``
      - ``pause_after_compound``
      - three firings, all lanes idle for 300 cycles after line 7
+   * - ``mltc_top``
+     - ``bursts``
+     - two firings whose compound half comes in bursts of 1 to 12 samples
+       with 1 to 80 idle cycles between them, alike on every lane
+   * - ``mltc_top``
+     - ``ready_toggles``
+     - two firings as in ``bursts`` with ``sc_ready`` high in one cycle of
+       four, drawn at random
    * - ``mltc_top``
      - ``lane_ends_early``
      - lane 2 stops after line 9 of firing 2 while the others send all 16
@@ -768,10 +797,18 @@ Negative cases
      - ``workload``
      - ``out_data`` at cycle 4159
    * - ``ready_after_reset``
-     - a sequencer gate on samples and work in flight, without ``in_ready``
-       low after reset
+     - ``u_gate_core`` without ``in_ready`` low after reset
      - ``pause_after_compound`` (partition)
      - ``in_ready`` at cycle 6
+   * - ``core_closes_early``
+     - ``u_gate_core`` without ``out_valid``, so it closes one edge before
+       the output register clears
+     - ``bursts`` (partition)
+     - ``out_valid`` at cycle 118
+   * - ``core_back_line``
+     - ``u_gate_core`` without the samples between port B and the weighting
+     - ``bursts`` (partition)
+     - ``out_valid`` at cycle 112
    * - ``handshake_gate``
      - the register port's handshake state behind a gate on the
        synchronized request
@@ -783,42 +820,43 @@ Negative cases
      - ``stalls``
      - ``sc_data`` at cycle 6546
    * - ``in_flight``
-     - a gate on ``u_from_beam`` that follows the lanes and the join but
-       not the samples in the partitions
-     - ``pause_after_compound`` (top)
-     - ``sc_data`` at cycle 5102
+     - the datapath enable without the count of compound samples in flight
+     - ``bursts`` (top)
+     - ``sc_tag`` at cycle 3111
+   * - ``datapath_closes_early``
+     - the datapath enable without ``sc_valid``, so the output stage's gate
+       closes while the last beat waits for ``sc_ready``
+     - ``ready_toggles``
+     - ``sc_valid`` at cycle 3152
    * - ``framer_valid_only``
      - the framer's pin register behind a gate on ``bf_valid`` alone
      - ``skew``
      - ``bf_ready`` at cycle 6454
    * - ``resync_on_datapath``
-     - the join's resynchronization state and idle count behind a gate on
-       lane and join activity
+     - the join's resynchronization state and idle count on the datapath's
+       gated clock
      - ``workload``
-     - ``sc_valid`` and ``sc_tag`` at cycle 68
+     - ``sc_tag`` at cycle 6494
 
 Run time
-   The target builds twelve benches with Verilator (``-j 4``), one locked and
+   The target builds 15 benches with Verilator (``-j 4``), one locked and
    one directed bench a level and one for each negative case, and then runs
-   32 simulations, four at a time. On 4 threads it takes about 130 seconds,
-   of which the builds take about 125. A simulation that runs longer than
+   38 simulations, four at a time. On 4 threads the simulations take 43
+   seconds and the whole target about 2.5 minutes (run 033). A simulation that runs longer than
    300 seconds, a build longer than 900 seconds, a missing model or tool, a
    crash or a run without a verdict fails the target.
 
 Results on the current RTL
-   With every gate open, the partition differs from the design in every run
-   (``out_data`` in cycle 47). With the partition's load enables kept and
-   the merger's capture gates open, the top still differs in ``stalls``,
-   ``framing`` and ``output_status``, the runs in which ``sc_ready`` falls.
-   This is how the load-enable gates above were found. With them kept, all
-   18 runs of the locked benches and all six directed cases give the same
-   outputs in every compared cycle.
+   With every gate open, the top differs at ``apb_prdata`` in the first read
+   of every run, which is how the top's load-enable gates in the table
+   were found. With them kept, all 18 runs of the locked benches and all
+   eight directed cases give the same outputs in every compared cycle (run
+   033).
 
-   Two faults are caught only by the directed cases. The sequencer gate
-   without ``in_ready`` passes all nine partition runs, because the bench
-   offers a sample in the first cycle after reset and so opens the gate
-   itself. The ``u_from_beam`` gate without the samples in flight passes
-   all nine top runs, ``stalls`` included, because no run pauses the lanes
-   after line 7. At the top the sequencer fault stops the run at the top's
-   own assertion that a partition takes every sample, before any output
-   differs.
+   Four faults are caught only by the directed cases: ``u_gate_core``
+   without its back-line term or without ``out_valid``, the datapath enable
+   without ``in_flight`` and the datapath enable without ``sc_valid``. No
+   locked run leaves a burst of compound samples alone in the pipelines, or
+   stalls the output on the last beat of such a burst. ``ready_after_reset``
+   passes all nine partition runs, because the bench offers a sample in the
+   first cycle after reset and so opens the gate itself.
