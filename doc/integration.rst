@@ -46,6 +46,27 @@ chain's original last flop, which still drives ``scan_out``. The figures of
 release 1.1 are in the run record "Run 024: release 1.1"; those below are of
 release 1.0 and 1.0.1 unless marked.
 
+Release 2.0
+-----------
+
+Release 2.0 stops the clock of every unit that has nothing to do. Each
+partition gates its own clock at its clock pin with ``u_gate_core``, and the
+top gates the clock of each framer lane, of each datapath unit, of the weight
+table and of its status counters and register data. Nothing changes at any
+port: the pins and their order, the outline, the macro places, the power
+grid, the latency of 40 cycles and the firing of 4,096 cycles are those of
+release 1.1, and the block needs no notice before a firing and no register
+write to use the gates. The gates' test enables are on ``scan_en``, so shift
+clocks every chain as before, and the chains and their lengths follow the
+netlist as in earlier releases.
+
+What changes for you is the current. Between firings the block draws little
+more than its always-on clock branch and leakage, and the first sample of a
+firing opens the gates of the framers at once and those of the datapath over
+the following 46 cycles, so the supply sees a step from the idle to the busy
+current within about 50 cycles at each firing's start. The figures of the
+release and the step they give are in the power guide, section "Release 2.0".
+
 Hand-off views
 --------------
 

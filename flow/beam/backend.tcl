@@ -8,7 +8,9 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 # The weighting's first stage takes the scaled weight through a 12-bit multiply that reached the root gate's deeper
 # tree 0.66 ns late at global routing, with 1.08 ns to spare behind it, so its gate is clocked later.
-set clock_delays [list {u_weighting.g_gate\[1\].u_gate.u_cell} sg13g2_buf_4 3]
+# The vectoring CORDIC's x and y take the angle registers through 7.9 ns of logic while its own gate ran 0.28 ns
+# ahead of them, so that gate is clocked one buffer later as well.
+set clock_delays [list {u_weighting.g_gate\[1\].u_gate.u_cell} sg13g2_buf_4 3 {u_vectoring.u_gate.u_cell} sg13g2_buf_4 1]
 
 # repair
 set placement_options {}
@@ -18,10 +20,10 @@ set setup_margin 0.12
 set hold_margin 0.03
 set repair_utilization 90
 set hold_buffer_share 0.10
-# The routed ECO round takes hold to 0.06 ns, since its reroute cost up to 0.06 ns at the SRAM inputs, buffers
+# The routed ECO round takes hold to 0.12 ns, since its reroute cost up to 0.09 ns at the SRAM inputs, buffers
 # outputs from 80% of their load limit, as a rerouted SRAM output grew from 85% to 112%, and sizes cells on paths
 # short of setup.
-set eco_hold_margin 0.06
+set eco_hold_margin 0.12
 set eco_load_share 0.80
 set eco_setup_sizing 1
 

@@ -5,10 +5,11 @@ source $flow_dir/common/backend.tcl
 source $flow_dir/$::env(LEVEL)/backend.tcl
 set start [clock seconds]
 
-# load the routed database and its parasitics
-load_stage $build_dir/route.odb
+# load the routed database and its parasitics, or a first round's result for a second round
+set start_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+load_stage $build_dir/$start_stage.odb
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route_$corner.spef
+  read_spef -corner $corner $build_dir/${start_stage}_$corner.spef
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {

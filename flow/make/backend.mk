@@ -54,7 +54,7 @@ eco-$(1): route-$(1)
 	  --inputs $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route_slow.spef $(BUILD)/$(1)/route_fast.spef \
 	    $$(call level_backend,$(1)) flow/common/eco.tcl $(RCX_RULES) \
 	  --outputs $(BUILD)/$(1)/eco.odb $(call level_env,$(1)) $($(1)_BACKEND_ENV) \
-	  --step "$(OPENROAD) flow/common/eco.tcl"
+	  --step "$(OPENROAD) flow/common/eco.tcl" $($(1)_ECO_STEPS)
 
 finish-$(1): $(routed_stage)-$(1) $($(1)_FINISH_DEPENDS)
 	@$(STAGE) --name finish-$(1) --stamp $(BUILD)/$(1)/finish.stamp --log $(BUILD)/$(1)/finish.log \

@@ -43,7 +43,12 @@ set macro_strap_pitch 20.0
 # placement
 set place_density 0.55
 set pre_place_scripts {root_gates.tcl}
-# Each lane's clock gate stands beside its bf_valid pin, the others beside the clock root.
+# With the gates fixed beside the clock root, their branches each ran their own trunk across the spine and the tree
+# stage left the top's registers at 5.2 ns mean latency against 1.3 ns for the always-on registers (setup -3.0 ns,
+# hold -1.8 ns). With the lanes' gates fixed beside their bf_valid pins, two lanes' registers came 1.5 and 1.9 ns
+# after the mean. Every gate therefore stands where the placer puts it, beside its unit.
+set root_gate_cluster 0
+set lane_gate_fixed 0
 set lane_gate_pattern {^g_lane\\?\[([0-3])\\?\]\.u_gate_framer\.u_cell$}
 # Release 1.1's worst path ran through two sg13g2_buf_1 of a fanout tree into the output stage.
 set fanout_dont_use {sg13g2_buf_1}

@@ -60,6 +60,9 @@ set_dont_touch [get_nets clk]
 # The tree builder moves a buffer that falls on a placement blockage to the blockage's edge. The channel and keep-out
 # blockages span the core, so that sent trunk buffers to the die's edge, with latencies up to 11 ns. Blockages are
 # ignored here, and the few buffers that land on a partition are moved to their loads below.
+# Each net gets a tree of its own, and the gates' branches are balanced by buffers ahead of each gate below. The tree
+# builder's own balancing across the gates put 319 delay buffers below the gates, which took the registers to 6.3 ns
+# and left the framer gates' enables 2.8 ns short of their early clock.
 set tree_nets [list clock_root_net pclk]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $clock_gate_cells} {

@@ -35,10 +35,17 @@ foreach iterm [[$block findNet clk] getITerms] {
 if {![llength $gates]} {
   utl::error FLW 17 "no clock gate on the clock net"
 }
+set gate_width [[[lindex $gates 0] getMaster] getWidth]
+if {!$root_gate_cluster} {
+  set gates {}
+}
 
 # lane gates at the west edge beside their lane's bf_valid pin, one row apart
 # A lane gate takes bf_valid straight from its pin, so its enable path must stay short.
 set lane_x [expr {[$core xMin] + round(10 * $dbu) / $site * $site}]
+if {!$lane_gate_fixed} {
+  set lane_gates {}
+}
 dict for {lane gate} $lane_gates {
   set pin_box [[$block findBTerm "bf_valid\[$lane\]"] getBBox]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -50,7 +57,6 @@ dict for {lane gate} $lane_gates {
 }
 
 # fill rows east of the root buffer's spot, a column of gates at a time
-set gate_width [[[lindex $gates 0] getMaster] getWidth]
 set pitch [expr {($gate_width / $site + 2) * $site}]
 set first_x [expr {(($root_x + round(20 * $dbu) - [$core xMin]) / $site) * $site + [$core xMin]}]
 # The partitions' halo cuts the rows right above them, so start at the first row that the root's spot reaches.
@@ -74,4 +80,5 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   $gate setPlacementStatus FIRM
   incr index
 }
-puts [format "place: %d clock gates beside the root at %.2f %.2f" [llength $gates] [um $first_x] [um $base_y]]
+puts [format "place: %d clock gates beside the root at %.2f %.2f, the others where the placer puts them" \
+  [llength $gates] [um $first_x] [um $base_y]]
