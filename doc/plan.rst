@@ -498,15 +498,15 @@ Top level
 ~~~~~~~~~
 
 The ``clk`` root buffer at the spine's south edge drives one always-on
-branch and the gated branches. The eight root gates of the table, the nine
-gates of ``u_status`` and the two data gates of ``u_register_port`` are
-fixed in six rows beside the root buffer before placement
-(``flow/top/root_gates.tcl``), so the trunk behind each gate stops when the
-gate closes, and each branch runs from there to its unit. The four framer
-gates are fixed at the west edge, one row apart beside each lane's
-``bf_valid`` pin, because their enables come straight from the pins. The
-other gates inside the units stand where the placer puts them, below the
-gate of their unit, and the two gates of ``u_apb_slave`` are on ``pclk``. The partitions' clock pins
+branch and the gated branches. Every gate stands where the placer puts it,
+beside the registers that it feeds, and the always-on trunk reaches it
+there. Gates fixed beside the root buffer, as first planned, gave each
+branch a trunk of its own across the spine, and the tree stage then left
+the top's registers at 5.2 ns against 1.3 ns for the always-on registers
+(run 034). The framer gates stand near their lane's ``bf_`` pins, since
+their registers do, and the two gates of ``u_apb_slave`` are on ``pclk``.
+``flow/top/root_gates.tcl`` can still fix the gates beside the root or the
+pins (``root_gate_cluster``, ``lane_gate_fixed``). The partitions' clock pins
 stay on the always-on branch, because every partition stops its own clock
 at ``u_gate_core``. Every gate is a ``clock_gate`` (``sg13g2_slgcp_1``) with
 its test enable on ``scan_en``.
