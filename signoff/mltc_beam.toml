@@ -45,6 +45,26 @@ reason = "scan flops replace the plain flops and the chains are stitched after p
 
 # Port budgets of the partition's own choosing: the top drives and captures
 # every pin from a register, and the channel crossing takes the larger share.
+# in_valid and wt_valid also open the root clock gate, which sees the clock
+# about 2.7 ns before the registers, and the stream's tag starts a port A read
+# whose hold needs buffers, so these get less outside (the specification,
+# section Sizes and budgets).
+[[timing.port]]
+name = "in_valid"
+input_pct = [0, 25]
+
+[[timing.port]]
+name = "wt_valid"
+input_pct = [0, 25]
+
+[[timing.port]]
+name = "in_data*"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "in_tag*"
+input_pct = [0, 40]
+
 [[timing.port]]
 name = "*"
 input_pct = [0, 60]
