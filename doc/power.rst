@@ -5,9 +5,140 @@ The block is busy for about 36 us of each 195 us firing interval. The
 sign-off power figure comes from the workload run, which fires back to back,
 so it gives the busy power only. This page gives the power of the partition
 and of the top over a whole interval, where it goes and what each level
-spends while it waits. The figures are at the typical corner on release
-1.1's layouts, from runs 030 (partition breakdown), 031 (top) and 032 (flat
-reading of the top).
+spends while it waits, first for release 2.0 with its clock gates and then
+for release 1.1, from runs 030 (partition breakdown), 031 (top) and 032
+(flat reading of the top). Every figure is at the typical corner.
+
+Release 2.0
+-----------
+
+Release 2.0 adds the clock gates that the specification's clock-gating
+section lists. The figures below come from the same scripts as runs 030 to
+032, on release 2.0's layouts of run 034, at the typical corner without
+glitches. The sections after this one give release 1.1 in full.
+
+.. list-table:: Partition, release 1.1 against release 2.0
+   :header-rows: 1
+
+   * - window
+     - release 1.1 (mW)
+     - release 2.0 (mW)
+     - release 1.1 (nJ)
+     - release 2.0 (nJ)
+   * - workload run
+     - 34.86
+     - 34.93
+     -
+     -
+   * - interval
+     - 10.29
+     - 6.54
+     - 2,007.2
+     - 1,275.2
+   * - busy
+     - 35.99
+     - 36.07
+     - 1,281.8
+     - 1,284.4
+   * - compounding half
+     - 51.46
+     - 51.51
+     - 933.9
+     - 934.9
+   * - store half
+     - 19.97
+     - 20.06
+     - 348.6
+     - 350.3
+   * - idle
+     - 3.878
+     - 0.020
+     - 618.2
+     - 3.2
+
+.. list-table:: Partition power by class, release 2.0 (mW)
+   :header-rows: 1
+
+   * - window
+     - clock network
+     - register clock pins
+     - registers, rest
+     - combinational
+     - macros
+     - leakage
+   * - interval
+     - 2.489
+     - 1.639
+     - 1.238
+     - 0.868
+     - 0.296
+     - 0.007
+   * - busy
+     - 13.600
+     - 7.710
+     - 6.322
+     - 4.751
+     - 3.677
+     - 0.007
+   * - compounding half
+     - 19.450
+     - 11.594
+     - 9.712
+     - 8.032
+     - 2.719
+     - 0.007
+   * - store half
+     - 7.520
+     - 3.233
+     - 2.354
+     - 1.341
+     - 5.608
+     - 0.007
+   * - idle
+     - 0.007
+     - 0.002
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.007
+
+While the partition waits, ``u_gate_core`` is closed, and what stays
+clocked is the wire and the gate's clock pin between the partition's clock
+pin and the gate: 0.002 mW in the clock root and 0.002 mW in the gate
+itself. Leakage (0.007 mW) is a third of the idle power. The busy power
+rose by 0.08 mW (0.2%) and the workload run by 0.07 mW, within the goal of
+2% over release 1.1. The cause of the rise was not traced.
+
+.. list-table:: Own goals of release 2.0, partition
+   :header-rows: 1
+
+   * - goal
+     - bound
+     - release 2.0
+   * - idle power
+     - at most 0.30 mW
+     - 0.020 mW
+   * - interval average
+     - at most 7.5 mW
+     - 6.54 mW
+   * - workload power
+     - at most 35.56 mW (release 1.1 + 2%)
+     - 34.93 mW
+
+The goals are judged by the sign-off command in the interval
+configurations (``make signoff-interval-beam signoff-interval-beam-parts``,
+which read the goals' items with ``scripts/power/window_goals.py``) and in
+``signoff/mltc_beam.toml``.
+
+``make gate-duty`` gives the share of busy and idle cycles in which each
+gate is open, from the top's interval run with a probe on every gate
+(``build/power/gate_duty/summary.txt``). In a partition, ``u_gate_core`` is
+open in 99.9% of the busy cycles and 0.1% of the idle ones, the tail of the
+firing. Below it, the front stages' gates are open in 99.5 to 99.9% of the
+busy cycles, the back line, rotator, weighting and correlator gates in 50%
+(the compounding half), the line memories' port gates in 12.5%, and the
+weight gates in 3.1%. Every partition gate is closed in at least 99.9% of
+the idle cycles.
 
 Partition
 ---------
