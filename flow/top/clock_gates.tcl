@@ -58,7 +58,7 @@ proc balance_branch {label pin_name x y below clock} {
     if {$early < 0.06e-9 || $index >= 40} break
     set count [expr {max(1, int($early / 0.14e-9))}]
     for {set added 0} {$added < $count} {incr added} {
-      set buffer [string map {. _ [ _ ] _ / _} $label]_delay$index
+      set buffer [string map {\\ {} . _ [ _ ] _ / _} $label]_delay$index
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin $pin_name]] \
         -location [list [um $x] [um $y]] -buffer_name $buffer -net_name ${buffer}_net
       incr index
