@@ -6,19 +6,19 @@ mltc_beam,bench_interval_input_end_ns,230692
 mltc_beam,bench_interval_start_ns,195082
 mltc_beam,bench_latency_cycles,40
 mltc_beam,bench_min_latency_cycles,40
-mltc_beam,cell_area_um2,427928
+mltc_beam,cell_area_um2,437766
 mltc_beam,core_area_um2,1.42502e+06
 mltc_beam,die_area_um2,1.44362e+06
 mltc_beam,excepted_endpoints,0
 mltc_beam,exceptions,2
-mltc_beam,hold_slack_ns,0.027691
+mltc_beam,hold_slack_ns,0.098042
 mltc_beam,latency_spread_cycles,0
 mltc_beam,period_ns,8.695
-mltc_beam,power_mw,34.8631
-mltc_beam,setup_slack_ns,0.067621
-mltc_beam,synth_cells,18530
-mltc_beam,timed_endpoints,14058
-mltc_beam,wire_length_um,1.41664e+06
+mltc_beam,power_mw,34.9306
+mltc_beam,setup_slack_ns,0.060349
+mltc_beam,synth_cells,18558
+mltc_beam,timed_endpoints,14060
+mltc_beam,wire_length_um,1.46919e+06
 mltc_top,bench_firing_cycles,4096
 mltc_top,bench_interval_busy_end_ns,269293
 mltc_top,bench_interval_end_ns,446109

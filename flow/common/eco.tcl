@@ -157,11 +157,11 @@ set endpoints {}
 set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin -group_path_count 1000 \
     -endpoint_path_count 1] {
-  lappend endpoints [get_full_name [$path_end pin]]
+  lappend endpoints [$path_end pin]
 }
 set added 0
-foreach name $endpoints {
-  set pin [sta::find_pin $name]
+foreach pin $endpoints {
+  set name [get_full_name $pin]
   for {set count 0} {$count < $hold_chain && [get_property $pin slack_min] < $hold_margin} {incr count} {
     insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -location [pin_location $pin] \
       -buffer_name eco_hold -net_name eco_hold_net
