@@ -100,6 +100,7 @@ beam_FLOORPLAN_TCL := flow/beam/abstract.tcl
 beam_FLOORPLAN_STEPS := --step "$(OPENROAD) flow/beam/abstract.tcl"
 # A second ECO round on the first one's result mends what the first round's reroute moved.
 beam_ECO_STEPS := --step "ECO_FROM=eco $(OPENROAD) flow/common/eco.tcl"
+top_ECO_STEPS := --step "ECO_FROM=eco $(OPENROAD) flow/common/eco.tcl"
 beam_PLACE_TCL := flow/beam/views.tcl flow/beam/root_gate.tcl
 beam_PLACE_OUTPUTS := $(foreach corner,slow typ fast,$(BUILD)/beam/mltc_beam_$(corner).lib)
 beam_PLACE_STEPS := $(foreach corner,slow typ fast,--step "VIEW_CORNER=$(corner) $(OPENROAD) flow/beam/views.tcl")

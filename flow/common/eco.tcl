@@ -3,6 +3,9 @@ source [file dirname [file dirname [info script]]]/common/setup.tcl
 source $flow_dir/common/procs.tcl
 source $flow_dir/common/backend.tcl
 source $flow_dir/$::env(LEVEL)/backend.tcl
+if {[file exists $flow_dir/$::env(LEVEL)/eco_settings.tcl]} {
+  source $flow_dir/$::env(LEVEL)/eco_settings.tcl
+}
 set start [clock seconds]
 
 # load the routed database and its parasitics, or a first round's result for a second round
@@ -31,7 +34,13 @@ proc placement_record {} {
 
 # locate a pin in microns
 proc pin_location {pin} {
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL"} {
+    # a port: take the middle of its shape
+    set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  lassign [$db_pin getAvgXY] found x y
   return [list [um $x] [um $y]]
 }
 
@@ -204,6 +213,64 @@ if {[info exists eco_skew_cell]} {
     incr skewed
   }
   puts "eco: $skewed registers clocked later by $eco_skew_cell"
+}
+
+# clock port registers that run far ahead of the mean later, where the level asks for it
+# The port budgets count from the mean clock arrival, so a port register well ahead of it is judged against a clock
+# that it does not see. Buffers ahead of its clock pin bring it to within half the limit of the mean, where its
+# hold keeps room for them.
+if {[info exists eco_port_skew_limit]} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means slow]
+  # registers that drive an output or take an input, through at most two buffers
+  set port_registers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set nets [list $net]
+    for {set depth 0} {$depth < 3} {incr depth} {
+      set next {}
+      foreach current $nets {
+        foreach iterm [$current getITerms] {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock]} continue
+          set output [expr {[$iterm isOutputSignal]}]
+          if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+            if {$output || [[$iterm getMTerm] getName] eq "D"} {
+              dict set port_registers [$inst getName] $inst
+            }
+          } elseif {[$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL"} {
+            set other [expr {$output ? [$inst findITerm A] : [$inst findITerm X]}]
+            if {$other ne $iterm && [$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  set delayed 0
+  puts [format "eco: %d port registers, mean clock arrival %.3f ns" [dict size $port_registers] [expr {$mean * 1e9}]]
+  dict for {inst_name inst} $port_registers {
+    set clock_pin [sta::find_pin $inst_name/CLK]
+    if {![dict exists $pins $clock_pin]} continue
+    set lead [expr {$mean - [dict get $pins $clock_pin slow]}]
+    if {$lead < $eco_port_skew_limit} continue
+    set count [expr {int(($lead - $eco_port_skew_limit / 2) / 0.12e-9) + 1}]
+    set data_pin [sta::find_pin $inst_name/D]
+    if {$data_pin ne "NULL" && [get_property $data_pin slack_min] < $hold_margin + $count * 0.12e-9} {
+      puts "eco: $inst_name stays [format %.3f [expr {$lead * 1e9}]] ns ahead, its hold has no room"
+      continue
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $eco_skew_cell -load_pins [list [sta::find_pin $inst_name/CLK]] \
+        -location [pin_location [sta::find_pin $inst_name/CLK]] -buffer_name eco_port_skew -net_name eco_port_skew_net
+    }
+    puts [format "eco: %s %.3f ns ahead of the mean, %d buffers ahead of its clock pin" $inst_name [expr {$lead * 1e9}] $count]
+    incr delayed
+  }
+  puts "eco: $delayed port registers clocked later"
 }
 
 # count all hold buffers against the cell area

@@ -52,7 +52,7 @@ route-$(1): groute-$(1)
 eco-$(1): route-$(1)
 	@$(STAGE) --name eco-$(1) --stamp $(BUILD)/$(1)/eco.stamp --log $(BUILD)/$(1)/eco.log \
 	  --inputs $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route_slow.spef $(BUILD)/$(1)/route_fast.spef \
-	    $$(call level_backend,$(1)) flow/common/eco.tcl $(RCX_RULES) \
+	    $$(call level_backend,$(1)) flow/common/eco.tcl $(wildcard flow/$(1)/eco_settings.tcl) $(RCX_RULES) \
 	  --outputs $(BUILD)/$(1)/eco.odb $(call level_env,$(1)) $($(1)_BACKEND_ENV) \
 	  --step "$(OPENROAD) flow/common/eco.tcl" $($(1)_ECO_STEPS)
 

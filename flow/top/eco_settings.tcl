@@ -1,0 +1,5 @@
+# Top ECO settings
+
+# A port register more than 0.2 ns ahead of the mean gets buffers ahead of its clock. With each gate's branch balanced
+# as a whole, sc_valid, clocked straight by the output stage's gate, stood 0.756 ns ahead (port skew limit 0.5 ns).
+set eco_port_skew_limit 0.2e-9
