@@ -250,12 +250,18 @@ if {[info exists eco_port_skew_limit]} {
       set nets $next
     }
   }
+  foreach inst_name [expr {[info exists eco_port_registers] ? $eco_port_registers : {}}] {
+    dict set port_registers $inst_name [$block findInst $inst_name]
+  }
   set delayed 0
   puts [format "eco: %d port registers, mean clock arrival %.3f ns" [dict size $port_registers] [expr {$mean * 1e9}]]
   dict for {inst_name inst} $port_registers {
     set clock_pin [sta::find_pin $inst_name/CLK]
     if {![dict exists $pins $clock_pin]} continue
     set lead [expr {$mean - [dict get $pins $clock_pin slow]}]
+    if {$inst_name in [expr {[info exists eco_port_registers] ? $eco_port_registers : {}}]} {
+      puts [format "eco: %s %.3f ns ahead of the mean" $inst_name [expr {$lead * 1e9}]]
+    }
     if {$lead < $eco_port_skew_limit} continue
     set count [expr {int(($lead - $eco_port_skew_limit / 2) / 0.12e-9) + 1}]
     set data_pin [sta::find_pin $inst_name/D]

@@ -17,12 +17,31 @@ The picture is the routed top of run 022, drawn from its GDS by
 `runs/mltc_beam_routed.png`, and the top after the `OUTPUT_STATUS` ECO
 (run 025) in `runs/mltc_top_output_status_routed.png`.
 
-The main line now builds `mltc_top` with `OUTPUT_STATUS` from its RTL: the
-patch series of release 1.1 is part of the specification, RTL, model, bench
-and cases, and the ECO stages and their configuration have left the main
-line. The benches and their cases are fixed for release 2.0, which adds
-clock gating at both levels. Release 2.0 is not built yet, so every layout
-figure below is still release 1.1's.
+## Release 2.0, in progress
+
+Release 2.0 adds clock gating at both levels and is not released yet. The
+main line builds `mltc_top` with `OUTPUT_STATUS` from its RTL: the patch
+series of release 1.1 is part of the specification, RTL, model, bench and
+cases, and the ECO stages and their configuration have left the main line.
+The benches and their cases are fixed for this release, and `signoff lock`
+passes. The clock gates are specified in the specification's section Clock
+gating, reviewed in the review table (CG-1 to CG-9), and checked by `make
+test-gating`, which runs each level with its gates against an ungated copy
+(run 033).
+
+| figure | release 1.1 | release 2.0 | run |
+| --- | --- | --- | --- |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` | 034 |
+| partition setup / hold (ns) | +0.068 / +0.028 | +0.060 / +0.098 | 034 |
+| partition workload power (mW) | 34.86 | 34.93 (goal at most 35.56) | 034 |
+| partition interval (mW, nJ) | 10.29, 2,007.2 | 6.54, 1,275.2 (goal at most 7.5 mW) | 035 |
+| partition busy / idle (mW) | 35.99 / 3.878 | 36.07 / 0.020 (goal at most 0.30) | 035 |
+| clock gates, partition / top | 71 / 2 | 72 / 57 | 033 |
+| top registers behind a gate | 4.6% | 98.8% | 033 |
+
+TOP_STATUS
+
+Every other figure below is release 1.1's.
 
 **Release 1.1 is commit `6026036`.** It adds the register `OUTPUT_STATUS`
 (0x030, back-pressure counts in the `clk` domain) to the release 1.0.1 top as
@@ -104,6 +123,17 @@ configurations give SIGNOFF PASS with `--record`.
 ## Status
 
 Closed:
+- Release 2.0's base: `OUTPUT_STATUS` is folded into the sources, the fixed
+  benches and cases are reproduced exactly, `signoff lock` passes, and the
+  ECO stages have left the main line.
+- The clock-gating section of the specification, the review table of the
+  clock-gating plan (CG-1 to CG-9) with the test that covers each finding,
+  and the gated RTL of both levels (run 033).
+- `make test-gating`: each level with its gates against an ungated copy,
+  every run of both fixed benches and eight directed cases, every output in
+  every cycle, with 11 negative cases, in CI (run 033).
+- The gated partition gives SIGNOFF PASS with `--record` on the layout of
+  run 034, and meets its own power goals (run 035).
 - The specification, the interface and the review table, with every finding
   of both design reviews and of the ECO review (ECO-1 to ECO-6) covered by a
   named run.
@@ -162,6 +192,34 @@ Closed:
   all three configurations give SIGNOFF PASS again (run 031).
 
 Open:
+- Release 2.0 is not released. TOP_OPEN The release run, one `make signoff`
+  from a clean checkout with `--record` and `--release` and every own check
+  on both levels (flat timing, port skew and clock offset, hold buffers,
+  approved cells, scan shift on the final netlists, reset check, floorplan
+  check, the hand-off views and `make handoff-model-check`), was not run on
+  release 2.0's layouts, and `make release` neither. Run 034 built the
+  layouts stage by stage in a working build folder.
+- The top's mutants check reads 25 of 30 (83.3%, bar 85%). Two survivors
+  only hold a clock gate open, which changes no output, and the command's
+  equivalence proof does not finish on the top, so they stand in
+  `tb/pending` as a row whose reason starts with `tool:`, with `make
+  test-gating` standing in. `--release` cannot pass while the row stands.
+- `make test-gating` keeps 19 load-enable gate names (the partition's 5 and
+  the merger's capture gate from release 1.1, and 13 of the top's) closed
+  as designed in the ungated copy, since their registers hold by the gate
+  alone. The fixed benches miss four enable faults that only its directed
+  cases catch.
+- The top's gates stand beside their units rather than beside the clock
+  root as first planned, because fixed at the root they left the top's
+  registers 3.9 ns after the always-on ones (run 034).
+- Carried in from release 1.1: the partition model's clock tables now reach
+  0.32 ns and the top's fanout repair leaves out `sg13g2_buf_1`, but neither
+  was checked against flat timing or the worst path (`make
+  handoff-model-check` and the flat check were not run); the latency file
+  that balances the partitions is unchanged, and reads 0.010 to 0.020 ns
+  above flat timing.
+- The flat power reading of release 2.0's top and the strap-end IR drop
+  with the new power were not run.
 - The ECO's placement estimates read its new paths up to 0.9 ns faster
   than the routed extraction, so its repair before routing leaves most of
   the work to the rounds after it. Run 028 traced it to the new nets: their
