@@ -130,6 +130,81 @@ configurations (``make signoff-interval-beam signoff-interval-beam-parts``,
 which read the goals' items with ``scripts/power/window_goals.py``) and in
 ``signoff/mltc_beam.toml``.
 
+.. list-table:: Top with its four partitions, release 1.1 against release 2.0
+   :header-rows: 1
+
+   * - window
+     - release 1.1 (mW)
+     - release 2.0 (mW)
+     - release 1.1 (nJ)
+     - release 2.0 (nJ)
+   * - interval
+     - 65.32
+     - TOP_INTERVAL
+     - 12,739.9
+     - TOP_ENERGY
+   * - busy
+     - 176.01
+     - TOP_BUSY
+     -
+     -
+   * - idle
+     - 38.29
+     - TOP_IDLE
+     -
+     -
+
+.. list-table:: Top power by class, release 2.0, partitions as macros (mW)
+   :header-rows: 1
+
+   * - window
+     - clock network
+     - register clock pins
+     - registers, rest
+     - combinational
+     - macros
+     - leakage
+   * - interval
+     - TOP_CLASS_INTERVAL
+   * - busy
+     - TOP_CLASS_BUSY
+   * - idle
+     - TOP_CLASS_IDLE
+
+Between firings the top keeps clocked its always-on registers, the clock
+root and trunk up to each gate, the delay buffers that balance the gated
+branches ahead of each gate, and the four partitions' clock pins. The idle
+clock network falls from 9.72 to TOP_IDLE_CLOCK mW. The largest idle units
+are the clock root (TOP_IDLE_ROOT mW) and ``u_status`` (TOP_IDLE_STATUS mW),
+most of it in the chains of delay buffers ahead of its nine gates, which
+the tree stage added because those gates feed few registers close to the
+root. Each partition copy with the top's feed to its pin takes 0.08 to
+0.10 mW. The busy power rose by about 1%, in the clock network (9.72 to
+TOP_BUSY_CLOCK mW) with those buffers and the gates, while the register
+clock pins fell from 10.79 to TOP_BUSY_PINS mW.
+
+.. list-table:: Own goals of release 2.0, top with its four partitions
+   :header-rows: 1
+
+   * - goal
+     - bound
+     - release 2.0
+   * - idle power
+     - at most 6.0 mW
+     - TOP_IDLE mW
+   * - interval average
+     - at most 40 mW
+     - TOP_INTERVAL mW
+   * - energy per interval
+     - at most 7,800 nJ
+     - TOP_ENERGY nJ
+   * - workload power
+     - at most 172.70 mW (release 1.1 + 2%)
+     - TOP_WORKLOAD mW
+
+The flat reading of the top (run 032's method) was not repeated on release
+2.0's layouts, so the top's window figures have no cross-check yet.
+
 ``make gate-duty`` gives the share of busy and idle cycles in which each
 gate is open, from the top's interval run with a probe on every gate
 (``build/power/gate_duty/summary.txt``). In a partition, ``u_gate_core`` is
@@ -138,7 +213,11 @@ firing. Below it, the front stages' gates are open in 99.5 to 99.9% of the
 busy cycles, the back line, rotator, weighting and correlator gates in 50%
 (the compounding half), the line memories' port gates in 12.5%, and the
 weight gates in 3.1%. Every partition gate is closed in at least 99.9% of
-the idle cycles.
+the idle cycles. At the top the framer gates and the datapath and weight
+table gates are open in every busy cycle and in 0.1% of the idle ones, the
+output-status gate in 50% of the busy cycles (the stalls it counts), the
+weight table's pair gates in 3.1%, and the status, register-port and APB
+gates only in the cycles of their events.
 
 Partition
 ---------

@@ -3,5 +3,5 @@
 # A port register more than 0.2 ns ahead of the mean gets buffers ahead of its clock. With each gate's branch balanced
 # as a whole, sc_valid, clocked straight by the output stage's gate, stood 0.756 ns ahead (port skew limit 0.5 ns).
 set eco_port_skew_limit 0.2e-9
-# The output stage's sc_valid register is not reached through the port's buffers, so it is named.
-set eco_port_registers {u_output_stage.sc_valid_reg}
+# The output stage's sc_valid and skid_valid registers are not reached through the port's buffers, so they are named.
+set eco_port_registers {u_output_stage.sc_valid_reg u_output_stage.skid_valid_reg}

@@ -307,9 +307,10 @@ through global placement, the negative tests of the own checks, the
 approved-list and floorplan checks, the reset and scan simulations, and
 `signoff run --early` on the placed partition and on the top's synthesized
 netlist, and the simulation of each level with its clock gates against an
-ungated copy with its negative cases (`make test-gating`). The negative cases of the benches' interval runs, of the power
-breakdown, of the top's power windows and of the partition power counted at
-the top run there too. The layout, sign-off, power and IR runs are not part
+ungated copy with its negative cases (`make test-gating`). The negative
+cases of the benches' interval runs, of the power breakdown, of the top's
+power windows, of the partition power counted at the top, of the windows'
+own power goals and of the gates' open shares run there too. The layout, sign-off, power and IR runs are not part
 of CI: `make signoff` and the targets named in the table above make them.
 
 ## Layout of the repository
