@@ -110,3 +110,15 @@ early clocks. The last row is the flow of this release: every gate stands
 where the placer puts it, and ``flow/top/clock_gates.tcl`` balances each
 branch, counted through the gates nested under it, and then the always-on
 registers' tree, by buffers ahead of it.
+
+After routing, the top's ECO met setup and hold but for one path, and the
+sign-off command's clock check found the output stage's ``sc_valid`` and
+``skid_valid`` registers 0.756 ns ahead of the mean clock arrival (port
+skew limit 0.5 ns). They are clocked straight by the output stage's gate,
+whose branch was balanced as a whole. The ECO now runs twice, and clocks
+port registers more than 0.3 ns ahead of the mean later by buffers ahead
+of their clock pins (``flow/top/eco_settings.tcl``). Six buffers on
+``skid_valid`` cost its path to the skid gate's enable 0.061 ns of setup,
+so each register now gets only as many as bring it within the limit.
+
+TOP_RESULT

@@ -217,8 +217,8 @@ if {[info exists eco_skew_cell]} {
 
 # clock port registers that run far ahead of the mean later, where the level asks for it
 # The port budgets count from the mean clock arrival, so a port register well ahead of it is judged against a clock
-# that it does not see. Buffers ahead of its clock pin bring it to within half the limit of the mean, where its
-# hold keeps room for them.
+# that it does not see. Buffers ahead of its clock pin bring it to within the limit of the mean, where its hold keeps
+# room for them, and no further, since every buffer costs the paths that it launches.
 if {[info exists eco_port_skew_limit]} {
   lassign [::clock_arrival::measure clk] name pins means
   set mean [dict get $means slow]
@@ -263,7 +263,7 @@ if {[info exists eco_port_skew_limit]} {
       puts [format "eco: %s %.3f ns ahead of the mean" $inst_name [expr {$lead * 1e9}]]
     }
     if {$lead < $eco_port_skew_limit} continue
-    set count [expr {int(($lead - $eco_port_skew_limit / 2) / 0.12e-9) + 1}]
+    set count [expr {int(($lead - $eco_port_skew_limit) / 0.12e-9) + 1}]
     set data_pin [sta::find_pin $inst_name/D]
     if {$data_pin ne "NULL" && [get_property $data_pin slack_min] < $hold_margin + $count * 0.12e-9} {
       puts "eco: $inst_name stays [format %.3f [expr {$lead * 1e9}]] ns ahead, its hold has no room"

@@ -1,7 +1,8 @@
 # Top ECO settings
 
-# A port register more than 0.2 ns ahead of the mean gets buffers ahead of its clock. With each gate's branch balanced
-# as a whole, sc_valid, clocked straight by the output stage's gate, stood 0.756 ns ahead (port skew limit 0.5 ns).
-set eco_port_skew_limit 0.2e-9
+# A port register more than 0.3 ns ahead of the mean gets buffers ahead of its clock. With each gate's branch balanced
+# as a whole, sc_valid and skid_valid, clocked straight by the output stage's gate, stood 0.756 ns ahead (port skew
+# limit 0.5 ns). Six buffers on skid_valid cost its path to the skid gate's enable 0.06 ns too much.
+set eco_port_skew_limit 0.3e-9
 # The output stage's sc_valid and skid_valid registers are not reached through the port's buffers, so they are named.
 set eco_port_registers {u_output_stage.sc_valid_reg u_output_stage.skid_valid_reg}
