@@ -140,17 +140,17 @@ which read the goals' items with ``scripts/power/window_goals.py``) and in
      - release 2.0 (nJ)
    * - interval
      - 65.32
-     - TOP_INTERVAL
+     - 34.17
      - 12,739.9
-     - TOP_ENERGY
+     - 6,663.3
    * - busy
      - 176.01
-     - TOP_BUSY
+     - 177.56
      -
      -
    * - idle
      - 38.29
-     - TOP_IDLE
+     - 2.172
      -
      -
 
@@ -165,23 +165,39 @@ which read the goals' items with ``scripts/power/window_goals.py``) and in
      - macros
      - leakage
    * - interval
-     - TOP_CLASS_INTERVAL
+     - 4.261
+     - 1.455
+     - 1.027
+     - 1.164
+     - 26.225
+     - 0.036
    * - busy
-     - TOP_CLASS_BUSY
+     - 14.692
+     - 6.559
+     - 5.182
+     - 6.363
+     - 144.727
+     - 0.036
    * - idle
-     - TOP_CLASS_IDLE
+     - 1.929
+     - 0.143
+     - 0.001
+     - 0.001
+     - 0.063
+     - 0.036
 
 Between firings the top keeps clocked its always-on registers, the clock
 root and trunk up to each gate, the delay buffers that balance the gated
 branches ahead of each gate, and the four partitions' clock pins. The idle
-clock network falls from 9.72 to TOP_IDLE_CLOCK mW. The largest idle units
-are the clock root (TOP_IDLE_ROOT mW) and ``u_status`` (TOP_IDLE_STATUS mW),
+clock network falls from 9.72 to 1.93 mW. The largest idle units
+are the clock root (0.92 mW) and ``u_status`` (0.48 mW),
 most of it in the chains of delay buffers ahead of its nine gates, which
 the tree stage added because those gates feed few registers close to the
 root. Each partition copy with the top's feed to its pin takes 0.08 to
-0.10 mW. The busy power rose by about 1%, in the clock network (9.72 to
-TOP_BUSY_CLOCK mW) with those buffers and the gates, while the register
-clock pins fell from 10.79 to TOP_BUSY_PINS mW.
+0.10 mW. The busy energy and the idle energy add up to 6,669.3 nJ, 0.08%
+above the interval's. The busy power rose by about 1%, in the clock network (9.72 to
+14.69 mW) with those buffers and the gates, while the register
+clock pins fell from 10.79 to 6.56 mW.
 
 .. list-table:: Own goals of release 2.0, top with its four partitions
    :header-rows: 1
@@ -191,16 +207,16 @@ clock pins fell from 10.79 to TOP_BUSY_PINS mW.
      - release 2.0
    * - idle power
      - at most 6.0 mW
-     - TOP_IDLE mW
+     - 2.172 mW
    * - interval average
      - at most 40 mW
-     - TOP_INTERVAL mW
+     - 34.17 mW
    * - energy per interval
      - at most 7,800 nJ
-     - TOP_ENERGY nJ
+     - 6,663.3 nJ
    * - workload power
      - at most 172.70 mW (release 1.1 + 2%)
-     - TOP_WORKLOAD mW
+     - 167.43 mW
 
 The flat reading of the top (run 032's method) was not repeated on release
 2.0's layouts, so the top's window figures have no cross-check yet.

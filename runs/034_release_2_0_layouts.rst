@@ -121,4 +121,38 @@ of their clock pins (``flow/top/eco_settings.tcl``). Six buffers on
 ``skid_valid`` cost its path to the skid gate's enable 0.061 ns of setup,
 so each register now gets only as many as bring it within the limit.
 
-TOP_RESULT
+The sign-off command on the final top, with ``--record``:
+
+::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  goals        3 of 3 items passed
+  OPEN  mutants      1 of 2 items passed
+  SIGNOFF OPEN mltc_top (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.051 ns, hold +0.050 ns, IR drop 0.416%, workload power 167.43 mW
+(goal at most 172.70 mW, release 1.1 169.31 mW), cell area 347,305 um2
+against release 1.1's 330,186 um2. The mutants row is the ``tool:`` row of
+run 033.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.1 setup / hold (ns)
+     - release 2.0 setup / hold (ns)
+     - verdict
+   * - ``mltc_beam``
+     - +0.068 / +0.028
+     - +0.060 / +0.098
+     - SIGNOFF PASS with ``--record``
+   * - ``mltc_top``
+     - +0.096 / +0.049
+     - +0.051 / +0.050
+     - SIGNOFF OPEN with ``--record`` (mutants, ``tool:`` row)
+
+Not run on these layouts: ``--release``, the own checks (flat timing, port
+skew and clock offset, hold buffers, approved cells on the GDS, scan shift
+on the final netlists, floorplan check), the hand-off views and ``make
+handoff-model-check``, and one clean ``make signoff``.

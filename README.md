@@ -32,14 +32,25 @@ test-gating`, which runs each level with its gates against an ungated copy
 | figure | release 1.1 | release 2.0 | run |
 | --- | --- | --- | --- |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` | 034 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN with `--record`: every check passes but the mutants, on a `tool:` row | 034 |
 | partition setup / hold (ns) | +0.068 / +0.028 | +0.060 / +0.098 | 034 |
 | partition workload power (mW) | 34.86 | 34.93 (goal at most 35.56) | 034 |
 | partition interval (mW, nJ) | 10.29, 2,007.2 | 6.54, 1,275.2 (goal at most 7.5 mW) | 035 |
 | partition busy / idle (mW) | 35.99 / 3.878 | 36.07 / 0.020 (goal at most 0.30) | 035 |
+| top setup / hold (ns) | +0.096 / +0.049 | +0.051 / +0.050 | 034 |
+| top workload power (mW) | 169.31 | 167.43 (goal at most 172.70) | 034 |
+| top interval (mW, nJ) | 65.32, 12,739.9 | 34.17, 6,663.3 (goals at most 40 mW, 7,800 nJ) | 035 |
+| top busy / idle (mW) | 176.01 / 38.29 | 177.56 / 2.172 (goal at most 6.0) | 035 |
 | clock gates, partition / top | 71 / 2 | 72 / 57 | 033 |
 | top registers behind a gate | 4.6% | 98.8% | 033 |
 
-TOP_STATUS
+The layouts are those of run 034, built from the sources of commit
+`c055a41` stage by stage in a working build folder. The partition's ECO
+stage last ran with an earlier revision of `flow/common/eco.tcl`, whose
+later changes touch only the top's settings and ports. The sign-off figures come from that
+build with `--record`, and `runs/signoff.csv` holds them. The layout
+pictures are `runs/mltc_beam_2_0_routed.png` and
+`runs/mltc_top_2_0_routed.png`.
 
 Every other figure below is release 1.1's.
 
@@ -192,7 +203,8 @@ Closed:
   all three configurations give SIGNOFF PASS again (run 031).
 
 Open:
-- Release 2.0 is not released. TOP_OPEN The release run, one `make signoff`
+- Release 2.0 is not released. The top gives SIGNOFF OPEN, not PASS,
+  because of the mutants row below. The release run, one `make signoff`
   from a clean checkout with `--record` and `--release` and every own check
   on both levels (flat timing, port skew and clock offset, hold buffers,
   approved cells, scan shift on the final netlists, reset check, floorplan
