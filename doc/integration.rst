@@ -65,7 +65,14 @@ more than its always-on clock branch and leakage, and the first sample of a
 firing opens the gates of the framers at once and those of the datapath over
 the following 46 cycles, so the supply sees a step from the idle to the busy
 current within about 50 cycles at each firing's start. The figures of the
-release and the step they give are in the power guide, section "Release 2.0".
+release and the step they give are in the power guide, section "Release
+2.0": about 2.2 mW between firings and 178 mW while busy at the typical
+corner (run 035).
+
+The layouts of release 2.0 (run 034) have not yet been through the
+hand-off: the views, pin tables, clock insertion delays and timing models in
+this guide are release 1.1's until ``make handoff`` and ``make
+handoff-model-check`` are run on them.
 
 Hand-off views
 --------------

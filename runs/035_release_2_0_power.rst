@@ -69,6 +69,61 @@ over a window in which almost nothing toggles. Over the top's windows,
 shifted by the measured 4-cycle lag, a partition takes 6.539 mW in the
 interval, 36.048 mW busy and 0.023 mW idle.
 
+Top
+---
+
+``make signoff-interval-top`` counts each partition copy at its run over
+the same window, and ``make power-breakdown-top-windows`` splits the top's
+own cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - release 1.1 (mW)
+     - release 2.0 (mW)
+     - release 1.1 (nJ)
+     - release 2.0 (nJ)
+   * - workload run
+     - 169.31
+     - 167.43
+     -
+     -
+   * - interval
+     - 65.32
+     - 34.17
+     - 12,739.9
+     - 6,663.3
+   * - busy
+     - 176.01
+     - 177.56
+     -
+     -
+   * - idle
+     - 38.29
+     - 2.172
+     -
+     -
+
+::
+
+  window_goals: mltc_top_interval power_mw pass: 34.166 (at most 40)
+  window_goals: mltc_top_interval workload_energy_nj pass: 6663.3 (at most 7800)
+  window_goals: mltc_top_idle power_mw pass: 2.1721 (at most 6)
+  breakdown: window idle: every class agrees with the sign-off's group within 0.1%
+    class clock network             1.929 mW
+    unit  clock root                0.923 mW
+    unit  u_status                  0.484 mW
+
+The idle clock network falls from 9.72 to 1.93 mW. Most of what is left is
+the clock root and the chains of delay buffers that balance the gated
+branches ahead of each gate, 0.48 mW of it ahead of ``u_status``'s nine
+gates. The busy clock network rose from 9.72 to 14.69 mW with those buffers
+and the gates, while the register clock pins fell from 10.79 to 6.56 mW, so
+the busy window reads 0.9% above release 1.1's. The flat reading of run 032
+was not repeated, so the top's figures have no cross-check on these
+layouts, and the strap-end IR drop was not rerun with the new power.
+
 Gates
 -----
 

@@ -339,3 +339,33 @@ reached them.
      -
      -
      -
+   * - 033
+     - both
+     - b11a3ee to ea0bb9d
+     - ``OUTPUT_STATUS`` folded into the sources; clock gates in the RTL (72 a partition, 57 at the top); function checks on both levels; ``make test-gating``, 38 simulations and 11 negative cases
+     -
+     -
+     -
+     -
+     -
+     - 18,558 and 6,933 synthesized cells
+   * - 034
+     - ``mltc_beam``, ``mltc_top``
+     - c055a41
+     - release 2.0 layouts; partition SIGNOFF PASS with ``--record``, top SIGNOFF OPEN with ``--record`` (mutants, ``tool:`` row); the top's gates moved from the root to their units
+     - +0.060, +0.051
+     - 0, 0
+     - +0.098, +0.050
+     - 0
+     - 0
+     - 437,766 and 347,305 cells
+   * - 035
+     - ``mltc_beam``, ``mltc_top``
+     - c055a41 on run 034's layouts
+     - power over the interval with the clock gates: partition 6.54 mW (idle 0.020), top 34.17 mW, 6,663.3 nJ (idle 2.172); every own power goal met; no stage changed
+     -
+     -
+     -
+     -
+     -
+     -
