@@ -47,8 +47,9 @@ test-gating`, which runs each level with its gates against an ungated copy
 The layouts are those of run 034, built from the sources of commit
 `c055a41` stage by stage in a working build folder. The partition's ECO
 stage last ran with an earlier revision of `flow/common/eco.tcl`, whose
-later changes touch only the top's settings and ports. The sign-off figures come from that
-build with `--record`, and `runs/signoff.csv` holds them. The layout
+later changes touch only the top's settings and ports. The sign-off
+figures come from that build with `--record`, and `runs/signoff.csv` now
+holds them in place of release 1.1's, which stay at its commit. The layout
 pictures are `runs/mltc_beam_2_0_routed.png` and
 `runs/mltc_top_2_0_routed.png`.
 
