@@ -130,10 +130,11 @@ specified.
 Beamformer inputs
    ``bf_ready`` comes from a register and never depends on ``bf_valid`` in
    the same cycle. It is low while ``rst_n`` is asserted, while the lane's
-   framer pads or holds samples back, and while the lane's FIFO holds more
-   than two samples. Every sample is registered at the pins before the
-   framer sees it, so the FIFO keeps room for the sample that can arrive in
-   the cycle after ``bf_ready`` falls. During a resynchronization
+   framer pads or holds a sample that it has not passed on, and while the
+   lane's FIFO holds more than two samples. It is high at all other times.
+   Every sample is registered at the pins before the framer sees it, so the
+   FIFO keeps room for the sample that can arrive in the cycle after
+   ``bf_ready`` falls. During a resynchronization
    ``bf_ready`` is high and the samples are discarded.
 
 Scan-converter output
@@ -197,9 +198,10 @@ register is 32 bits wide.
      - ``clk``
      - weight table word k = paddr[9:2], with k = {line tag, zone}
 
-Writing ``ERROR_b`` with bit 31 set clears the count and the sticky bit. Any
-other address reads zero, ignores writes and completes in the ``pclk``
-domain without error. Unused bits read zero.
+Writing ``ERROR_b`` with bit 31 set clears the count and the sticky bit.
+Writes to ``ID``, ``CONFIG`` and ``FIRINGS_b`` are ignored and complete as a
+read of the same register does. Any other address reads zero, ignores writes
+and completes in the ``pclk`` domain without error. Unused bits read zero.
 
 Output status
 ~~~~~~~~~~~~~
@@ -248,11 +250,13 @@ empty adds max(N, L + 7) + L + 2 to the wait count, where L = R + 26 is the
 partition latency in ``CONFIG``. At R = 14 this is 89 for any N up to 47 and
 N + 42 above. Counting starts two cycles after the first stall cycle. Let b be
 the beat held at the port in the first stall cycle, numbered 0 to 2047 within
-its firing. The formula holds while b + L + 8 is at most 2047 (b at most 1999
-at R = 14). A stall at a later beat adds nothing unless it lasts into the next
-firing's compound half, because the buffer drains while store-half samples
-are admitted. The buffer is empty at the start of a stall whose beat b comes
-at least L + 8 beats after the beat held in the previous stall.
+its firing. The formula holds while b + L + 7 is at most 2047 (b at most 2000
+at R = 14), since the compound sample that then waits at the join is sample
+b + L + 7 of its firing. A stall at a later beat adds nothing unless it lasts
+into the next firing's compound half, because the buffer drains while
+store-half samples are admitted. The buffer is empty at the start of a stall
+whose beat b comes at least L + 8 beats after the beat held in the previous
+stall.
 
 Writing ``OUTPUT_STATUS`` with bit 31 set clears all three fields at the
 ``clk`` edge at which the ``clk`` side serves the write, and a write with bit
@@ -304,10 +308,14 @@ Where requests meet
    * - ``clk`` crossing
      - APB access and ``rst_n``
      - An access while the ``clk`` domain is in reset completes with
-       ``apb_pslverr`` high and no effect. One that the reset interrupts,
-       however short the reset pulse, completes with ``apb_pslverr`` high, and
-       its write may or may not have taken effect. After the reset the
-       ``clk`` side takes a request only once it has seen the request low.
+       ``apb_pslverr`` high and no effect. One that the reset interrupts
+       before the ``pclk`` edge at which ``apb_pready`` rises, however short
+       the pulse, completes with ``apb_pslverr`` high, and its write may or
+       may not have taken effect. Once ``apb_pready`` is high, the access
+       completes as it stands, without error. Its write has then taken
+       effect, and a read returns the value that the ``clk`` side served
+       before the reset. After the reset the ``clk`` side takes a request only
+       once it has seen the request low.
    * - ``clk`` crossing
      - ``presetn`` during an access
      - The ``clk`` side finishes the access with the address and data that
@@ -318,17 +326,22 @@ Resets
 ------
 
 While ``rst_n`` is asserted, ``bf_ready`` and ``sc_valid`` are low, and no
-sample is accepted. In the first cycle after the reset ends, ``bf_ready`` may
-be high, and the lanes then resynchronize (BOTEIN-MLTC specification,
-section Top). The ``pclk`` domain keeps its own copy of ``rst_n``, released two
-``pclk`` edges after ``rst_n`` rises, so an access to the ``clk`` domain in
-those two cycles still completes with ``apb_pslverr``. While ``presetn`` is
-asserted, ``apb_pready`` is low and no transfer takes place. An access in the
-first cycle after ``presetn`` ends completes normally, with up to two wait
-states while the ``pclk`` reset synchronizer releases. ``rst_n`` clears
-``OUTPUT_STATUS``, and ``presetn`` alone keeps it, as it keeps every register
-of the ``clk`` domain. The specification's section Clocks and resets gives
-what each reset does to the other domain.
+sample is accepted. The ``clk`` domain leaves reset at the second ``clk`` edge
+after ``rst_n`` rises, and ``bf_ready`` and ``sc_valid`` stay low until then.
+In the first cycle after that, ``bf_ready`` may be high, and the lanes then
+resynchronize (BOTEIN-MLTC specification, section Top). The ``pclk`` domain
+keeps its own copy of ``rst_n``, released two ``pclk`` edges after ``rst_n``
+rises, so an access to the ``clk`` domain in those two cycles still completes
+with ``apb_pslverr``. While ``presetn`` is asserted, ``apb_pready`` is low and
+no transfer takes place. An access in the first cycle after ``presetn`` ends
+completes normally, with up to two wait states while the ``pclk`` reset
+synchronizer releases. When ``rst_n`` ends in the same cycles, the slave holds
+an access to the ``clk`` domain in wait states until its own synchronizer
+releases. It then completes with ``apb_pslverr`` only if the ``pclk`` copy of
+``rst_n`` is still asserted. ``rst_n`` clears ``OUTPUT_STATUS``, and
+``presetn`` alone keeps it, as it keeps every register of the ``clk`` domain.
+The specification's section Clocks and resets gives what each reset does to
+the other domain.
 
 Partition ports
 ---------------
@@ -396,4 +409,6 @@ later. The partition ignores ``in_valid`` during reset. A sample accepted at edg
 the compound half appears with ``out_valid`` high in the cycle after edge
 t + L - 1, so that the receiver samples it at edge t + L, where L = R + 26.
 The pair of a zone arrives on ``wt_valid`` exactly 24 cycles after the
-zone's first sample is accepted (sampled at edge t + 24).
+zone's first sample is accepted (sampled at edge t + 24). A firing start on
+``in_tag`` may cut a firing short, and the pair of a compound zone that it
+cuts short is then free.
