@@ -136,9 +136,11 @@ Zones
 
 Stored-lines flag
    The flag is cleared by reset and when the first sample of line index 8 is
-   accepted. It is set when the last sample of line index 15 is accepted. A
-   firing start that arrives before that leaves it clear, so a firing whose
-   store half was cut has no partner in the next firing.
+   accepted. It is set when the last sample of line index 15 is accepted.
+   At the partition's port, a firing start that arrives before that leaves
+   the flag clear. A firing that a framer completes with zero lines is
+   whole, so at the top the next firing compounds with its stored lines,
+   padded samples as zero.
 
 Partition
 ---------
@@ -199,7 +201,9 @@ The partition counts lines and samples itself. A sample with a firing start
 is line index 0, sample 0, and the counters then advance on every accepted
 sample. After reset the first accepted sample is line index 0, sample 0,
 whether or not it carries a firing start. The partition relies on the top to
-deliver whole firings.
+deliver whole firings. A firing start may still cut a firing at the
+partition's port. The weight pair of a compound zone that it cuts short is
+then free.
 
 Top
 ---
@@ -325,10 +329,11 @@ partition's ``rst_n`` is the top's synchronized ``clk`` reset.
        ``OUTPUT_STATUS`` are cleared. ``bf_ready`` and ``sc_valid`` are low.
        The stored-lines flag is cleared, so the next firing has no partner.
        The weight table keeps its contents. An APB access to the ``clk``
-       domain completes with ``apb_pslverr`` and no effect; one that the reset
-       interrupts completes with ``apb_pslverr``, and its write may or may not
-       have taken effect.
-       After the reset the framers resynchronize.
+       domain completes with ``apb_pslverr`` and no effect. One that the
+       reset interrupts before the ``pclk`` edge at which ``apb_pready``
+       rises completes with ``apb_pslverr``, and its write may or may not
+       have taken effect. Once ``apb_pready`` is high, the access completes
+       as it stands. After the reset the framers resynchronize.
    * - ``presetn`` alone
      - The APB slave is cleared and takes no transfer (``apb_pready`` low).
        The ``clk`` domain keeps its weights, counters and traffic. An access
