@@ -332,13 +332,13 @@ In the first cycle after that, ``bf_ready`` may be high, and the lanes then
 resynchronize (BOTEIN-MLTC specification, section Top). The ``pclk`` domain
 keeps its own copy of ``rst_n``, released two ``pclk`` edges after ``rst_n``
 rises, so an access to the ``clk`` domain in those two cycles still completes
-with ``apb_pslverr``. While ``presetn`` is asserted, ``apb_pready`` is low and
-no transfer takes place. An access in the first cycle after ``presetn`` ends
-completes normally, with up to two wait states while the ``pclk`` reset
-synchronizer releases. When ``rst_n`` ends in the same cycles, the slave holds
-an access to the ``clk`` domain in wait states until its own synchronizer
-releases. It then completes with ``apb_pslverr`` only if the ``pclk`` copy of
-``rst_n`` is still asserted. ``rst_n`` clears ``OUTPUT_STATUS``, and
+with ``apb_pslverr``. When ``presetn`` ends in the same cycles, the slave holds
+such an access in wait states until its own synchronizer releases. It then
+completes with ``apb_pslverr`` only if the ``pclk`` copy of ``rst_n`` is still
+asserted. While ``presetn`` is asserted, ``apb_pready`` is low and no transfer
+takes place. An access in the first cycle after ``presetn`` ends completes
+normally, with up to two wait states while the ``pclk`` reset synchronizer
+releases. ``rst_n`` clears ``OUTPUT_STATUS``, and
 ``presetn`` alone keeps it, as it keeps every register of the ``clk`` domain.
 The specification's section Clocks and resets gives what each reset does to
 the other domain.
