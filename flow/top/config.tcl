@@ -71,8 +71,6 @@ set async_ports {rst_n presetn test_mode}
 # floorplan targets
 set utilization_limit 0.60
 set channel_limit 25.0
-# The settings reader skips values with brackets, so the chains are matched one by one, two digits first.
-set pin_sides {bf_* west sc_* east scan_*?10? west scan_*?11? west scan_*?12? east scan_*?13? east scan_*?14? east scan_*?15? east scan_*?16? south scan_*?17? south scan_*?18? south scan_*?19? south scan_*?0? west scan_*?1? west scan_*?2? west scan_*?3? west scan_*?8? west scan_*?9? west scan_*?4? east scan_*?5? east scan_*?6? east scan_*?7? east * south}
 set oriented_masters {mltc_beam}
 set signal_top_layer TopMetal1
 set supply_layers {Metal1 Metal5 TopMetal1 TopMetal2}

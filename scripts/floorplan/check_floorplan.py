@@ -18,6 +18,14 @@ import settings  # noqa: E402
 from netlist import clock_source, first_stages, clock_domains  # noqa: E402
 
 
+# Pin sides that the requirements give each level, first match wins. They are the target that the placement
+# settings are held to, so they must not be read from those settings or follow them.
+PIN_SIDES = {
+    'top': (('bf_*', 'west'), ('sc_*', 'east'), ('*', 'south')),
+    'beam': (('*', 'south'),),
+}
+
+
 class Check:
     def __init__(self, block):
         self.block = block
@@ -132,11 +140,13 @@ def side_of(box, die):
     return min(distances, key=distances.get)
 
 
-def check_pins(check, config, die, boxes):
+def check_pins(check, config, level, die, boxes):
     block = check.block
     tech = block.getTech()
-    sides = config.get('pin_sides', [])
-    rules = list(zip(sides[0::2], sides[1::2]))
+    rules = PIN_SIDES.get(level)
+    if rules is None:
+        check.result(False, 'pin sides of level %s are not known, so the pins cannot be checked' % level)
+        return
     top_level = layer_index(tech, config['signal_top_layer'])
     window = None
     if config.get('pins_in_macro_gap'):
@@ -407,7 +417,7 @@ def main():
 
     macros, boxes = check_macros(check, config, core)
     check_utilization(check, config, core, boxes, options.stage)
-    check_pins(check, config, die, boxes)
+    check_pins(check, config, options.level, die, boxes)
     check_layers(check, config)
     check_supplies(check)
     if 'keepout_fraction' in config:
