@@ -25,9 +25,14 @@ set target_utilization 0.50
 set buffer_allowance 0.10
 set edge_pin_layers {Metal3 Metal5}
 set south_pin_layers {Metal2 Metal4}
-# The partitions' scan chains enter beside the spine of their own column, chains 0 to 3 and 8 to 11 from the west.
-set west_pins {bf_valid* bf_ready* bf_tag* bf_data* scan_*[[][0-3]? scan_*[[][89]? scan_*[[]1[01]?}
-set east_pins {sc_valid sc_ready sc_tag* sc_data* scan_*[[][4-7]? scan_*[[]1[2-5]?}
+set west_pins {bf_valid* bf_ready* bf_tag* bf_data*}
+set east_pins {sc_valid sc_ready sc_tag* sc_data*}
+# The partitions block every signal layer, so a chain's wire from the south edge to a partition's pin gap must pass
+# beside its column anyway. The chains of each column therefore enter at the column's outer south corner, the west
+# column's (0 to 3 and 8 to 11) at the die's corner and the east column's (4 to 7 and 12 to 15) at the strip's west
+# end, which leaves the channel to clk.
+set west_column_pins {scan_*[[][0-3]? scan_*[[][89]? scan_*[[]1[01]?}
+set east_column_pins {scan_*[[][4-7]? scan_*[[]1[2-5]?}
 set strip_pins {rst_n test_mode scan_en scan_*[[]1[6-9]? pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr apb_paddr* apb_pwdata* apb_prdata*}
 set channel_pins {clk}
 

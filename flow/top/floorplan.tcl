@@ -173,6 +173,10 @@ place_edge_pins $ports east [snap [expr {$spine_middle - [llength $ports] * $edg
 set ports [ordered_ports $strip_pins]
 set strip_left [expr {$die_width - $keepout + $macro_halo}]
 place_edge_pins $ports south [snap $strip_left $site_width] $site_width $south_pin_layers
+set ports [ordered_ports $west_column_pins]
+place_edge_pins $ports south [snap [expr {$core_left - [llength $ports] * $site_width}] $site_width] $site_width $south_pin_layers
+set ports [ordered_ports $east_column_pins]
+place_edge_pins $ports south [snap [expr {$east_column + $partition_width}] $site_width] $site_width $south_pin_layers
 set ports [ordered_ports $channel_pins]
 set channel_middle [expr {$core_left + $partition_width + $channel_width / 2.0}]
 place_edge_pins $ports south [snap [expr {$channel_middle - [llength $ports] * $site_width / 2}] $site_width] $site_width $south_pin_layers
