@@ -137,7 +137,7 @@ check-floorplan:
 CHECK_DESIGN := LEVEL=beam BUILD_DIR=$(BUILD)/beam CELLS_TCL=$(CELLS_TCL) CHECK_ODB=$(BUILD)/beam/floorplan.odb \
   $(OPENROAD) flow/common/check_design.tcl
 
-test-negative: cells floorplan-beam
+test-negative: cells floorplan-beam floorplan-top
 	@mkdir -p $(BUILD)/tests
 	@echo "test-negative: four-input cell in a netlist"
 	@! $(PYTHON) scripts/tech/check_cells.py tests/cases/cells/nand4_netlist.v --approved $(APPROVED)
@@ -162,13 +162,23 @@ test-negative: cells floorplan-beam
 	@for item in "overlap" "its row wants MX" "north edge" "not on a supply net"; do \
 	  grep "FAIL" $(BUILD)/tests/bad_floorplan.log | grep -q "$$item" || { echo "test-negative: no failure for $$item"; exit 1; }; \
 	done
+	@echo "test-negative: top floorplan passes as written"
+	@$(ODB_PYTHON) scripts/floorplan/check_floorplan.py $(BUILD)/top/floorplan.odb --level top \
+	  --settings flow/top/config.tcl --stage floorplan > $(BUILD)/tests/top_floorplan.log \
+	  || { grep "FAIL" $(BUILD)/tests/top_floorplan.log; exit 1; }
+	@echo "test-negative: top floorplan with a scan pin on the west edge"
+	@$(ODB_PYTHON) tests/cases/floorplan/make_west_scan_pin.py $(BUILD)/top/floorplan.odb $(BUILD)/tests/west_scan_pin.odb
+	@! $(ODB_PYTHON) scripts/floorplan/check_floorplan.py $(BUILD)/tests/west_scan_pin.odb --level top \
+	  --settings flow/top/config.tcl --stage floorplan > $(BUILD)/tests/west_scan_pin.log
+	@grep -q "FAIL pin scan_in\[8\] on the west edge, wanted south" $(BUILD)/tests/west_scan_pin.log \
+	  || { echo "test-negative: no failure for scan_in[8] on the west edge"; exit 1; }
 	@echo "test-negative: control output from an unreset flop"
 	@! $(PYTHON) scripts/sim/reset_xcheck.py --level beam --top xcheck_broken_beam \
 	  --files tests/cases/xcheck/broken_beam.sv --work $(BUILD)/tests/xcheck_bad > $(BUILD)/tests/xcheck_bad.log
 	@echo "test-negative: netlist with an unstitched scan chain"
 	@! $(PYTHON) scripts/sim/scan_shift.py --netlist tests/cases/scan/missing_chain.v --clock clk \
 	  --hold rst_n=1 --work $(BUILD)/tests/scan_missing > $(BUILD)/tests/scan_missing.log
-	@echo "test-negative: 8 passed, 0 failed"
+	@echo "test-negative: 10 passed, 0 failed"
 
 # model tests and cases
 test-model:
