@@ -173,7 +173,7 @@ Closed:
   on every netlist, database and GDS, the scan shift simulation through all
   24 chains of the final netlists, the four-state reset check and the
   floorplan check. Each was seen to fail on a bad input
-  (`make test-negative test-negative-checks`, 24 cases).
+  (`make test-negative test-negative-checks`, 26 cases).
 - The hand-off views of both levels (`make handoff`), each read back by the
   tool that consumes it and checked against the GDS that was signed off,
   with 15 negative cases, and the integration notes (`doc/integration.rst`).
@@ -316,11 +316,12 @@ The flow runs on the installed tools and the IHP SG13G2 kit at
 `make ci` is the test command, and `.ci/run` installs pytest and calls it.
 It runs the model tests, both benches with coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the partition's flow
-through global placement, the negative tests of the own checks, the
-approved-list and floorplan checks, the reset and scan simulations, and
-`signoff run --early` on the placed partition and on the top's synthesized
-netlist, and the simulation of each level with its clock gates against an
-ungated copy with its negative cases (`make test-gating`). The negative
+through global placement and the top's through its floorplan, the negative
+tests of the own checks, the approved-list and floorplan checks, the reset
+and scan simulations, and `signoff run --early` on the placed partition and
+on the top's synthesized netlist, and the simulation of each level with its
+clock gates against an ungated copy with its negative cases
+(`make test-gating`). The negative
 cases of the benches' interval runs, of the power breakdown, of the top's
 power windows, of the partition power counted at the top, of the windows'
 own power goals and of the gates' open shares run there too. The layout, sign-off, power and IR runs are not part
