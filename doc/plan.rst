@@ -227,34 +227,74 @@ Framers
         - it and the rest of the line are dropped
         - 1 for the line
       * - a firing start arrives before 16 whole lines
-        - the short line is padded as above, then whole zero lines with the
-          last line's tag complete the firing
+        - the start is dropped and the lanes realign (slips, below)
         - 1 if any whole line is missing, plus 1 if a line was short
       * - a sample arrives with no firing open
-        - dropped until the next firing start
-        - 1 for each run of such samples
+        - it is dropped and the lanes realign (slips, below)
+        - 1 for all samples dropped up to the next firing start
 
    The firing closes when its 16th line is whole, so a sample after that
    without a firing start is a sample with no firing open. While the framer
    pads, ``bf_ready`` is low. Padded samples have zero data and carry no start
    flag.
 
+Slips
+   The four beams of a firing are fired together, so every lane must pass on
+   the same firings. A lane whose firing start is lost passes on the next
+   firing in its place, and a lane that receives an extra firing start passes
+   on one firing more than the others. From then on the join would compound
+   each beat from two firings. The top cannot tell a lost start from samples
+   sent after the end of a firing, or an extra start from a firing that one
+   lane's source cut short, so the last two rows of the framer table are
+   slips. A framer reports a slip when a firing start arrives before its
+   firing has 16 whole lines, and at the first sample after its firing has
+   closed that carries no firing start. The start or sample is dropped.
+
+   On a slip, the other three framers stop passing samples on at once. The
+   join admits what all four lanes had passed on, completes the firing that
+   it was admitting with zero samples that carry the last line's tag, and
+   empties the FIFOs. The lanes then realign:
+
+   #. Each framer discards samples until its next firing start and passes
+      that firing on. Its FIFO fills, and ``bf_ready`` falls as usual.
+   #. Once all four FIFO heads hold a firing start, the join compares the
+      samples that each framer discarded since the slip. A lane that
+      discarded more than 512 fewer than another is a firing behind. Its
+      FIFO is emptied, and its framer discards up to its next firing start.
+   #. When the four counts are within 512 of each other, the join admits the
+      four firings together. Their first sample carries ``frame_start`` at
+      the partitions and at the output, so the firing has no stored partner
+      and the scan converter can see that firings were lost.
+
+   While some lanes hold a start and the others take no sample for 64
+   consecutive cycles, the lanes give up and resynchronize as after
+   ``rst_n``. Samples discarded during a realignment are not counted as
+   errors.
+
+   With lanes in step, a slip costs the rest of the firing that the join was
+   admitting, which the partitions see as zero samples, and a firing whose
+   start was lost. The lanes go on together at the next firing start that
+   every lane receives. A firing that only one lane's source
+   cuts short leaves that lane's next starts early by the samples it lacks.
+   The counts then never agree, and the lanes realign only at the next pause
+   of 64 cycles, between firings at the firing interval.
+
 Resynchronization
-   After ``rst_n`` and after a join mismatch (below), all four framers accept
+   After ``rst_n``, and when a realignment gives up, all four framers accept
    and discard every sample until all four ``bf_valid`` inputs have been low
-   together for 64 consecutive cycles. Each framer then waits for its next
-   firing start. Samples discarded in this way, and those dropped while the
-   framer waits for that first firing start, are not counted as errors.
-   This keeps the lanes in step after a reset that cut them at different
-   points.
+   together for 64 consecutive cycles. After ``rst_n``, the 64 cycles count
+   from the rise of ``rst_n``. Each framer then waits for its next firing
+   start. Samples discarded in this way, and those dropped while the framer
+   waits for that first firing start, are not counted as errors. This keeps
+   the lanes in step after a reset that cut them at different points.
 
 Join
    The four partitions are fed in the same cycle, only when all four FIFOs
    hold a sample and the merger has credit. A lane whose line tag differs from
    lane 0's at the first sample of a line counts one framing error and takes
-   lane 0's tag. If the four samples at the join do not agree on the firing
-   start, every lane whose flag differs from lane 0's counts one error, the
-   samples are dropped and all lanes resynchronize.
+   lane 0's tag. Every lane also takes lane 0's ``frame_start``, with no error.
+   The framers pass on whole firings and start them together after a slip,
+   so the four samples at the join always agree on the firing start.
 
 Weight broadcast
    When the first sample of a zone is admitted, the top reads the table word
@@ -582,7 +622,8 @@ their idle values:
      - idle values
    * - framer
      - ``pin_valid`` 0, ``queued`` 0, ``padding`` 0, ``offered`` 1,
-       ``bf_ready`` 1, ``error_count`` 0, ``firing_done`` 0
+       ``bf_ready`` 1, ``error_count`` 0, ``firing_done`` 0, ``slip`` 0,
+       ``discarded`` 0
    * - lane FIFO
      - ``count`` 0
    * - join
@@ -609,8 +650,9 @@ Framer enable
    framer's ``busy`` is high while any of its registers is away from its
    idle value. It keeps the gate open for the edge that clears
    ``pin_valid`` after the last sample of a burst, while ``bf_ready`` is
-   low and while an error or firing pulse is out. ``discard`` keeps the
-   gate open during resynchronization, when the framer is flushed.
+   low and while an error, firing or slip pulse is out. ``discard`` keeps
+   the gate open during resynchronization and when the join stops or drops
+   the lane after a slip, since the framer is flushed then.
 
 Datapath enable
    ``data_enable`` is a register on the always-on branch, so its path to
@@ -627,7 +669,8 @@ Datapath enable
    * ``lane_valid`` of beam 0's ``u_from_beam``,
    * the merger is busy (``beat_valid``, the buffer not empty,
      ``read_pending`` or ``capture_valid``),
-   * ``sc_valid``.
+   * ``sc_valid``,
+   * a slip or a realignment under way.
 
    A sample on ``bf_valid`` in cycle 0 raises ``data_enable`` in cycle 1,
    which is the FIFOs' notice and the shortest of the datapath groups.
@@ -640,7 +683,7 @@ Datapath enable
 
 Weight table enable
    ``table_enable`` is a register on the always-on branch, loaded with the
-   join's ``pop``, ``table_read``, a register access requested
+   join's ``pop`` or zero samples that complete a firing, ``table_read``, a register access requested
    (``table_request``) or being taken by the register port, or ``present``
    or ``access_stage`` not zero. The join pops the first sample in cycle 2,
    so the enable is high in cycle 3, when ``table_read`` reaches the macro.
@@ -743,9 +786,9 @@ Always-on branch
       * - ``u_apb_slave``: acknowledge synchronizer, ``waiting``, ``busy``,
           ``apb_pready``, ``apb_pslverr``, ``request``
         - the ``pclk`` side of the same handshake
-      * - ``u_join``: ``resync`` and ``idle_cycles``
+      * - ``u_join``: ``resync``, ``idle_cycles``, ``state`` and ``behind``
         - they count 64 cycles with all four ``bf_valid`` low, when no
-          datapath gate is open
+          datapath gate is open, and lead a realignment after a slip
       * - ``data_enable``, ``table_enable``, ``in_flight``
         - they open the gates
       * - the four partition clock pins
