@@ -264,6 +264,7 @@ def count_zones(samples):
 # Framer
 
 RESYNC, WAIT_START, OPEN, CLOSED = 'resync', 'wait_start', 'open', 'closed'
+ALIGN_SPREAD = 512
 
 
 @dataclass
@@ -272,6 +273,7 @@ class FramedLane:
     errors: list
     firings: int
     emitted: list
+    slip: int = None
 
 
 class Framer:
@@ -287,11 +289,14 @@ class Framer:
         self.count = 0
         self.current_tag = 0
         self.overrun = False
-        self.dropping = False
 
     def bus_idle(self):
         if self.state == RESYNC:
             self.state = WAIT_START
+
+    def realign(self):
+        self.resynchronize()
+        self.state = WAIT_START
 
     def _error(self, index, kind):
         self.errors.append((index, kind))
@@ -304,7 +309,6 @@ class Framer:
             if self.lines == LINES_PER_FIRING:
                 self.firings += 1
                 self.state = CLOSED
-                self.dropping = False
 
     def _pad_line(self):
         while self.count < SAMPLES_PER_LINE:
@@ -323,34 +327,35 @@ class Framer:
             tag |= FIRING_START
         self._start_line(tag, data)
 
+    def _drop_outside(self, index):
+        self._error(index, 'no firing open')
+        self.state = WAIT_START
+        return 'slip'
+
     def accept(self, index, tag, data):
+        """Frame one sample; return 'slip' when the lane may have gained or lost a firing."""
         start = is_firing_start(tag)
         if self.state == RESYNC:
-            return
+            return None
         if self.state == WAIT_START:
             if start:
                 self._open(tag, data)
-            return
+            return None
 
-        # Close a cut firing
+        # Stop a cut firing and drop its start
         if start:
-            if self.state == OPEN and self.count < SAMPLES_PER_LINE:
-                self._error(index, 'short line')
-                self._pad_line()
             if self.state == OPEN:
-                self._error(index, 'missing lines')
-                while self.state == OPEN:
-                    self.count = 0
-                    self._pad_line()
+                if self.count < SAMPLES_PER_LINE:
+                    self._error(index, 'short line')
+                if self.count < SAMPLES_PER_LINE or self.lines < LINES_PER_FIRING - 1:
+                    self._error(index, 'missing lines')
+                return 'slip'
             self._open(tag, data)
-            return
+            return None
 
-        # Drop samples outside a firing
+        # Drop a sample outside a firing
         if self.state == CLOSED:
-            if not self.dropping:
-                self._error(index, 'no firing open')
-                self.dropping = True
-            return
+            return self._drop_outside(index)
 
         # End the line on a new tag
         if line_tag(tag) != self.current_tag:
@@ -358,27 +363,28 @@ class Framer:
                 self._error(index, 'short line')
                 self._pad_line()
                 if self.state == CLOSED:
-                    self._error(index, 'no firing open')
-                    self.dropping = True
-                    return
+                    return self._drop_outside(index)
             self._start_line(tag, data)
-            return
+            return None
 
         # Drop the rest of a long line
         if self.count == SAMPLES_PER_LINE:
             if not self.overrun:
                 self._error(index, 'long line')
                 self.overrun = True
-            return
+            return None
         self._emit(tag, data)
+        return None
 
 
 def frame_lane(samples):
+    """Frame one lane on its own, up to its first slip."""
     framer = Framer()
     framer.bus_idle()
     emitted = []
     for index, (tag, data) in enumerate(samples):
-        framer.accept(index, tag, data)
+        if framer.accept(index, tag, data) == 'slip':
+            return FramedLane(framer.samples, framer.errors, framer.firings, emitted, index)
         emitted.append(len(framer.samples))
     return FramedLane(framer.samples, framer.errors, framer.firings, emitted)
 
@@ -389,30 +395,126 @@ def frame_lane(samples):
 class JoinResult:
     samples: list
     errors: list
-    mismatch: int = None
+    slips: list = field(default_factory=list)
 
 
-def join_lanes(lanes):
-    samples = []
+def next_start(lane, index):
+    while index < len(lane) and not is_firing_start(lane[index][0]):
+        index += 1
+    return index
+
+
+def realign(lanes, pointers):
+    """Find the firing starts at which the lanes go on together after a slip, or None."""
+    starts = [next_start(lane, pointer) for lane, pointer in zip(lanes, pointers)]
+    discarded = [start - pointer for start, pointer in zip(starts, pointers)]
+    while True:
+        if any(start >= len(lane) for start, lane in zip(starts, lanes)):
+            return None
+        most = max(discarded)
+        behind = [beam for beam in range(len(lanes)) if discarded[beam] + ALIGN_SPREAD < most]
+        if not behind:
+            return starts
+
+        # Drop the start and go on to the next one
+        for beam in behind:
+            resume = starts[beam] + 1
+            starts[beam] = next_start(lanes[beam], resume)
+            discarded[beam] += starts[beam] - resume
+
+
+def frame_and_join(lanes):
+    """Frame the four lanes in step and join them, realigning the lanes after a slip."""
+    framers = [Framer() for _ in lanes]
+    for framer in framers:
+        framer.bus_idle()
+    pointers = [0] * len(lanes)
+    emitted = []
+    joined = []
     errors = [0] * len(lanes)
+    slips = []
+    taken = [0] * len(lanes)
+    position = 0
     sample = 0
-    for index, column in enumerate(zip(*lanes)):
-        reference = column[0][0]
+    last_tag = 0
+    fresh = False
 
-        # Compare the firing starts
+    while True:
+        # Frame the next sample of every lane
+        slipped = [None] * len(lanes)
+        for beam, (framer, lane) in enumerate(zip(framers, lanes)):
+            while len(framer.samples) <= taken[beam] and pointers[beam] < len(lane):
+                index = pointers[beam]
+                event = framer.accept(index, *lane[index])
+                pointers[beam] += 1
+                if beam == 0:
+                    emitted.append(len(framer.samples))
+                if event == 'slip':
+                    slipped[beam] = index
+                    break
+
+        if any(index is not None for index in slipped):
+            slips.append((len(joined), slipped))
+
+            # Complete the firing with zero samples
+            while position != 0:
+                joined.append((last_tag, (0,) * len(lanes)))
+                position = (position + 1) % (LINES_PER_FIRING * SAMPLES_PER_LINE)
+
+            # Discard up to the next firing starts, and go on together
+            starts = realign(lanes, pointers)
+            for beam, framer in enumerate(framers):
+                del framer.samples[taken[beam]:]
+                framer.realign()
+            if starts is None:
+                break
+            pointers = list(starts)
+            sample = 0
+            fresh = True
+            continue
+
+        # Join one sample when every lane has one
+        if any(len(framer.samples) <= taken[beam] for beam, framer in enumerate(framers)):
+            break
+        column = [framer.samples[taken[beam]] for beam, framer in enumerate(framers)]
+        taken = [count + 1 for count in taken]
+        reference = column[0][0]
         starts = [is_firing_start(tag) for tag, _ in column]
         if any(start != starts[0] for start in starts):
-            for beam, start in enumerate(starts):
-                errors[beam] += start != starts[0]
-            return JoinResult(samples, errors, index)
+            raise ValueError(f'firing starts disagree at joined sample {len(joined)}')
         if starts[0]:
             sample = 0
-
-        # Compare the line tags
+            position = 0
+            if fresh:
+                reference |= FRAME_START
+                fresh = False
         if sample == 0:
             for beam, (tag, _) in enumerate(column):
                 errors[beam] += line_tag(tag) != line_tag(reference)
+        joined.append((reference, tuple(data for _, data in column)))
+        last_tag = line_tag(reference)
+        sample = (sample + 1) % SAMPLES_PER_LINE
+        position = (position + 1) % (LINES_PER_FIRING * SAMPLES_PER_LINE)
 
+    emitted += [emitted[-1] if emitted else 0] * (len(lanes[0]) - len(emitted))
+    framed = [FramedLane(framer.samples[:taken[beam]], framer.errors, framer.firings,
+                         emitted if beam == 0 else [])
+              for beam, framer in enumerate(framers)]
+    return framed, JoinResult(joined, errors, slips)
+
+
+def join_lanes(lanes):
+    """Join four framed lanes."""
+    samples = []
+    errors = [0] * len(lanes)
+    sample = 0
+    for column in zip(*lanes):
+        reference = column[0][0]
+        if is_firing_start(reference):
+            sample = 0
+        if sample == 0:
+            for beam, (tag, _) in enumerate(column):
+                errors[beam] += line_tag(tag) != line_tag(reference)
         samples.append((reference, tuple(data for _, data in column)))
         sample = (sample + 1) % SAMPLES_PER_LINE
     return JoinResult(samples, errors)
@@ -561,10 +663,7 @@ def lane_write_positions(framed_lane, writes):
 
 
 def run_top(lanes, table, stages, writes=()):
-    framed = [frame_lane(samples) for samples in lanes]
-    joined = join_lanes([lane.samples for lane in framed])
-    if joined.mismatch is not None:
-        raise ValueError(f'firing starts disagree at joined sample {joined.mismatch}')
+    framed, joined = frame_and_join(lanes)
 
     # Broadcast the pairs
     positions = lane_write_positions(framed[0], writes)

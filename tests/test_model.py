@@ -346,31 +346,31 @@ def test_framer_drops_rest_of_long_line():
     assert [kind for _, kind in lane.errors] == ['long line']
 
 
-def test_framer_completes_cut_firing():
+def test_framer_slips_at_cut_firing():
     lines = whole_lines()[:6] + [make_line(6, 77)]
     samples = firing_from_lines(lines, STARTS) + firing_from_lines(whole_lines())
     lane = framed(samples)
-    assert len(lane.samples) == 8192
-    assert lane.samples[6 * 256 + 77:4096] == [(6, 0)] * (4096 - 6 * 256 - 77)
-    assert lane.samples[4096][0] == FIRING
+    assert lane.slip == 6 * 256 + 77
+    assert len(lane.samples) == 6 * 256 + 77
     assert [kind for _, kind in lane.errors] == ['short line', 'missing lines']
-    assert lane.firings == 2
+    assert lane.firings == 0
 
 
 def test_framer_cut_at_line_boundary():
     samples = firing_from_lines(whole_lines()[:10], STARTS) + firing_from_lines(whole_lines())
     lane = framed(samples)
-    assert len(lane.samples) == 8192
+    assert lane.slip == 10 * 256
     assert [kind for _, kind in lane.errors] == ['missing lines']
 
 
-def test_framer_drops_samples_outside_firing():
+def test_framer_slips_at_sample_outside_firing():
     extra = make_line(15, 40, 0x0BAD0BAD)
-    samples = (firing_from_lines(whole_lines(), STARTS) + extra + extra
-               + firing_from_lines(whole_lines()) + extra)
+    samples = firing_from_lines(whole_lines(), STARTS) + extra + firing_from_lines(whole_lines())
     lane = framed(samples)
-    assert len(lane.samples) == 8192
-    assert [kind for _, kind in lane.errors] == ['no firing open', 'no firing open']
+    assert lane.slip == 4096
+    assert len(lane.samples) == 4096
+    assert [kind for _, kind in lane.errors] == ['no firing open']
+    assert lane.firings == 1
 
 
 def test_framer_waits_for_first_firing_start():
@@ -405,7 +405,6 @@ def test_join_remaps_tags():
     lanes[2] = firing_from_lines(whole_lines([0, 7] + list(range(2, 16))), STARTS)
     result = model.join_lanes(lanes)
     assert result.errors == [0, 0, 1, 0]
-    assert result.mismatch is None
     assert [tag for tag, _ in result.samples[256:512]] == [1] * 256
     assert len(result.samples) == 4096
 
@@ -418,15 +417,74 @@ def test_join_reference_is_lane_zero():
     assert result.samples[256][0] == 7
 
 
-def test_join_start_mismatch():
-    lanes = [firing_from_lines(whole_lines(), STARTS) + firing_from_lines(whole_lines()) for _ in range(4)]
-    for beam in (1, 3):
-        tag, data = lanes[beam][4096]
-        lanes[beam][4096] = (tag & model.LINE_MASK, data)
-    result = model.join_lanes(lanes)
-    assert result.mismatch == 4096
-    assert result.errors == [0, 1, 0, 1]
-    assert len(result.samples) == 4096
+# Slips
+
+def firings(count):
+    return [firing_from_lines(whole_lines(), STARTS if index == 0 else FIRING) for index in range(count)]
+
+
+def lanes_of(count, change=None):
+    lanes = []
+    for beam in range(4):
+        lane = firings(count)
+        if change is not None:
+            change(beam, lane)
+        lanes.append([sample for firing in lane for sample in firing])
+    return lanes
+
+
+def joined_starts(joined):
+    return [(index, tag) for index, (tag, _) in enumerate(joined.samples) if model.is_firing_start(tag)]
+
+
+def test_lanes_in_step_never_slip():
+    framed, joined = model.frame_and_join(lanes_of(3))
+    assert joined.slips == []
+    assert len(joined.samples) == 3 * 4096
+    assert [lane.firings for lane in framed] == [3] * 4
+
+
+def test_lost_start_drops_that_firing():
+    def lose(beam, lane):
+        if beam == 1:
+            tag, data = lane[1][0]
+            lane[1][0] = (tag & model.LINE_MASK, data)
+    framed, joined = model.frame_and_join(lanes_of(4, lose))
+    assert joined.slips == [(4096, [None, 4096, None, None])]
+    assert joined_starts(joined) == [(0, STARTS), (4096, STARTS), (8192, FIRING)]
+    assert joined.samples[4097][1] == tuple(lane[2 * 4096 + 1][1] for lane in lanes_of(4))
+    assert [len(lane.errors) for lane in framed] == [0, 1, 0, 0]
+
+
+def test_extra_start_pads_firing_and_realigns():
+    def gain(beam, lane):
+        if beam == 2:
+            tag, data = lane[1][5 * 256]
+            lane[1][5 * 256] = (tag | FIRING, data)
+    framed, joined = model.frame_and_join(lanes_of(4, gain))
+    assert joined.slips == [(4096 + 5 * 256, [None, None, 4096 + 5 * 256, None])]
+    assert joined.samples[4096 + 5 * 256:8192] == [(4, (0, 0, 0, 0))] * (3 * 1024 - 5 * 256 + 1024)
+    assert joined_starts(joined) == [(0, STARTS), (4096, FIRING), (8192, STARTS), (12288, FIRING)]
+    assert [len(lane.errors) for lane in framed] == [0, 0, 1, 0]
+
+
+def test_lane_a_firing_behind_drops_its_start():
+    def extra(beam, lane):
+        if beam == 3:
+            lane[0].extend(make_line(15, 40, 0x0BAD0BAD))
+    framed, joined = model.frame_and_join(lanes_of(3, extra))
+    assert joined.slips == [(4096, [None, None, None, 4096])]
+    assert joined_starts(joined) == [(0, STARTS), (4096, STARTS)]
+    assert len(joined.samples) == 8192
+
+
+def test_cut_firing_never_realigns_back_to_back():
+    def cut(beam, lane):
+        if beam == 0:
+            lane[1] = lane[1][:1000]
+    framed, joined = model.frame_and_join(lanes_of(4, cut))
+    assert len(joined.slips) == 1
+    assert len(joined.samples) == 2 * 4096
 
 
 # Status counters

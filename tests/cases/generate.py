@@ -466,6 +466,13 @@ def framing_firings():
     return lanes
 
 
+def slip_firings(name, lane, line, start):
+    lanes = lane_firings(name, 6, [STARTS] + [FIRING] * 5)
+    tag, data = lanes[lane][1][line][0]
+    lanes[lane][1][line][0] = ((tag | FIRING) if start else (tag & model.LINE_MASK), data)
+    return lanes
+
+
 def reverse_writes(rng):
     writes = []
     for firing in range(2):
@@ -492,6 +499,12 @@ def top_cases(stages):
     size += top_case('skew', stages, random_table(rng),
                      [(lane_firings('skew', 3, [STARTS, FIRING, STARTS]), None)])
     size += top_case('framing', stages, random_table(rng), [(framing_firings(), None)])
+
+    # One lane slips a firing: lane 1 loses firing 2's start, or lane 2 gains one in line 5 of firing 2
+    size += top_case('missing_start', stages, random_table(random.Random('top/missing_start/table')),
+                     [(slip_firings('missing_start', 1, 0, False), None)])
+    size += top_case('extra_start', stages, random_table(random.Random('top/extra_start/table')),
+                     [(slip_firings('extra_start', 2, 5, True), None)])
 
     table = random_table(rng)
     writes = reverse_writes(random.Random('top/reverse/writes'))
