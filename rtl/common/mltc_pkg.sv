@@ -18,6 +18,9 @@ package mltc_pkg;
   // Resynchronization idle time
   localparam int RESYNC_IDLE_CYCLES = 64;
 
+  // Realignment after a slip, in samples discarded
+  localparam int ALIGN_SPREAD = 512;
+
   // Register identification
   localparam logic [31:0] IDENTIFICATION = 32'h4D4C5443;
 

@@ -5,6 +5,7 @@ module mltc_framer (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        discard,
+  input  logic        aligning,
   input  logic        bf_valid,
   input  logic [31:0] bf_data,
   input  logic [5:0]  bf_tag,
@@ -17,6 +18,8 @@ module mltc_framer (
   output logic [5:0]  push_tag,
   output logic [1:0]  error_count,
   output logic        firing_done,
+  output logic        slip,
+  output logic [12:0] discarded,
   output logic        holding,
   output logic        busy
 );
@@ -37,13 +40,12 @@ module mltc_framer (
   logic        overlong_next;
   logic        padding;
   logic        padding_next;
-  logic        pad_whole;
-  logic        pad_whole_next;
   logic [31:0] pin_data;
   logic [5:0]  pin_tag;
   logic        offered;
   logic [1:0]  errors;
   logic        closing;
+  logic        slip_next;
 
   logic [1:0]  queued;
   logic [1:0]  queued_next;
@@ -95,13 +97,13 @@ module mltc_framer (
     line_tag_next = line_tag;
     overlong_next = overlong;
     padding_next = padding;
-    pad_whole_next = pad_whole;
     hold = 1'b0;
     push = 1'b0;
     push_data = candidate_data;
     push_tag = {candidate_tag[5], candidate_start, candidate_tag[3:0]};
     errors = 2'd0;
     closing = 1'b0;
+    slip_next = 1'b0;
 
     if (discard) begin
       mode_next = WAIT_START;
@@ -118,7 +120,7 @@ module mltc_framer (
           mode_next = FIRING_CLOSED;
           padding_next = 1'b0;
           closing = 1'b1;
-        end else if (position[7:0] == 8'd255 && !pad_whole) begin
+        end else if (position[7:0] == 8'd255) begin
           padding_next = 1'b0;
         end
       end
@@ -126,16 +128,15 @@ module mltc_framer (
       case (mode)
         FIRING_OPEN: begin
           if (candidate_start) begin
-            // Hold the early start and complete the firing first
-            hold = 1'b1;
-            padding_next = 1'b1;
-            pad_whole_next = 1'b1;
+            // Drop the early start and report a slip, since the lane may have gained a firing
+            mode_next = WAIT_START;
+            position_next = 12'd0;
+            slip_next = 1'b1;
             errors = {1'b0, line_open} + {1'b0, missing_lines};
           end else if (!same_line && line_open) begin
             // Hold the next line's sample and complete the short line
             hold = 1'b1;
             padding_next = 1'b1;
-            pad_whole_next = 1'b0;
             errors = 2'd1;
           end else if (line_open || !same_line) begin
             // Pass the sample
@@ -156,7 +157,8 @@ module mltc_framer (
           end
         end
         default: begin
-          // Open a firing, or count one error for a run of samples outside it
+          // Open a firing, or drop a sample after a closed firing and report a slip, since the lane may have
+          // lost a firing start
           if (candidate_start) begin
             push = 1'b1;
             position_next = 12'd1;
@@ -166,6 +168,7 @@ module mltc_framer (
           end else if (mode == FIRING_CLOSED) begin
             errors = 2'd1;
             mode_next = WAIT_START;
+            slip_next = 1'b1;
           end
         end
       endcase
@@ -195,7 +198,6 @@ module mltc_framer (
       line_tag <= 4'd0;
       overlong <= 1'b0;
       padding <= 1'b0;
-      pad_whole <= 1'b0;
       queued <= 2'd0;
       write_slot <= 1'b0;
       read_slot <= 1'b0;
@@ -203,13 +205,14 @@ module mltc_framer (
       bf_ready <= 1'b0;
       error_count <= 2'd0;
       firing_done <= 1'b0;
+      slip <= 1'b0;
+      discarded <= 13'd0;
     end else begin
       mode <= mode_next;
       position <= position_next;
       line_tag <= line_tag_next;
       overlong <= overlong_next;
       padding <= padding_next;
-      pad_whole <= pad_whole_next;
       queued <= queued_next;
       write_slot <= !discard && (write_slot ^ append);
       read_slot <= !discard && (read_slot ^ shift);
@@ -218,6 +221,14 @@ module mltc_framer (
       bf_ready <= fifo_spare_next && queued_next == 2'd0 && !padding_next;
       error_count <= errors;
       firing_done <= closing;
+      slip <= slip_next;
+
+      // Count the samples discarded while the lanes realign
+      if (!aligning) begin
+        discarded <= 13'd0;
+      end else if (candidate && !candidate_start && mode == WAIT_START && !discard && discarded != '1) begin
+        discarded <= discarded + 13'd1;
+      end
     end
   end
 
@@ -237,7 +248,7 @@ module mltc_framer (
 
   // Report a sample still to pass, and any register away from its idle value
   assign holding = pin_valid || queued != 2'd0 || padding;
-  assign busy = holding || !offered || !bf_ready || error_count != 2'd0 || firing_done;
+  assign busy = holding || !offered || !bf_ready || error_count != 2'd0 || firing_done || slip || discarded != 13'd0;
 
   // Check that the queue never overflows
   always_ff @(posedge clk) begin

@@ -9,9 +9,14 @@ module mltc_join (
   input  logic [127:0] head_data,
   input  logic [23:0]  head_tag,
   input  logic         credit,
+  input  logic [3:0]   slip,
+  input  logic [51:0]  discarded,
   output logic         pop,
-  output logic         flush,
-  output logic         discard,
+  output logic         credit_wait,
+  output logic [3:0]   flush,
+  output logic [3:0]   discard,
+  output logic         aligning,
+  output logic         padding,
   output logic         compound_admit,
   output logic         admit_valid,
   output logic [127:0] admit_data,
@@ -21,56 +26,129 @@ module mltc_join (
   output logic [3:0]   join_errors
 );
 
+  typedef enum logic [1:0] {
+    RUN,
+    DRAIN,
+    PAD,
+    ALIGN
+  } state_t;
+
+  state_t      state;
   logic        resync;
   logic [5:0]  idle_cycles;
   logic [11:0] position;
   logic [11:0] head_position;
-  logic [3:0]  start_flags;
-  logic [3:0]  flag_differs;
+  logic [3:0]  line_tag;
   logic [3:0]  tag_differs;
+  logic [12:0] most;
+  logic [3:0]  behind;
+  logic [3:0]  behind_next;
   logic        line_start;
   logic        all_valid;
-  logic        mismatch;
   logic        admit;
+  logic        slipped;
+  logic        drained;
+  logic        go_on;
+  logic [3:0]  drop;
 
   // Compare the lanes
   assign all_valid = &head_valid;
-  assign head_position = start_flags[0] ? 12'd0 : position;
+  assign head_position = head_tag[4] && !padding ? 12'd0 : position;
   assign line_start = head_position[7:0] == 8'd0;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      start_flags[lane] = head_tag[6 * lane + 4];
-      flag_differs[lane] = start_flags[lane] != start_flags[0];
       tag_differs[lane] = head_tag[6 * lane +: 4] != head_tag[3:0];
     end
   end
 
-  // Admit or drop, with store-half samples needing no credit
-  assign mismatch = all_valid && (|flag_differs);
-  assign admit = all_valid && !mismatch && (head_position[11] || credit);
-  assign pop = admit;
-  assign discard = resync || mismatch;
-  assign flush = discard;
+  // After a slip, admit what every lane passed on, then complete the firing with zero samples
+  assign slipped = |slip;
+  assign drained = state == DRAIN && !all_valid;
+  assign padding = state == PAD || (drained && position != 12'd0);
+
+  // Release the lanes together once each holds a firing start and they discarded about as many samples.
+  // Drop the start of a lane that discarded far fewer, since it is a firing behind.
+  assign go_on = state == ALIGN && all_valid && behind == 4'd0;
+  assign drop = state == ALIGN && all_valid ? behind : 4'd0;
+
+  // Admit the heads, or zero samples. Store-half samples need no credit.
+  assign admit = (all_valid && (state != ALIGN || go_on) || padding) && (head_position[11] || credit);
+  assign pop = admit && !padding;
+
+  // Report the heads held back only for the merger's credit
+  assign credit_wait = all_valid && (state != ALIGN || go_on) && !padding && !(head_position[11] || credit);
   assign compound_admit = admit && !head_position[11];
 
-  // Resynchronize after reset or a mismatch. This state stays on the free-running clock, because it
-  // must count idle cycles while everything else waits for traffic.
+  // Stop every lane but those that slipped, and clear the FIFOs once drained
+  assign aligning = state != RUN || slipped;
+  assign discard = {4{resync}} | ({4{slipped && state == RUN}} & ~slip) | drop;
+  assign flush = {4{resync || drained}} | drop | (slip & {4{state == ALIGN}});
+
+  // Find the lanes that discarded far fewer samples than another. Each count stops once its lane
+  // holds a start, so the registered result is current when the last start arrives.
+  always_comb begin
+    most = discarded[12:0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (discarded[13 * lane +: 13] > most) most = discarded[13 * lane +: 13];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      behind_next[lane] = 14'(discarded[13 * lane +: 13]) + 14'(mltc_pkg::ALIGN_SPREAD) < 14'(most);
+    end
+  end
+
+  // Resynchronize after reset, and realign after a slip. This state stays on the free-running clock,
+  // because it must count idle cycles while everything else waits for traffic.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      state <= RUN;
       resync <= 1'b1;
       idle_cycles <= 6'd0;
-    end else if (mismatch) begin
-      resync <= 1'b1;
-      idle_cycles <= 6'd0;
-    end else if (resync) begin
-      if (pin_valid != 4'd0) begin
-        idle_cycles <= 6'd0;
-      end else if (idle_cycles == 6'(mltc_pkg::RESYNC_IDLE_CYCLES - 1)) begin
-        resync <= 1'b0;
-        idle_cycles <= 6'd0;
-      end else begin
-        idle_cycles <= idle_cycles + 6'd1;
+      behind <= 4'd0;
+    end else begin
+      behind <= behind_next;
+      case (state)
+        RUN: begin
+          if (slipped) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (!all_valid) begin
+            state <= !padding || (admit && position == 12'd4095) ? ALIGN : PAD;
+            idle_cycles <= 6'd0;
+          end
+        end
+        PAD: begin
+          if (admit && position == 12'd4095) begin
+            state <= ALIGN;
+          end
+        end
+        default: begin
+          if (go_on && admit) begin
+            state <= RUN;
+          end else if ((pin_valid & ~head_valid) != 4'd0) begin
+            idle_cycles <= 6'd0;
+          end else if (idle_cycles == 6'(mltc_pkg::RESYNC_IDLE_CYCLES - 1)) begin
+            // Give up when the lanes still looking for a start go quiet, and resynchronize as after reset
+            state <= RUN;
+            resync <= 1'b1;
+            idle_cycles <= 6'd0;
+          end else begin
+            idle_cycles <= idle_cycles + 6'd1;
+          end
+        end
+      endcase
+
+      if (resync) begin
+        if (pin_valid != 4'd0) begin
+          idle_cycles <= 6'd0;
+        end else if (idle_cycles == 6'(mltc_pkg::RESYNC_IDLE_CYCLES - 1)) begin
+          resync <= 1'b0;
+          idle_cycles <= 6'd0;
+        end else begin
+          idle_cycles <= idle_cycles + 6'd1;
+        end
       end
     end
   end
@@ -80,23 +158,33 @@ module mltc_join (
     if (!rst_n) begin
       position <= 12'd0;
       admit_valid <= 1'b0;
-      table_read <= 1'b0;
       join_errors <= 4'd0;
     end else begin
       if (admit) begin
         position <= head_position + 12'd1;
       end
       admit_valid <= admit;
-      table_read <= admit && head_position[3:0] == 4'd0;
-      join_errors <= (flag_differs & {4{mismatch}}) | (tag_differs & {4{admit && line_start}});
+      join_errors <= tag_differs & {4{pop && line_start}};
     end
   end
 
-  // Register the samples with lane 0's tag
+  // Clear the table read only at a clock edge, since the weight table's macro takes its enable from it
   always_ff @(posedge data_clk) begin
-    admit_data <= head_data;
-    admit_tag <= head_tag[5:0];
-    table_address <= {head_tag[3:0], head_position[7:4]};
+    if (!rst_n) begin
+      table_read <= 1'b0;
+    end else begin
+      table_read <= admit && head_position[3:0] == 4'd0;
+    end
+  end
+
+  // Register the samples with lane 0's tag. The firing after a realignment is marked as a frame start.
+  always_ff @(posedge data_clk) begin
+    admit_data <= padding ? 128'd0 : head_data;
+    admit_tag <= padding ? {2'b00, line_tag} : {head_tag[5] || state == ALIGN, head_tag[4:0]};
+    table_address <= {padding ? line_tag : head_tag[3:0], head_position[7:4]};
+    if (pop) begin
+      line_tag <= head_tag[3:0];
+    end
   end
 
 endmodule

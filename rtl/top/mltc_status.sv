@@ -10,9 +10,7 @@ module mltc_status (
   input  logic [3:0]  error_clear,
   input  logic        sc_valid,
   input  logic        sc_ready,
-  input  logic [3:0]  head_valid,
-  input  logic [3:0]  head_start,
-  input  logic        pop,
+  input  logic        credit_wait,
   input  logic        status_clear,
   output logic [63:0] error_count,
   output logic [3:0]  error_sticky,
@@ -27,7 +25,6 @@ module mltc_status (
   logic [16:0] sum [4];
 
   logic        output_stall;
-  logic        credit_wait;
   logic [15:0] stall_base;
   logic [14:0] wait_base;
   logic        output_clk;
@@ -81,11 +78,6 @@ module mltc_status (
 
   // Find the stall at the output port
   assign output_stall = sc_valid && !sc_ready;
-
-  // Find a wait for credit. Valid heads that agree on the firing start are popped unless they are of the
-  // compound half and the merger has no credit. The flag is formed here because a change inside the join
-  // renumbers its unnamed cells, a register among them.
-  assign credit_wait = (&head_valid) && (head_start == 4'b0000 || head_start == 4'b1111) && !pop;
 
   // Clear the output status first, then count this cycle's stall and wait
   assign stall_base = status_clear ? 16'd0 : stall_count;

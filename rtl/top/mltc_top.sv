@@ -65,8 +65,13 @@ module mltc_top (
   logic [7:0]   framer_errors;
   logic [3:0]   firing_done;
   logic         pop;
-  logic         flush;
-  logic         discard;
+  logic         credit_wait;
+  logic [3:0]   flush;
+  logic [3:0]   discard;
+  logic         aligning;
+  logic         join_padding;
+  logic [3:0]   framer_slip;
+  logic [51:0]  discarded;
   logic         credit;
 
   logic         admit_valid;
@@ -145,9 +150,9 @@ module mltc_top (
   // Look one cycle ahead for the datapath. A registered enable reaches the gates at the root in time,
   // where a path from the west-edge ports would not.
   assign data_enable_next = (|bf_valid) || (|framer_holding) || (|head_valid) || admit_valid || pair_due
-                         || in_flight != 6'd0 || lane_valid[0] || merger_busy || sc_valid;
+                         || in_flight != 6'd0 || lane_valid[0] || merger_busy || sc_valid || aligning;
 
-  assign table_enable_next = pop || table_read || table_busy || access_request || table_take;
+  assign table_enable_next = pop || join_padding || table_read || table_busy || access_request || table_take;
 
   // Register the enables, and count compound samples inside the partitions. The enables reset to 1,
   // so every gated group is clocked through the reset and in the first cycle after it.
@@ -226,7 +231,7 @@ module mltc_top (
     // register takes the first sample at the edge that ends its cycle.
     clock_gate u_gate_framer (
       .clk         (clk),
-      .enable      (bf_valid[lane] || discard || framer_busy[lane]),
+      .enable      (bf_valid[lane] || discard[lane] || framer_busy[lane]),
       .test_enable (scan_en),
       .gated_clk   (lane_clk[lane])
     );
@@ -235,7 +240,8 @@ module mltc_top (
       .clk             (lane_clk[lane]),
       .rst_n           (clk_reset_n),
       .scan_en         (scan_en),
-      .discard         (discard),
+      .discard         (discard[lane]),
+      .aligning        (aligning),
       .bf_valid        (bf_valid[lane]),
       .bf_data         (bf_data[32 * lane +: 32]),
       .bf_tag          (bf_tag[6 * lane +: 6]),
@@ -248,6 +254,8 @@ module mltc_top (
       .push_tag        (fifo_push_tag[6 * lane +: 6]),
       .error_count     (framer_errors[2 * lane +: 2]),
       .firing_done     (firing_done[lane]),
+      .slip            (framer_slip[lane]),
+      .discarded       (discarded[13 * lane +: 13]),
       .holding         (framer_holding[lane]),
       .busy            (framer_busy[lane])
     );
@@ -259,7 +267,7 @@ module mltc_top (
       .clk        (fifo_clk),
       .rst_n      (clk_reset_n),
       .scan_en    (scan_en),
-      .flush      (flush),
+      .flush      (flush[lane]),
       .push       (fifo_push[lane]),
       .push_data  ({fifo_push_tag[6 * lane +: 6], fifo_push_data[32 * lane +: 32]}),
       .pop        (pop),
@@ -280,9 +288,14 @@ module mltc_top (
     .head_data      (head_data),
     .head_tag       (head_tag),
     .credit         (credit),
+    .slip           (framer_slip),
+    .discarded      (discarded),
     .pop            (pop),
+    .credit_wait    (credit_wait),
     .flush          (flush),
     .discard        (discard),
+    .aligning       (aligning),
+    .padding        (join_padding),
     .compound_admit (compound_admit),
     .admit_valid    (admit_valid),
     .admit_data     (admit_data),
@@ -468,9 +481,7 @@ module mltc_top (
     .error_clear   (error_clear),
     .sc_valid      (sc_valid),
     .sc_ready      (sc_ready),
-    .head_valid    (head_valid),
-    .head_start    ({head_tag[22], head_tag[16], head_tag[10], head_tag[4]}),
-    .pop           (pop),
+    .credit_wait   (credit_wait),
     .status_clear  (status_clear),
     .error_count   (error_count),
     .error_sticky  (error_sticky),

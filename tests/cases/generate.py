@@ -51,7 +51,7 @@ def check_package(constants):
         problems.append(f'ROTATOR_STAGES {stages} is outside 11 to 16')
     if constants['ATAN'] != list(model.ATAN) or model.atan_table() != list(model.ATAN):
         problems.append(f'arctangent table {constants["ATAN"]} differs from {list(model.ATAN)}')
-    expected = {'VECTOR_ITERATIONS': model.VECTOR_ITERATIONS}
+    expected = {'VECTOR_ITERATIONS': model.VECTOR_ITERATIONS, 'ALIGN_SPREAD': model.ALIGN_SPREAD}
     if stages:
         expected['GAIN_INVERSE'] = model.gain_inverse(stages)
     for name, value in expected.items():
