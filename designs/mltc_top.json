@@ -70,6 +70,8 @@
       "+test=stalls",
       "+test=skew",
       "+test=framing",
+      "+test=missing_start",
+      "+test=extra_start",
       "+test=reverse",
       "+test=reset_clk",
       "+test=reset_apb",

@@ -82,11 +82,6 @@ output_ns = [0.0, 11.0]
 
 # Coverage exclusions
 [[coverage.exclude]]
-module = "mltc_join"
-text = ["else if (mismatch)"]
-reason = "Every framer passes on whole firings of 4,096 samples from its first firing start after a flush, and the join pops the four FIFOs together, so the start flags at the heads always agree. The branch guards against a framer fault that no port sequence can cause."
-
-[[coverage.exclude]]
 module = "mltc_status"
 text = ["sum[beam][16] ? 16'hFFFF"]
 reason = "A count saturates after 65,535 errors. A lane makes at most three errors per 256-sample line (a short or long line, a misnumbered line at the join and an early firing start), which puts saturation more than five million cycles away, far beyond the 40 seconds allowed for all runs."
