@@ -80,15 +80,22 @@ module mltc_join (
     if (!rst_n) begin
       position <= 12'd0;
       admit_valid <= 1'b0;
-      table_read <= 1'b0;
       join_errors <= 4'd0;
     end else begin
       if (admit) begin
         position <= head_position + 12'd1;
       end
       admit_valid <= admit;
-      table_read <= admit && head_position[3:0] == 4'd0;
       join_errors <= (flag_differs & {4{mismatch}}) | (tag_differs & {4{admit && line_start}});
+    end
+  end
+
+  // Clear the broadcast read at an edge, since it drives the weight table's macro
+  always_ff @(posedge data_clk) begin
+    if (!rst_n) begin
+      table_read <= 1'b0;
+    end else begin
+      table_read <= admit && head_position[3:0] == 4'd0;
     end
   end
 

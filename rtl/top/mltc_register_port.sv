@@ -59,7 +59,6 @@ module mltc_register_port (
     if (!rst_n) begin
       armed <= 1'b0;
       busy <= 1'b0;
-      table_request <= 1'b0;
       table_wait <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
@@ -71,16 +70,21 @@ module mltc_register_port (
       end
       if (take) begin
         busy <= 1'b1;
-        table_request <= hold_address[8];
         table_wait <= hold_address[8];
       end else if (register_done || table_done) begin
         busy <= 1'b0;
         table_wait <= 1'b0;
         acknowledge <= 1'b1;
       end
-      if (table_grant) begin
-        table_request <= 1'b0;
-      end
+    end
+  end
+
+  // Clear the table request at an edge, since it drives the weight table's macro
+  always_ff @(posedge clk) begin
+    if (!rst_n || table_grant) begin
+      table_request <= 1'b0;
+    end else if (take) begin
+      table_request <= hold_address[8];
     end
   end
 
