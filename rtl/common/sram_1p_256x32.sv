@@ -10,6 +10,8 @@ module sram_1p_256x32 (
 );
 
   logic [31:0] macro_data;
+  logic        clocked;
+  logic        selected;
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -34,6 +36,19 @@ module sram_1p_256x32 (
   // Capture straight from the macro, since its data settles late in the cycle
   always_ff @(posedge clk) begin
     read_data <= macro_data;
+  end
+
+  // Check that the controls of a selected macro change only at rising clk edges. A change while the macro is
+  // deselected is allowed, because the clock gate upstream holds clk back at the edge where a broadcast read or a
+  // register access first arrives. Unknown values pass, so that power-up is not judged.
+  always_ff @(posedge clk) begin
+    clocked <= 1'b1;
+  end
+
+  always @(read or write or address) begin
+    assert (!(clocked === 1'b1 && clk === 1'b0 && selected === 1'b1))
+      else $fatal(1, "A_MEN, A_WEN, A_REN or A_ADDR changed between rising clk edges with the macro selected");
+    selected = read || write;
   end
 
 endmodule
