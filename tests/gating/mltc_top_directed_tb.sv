@@ -13,6 +13,9 @@ module mltc_top_directed_tb;
   localparam int PAUSE_CYCLES = 300;
   localparam int RESYNC_CYCLES = 100;
   localparam int APB_TIMEOUT = 1000;
+  localparam int TABLE_WORDS = 256;
+  localparam int MEET_ATTEMPTS = 400;
+  localparam real RESET_LEAD_NS = 0.5;
   localparam int RUN_CYCLES = 200000;
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] ERROR_ADDRESS = 12'h010;
@@ -152,6 +155,9 @@ module mltc_top_directed_tb;
   endtask
 
   // APB access, started at the next rising edge of pclk
+  logic [31:0] apb_read_data;
+  logic        apb_error;
+
   task automatic apb_access(logic write, logic [11:0] address, logic [31:0] write_data);
     int waits = 0;
     @(posedge pclk);
@@ -173,6 +179,8 @@ module mltc_top_directed_tb;
     end
     $display("cycle %0d: APB %s %h data %h error %b after %0d wait states", edge_count, write ? "write" : "read",
              address, write ? write_data : apb_prdata, apb_pslverr, waits);
+    apb_read_data = apb_prdata;
+    apb_error = apb_pslverr;
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
     apb_pwrite <= 1'b0;
@@ -181,6 +189,13 @@ module mltc_top_directed_tb;
   task automatic load_weights();
     for (int word = 0; word < 128; word++)
       apb_access(1'b1, WEIGHT_ADDRESS + 12'(4 * word), {8'h00, 12'($urandom_range(4095)), 12'($urandom_range(4095))});
+  endtask
+
+  task automatic read_table(output logic [31:0] words [TABLE_WORDS]);
+    for (int word = 0; word < TABLE_WORDS; word++) begin
+      apb_access(1'b0, WEIGHT_ADDRESS + 12'(4 * word), '0);
+      words[word] = apb_read_data;
+    end
   endtask
 
   task automatic read_registers();
@@ -275,6 +290,87 @@ module mltc_top_directed_tb;
     wait_lanes();
   endtask
 
+  // Write weights in traffic until a write waits at the table behind a broadcast read, and drop rst_n just before
+  // the edge that ends that cycle. Afterwards only the interrupted write's word may differ, with its old or new value.
+  task automatic rst_n_at_table_write();
+    logic [31:0] expected [TABLE_WORDS];
+    logic [31:0] found [TABLE_WORDS];
+    logic [31:0] data;
+    int word;
+    int attempts = 0;
+    bit met = 1'b0;
+
+    read_table(expected);
+    add_all(1'b1);
+    add_all(1'b0);
+    clk_cycles(50);
+
+    // Watch for the request and the broadcast read in the same cycle
+    fork
+      begin
+        forever begin
+          @(posedge clk);
+          #1ns;
+          if (dut.access_request && dut.table_read) break;
+        end
+        #(CLK_PERIOD_NS - 1.0 - RESET_LEAD_NS);
+        rst_n = 1'b0;
+        met = 1'b1;
+        $display("cycle %0d: rst_n falls %.1f ns before the edge, broadcast read of word %h, write to word %h waiting",
+                 edge_count, RESET_LEAD_NS, dut.table_address, dut.access_address);
+      end
+    join_none
+
+    // Write words in turn at varied phases until the watch fires
+    while (!met) begin
+      if (attempts == MEET_ATTEMPTS || lanes_done()) begin
+        $display("DIRECTED FAIL no weight write met a broadcast read in %0d attempts", attempts);
+        $finish;
+      end
+      word = $urandom_range(TABLE_WORDS - 1);
+      data = ~expected[word];
+      apb_access(1'b1, WEIGHT_ADDRESS + 12'(4 * word), data);
+      attempts++;
+      if (!met) begin
+        if (apb_error) begin
+          $display("DIRECTED FAIL weight write %0d to word %h ended with an error", attempts, 8'(word));
+          $finish;
+        end
+        expected[word] = data;
+        clk_cycles($urandom_range(15));
+      end
+    end
+    $display("cycle %0d: write %0d to word %h interrupted, error %b", edge_count, attempts, 8'(word), apb_error);
+
+    // Release rst_n and read the table back
+    clear_lanes();
+    clk_cycles(16);
+    @(posedge clk);
+    #1ns rst_n = 1'b1;
+    clk_cycles(RESYNC_CYCLES);
+    read_table(found);
+    for (int index = 0; index < TABLE_WORDS; index++) begin
+      if (index == word) begin
+        if (found[index] !== expected[index] && found[index] !== data) begin
+          $display("DIRECTED FAIL interrupted word %h reads %h, neither its old %h nor its new %h", 8'(index),
+                   found[index], expected[index], data);
+          $finish;
+        end
+        $display("cycle %0d: interrupted word %h holds its %s value", edge_count, 8'(index),
+                 found[index] === data ? "new" : "old");
+      end else if (found[index] !== expected[index]) begin
+        $display("DIRECTED FAIL word %h reads %h after rst_n, expected %h", 8'(index), found[index], expected[index]);
+        $finish;
+      end
+    end
+    $display("cycle %0d: %0d weight words unchanged after rst_n", edge_count, TABLE_WORDS - 1);
+
+    // Run traffic again after the reset
+    add_all(1'b1);
+    add_all(1'b0);
+    wait_lanes();
+  endtask
+
   // Force lane 3's firing start at the join in both copies for one cycle, since the framers keep the lanes in
   // step and no stimulus at the pins can make them differ
   task automatic join_mismatch();
@@ -310,6 +406,7 @@ module mltc_top_directed_tb;
       "apb_after_rst_n": apb_after_rst_n();
       "apb_after_presetn": apb_after_presetn();
       "join_mismatch": join_mismatch();
+      "rst_n_at_table_write": rst_n_at_table_write();
       default: begin
         $display("DIRECTED FAIL no case %s", name);
         $finish;
