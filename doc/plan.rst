@@ -338,6 +338,13 @@ partition's ``rst_n`` is the top's synchronized ``clk`` reset.
 The weight table has no reset. Its contents after power-up are undefined and
 must be written over APB before traffic starts.
 
+The weight table's enables, write enable and address come only from
+registers that ``rst_n`` clears at a ``clk`` edge (the join's ``table_read``
+and the register port's ``table_request``) or that have no reset. A reset
+that arrives between edges therefore cannot move them inside the macro's
+setup time, and it changes no word except that of the interrupted write,
+which holds its old or its new value.
+
 Clock gating
 ------------
 
