@@ -761,11 +761,23 @@ Stimulus
      - a firing start forced on lane 3 at the join for one cycle in
        firing 2, then the rest of firing 2, 100 idle cycles and two more
        firings
+   * - ``mltc_top``
+     - ``rst_n_at_table_write``
+     - weight writes in mid-firing until one waits at the table behind a
+       broadcast read, ``rst_n`` 0.5 ns before the edge that ends that
+       cycle, the table read back, then two more firings
 
 Every top case loads 128 weight words first and reads the status registers
 at the end. The join mismatch is forced in both the design and the copy,
 because the framers keep every lane at whole firings of 4,096 samples, so
 no stimulus at the pins makes the lanes differ at the join.
+
+``rst_n_at_table_write`` reads all 256 weight words before the traffic and
+after the reset. It ends with ``DIRECTED FAIL`` if a word other than the
+interrupted write's has changed, or if that word holds neither its old nor
+its new value. The weight table's macro wrapper ends any simulation with
+``$fatal`` when the macro's enables or address change while it is selected
+and its clock is low, which a reset between edges would cause.
 
 Negative cases
    Each file in ``tests/cases/gating/`` describes a mutation of the design side
