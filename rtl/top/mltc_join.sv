@@ -40,7 +40,6 @@ module mltc_join (
   logic [11:0] head_position;
   logic [3:0]  line_tag;
   logic [3:0]  tag_differs;
-  logic [12:0] most;
   logic [3:0]  behind;
   logic [3:0]  behind_next;
   logic        line_start;
@@ -85,15 +84,17 @@ module mltc_join (
   assign discard = {4{resync}} | ({4{slipped && state == RUN}} & ~slip) | drop;
   assign flush = {4{resync || drained}} | drop | (slip & {4{state == ALIGN}});
 
-  // Find the lanes that discarded far fewer samples than another. Each count stops once its lane
-  // holds a start, so the registered result is current when the last start arrives.
+  // Find the lanes that discarded far fewer samples than another, comparing every pair at once to keep the
+  // path short. Each count stops once its lane holds a start, so the registered result is current when the
+  // last start arrives.
   always_comb begin
-    most = discarded[12:0];
-    for (int lane = 1; lane < 4; lane++) begin
-      if (discarded[13 * lane +: 13] > most) most = discarded[13 * lane +: 13];
-    end
     for (int lane = 0; lane < 4; lane++) begin
-      behind_next[lane] = 14'(discarded[13 * lane +: 13]) + 14'(mltc_pkg::ALIGN_SPREAD) < 14'(most);
+      behind_next[lane] = 1'b0;
+      for (int other = 0; other < 4; other++) begin
+        if (14'(discarded[13 * lane +: 13]) + 14'(mltc_pkg::ALIGN_SPREAD) < 14'(discarded[13 * other +: 13])) begin
+          behind_next[lane] = 1'b1;
+        end
+      end
     end
   end
 

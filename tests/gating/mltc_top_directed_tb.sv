@@ -371,19 +371,27 @@ module mltc_top_directed_tb;
     wait_lanes();
   endtask
 
-  // Force lane 3's firing start at the join in both copies for one cycle, since the framers keep the lanes in
-  // step and no stimulus at the pins can make them differ
-  task automatic join_mismatch();
+  // Lose lane 1's firing start in firing 2 while the output stalls at random, so the join drains full FIFOs
+  task automatic slip_in_stall();
+    ready_random = 1'b1;
     add_all(1'b1);
+    for (int lane = 0; lane < LANES; lane++) add_firing(lane, 1'b0);
+    stream[1][stream[1].size() - 16 * LINE_SAMPLES][36] = 1'b0;
     add_all(1'b0);
-    while (stream[0].size() >= 3 * 1024) @(posedge clk);
-    @(negedge clk);
-    force dut.head_tag[22] = 1'b1;
-    force dut.u_gating.u_ungated.head_tag[22] = 1'b1;
-    @(negedge clk);
-    release dut.head_tag[22];
-    release dut.u_gating.u_ungated.head_tag[22];
-    $display("cycle %0d: forced a firing start on lane 3 at the join, %0d beats so far", edge_count, beats);
+    add_all(1'b0);
+    wait_lanes();
+    clk_cycles(400);
+    ready_random = 1'b0;
+    sc_ready = 1'b1;
+    clk_cycles(100);
+  endtask
+
+  // Cut lane 0's firing 2 after ten lines and start firing 3 at once, so the lanes never agree, give up when the
+  // traffic ends and resynchronize, then send two whole firings
+  task automatic slip_gives_up();
+    add_all(1'b1);
+    for (int lane = 0; lane < LANES; lane++) add_firing(lane, 1'b0, lane == 0 ? 10 : 16);
+    add_all(1'b0);
     wait_lanes();
     add_idle_all(RESYNC_CYCLES);
     add_all(1'b0);
@@ -405,7 +413,8 @@ module mltc_top_directed_tb;
       "lane_ends_early": lane_ends_early();
       "apb_after_rst_n": apb_after_rst_n();
       "apb_after_presetn": apb_after_presetn();
-      "join_mismatch": join_mismatch();
+      "slip_in_stall": slip_in_stall();
+      "slip_gives_up": slip_gives_up();
       "rst_n_at_table_write": rst_n_at_table_write();
       default: begin
         $display("DIRECTED FAIL no case %s", name);
