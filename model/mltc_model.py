@@ -265,6 +265,7 @@ def count_zones(samples):
 
 RESYNC, WAIT_START, OPEN, CLOSED = 'resync', 'wait_start', 'open', 'closed'
 ALIGN_SPREAD = 512
+DISCARD_LIMIT = 8191
 
 
 @dataclass
@@ -409,7 +410,7 @@ def realign(lanes, pointers):
     starts = [next_start(lane, pointer) for lane, pointer in zip(lanes, pointers)]
     discarded = [start - pointer for start, pointer in zip(starts, pointers)]
     while True:
-        if any(start >= len(lane) for start, lane in zip(starts, lanes)):
+        if any(start >= len(lane) for start, lane in zip(starts, lanes)) or max(discarded) >= DISCARD_LIMIT:
             return None
         most = max(discarded)
         behind = [beam for beam in range(len(lanes)) if discarded[beam] + ALIGN_SPREAD < most]

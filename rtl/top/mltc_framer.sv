@@ -6,6 +6,7 @@ module mltc_framer (
   input  logic        scan_en,
   input  logic        discard,
   input  logic        aligning,
+  input  logic        draining,
   input  logic        bf_valid,
   input  logic [31:0] bf_data,
   input  logic [5:0]  bf_tag,
@@ -46,6 +47,7 @@ module mltc_framer (
   logic [1:0]  errors;
   logic        closing;
   logic        slip_next;
+  logic        held;
 
   logic [1:0]  queued;
   logic [1:0]  queued_next;
@@ -78,8 +80,9 @@ module mltc_framer (
   // Take the registered sample only if bf_ready was high when it was on the pins
   assign arrival = pin_valid && offered;
 
-  // Pick the candidate, queued samples first
-  assign replay = queued != 2'd0 && !padding && fifo_room;
+  // Pick the candidate, queued samples first. A start waits in the queue while the join drains after a slip.
+  assign held = mode == WAIT_START && queued != 2'd0 && draining;
+  assign replay = queued != 2'd0 && !padding && fifo_room && !held;
   assign candidate = replay || (queued == 2'd0 && !padding && arrival);
   assign {candidate_tag, candidate_data} = queued != 2'd0 ? queue[read_slot] : {pin_tag, pin_data};
   assign candidate_start = candidate_tag[5] || candidate_tag[4];
@@ -159,7 +162,9 @@ module mltc_framer (
         default: begin
           // Open a firing, or drop a sample after a closed firing and report a slip, since the lane may have
           // lost a firing start
-          if (candidate_start) begin
+          if (candidate_start && draining) begin
+            hold = 1'b1;
+          end else if (candidate_start) begin
             push = 1'b1;
             position_next = 12'd1;
             line_tag_next = candidate_tag[3:0];

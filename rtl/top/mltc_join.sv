@@ -16,6 +16,7 @@ module mltc_join (
   output logic [3:0]   flush,
   output logic [3:0]   discard,
   output logic         aligning,
+  output logic         draining,
   output logic         padding,
   output logic         compound_admit,
   output logic         admit_valid,
@@ -49,6 +50,9 @@ module mltc_join (
   logic        drained;
   logic        go_on;
   logic [3:0]  drop;
+  logic [3:0]  head_starts;
+  logic        restart;
+  logic        saturated;
 
   // Compare the lanes
   assign all_valid = &head_valid;
@@ -58,8 +62,11 @@ module mltc_join (
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       tag_differs[lane] = head_tag[6 * lane +: 4] != head_tag[3:0];
+      head_starts[lane] = head_tag[6 * lane + 4];
     end
   end
+
+  assign saturated = discarded[12:0] == '1 || discarded[25:13] == '1 || discarded[38:26] == '1 || discarded[51:39] == '1;
 
   // After a slip, admit what every lane passed on, then complete the firing with zero samples
   assign slipped = |slip;
@@ -68,8 +75,8 @@ module mltc_join (
 
   // Release the lanes together once each holds a firing start and they discarded about as many samples.
   // Drop the start of a lane that discarded far fewer, since it is a firing behind.
-  assign go_on = state == ALIGN && all_valid && behind == 4'd0;
-  assign drop = state == ALIGN && all_valid ? behind : 4'd0;
+  assign go_on = state == ALIGN && all_valid && behind == 4'd0 && head_starts == 4'hF;
+  assign drop = state == ALIGN && all_valid ? behind | ~head_starts : 4'd0;
 
   // Admit the heads, or zero samples. Store-half samples need no credit.
   assign admit = (all_valid && (state != ALIGN || go_on) || padding) && (head_position[11] || credit);
@@ -79,10 +86,12 @@ module mltc_join (
   assign credit_wait = all_valid && (state != ALIGN || go_on) && !padding && !(head_position[11] || credit);
   assign compound_admit = admit && !head_position[11];
 
-  // Stop every lane but those that slipped, and clear the FIFOs once drained
+  // Stop every lane but those that slipped, hold their starts until the FIFOs are drained, and clear the FIFOs
+  // then. A lane that slips again during the realignment is cleared at once.
   assign aligning = state != RUN || slipped;
+  assign draining = state == DRAIN || (state == RUN && slipped);
   assign discard = {4{resync}} | ({4{slipped && state == RUN}} & ~slip) | drop;
-  assign flush = {4{resync || drained}} | drop | (slip & {4{state == ALIGN}});
+  assign flush = {4{resync || drained}} | drop | (slip & {4{state != RUN}});
 
   // Find the lanes that discarded far fewer samples than another, comparing every pair at once to keep the
   // path short. Each count stops once its lane holds a start, so the registered result is current when the
@@ -106,8 +115,17 @@ module mltc_join (
       resync <= 1'b1;
       idle_cycles <= 6'd0;
       behind <= 4'd0;
+      restart <= 1'b0;
     end else begin
       behind <= behind_next;
+
+      // Mark the first firing start after a slip
+      if (state == RUN && slipped) begin
+        restart <= 1'b1;
+      end else if (pop && head_starts[0]) begin
+        restart <= 1'b0;
+      end
+
       case (state)
         RUN: begin
           if (slipped) begin
@@ -128,10 +146,15 @@ module mltc_join (
         default: begin
           if (go_on && admit) begin
             state <= RUN;
-          end else if ((pin_valid & ~head_valid) != 4'd0) begin
+          end else if (saturated) begin
+            // Give up when a lane has discarded two firings, and resynchronize as after reset
+            state <= RUN;
+            resync <= 1'b1;
+            idle_cycles <= 6'd0;
+          end else if (head_valid == 4'd0 || (pin_valid & ~head_valid) != 4'd0) begin
             idle_cycles <= 6'd0;
           end else if (idle_cycles == 6'(mltc_pkg::RESYNC_IDLE_CYCLES - 1)) begin
-            // Give up when the lanes still looking for a start go quiet, and resynchronize as after reset
+            // Give up when some lanes hold a start and the others go quiet
             state <= RUN;
             resync <= 1'b1;
             idle_cycles <= 6'd0;
@@ -178,10 +201,10 @@ module mltc_join (
     end
   end
 
-  // Register the samples with lane 0's tag. The firing after a realignment is marked as a frame start.
+  // Register the samples with lane 0's tag. The first firing after a slip is marked as a frame start.
   always_ff @(posedge data_clk) begin
     admit_data <= padding ? 128'd0 : head_data;
-    admit_tag <= padding ? {2'b00, line_tag} : {head_tag[5] || state == ALIGN, head_tag[4:0]};
+    admit_tag <= padding ? {2'b00, line_tag} : {head_tag[5] || (restart && head_tag[4]), head_tag[4:0]};
     table_address <= {padding ? line_tag : head_tag[3:0], head_position[7:4]};
     if (pop) begin
       line_tag <= head_tag[3:0];

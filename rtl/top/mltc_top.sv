@@ -69,6 +69,7 @@ module mltc_top (
   logic [3:0]   flush;
   logic [3:0]   discard;
   logic         aligning;
+  logic         draining;
   logic         join_padding;
   logic [3:0]   framer_slip;
   logic [51:0]  discarded;
@@ -242,6 +243,7 @@ module mltc_top (
       .scan_en         (scan_en),
       .discard         (discard[lane]),
       .aligning        (aligning),
+      .draining        (draining),
       .bf_valid        (bf_valid[lane]),
       .bf_data         (bf_data[32 * lane +: 32]),
       .bf_tag          (bf_tag[6 * lane +: 6]),
@@ -295,6 +297,7 @@ module mltc_top (
     .flush          (flush),
     .discard        (discard),
     .aligning       (aligning),
+    .draining       (draining),
     .padding        (join_padding),
     .compound_admit (compound_admit),
     .admit_valid    (admit_valid),
