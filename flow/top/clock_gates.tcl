@@ -133,3 +133,24 @@ if {$regs_net eq "NULL"} {
 set regs_root [[$regs_net getFirstOutput] getInst]
 lassign [$regs_root getLocation] x y
 balance_branch [$regs_root getName] [$regs_root getName]/A $x $y [branch_pins $regs_net] clk
+
+# Clock the named port registers later, one buffer at a time until each is within the limit of the mean, since a
+# buffer at a register's clock pin adds 0.12 to 0.2 ns by its load
+foreach inst_name $cts_port_registers {
+  set clock_pin [sta::find_pin $inst_name/CLK]
+  lassign [[$block findInst $inst_name] getLocation] x y
+  for {set index 0} {$index < 10} {incr index} {
+    lassign [::clock_arrival::measure clk] name pins means
+    if {$clock_pin eq "NULL" || ![dict exists $pins $clock_pin]} {
+      utl::error FLW 21 "no clock arrival at $inst_name/CLK"
+    }
+    set lead [expr {[dict get $means slow] - [dict get $pins $clock_pin slow]}]
+    puts [format "cts: %s %.3f ns ahead of the mean" $inst_name [expr {$lead * 1e9}]]
+    if {$lead < $cts_port_skew_limit} break
+    set buffer [string map {. _} $inst_name]_port_delay$index
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $clock_pin] -location [list [um $x] [um $y]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    detailed_placement {*}$placement_options
+    estimate_parasitics -placement
+  }
+}

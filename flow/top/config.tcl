@@ -62,6 +62,14 @@ set output_stage_instance u_output_stage
 set output_stage_density 0.5
 set output_stage_margin 40.0
 
+# clock tree
+# The output gate's branch is balanced as a whole, so sc_valid and skid_valid, clocked straight by the gate, stand
+# 0.7 to 0.8 ns ahead of the mean, past the 0.5 ns port skew limit. Buffers ahead of their clock pins bring them to
+# within 0.3 ns of the mean before routing, so that repair sees the paths that they launch. Added by the ECO on the
+# routed top, they left skid_valid to sc_data 0.43 ns short.
+set cts_port_registers {u_output_stage.sc_valid_reg u_output_stage.skid_valid_reg}
+set cts_port_skew_limit 0.3e-9
+
 # tie cells
 # The top's registers without a reset spread along the 3 mm spine, so their tie nets are split inside 40 um bins,
 # and at placement, before repair would buffer them.
