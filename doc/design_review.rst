@@ -50,8 +50,8 @@ not passed yet is listed as open in the README.
      - A weight write reaches the SRAM and ``rst_n`` follows a cycle later.
        The ``pclk`` side reports an error although the weight changed, and a
        request still held after a short reset is carried out later.
-     - An interrupted access ends with ``apb_pslverr``, and its write may or
-       may not have taken effect. The ``clk`` side takes a request only after
+     - An access that the reset interrupts before ``apb_pready`` rises ends
+       with ``apb_pslverr``, and its write may or may not have taken effect. The ``clk`` side takes a request only after
        it has seen the request low since its reset.
      - Top bench ``reset_clk``
    * - DR-5
@@ -135,9 +135,9 @@ not passed yet is listed as open in the README.
      - A reset at a firing boundary clears FIFOs that hold different numbers
        of samples. One lane then starts a firing late, the join pairs firing
        k+2 of one lane with k+1 of another, and nothing realigns them.
-     - After ``rst_n``, and after a start-flag mismatch at the join, every
-       lane discards samples until all four inputs have been idle together
-       for 64 cycles, then waits for its next firing start.
+     - After ``rst_n`` every lane discards samples until all four inputs
+       have been idle together for 64 cycles, then waits for its next firing
+       start.
      - Top bench ``reset_clk``
    * - SR-2
      - serious
@@ -146,7 +146,8 @@ not passed yet is listed as open in the README.
        forever for an acknowledge.
      - ``rst_n`` is captured asynchronously in the ``pclk`` domain and held
        until synchronized there. A pending access then ends with
-       ``apb_pslverr``, whatever the pulse width.
+       ``apb_pslverr``, whatever the pulse width, unless ``apb_pready`` has
+       already risen.
      - Top bench ``reset_clk`` (short pulse)
    * - SR-3
      - minor
@@ -317,7 +318,7 @@ the estimate leaves about 1 ns on every gating check.
      - The join's resynchronization state and idle-cycle count are always
        on.
      - Top bench runs ``reset_clk`` and ``framing``; ``make test-gating``
-       with a join mismatch followed by resynchronization
+       with a slip that gives up and resynchronizes
    * - CG-4
      - serious
      - A framer gate enabled by ``bf_valid`` closes after the last sample of
@@ -371,3 +372,100 @@ the estimate leaves about 1 ns on every gating check.
      - The partition's interval goal is 7.5 mW. The top's goals hold
        together.
      - The goals of the interval configurations in the release run
+
+Slips and the weight table's reset
+----------------------------------
+
+The slip rules of the specification and their RTL were reviewed after they
+were written, by working cases through the RTL and by simulating them with a
+probe bench that gives every sample its firing and index as data and checks
+every admitted sample. The first two rows are the faults that the rules
+mend. The weight-table and scan-pin rows were found in the sources and the
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SL-1
+     - serious
+     - Lane 1's first sample of firing 2 arrives without ``firing_start``.
+       The framer drops that firing as samples with no firing open, and
+       from firing 3 on the join pairs lane 1's firing k+1 with firing k of
+       the others. The flag comparison at the join could never fire, because
+       every framer passes on whole firings.
+     - A sample after a closed firing is a slip. The lanes stop, the join
+       completes its firing with zero samples, and the lanes go on together
+       at firing starts that they reach within 512 discarded samples of each
+       other, the first marked as a frame start.
+     - Top bench ``missing_start``
+   * - SL-2
+     - serious
+     - A ``firing_start`` on lane 2 at line 5 of firing 2 makes the framer
+       pad firing 2 and open one more firing, so every later beat joins two
+       firings.
+     - A firing start before 16 whole lines is a slip, and the start is
+       dropped.
+     - Top bench ``extra_start``
+   * - SL-3
+     - serious
+     - A slip while the join waits for credit: a lane whose FIFO is not full
+       opens its next firing behind the samples still to drain, and the
+       drain pops it with the others' old firing.
+     - A start that arrives while the join drains waits in the framer's
+       queue.
+     - Probe bench, the slip swept over 56 points of an output stall;
+       ``make test-gating`` case ``slip_in_stall``
+   * - SL-4
+     - serious
+     - A lane that receives two starts while the join pads keeps the stale
+       start in its FIFO, and the realignment admits it with the others.
+     - A lane that slips during a realignment has its FIFO emptied.
+     - Probe bench
+   * - SL-5
+     - serious
+     - With the firing interval's pauses, the 64 idle cycles of giving up
+       passed while no lane held a start, so every realignment gave up, and
+       the next firing had no frame start and a stale stored partner.
+     - The lanes give up only while some FIFO head holds a start, and the
+       first firing start after a slip is marked also after giving up.
+     - Probe bench with pauses between firings
+   * - SL-6
+     - serious
+     - Lane 1 loses three firing starts in a row. The 13-bit counts of
+       discarded samples saturate at 8,191, and a lane two firings ahead
+       counts as within 512 of the others.
+     - The lanes give up once a count saturates.
+     - Probe bench
+   * - SL-7
+     - minor
+     - A stray start on one lane followed by its real start in the cycle in
+       which the lanes go on joins one sample of the stray firing before
+       the slip stops the lanes.
+     - None. The slip that follows realigns the lanes, and the
+       specification states the cost.
+     - Probe bench (one sample joined)
+   * - SL-8
+     - serious
+     - ``rst_n`` falls just before the ``clk`` edge that ends a cycle in
+       which a broadcast read and a waiting weight write meet. The reset
+       clears ``table_read`` and ``table_request`` asynchronously at two
+       instants, so the macro's enables and address change inside its setup
+       window and a word that ``rst_n`` must keep can be written.
+     - ``table_read`` and ``table_request`` clear at a ``clk`` edge.
+     - ``make test-gating`` case ``rst_n_at_table_write`` and the macro
+       wrapper's check of its controls
+   * - SL-9
+     - minor
+     - The scan pins of chains 0 to 15 stood on the west and east edges,
+       and the floorplan check took its target sides from the placement
+       settings, so it passed them.
+     - Every scan pin is on the south edge, and the check holds the sides
+       of the requirement in a table of its own.
+     - ``make check-floorplan``, with a negative case of a scan pin on the
+       west edge in ``make test-negative``

@@ -256,28 +256,36 @@ Slips
    empties the FIFOs. The lanes then realign:
 
    #. Each framer discards samples until its next firing start and passes
-      that firing on. Its FIFO fills, and ``bf_ready`` falls as usual.
+      that firing on. Its FIFO fills, and ``bf_ready`` falls as usual. A
+      start that arrives while the join still admits what the lanes had
+      passed on waits in the framer's queue.
    #. Once all four FIFO heads hold a firing start, the join compares the
       samples that each framer discarded since the slip. A lane that
       discarded more than 512 fewer than another is a firing behind. Its
       FIFO is emptied, and its framer discards up to its next firing start.
    #. When the four counts are within 512 of each other, the join admits the
-      four firings together. Their first sample carries ``frame_start`` at
-      the partitions and at the output, so the firing has no stored partner
-      and the scan converter can see that firings were lost.
+      four firings together.
 
-   While some lanes hold a start and the others take no sample for 64
-   consecutive cycles, the lanes give up and resynchronize as after
-   ``rst_n``. Samples discarded during a realignment are not counted as
-   errors.
+   A lane that slips again during the realignment has its FIFO emptied and
+   looks for its next start. While some lanes hold a start at their FIFO
+   heads and the others take no sample for 64 consecutive cycles, or once a
+   lane has discarded 8,191 samples, the lanes give up and resynchronize as
+   after ``rst_n``. The first firing start that the join admits after a slip,
+   also after giving up, carries ``frame_start`` at the partitions and at
+   the output, so the firing has no stored partner and the scan converter
+   can see that firings were lost. Samples discarded during a realignment
+   are not counted as errors.
 
    With lanes in step, a slip costs the rest of the firing that the join was
    admitting, which the partitions see as zero samples, and a firing whose
    start was lost. The lanes go on together at the next firing start that
    every lane receives. A firing that only one lane's source
    cuts short leaves that lane's next starts early by the samples it lacks.
-   The counts then never agree, and the lanes realign only at the next pause
-   of 64 cycles, between firings at the firing interval.
+   The counts then never agree, and the lanes go on only after a pause of 64
+   cycles, between firings at the firing interval. A stray firing start on
+   one lane that arrives just before its real start, in the cycle in which
+   the lanes go on, joins one sample of that lane's stray firing with the
+   others before the slip that the real start causes stops the lanes again.
 
 Resynchronization
    After ``rst_n``, and when a realignment gives up, all four framers accept
@@ -326,12 +334,11 @@ Output status
    ``mltc_status`` keeps the two counters and the sticky bit of
    ``OUTPUT_STATUS`` in the ``clk`` domain, beside the error and firing
    counters. The stall count and the sticky bit follow ``sc_valid`` and
-   ``sc_ready`` at the output port. The wait count is formed from the join's
-   ports: a cycle counts when all four FIFO heads are valid and agree on the
-   firing start and the join does not pop them. The join then holds a
-   compound-half sample back because the merger's ``credit`` is low, so the
-   wait count is the throughput that back-pressure cost. The join and the
-   merger themselves are unchanged. The stall count saturates at 0xFFFF
+   ``sc_ready`` at the output port. The join reports the wait: a cycle
+   counts when all four FIFO heads are valid and the join would admit them
+   but for the merger's ``credit``, which excludes the cycles of a slip's
+   zero samples and of a realignment. The wait count is therefore the
+   throughput that back-pressure cost. The stall count saturates at 0xFFFF
    (about 0.57 ms of stall) and the wait count at 0x7FFF. The register port
    decodes 0x030 exactly and passes the clear on, and the APB slave sends the
    access to the ``clk`` domain. No register on the data path changes, so

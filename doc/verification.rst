@@ -99,9 +99,20 @@ Top bench (``mltc_top_tb``)
      - independent random gaps on each lane, one lane stalled for a while
      - lockstep join, equal tags in every beat
    * - ``framing``
-     - short, long and misnumbered lines, an early ``firing_start`` in one
-       lane, then ``ERROR_b`` and ``FIRINGS_b`` read over APB
-     - framers and their counts
+     - short, long and misnumbered lines, samples after a closed firing in
+       one lane and an early ``firing_start`` in another, then ``ERROR_b``
+       and ``FIRINGS_b`` read over APB
+     - framers and their counts, slips that give up when the traffic ends
+   * - ``missing_start``
+     - six firings back to back, lane 1's firing 2 without its
+       ``firing_start``
+     - a lost start: firing 2 dropped, the lanes go on together at firing 3
+       with ``frame_start``
+   * - ``extra_start``
+     - six firings back to back, a ``firing_start`` on lane 2 at line 5 of
+       firing 2
+     - an extra start: firing 2 completed with zero samples, the lanes go on
+       together at firing 3 with ``frame_start``
    * - ``reverse``
      - a reversed sweep, the first firing after reset, and weight rewrites
        over APB during traffic
@@ -757,10 +768,15 @@ Stimulus
      - ``presetn`` in mid-firing, then a weight read, a weight write and an
        ``ID`` read from the first ``pclk`` cycle after its release
    * - ``mltc_top``
-     - ``join_mismatch``
-     - a firing start forced on lane 3 at the join for one cycle in
-       firing 2, then the rest of firing 2, 100 idle cycles and two more
-       firings
+     - ``slip_in_stall``
+     - four firings with ``sc_ready`` high in one cycle of four, lane 1's
+       firing 2 without its ``firing_start``, so the join drains full FIFOs
+       after the slip
+   * - ``mltc_top``
+     - ``slip_gives_up``
+     - lane 0's firing 2 cut after line 9 and followed at once by firing 3,
+       so the lanes never agree and give up when the traffic ends, then 100
+       idle cycles and two whole firings
    * - ``mltc_top``
      - ``rst_n_at_table_write``
      - weight writes in mid-firing until one waits at the table behind a
@@ -768,9 +784,10 @@ Stimulus
        cycle, the table read back, then two more firings
 
 Every top case loads 128 weight words first and reads the status registers
-at the end. The join mismatch is forced in both the design and the copy,
-because the framers keep every lane at whole firings of 4,096 samples, so
-no stimulus at the pins makes the lanes differ at the join.
+at the end. A copy without the realignment term of the datapath enable gives
+the same outputs in ``slip_gives_up``, because the join's ``admit_valid`` and
+the lanes' terms keep the datapath clocked through the slip. The term stays
+as a guard, and no negative case covers it.
 
 ``rst_n_at_table_write`` reads all 256 weight words before the traffic and
 after the reset. It ends with ``DIRECTED FAIL`` if a word other than the
@@ -861,9 +878,9 @@ Run time
 Results on the current RTL
    With every gate open, the top differs at ``apb_prdata`` in the first read
    of every run, which is how the top's load-enable gates in the table
-   were found. With them kept, all 18 runs of the locked benches and all
-   eight directed cases give the same outputs in every compared cycle (run
-   033).
+   were found. With them kept, all 20 runs of the locked benches and all
+   11 directed cases give the same outputs in every compared cycle (run
+   036).
 
    Four faults are caught only by the directed cases: ``u_gate_core``
    without its back-line term or without ``out_valid``, the datapath enable
