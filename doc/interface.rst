@@ -134,8 +134,14 @@ Beamformer inputs
    lane's FIFO holds more than two samples. It is high at all other times.
    Every sample is registered at the pins before the framer sees it, so the
    FIFO keeps room for the sample that can arrive in the cycle after
-   ``bf_ready`` falls. During a resynchronization
-   ``bf_ready`` is high and the samples are discarded.
+   ``bf_ready`` falls. During a resynchronization ``bf_ready`` is high and
+   the samples are discarded.
+
+   The four lanes must carry the same firings. A firing start that arrives
+   on a lane before 16 whole lines, or a sample after a lane's firing has
+   closed, is a slip (BOTEIN-MLTC specification, section Top, Slips). The
+   lanes then stop, discard samples and go on together at a later firing
+   start, which leaves the output with ``frame_start``.
 
 Scan-converter output
    While ``sc_valid`` is high and ``sc_ready`` low, ``sc_valid``, ``sc_data``
