@@ -72,6 +72,7 @@
       "+test=framing",
       "+test=missing_start",
       "+test=extra_start",
+      "+test=slip_reset",
       "+test=reverse",
       "+test=reset_clk",
       "+test=reset_apb",

@@ -506,6 +506,11 @@ def top_cases(stages):
     size += top_case('extra_start', stages, random_table(random.Random('top/extra_start/table')),
                      [(slip_firings('extra_start', 2, 5, True), None)])
 
+    # rst_n while the join completes firing 2 after lane 2's extra start, then two whole firings
+    size += top_case('slip_reset', stages, random_table(random.Random('top/slip_reset/table')),
+                     [(slip_firings('slip_reset', 2, 5, True), 4096 + 5 * 256 + 1200),
+                      (lane_firings('slip_reset', 2, [STARTS, FIRING], first=6), None)])
+
     table = random_table(rng)
     writes = reverse_writes(random.Random('top/reverse/writes'))
     size += top_case('reverse', stages, table,
