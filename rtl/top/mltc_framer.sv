@@ -228,10 +228,10 @@ module mltc_framer (
       firing_done <= closing;
       slip <= slip_next;
 
-      // Count the samples discarded while the lanes realign
+      // Count the samples discarded while the lanes realign, from registers alone to keep the path short
       if (!aligning) begin
         discarded <= 13'd0;
-      end else if (candidate && !candidate_start && mode == WAIT_START && !discard && discarded != '1) begin
+      end else if (arrival && queued == 2'd0 && !(pin_tag[5] || pin_tag[4]) && mode == WAIT_START && discarded != '1) begin
         discarded <= discarded + 13'd1;
       end
     end
