@@ -75,8 +75,9 @@ module mltc_join (
 
   // Release the lanes together once each holds a firing start and they discarded about as many samples.
   // Drop the start of a lane that discarded far fewer, since it is a firing behind.
-  assign go_on = state == ALIGN && all_valid && behind == 4'd0 && head_starts == 4'hF;
-  assign drop = state == ALIGN && all_valid ? behind | ~head_starts : 4'd0;
+  // The drop is registered to keep the FIFO heads off the framers' paths, and nothing is decided while one is
+  // under way.
+  assign go_on = state == ALIGN && all_valid && behind == 4'd0 && head_starts == 4'hF && drop == 4'd0;
 
   // Admit the heads, or zero samples. Store-half samples need no credit.
   assign admit = (all_valid && (state != ALIGN || go_on) || padding) && (head_position[11] || credit);
@@ -116,8 +117,10 @@ module mltc_join (
       idle_cycles <= 6'd0;
       behind <= 4'd0;
       restart <= 1'b0;
+      drop <= 4'd0;
     end else begin
       behind <= behind_next;
+      drop <= state == ALIGN && all_valid && drop == 4'd0 ? behind | ~head_starts : 4'd0;
 
       // Mark the first firing start after a slip
       if (state == RUN && slipped) begin
