@@ -113,6 +113,10 @@ Top bench (``mltc_top_tb``)
        firing 2
      - an extra start: firing 2 completed with zero samples, the lanes go on
        together at firing 3 with ``frame_start``
+   * - ``slip_reset``
+     - the stimulus of ``extra_start``, cut by ``rst_n`` while the join
+       completes firing 2 with zero samples, then two whole firings
+     - the realignment state cleared by ``rst_n``
    * - ``reverse``
      - a reversed sweep, the first firing after reset, and weight rewrites
        over APB during traffic
@@ -724,7 +728,7 @@ it.
 
 Stimulus
    Every run that the design files list is simulated: the nine runs of
-   ``mltc_beam_tb`` and the nine of ``mltc_top_tb``. A run passes only if
+   ``mltc_beam_tb`` and the twelve of ``mltc_top_tb``. A run passes only if
    the bench also ends with ``BENCH PASS``, so that its whole stimulus was
    applied. Two small directed benches in ``tests/gating/`` add the cases
    that the locked benches lack. They check nothing against the model and
@@ -878,7 +882,7 @@ Run time
 Results on the current RTL
    With every gate open, the top differs at ``apb_prdata`` in the first read
    of every run, which is how the top's load-enable gates in the table
-   were found. With them kept, all 20 runs of the locked benches and all
+   were found. With them kept, all 21 runs of the locked benches and all
    11 directed cases give the same outputs in every compared cycle (run
    036).
 

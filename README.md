@@ -142,8 +142,8 @@ Closed:
   clock-gating plan (CG-1 to CG-9) with the test that covers each finding,
   and the gated RTL of both levels (run 033).
 - `make test-gating`: each level with its gates against an ungated copy,
-  every run of both fixed benches and ten directed cases, every output in
-  every cycle, with 11 negative cases, in CI (run 033).
+  every run of both fixed benches and 11 directed cases, every output in
+  every cycle, with 11 negative cases, in CI (runs 033 and 036).
 - The gated partition gives SIGNOFF PASS with `--record` on the layout of
   run 034, and meets its own power goals (run 035).
 - The specification, the interface and the review table, with every finding
