@@ -1,0 +1,150 @@
+# Stimulus of the slip bench
+import argparse
+import os
+import sys
+
+SAMPLE = 0
+GAP = 1
+FIRING_SAMPLES = 4096
+LINE_SAMPLES = 256
+FIRING_START = 0x10
+FRAME_START = 0x20
+PAUSE = 3000
+
+# Place lane 2's extra start at line 5 of firing 1
+EXTRA_AT = FIRING_SAMPLES + 5 * LINE_SAMPLES
+
+# Let sc_ready fall around the cycle in which lane 2's extra start reaches the join, counted from the first
+# driven cycle. From cycle 5374 to 5404 the slip finds all four FIFOs holding samples, and the join drains them
+# only after the stall, so that window is swept closely.
+STALL_STARTS = sorted(set(range(5306, 5366, 10)) | set(range(5366, 5411, 2)))
+STALL_CYCLES = 6000
+STALL_GAP = 30
+
+
+def firing(number, flags=FIRING_START):
+    return [(SAMPLE, index // LINE_SAMPLES | (flags if index == 0 else 0), number << 16 | index)
+            for index in range(FIRING_SAMPLES)]
+
+
+def gap(cycles):
+    return [(GAP, 0, cycles)]
+
+
+def plain(count):
+    lane = []
+    for number in range(count):
+        lane += firing(number, FIRING_START | FRAME_START if number == 0 else FIRING_START)
+    return [list(lane) for _ in range(4)]
+
+
+def paused(lanes, cycles):
+    out = []
+    for items in lanes:
+        lane = []
+        for first in range(0, len(items), FIRING_SAMPLES):
+            lane += items[first:first + FIRING_SAMPLES] + gap(cycles)
+        out.append(lane)
+    return out
+
+
+def add_start(lanes, lane, index):
+    kind, tag, data = lanes[lane][index]
+    lanes[lane][index] = (kind, tag | FIRING_START, data)
+
+
+def drop_start(lanes, lane, index):
+    kind, tag, data = lanes[lane][index]
+    lanes[lane][index] = (kind, tag & ~(FIRING_START | FRAME_START), data)
+
+
+def extra_start():
+    lanes = plain(4)
+    add_start(lanes, 2, EXTRA_AT)
+    return lanes
+
+
+def missing_start():
+    lanes = plain(4)
+    drop_start(lanes, 1, FIRING_SAMPLES)
+    return lanes
+
+
+def padding_slip():
+    # Give lane 3 a short stray firing while the join pads after lane 2's slip
+    lanes = extra_start()
+    at = EXTRA_AT + 100
+    stray = [(SAMPLE, FIRING_START, 99 << 16), (SAMPLE, 0, 99 << 16 | 1), (SAMPLE, FIRING_START, 98 << 16)]
+    lanes[3] = lanes[3][:at] + stray + lanes[3][at:]
+    return lanes
+
+
+def saturated_count():
+    lanes = plain(7)
+    for number in (1, 2, 3):
+        drop_start(lanes, 1, number * FIRING_SAMPLES)
+    return lanes
+
+
+def stall_slip():
+    # Pause lane 2 just before its extra start, so that the others fill their FIFOs
+    lanes = extra_start()
+    lanes[2] = lanes[2][:EXTRA_AT - 1] + gap(STALL_GAP) + lanes[2][EXTRA_AT - 1:]
+    return lanes
+
+
+def align_slip():
+    # Put a stray start on lane 3 just ahead of its firing 2 start, which the lanes go on with
+    lanes = extra_start()
+    at = 2 * FIRING_SAMPLES
+    lanes[3] = lanes[3][:at] + [(SAMPLE, FIRING_START, 97 << 16)] + lanes[3][at:]
+    return paused(lanes, 50)
+
+
+def cases():
+    """Return every case as (name, lanes, stalls)."""
+    listed = [
+        ('plain', plain(4), []),
+        ('extra_start', extra_start(), []),
+        ('extra_start_paused', paused(extra_start(), PAUSE), []),
+        ('missing_start', missing_start(), []),
+        ('missing_start_paused', paused(missing_start(), PAUSE), []),
+        ('padding_slip', padding_slip(), []),
+        ('saturated_count', saturated_count(), []),
+        ('align_slip', align_slip(), []),
+    ]
+    for start in STALL_STARTS:
+        listed.append(('stall_slip_%d' % start, stall_slip(), [(start, STALL_CYCLES)]))
+    return listed
+
+
+def write_case(out, name, lanes, stalls):
+    folder = os.path.join(out, name)
+    os.makedirs(folder, exist_ok=True)
+    for lane, items in enumerate(lanes):
+        with open(os.path.join(folder, 'lane%d.hex' % lane), 'w') as handle:
+            handle.write('// %s lane %d, written by scripts/sim/slips_cases.py\n' % (name, lane))
+            for kind, tag, data in items:
+                handle.write('%010x\n' % (kind << 38 | tag << 32 | data))
+    with open(os.path.join(folder, 'stalls.hex'), 'w') as handle:
+        handle.write('// %s sc_ready stalls, written by scripts/sim/slips_cases.py\n' % name)
+        for start, cycles in stalls:
+            handle.write('%016x\n' % (start << 32 | cycles))
+        if not stalls:
+            handle.write('%016x\n' % 0)
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Write the lane and stall files of every slip case.')
+    parser.add_argument('--out', required=True, help='directory that takes one folder a case')
+    args = parser.parse_args()
+
+    listed = cases()
+    for name, lanes, stalls in listed:
+        write_case(args.out, name, lanes, stalls)
+    print('slips_cases: wrote %d cases to %s' % (len(listed), args.out), flush=True)
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
