@@ -296,7 +296,7 @@ early-top-synth: synth-top
 	signoff run signoff/mltc_top.toml --early $(BUILD)/top/synth.v --out $(BUILD)/signoff/early/mltc_top
 
 # continuous integration: benches, the partition through global placement, own checks
-ci: test-model signoff-function place-beam test-negative test-gating check-cells check-floorplan check-xcheck \
+ci: test-model signoff-function place-beam test-negative test-gating test-slips check-cells check-floorplan check-xcheck \
     check-scan-beam early-beam early-top-synth
 	@echo "ci: all steps passed"
 
@@ -329,7 +329,7 @@ early: place-top
 # SIGNOFF_RELEASE=1 and SIGNOFF_ARGS=--record, the release check of each configuration follows its recorded run in the
 # same make, so that the whole release procedure is one command.
 SIGNOFF_CHECKS := check-cells check-floorplan check-floorplan-final-top check-xcheck check-scan-final-beam \
-  check-scan-final-top own-checks test-negative test-negative-checks test-gating
+  check-scan-final-top own-checks test-negative test-negative-checks test-gating test-slips
 SIGNOFF_RELEASE ?=
 signoff_release := $(if $(filter 1,$(SIGNOFF_RELEASE)),release-mltc_beam release-mltc_top)
 
@@ -372,3 +372,6 @@ clean-flow:
 
 # gated against ungated simulation
 include flow/make/gating.mk
+
+# slips of the top, with the known miss and a mutated framer hold
+include flow/make/slips.mk
