@@ -419,14 +419,14 @@ floorplan.
        drain pops it with the others' old firing.
      - A start that arrives while the join drains waits in the framer's
        queue.
-     - Probe bench, the slip swept over 56 points of an output stall;
-       ``make test-gating`` case ``slip_in_stall``
+     - ``make test-slips``, the slip swept over 29 points of an output
+       stall (``stall_slip_N``); ``make test-gating`` case ``slip_in_stall``
    * - SL-4
      - serious
      - A lane that receives two starts while the join pads keeps the stale
        start in its FIFO, and the realignment admits it with the others.
      - A lane that slips during a realignment has its FIFO emptied.
-     - Probe bench
+     - ``make test-slips`` case ``padding_slip``
    * - SL-5
      - serious
      - With the firing interval's pauses, the 64 idle cycles of giving up
@@ -434,14 +434,15 @@ floorplan.
        the next firing had no frame start and a stale stored partner.
      - The lanes give up only while some FIFO head holds a start, and the
        first firing start after a slip is marked also after giving up.
-     - Probe bench with pauses between firings
+     - ``make test-slips`` cases ``extra_start_paused`` and
+       ``missing_start_paused``
    * - SL-6
      - serious
      - Lane 1 loses three firing starts in a row. The 13-bit counts of
        discarded samples saturate at 8,191, and a lane two firings ahead
        counts as within 512 of the others.
      - The lanes give up once a count saturates.
-     - Probe bench
+     - ``make test-slips`` case ``saturated_count``
    * - SL-7
      - minor
      - A stray start on one lane followed by its real start in the cycle in
@@ -449,7 +450,8 @@ floorplan.
        the slip stops the lanes.
      - None. The slip that follows realigns the lanes, and the
        specification states the cost.
-     - Probe bench (one sample joined)
+     - ``make test-slips`` case ``align_slip``, a known miss of one
+       sample
    * - SL-8
      - serious
      - ``rst_n`` falls just before the ``clk`` edge that ends a cycle in

@@ -889,3 +889,150 @@ Results on the current RTL
    stalls the output on the last beat of such a burst. ``ready_after_reset``
    passes all nine partition runs, because the bench offers a sample in the
    first cycle after reset and so opens the gate itself.
+
+Slips at the top
+----------------
+
+``make test-slips`` checks the realignment after a slip with a bench of its
+own, ``mltc_top_slips_tb`` in ``tests/slips/``. The bench drives the four
+lanes of ``mltc_top`` from case files and gives every sample its firing
+number and its index in the firing as data (``bf_data`` is firing times
+65,536 plus index). A sample that the join admits beside another lane's
+firing or index is therefore seen at the join itself, before the
+partitions mix it into a beat. The bench checks nothing against the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - when
+   * - the four lanes give the same firing and index
+     - every sample that the join admits from the FIFOs
+   * - ``firing_start`` is set at the first sample of every 4,096, and only
+       there
+     - every admitted sample, zero samples included
+   * - ``firing_start`` is set at the first beat of every 2,048, and only
+       there
+     - every beat taken at the output
+   * - ``bf_ready`` is high on every lane, every FIFO is empty, the join
+       admitted whole firings and at least one sample
+     - 3,000 quiet cycles and then 20,000 more after the last sample
+
+The first 20 errors are printed as ``SLIPS ERROR cycle N: ...``, and the run
+ends with exactly one verdict line, ``SLIPS PASS NAME: ...`` or ``SLIPS FAIL
+NAME: N errors``. A missing case file, or traffic that has not ended after
+250,000 cycles, also ends the run with ``SLIPS FAIL``.
+
+Cases
+   ``scripts/sim/slips_cases.py`` writes the cases at every run into
+   build/tests/slips/cases/NAME/, and none is committed. Each lane file holds
+   one 40-bit word a line. Bits 39:38 give the kind (0 a sample, 1 idle
+   cycles, 2 the end), bits 37:32 the tag and bits 31:0 the data or the
+   number of idle cycles. Each word of ``stalls.hex`` holds the cycle in
+   which ``sc_ready`` falls in bits 63:32, counted from the first driven
+   cycle, and the number of cycles that it stays low in bits 31:0. Every
+   case starts with a ``frame_start``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+   * - ``plain``
+     - four firings, in step on all lanes
+   * - ``extra_start``
+     - four firings, with a ``firing_start`` on lane 2 at line 5 of firing 1
+   * - ``extra_start_paused``
+     - as ``extra_start``, with 3,000 idle cycles after every firing
+   * - ``missing_start``
+     - four firings, with lane 1's firing 1 lacking its ``firing_start``
+   * - ``missing_start_paused``
+     - as ``missing_start``, with 3,000 idle cycles after every firing
+   * - ``padding_slip``
+     - as ``extra_start``, and 100 samples later lane 3 receives a start, one
+       sample and another start while the join pads
+   * - ``saturated_count``
+     - seven firings, with lane 1 losing the starts of firings 1 to 3, so
+       that its discarded count saturates and the lanes give up
+   * - ``align_slip``
+     - as ``extra_start`` with 50 idle cycles after every firing, and a
+       stray start on lane 3 just ahead of its firing 2 start
+   * - ``stall_slip_N``
+     - as ``extra_start``, with lane 2 idle for 30 cycles just before its
+       extra start and ``sc_ready`` low for 6,000 cycles from cycle N; N
+       steps by 10 from 5306 to 5356 and by 2 from 5366 to 5410
+
+When ``sc_ready`` falls between cycles 5374 and 5404, the slip finds all
+four FIFOs holding samples, and the join drains them only after the stall.
+The other lanes' next firing starts arrive during the drain, so these are
+the points at which the framer must hold a start in its queue.
+
+Known miss
+   ``align_slip`` shows the one cost that the specification's Slips
+   paragraph states. The stray start and the real start arrive in the cycle
+   in which the lanes go on, and one sample of the stray firing is joined
+   with the others. The run must fail with exactly this error and verdict::
+
+       SLIPS ERROR cycle 8495: the join admits lane 3 firing 97 sample 0 beside lane 0 firing 2 sample 0 (ALIGN)
+       SLIPS FAIL align_slip: 1 error
+
+   The target lists the run as ``KNOWN MISS`` and fails if it passes or
+   fails in any other way, so a change that mends or worsens the cost is
+   seen. If you mend it, remove the case from ``KNOWN_MISSES`` in
+   ``scripts/sim/slips_sim.py`` together with the sentence of the
+   specification.
+
+Negative case
+   ``tests/slips/framer_no_hold.txt`` has the format of the gating cases
+   (``title``, ``file``, ``run``, ``expect`` and the find and replace
+   blocks), and ``scripts/sim/gating_copy.py`` applies it to a copy of the
+   top's RTL in build/tests/slips/framer_no_hold/copy/. It ties the framers'
+   ``draining`` input low, so that a framer never holds a start while the
+   join drains. The copy runs every case whose name begins with ``run``,
+   here the stall sweep. It must fail in at least one run, and every error
+   of a failing run must match ``expect``. Runs that pass are allowed,
+   because the fault shows only where the join drains full FIFOs.
+
+Run time
+   The target builds the bench twice with Verilator (``-j 4``), once on the
+   RTL and once on the copy, and runs 66 simulations four at a time. On 4
+   threads it takes about 30 seconds. A missing ``verilator`` or model, a
+   failed build, a simulation longer than 120 seconds or a build longer
+   than 900 seconds, and a run without exactly one verdict line fail the
+   target.
+
+Results on the current RTL
+   Every case but the known miss passes, and the negative case is caught
+   (run 036).
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - runs
+     - result
+   * - RTL
+     - ``plain``
+     - pass, 16,384 samples admitted, none of them zero, 8,192 beats
+   * - RTL
+     - ``extra_start``, ``extra_start_paused``, ``padding_slip``, the 29
+       points of ``stall_slip_N``
+     - pass, 16,384 samples admitted, 2,816 of them zero, 8,192 beats
+   * - RTL
+     - ``missing_start``, ``missing_start_paused``
+     - pass, 12,288 samples admitted, none of them zero, 6,144 beats
+   * - RTL
+     - ``saturated_count``
+     - pass, 4,096 samples admitted, 2,048 beats
+   * - RTL
+     - ``align_slip``
+     - known miss, one error at cycle 8495
+   * - ``framer_no_hold``
+     - the 29 points of ``stall_slip_N``
+     - caught at the 16 points from 5374 to 5404, first error at cycle
+       11621, where lane 2's firing 2 sample 0 is admitted beside lane 0's
+       firing 1 sample 1280; the other 13 points pass
+
+In ``saturated_count`` the traffic has no pause, so after giving up the
+lanes resynchronize only when it ends, and only firing 0 is admitted. In
+``missing_start`` lane 1's firing 1 is lost and the lanes go on at firing 2.
