@@ -373,5 +373,5 @@ clean-flow:
 # gated against ungated simulation
 include flow/make/gating.mk
 
-# slips of the top, with the known miss and a mutated framer hold
+# slips of the top, with the known miss and the mutated copies
 include flow/make/slips.mk

@@ -914,6 +914,9 @@ partitions mix it into a beat. The bench checks nothing against the model.
    * - ``firing_start`` is set at the first beat of every 2,048, and only
        there
      - every beat taken at the output
+   * - ``frame_start`` is set at a firing start exactly when it is the first
+       since reset, a slip or a resynchronization
+     - every admitted firing start
    * - ``bf_ready`` is high on every lane, every FIFO is empty, the join
        admitted whole firings and at least one sample
      - 3,000 quiet cycles and then 20,000 more after the last sample
@@ -982,28 +985,40 @@ Known miss
    ``scripts/sim/slips_sim.py`` together with the sentence of the
    specification.
 
-Negative case
-   ``tests/slips/framer_no_hold.txt`` has the format of the gating cases
-   (``title``, ``file``, ``run``, ``expect`` and the find and replace
-   blocks), and ``scripts/sim/gating_copy.py`` applies it to a copy of the
-   top's RTL in build/tests/slips/framer_no_hold/copy/. It ties the framers'
-   ``draining`` input low, so that a framer never holds a start while the
-   join drains. The copy runs every case whose name begins with ``run``,
-   here the stall sweep. It must fail in at least one run, and every error
-   of a failing run must match ``expect``. Runs that pass are allowed,
-   because the fault shows only where the join drains full FIFOs.
+Negative cases
+   Each file in ``tests/slips/`` that ends in ``.txt`` has the format of the
+   gating cases (``title``, ``file``, ``run``, ``expect`` and the find and
+   replace blocks), and ``scripts/sim/gating_copy.py`` applies it to a copy
+   of the top's RTL in build/tests/slips/NAME/copy/. The copy runs every
+   case whose name begins with ``run``. It must fail in at least one run,
+   and every error of a failing run must match ``expect``. Runs that pass
+   are allowed, because a fault can show only at some points of a sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - mutation
+     - runs
+   * - ``framer_no_hold``
+     - the framers' ``draining`` input tied low, so that a framer never
+       holds a start while the join drains
+     - ``stall_slip_N``
+   * - ``join_no_restart``
+     - the join never marks the first firing start after a slip
+     - ``missing_start``, ``missing_start_paused``
 
 Run time
-   The target builds the bench twice with Verilator (``-j 4``), once on the
-   RTL and once on the copy, and runs 66 simulations four at a time. On 4
+   The target builds the bench three times with Verilator (``-j 4``), on
+   the RTL and on each copy, and runs 68 simulations four at a time. On 4
    threads it takes about 30 seconds. A missing ``verilator`` or model, a
    failed build, a simulation longer than 120 seconds or a build longer
    than 900 seconds, and a run without exactly one verdict line fail the
    target.
 
 Results on the current RTL
-   Every case but the known miss passes, and the negative case is caught
-   (run 036).
+   Every case but the known miss passes, and both negative cases are
+   caught (run 036).
 
 .. list-table::
    :header-rows: 1
@@ -1032,6 +1047,10 @@ Results on the current RTL
      - caught at the 16 points from 5374 to 5404, first error at cycle
        11621, where lane 2's firing 2 sample 0 is admitted beside lane 0's
        firing 1 sample 1280; the other 13 points pass
+   * - ``join_no_restart``
+     - ``missing_start``, ``missing_start_paused``
+     - caught in both, ``frame_start is 0 at the start of firing 2,
+       expected 1``
 
 In ``saturated_count`` the traffic has no pause, so after giving up the
 lanes resynchronize only when it ends, and only firing 0 is admitted. In

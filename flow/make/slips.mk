@@ -1,4 +1,4 @@
-# Slip bench of the top on every case, with its known miss and negative case
+# Slip bench of the top on every case, with its known miss and negative cases
 SLIPS := $(BUILD)/tests/slips
 
 .PHONY: test-slips

@@ -80,6 +80,7 @@ module mltc_top_slips_tb;
   string       folder;
   logic [1:0]  last_state = '0;
   logic        last_resync = 1'b1;
+  logic        restart_due = 1'b1;
 
   function automatic string state_name(logic [1:0] state);
     case (state)
@@ -156,6 +157,11 @@ module mltc_top_slips_tb;
         $display("slips: cycle %0d frame_start admitted with firings %0d/%0d/%0d/%0d", cycle, dut.admit_data[16 +: 16],
                  dut.admit_data[48 +: 16], dut.admit_data[80 +: 16], dut.admit_data[112 +: 16]);
       end
+      if (dut.admit_tag[4] && dut.admit_tag[5] != restart_due) begin
+        error($sformatf("frame_start is %0d at the start of firing %0d, expected %0d", dut.admit_tag[5],
+                        dut.admit_data[31:16], restart_due));
+      end
+      if (dut.admit_tag[4]) restart_due = 1'b0;
       admit_position = (dut.admit_tag[4] ? 1 : admit_position + 1) % 4096;
     end
     if (sc_valid && sc_ready) begin
@@ -165,6 +171,9 @@ module mltc_top_slips_tb;
       beats++;
       beat_position = (sc_tag[4] ? 1 : beat_position + 1) % 2048;
     end
+
+    // Expect frame_start at the first firing start after a slip or a resynchronization
+    if (dut.u_join.slip != 0 || dut.u_join.resync) restart_due = 1'b1;
 
     // Trace the realignment
     if (dut.u_join.slip != 0 || dut.u_join.state != last_state || dut.u_join.resync != last_resync) begin

@@ -146,8 +146,7 @@ Closed:
   every cycle, with 11 negative cases, in CI (run 033).
 - `make test-slips`: the top's realignment after a slip in 37 cases of a
   slip bench that checks every admitted sample, with the stated cost of a
-  stray start as a known miss and a framer without its hold as a negative
-  case, in CI (run 036).
+  stray start as a known miss and two negative cases, in CI (run 036).
 - The gated partition gives SIGNOFF PASS with `--record` on the layout of
   run 034, and meets its own power goals (run 035).
 - The specification, the interface and the review table, with every finding
@@ -326,7 +325,7 @@ and scan simulations, and `signoff run --early` on the placed partition and
 on the top's synthesized netlist, and the simulation of each level with its
 clock gates against an ungated copy with its negative cases
 (`make test-gating`), and the slip bench of the top with its known miss and
-negative case (`make test-slips`). The negative
+negative cases (`make test-slips`). The negative
 cases of the benches' interval runs, of the power breakdown, of the top's
 power windows, of the partition power counted at the top, of the windows'
 own power goals and of the gates' open shares run there too. The layout, sign-off, power and IR runs are not part
