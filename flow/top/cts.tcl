@@ -130,6 +130,33 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 detailed_placement {*}$placement_options
 estimate_parasitics -placement
+
+# split tree nets above Liberty's fanout of 8
+# The tree builder's H-tree can leave its first buffer driving more sinks than it clusters (16 on table_clk_regs,
+# a net of 60 sinks), so each group of 8 loads gets a buffer of its own beside them.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  if {[llength $loads] <= $cts_cluster_size} continue
+  for {set first 0} {$first < [llength $loads]} {incr first $cts_cluster_size} {
+    set group [lrange $loads $first [expr {$first + $cts_cluster_size - 1}]]
+    set places [lmap pin $group {[[sta::sta_to_db_pin $pin] getInst] getLocation}]
+    set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $group]}]
+    set buffer [$inst getName]_split$first
+    insert_buffer -buffer_cell [lindex $cts_buffers end] -load_pins $group -location [list [um $x] [um $y]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+  }
+  incr split
+}
+if {$split} {
+  detailed_placement {*}$placement_options
+  estimate_parasitics -placement
+}
+puts "cts: $split tree nets split to a fanout of $cts_cluster_size"
 source $flow_dir/top/clock_gates.tcl
 source $flow_dir/top/clock_macros.tcl
 

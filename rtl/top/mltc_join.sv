@@ -137,7 +137,11 @@ module mltc_join (
         end
         DRAIN: begin
           if (!all_valid) begin
-            state <= !padding || (admit && position == 12'd4095) ? ALIGN : PAD;
+            if (!padding || (admit && position == 12'd4095)) begin
+              state <= ALIGN;
+            end else begin
+              state <= PAD;
+            end
             idle_cycles <= 6'd0;
           end
         end
