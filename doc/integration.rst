@@ -52,11 +52,18 @@ Release 2.0
 Release 2.0 stops the clock of every unit that has nothing to do. Each
 partition gates its own clock at its clock pin with ``u_gate_core``, and the
 top gates the clock of each framer lane, of each datapath unit, of the weight
-table and of its status counters and register data. Nothing changes at any
-port: the pins and their order, the outline, the macro places, the power
-grid, the latency of 40 cycles and the firing of 4,096 cycles are those of
-release 1.1, and the block needs no notice before a firing and no register
-write to use the gates. The gates' test enables are on ``scan_en``, so shift
+table and of its status counters and register data. The outline, the macro
+places, the power grid, the latency of 40 cycles and the firing of 4,096
+cycles are those of release 1.1, and the block needs no notice before a
+firing and no register write to use the gates. Two things change at the
+ports. The scan pins of chains 0 to 15 have moved from the west and east
+edges to the south edge (Pins, below). And a lane that loses, gains or cuts
+a firing start now costs the firings around it rather than the alignment of
+every later beat: the top stops the lanes, drops what it cannot pair, and
+starts again at a firing that all four lanes reach together, whose first
+beat carries ``frame_start`` (BOTEIN-MLTC specification, section Top,
+Slips). A scan converter that counts firings inside a frame must start its
+count again at that beat. The gates' test enables are on ``scan_en``, so shift
 clocks every chain as before, and the chains and their lengths follow the
 netlist as in earlier releases.
 

@@ -76,6 +76,36 @@ foreach name $loaded {
 }
 puts "eco: [llength $loaded] outputs over [expr {round(100 * $load_share)}]% of their load limit buffered"
 
+# buffer the edge into macro pins near their slew limit, where the level asks for it
+# A macro input at the end of a long route can see an edge past its Liberty limit (0.607 ns against 0.595 ns at
+# A_DIN[7] of the top's merger buffer), and a buffer beside the pin gives it a short stub of its own.
+if {[info exists eco_slew_share]} {
+  report_check_types -max_slew -scenes slow -max_count 100000 -digits 5 > $reports/eco_before_slew.rpt
+  set handle [open $reports/eco_before_slew.rpt]
+  set listed 0
+  set steep {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ } $line -> name limit slew]} {
+      incr listed
+      set pin [sta::find_pin $name]
+      if {$slew > $eco_slew_share * $limit && $pin ne "NULL" && [get_property $pin direction] eq "input"
+          && [[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend steep $name
+      }
+    }
+  }
+  close $handle
+  if {$listed == 0} {
+    utl::error FLW 31 "no pin slews read from $reports/eco_before_slew.rpt"
+  }
+  foreach name $steep {
+    set pin [sta::find_pin $name]
+    insert_buffer -buffer_cell $load_cell -load_pins [list $pin] -location [pin_location $pin] \
+      -buffer_name eco_slew -net_name eco_slew_net
+  }
+  puts "eco: [llength $steep] macro inputs over [expr {round(100 * $eco_slew_share)}]% of their slew limit buffered"
+}
+
 # balance each partition's clock against the top's registers
 # The tree stage aims every partition early, since the placement estimate misjudges the long feed wires. On the
 # routed wires each step now sizes the feed buffer or puts a buffer ahead of it, whichever leaves the smallest

@@ -6,3 +6,6 @@
 set eco_port_skew_limit 0.3e-9
 # The output stage's sc_valid and skid_valid registers are not reached through the port's buffers, so they are named.
 set eco_port_registers {u_output_stage.sc_valid_reg u_output_stage.skid_valid_reg}
+
+# A macro input whose edge passes 90% of its slew limit gets a buffer beside it.
+set eco_slew_share 0.90
