@@ -88,8 +88,9 @@ if {[info exists eco_slew_share]} {
     if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ } $line -> name limit slew]} {
       incr listed
       set pin [sta::find_pin $name]
-      if {$slew > $eco_slew_share * $limit && $pin ne "NULL" && [get_property $pin direction] eq "input"
-          && [[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      if {$slew <= $eco_slew_share * $limit || $pin eq "NULL"} continue
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin ne "NULL" && [$db_pin isInputSignal] && [[[$db_pin getInst] getMaster] isBlock]} {
         lappend steep $name
       }
     }
