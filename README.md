@@ -10,11 +10,12 @@ subset, as a partition `mltc_beam` (one beam, four two-port SRAMs) hardened
 once and placed four times, and a top `mltc_top` (framers, weight table,
 merger, APB) with three SRAMs.
 
-![Routed top: four partitions in two rows, the spine with its three macros between them, the keep-out at the northeast corner](runs/mltc_top_routed.png)
+![Routed top: four partitions in two rows, the spine with its three macros between them, the keep-out at the northeast corner](runs/mltc_top_036_routed.png)
 
-The picture is the routed top of run 022, drawn from its GDS by
-`scripts/gds/picture.py`. The routed partition is in
-`runs/mltc_beam_routed.png`, and the top after the `OUTPUT_STATUS` ECO
+The picture is the routed top of run 036, drawn from its GDS by
+`scripts/gds/picture.py`. The routed partition of release 2.0 is in
+`runs/mltc_beam_2_0_routed.png`, release 1.0.1's top in
+`runs/mltc_top_routed.png`, and the top after the `OUTPUT_STATUS` ECO
 (run 025) in `runs/mltc_top_output_status_routed.png`.
 
 ## Release 2.0, in progress
@@ -28,6 +29,19 @@ passes. The clock gates are specified in the specification's section Clock
 gating, reviewed in the review table (CG-1 to CG-9), and checked by `make
 test-gating`, which runs each level with its gates against an ungated copy
 (run 033).
+
+Run 036 laid the top out again with three mends, and rebuilt the partition
+unchanged. A lane that loses, gains or cuts a firing start is now a slip:
+the join stops the lanes, completes the firing it was admitting with zero
+samples, and admits the lanes again at a firing start that all four reach,
+marked as a frame start (specification, section Top, Slips). The top
+bench runs it in `missing_start`, `extra_start` and `slip_reset`, and `make
+test-slips` checks every admitted sample of 37 more cases. The weight
+table's macro now takes its enables and address only from registers that
+`rst_n` clears at a `clk` edge, and `make test-gating` drops `rst_n` between
+edges while a broadcast read and a weight write meet. Every scan pin is on
+the south edge, and the floorplan check takes the requirement's sides from a
+table of its own.
 
 | figure | release 1.1 | release 2.0 | run |
 | --- | --- | --- | --- |
