@@ -76,10 +76,16 @@ release and the step they give are in the power guide, section "Release
 2.0": about 2.2 mW between firings and 178 mW while busy at the typical
 corner (run 035).
 
-The layouts of release 2.0 (run 034) have not yet been through the
-hand-off: the views, pin tables, clock insertion delays and timing models in
-this guide are release 1.1's until ``make handoff`` and ``make
-handoff-model-check`` are run on them.
+``make handoff`` wrote the views of run 036's layouts, and every view read
+back. ``make handoff-model-check`` passes for the top's model at both
+corners (largest difference -0.083 ns at slow) and for the partition's at
+the fast corner, but the partition's model at slow reads the hold check of
+``in_valid`` 0.279 ns more pessimistic than flat timing at ``u_beam1``,
+beyond the 0.150 ns bound, at all four copies. ``in_valid`` feeds the enable
+of ``u_gate_core``, so its hold check is now a gating check, which the model
+measures from an ideal edge. The difference is on the safe side, and was
+not traced. The tables of this guide other than the pin tables are release
+1.1's.
 
 Hand-off views
 --------------

@@ -306,12 +306,11 @@ beats do not depend on when a write lands.
 Coverage
 --------
 
-All runs of a bench together reach every line and branch of the RTL that
-is counted. The partition needs no exclusion. The top's bypass of the reset
-synchronizers is reached only by the test-mode release in ``reset_clk``.
-Two points of the top cannot be reached from its ports in a run of
-reasonable length, and are excluded in the top's sign-off configuration
-with these reasons.
+The partition's runs reach every line and branch of its RTL, with no
+exclusion. The top's bypass of the reset synchronizers is reached only by the
+test-mode release in ``reset_clk``. Two points of the top cannot be reached
+from its ports in a run of reasonable length, and are excluded in the top's
+sign-off configuration with this reason.
 
 .. list-table::
    :header-rows: 1
@@ -319,16 +318,18 @@ with these reasons.
    * - place
      - point
      - reason
-   * - ``mltc_join``
-     - the mismatch branch of the resynchronization
-     - Every framer passes on whole firings of 4,096 samples from its first
-       firing start after a flush, and the join pops the four FIFOs
-       together. The start flags at the heads therefore always agree, and
-       the branch only guards against a framer fault.
    * - ``mltc_status``
      - saturation of an error count at 0xFFFF
      - A lane makes at most three errors per 256-sample line, so saturation
        is more than five million cycles of faulty traffic away.
+
+Four points of the top are reached by no run of the top bench (run 036).
+A short last line padded up to the end of its firing needs a short line 15
+followed by a sample of another line. A start held in the framer's queue
+while the join drains, the join draining with every FIFO still valid, and
+the give-up on a saturated discarded count need a slip during an output
+stall or three lost starts in a row. ``make test-slips`` reaches the last
+three.
 
 .. list-table::
    :header-rows: 1
@@ -342,9 +343,9 @@ with these reasons.
      - 71 of 71
      - none
    * - top
-     - 670 of 670
-     - 220 of 220
-     - 3 (1 in ``mltc_join``, 2 in ``mltc_status``)
+     - 731 of 741
+     - 263 of 267
+     - 2 in ``mltc_status``
 
 Before the test-mode release and the exclusions the top reached 643 of 646
 lines (99.5%) and 225 of 228 branches (98.7%). Release 1.1's top with
@@ -378,7 +379,7 @@ draw (``--seed 2``) at the partition.
      - 17 of 20
    * - top
      - default
-     - 26 of 30
+     - 24 of 30
      - 18 of 20
 
 Before the root clock gate ``u_gate_core`` the partition's draws caught
@@ -462,26 +463,36 @@ The mutants below survive and have no test, for the reason given.
        it changes no micro-rotation direction.
    * - top, default
      - ``mltc_top``, weight table enable
-     - ``table_take`` stuck at 1
-     - Equivalent at the ports. The weight table's gate then opens in every
-       cycle. Its registers are at their idle values whenever no read or
-       access is under way, so the extra edges change none of them, and the
-       capture register takes the macro's unchanged output again. The proof
-       did not finish within its time.
+     - ``table_enable`` not reset
+     - Equivalent at the ports. The weight table's gate is then closed while
+       ``rst_n`` is asserted, where every register of its group resets
+       without a clock. Every run of the top bench passes on a copy with
+       that reset removed. The proof did not finish within its time.
+   * - top, default
+     - ``u_beam3``, ``u_gate_core`` enable
+     - ``in_valid || wt_valid`` stuck at 1
+     - Power only, as for the partition's ``core_busy`` terms above.
+   * - top, default
+     - lane 2's framer, queue shift
+     - ``!discard`` inverted
+     - A miss of the bench. Only a framing repair on lane 2 fills its queue,
+       no run has one, and a run with one fails the bench's exact
+       prediction of the ``OUTPUT_STATUS`` wait count, which holds only for
+       firings without repairs (a trial case with a short line on lane 2
+       failed there).
+   * - top, default (control)
+     - lane 2's framer, push under ``discard``
+     - the discard branch's constant inverted
+     - Not observable. A lane that the join stops after another lane's slip
+       can push one more sample, but the lane that slipped pushes none, so
+       the drain stops before that sample and the FIFOs are emptied. A drop
+       and the resynchronization empty the FIFO in the same cycle.
    * - top, default
      - ``u_beam0`` sequencer, stored-lines flag
      - firing start inverted in the clear
      - Not observable at the top. The flag then differs only after a store
        half cut short, and the framers deliver whole firings. The
        partition's ``frames`` run catches it.
-   * - top, default
-     - ``mltc_merger``, credit
-     - reset removed
-     - Equivalent at the ports. The flop is clocked during the reset,
-       since ``data_enable`` resets to 1 and opens the merger's gate, and
-       loads 1 at the first edge, because both buffer pointers are held at
-       zero. Until that edge the lane FIFOs are empty, so the join admits
-       nothing whatever the credit says.
    * - top, default
      - ``u_clk_alive`` reset synchronizer
      - first stage stuck at 1

@@ -83,12 +83,19 @@ Top layout
        enum assignment that Icarus rejects. Tree nets above a fanout of 8
        are now split, and the assignment is an ``if``.
    * - sixth
+     - sign-off
+     - +0.083
+     - +0.050
+     - The electrical check found a 0.607 ns edge at ``A_DIN[7]`` of the
+       merger's buffer macro (limit 0.595 ns). The ECO now buffers every
+       macro input whose edge passes 90% of its limit, five of them here.
+   * - seventh
      - final
      - +0.083
      - +0.050
      -
 
-The sixth build's stages:
+The sixth build's stages, which the seventh repeats up to its ECO:
 
 ::
 
@@ -99,12 +106,43 @@ The sixth build's stages:
   final: fast setup WNS 2.660 ns TNS 0.000 ns, hold WNS 0.050 ns TNS 0.000 ns
   final: cell area 353940 um2, 124363 instances
 
-The partition's stages gave the figures of run 034 (setup +0.060 ns, hold
+The seventh build's ECO and its result:
+
+::
+
+  eco: 5 macro inputs over 90% of their slew limit buffered
+  final: slow setup WNS 0.083 ns TNS 0.000 ns, hold WNS 0.156 ns TNS 0.000 ns
+  final: fast setup WNS 2.660 ns TNS 0.000 ns, hold WNS 0.050 ns TNS 0.000 ns
+  final: cell area 354015 um2, 124367 instances
+
+The ECO's change reruns the partition's ECO, which gave the same database,
+so its later stages were up to date. The partition's stages gave the figures of run 034 (setup +0.060 ns, hold
 +0.098 ns, cell area 437,766 um2), and its sign-off with ``--record``
 wrote the same figures to ``runs/signoff.csv``.
 
-Own checks of the sixth build
+Sign-off of the seventh build
 -----------------------------
+
+::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  lvs          12 of 12 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  OPEN  mutants      1 of 2 items passed
+        fail all: 80 % (at least 85), 24 of 30 caught
+  PASS  goals        3 of 3 items passed
+  SIGNOFF OPEN mltc_top (not signed off): 29 passed; open: mutants
+
+Setup +0.083 ns, hold +0.050 ns, 167.38 mW on the workload (goal at most
+172.70 mW), IR drop 0.39% (VDD) and 0.16% (VSS), cell area 354,015 um2,
+7,904 synthesized cells. Coverage 731 of 741 lines and 263 of 267 branches,
+mutants 24 of 30 and 18 of 20 in control. The mutants row is the ``tool:``
+row of the pending list. The partition gave SIGNOFF PASS with ``--record``.
+
+Own checks of the seventh build
+-------------------------------
 
 ::
 
@@ -113,7 +151,7 @@ Own checks of the sixth build
   flat timing shift slow setup: PASS  worst slack 7.367 ns
   flat timing shift fast hold: PASS   worst slack 0.050 ns
   port skew top slow: 0.437 ns, flat slow: 0.306 ns (limit 0.500 ns)
-  inter-level clock offset slow: u_beam0 -0.032 ns, u_beam1 -0.020 ns, u_beam2 0.005 ns, u_beam3 0.127 ns
+  inter-level clock offset slow: u_beam0 -0.032 ns, u_beam1 -0.019 ns, u_beam2 0.006 ns, u_beam3 0.127 ns
   FAIL inter-level clock offset of clk at u_beam3 is 0.127 ns, beyond 0.050 ns
   1746 hold buffers of 15871 cells, 3.58% (limit 10.0%)
   scan_shift: PASS mltc_top: 20 chains, 0 failed

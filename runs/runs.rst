@@ -369,3 +369,13 @@ reached them.
      -
      -
      -
+   * - 036
+     - ``mltc_beam``, ``mltc_top``
+     - 2f444e6
+     - slips, the weight table under ``rst_n`` and the scan pins on the south edge; partition rebuilt unchanged (SIGNOFF PASS with ``--record``), top laid out anew, SIGNOFF OPEN with ``--record`` (mutants, ``tool:`` row); clock offset of ``u_beam3`` +0.127 ns, a miss
+     - +0.060, +0.083
+     - 0, 0
+     - +0.098, +0.050
+     - 0
+     - 0
+     - 437,766 and 354,015 cells

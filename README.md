@@ -46,26 +46,25 @@ table of its own.
 | figure | release 1.1 | release 2.0 | run |
 | --- | --- | --- | --- |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` | 034 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN with `--record`: every check passes but the mutants, on a `tool:` row | 034 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN with `--record`: every check passes but the mutants, on a `tool:` row | 036 |
 | partition setup / hold (ns) | +0.068 / +0.028 | +0.060 / +0.098 | 034 |
 | partition workload power (mW) | 34.86 | 34.93 (goal at most 35.56) | 034 |
 | partition interval (mW, nJ) | 10.29, 2,007.2 | 6.54, 1,275.2 (goal at most 7.5 mW) | 035 |
 | partition busy / idle (mW) | 35.99 / 3.878 | 36.07 / 0.020 (goal at most 0.30) | 035 |
-| top setup / hold (ns) | +0.096 / +0.049 | +0.051 / +0.050 | 034 |
-| top workload power (mW) | 169.31 | 167.43 (goal at most 172.70) | 034 |
-| top interval (mW, nJ) | 65.32, 12,739.9 | 34.17, 6,663.3 (goals at most 40 mW, 7,800 nJ) | 035 |
-| top busy / idle (mW) | 176.01 / 38.29 | 177.56 / 2.172 (goal at most 6.0) | 035 |
+| top setup / hold (ns) | +0.096 / +0.049 | +0.083 / +0.050 | 036 |
+| top workload power (mW) | 169.31 | 167.38 (goal at most 172.70) | 036 |
+| top interval (mW, nJ) | 65.32, 12,739.9 | 34.17, 6,663.3 (goals at most 40 mW, 7,800 nJ), on run 034's top | 035 |
+| top busy / idle (mW) | 176.01 / 38.29 | 177.56 / 2.172 (goal at most 6.0), on run 034's top | 035 |
 | clock gates, partition / top | 71 / 2 | 72 / 57 | 033 |
 | top registers behind a gate | 4.6% | 98.8% | 033 |
 
-The layouts are those of run 034, built from the sources of commit
-`c055a41` stage by stage in a working build folder. The partition's ECO
-stage last ran with an earlier revision of `flow/common/eco.tcl`, whose
-later changes touch only the top's settings and ports. The sign-off
-figures come from that build with `--record`, and `runs/signoff.csv` now
-holds them in place of release 1.1's, which stay at its commit. The layout
-pictures are `runs/mltc_beam_2_0_routed.png` and
-`runs/mltc_top_2_0_routed.png`.
+The layouts are those of run 036, built from an empty build folder stage
+by stage with the flow and sources of commit `2f444e6`; the partition's
+stages gave run 034's figures, and the top was laid out anew. The power over the interval (run 035) was measured on run
+034's top and was not repeated. The sign-off figures come from run 036 with
+`--record`, and `runs/signoff.csv` holds them in place of release 1.1's,
+which stay at its commit. The layout pictures are
+`runs/mltc_beam_2_0_routed.png` and `runs/mltc_top_036_routed.png`.
 
 Every other figure below is release 1.1's.
 
@@ -118,33 +117,34 @@ configurations give SIGNOFF PASS with `--record`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition setup slack +0.068 ns; top +0.195 ns (1.0.1), +0.096 ns (1.1); with the sign-off command's older default Liberty +0.136, +0.342 and +0.243 ns | 026 (024, 025) |
-| hold | met at the fast corner | partition +0.028 ns; top +0.051 ns (1.0.1), +0.049 ns (1.1); with the older Liberty +0.056, +0.063 and +0.065 ns | 026 (024, 025) |
-| flat timing across both levels | setup and hold met in both modes | release 1.1 top: func setup +0.096 ns, hold +0.031 ns (worst over every group); shift setup +6.687 ns, hold +0.031 ns; release 1.0.1 top as run 022 | 025, 024, `make flat-timing` |
-| clock offset between the levels | within 0.05 ns at the slow corner | -0.012 ns over all copies, worst copy -0.041 ns (1.1) | 025, `make check-port-skew-flat` |
-| timing models against flat timing | at most 0.020 ns optimistic and 0.150 ns pessimistic | partition model +0.019 to -0.088 ns at slow, +0.008 to -0.043 ns at fast; top model (release 1.1) +0.019 to -0.092 ns at slow, +0.014 to -0.054 ns at fast | 025, `make handoff-model-check` |
+| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition setup slack +0.060 ns, top +0.083 ns | 036 |
+| hold | met at the fast corner | partition +0.098 ns, top +0.050 ns | 036 |
+| flat timing across both levels | setup and hold met in both modes | func setup +0.060 ns, hold +0.050 ns (worst over every group); shift setup +7.367 ns, hold +0.050 ns | 036, `make flat-timing` |
+| clock offset between the levels | within 0.05 ns at the slow corner | +0.021 ns over all copies; u_beam0 to u_beam2 -0.032 to +0.006 ns, **u_beam3 +0.127 ns, a miss** | 036, `make check-port-skew-flat` |
+| timing models against flat timing | at most 0.020 ns optimistic and 0.150 ns pessimistic | partition model at slow **-0.279 ns, a miss** (hold of `in_valid`), at fast -0.082 ns; top model -0.083 ns at slow, -0.045 ns at fast | 036, `make handoff-model-check` |
 | throughput | a firing in about 4,100 cycles | 4,096 cycles at both levels | 024, 025, benches |
 | latency, partition port to port | fixed, at most 42 cycles | 40 cycles for every sample (largest and smallest 40) | 024, partition bench |
 | partition size | about 18,000 instances | 18,530 synthesized cells at R = 14, 22,159 placed | 024 |
-| top size | about 10,000 instances | 8,202 synthesized cells, 14,664 placed (1.0.1); 8,371 synthesized with `OUTPUT_STATUS`, 15,183 after the ECO (1.1) | 024, 025 |
+| top size | about 10,000 instances | 7,904 synthesized cells, 15,871 in the final layout | 036 |
 | the ECO's size | bounded by its own goals | 770 cells added (goal 830), 296 removed (330), 0 resized (0), 0 start cells moved, 1,931 nets rerouted (2,100) | 025, the frozen check |
 | rotator stages | 11 to 16 | 14 | 001 |
 | partition utilization | 53% at the start | 52.7% planned, 50.8% placed; the sign-off tool's reading, with macros, is 72.3% | 002, 022 |
 | outline, partition | at most 1,443,624 um2, the outline at RTL freeze | 1,474.56 x 979.02 um (1,443,623.7 um2) | 024 |
 | outline, die | at most 8,453,530 um2, 1.5 times as wide as tall | 3,561.12 x 2,373.84 um (8,453,529.1 um2), keep-out 475.20 um, unchanged by the ECO | 024, 025 |
 | channels between partitions | at most 25 um | 20 um | 025, `make check-floorplan-final-top` |
-| cells off the approved list | none at every level | none in the netlists, databases and GDS of both levels and of the ECO's top | 024, 025, `make check-cells check-gds-cells` |
-| hold buffers | under 10% of cell area | partition 352 (0.61%), top 892 (2.01% in 1.0.1, 1.96% in 1.1) | 024, 025, `make check-hold-buffers` |
-| skew at port registers | 3% of the period or 500 ps | partition 0.014 ns, top 0.334 ns, flat 0.204 ns, slow corner (1.1) | 025, `make check-port-skew-beam check-port-skew-top check-port-skew-flat` |
-| static IR drop | 3% in all, 2% partition, 1% top | partition 0.20%, top 0.40% (1.1) | 024, 025 |
-| DRC and LVS | clean, no waiver | clean at both levels and on the ECO's top | 024, 025 |
-| antennas | repaired | clean at both levels and on the ECO's top | 024, 025 |
-| electrical | Liberty's slew, load and fanout limits | met at both levels and on the ECO's top | 024, 025 |
-| power on the workload | none given | partition 34.9 mW, top 168.9 mW (1.0.1), 169.3 mW (1.1), each with four partitions | 026 |
+| pin edges | `bf_` west, `sc_` east, APB, clocks and scan south | met at both levels, every scan pin south | 036, `make check-floorplan check-floorplan-final-top` |
+| cells off the approved list | none at every level | none in the netlists, databases and GDS of both levels | 036, `make check-cells check-gds-cells` |
+| hold buffers | under 10% of cell area | partition 1,978 (3.28%), top 1,746 (3.58%) | 036, `make check-hold-buffers` |
+| skew at port registers | 3% of the period or 500 ps | partition 0.259 ns, top 0.438 ns, flat 0.306 ns, slow corner | 036, `make check-port-skew-beam check-port-skew-top check-port-skew-flat` |
+| static IR drop | 3% in all, 2% partition, 1% top | partition 0.21%, top 0.39% | 034, 036 |
+| DRC and LVS | clean, no waiver | clean at both levels | 036 |
+| antennas | repaired | clean at both levels | 036 |
+| electrical | Liberty's slew, load and fanout limits | met at both levels | 036 |
+| power on the workload | none given | partition 34.9 mW, top 167.4 mW with four partitions | 036 |
 | power over the firing interval | none given | partition 10.29 mW average, 2,007 nJ per 195 us interval, 35.99 mW busy (51.46 mW compounding, 19.97 mW storing), 3.88 mW idle; top with four partitions 65.32 mW average, 12,740 nJ per interval, 176.01 mW busy, 38.29 mW idle, of which 22.76 mW in the top's own cells; a flat reading of the top within 0.3% in every window | 030, 031, 032, `make power-breakdown-beam signoff-interval-top power-breakdown-top-windows power-flat-top` |
 | IR drop fed at the strap ends | 1% top, 3% in all | every TopMetal2 strap fed at both ends: VDD 0.77%, VSS 0.71%; every second strap 0.87% and 0.82%; every third 0.98% and 0.99%; every fourth 1.07% and 1.09% (fails); one end only 1.70% (fails) | 031, `make signoff-strap-ends signoff-strap-ends-variants` |
-| line and branch coverage | 90% | partition 100% and 100%, top 100% and 100% with 3 points excluded for a reason; with `OUTPUT_STATUS`, 100% and 100% | 024, 025 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 97% and 100%, top 87% and 90%; with `OUTPUT_STATUS`, 87% and 90% | 024, 025, 031 (partition) |
+| line and branch coverage | 90% | partition 100% and 100%; top 98.7% (731 of 741) and 98.5% (263 of 267), 2 points excluded for a reason | 034, 036 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 90% and 100%; top **80%, a miss on a `tool:` row**, and 90% | 034, 036 |
 
 ## Status
 
@@ -162,7 +162,36 @@ Closed:
   slip bench that checks every admitted sample, with the stated cost of a
   stray start as a known miss and two negative cases, in CI (run 036).
 - The gated partition gives SIGNOFF PASS with `--record` on the layout of
-  run 034, and meets its own power goals (run 035).
+  run 034, rebuilt unchanged in run 036, and meets its own power goals (run
+  035).
+- Slips at the top (run 036): a lane that loses, gains or cuts a firing
+  start is detected, the join completes its firing with zero samples and the
+  lanes go on together at a later firing start marked as a frame start. The
+  specification (Framers, Slips, Resynchronization, Join), the model, the RTL
+  and the top bench cases `missing_start`, `extra_start` and `slip_reset`,
+  all of which fail on the RTL before the mend. The mend was reviewed with a
+  bench that tags every sample, and the review's six faults are mended but
+  one, whose cost the specification states (review table, SL-1 to SL-7).
+- The weight table's macro takes its enables and address only from
+  registers that `rst_n` clears at a `clk` edge; the macro wrapper checks
+  it in every simulation, and `make test-gating` drops `rst_n` between edges
+  as a broadcast read and a weight write meet (SL-8, run 036).
+- Every scan pin of the top is on the south edge, and the floorplan check
+  takes the requirement's pin sides from a table of its own, with a negative
+  case of a scan pin on the west edge (SL-9, run 036).
+- The top of run 036 gives SIGNOFF OPEN with `--record`: every check passes
+  but the mutants, on the `tool:` row below. Setup +0.083 ns, hold
+  +0.050 ns, 167.38 mW, IR drop 0.39%. Its own checks ran on the final
+  layout: flat timing in both modes, port skew, hold buffers, approved cells
+  on netlists, databases and GDS, scan shift through all 20 chains of the
+  final netlist, the reset check and the floorplan checks pass; the clock
+  offset between the levels misses at one copy (below).
+- The interface and specification sentences on the wait-count bound, the
+  reset that interrupts an APB access, cut firings at the partition, the
+  partner after a padded firing, `frame_start` at the join, runs of samples
+  outside a firing, writes to read-only registers, the start of the 64 idle
+  cycles, when `bf_ready` is high, both resets ending together and the first
+  cycle after `rst_n`.
 - The specification, the interface and the review table, with every finding
   of both design reviews and of the ECO review (ECO-1 to ECO-6) covered by a
   named run.
@@ -223,17 +252,33 @@ Closed:
 Open:
 - Release 2.0 is not released. The top gives SIGNOFF OPEN, not PASS,
   because of the mutants row below. The release run, one `make signoff`
-  from a clean checkout with `--record` and `--release` and every own check
-  on both levels (flat timing, port skew and clock offset, hold buffers,
-  approved cells, scan shift on the final netlists, reset check, floorplan
-  check, the hand-off views and `make handoff-model-check`), was not run on
-  release 2.0's layouts, and `make release` neither. Run 034 built the
-  layouts stage by stage in a working build folder.
-- The top's mutants check reads 25 of 30 (83.3%, bar 85%). Two survivors
-  only hold a clock gate open, which changes no output, and the command's
-  equivalence proof does not finish on the top, so they stand in
-  `tb/pending` as a row whose reason starts with `tool:`, with `make
-  test-gating` standing in. `--release` cannot pass while the row stands.
+  from a clean checkout with `--record` and `--release`, was not run, and
+  `make release` neither. Run 036 built the layouts stage by stage.
+- The clock offset between the levels misses its 0.05 ns target at
+  `u_beam3`: +0.127 ns in the flat reading, while the ECO's own estimate
+  read that copy at +0.004 ns after balancing it. Each ECO round also starts
+  from offsets of -0.23 to -0.34 ns on the routed wires of the round before.
+  The cause was not traced (run 036).
+- The top's mutants check reads 24 of 30 (80%, bar 85%). Survivors 0 and
+  18 only change when a clock gate passes the clock, which changes no
+  output, and the command's equivalence proof does not finish on the top,
+  so they stand in `tb/pending` as a row whose reason starts with `tool:`,
+  with `make test-gating` standing in (24 of 28 with them set aside).
+  Survivor 32, lane 2's queue shift, is a miss of the bench: only a framing
+  repair on lane 2 fills that queue, and a run with one fails the bench's
+  exact wait-count prediction. `--release` cannot pass while the row stands.
+- The partition's timing model at slow reads the hold check of `in_valid`,
+  now a gating check of `u_gate_core`, 0.279 ns more pessimistic than flat
+  timing, beyond the 0.150 ns bound of `make handoff-model-check`; the
+  top's model and the partition's at fast are within their bounds (run
+  036). Not traced.
+- Four points of the top are reached by no run of the top bench: a short
+  last line padded to the end of its firing, a start held while the join
+  drains, the join draining with full FIFOs, and the give-up on a saturated
+  count. `make test-slips` reaches the last three.
+- A stray firing start on one lane just before its real start, in the cycle
+  in which the lanes go on, joins one sample of the stray firing before the
+  lanes stop again (SL-7, the known miss of `make test-slips`).
 - `make test-gating` keeps 19 load-enable gate names (the partition's 5 and
   the merger's capture gate from release 1.1, and 13 of the top's) closed
   as designed in the ungated copy, since their registers hold by the gate
@@ -243,13 +288,13 @@ Open:
   root as first planned, because fixed at the root they left the top's
   registers 3.9 ns after the always-on ones (run 034).
 - Carried in from release 1.1: the partition model's clock tables now reach
-  0.32 ns and the top's fanout repair leaves out `sg13g2_buf_1`, but neither
-  was checked against flat timing or the worst path (`make
-  handoff-model-check` and the flat check were not run); the latency file
-  that balances the partitions is unchanged, and reads 0.010 to 0.020 ns
-  above flat timing.
-- The flat power reading of release 2.0's top and the strap-end IR drop
-  with the new power were not run.
+  0.32 ns and the top's fanout repair leaves out `sg13g2_buf_1`. Run 036 ran
+  the flat check and the model check on them (above), but neither change was
+  compared with the old worst path; the latency file that balances the
+  partitions is unchanged.
+- The flat power reading of release 2.0's top, the strap-end IR drop with
+  the new power and the power over the interval were not run on run 036's
+  top.
 - The ECO's placement estimates read its new paths up to 0.9 ns faster
   than the routed extraction, so its repair before routing leaves most of
   the work to the rounds after it. Run 028 traced it to the new nets: their
