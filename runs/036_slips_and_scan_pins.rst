@@ -167,3 +167,23 @@ build, whose ECO read the same, gave +0.094 ns at ``u_beam2`` and +0.071 ns
 at ``u_beam3``. Each ECO round also starts from offsets of -0.23 to
 -0.34 ns on the routed wires of the round before. The cause was not
 traced.
+
+Hand-off
+--------
+
+``make handoff`` wrote and read back every view of both levels, and checked
+each GDS against the GDS that was signed off. ``make handoff-model-check``:
+
+::
+
+  top model check slow: PASS, 832 comparisons within the bounds (largest -0.083 ns, scan_out[14])
+  top model check fast: PASS, 832 comparisons within the bounds
+  FAIL slow input hold of in_valid: model 0.279 ns pessimistic at u_beam1 (4 copies outside the bounds)
+  partition model check fast: PASS, 854 comparisons within the bounds
+
+``in_valid`` feeds the enable of ``u_gate_core``, so its hold check is a
+gating check of the clock gate. The model reads it 0.279 ns pessimistic
+against the 0.150 ns bound, on the safe side. Not traced.
+
+Not run on this layout: ``--release``, one clean ``make signoff``, the power
+over the interval, the flat power reading and the strap-end IR drop.
