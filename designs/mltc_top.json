@@ -72,6 +72,7 @@
       "+test=framing",
       "+test=missing_start",
       "+test=extra_start",
+      "+test=cut_firing",
       "+test=slip_reset",
       "+test=reverse",
       "+test=reset_clk",

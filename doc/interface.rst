@@ -137,11 +137,14 @@ Beamformer inputs
    ``bf_ready`` falls. During a resynchronization ``bf_ready`` is high and
    the samples are discarded.
 
-   The four lanes must carry the same firings. A firing start that arrives
-   on a lane before 16 whole lines, or a sample after a lane's firing has
-   closed, is a slip (BOTEIN-MLTC specification, section Top, Slips). The
-   lanes then stop, discard samples and go on together at a later firing
-   start, which leaves the output with ``frame_start``.
+   The four lanes must carry the same firings. Every lane's firings follow
+   one firing schedule: a lane that the top held back sends its later
+   firings as soon as it can, not later by the time that it was held. A
+   firing start that arrives on a lane before 16 whole lines, or a sample
+   after a lane's firing has closed, is a slip (BOTEIN-MLTC specification,
+   section Top, Slips). The lanes then stop, discard samples and go on
+   together at a later firing start, which leaves the output with
+   ``frame_start``.
 
 Scan-converter output
    While ``sc_valid`` is high and ``sc_ready`` low, ``sc_valid``, ``sc_data``

@@ -138,9 +138,9 @@ Stored-lines flag
    The flag is cleared by reset and when the first sample of line index 8 is
    accepted. It is set when the last sample of line index 15 is accepted.
    At the partition's port, a firing start that arrives before that leaves
-   the flag clear. A firing that a framer completes with zero lines is
-   whole, so at the top the next firing compounds with its stored lines,
-   padded samples as zero.
+   the flag clear. A firing that the join completes with zero samples is
+   whole, so a next firing without frame_start compounds with its stored
+   lines, padded samples as zero.
 
 Partition
 ---------
@@ -227,7 +227,8 @@ Framers
         - it and the rest of the line are dropped
         - 1 for the line
       * - a firing start arrives before 16 whole lines
-        - the start is dropped and the lanes realign (slips, below)
+        - the start is dropped and the lanes realign or give up (slips,
+          below)
         - 1 if any whole line is missing, plus 1 if a line was short
       * - a sample arrives with no firing open
         - it is dropped and the lanes realign (slips, below)
@@ -256,15 +257,24 @@ Slips
    empties the FIFOs. The lanes then realign:
 
    #. Each framer discards samples until its next firing start and passes
-      that firing on. Its FIFO fills, and ``bf_ready`` falls as usual. A
-      start that arrives while the join still admits what the lanes had
-      passed on waits in the framer's queue.
+      that firing on. A firing start that the framer has taken but not
+      passed on when it stops is that next start, and one that it has
+      passed on is emptied with its FIFO. Its FIFO fills, and ``bf_ready``
+      falls as usual. A start that arrives while the join still admits what
+      the lanes had passed on waits in the framer's queue.
    #. Once all four FIFO heads hold a firing start, the join compares the
       samples that each framer discarded since the slip. A lane that
       discarded more than 512 fewer than another is a firing behind. Its
       FIFO is emptied, and its framer discards up to its next firing start.
    #. When the four counts are within 512 of each other, the join admits the
       four firings together.
+
+   A firing start that arrives before its lane's firing has four whole lines
+   is an unsure slip. It may be an extra start, or the next firing's start on
+   a lane whose source cut its firing short. After a cut in the first 512
+   samples the counts agree in both cases, although the cut lane is a firing
+   ahead. The framer therefore counts an unsure slip as 8,191 discarded
+   samples, and the lanes give up once the join has completed its firing.
 
    A lane that slips again during the realignment has its FIFO emptied and
    looks for its next start. While some lanes hold a start at their FIFO
@@ -279,13 +289,26 @@ Slips
    With lanes in step, a slip costs the rest of the firing that the join was
    admitting, which the partitions see as zero samples, and a firing whose
    start was lost. The lanes go on together at the next firing start that
-   every lane receives. A firing that only one lane's source
-   cuts short leaves that lane's next starts early by the samples it lacks.
-   The counts then never agree, and the lanes go on only after a pause of 64
-   cycles, between firings at the firing interval. A stray firing start on
-   one lane that arrives just before its real start, in the cycle in which
-   the lanes go on, joins one sample of that lane's stray firing with the
-   others before the slip that the real start causes stops the lanes again.
+   every lane receives. An extra start in the first four lines of a firing
+   makes the lanes give up.
+
+   A firing that only one lane's source cuts short leaves that lane's next
+   starts early by the samples it lacks. After a cut in the first four lines
+   the lanes give up at once. After a later cut the other lanes' counts are
+   more than 512 short, so each drops a firing start. The counts then agree
+   only if the cut lane lacked at most about 512 samples, and the lanes go on
+   at the second firing after the cut one. After any other cut a count
+   saturates and the lanes give up. Once they give up, the lanes go on at
+   the first firing start after all four have paused for 64 cycles. With
+   firings at the firing interval this is the second firing after the cut
+   one, and with firings back to back it is the first firing after the
+   traffic pauses. This holds only while the four sources keep one firing
+   schedule (interface, Beamformer inputs).
+
+   A stray firing start on one lane that arrives just before its real start,
+   in the cycle in which the lanes go on, joins one sample of that lane's
+   stray firing with the others before the unsure slip that the real start
+   causes makes the lanes give up.
 
 Resynchronization
    After ``rst_n``, and when a realignment gives up, all four framers accept

@@ -266,6 +266,7 @@ def count_zones(samples):
 RESYNC, WAIT_START, OPEN, CLOSED = 'resync', 'wait_start', 'open', 'closed'
 ALIGN_SPREAD = 512
 DISCARD_LIMIT = 8191
+UNSURE_LINES = 4
 
 
 @dataclass
@@ -334,7 +335,8 @@ class Framer:
         return 'slip'
 
     def accept(self, index, tag, data):
-        """Frame one sample; return 'slip' when the lane may have gained or lost a firing."""
+        """Frame one sample; return 'slip' when the lane may have gained or lost a firing, and 'unsure' for an
+        early start that no count of discarded samples can place."""
         start = is_firing_start(tag)
         if self.state == RESYNC:
             return None
@@ -350,7 +352,7 @@ class Framer:
                     self._error(index, 'short line')
                 if self.count < SAMPLES_PER_LINE or self.lines < LINES_PER_FIRING - 1:
                     self._error(index, 'missing lines')
-                return 'slip'
+                return 'unsure' if self.lines < UNSURE_LINES else 'slip'
             self._open(tag, data)
             return None
 
@@ -384,7 +386,7 @@ def frame_lane(samples):
     framer.bus_idle()
     emitted = []
     for index, (tag, data) in enumerate(samples):
-        if framer.accept(index, tag, data) == 'slip':
+        if framer.accept(index, tag, data) in ('slip', 'unsure'):
             return FramedLane(framer.samples, framer.errors, framer.firings, emitted, index)
         emitted.append(len(framer.samples))
     return FramedLane(framer.samples, framer.errors, framer.firings, emitted)
@@ -441,8 +443,10 @@ def frame_and_join(lanes):
     fresh = False
 
     while True:
-        # Frame the next sample of every lane
+        # Frame the next sample of every lane. The lanes go in step, one sample a cycle, so the sample that
+        # another lane takes beside a slip has been passed on, and the FIFOs empty it.
         slipped = [None] * len(lanes)
+        unsure = False
         for beam, (framer, lane) in enumerate(zip(framers, lanes)):
             while len(framer.samples) <= taken[beam] and pointers[beam] < len(lane):
                 index = pointers[beam]
@@ -450,8 +454,9 @@ def frame_and_join(lanes):
                 pointers[beam] += 1
                 if beam == 0:
                     emitted.append(len(framer.samples))
-                if event == 'slip':
+                if event in ('slip', 'unsure'):
                     slipped[beam] = index
+                    unsure = unsure or event == 'unsure'
                     break
 
         if any(index is not None for index in slipped):
@@ -462,8 +467,8 @@ def frame_and_join(lanes):
                 joined.append((last_tag, (0,) * len(lanes)))
                 position = (position + 1) % (LINES_PER_FIRING * SAMPLES_PER_LINE)
 
-            # Discard up to the next firing starts, and go on together
-            starts = realign(lanes, pointers)
+            # Discard up to the next firing starts, and go on together. Give up after an unsure slip.
+            starts = None if unsure else realign(lanes, pointers)
             for beam, framer in enumerate(framers):
                 del framer.samples[taken[beam]:]
                 framer.realign()

@@ -487,6 +487,36 @@ def test_cut_firing_never_realigns_back_to_back():
     assert len(joined.samples) == 2 * 4096
 
 
+def test_cut_in_first_four_lines_gives_up():
+    for length in (1, 300, 1023):
+        def cut(beam, lane):
+            if beam == 1:
+                lane[1] = lane[1][:length]
+        framed, joined = model.frame_and_join(lanes_of(4, cut))
+        assert joined.slips == [(4096 + length, [None, 4096 + length, None, None])]
+        assert joined_starts(joined) == [(0, STARTS), (4096, FIRING)]
+        assert len(joined.samples) == 2 * 4096
+
+
+def test_extra_start_in_first_four_lines_gives_up():
+    def gain(beam, lane):
+        if beam == 2:
+            tag, data = lane[1][3 * 256]
+            lane[1][3 * 256] = (tag | FIRING, data)
+    framed, joined = model.frame_and_join(lanes_of(4, gain))
+    assert joined_starts(joined) == [(0, STARTS), (4096, FIRING)]
+    assert len(joined.samples) == 2 * 4096
+
+
+def test_cut_near_end_goes_on_two_firings_later():
+    def cut(beam, lane):
+        if beam == 1:
+            lane[1] = lane[1][:3700]
+    framed, joined = model.frame_and_join(lanes_of(5, cut))
+    assert joined_starts(joined) == [(0, STARTS), (4096, FIRING), (8192, STARTS), (12288, FIRING)]
+    assert joined.samples[8193][1] == tuple(lane[3 * 4096 + 1][1] for lane in lanes_of(5))
+
+
 # Status counters
 
 def test_error_counter_saturates_and_sticks():

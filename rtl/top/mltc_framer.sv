@@ -5,6 +5,7 @@ module mltc_framer (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        discard,
+  input  logic        resync,
   input  logic        aligning,
   input  logic        draining,
   input  logic        bf_valid,
@@ -47,7 +48,9 @@ module mltc_framer (
   logic [1:0]  errors;
   logic        closing;
   logic        slip_next;
+  logic        unsure_next;
   logic        held;
+  logic        keep;
 
   logic [1:0]  queued;
   logic [1:0]  queued_next;
@@ -87,6 +90,9 @@ module mltc_framer (
   assign {candidate_tag, candidate_data} = queued != 2'd0 ? queue[read_slot] : {pin_tag, pin_data};
   assign candidate_start = candidate_tag[5] || candidate_tag[4];
 
+  // Keep the queue through a stop or a drop, but not through a resynchronization
+  assign keep = discard && !resync;
+
   // Locate it in the firing
   assign line_open = position[7:0] != 8'd0;
   assign same_line = candidate_tag[3:0] == line_tag;
@@ -107,11 +113,15 @@ module mltc_framer (
     errors = 2'd0;
     closing = 1'b0;
     slip_next = 1'b0;
+    unsure_next = 1'b0;
 
     if (discard) begin
+      // Hold a firing start that the lane has taken but not passed on as its next firing start, and drop any
+      // other sample at the head
       mode_next = WAIT_START;
       position_next = 12'd0;
       padding_next = 1'b0;
+      hold = keep && candidate_start && (queued != 2'd0 || arrival);
     end else if (padding) begin
       // Pad with zeros and the line's tag
       if (fifo_room) begin
@@ -131,10 +141,12 @@ module mltc_framer (
       case (mode)
         FIRING_OPEN: begin
           if (candidate_start) begin
-            // Drop the early start and report a slip, since the lane may have gained a firing
+            // Drop the early start and report a slip, since the lane may have gained a firing. Before four
+            // whole lines the start may as well begin the firing after a cut one, and no count tells which.
             mode_next = WAIT_START;
             position_next = 12'd0;
             slip_next = 1'b1;
+            unsure_next = position[11:10] == 2'd0;
             errors = {1'b0, line_open} + {1'b0, missing_lines};
           end else if (!same_line && line_open) begin
             // Hold the next line's sample and complete the short line
@@ -181,12 +193,12 @@ module mltc_framer (
   end
 
   // Queue a held sample and any sample that arrives behind it
-  assign shift = replay && !hold && !discard;
-  assign append = arrival && !discard && (queued != 2'd0 || padding || hold);
+  assign shift = discard ? keep && queued != 2'd0 && !hold : replay && !hold;
+  assign append = arrival && (discard ? keep && (queued != 2'd0 || hold) : queued != 2'd0 || padding || hold);
 
   always_comb begin
     queued_next = queued;
-    if (discard) begin
+    if (discard && !keep) begin
       queued_next = 2'd0;
     end else if (shift && !append) begin
       queued_next = queued - 2'd1;
@@ -219,8 +231,8 @@ module mltc_framer (
       overlong <= overlong_next;
       padding <= padding_next;
       queued <= queued_next;
-      write_slot <= !discard && (write_slot ^ append);
-      read_slot <= !discard && (read_slot ^ shift);
+      write_slot <= !(discard && !keep) && (write_slot ^ append);
+      read_slot <= !(discard && !keep) && (read_slot ^ shift);
       offered <= bf_ready;
       // Leave room in the FIFO for the sample that may sit in the pin register when bf_ready falls
       bf_ready <= fifo_spare_next && queued_next == 2'd0 && !padding_next;
@@ -228,8 +240,11 @@ module mltc_framer (
       firing_done <= closing;
       slip <= slip_next;
 
-      // Count the samples discarded while the lanes realign, from registers alone to keep the path short
-      if (!aligning) begin
+      // Count the samples discarded while the lanes realign, from registers alone to keep the path short. An
+      // unsure slip saturates the count, so that the lanes give up.
+      if (unsure_next) begin
+        discarded <= '1;
+      end else if (!aligning) begin
         discarded <= 13'd0;
       end else if (arrival && queued == 2'd0 && !(pin_tag[5] || pin_tag[4]) && mode == WAIT_START && discarded != '1) begin
         discarded <= discarded + 13'd1;

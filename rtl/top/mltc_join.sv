@@ -15,6 +15,7 @@ module mltc_join (
   output logic         credit_wait,
   output logic [3:0]   flush,
   output logic [3:0]   discard,
+  output logic         resync,
   output logic         aligning,
   output logic         draining,
   output logic         padding,
@@ -35,7 +36,6 @@ module mltc_join (
   } state_t;
 
   state_t      state;
-  logic        resync;
   logic [5:0]  idle_cycles;
   logic [11:0] position;
   logic [11:0] head_position;
@@ -79,12 +79,13 @@ module mltc_join (
   // under way.
   assign go_on = state == ALIGN && all_valid && behind == 4'd0 && head_starts == 4'hF && drop == 4'd0;
 
-  // Admit the heads, or zero samples. Store-half samples need no credit.
-  assign admit = (all_valid && (state != ALIGN || go_on) || padding) && (head_position[11] || credit);
+  // Admit the heads, or zero samples, but nothing while the FIFOs are emptied for a resynchronization. Store-half
+  // samples need no credit.
+  assign admit = (all_valid && (state != ALIGN || go_on) && !resync || padding) && (head_position[11] || credit);
   assign pop = admit && !padding;
 
   // Report the heads held back only for the merger's credit
-  assign credit_wait = all_valid && (state != ALIGN || go_on) && !padding && !(head_position[11] || credit);
+  assign credit_wait = all_valid && (state != ALIGN || go_on) && !resync && !padding && !(head_position[11] || credit);
   assign compound_admit = admit && !head_position[11];
 
   // Stop every lane but those that slipped, hold their starts until the FIFOs are drained, and clear the FIFOs
@@ -154,7 +155,8 @@ module mltc_join (
           if (go_on && admit) begin
             state <= RUN;
           end else if (saturated) begin
-            // Give up when a lane has discarded two firings, and resynchronize as after reset
+            // Give up when a lane has discarded two firings or took an early start that no count can place,
+            // and resynchronize as after reset
             state <= RUN;
             resync <= 1'b1;
             idle_cycles <= 6'd0;

@@ -68,6 +68,7 @@ module mltc_top (
   logic         credit_wait;
   logic [3:0]   flush;
   logic [3:0]   discard;
+  logic         resync;
   logic         aligning;
   logic         draining;
   logic         join_padding;
@@ -242,6 +243,7 @@ module mltc_top (
       .rst_n           (clk_reset_n),
       .scan_en         (scan_en),
       .discard         (discard[lane]),
+      .resync          (resync),
       .aligning        (aligning),
       .draining        (draining),
       .bf_valid        (bf_valid[lane]),
@@ -296,6 +298,7 @@ module mltc_top (
     .credit_wait    (credit_wait),
     .flush          (flush),
     .discard        (discard),
+    .resync         (resync),
     .aligning       (aligning),
     .draining       (draining),
     .padding        (join_padding),

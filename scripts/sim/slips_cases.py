@@ -5,6 +5,7 @@ import sys
 
 SAMPLE = 0
 GAP = 1
+UNTIL = 3
 FIRING_SAMPLES = 4096
 LINE_SAMPLES = 256
 FIRING_START = 0x10
@@ -21,6 +22,16 @@ STALL_STARTS = sorted(set(range(5306, 5366, 10)) | set(range(5366, 5411, 2)))
 STALL_CYCLES = 6000
 STALL_GAP = 30
 
+# One firing schedule: four firings back to back, a pause of 30,000 cycles, then three at the firing interval
+FIRING_INTERVAL = 22425
+BACK_TO_BACK = [80 + FIRING_SAMPLES * number for number in range(4)]
+SCHEDULE = BACK_TO_BACK + [BACK_TO_BACK[-1] + FIRING_SAMPLES + 30000 + FIRING_INTERVAL * step for step in range(3)]
+INTERVAL = [80 + FIRING_INTERVAL * number for number in range(5)]
+
+# Cuts of lane 1's second firing in the first 512 samples, and later ones
+CUTS = [1, 100, 256, 300, 511]
+LATE_CUTS = [1024, 2000, 3700]
+
 
 def firing(number, flags=FIRING_START):
     return [(SAMPLE, index // LINE_SAMPLES | (flags if index == 0 else 0), number << 16 | index)
@@ -29,6 +40,36 @@ def firing(number, flags=FIRING_START):
 
 def gap(cycles):
     return [(GAP, 0, cycles)]
+
+
+def until(cycle):
+    return [(UNTIL, 0, cycle)]
+
+
+def scheduled(starts, cut=None):
+    # Offer firing n of every lane from its cycle in the schedule on, or as soon as the lane can after that.
+    # Lane 1's source may send only the first samples of firing 1.
+    lanes = []
+    for lane in range(4):
+        items = []
+        for number, start in enumerate(starts):
+            samples = firing(number, FIRING_START | FRAME_START if number == 0 else FIRING_START)
+            if lane == 1 and cut is not None and number == 1:
+                samples = samples[:cut]
+            items += until(start) + samples
+        lanes.append(items)
+    return lanes
+
+
+def stop_start(late):
+    # Lane 2 sends one sample with no firing open after firing 0, and firing 1 in the next cycle. The other
+    # lanes send firing 1 late cycles after that sample, so 1 is the cycle after it.
+    lanes = plain(3)
+    stray = [(SAMPLE, 3, 96 << 16)]
+    lanes[2] = lanes[2][:FIRING_SAMPLES] + stray + lanes[2][FIRING_SAMPLES:]
+    for lane in (0, 1, 3):
+        lanes[lane] = lanes[lane][:FIRING_SAMPLES] + (gap(late) if late else []) + lanes[lane][FIRING_SAMPLES:]
+    return lanes
 
 
 def plain(count):
@@ -102,23 +143,40 @@ def align_slip():
 
 
 def cases():
-    """Return every case as (name, lanes, stalls)."""
+    """Return every case as (name, lanes, stalls, firings), where firings lists lane 0's firing number at each
+    firing start that the join admits, or is None where the case does not check them."""
     listed = [
-        ('plain', plain(4), []),
-        ('extra_start', extra_start(), []),
-        ('extra_start_paused', paused(extra_start(), PAUSE), []),
-        ('missing_start', missing_start(), []),
-        ('missing_start_paused', paused(missing_start(), PAUSE), []),
-        ('padding_slip', padding_slip(), []),
-        ('saturated_count', saturated_count(), []),
-        ('align_slip', align_slip(), []),
+        ('plain', plain(4), [], [0, 1, 2, 3]),
+        ('extra_start', extra_start(), [], None),
+        ('extra_start_paused', paused(extra_start(), PAUSE), [], None),
+        ('missing_start', missing_start(), [], None),
+        ('missing_start_paused', paused(missing_start(), PAUSE), [], None),
+        ('padding_slip', padding_slip(), [], None),
+        ('saturated_count', saturated_count(), [], None),
+        ('align_slip', align_slip(), [], None),
     ]
     for start in STALL_STARTS:
-        listed.append(('stall_slip_%d' % start, stall_slip(), [(start, STALL_CYCLES)]))
+        listed.append(('stall_slip_%d' % start, stall_slip(), [(start, STALL_CYCLES)], None))
+
+    # A cut in the first four lines gives up, and the lanes go on after the pause, or at firing 3 on the
+    # firing interval. A cut that lacks at most about 512 samples goes on at firing 3.
+    listed.append(('schedule', scheduled(SCHEDULE), [], list(range(7))))
+    for cut in CUTS:
+        listed.append(('cut_%d' % cut, scheduled(SCHEDULE, cut), [], [0, 1, 4, 5, 6]))
+    for cut in LATE_CUTS:
+        listed.append(('cut_%d' % cut, scheduled(SCHEDULE, cut), [],
+                       [0, 1, 3, 4, 5, 6] if cut > FIRING_SAMPLES - 512 else [0, 1, 4, 5, 6]))
+    listed.append(('cut_300_interval', scheduled(INTERVAL, 300), [], [0, 1, 3, 4]))
+
+    # A firing start in the pin register or the queue as the lanes stop is kept. One passed on in the cycle of
+    # the slip is emptied with its FIFO, and that firing is lost.
+    listed.append(('stop_start', stop_start(1), [], [0, 1, 2]))
+    listed.append(('stop_start_late', stop_start(3), [], [0, 1, 2]))
+    listed.append(('stop_start_passed', stop_start(0), [], [0, 2]))
     return listed
 
 
-def write_case(out, name, lanes, stalls):
+def write_case(out, name, lanes, stalls, firings):
     folder = os.path.join(out, name)
     os.makedirs(folder, exist_ok=True)
     for lane, items in enumerate(lanes):
@@ -132,6 +190,11 @@ def write_case(out, name, lanes, stalls):
             handle.write('%016x\n' % (start << 32 | cycles))
         if not stalls:
             handle.write('%016x\n' % 0)
+    with open(os.path.join(folder, 'firings.hex'), 'w') as handle:
+        handle.write('// %s firing numbers admitted, written by scripts/sim/slips_cases.py\n' % name)
+        handle.write('%08x\n' % (0xFFFFFFFF if firings is None else len(firings)))
+        for number in firings or []:
+            handle.write('%08x\n' % number)
 
 
 def main():
@@ -140,8 +203,8 @@ def main():
     args = parser.parse_args()
 
     listed = cases()
-    for name, lanes, stalls in listed:
-        write_case(args.out, name, lanes, stalls)
+    for name, lanes, stalls, firings in listed:
+        write_case(args.out, name, lanes, stalls, firings)
     print('slips_cases: wrote %d cases to %s' % (len(listed), args.out), flush=True)
     return 0
 

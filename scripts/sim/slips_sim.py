@@ -140,8 +140,8 @@ def main():
     cases = os.path.join(work, 'cases')
     shutil.rmtree(cases, ignore_errors=True)
     names = []
-    for name, lanes, stalls in slips_cases.cases():
-        slips_cases.write_case(cases, name, lanes, stalls)
+    for name, lanes, stalls, firings in slips_cases.cases():
+        slips_cases.write_case(cases, name, lanes, stalls, firings)
         names.append(name)
     missing = sorted(set(KNOWN_MISSES) - set(names))
     if missing:

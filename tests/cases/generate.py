@@ -506,6 +506,12 @@ def top_cases(stages):
     size += top_case('extra_start', stages, random_table(random.Random('top/extra_start/table')),
                      [(slip_firings('extra_start', 2, 5, True), None)])
 
+    # Lane 1's source cuts firing 2 after 300 samples and goes on with firing 3, back to back. Its firing 3
+    # start comes before four whole lines, so the lanes give up and no later beat joins two firings.
+    lanes = lane_firings('cut_firing', 4, [STARTS] + [FIRING] * 3)
+    lanes[1][1] = cut_firing(lanes[1][1], 300)
+    size += top_case('cut_firing', stages, random_table(random.Random('top/cut_firing/table')), [(lanes, None)])
+
     # rst_n while the join completes firing 2 after lane 2's extra start, then two whole firings
     size += top_case('slip_reset', stages, random_table(random.Random('top/slip_reset/table')),
                      [(slip_firings('slip_reset', 2, 5, True), 4096 + 5 * 256 + 1200),

@@ -399,6 +399,31 @@ module mltc_top_directed_tb;
     wait_lanes();
   endtask
 
+  // Cut lane 1's firing 2 after one line and hold its firing 3 back, so that its early start is an unsure slip and
+  // the lanes give up, then send two whole firings after the pause
+  task automatic unsure_slip();
+    add_all(1'b1);
+    for (int lane = 0; lane < LANES; lane++) add_firing(lane, 1'b0, lane == 1 ? 1 : 16);
+    add_idle(1, 3000);
+    add_all(1'b0);
+    wait_lanes();
+    add_idle_all(RESYNC_CYCLES);
+    add_all(1'b0);
+    add_all(1'b0);
+    wait_lanes();
+  endtask
+
+  // Send one sample with no firing open on lane 2 after firing 1, while the other lanes idle for that cycle, so
+  // that their firing 2 start sits in the pin register as the lanes stop
+  task automatic start_at_stop();
+    add_all(1'b1);
+    stream[2].push_back({1'b0, 6'd3, 32'($urandom())});
+    for (int lane = 0; lane < LANES; lane++) if (lane != 2) add_idle(lane, 1);
+    add_all(1'b0);
+    add_all(1'b0);
+    wait_lanes();
+  endtask
+
   initial begin
     string name = "";
 
@@ -415,6 +440,8 @@ module mltc_top_directed_tb;
       "apb_after_presetn": apb_after_presetn();
       "slip_in_stall": slip_in_stall();
       "slip_gives_up": slip_gives_up();
+      "unsure_slip": unsure_slip();
+      "start_at_stop": start_at_stop();
       "rst_n_at_table_write": rst_n_at_table_write();
       default: begin
         $display("DIRECTED FAIL no case %s", name);

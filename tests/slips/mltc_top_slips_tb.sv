@@ -14,6 +14,8 @@ module mltc_top_slips_tb;
   localparam logic [1:0] SAMPLE = 2'd0;
   localparam logic [1:0] GAP = 2'd1;
   localparam logic [1:0] END = 2'd2;
+  localparam logic [1:0] UNTIL = 2'd3;
+  localparam int FIRINGS = 64;
 
   logic         clk = 1'b0;
   logic         pclk = 1'b0;
@@ -65,6 +67,9 @@ module mltc_top_slips_tb;
   logic [39:0] lane_words [4][DEPTH];
   logic [39:0] file_words [DEPTH];
   logic [63:0] stall_words [STALLS];
+  logic [31:0] firing_words [FIRINGS + 1];
+  int          firing_checks = 0;
+  int          starts_admitted = 0;
   int          word_index [4] = '{default: 0};
   int          gap_left [4] = '{default: 0};
   longint      cycle = 0;
@@ -157,6 +162,17 @@ module mltc_top_slips_tb;
         $display("slips: cycle %0d frame_start admitted with firings %0d/%0d/%0d/%0d", cycle, dut.admit_data[16 +: 16],
                  dut.admit_data[48 +: 16], dut.admit_data[80 +: 16], dut.admit_data[112 +: 16]);
       end
+      if (dut.admit_tag[4]) begin
+        $display("slips: cycle %0d firing start admitted with firings %0d/%0d/%0d/%0d, frame_start %0d", cycle,
+                 dut.admit_data[16 +: 16], dut.admit_data[48 +: 16], dut.admit_data[80 +: 16],
+                 dut.admit_data[112 +: 16], dut.admit_tag[5]);
+        if (firing_checks >= 0 && starts_admitted < firing_checks
+            && dut.admit_data[16 +: 16] != firing_words[1 + starts_admitted][15:0]) begin
+          error($sformatf("firing start %0d admitted is lane 0 firing %0d, expected firing %0d", starts_admitted,
+                          dut.admit_data[16 +: 16], firing_words[1 + starts_admitted][15:0]));
+        end
+        starts_admitted++;
+      end
       if (dut.admit_tag[4] && dut.admit_tag[5] != restart_due) begin
         error($sformatf("frame_start is %0d at the start of firing %0d, expected %0d", dut.admit_tag[5],
                         dut.admit_data[31:16], restart_due));
@@ -197,6 +213,11 @@ module mltc_top_slips_tb;
         last_activity = cycle;
       end
       if (!valid_next[lane]) begin
+        // Let a schedule word pass once its cycle has come, and offer the next sample in the same cycle
+        if (gap_left[lane] == 0 && lane_words[lane][word_index[lane]][39:38] == UNTIL
+            && cycle - FIRST_CYCLE >= longint'(lane_words[lane][word_index[lane]][31:0])) begin
+          word_index[lane]++;
+        end
         if (gap_left[lane] > 0) begin
           gap_left[lane]--;
         end else if (lane_words[lane][word_index[lane]][39:38] == GAP) begin
@@ -238,6 +259,13 @@ module mltc_top_slips_tb;
     check_file(path);
     foreach (stall_words[k]) stall_words[k] = '0;
     $readmemh(path, stall_words);
+    path = $sformatf("%s/%s/firings.hex", folder, name);
+    check_file(path);
+    foreach (firing_words[k]) firing_words[k] = '1;
+    $readmemh(path, firing_words);
+    firing_checks = firing_words[0] == '1 ? -1 : int'(firing_words[0]);
+    if (firing_checks > FIRINGS) finish($sformatf("SLIPS FAIL %s: %0d expected firings, at most %0d", name,
+                                                  firing_checks, FIRINGS));
     $display("slips: case %s from %s", name, folder);
 
     // Release the resets
@@ -268,6 +296,9 @@ module mltc_top_slips_tb;
     end
     if (admits % 4096 != 0) error($sformatf("the join admitted %0d samples, not whole firings", admits));
     if (pops == 0) error("the join admitted no sample");
+    if (firing_checks >= 0 && starts_admitted != firing_checks) begin
+      error($sformatf("%0d firing starts admitted, expected %0d", starts_admitted, firing_checks));
+    end
 
     if (errors == 0) begin
       finish($sformatf("SLIPS PASS %s: %0d samples admitted, %0d of them zero, %0d beats", name, admits, pads, beats));
