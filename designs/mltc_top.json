@@ -70,8 +70,7 @@
       "+test=stalls",
       "+test=skew",
       "+test=framing",
-      "+test=missing_start",
-      "+test=extra_start",
+      "+test=start_slips",
       "+test=cut_firing",
       "+test=slip_reset",
       "+test=reverse",

@@ -381,7 +381,8 @@ were written, by working cases through the RTL and by simulating them with a
 probe bench that gives every sample its firing and index as data and checks
 every admitted sample. The first two rows are the faults that the rules
 mend. The weight-table and scan-pin rows were found in the sources and the
-floorplan.
+floorplan. The last three rows were found with traffic on one firing
+schedule (``make test-slips``).
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +404,7 @@ floorplan.
        completes its firing with zero samples, and the lanes go on together
        at firing starts that they reach within 512 discarded samples of each
        other, the first marked as a frame start.
-     - Top bench ``missing_start``
+     - Top bench ``start_slips``, first segment
    * - SL-2
      - serious
      - A ``firing_start`` on lane 2 at line 5 of firing 2 makes the framer
@@ -411,7 +412,7 @@ floorplan.
        firings.
      - A firing start before 16 whole lines is a slip, and the start is
        dropped.
-     - Top bench ``extra_start``
+     - Top bench ``start_slips``, second segment
    * - SL-3
      - serious
      - A slip while the join waits for credit: a lane whose FIFO is not full
@@ -448,8 +449,8 @@ floorplan.
      - A stray start on one lane followed by its real start in the cycle in
        which the lanes go on joins one sample of the stray firing before
        the slip stops the lanes.
-     - None. The slip that follows realigns the lanes, and the
-       specification states the cost.
+     - None. The unsure slip that follows makes the lanes give up, and
+       the specification states the cost.
      - ``make test-slips`` case ``align_slip``, a known miss of one
        sample
    * - SL-8
@@ -471,3 +472,30 @@ floorplan.
        of the requirement in a table of its own.
      - ``make check-floorplan``, with a negative case of a scan pin on the
        west edge in ``make test-negative``
+   * - SL-10
+     - serious
+     - Lane 1's source sends only the first 256 samples of firing 2 and
+       then firing 3, back to back. The framer drops firing 3's start and
+       discards firing 3, and the discarded counts agree within 512, so
+       every later beat joins lane 1's firing k+1 with firing k.
+     - A firing start before four whole lines is an unsure slip that
+       saturates the lane's count, so the lanes give up.
+     - Top bench ``cut_firing``, ``make test-slips`` cases ``cut_1`` to
+       ``cut_3700`` and ``cut_300_interval``, ``make test-gating`` case
+       ``unsure_slip``
+   * - SL-11
+     - serious
+     - Lane 2 sends one sample with no firing open after firing 1, and
+       the other lanes send firing 2 one cycle later. The stop clears the
+       firing 2 start in their pin registers, and firing 2 is lost.
+     - A framer keeps a firing start in its pin register or queue as its
+       next start when it stops or its lane is dropped.
+     - ``make test-slips`` cases ``stop_start`` and ``stop_start_late``,
+       ``make test-gating`` case ``start_at_stop``
+   * - SL-12
+     - serious
+     - The lanes give up while all four FIFO heads hold a start. The join
+       admits the heads in the first cycle of the resynchronization, and
+       one sample of two firings reaches the partitions.
+     - The join admits nothing while ``resync`` is set.
+     - ``make test-slips`` cases ``cut_1`` to ``cut_300``

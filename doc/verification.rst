@@ -103,19 +103,22 @@ Top bench (``mltc_top_tb``)
        one lane and an early ``firing_start`` in another, then ``ERROR_b``
        and ``FIRINGS_b`` read over APB
      - framers and their counts, slips that give up when the traffic ends
-   * - ``missing_start``
-     - six firings back to back, lane 1's firing 2 without its
-       ``firing_start``
-     - a lost start: firing 2 dropped, the lanes go on together at firing 3
-       with ``frame_start``
-   * - ``extra_start``
-     - six firings back to back, a ``firing_start`` on lane 2 at line 5 of
-       firing 2
-     - an extra start: firing 2 completed with zero samples, the lanes go on
-       together at firing 3 with ``frame_start``
+   * - ``start_slips``
+     - two segments of six firings back to back. In the first, lane 1's
+       firing 2 comes without its ``firing_start``. After ``rst_n``, the
+       second has a ``firing_start`` on lane 2 at line 5 of firing 2
+     - a lost start (firing 2 dropped) and an extra start (firing 2
+       completed with zero samples), and the lanes going on together at
+       firing 3 with ``frame_start``
+   * - ``cut_firing``
+     - four firings back to back, with lane 1's source sending only the
+       first 300 samples of firing 2 before its firing 3
+     - an unsure slip: firing 2 completed with zero samples, the lanes give
+       up, and no later beat joins two firings
    * - ``slip_reset``
-     - the stimulus of ``extra_start``, cut by ``rst_n`` while the join
-       completes firing 2 with zero samples, then two whole firings
+     - the stimulus of the second segment of ``start_slips``, cut by
+       ``rst_n`` while the join completes firing 2 with zero samples, then
+       two whole firings
      - the realignment state cleared by ``rst_n``
    * - ``reverse``
      - a reversed sweep, the first firing after reset, and weight rewrites
@@ -793,6 +796,16 @@ Stimulus
        so the lanes never agree and give up when the traffic ends, then 100
        idle cycles and two whole firings
    * - ``mltc_top``
+     - ``unsure_slip``
+     - lane 1's firing 2 cut after line 0 and its firing 3 held back 3,000
+       cycles, so that its early start is an unsure slip and the lanes give
+       up, then 100 idle cycles and two whole firings
+   * - ``mltc_top``
+     - ``start_at_stop``
+     - one sample on lane 2 with no firing open after firing 1 while the
+       other lanes idle for that cycle, so that their firing 2 start is in
+       the pin register as the lanes stop, then two firings
+   * - ``mltc_top``
      - ``rst_n_at_table_write``
      - weight writes in mid-firing until one waits at the table behind a
        broadcast read, ``rst_n`` 0.5 ns before the edge that ends that
@@ -893,9 +906,9 @@ Run time
 Results on the current RTL
    With every gate open, the top differs at ``apb_prdata`` in the first read
    of every run, which is how the top's load-enable gates in the table
-   were found. With them kept, all 21 runs of the locked benches and all
-   11 directed cases give the same outputs in every compared cycle (run
-   036).
+   were found. With them kept, all 21 runs of the two benches and all
+   13 directed cases give the same outputs in every compared cycle (run
+   037).
 
    Four faults are caught only by the directed cases: ``u_gate_core``
    without its back-line term or without ``out_valid``, the datapath enable
@@ -932,6 +945,9 @@ partitions mix it into a beat. The bench checks nothing against the model.
    * - ``frame_start`` is set at a firing start exactly when it is the first
        since reset, a slip or a resynchronization
      - every admitted firing start
+   * - lane 0's firing number at each admitted firing start, and their
+       count, are those that the case lists
+     - every admitted firing start, in cases that list them
    * - ``bf_ready`` is high on every lane, every FIFO is empty, the join
        admitted whole firings and at least one sample
      - 3,000 quiet cycles and then 20,000 more after the last sample
@@ -945,11 +961,16 @@ Cases
    ``scripts/sim/slips_cases.py`` writes the cases at every run into
    build/tests/slips/cases/NAME/, and none is committed. Each lane file holds
    one 40-bit word a line. Bits 39:38 give the kind (0 a sample, 1 idle
-   cycles, 2 the end), bits 37:32 the tag and bits 31:0 the data or the
-   number of idle cycles. Each word of ``stalls.hex`` holds the cycle in
-   which ``sc_ready`` falls in bits 63:32, counted from the first driven
-   cycle, and the number of cycles that it stays low in bits 31:0. Every
-   case starts with a ``frame_start``.
+   cycles, 2 the end, 3 a schedule cycle), bits 37:32 the tag and bits 31:0
+   the data, the number of idle cycles or the cycle. A lane offers no
+   sample after a schedule word until that cycle has come, counted from the
+   first driven cycle, so a lane that the top held back sends its next
+   firing at once. Each word of ``stalls.hex`` holds the cycle in which
+   ``sc_ready`` falls in bits 63:32, counted in the same way, and the
+   number of cycles that it stays low in bits 31:0. ``firings.hex`` holds
+   the number of firing starts that the join must admit, or ffffffff where
+   the case does not check them, and then lane 0's firing number at each.
+   Every case starts with a ``frame_start``.
 
 .. list-table::
    :header-rows: 1
@@ -979,6 +1000,29 @@ Cases
      - as ``extra_start``, with lane 2 idle for 30 cycles just before its
        extra start and ``sc_ready`` low for 6,000 cycles from cycle N; N
        steps by 10 from 5306 to 5356 and by 2 from 5366 to 5410
+   * - ``schedule``
+     - seven firings on one schedule: firings 0 to 3 from cycles 80, 4,176,
+       8,272 and 12,368, then a pause of 30,000 cycles, then firings 4 to 6
+       22,425 cycles apart; admits firings 0 to 6
+   * - ``cut_N``
+     - as ``schedule``, with lane 1's source sending only the first N
+       samples of firing 1, for N = 1, 100, 256, 300, 511, 1,024 and 2,000
+       (admits firings 0, 1, 4, 5 and 6) and N = 3,700 (admits 0, 1, 3, 4,
+       5 and 6)
+   * - ``cut_300_interval``
+     - five firings 22,425 cycles apart, with lane 1's firing 1 cut after
+       300 samples; admits firings 0, 1, 3 and 4
+   * - ``stop_start``
+     - three firings, with one sample on lane 2 and no firing open after
+       firing 0, and the other lanes idle for that cycle; admits firings 0,
+       1 and 2
+   * - ``stop_start_late``
+     - as ``stop_start``, with the other lanes idle for 3 cycles; admits
+       firings 0, 1 and 2
+   * - ``stop_start_passed``
+     - as ``stop_start``, with the other lanes not idle, so that they pass
+       their firing 1 start on in the cycle of the slip; admits firings 0
+       and 2, the cost that the specification states
 
 When ``sc_ready`` falls between cycles 5374 and 5404, the slip finds all
 four FIFOs holding samples, and the join drains them only after the stall.
@@ -1022,18 +1066,25 @@ Negative cases
    * - ``join_no_restart``
      - the join never marks the first firing start after a slip
      - ``missing_start``, ``missing_start_paused``
+   * - ``framer_drops_start``
+     - a framer clears a firing start in its pin register or queue when the
+       lanes stop
+     - ``stop_start``, ``stop_start_late``, ``stop_start_passed``
+   * - ``framer_sure_slip``
+     - an early start in the first four lines leaves the count as it is
+     - ``cut_N``, ``cut_300_interval``
 
 Run time
-   The target builds the bench three times with Verilator (``-j 4``), on
-   the RTL and on each copy, and runs 68 simulations four at a time. On 4
+   The target builds the bench five times with Verilator (``-j 4``), on
+   the RTL and on each copy, and runs 93 simulations four at a time. On 4
    threads it takes about 30 seconds. A missing ``verilator`` or model, a
    failed build, a simulation longer than 120 seconds or a build longer
    than 900 seconds, and a run without exactly one verdict line fail the
    target.
 
 Results on the current RTL
-   Every case but the known miss passes, and both negative cases are
-   caught (run 036).
+   Every case but the known miss passes, and all four negative cases are
+   caught (run 037).
 
 .. list-table::
    :header-rows: 1
@@ -1045,9 +1096,12 @@ Results on the current RTL
      - ``plain``
      - pass, 16,384 samples admitted, none of them zero, 8,192 beats
    * - RTL
-     - ``extra_start``, ``extra_start_paused``, ``padding_slip``, the 29
-       points of ``stall_slip_N``
+     - ``extra_start``, ``extra_start_paused``, the 29 points of
+       ``stall_slip_N``
      - pass, 16,384 samples admitted, 2,816 of them zero, 8,192 beats
+   * - RTL
+     - ``padding_slip``
+     - pass, 8,192 samples admitted, 2,816 of them zero, 4,096 beats
    * - RTL
      - ``missing_start``, ``missing_start_paused``
      - pass, 12,288 samples admitted, none of them zero, 6,144 beats
@@ -1057,6 +1111,25 @@ Results on the current RTL
    * - RTL
      - ``align_slip``
      - known miss, one error at cycle 8495
+   * - RTL
+     - ``schedule``
+     - pass, 28,672 samples admitted, none of them zero, 14,336 beats
+   * - RTL
+     - ``cut_1`` to ``cut_2000``
+     - pass, 20,480 samples admitted, 4,096 less N of them zero, 10,240
+       beats
+   * - RTL
+     - ``cut_3700``
+     - pass, 24,576 samples admitted, 396 of them zero, 12,288 beats
+   * - RTL
+     - ``cut_300_interval``
+     - pass, 16,384 samples admitted, 3,796 of them zero, 8,192 beats
+   * - RTL
+     - ``stop_start``, ``stop_start_late``
+     - pass, 12,288 samples admitted, none of them zero, 6,144 beats
+   * - RTL
+     - ``stop_start_passed``
+     - pass, 8,192 samples admitted, none of them zero, 4,096 beats
    * - ``framer_no_hold``
      - the 29 points of ``stall_slip_N``
      - caught at the 16 points from 5374 to 5404, first error at cycle
@@ -1066,7 +1139,21 @@ Results on the current RTL
      - ``missing_start``, ``missing_start_paused``
      - caught in both, ``frame_start is 0 at the start of firing 2,
        expected 1``
+   * - ``framer_drops_start``
+     - ``stop_start``, ``stop_start_late``, ``stop_start_passed``
+     - caught in ``stop_start``, ``firing start 1 admitted is lane 0 firing
+       2, expected firing 1``; the other two pass, since there the start
+       arrives after the stop or has been passed on
+   * - ``framer_sure_slip``
+     - ``cut_N``, ``cut_300_interval``
+     - caught in ``cut_1`` to ``cut_300`` at cycle 12571, where lane 1's
+       firing 3 is admitted beside lane 0's firing 2; the cuts from 511 on
+       give up without the unsure slip, and so pass
 
 In ``saturated_count`` the traffic has no pause, so after giving up the
 lanes resynchronize only when it ends, and only firing 0 is admitted. In
 ``missing_start`` lane 1's firing 1 is lost and the lanes go on at firing 2.
+In ``padding_slip`` lane 3's second stray start is an unsure slip, so the
+lanes give up after firing 1 until the traffic ends. In the ``cut_N`` cases
+the lanes give up, or go on at firing 3 for ``cut_3700``, and the pause of
+30,000 cycles lets them go on together at firing 4.

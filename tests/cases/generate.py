@@ -500,11 +500,10 @@ def top_cases(stages):
                      [(lane_firings('skew', 3, [STARTS, FIRING, STARTS]), None)])
     size += top_case('framing', stages, random_table(rng), [(framing_firings(), None)])
 
-    # One lane slips a firing: lane 1 loses firing 2's start, or lane 2 gains one in line 5 of firing 2
-    size += top_case('missing_start', stages, random_table(random.Random('top/missing_start/table')),
-                     [(slip_firings('missing_start', 1, 0, False), None)])
-    size += top_case('extra_start', stages, random_table(random.Random('top/extra_start/table')),
-                     [(slip_firings('extra_start', 2, 5, True), None)])
+    # One lane slips a firing: lane 1 loses firing 2's start, and after rst_n lane 2 gains one in line 5 of firing 2
+    size += top_case('start_slips', stages, random_table(random.Random('top/start_slips/table')),
+                     [(slip_firings('missing_start', 1, 0, False), None),
+                      (slip_firings('extra_start', 2, 5, True), None)])
 
     # Lane 1's source cuts firing 2 after 300 samples and goes on with firing 3, back to back. Its firing 3
     # start comes before four whole lines, so the lanes give up and no later beat joins two firings.
