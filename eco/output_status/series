@@ -1,0 +1,4 @@
+spec.patch
+rtl.patch
+model.patch
+bench.patch

@@ -72,7 +72,12 @@ Every other figure below is release 1.1's.
 (0x030, back-pressure counts in the `clk` domain) to the release 1.0.1 top as
 a functional ECO: the frozen sources stay as they are, the change is a patch
 series in `eco/output_status/` at that commit, and the ECO stages of
-`flow/make/eco.mk` apply the netlist difference to the signed-off top's routed database. Run
+`flow/make/eco.mk` apply the netlist difference to the signed-off top's routed database.
+The ECO's patches and scripts (`eco/output_status/`, `flow/eco/output_status/`,
+`flow/make/eco.mk`, `flow/make/eco_source.mk`, `scripts/eco/apply_patch.py`
+and `signoff/mltc_top_output_status.toml`) stay in the tree as they were at
+`6026036`, where they run. The main line's Makefile includes none of them,
+and CI runs none of them. Run
 027 built it from a clean checkout with one command, `make -j3 signoff
 SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1 SIGNOFF_JOBS=5`, in 4 h 13 min with
 status 0: release 1.0.1, the ECO on its top, all three configurations
