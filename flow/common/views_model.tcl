@@ -38,6 +38,22 @@ puts $handle [format "clock %s mean_register_latency_ns %.4f registers %d" $cloc
 close $handle
 puts [format "views: %s mean register latency %.3f ns over %d registers" $corner $latency [dict size $clock_pins]]
 
+# write the mean latency against the edge on the clock pin
+# It grows by about 0.45 ns per ns of edge at slow, and the top's feeds gave 0.031 to 0.052 ns in run 036, against
+# the 0.12 ns above, so the top reads it at its own pin's edge. The model's clock edges and half the smallest span it.
+set clock_edges [dict get $model_clock_slews $corner]
+set clock_edges [linsert $clock_edges 0 [expr {[lindex $clock_edges 0] / 2.0}]]
+set handle [open $build_dir/views/${design_top}_${corner}_clock_edges.txt w]
+foreach slew $clock_edges {
+  set_input_transition $slew $clock_port
+  lassign [::clock_arrival::measure $clock_name] name pins means
+  set at_edge [expr {1e9 * [lindex [dict values $means] 0]}]
+  puts $handle [format "clock %s slew_ns %.4f mean_register_latency_ns %.4f" $clock_name $slew $at_edge]
+  puts [format "views: %s mean register latency %.3f ns at a %.3f ns edge" $corner $at_edge $slew]
+}
+close $handle
+set_input_transition [dict get $clock_pin_slew $corner] $clock_port
+
 # write the view
 # This comes last, because measuring the checks changes the session's constraints.
 write_checked_model ${design_top}_$corner $design_top $build_dir/views/${design_top}_$corner.lib \

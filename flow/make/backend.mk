@@ -53,6 +53,7 @@ eco-$(1): route-$(1)
 	@$(STAGE) --name eco-$(1) --stamp $(BUILD)/$(1)/eco.stamp --log $(BUILD)/$(1)/eco.log \
 	  --inputs $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route_slow.spef $(BUILD)/$(1)/route_fast.spef \
 	    $$(call level_backend,$(1)) flow/common/eco.tcl $(wildcard flow/$(1)/eco_settings.tcl) $(RCX_RULES) \
+	    $($(1)_ECO_VIEWS) \
 	  --outputs $(BUILD)/$(1)/eco.odb $(call level_env,$(1)) $($(1)_BACKEND_ENV) \
 	  --step "$(OPENROAD) flow/common/eco.tcl" $($(1)_ECO_STEPS)
 
@@ -80,7 +81,7 @@ endef
 beam_CTS_TCL := flow/common/cts.tcl
 beam_VIEW_TCL := flow/beam/abstract_routed.tcl
 beam_VIEW_OUTPUTS := $(BUILD)/beam/views/mltc_beam.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/beam/views/mltc_beam_$(corner).lib \
-  $(BUILD)/beam/views/mltc_beam_$(corner)_clock.txt)
+  $(BUILD)/beam/views/mltc_beam_$(corner)_clock.txt $(BUILD)/beam/views/mltc_beam_$(corner)_clock_edges.txt)
 beam_VIEW_STEPS := $(foreach corner,$(VIEW_CORNERS),--step "VIEW_CORNER=$(corner) $(OPENROAD) flow/common/views_model.tcl") \
   --step "$(OPENROAD) flow/beam/abstract_routed.tcl"
 
@@ -90,6 +91,7 @@ top_BACKEND_DEPENDS := views-beam
 top_BACKEND_VIEWS := $(BUILD)/beam/views/mltc_beam_slow.lib $(BUILD)/beam/views/mltc_beam_fast.lib \
   $(BUILD)/beam/views/mltc_beam_slow_clock.txt
 top_BACKEND_ENV := --env BLOCK_VIEW_DIR=$(BUILD)/beam/views
+top_ECO_VIEWS := $(BUILD)/beam/views/mltc_beam_slow_clock_edges.txt
 top_GROUTE_TCL := flow/top/antenna_guard.tcl
 top_BLOCK_GDS := $(BUILD)/beam/final.gds
 
