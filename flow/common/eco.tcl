@@ -112,9 +112,38 @@ if {[info exists eco_slew_share]} {
 # routed wires each step now sizes the feed buffer or puts a buffer ahead of it, whichever leaves the smallest
 # offset between the mean arrival at the partition's registers and at the top's own. This comes ahead of the hold
 # buffers, which must see the final clocks.
+# The partition's registers follow its pin by a latency that grows with the pin's edge (2.490 ns at 0.03 ns, 2.529 ns
+# at the views' 0.12 ns, slow), so it is read at the edge that this pin sees.
+proc latency_table {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set table {}
+  foreach {line slew latency} [regexp -all -inline {slew_ns ([0-9.]+) mean_register_latency_ns ([0-9.]+)} $text] {
+    lappend table [list [expr {$slew * 1e-9}] [expr {$latency * 1e-9}]]
+  }
+  if {[llength $table] < 2} {
+    utl::error FLW 32 "$path gives no mean register latency against the clock pin's edge"
+  }
+  return [lsort -real -index 0 $table]
+}
+
+# interpolate between the nearest two edges, and beyond the ends along the end segments
+proc latency_at_edge {table slew} {
+  set index 1
+  while {$index < [llength $table] - 1 && $slew > [lindex $table $index 0]} {
+    incr index
+  }
+  lassign [lindex $table [expr {$index - 1}]] slew_low latency_low
+  lassign [lindex $table $index] slew_high latency_high
+  return [expr {$latency_low + ($slew - $slew_low) * ($latency_high - $latency_low) / ($slew_high - $slew_low)}]
+}
+
 proc partition_offset {pin_name} {
-  global inner_latency top_latency
-  return [expr {[slow_arrival $pin_name] + $inner_latency - $top_latency}]
+  global inner_latencies top_latency
+  set arrival [slow_arrival $pin_name]
+  set slew [[lindex [[sta::find_pin $pin_name] vertices] 0] slew rise max]
+  return [expr {$arrival + [latency_at_edge $inner_latencies $slew] - $top_latency}]
 }
 
 proc size_cell {inst cell} {
@@ -122,7 +151,7 @@ proc size_cell {inst cell} {
 }
 
 if {[info exists eco_balance_cells]} {
-  set inner_latency [register_latency $block_view_dir/${partition_master}_slow_clock.txt]
+  set inner_latencies [latency_table $block_view_dir/${partition_master}_slow_clock_edges.txt]
   lassign [::clock_arrival::measure clk] name pins means
   set top_latency [dict get $means slow]
   foreach inst [$block getInsts] {
