@@ -109,9 +109,9 @@ if {[info exists eco_slew_share]} {
 
 # balance each partition's clock against the top's registers
 # The tree stage aims every partition early, since the placement estimate misjudges the long feed wires. On the
-# routed wires each step now sizes the feed buffer or puts a buffer ahead of it, whichever leaves the smallest
-# offset between the mean arrival at the partition's registers and at the top's own. This comes ahead of the hold
-# buffers, which must see the final clocks.
+# routed wires each step now sizes the feed buffer or the ECO's buffer ahead of it, or puts a buffer ahead of an early
+# feed, whichever leaves the smallest offset between the mean arrival at the partition's registers and at the top's
+# own. This comes ahead of the hold buffers, which must see the final clocks.
 # The partition's registers follow its pin by a latency that grows with the pin's edge (2.490 ns at 0.03 ns, 2.529 ns
 # at the views' 0.12 ns, slow), so it is read at the edge that this pin sees.
 proc latency_table {path} {
@@ -150,6 +150,50 @@ proc size_cell {inst cell} {
   replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$cell] 0]
 }
 
+# find the free span of a cell's row between the cells that legalization keeps in place
+proc row_room {inst} {
+  global before
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set left [$box xMin]
+  set right [$box xMax]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+      set left [$row_box xMin]
+      set right [$row_box xMax]
+      break
+    }
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![dict exists $before [$other getName]]} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    if {[$other_box xMax] <= [$box xMin]} {
+      set left [expr {max($left, [$other_box xMax])}]
+    } elseif {[$other_box xMin] >= [$box xMax]} {
+      set right [expr {min($right, [$other_box xMin])}]
+    }
+  }
+  return [list $left $right]
+}
+
+proc fits_room {room cell} {
+  lassign $room left right
+  return [expr {[[[ord::get_db] findMaster $cell] getWidth] <= $right - $left}]
+}
+
+# keep a resized cell in its own row, moved along it only as far as its new width needs
+proc place_in_room {inst room x} {
+  lassign $room left right
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {max($left, min($x, $right - $width))}] [lindex [$inst getLocation] 1]
+}
+
+# Each feed, and an ECO buffer ahead of it from an earlier round, is only sized to what fits its place, and keeps that
+# place through legalization, since the estimate has no wires for the moves. In run 036 legalization put u_beam3's
+# feed, sized up to buf_16 in a full row, 94 um from its pin, which left that copy 0.15 ns later than the estimate.
+set pinned {}
 if {[info exists eco_balance_cells]} {
   set inner_latencies [latency_table $block_view_dir/${partition_master}_slow_clock_edges.txt]
   lassign [::clock_arrival::measure clk] name pins means
@@ -159,6 +203,16 @@ if {[info exists eco_balance_cells]} {
     set pin_name [$inst getName]/clk
     set feed [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
     set feed_cell [[$feed getMaster] getName]
+    set feed_room [row_room $feed]
+    set feed_x [lindex [$feed getLocation] 0]
+    set ahead [[[[$feed findITerm A] getNet] getFirstOutput] getInst]
+    if {[string match eco_clock_balance* [$ahead getName]]} {
+      set ahead_cell [[$ahead getMaster] getName]
+      set ahead_room [row_room $ahead]
+      set ahead_x [lindex [$ahead getLocation] 0]
+    } else {
+      set ahead ""
+    }
     set offset [partition_offset $pin_name]
     set start_offset $offset
     set added 0
@@ -168,6 +222,7 @@ if {[info exists eco_balance_cells]} {
       set best_offset $offset
       set best_move {}
       foreach cell $eco_feed_cells {
+        if {![fits_room $feed_room $cell]} continue
         size_cell $feed $cell
         set trial [partition_offset $pin_name]
         if {abs($trial) < abs($best_offset)} {
@@ -176,6 +231,25 @@ if {[info exists eco_balance_cells]} {
         }
       }
       size_cell $feed $feed_cell
+
+      # try each size of the ECO's buffer ahead of the feed, with each size of the feed
+      if {$ahead ne ""} {
+        foreach cell $eco_balance_cells {
+          if {![fits_room $ahead_room $cell]} continue
+          size_cell $ahead $cell
+          foreach size $eco_feed_cells {
+            if {![fits_room $feed_room $size]} continue
+            size_cell $feed $size
+            set trial [partition_offset $pin_name]
+            if {abs($trial) < abs($best_offset)} {
+              set best_offset $trial
+              set best_move [list ahead $size $cell]
+            }
+          }
+        }
+        size_cell $feed $feed_cell
+        size_cell $ahead $ahead_cell
+      }
 
       # try a buffer of each size ahead of an early feed, with each size of the feed
       if {$offset < 0} {
@@ -186,6 +260,7 @@ if {[info exists eco_balance_cells]} {
         foreach cell $eco_balance_cells {
           size_cell $buffer $cell
           foreach size $eco_feed_cells {
+            if {![fits_room $feed_room $size]} continue
             size_cell $feed $size
             set trial [partition_offset $pin_name]
             if {abs($trial) < abs($best_offset)} {
@@ -205,12 +280,23 @@ if {[info exists eco_balance_cells]} {
 
       # keep the best move
       if {![llength $best_move]} break
+      if {[lindex $best_move 0] eq "ahead"} {
+        set ahead_cell [lindex $best_move 2]
+        size_cell $ahead $ahead_cell
+      }
       set feed_cell [lindex $best_move 1]
       size_cell $feed $feed_cell
       set offset $best_offset
     }
-    puts [format "eco: %s clock offset %.3f ns, %.3f ns after %d buffers, feed %s" [$inst getName] \
-      [expr {$start_offset * 1e9}] [expr {$offset * 1e9}] $added $feed_cell]
+    place_in_room $feed $feed_room $feed_x
+    lappend pinned $feed
+    if {$ahead ne ""} {
+      place_in_room $ahead $ahead_room $ahead_x
+      lappend pinned $ahead
+    }
+    puts [format "eco: %s clock offset %.3f ns, %.3f ns after %d buffers, feed %s%s" [$inst getName] \
+      [expr {$start_offset * 1e9}] [expr {$offset * 1e9}] $added $feed_cell \
+      [expr {$ahead eq "" ? "" : ", [$ahead getName] $ahead_cell"}]]
     if {abs($offset) > $eco_balance_tolerance} {
       utl::warn FLW 31 "[$inst getName] stays [format %.3f [expr {$offset * 1e9}]] ns off the top's registers"
     }
@@ -370,6 +456,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+foreach inst $pinned {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement {*}$placement_options
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -431,6 +523,7 @@ write_stage eco
 # time the new wires
 extract_corners $build_dir/eco [list slow fast] [list slow fast]
 report_stage eco
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 5 > $reports/eco_electrical.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 5
 
