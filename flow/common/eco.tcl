@@ -524,6 +524,22 @@ write_stage eco
 extract_corners $build_dir/eco [list slow fast] [list slow fast]
 report_stage eco
 
+# read each partition's clock offset again on the new wires
+# The balance above has no wires for its moves, and legalization can put a new buffer far from its feed where the rows
+# are full, so this reading, not the estimate, is what flat timing will see.
+if {[info exists eco_balance_cells]} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set top_latency [dict get $means slow]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set offset [partition_offset [$inst getName]/clk]
+    puts [format "eco: %s clock offset %.3f ns on the routed wires" [$inst getName] [expr {$offset * 1e9}]]
+    if {abs($offset) > $eco_balance_tolerance} {
+      utl::warn FLW 33 "[$inst getName] is [format %.3f [expr {$offset * 1e9}]] ns off the top's registers on the\
+        routed wires"
+    }
+  }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 5 > $reports/eco_electrical.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 5
 
