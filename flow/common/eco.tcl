@@ -109,9 +109,9 @@ if {[info exists eco_slew_share]} {
 
 # balance each partition's clock against the top's registers
 # The tree stage aims every partition early, since the placement estimate misjudges the long feed wires. On the
-# routed wires each step now sizes the feed buffer or the ECO's buffer ahead of it, or puts a buffer ahead of an early
-# feed, whichever leaves the smallest offset between the mean arrival at the partition's registers and at the top's
-# own. This comes ahead of the hold buffers, which must see the final clocks.
+# routed wires each step now sizes the feed buffer or one of the ECO's buffers ahead of it, or puts a buffer ahead of
+# an early feed, whichever leaves the smallest offset between the mean arrival at the partition's registers and at the
+# top's own. This comes ahead of the hold buffers, which must see the final clocks.
 # The partition's registers follow its pin by a latency that grows with the pin's edge (2.490 ns at 0.03 ns, 2.529 ns
 # at the views' 0.12 ns, slow), so it is read at the edge that this pin sees.
 proc latency_table {path} {
@@ -190,8 +190,8 @@ proc place_in_room {inst room x} {
   $inst setLocation [expr {max($left, min($x, $right - $width))}] [lindex [$inst getLocation] 1]
 }
 
-# Each feed, and an ECO buffer ahead of it from an earlier round, is only sized to what fits its place, and keeps that
-# place through legalization, since the estimate has no wires for the moves. In run 036 legalization put u_beam3's
+# Each feed, and the ECO's buffers ahead of it from an earlier round, are only sized to what fits their places, and keep
+# them through legalization, since the estimate has no wires for the moves. In run 036 legalization put u_beam3's
 # feed, sized up to buf_16 in a full row, 94 um from its pin, which left that copy 0.15 ns later than the estimate.
 set pinned {}
 if {[info exists eco_balance_cells]} {
@@ -205,13 +205,14 @@ if {[info exists eco_balance_cells]} {
     set feed_cell [[$feed getMaster] getName]
     set feed_room [row_room $feed]
     set feed_x [lindex [$feed getLocation] 0]
-    set ahead [[[[$feed findITerm A] getNet] getFirstOutput] getInst]
-    if {[string match eco_clock_balance* [$ahead getName]]} {
-      set ahead_cell [[$ahead getMaster] getName]
-      set ahead_room [row_room $ahead]
-      set ahead_x [lindex [$ahead getLocation] 0]
-    } else {
-      set ahead ""
+
+    # the ECO's buffers of earlier rounds ahead of the feed, nearest first
+    set chain {}
+    set driver [[[[$feed findITerm A] getNet] getFirstOutput] getInst]
+    while {[string match eco_clock_balance* [$driver getName]]} {
+      dict set chain [$driver getName] [list $driver [[$driver getMaster] getName] [row_room $driver] \
+        [lindex [$driver getLocation] 0]]
+      set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
     }
     set offset [partition_offset $pin_name]
     set start_offset $offset
@@ -232,23 +233,24 @@ if {[info exists eco_balance_cells]} {
       }
       size_cell $feed $feed_cell
 
-      # try each size of the ECO's buffer ahead of the feed, with each size of the feed
-      if {$ahead ne ""} {
+      # try each size of each ECO buffer ahead of the feed, with each size of the feed
+      dict for {name record} $chain {
+        lassign $record buffer buffer_cell buffer_room
         foreach cell $eco_balance_cells {
-          if {![fits_room $ahead_room $cell]} continue
-          size_cell $ahead $cell
+          if {![fits_room $buffer_room $cell]} continue
+          size_cell $buffer $cell
           foreach size $eco_feed_cells {
             if {![fits_room $feed_room $size]} continue
             size_cell $feed $size
             set trial [partition_offset $pin_name]
             if {abs($trial) < abs($best_offset)} {
               set best_offset $trial
-              set best_move [list ahead $size $cell]
+              set best_move [list chain $size $cell $name]
             }
           }
         }
         size_cell $feed $feed_cell
-        size_cell $ahead $ahead_cell
+        size_cell $buffer $buffer_cell
       }
 
       # try a buffer of each size ahead of an early feed, with each size of the feed
@@ -280,9 +282,10 @@ if {[info exists eco_balance_cells]} {
 
       # keep the best move
       if {![llength $best_move]} break
-      if {[lindex $best_move 0] eq "ahead"} {
-        set ahead_cell [lindex $best_move 2]
-        size_cell $ahead $ahead_cell
+      if {[lindex $best_move 0] eq "chain"} {
+        lassign $best_move kind size cell name
+        size_cell [lindex [dict get $chain $name] 0] $cell
+        dict set chain $name [lreplace [dict get $chain $name] 1 1 $cell]
       }
       set feed_cell [lindex $best_move 1]
       size_cell $feed $feed_cell
@@ -290,13 +293,16 @@ if {[info exists eco_balance_cells]} {
     }
     place_in_room $feed $feed_room $feed_x
     lappend pinned $feed
-    if {$ahead ne ""} {
-      place_in_room $ahead $ahead_room $ahead_x
-      lappend pinned $ahead
+    set sizes {}
+    dict for {name record} $chain {
+      lassign $record buffer buffer_cell buffer_room buffer_x
+      place_in_room $buffer $buffer_room $buffer_x
+      lappend pinned $buffer
+      lappend sizes "$name $buffer_cell"
     }
     puts [format "eco: %s clock offset %.3f ns, %.3f ns after %d buffers, feed %s%s" [$inst getName] \
       [expr {$start_offset * 1e9}] [expr {$offset * 1e9}] $added $feed_cell \
-      [expr {$ahead eq "" ? "" : ", [$ahead getName] $ahead_cell"}]]
+      [expr {[llength $sizes] ? ", [join $sizes {, }]" : ""}]]
     if {abs($offset) > $eco_balance_tolerance} {
       utl::warn FLW 31 "[$inst getName] stays [format %.3f [expr {$offset * 1e9}]] ns off the top's registers"
     }
