@@ -349,6 +349,7 @@ if {[info exists eco_skew_cell]} {
   }
   foreach name $late {
     set data_pin [sta::find_pin $name]
+    if {$data_pin eq "NULL" || [sta::sta_to_db_pin $data_pin] eq "NULL"} continue
     set inst [[sta::sta_to_db_pin $data_pin] getInst]
     set clock_iterm [$inst findITerm CLK]
     set output_iterm [$inst findITerm Q]
