@@ -9,3 +9,7 @@ set eco_port_registers {u_output_stage.sc_valid_reg u_output_stage.skid_valid_re
 
 # A macro input whose edge passes 90% of its slew limit gets a buffer beside it.
 set eco_slew_share 0.90
+
+# Registers within 0.10 ns of a setup miss get a later clock. The sign-off command's 5% OCV read sc_ready to
+# u_status.stall_count[13], a 4 ns path across the die, 0.065 ns worse than the flow's timing (run 037).
+set eco_skew_slack 0.10
