@@ -13,3 +13,7 @@ set eco_slew_share 0.90
 # Registers within 0.10 ns of a setup miss get a later clock. The sign-off command's 5% OCV read sc_ready to
 # u_status.stall_count[13], a 4 ns path across the die, 0.065 ns worse than the flow's timing (run 037).
 set eco_skew_slack 0.10
+
+# Cells on paths within the setup margin are resized after the hold buffers. The enable of lane 0's framer gate,
+# 1.8 mm from its bf_valid pin, read -0.006 ns in flat timing and +0.003 ns at sign-off without it (run 037).
+set eco_setup_sizing 1
