@@ -69,6 +69,8 @@ set inputs [get_ports {in_data[*] wt_valid wt_data[*] scan_in[*]}]
 set registered [get_ports {in_valid in_tag[*]}]
 set outputs [get_ports {in_ready out_valid out_data[*] out_tag[*] scan_out[*]}]
 set_input_delay {*}$outside -max [expr {0.3 * $period}] [concat $inputs $registered]
+# in_valid and wt_valid feed the enable of the partition's core clock gate, so they keep the partition's own budget.
+set_input_delay {*}$outside -max [expr {0.25 * $period}] [get_ports {in_valid wt_valid}]
 set_input_delay {*}$outside -min 0 $inputs
 # The stand-in has no hold buffers ahead of its own input registers, so their ports are held for 0.3 ns instead.
 set_input_delay {*}$outside -min 0.3 $registered
