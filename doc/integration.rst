@@ -63,7 +63,12 @@ every later beat: the top stops the lanes, drops what it cannot pair, and
 starts again at a firing that all four lanes reach together, whose first
 beat carries ``frame_start`` (BOTEIN-MLTC specification, section Top,
 Slips). A scan converter that counts firings inside a frame must start its
-count again at that beat. The gates' test enables are on ``scan_en``, so shift
+count again at that beat. The four beamformer lanes must keep one firing
+schedule, so that a lane that the top held back sends its later firings as
+soon as it can. A firing start in the first four lines of a firing, as an
+extra start or after a cut, makes the top give up until all four lanes have
+paused for 64 cycles, so with firings back to back no firing passes until
+the traffic pauses. The gates' test enables are on ``scan_en``, so shift
 clocks every chain as before, and the chains and their lengths follow the
 netlist as in earlier releases.
 
@@ -76,11 +81,11 @@ release and the step they give are in the power guide, section "Release
 2.0": about 2.2 mW between firings and 178 mW while busy at the typical
 corner (run 035).
 
-``make handoff`` wrote the views of run 036's layouts, and every view read
+``make handoff`` wrote the views of run 037's layouts, and every view read
 back. ``make handoff-model-check`` passes for the top's model at both
-corners (largest difference -0.083 ns at slow) and for the partition's at
+corners (largest difference -0.081 ns at slow) and for the partition's at
 the fast corner, but the partition's model at slow reads the hold check of
-``in_valid`` 0.279 ns more pessimistic than flat timing at ``u_beam1``,
+``in_valid`` 0.280 ns more pessimistic than flat timing at ``u_beam1``,
 beyond the 0.150 ns bound, at all four copies. ``in_valid`` feeds the enable
 of ``u_gate_core``, so its hold check is now a gating check, which the model
 measures from an ideal edge. The difference is on the safe side, and was

@@ -379,3 +379,13 @@ reached them.
      - 0
      - 0
      - 437,766 and 354,015 cells
+   * - 037
+     - ``mltc_beam``, ``mltc_top``
+     - f9aaa9f, ECO with 783a4bf
+     - cut firings give up as unsure slips, starts held as the lanes stop, no admission in a resynchronization; top laid out anew, ECO rerun three times (latency at the pin's edge, feeds kept in place, later clocks within 0.10 ns, sizing); partition unchanged; top SIGNOFF OPEN with ``--record`` (mutants, ``tool:`` row); clock offset within 0.05 ns at every copy
+     - +0.060, +0.048
+     - 0, 0
+     - +0.098, +0.050
+     - 0
+     - 0
+     - 437,766 and 360,723 cells
