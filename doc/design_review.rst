@@ -381,7 +381,7 @@ were written, by working cases through the RTL and by simulating them with a
 probe bench that gives every sample its firing and index as data and checks
 every admitted sample. The first two rows are the faults that the rules
 mend. The weight-table and scan-pin rows were found in the sources and the
-floorplan. The last three rows were found with traffic on one firing
+floorplan. The last five rows were found with traffic on one firing
 schedule (``make test-slips``).
 
 .. list-table::
@@ -485,9 +485,9 @@ schedule (``make test-slips``).
        ``unsure_slip``
    * - SL-11
      - serious
-     - Lane 2 sends one sample with no firing open after firing 1, and
-       the other lanes send firing 2 one cycle later. The stop clears the
-       firing 2 start in their pin registers, and firing 2 is lost.
+     - Lane 2 slips at the end of firing 1 while the other lanes' firing 2
+       start sits in their pin registers. The stop clears it, and firing 2
+       is lost.
      - A framer keeps a firing start in its pin register or queue as its
        next start when it stops or its lane is dropped.
      - ``make test-slips`` cases ``stop_start`` and ``stop_start_late``,
@@ -499,3 +499,24 @@ schedule (``make test-slips``).
        one sample of two firings reaches the partitions.
      - The join admits nothing while ``resync`` is set.
      - ``make test-slips`` cases ``cut_1`` to ``cut_300``
+   * - SL-13
+     - serious
+     - Lane 3 loses firing 2's start, and lane 1's source cuts firing 2
+       after 300 samples while lane 1 discards it. Lane 1 reaches firing 3's
+       start with 299 discarded samples, is dropped as a firing behind, and
+       goes on with firing 4 beside firing 3 of the others. A cut in the
+       firing that a lane discards after its own early start, or after the
+       join drops it, does the same.
+     - While it discards, a framer counts the samples of the firing that it
+       discards, and a start that ends it before four whole lines is an
+       unsure slip.
+     - Top bench ``cut_firing``, second segment; ``make test-slips`` cases
+       ``lost_cut_N``, ``slip_cut_N`` and ``drop_cut_N``; ``make
+       test-gating`` cases ``lost_cut`` and ``slip_cut``
+   * - SL-14
+     - serious
+     - Every lane sends firings 2 and 3 as one sample each. Every count
+       saturates, no lane is behind, and the join goes on at firing 4.
+     - The join never goes on beside a saturated count.
+     - ``make test-slips`` cases ``unsure_all`` and ``unsure_all_stall``,
+       ``make test-gating`` case ``unsure_all``

@@ -68,7 +68,9 @@ schedule, so that a lane that the top held back sends its later firings as
 soon as it can. A firing start in the first four lines of a firing, as an
 extra start or after a cut, makes the top give up until all four lanes have
 paused for 64 cycles, so with firings back to back no firing passes until
-the traffic pauses. The gates' test enables are on ``scan_en``, so shift
+the traffic pauses. The same holds for a cut in the first four lines of a
+firing that a lane discards while the lanes realign, and for fewer than four
+lines of samples sent after the end of a firing. The gates' test enables are on ``scan_en``, so shift
 clocks every chain as before, and the chains and their lengths follow the
 netlist as in earlier releases.
 

@@ -266,8 +266,8 @@ Slips
       samples that each framer discarded since the slip. A lane that
       discarded more than 512 fewer than another is a firing behind. Its
       FIFO is emptied, and its framer discards up to its next firing start.
-   #. When the four counts are within 512 of each other, the join admits the
-      four firings together.
+   #. When the four counts are within 512 of each other, and none is
+      saturated, the join admits the four firings together.
 
    A firing start that arrives before its lane's firing has four whole lines
    is an unsure slip. It may be an extra start, or the next firing's start on
@@ -275,6 +275,35 @@ Slips
    samples the counts agree in both cases, although the cut lane is a firing
    ahead. The framer therefore counts an unsure slip as 8,191 discarded
    samples, and the lanes give up once the join has completed its firing.
+   A saturated count places no lane, so the lanes give up even when every
+   count is saturated.
+
+   The counts place the lanes only if every firing that a lane discards is
+   whole. While it discards, a framer therefore counts the samples of the
+   firing that it discards, modulo 4,096, and a firing start that ends that
+   firing before it has four whole lines is an unsure slip as well, which
+   the framer drops. The firing that a lane discards is counted as follows.
+
+   * A lane that stops, or that the join drops as a firing behind, counts
+     from the start of its open firing, with the samples that it passed on
+     before. A lane that stops between firings counts from zero, so samples
+     that follow a closed firing count as a firing whose start was lost.
+   * A lane that slips at a sample with no firing open counts from that
+     sample, which may begin a firing whose start was lost.
+   * A lane that slips at a firing start cannot tell whether the start was
+     an extra start or began the next firing, so it counts both firings. Its
+     next start is an unsure slip when it arrives before the firing that the
+     dropped start may have begun has four whole lines, unless the firing
+     that the dropped start cut is whole at that start, as after an extra
+     start.
+
+   A start that ends a discarded firing after four whole lines leaves the
+   lane's count short by the samples that its source did not send. By at
+   most about 512 the counts still place the lane. By more they never agree,
+   and the lanes drop starts until a count saturates. Two firings that one
+   lane's source cuts back to back, so that together they hold exactly one
+   firing's samples, cannot be told from one firing with an extra start,
+   and that lane goes on a firing ahead.
 
    A lane that slips again during the realignment has its FIFO emptied and
    looks for its next start. While some lanes hold a start at their FIFO
@@ -290,11 +319,15 @@ Slips
    admitting, which the partitions see as zero samples, and a firing whose
    start was lost. The lanes go on together at the next firing start that
    every lane receives. An extra start in the first four lines of a firing
-   makes the lanes give up.
+   makes the lanes give up, and so do fewer than four lines of samples sent
+   after the end of a firing, which the top cannot tell from a firing that
+   lost its start and was cut short.
 
    A firing that only one lane's source cuts short leaves that lane's next
    starts early by the samples it lacks. After a cut in the first four lines
-   the lanes give up at once. After a later cut the other lanes' counts are
+   the lanes give up at once, and so they do after such a cut in a firing
+   that the lane discards, whether it stopped, was dropped as a firing
+   behind or slipped itself. After a later cut the other lanes' counts are
    more than 512 short, so each drops a firing start. The counts then agree
    only if the cut lane lacked at most about 512 samples, and the lanes go on
    at the second firing after the cut one. After any other cut a count

@@ -111,10 +111,15 @@ Top bench (``mltc_top_tb``)
        completed with zero samples), and the lanes going on together at
        firing 3 with ``frame_start``
    * - ``cut_firing``
-     - four firings back to back, with lane 1's source sending only the
-       first 300 samples of firing 2 before its firing 3
-     - an unsure slip: firing 2 completed with zero samples, the lanes give
-       up, and no later beat joins two firings
+     - two segments of firings back to back. In the first, four firings,
+       with lane 1's source sending only the first 300 samples of firing 2
+       before its firing 3. After ``rst_n``, five firings, with lane 3's
+       firing 2 lacking its ``firing_start`` and lane 1's source cutting
+       firing 2 after 300 samples
+     - unsure slips: in the first, firing 2 completed with zero samples and
+       the lanes giving up; in the second, lane 1's firing 3 start ending the
+       firing that it discards and the lanes giving up. No later beat joins
+       two firings
    * - ``slip_reset``
      - the stimulus of the second segment of ``start_slips``, cut by
        ``rst_n`` while the join completes firing 2 with zero samples, then
@@ -802,9 +807,23 @@ Stimulus
        up, then 100 idle cycles and two whole firings
    * - ``mltc_top``
      - ``start_at_stop``
-     - one sample on lane 2 with no firing open after firing 1 while the
-       other lanes idle for that cycle, so that their firing 2 start is in
-       the pin register as the lanes stop, then two firings
+     - a ``firing_start`` on the last sample of lane 2's firing 1, so that
+       the other lanes' firing 2 start is in the pin register as the lanes
+       stop, then two firings
+   * - ``mltc_top``
+     - ``lost_cut``
+     - lane 3's firing 2 without its ``firing_start`` and lane 1's firing 2
+       cut after two lines, then two firings back to back, 100 idle cycles
+       and two whole firings
+   * - ``mltc_top``
+     - ``slip_cut``
+     - lane 1's firing 2 cut after 15 lines and its firing 3 after two,
+       back to back, then a whole firing, 100 idle cycles and two whole
+       firings
+   * - ``mltc_top``
+     - ``unsure_all``
+     - firings 2 and 3 of one line on every lane, then two whole firings,
+       100 idle cycles and two whole firings
    * - ``mltc_top``
      - ``rst_n_at_table_write``
      - weight writes in mid-firing until one waits at the table behind a
@@ -898,8 +917,8 @@ Negative cases
 Run time
    The target builds 15 benches with Verilator (``-j 4``), one locked and
    one directed bench a level and one for each negative case, and then runs
-   38 simulations, four at a time. On 4 threads the simulations take 43
-   seconds and the whole target about 2.5 minutes (run 033). A simulation that runs longer than
+   48 simulations, four at a time. On 4 threads the whole target takes
+   about 4.5 minutes (run 038). A simulation that runs longer than
    300 seconds, a build longer than 900 seconds, a missing model or tool, a
    crash or a run without a verdict fails the target.
 
@@ -907,8 +926,8 @@ Results on the current RTL
    With every gate open, the top differs at ``apb_prdata`` in the first read
    of every run, which is how the top's load-enable gates in the table
    were found. With them kept, all 21 runs of the two benches and all
-   13 directed cases give the same outputs in every compared cycle (run
-   037).
+   16 directed cases give the same outputs in every compared cycle (run
+   038).
 
    Four faults are caught only by the directed cases: ``u_gate_core``
    without its back-line term or without ``out_valid``, the datapath enable
@@ -1013,16 +1032,39 @@ Cases
      - five firings 22,425 cycles apart, with lane 1's firing 1 cut after
        300 samples; admits firings 0, 1, 3 and 4
    * - ``stop_start``
-     - three firings, with one sample on lane 2 and no firing open after
-       firing 0, and the other lanes idle for that cycle; admits firings 0,
-       1 and 2
+     - three firings, with a ``firing_start`` on the last sample of lane 2's
+       firing 0, so that the other lanes' firing 1 start is in the pin
+       register as the lanes stop; admits firings 0, 1 and 2
    * - ``stop_start_late``
-     - as ``stop_start``, with the other lanes idle for 3 cycles; admits
-       firings 0, 1 and 2
+     - as ``stop_start``, with the other lanes idle for 2 cycles before
+       firing 1; admits firings 0, 1 and 2
    * - ``stop_start_passed``
-     - as ``stop_start``, with the other lanes not idle, so that they pass
-       their firing 1 start on in the cycle of the slip; admits firings 0
-       and 2, the cost that the specification states
+     - as ``stop_start``, with lane 2 a cycle behind the others, so that
+       they pass their firing 1 start on in the cycle of the slip; admits
+       firings 0 and 2, the cost that the specification states
+   * - ``lost_cut_N``
+     - seven firings on one schedule: firings 0 to 4 from cycles 80, 4,176,
+       8,272, 12,368 and 16,464, then a pause of 30,000 cycles, then firings
+       5 and 6 22,425 cycles apart. Lane 3's firing 1 lacks its
+       ``firing_start``, and lane 1's source sends only the first N samples
+       of firing 1, for N = 1, 100, 300 and 511; admits firings 0, 5 and 6
+   * - ``slip_cut_N``
+     - as ``lost_cut_N`` without the lost start, with firings 1 to 4 back to
+       back and lane 1's source sending only the first 3,700 samples of
+       firing 1 and the first N of firing 2; admits firings 0, 1, 5 and 6
+   * - ``drop_cut_N``
+     - as ``lost_cut_N`` without the lost start, with lane 2 a cycle behind
+       the others, a ``firing_start`` on the last sample of its firing 0, and
+       only the first N samples of its firing 1, for N = 100, 300 and 511.
+       The join drops lane 2 as a firing behind; admits firings 0, 5 and 6
+   * - ``unsure_all``
+     - as ``lost_cut_N`` without the lost start and the cut, with firings 1
+       to 4 back to back and firings 1 and 2 one sample long on every lane;
+       admits firings 0, 1, 5 and 6
+   * - ``unsure_all_stall``
+     - as ``unsure_all``, with firing 1 five samples long and firing 2
+       whole, and ``sc_ready`` low for 6,000 cycles from the cut; admits
+       firings 0, 1, 5 and 6
 
 When ``sc_ready`` falls between cycles 5374 and 5404, the slip finds all
 four FIFOs holding samples, and the join drains them only after the stall.
@@ -1073,18 +1115,28 @@ Negative cases
    * - ``framer_sure_slip``
      - an early start in the first four lines leaves the count as it is
      - ``cut_N``, ``cut_300_interval``
+   * - ``framer_unplaced``
+     - a framer takes every firing start while it discards
+     - ``lost_cut_N``
+   * - ``framer_no_cut_start``
+     - after its own early start, a framer judges its next start only by the
+       firing that the early start cut
+     - ``slip_cut_N``
+   * - ``join_saturated_go_on``
+     - the join goes on beside saturated counts
+     - ``unsure_all``, ``unsure_all_stall``
 
 Run time
-   The target builds the bench five times with Verilator (``-j 4``), on
-   the RTL and on each copy, and runs 93 simulations four at a time. On 4
-   threads it takes about 30 seconds. A missing ``verilator`` or model, a
+   The target builds the bench eight times with Verilator (``-j 4``), on
+   the RTL and on each copy, and runs 116 simulations four at a time. On 4
+   threads it takes about 50 seconds. A missing ``verilator`` or model, a
    failed build, a simulation longer than 120 seconds or a build longer
    than 900 seconds, and a run without exactly one verdict line fail the
    target.
 
 Results on the current RTL
-   Every case but the known miss passes, and all four negative cases are
-   caught (run 037).
+   Every case but the known miss passes, and all seven negative cases are
+   caught (run 038).
 
 .. list-table::
    :header-rows: 1
@@ -1126,10 +1178,22 @@ Results on the current RTL
      - pass, 16,384 samples admitted, 3,796 of them zero, 8,192 beats
    * - RTL
      - ``stop_start``, ``stop_start_late``
-     - pass, 12,288 samples admitted, none of them zero, 6,144 beats
+     - pass, 12,288 samples admitted, 1 of them zero, 6,144 beats
    * - RTL
      - ``stop_start_passed``
-     - pass, 8,192 samples admitted, none of them zero, 4,096 beats
+     - pass, 8,192 samples admitted, 1 of them zero, 4,096 beats
+   * - RTL
+     - ``lost_cut_N``
+     - pass, 12,288 samples admitted, none of them zero, 6,144 beats
+   * - RTL
+     - ``slip_cut_N``
+     - pass, 16,384 samples admitted, 396 of them zero, 8,192 beats
+   * - RTL
+     - ``drop_cut_N``
+     - pass, 12,288 samples admitted, 1 of them zero, 6,144 beats
+   * - RTL
+     - ``unsure_all``, ``unsure_all_stall``
+     - pass, 16,384 samples admitted, 4,095 of them zero, 8,192 beats
    * - ``framer_no_hold``
      - the 29 points of ``stall_slip_N``
      - caught at the 16 points from 5374 to 5404, first error at cycle
@@ -1149,6 +1213,21 @@ Results on the current RTL
      - caught in ``cut_1`` to ``cut_300`` at cycle 12571, where lane 1's
        firing 3 is admitted beside lane 0's firing 2; the cuts from 511 on
        give up without the unsure slip, and so pass
+   * - ``framer_unplaced``
+     - ``lost_cut_N``
+     - caught in all four at cycle 12571, where lane 1's firing 3 is
+       admitted beside lane 0's firing 2
+   * - ``framer_no_cut_start``
+     - ``slip_cut_N``
+     - caught in ``slip_cut_1`` to ``slip_cut_300`` at cycle 8476, where
+       lane 1's firing 3 is admitted beside lane 0's firing 2. In
+       ``slip_cut_511`` lane 1's next start comes 115 samples past a whole
+       firing, and the count from the firing that its early start cut gives
+       the unsure slip alone
+   * - ``join_saturated_go_on``
+     - ``unsure_all``, ``unsure_all_stall``
+     - caught in both, ``firing start 2 admitted is lane 0 firing 3,
+       expected firing 5``
 
 In ``saturated_count`` the traffic has no pause, so after giving up the
 lanes resynchronize only when it ends, and only firing 0 is admitted. In
@@ -1156,4 +1235,8 @@ lanes resynchronize only when it ends, and only firing 0 is admitted. In
 In ``padding_slip`` lane 3's second stray start is an unsure slip, so the
 lanes give up after firing 1 until the traffic ends. In the ``cut_N`` cases
 the lanes give up, or go on at firing 3 for ``cut_3700``, and the pause of
-30,000 cycles lets them go on together at firing 4.
+30,000 cycles lets them go on together at firing 4. In ``lost_cut_N``,
+``slip_cut_N`` and ``drop_cut_N`` the lane with the cut takes an unsure
+slip at the start that ends the firing it discards, and in ``unsure_all``
+every lane takes one. The lanes give up and go on together at firing 5,
+after the pause.

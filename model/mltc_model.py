@@ -4,6 +4,7 @@ from dataclasses import dataclass, field
 
 SAMPLES_PER_LINE = 256
 LINES_PER_FIRING = 16
+FIRING_SAMPLES = LINES_PER_FIRING * SAMPLES_PER_LINE
 COMPOUND_LINES = 8
 SEGMENT_SAMPLES = 16
 BEAMS = 4
@@ -291,6 +292,14 @@ class Framer:
         self.count = 0
         self.current_tag = 0
         self.overrun = False
+        self.dropped_start = False
+        self.discard_from = 0
+
+    def position(self):
+        """Return the samples of the open firing, or 0 between firings."""
+        if self.state != OPEN:
+            return 0
+        return self.lines * SAMPLES_PER_LINE + self.count % SAMPLES_PER_LINE
 
     def bus_idle(self):
         if self.state == RESYNC:
@@ -330,8 +339,10 @@ class Framer:
         self._start_line(tag, data)
 
     def _drop_outside(self, index):
+        # The dropped sample may begin a firing whose start was lost
         self._error(index, 'no firing open')
         self.state = WAIT_START
+        self.discard_from = 1
         return 'slip'
 
     def accept(self, index, tag, data):
@@ -352,6 +363,8 @@ class Framer:
                     self._error(index, 'short line')
                 if self.count < SAMPLES_PER_LINE or self.lines < LINES_PER_FIRING - 1:
                     self._error(index, 'missing lines')
+                self.discard_from = self.position() + 1
+                self.dropped_start = True
                 return 'unsure' if self.lines < UNSURE_LINES else 'slip'
             self._open(tag, data)
             return None
@@ -407,23 +420,43 @@ def next_start(lane, index):
     return index
 
 
-def realign(lanes, pointers):
-    """Find the firing starts at which the lanes go on together after a slip, or None."""
+def unplaced(position, dropped_start, discarded):
+    """Tell whether a firing start that ends a discarded firing at this position (modulo a firing) leaves the
+    lane's count of discarded samples short by about a firing. After the lane's own early start, the start may
+    also end a firing that the early start began."""
+    if position % FIRING_SAMPLES == 0:
+        return False
+    if dropped_start:
+        return discarded + 1 < UNSURE_LINES * SAMPLES_PER_LINE
+    return position % FIRING_SAMPLES < UNSURE_LINES * SAMPLES_PER_LINE
+
+
+def realign(lanes, pointers, positions=None, dropped=None):
+    """Find the firing starts at which the lanes go on together after a slip, or None. positions gives each
+    lane's position in the firing that it discards from its pointer on, and dropped the lanes that slipped at an
+    early start."""
+    positions = list(positions or [0] * len(lanes))
+    dropped = list(dropped or [False] * len(lanes))
     starts = [next_start(lane, pointer) for lane, pointer in zip(lanes, pointers)]
     discarded = [start - pointer for start, pointer in zip(starts, pointers)]
+    positions = [position + count for position, count in zip(positions, discarded)]
     while True:
         if any(start >= len(lane) for start, lane in zip(starts, lanes)) or max(discarded) >= DISCARD_LIMIT:
+            return None
+        if any(unplaced(positions[beam], dropped[beam], discarded[beam]) for beam in range(len(lanes))):
             return None
         most = max(discarded)
         behind = [beam for beam in range(len(lanes)) if discarded[beam] + ALIGN_SPREAD < most]
         if not behind:
             return starts
 
-        # Drop the start and go on to the next one
+        # Drop the start and go on to the next one, measuring the firing that the lane then discards from it
         for beam in behind:
             resume = starts[beam] + 1
             starts[beam] = next_start(lanes[beam], resume)
             discarded[beam] += starts[beam] - resume
+            positions[beam] = starts[beam] - resume + 1
+            dropped[beam] = False
 
 
 def frame_and_join(lanes):
@@ -468,7 +501,10 @@ def frame_and_join(lanes):
                 position = (position + 1) % (LINES_PER_FIRING * SAMPLES_PER_LINE)
 
             # Discard up to the next firing starts, and go on together. Give up after an unsure slip.
-            starts = None if unsure else realign(lanes, pointers)
+            positions = [framer.position() if index is None else framer.discard_from
+                         for framer, index in zip(framers, slipped)]
+            dropped = [index is not None and framer.dropped_start for framer, index in zip(framers, slipped)]
+            starts = None if unsure else realign(lanes, pointers, positions, dropped)
             for beam, framer in enumerate(framers):
                 del framer.samples[taken[beam]:]
                 framer.realign()

@@ -468,14 +468,91 @@ def test_extra_start_pads_firing_and_realigns():
     assert [len(lane.errors) for lane in framed] == [0, 0, 1, 0]
 
 
-def test_lane_a_firing_behind_drops_its_start():
+def test_samples_after_a_firing_give_up():
+    # Forty samples after firing 0 may be a firing that lost its start and was cut, so no count places lane 3
     def extra(beam, lane):
         if beam == 3:
             lane[0].extend(make_line(15, 40, 0x0BAD0BAD))
     framed, joined = model.frame_and_join(lanes_of(3, extra))
     assert joined.slips == [(4096, [None, None, None, 4096])]
-    assert joined_starts(joined) == [(0, STARTS), (4096, STARTS)]
-    assert len(joined.samples) == 8192
+    assert joined_starts(joined) == [(0, STARTS)]
+    assert len(joined.samples) == 4096
+
+
+def test_whole_firing_after_a_dropped_sample_realigns():
+    # A lost start whose firing is whole places the lane, as in test_lost_start_drops_that_firing; a firing
+    # that lost its start and was cut in its first four lines gives up
+    for length, starts in ((4096, [(0, STARTS), (4096, STARTS), (8192, FIRING), (12288, FIRING)]),
+                           (300, [(0, STARTS)])):
+        def lose(beam, lane):
+            if beam == 1:
+                tag, data = lane[1][0]
+                lane[1][0] = (tag & model.LINE_MASK, data)
+                lane[1] = lane[1][:length]
+        framed, joined = model.frame_and_join(lanes_of(5, lose))
+        assert joined_starts(joined) == starts
+
+
+def test_start_on_last_sample_places_the_lane():
+    # The firing that the start cuts is whole but for its last sample, so the lane goes on with the next firing
+    def gain(beam, lane):
+        if beam == 2:
+            tag, data = lane[0][4095]
+            lane[0][4095] = (tag | FIRING, data)
+    framed, joined = model.frame_and_join(lanes_of(3, gain))
+    assert joined.slips == [(4095, [None, None, 4095, None])]
+    assert joined_starts(joined) == [(0, STARTS), (4096, STARTS), (8192, FIRING)]
+    assert joined.samples[4095] == (15, (0, 0, 0, 0))
+
+
+def test_cut_firing_discarded_after_a_stop_gives_up():
+    # Lane 3 loses firing 1's start, and lane 1 discards its firing 1, which its source cut
+    for length in (1, 300, 511):
+        def change(beam, lane):
+            if beam == 3:
+                tag, data = lane[1][0]
+                lane[1][0] = (tag & model.LINE_MASK, data)
+            if beam == 1:
+                lane[1] = lane[1][:length]
+        framed, joined = model.frame_and_join(lanes_of(5, change))
+        assert joined.slips == [(4096, [None, None, None, 4096])]
+        assert joined_starts(joined) == [(0, STARTS)]
+        assert len(joined.samples) == 4096
+
+
+def test_cut_firing_after_an_own_early_start_gives_up():
+    # Lane 1 cuts firing 1 after 3,700 samples, and firing 2 after a few
+    for length in (1, 300, 511):
+        def cut(beam, lane):
+            if beam == 1:
+                lane[1] = lane[1][:3700]
+                lane[2] = lane[2][:length]
+        framed, joined = model.frame_and_join(lanes_of(5, cut))
+        assert joined_starts(joined) == [(0, STARTS), (4096, FIRING)]
+        assert len(joined.samples) == 2 * 4096
+
+
+def test_cut_firing_after_a_drop_gives_up():
+    # Lane 1 cuts firing 1 after 3,700 samples, the other lanes are dropped as a firing behind, and lane 0
+    # then discards its firing 2, which its source cut after 100 samples. With it whole they go on at firing 3.
+    for length, starts in ((4096, [(0, STARTS), (4096, FIRING), (8192, STARTS), (12288, FIRING)]),
+                           (100, [(0, STARTS), (4096, FIRING)])):
+        def cut(beam, lane):
+            if beam == 1:
+                lane[1] = lane[1][:3700]
+            if beam == 0:
+                lane[2] = lane[2][:length]
+        framed, joined = model.frame_and_join(lanes_of(5, cut))
+        assert joined_starts(joined) == starts
+
+
+def test_unsure_slips_on_every_lane_give_up():
+    def cut(beam, lane):
+        lane[1] = lane[1][:1]
+        lane[2] = lane[2][:1]
+    framed, joined = model.frame_and_join(lanes_of(6, cut))
+    assert joined_starts(joined) == [(0, STARTS), (4096, FIRING)]
+    assert len(joined.samples) == 2 * 4096
 
 
 def test_cut_firing_never_realigns_back_to_back():

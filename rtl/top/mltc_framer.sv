@@ -51,6 +51,10 @@ module mltc_framer (
   logic        unsure_next;
   logic        held;
   logic        keep;
+  logic        consumed;
+  logic        cut_start;
+  logic        cut_start_next;
+  logic        unplaced;
 
   logic [1:0]  queued;
   logic [1:0]  queued_next;
@@ -93,6 +97,14 @@ module mltc_framer (
   // Keep the queue through a stop or a drop, but not through a resynchronization
   assign keep = discard && !resync;
 
+  // The sample at the head that a stop or a drop takes, unless it is a firing start
+  assign consumed = (queued != 2'd0 || arrival) && !candidate_start;
+
+  // Find a start that no count can place. While the lane discards, position counts the firing that it discards,
+  // and a start before four whole lines leaves the count short by about a firing. After the lane's own early
+  // start, the next one is judged by the firing that the early start may have begun, unless the cut one is whole.
+  assign unplaced = position != 12'd0 && (cut_start ? discarded < 13'd1023 : position[11:10] == 2'd0);
+
   // Locate it in the firing
   assign line_open = position[7:0] != 8'd0;
   assign same_line = candidate_tag[3:0] == line_tag;
@@ -114,14 +126,16 @@ module mltc_framer (
     closing = 1'b0;
     slip_next = 1'b0;
     unsure_next = 1'b0;
+    cut_start_next = cut_start;
 
     if (discard) begin
       // Hold a firing start that the lane has taken but not passed on as its next firing start, and drop any
-      // other sample at the head
+      // other sample at the head. The firing that the lane then discards goes on from its position.
       mode_next = WAIT_START;
-      position_next = 12'd0;
+      position_next = keep ? position + {11'd0, consumed} : 12'd0;
       padding_next = 1'b0;
       hold = keep && candidate_start && (queued != 2'd0 || arrival);
+      cut_start_next = keep && cut_start;
     end else if (padding) begin
       // Pad with zeros and the line's tag
       if (fifo_room) begin
@@ -144,9 +158,10 @@ module mltc_framer (
             // Drop the early start and report a slip, since the lane may have gained a firing. Before four
             // whole lines the start may as well begin the firing after a cut one, and no count tells which.
             mode_next = WAIT_START;
-            position_next = 12'd0;
+            position_next = position + 12'd1;
             slip_next = 1'b1;
             unsure_next = position[11:10] == 2'd0;
+            cut_start_next = 1'b1;
             errors = {1'b0, line_open} + {1'b0, missing_lines};
           end else if (!same_line && line_open) begin
             // Hold the next line's sample and complete the short line
@@ -173,19 +188,30 @@ module mltc_framer (
         end
         default: begin
           // Open a firing, or drop a sample after a closed firing and report a slip, since the lane may have
-          // lost a firing start
+          // lost a firing start. A start that no count of discarded samples can place is dropped as an unsure
+          // slip, and the lanes give up.
           if (candidate_start && draining) begin
             hold = 1'b1;
+          end else if (candidate_start && mode == WAIT_START && unplaced) begin
+            position_next = 12'd0;
+            unsure_next = 1'b1;
+            cut_start_next = 1'b0;
           end else if (candidate_start) begin
             push = 1'b1;
             position_next = 12'd1;
             line_tag_next = candidate_tag[3:0];
             overlong_next = 1'b0;
             mode_next = FIRING_OPEN;
+            cut_start_next = 1'b0;
           end else if (mode == FIRING_CLOSED) begin
+            // The dropped sample may begin a firing whose start was lost
             errors = 2'd1;
             mode_next = WAIT_START;
+            position_next = 12'd1;
             slip_next = 1'b1;
+          end else begin
+            // Count the samples discarded while the lanes realign
+            position_next = aligning ? position + 12'd1 : 12'd0;
           end
         end
       endcase
@@ -224,6 +250,7 @@ module mltc_framer (
       firing_done <= 1'b0;
       slip <= 1'b0;
       discarded <= 13'd0;
+      cut_start <= 1'b0;
     end else begin
       mode <= mode_next;
       position <= position_next;
@@ -239,6 +266,7 @@ module mltc_framer (
       error_count <= errors;
       firing_done <= closing;
       slip <= slip_next;
+      cut_start <= cut_start_next;
 
       // Count the samples discarded while the lanes realign, from registers alone to keep the path short. An
       // unsure slip saturates the count, so that the lanes give up.
@@ -268,7 +296,8 @@ module mltc_framer (
 
   // Report a sample still to pass, and any register away from its idle value
   assign holding = pin_valid || queued != 2'd0 || padding;
-  assign busy = holding || !offered || !bf_ready || error_count != 2'd0 || firing_done || slip || discarded != 13'd0;
+  assign busy = holding || !offered || !bf_ready || error_count != 2'd0 || firing_done || slip || discarded != 13'd0
+                || cut_start;
 
   // Check that the queue never overflows
   always_ff @(posedge clk) begin

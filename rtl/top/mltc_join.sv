@@ -74,10 +74,11 @@ module mltc_join (
   assign padding = state == PAD || (drained && position != 12'd0);
 
   // Release the lanes together once each holds a firing start and they discarded about as many samples.
-  // Drop the start of a lane that discarded far fewer, since it is a firing behind.
+  // Drop the start of a lane that discarded far fewer, since it is a firing behind. A saturated count places no
+  // lane, so the lanes never go on beside one.
   // The drop is registered to keep the FIFO heads off the framers' paths, and nothing is decided while one is
   // under way.
-  assign go_on = state == ALIGN && all_valid && behind == 4'd0 && head_starts == 4'hF && drop == 4'd0;
+  assign go_on = state == ALIGN && all_valid && behind == 4'd0 && head_starts == 4'hF && drop == 4'd0 && !saturated;
 
   // Admit the heads, or zero samples, but nothing while the FIFOs are emptied for a resynchronization. Store-half
   // samples need no credit.
@@ -155,8 +156,8 @@ module mltc_join (
           if (go_on && admit) begin
             state <= RUN;
           end else if (saturated) begin
-            // Give up when a lane has discarded two firings or took an early start that no count can place,
-            // and resynchronize as after reset
+            // Give up when a lane has discarded two firings or took a start that no count can place, and
+            // resynchronize as after reset
             state <= RUN;
             resync <= 1'b1;
             idle_cycles <= 6'd0;

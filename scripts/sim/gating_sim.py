@@ -30,7 +30,7 @@ LEVELS = {
         'directed': ('tests/gating/mltc_top_directed_tb.sv', 'mltc_top_directed_tb',
                      ['pause_after_compound', 'bursts', 'ready_toggles', 'lane_ends_early', 'apb_after_rst_n',
                       'apb_after_presetn', 'slip_in_stall', 'slip_gives_up', 'unsure_slip', 'start_at_stop',
-                      'rst_n_at_table_write']),
+                      'lost_cut', 'slip_cut', 'unsure_all', 'rst_n_at_table_write']),
     },
 }
 

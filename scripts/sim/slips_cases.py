@@ -28,6 +28,10 @@ BACK_TO_BACK = [80 + FIRING_SAMPLES * number for number in range(4)]
 SCHEDULE = BACK_TO_BACK + [BACK_TO_BACK[-1] + FIRING_SAMPLES + 30000 + FIRING_INTERVAL * step for step in range(3)]
 INTERVAL = [80 + FIRING_INTERVAL * number for number in range(5)]
 
+# Five firings back to back, a pause of 30,000 cycles, then two at the firing interval
+FIVE = [80 + FIRING_SAMPLES * number for number in range(5)]
+FIVE_SCHEDULE = FIVE + [FIVE[-1] + FIRING_SAMPLES + 30000 + FIRING_INTERVAL * step for step in range(2)]
+
 # Cuts of lane 1's second firing in the first 512 samples, and later ones
 CUTS = [1, 100, 256, 300, 511]
 LATE_CUTS = [1024, 2000, 3700]
@@ -46,30 +50,53 @@ def until(cycle):
     return [(UNTIL, 0, cycle)]
 
 
-def scheduled(starts, cut=None):
+def scheduled(starts, cut=None, cuts=(), lost=(), last_start=(), delay=(), at_once=()):
     # Offer firing n of every lane from its cycle in the schedule on, or as soon as the lane can after that.
-    # Lane 1's source may send only the first samples of firing 1.
+    # Lane 1's source may send only the first samples of firing 1, and cuts maps (lane, firing) to the samples
+    # that the source sends of it. lost lists the (lane, firing) that lose their start, last_start those whose
+    # last sample carries a firing start, delay the lanes that offer firing 0 a cycle late, and at_once the
+    # firings that every lane offers as soon as it can.
+    cuts = dict(cuts)
+    if cut is not None:
+        cuts[(1, 1)] = cut
     lanes = []
     for lane in range(4):
         items = []
         for number, start in enumerate(starts):
+            if lane in delay and number == 0:
+                start += 1
             samples = firing(number, FIRING_START | FRAME_START if number == 0 else FIRING_START)
-            if lane == 1 and cut is not None and number == 1:
-                samples = samples[:cut]
-            items += until(start) + samples
+            if (lane, number) in lost:
+                samples[0] = (SAMPLE, samples[0][1] & ~(FIRING_START | FRAME_START), samples[0][2])
+            if (lane, number) in last_start:
+                samples[-1] = (SAMPLE, samples[-1][1] | FIRING_START, samples[-1][2])
+            samples = samples[:cuts.get((lane, number), FIRING_SAMPLES)]
+            items += ([] if number in at_once else until(start)) + samples
         lanes.append(items)
     return lanes
 
 
 def stop_start(late):
-    # Lane 2 sends one sample with no firing open after firing 0, and firing 1 in the next cycle. The other
-    # lanes send firing 1 late cycles after that sample, so 1 is the cycle after it.
+    # The last sample of lane 2's firing 0 carries a firing start, and lane 2 sends firing 1 in the next cycle.
+    # The firing that the start cut is whole, so the start places the lane. The other lanes send firing 1 late
+    # cycles after that sample, so 1 is the cycle after it, and 0 has lane 2 a cycle behind the others.
     lanes = plain(3)
-    stray = [(SAMPLE, 3, 96 << 16)]
-    lanes[2] = lanes[2][:FIRING_SAMPLES] + stray + lanes[2][FIRING_SAMPLES:]
+    add_start(lanes, 2, FIRING_SAMPLES - 1)
+    if late == 0:
+        lanes[2] = gap(1) + lanes[2]
     for lane in (0, 1, 3):
-        lanes[lane] = lanes[lane][:FIRING_SAMPLES] + (gap(late) if late else []) + lanes[lane][FIRING_SAMPLES:]
+        lanes[lane] = lanes[lane][:FIRING_SAMPLES] + (gap(late - 1) if late > 1 else []) + lanes[lane][FIRING_SAMPLES:]
     return lanes
+
+
+def unsure_everywhere(stall):
+    # Every lane sends firing 1 and firing 2 as their first sample alone, or cuts firing 1 after five samples
+    # and sends firing 2 whole at once while sc_ready is low, so every lane takes an unsure slip
+    if stall:
+        cuts = {(lane, 1): 5 for lane in range(4)}
+    else:
+        cuts = {(lane, number): 1 for lane in range(4) for number in (1, 2)}
+    return scheduled(FIVE_SCHEDULE, cuts=cuts, at_once=(1, 2, 3, 4))
 
 
 def plain(count):
@@ -173,6 +200,24 @@ def cases():
     listed.append(('stop_start', stop_start(1), [], [0, 1, 2]))
     listed.append(('stop_start_late', stop_start(3), [], [0, 1, 2]))
     listed.append(('stop_start_passed', stop_start(0), [], [0, 2]))
+
+    # A lane that discards a firing cut in its first four lines gives up: lane 1 stopped by lane 3's lost start,
+    # lane 1 after its own early start at 3,700 samples with firings back to back, and lane 2 dropped as a firing
+    # behind after a start on its last sample of firing 0 while it was a cycle behind. The lanes go on at firing
+    # 5, after the pause. A lane 2 that sends one sample of firing 1 takes its firing 2 start before the join
+    # drops it, an unsure slip of the framer table.
+    for cut in CUTS[:2] + CUTS[3:]:
+        listed.append(('lost_cut_%d' % cut, scheduled(FIVE_SCHEDULE, cuts={(1, 1): cut}, lost={(3, 1)}), [],
+                       [0, 5, 6]))
+        listed.append(('slip_cut_%d' % cut, scheduled(FIVE_SCHEDULE, cuts={(1, 1): 3700, (1, 2): cut},
+                                                      at_once=(1, 2, 3, 4)), [], [0, 1, 5, 6]))
+    for cut in CUTS[1:2] + CUTS[3:]:
+        listed.append(('drop_cut_%d' % cut, scheduled(FIVE_SCHEDULE, cuts={(2, 1): cut}, last_start={(2, 0)},
+                                                      delay={2}), [], [0, 5, 6]))
+
+    # Every lane takes an unsure slip, so every count saturates and none places a lane
+    listed.append(('unsure_all', unsure_everywhere(False), [], [0, 1, 5, 6]))
+    listed.append(('unsure_all_stall', unsure_everywhere(True), [(FIVE[1] + 5, 6000)], [0, 1, 5, 6]))
     return listed
 
 

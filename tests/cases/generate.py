@@ -506,10 +506,18 @@ def top_cases(stages):
                       (slip_firings('extra_start', 2, 5, True), None)])
 
     # Lane 1's source cuts firing 2 after 300 samples and goes on with firing 3, back to back. Its firing 3
-    # start comes before four whole lines, so the lanes give up and no later beat joins two firings.
+    # start comes before four whole lines, so the lanes give up and no later beat joins two firings. After
+    # rst_n, five firings back to back: lane 3 loses firing 2's start, and lane 1's source cuts firing 2 after
+    # 300 samples while lane 1 discards it, so lane 1's firing 3 start ends a discarded firing before four
+    # whole lines and the lanes give up.
     lanes = lane_firings('cut_firing', 4, [STARTS] + [FIRING] * 3)
     lanes[1][1] = cut_firing(lanes[1][1], 300)
-    size += top_case('cut_firing', stages, random_table(random.Random('top/cut_firing/table')), [(lanes, None)])
+    discarded = lane_firings('cut_firing_discarded', 5, [STARTS] + [FIRING] * 4)
+    tag, data = discarded[3][1][0][0]
+    discarded[3][1][0][0] = (tag & model.LINE_MASK, data)
+    discarded[1][1] = cut_firing(discarded[1][1], 300)
+    size += top_case('cut_firing', stages, random_table(random.Random('top/cut_firing/table')),
+                     [(lanes, None), (discarded, None)])
 
     # rst_n while the join completes firing 2 after lane 2's extra start, then two whole firings
     size += top_case('slip_reset', stages, random_table(random.Random('top/slip_reset/table')),

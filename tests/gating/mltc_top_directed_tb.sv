@@ -413,12 +413,55 @@ module mltc_top_directed_tb;
     wait_lanes();
   endtask
 
-  // Send one sample with no firing open on lane 2 after firing 1, while the other lanes idle for that cycle, so
-  // that their firing 2 start sits in the pin register as the lanes stop
+  // Put a firing start on the last sample of lane 2's firing 1, so that the other lanes' firing 2 start sits in
+  // the pin register as the lanes stop
   task automatic start_at_stop();
     add_all(1'b1);
-    stream[2].push_back({1'b0, 6'd3, 32'($urandom())});
-    for (int lane = 0; lane < LANES; lane++) if (lane != 2) add_idle(lane, 1);
+    stream[2][stream[2].size() - 1][36] = 1'b1;
+    add_all(1'b0);
+    add_all(1'b0);
+    wait_lanes();
+  endtask
+
+  // Lose lane 3's firing 2 start and cut lane 1's firing 2 after two lines, so that lane 1 discards a cut firing
+  // and the lanes give up, then send two whole firings after the pause
+  task automatic lost_cut();
+    add_all(1'b1);
+    for (int lane = 0; lane < LANES; lane++) add_firing(lane, 1'b0, lane == 1 ? 2 : 16);
+    stream[3][stream[3].size() - 16 * LINE_SAMPLES][36] = 1'b0;
+    add_all(1'b0);
+    add_all(1'b0);
+    wait_lanes();
+    add_idle_all(RESYNC_CYCLES);
+    add_all(1'b0);
+    add_all(1'b0);
+    wait_lanes();
+  endtask
+
+  // Cut lane 1's firing 2 after 15 lines and its firing 3 after two, back to back, so that the start after the
+  // lane's own early start ends a firing of two lines and the lanes give up
+  task automatic slip_cut();
+    add_all(1'b1);
+    for (int lane = 0; lane < LANES; lane++) add_firing(lane, 1'b0, lane == 1 ? 15 : 16);
+    for (int lane = 0; lane < LANES; lane++) add_firing(lane, 1'b0, lane == 1 ? 2 : 16);
+    add_all(1'b0);
+    wait_lanes();
+    add_idle_all(RESYNC_CYCLES);
+    add_all(1'b0);
+    add_all(1'b0);
+    wait_lanes();
+  endtask
+
+  // Send firings 2 and 3 as one line on every lane, so that every count saturates and the join gives up with
+  // every lane holding a start
+  task automatic unsure_all();
+    add_all(1'b1);
+    for (int lane = 0; lane < LANES; lane++) add_firing(lane, 1'b0, 1);
+    for (int lane = 0; lane < LANES; lane++) add_firing(lane, 1'b0, 1);
+    add_all(1'b0);
+    add_all(1'b0);
+    wait_lanes();
+    add_idle_all(RESYNC_CYCLES);
     add_all(1'b0);
     add_all(1'b0);
     wait_lanes();
@@ -442,6 +485,9 @@ module mltc_top_directed_tb;
       "slip_gives_up": slip_gives_up();
       "unsure_slip": unsure_slip();
       "start_at_stop": start_at_stop();
+      "lost_cut": lost_cut();
+      "slip_cut": slip_cut();
+      "unsure_all": unsure_all();
       "rst_n_at_table_write": rst_n_at_table_write();
       default: begin
         $display("DIRECTED FAIL no case %s", name);
