@@ -101,8 +101,11 @@ Top bench (``mltc_top_tb``)
    * - ``framing``
      - short, long and misnumbered lines, samples after a closed firing in
        one lane and an early ``firing_start`` in another, then ``ERROR_b``
-       and ``FIRINGS_b`` read over APB
-     - framers and their counts, slips that give up when the traffic ends
+       and ``FIRINGS_b`` read over APB. After ``rst_n``, three firings, with
+       a ``firing_start`` on the last sample of lane 2's first firing and
+       one more sample on lane 0 after it
+     - framers and their counts, slips that give up when the traffic ends,
+       and a stopped lane that counts a sample after its closed firing
    * - ``start_slips``
      - two segments of six firings back to back. In the first, lane 1's
        firing 2 comes without its ``firing_start``. After ``rst_n``, the
@@ -111,15 +114,19 @@ Top bench (``mltc_top_tb``)
        completed with zero samples), and the lanes going on together at
        firing 3 with ``frame_start``
    * - ``cut_firing``
-     - two segments of firings back to back. In the first, four firings,
-       with lane 1's source sending only the first 300 samples of firing 2
-       before its firing 3. After ``rst_n``, five firings, with lane 3's
-       firing 2 lacking its ``firing_start`` and lane 1's source cutting
-       firing 2 after 300 samples
+     - four segments of firings back to back, each after ``rst_n``. First,
+       four firings, with lane 1's source sending only the first 300
+       samples of firing 2 before its firing 3. Second, five firings, with
+       lane 3's firing 2 lacking its ``firing_start`` and lane 1's source
+       cutting firing 2 after 300 samples. Third, four firings, with a
+       ``firing_start`` on lane 2 at line 5 of firing 2 and lane 1's firing
+       2 cut after 3,700 samples. Fourth, as the second with lane 0 cutting
+       firing 2
      - unsure slips: in the first, firing 2 completed with zero samples and
-       the lanes giving up; in the second, lane 1's firing 3 start ending the
-       firing that it discards and the lanes giving up. No later beat joins
-       two firings
+       the lanes giving up; in the second and fourth, the cut lane's firing
+       3 start ending the firing that it discards and the lanes giving up.
+       In the third, the cut lane's count is 396 short and the lanes go on
+       at firing 3. No later beat joins two firings
    * - ``slip_reset``
      - the stimulus of the second segment of ``start_slips``, cut by
        ``rst_n`` while the join completes firing 2 with zero samples, then

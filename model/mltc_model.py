@@ -361,7 +361,7 @@ class Framer:
             if self.state == OPEN:
                 if self.count < SAMPLES_PER_LINE:
                     self._error(index, 'short line')
-                if self.count < SAMPLES_PER_LINE or self.lines < LINES_PER_FIRING - 1:
+                if self.count == SAMPLES_PER_LINE or self.lines < LINES_PER_FIRING - 1:
                     self._error(index, 'missing lines')
                 self.discard_from = self.position() + 1
                 self.dropped_start = True

@@ -498,7 +498,13 @@ def top_cases(stages):
                      [(lane_firings('stalls', 3, [STARTS, FIRING, FIRING]), None)])
     size += top_case('skew', stages, random_table(rng),
                      [(lane_firings('skew', 3, [STARTS, FIRING, STARTS]), None)])
-    size += top_case('framing', stages, random_table(rng), [(framing_firings(), None)])
+    # After rst_n, lane 2 gains a start on the last sample of firing 1 as lane 0 sends one sample after that
+    # firing, so lane 0's firing 2 start follows a sample that may begin a firing whose start was lost
+    last = lane_firings('last_start', 3, [STARTS, FIRING, FIRING])
+    tag, data = last[2][0][-1][-1]
+    last[2][0][-1][-1] = (tag | FIRING, data)
+    last[0][0].append([(15, model.pack_sample(1000, -1))])
+    size += top_case('framing', stages, random_table(rng), [(framing_firings(), None), (last, None)])
 
     # One lane slips a firing: lane 1 loses firing 2's start, and after rst_n lane 2 gains one in line 5 of firing 2
     size += top_case('start_slips', stages, random_table(random.Random('top/start_slips/table')),
@@ -516,8 +522,19 @@ def top_cases(stages):
     tag, data = discarded[3][1][0][0]
     discarded[3][1][0][0] = (tag & model.LINE_MASK, data)
     discarded[1][1] = cut_firing(discarded[1][1], 300)
+
+    # Lane 2's extra start at line 5 of firing 2 stops the lanes, and lane 1's source cuts the firing 2 that it
+    # then discards after 3,700 samples. That lane's count is 396 short, and the lanes go on at firing 3.
+    placed = [lane[:4] for lane in slip_firings('cut_firing_placed', 2, 5, True)]
+    placed[1][1] = cut_firing(placed[1][1], 3700)
+
+    # As the second segment, with lane 0 cutting the firing 2 that it discards
+    first_lane = lane_firings('cut_firing_lane0', 5, [STARTS] + [FIRING] * 4)
+    tag, data = first_lane[3][1][0][0]
+    first_lane[3][1][0][0] = (tag & model.LINE_MASK, data)
+    first_lane[0][1] = cut_firing(first_lane[0][1], 300)
     size += top_case('cut_firing', stages, random_table(random.Random('top/cut_firing/table')),
-                     [(lanes, None), (discarded, None)])
+                     [(lanes, None), (discarded, None), (placed, None), (first_lane, None)])
 
     # rst_n while the join completes firing 2 after lane 2's extra start, then two whole firings
     size += top_case('slip_reset', stages, random_table(random.Random('top/slip_reset/table')),
