@@ -103,9 +103,11 @@ Top bench (``mltc_top_tb``)
        one lane and an early ``firing_start`` in another, then ``ERROR_b``
        and ``FIRINGS_b`` read over APB. After ``rst_n``, three firings, with
        a ``firing_start`` on the last sample of lane 2's first firing and
-       one more sample on lane 0 after it
+       one more sample on lane 0 after it. After another ``rst_n``, two
+       firings with a line of 200 samples on lane 2
      - framers and their counts, slips that give up when the traffic ends,
-       and a stopped lane that counts a sample after its closed firing
+       a stopped lane that counts a sample after its closed firing, and
+       samples queued behind a framer that pads
    * - ``start_slips``
      - two segments of six firings back to back. In the first, lane 1's
        firing 2 comes without its ``firing_start``. After ``rst_n``, the
@@ -118,10 +120,9 @@ Top bench (``mltc_top_tb``)
        four firings, with lane 1's source sending only the first 300
        samples of firing 2 before its firing 3. Second, five firings, with
        lane 3's firing 2 lacking its ``firing_start`` and lane 1's source
-       cutting firing 2 after 300 samples. Third, four firings, with a
-       ``firing_start`` on lane 2 at line 5 of firing 2 and lane 1's firing
-       2 cut after 3,700 samples. Fourth, as the second with lane 0 cutting
-       firing 2
+       cutting firing 2 after 300 samples. Third, four firings, as the
+       second with lane 1's firing 2 cut after 3,700 samples. Fourth, as the
+       second with lane 0 cutting firing 2
      - unsure slips: in the first, firing 2 completed with zero samples and
        the lanes giving up; in the second and fourth, the cut lane's firing
        3 start ending the firing that it discards and the lanes giving up.

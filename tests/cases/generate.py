@@ -504,7 +504,11 @@ def top_cases(stages):
     tag, data = last[2][0][-1][-1]
     last[2][0][-1][-1] = (tag | FIRING, data)
     last[0][0].append([(15, model.pack_sample(1000, -1))])
-    size += top_case('framing', stages, random_table(rng), [(framing_firings(), None), (last, None)])
+
+    # After rst_n, two firings with a short line on lane 2, whose framer queues the samples that arrive as it pads
+    short = lane_firings('short_line', 2, [STARTS, FIRING])
+    short[2][0][3] = short[2][0][3][:200]
+    size += top_case('framing', stages, random_table(rng), [(framing_firings(), None), (last, None), (short, None)])
 
     # One lane slips a firing: lane 1 loses firing 2's start, and after rst_n lane 2 gains one in line 5 of firing 2
     size += top_case('start_slips', stages, random_table(random.Random('top/start_slips/table')),
@@ -523,9 +527,11 @@ def top_cases(stages):
     discarded[3][1][0][0] = (tag & model.LINE_MASK, data)
     discarded[1][1] = cut_firing(discarded[1][1], 300)
 
-    # Lane 2's extra start at line 5 of firing 2 stops the lanes, and lane 1's source cuts the firing 2 that it
-    # then discards after 3,700 samples. That lane's count is 396 short, and the lanes go on at firing 3.
-    placed = [lane[:4] for lane in slip_firings('cut_firing_placed', 2, 5, True)]
+    # As the second segment, with firing 2 cut after 3,700 samples. Lane 1's count is 396 short, and the lanes go
+    # on at firing 3.
+    placed = lane_firings('cut_firing_placed', 4, [STARTS] + [FIRING] * 3)
+    tag, data = placed[3][1][0][0]
+    placed[3][1][0][0] = (tag & model.LINE_MASK, data)
     placed[1][1] = cut_firing(placed[1][1], 3700)
 
     # As the second segment, with lane 0 cutting the firing 2 that it discards
