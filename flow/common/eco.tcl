@@ -14,6 +14,19 @@ load_stage $build_dir/$start_stage.odb
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/${start_stage}_$corner.spef
 }
+
+# count the port budgets from the registers' mean clock arrival on the routed wires, where the level asks for it
+# Read ahead of the parasitics, the constraints take their reference register from estimated wires. The parasitics
+# are read again after the constraints, which time a later load wrongly until they are.
+proc reread_constraints {stem} {
+  global eco_routed_budgets
+  if {![info exists eco_routed_budgets] || !$eco_routed_budgets} return
+  read_constraints $::env(SDC_FILE)
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+reread_constraints $build_dir/$start_stage
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -529,6 +542,7 @@ write_stage eco
 
 # time the new wires
 extract_corners $build_dir/eco [list slow fast] [list slow fast]
+reread_constraints $build_dir/eco
 report_stage eco
 
 # read each partition's clock offset again on the new wires

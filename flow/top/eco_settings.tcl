@@ -17,3 +17,7 @@ set eco_skew_slack 0.10
 # Cells on paths within the setup margin are resized after the hold buffers. The enable of lane 0's framer gate,
 # 1.8 mm from its bf_valid pin, read -0.006 ns in flat timing and +0.003 ns at sign-off without it (run 037).
 set eco_setup_sizing 1
+
+# The port budgets count from the mean clock arrival on the routed wires. Read on estimated wires, sc_ready to
+# u_status.stall_count[14] read +0.130 ns in the ECO and -0.052 ns at sign-off (run 038).
+set eco_routed_budgets 1
