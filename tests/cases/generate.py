@@ -505,10 +505,19 @@ def top_cases(stages):
     last[2][0][-1][-1] = (tag | FIRING, data)
     last[0][0].append([(15, model.pack_sample(1000, -1))])
 
-    # After rst_n, two firings with a short line on lane 2, whose framer queues the samples that arrive as it pads
+    # After rst_n, two firings with a short line on lane 2, whose framer queues the samples that arrive as it pads,
+    # and three samples on lane 0 ahead of its first firing start, which its framer drops
     short = lane_firings('short_line', 2, [STARTS, FIRING])
     short[2][0][3] = short[2][0][3][:200]
-    size += top_case('framing', stages, random_table(rng), [(framing_firings(), None), (last, None), (short, None)])
+    short[0][0].insert(0, [(0, model.pack_sample(2000 + sample, 0)) for sample in range(3)])
+
+    # After rst_n, lane 2 gains a start at line 5 of firing 2 and sends no firing 3, so the other lanes hold their
+    # firing 3 starts while lane 2 stays quiet, and the lanes give up after 64 cycles
+    quiet = slip_firings('quiet_lane', 2, 5, True)
+    for beam in range(model.BEAMS):
+        quiet[beam] = quiet[beam][:2 if beam == 2 else 3]
+    size += top_case('framing', stages, random_table(rng),
+                     [(framing_firings(), None), (last, None), (short, None), (quiet, None)])
 
     # One lane slips a firing: lane 1 loses firing 2's start, and after rst_n lane 2 gains one in line 5 of firing 2
     size += top_case('start_slips', stages, random_table(random.Random('top/start_slips/table')),
