@@ -339,13 +339,11 @@ sign-off configuration with this reason.
      - A lane makes at most three errors per 256-sample line, so saturation
        is more than five million cycles of faulty traffic away.
 
-Four points of the top are reached by no run of the top bench (run 036).
+Two points of the top are reached by no run of the top bench (run 038).
 A short last line padded up to the end of its firing needs a short line 15
-followed by a sample of another line. A start held in the framer's queue
-while the join drains, the join draining with every FIFO still valid, and
-the give-up on a saturated discarded count need a slip during an output
-stall or three lost starts in a row. ``make test-slips`` reaches the last
-three.
+followed by a sample of another line. The join draining with every FIFO
+still valid needs a slip during an output stall, which ``make test-slips``
+reaches.
 
 .. list-table::
    :header-rows: 1
@@ -359,8 +357,8 @@ three.
      - 71 of 71
      - none
    * - top
-     - 731 of 741
-     - 263 of 267
+     - 756 of 760
+     - 273 of 275
      - 2 in ``mltc_status``
 
 Before the test-mode release and the exclusions the top reached 643 of 646
@@ -395,8 +393,8 @@ draw (``--seed 2``) at the partition.
      - 17 of 20
    * - top
      - default
-     - 24 of 30
-     - 18 of 20
+     - 26 of 30
+     - 17 of 20
 
 Before the root clock gate ``u_gate_core`` the partition's draws caught
 29 of 30 (20 of 20 in control logic) and 29 of 30 (19 of 20). Every
@@ -471,13 +469,6 @@ The mutants below survive and have no test, for the reason given.
      - Equivalent. Adding or removing 8 below bit 14 changes w_sc for none
        of the 4,096 weights, which were enumerated.
    * - top, default
-     - ``u_beam2``, rotator quarter-turn fold
-     - bit 0 of the unfolded angle stuck at 1
-     - Equivalent. Nine of the 14 arctangent steps are odd and the folds
-       add even angles, so every theta is odd or exactly 0 (segment 0 and
-       zero sums). Setting bit 0 of an odd angle changes nothing, and at 0
-       it changes no micro-rotation direction.
-   * - top, default
      - ``mltc_top``, weight table enable
      - ``table_enable`` not reset
      - Equivalent at the ports. The weight table's gate is then closed while
@@ -488,14 +479,14 @@ The mutants below survive and have no test, for the reason given.
      - ``u_beam3``, ``u_gate_core`` enable
      - ``in_valid || wt_valid`` stuck at 1
      - Power only, as for the partition's ``core_busy`` terms above.
-   * - top, default
-     - lane 2's framer, queue shift
-     - ``!discard`` inverted
-     - A miss of the bench. Only a framing repair on lane 2 fills its queue,
-       no run has one, and a run with one fails the bench's exact
-       prediction of the ``OUTPUT_STATUS`` wait count, which holds only for
-       firings without repairs (a trial case with a short line on lane 2
-       failed there).
+   * - top, default (control)
+     - lane 3's framer, mark of its own early start
+     - the firing start stuck at 1 where the mark is cleared
+     - A miss of the bench. The mark then clears at the first sample that
+       lane 3 discards after its own early start, which shows only when
+       lane 3's next firing after that start is cut in its first four lines.
+       No run of the top bench has one. ``make test-slips`` catches the
+       same fault on lane 1 (``framer_cut_start_cleared``).
    * - top, default (control)
      - lane 2's framer, push under ``discard``
      - the discard branch's constant inverted
@@ -1130,20 +1121,24 @@ Negative cases
      - after its own early start, a framer judges its next start only by the
        firing that the early start cut
      - ``slip_cut_N``
+   * - ``framer_cut_start_cleared``
+     - a framer forgets its own early start at the first sample that it
+       discards after it
+     - ``slip_cut_N``
    * - ``join_saturated_go_on``
      - the join goes on beside saturated counts
      - ``unsure_all``, ``unsure_all_stall``
 
 Run time
-   The target builds the bench eight times with Verilator (``-j 4``), on
-   the RTL and on each copy, and runs 116 simulations four at a time. On 4
-   threads it takes about 50 seconds. A missing ``verilator`` or model, a
+   The target builds the bench nine times with Verilator (``-j 4``), on
+   the RTL and on each copy, and runs 120 simulations four at a time. On 4
+   threads it takes about a minute. A missing ``verilator`` or model, a
    failed build, a simulation longer than 120 seconds or a build longer
    than 900 seconds, and a run without exactly one verdict line fail the
    target.
 
 Results on the current RTL
-   Every case but the known miss passes, and all seven negative cases are
+   Every case but the known miss passes, and all eight negative cases are
    caught (run 038).
 
 .. list-table::
@@ -1232,6 +1227,11 @@ Results on the current RTL
        ``slip_cut_511`` lane 1's next start comes 115 samples past a whole
        firing, and the count from the firing that its early start cut gives
        the unsure slip alone
+   * - ``framer_cut_start_cleared``
+     - ``slip_cut_N``
+     - caught in ``slip_cut_100`` and ``slip_cut_300``. In ``slip_cut_1`` no
+       sample comes between the two starts, and in ``slip_cut_511`` the
+       count from the cut firing gives the unsure slip alone
    * - ``join_saturated_go_on``
      - ``unsure_all``, ``unsure_all_stall``
      - caught in both, ``firing start 2 admitted is lane 0 firing 3,
