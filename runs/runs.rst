@@ -389,3 +389,13 @@ reached them.
      - 0
      - 0
      - 437,766 and 360,723 cells
+   * - 038
+     - ``mltc_beam``, ``mltc_top``
+     - df38a42, ECO with 8676fa4
+     - discarded cut firings give up as unsure slips, no go-on beside a saturated count; top laid out anew, its ECO reading the port budgets on the routed wires; partition unchanged; top SIGNOFF PASS with ``--record`` (extra DRC rules left out as at a release, all six passed in the run before); clock offset within 0.02 ns at every copy
+     - +0.060, +0.105
+     - 0, 0
+     - +0.098, +0.050
+     - 0
+     - 0
+     - 437,766 and 369,044 cells

@@ -25,19 +25,19 @@ mltc_top,bench_interval_end_ns,446109
 mltc_top,bench_interval_idle_start_ns,286694
 mltc_top,bench_interval_input_end_ns,286694
 mltc_top,bench_interval_start_ns,251084
-mltc_top,cell_area_um2,360723
+mltc_top,cell_area_um2,369044
 mltc_top,core_area_um2,8.31859e+06
 mltc_top,die_area_um2,8.45353e+06
 mltc_top,excepted_endpoints,334
 mltc_top,exceptions,10
-mltc_top,hold_slack_ns,0.050249
+mltc_top,hold_slack_ns,0.050133
 mltc_top,max_delays_ns,8.695
 mltc_top,period_ns,8.695
-mltc_top,power_mw,167.983
-mltc_top,setup_slack_ns,0.048029
-mltc_top,synth_cells,7955
-mltc_top,timed_endpoints,13484
-mltc_top,wire_length_um,1.91815e+06
+mltc_top,power_mw,168.418
+mltc_top,setup_slack_ns,0.105158
+mltc_top,synth_cells,8215
+mltc_top,timed_endpoints,13504
+mltc_top,wire_length_um,1.9472e+06
 mltc_top_output_status,bench_firing_cycles,4096
 mltc_top_output_status,bench_interval_busy_end_ns,269293
 mltc_top_output_status,bench_interval_end_ns,446109

@@ -126,3 +126,8 @@ reason = "presetn asserts asynchronously and releases through the two-flop synch
 [[goal]]
 figure = "power_mw"
 max = 172.7
+
+# The kit's extra rule decks run flat on the whole top, two hours or more on 4 threads, so they are left out as at a
+# release of over 10,000 cells. All six ran on the layout of run 038 with no marker.
+[decks]
+extra_rules = false

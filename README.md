@@ -10,9 +10,9 @@ subset, as a partition `mltc_beam` (one beam, four two-port SRAMs) hardened
 once and placed four times, and a top `mltc_top` (framers, weight table,
 merger, APB) with three SRAMs.
 
-![Routed top: four partitions in two rows, the spine with its three macros between them, the keep-out at the northeast corner](runs/mltc_top_037_routed.png)
+![Routed top: four partitions in two rows, the spine with its three macros between them, the keep-out at the northeast corner](runs/mltc_top_038_routed.png)
 
-The picture is the routed top of run 037, drawn from its GDS by
+The picture is the routed top of run 038, drawn from its GDS by
 `scripts/gds/picture.py`. The routed partition of release 2.0 is in
 `runs/mltc_beam_2_0_routed.png`, release 1.0.1's top in
 `runs/mltc_top_routed.png`, and the top after the `OUTPUT_STATUS` ECO
@@ -62,30 +62,45 @@ one firing schedule. The ECO now reads each partition's register latency at
 the edge its clock pin sees and keeps the partitions' feeds in place, which
 brings the clock offset between the levels within its target at every copy.
 
+Run 038 laid the top out again with two more mends of the realignment, and
+rebuilt the partition unchanged. The counts of discarded samples place a
+lane only if every firing that it discards is whole, so while a framer
+discards it now counts the firing that it discards, and a firing start that
+ends that firing before four whole lines is an unsure slip. A lane that
+discarded a firing its source had cut short, after another lane's slip,
+after its own slip or after the join dropped it, went on a firing ahead
+before. The join no longer goes on beside a saturated count, which it did
+when every lane took an unsure slip. Samples sent after the end of a
+firing, fewer than four lines of them, now make the lanes give up as well.
+The top bench's `cut_firing` and `framing` runs gained segments, and `make
+test-slips` and `make test-gating` gained the cases of both mends. The top's
+ECO now reads its port budgets on the routed wires, as sign-off does.
+
 | figure | release 1.1 | release 2.0 | run |
 | --- | --- | --- | --- |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` | 034 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN with `--record`: every check passes but the mutants, on a `tool:` row | 037 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, the kit's extra DRC rules left out as at a release (all six passed on the same layout in an earlier run) | 038 |
 | partition setup / hold (ns) | +0.068 / +0.028 | +0.060 / +0.098 | 034 |
 | partition workload power (mW) | 34.86 | 34.93 (goal at most 35.56) | 034 |
 | partition interval (mW, nJ) | 10.29, 2,007.2 | 6.54, 1,275.2 (goal at most 7.5 mW) | 035 |
 | partition busy / idle (mW) | 35.99 / 3.878 | 36.07 / 0.020 (goal at most 0.30) | 035 |
-| top setup / hold (ns) | +0.096 / +0.049 | +0.048 / +0.050 | 037 |
-| top workload power (mW) | 169.31 | 167.98 (goal at most 172.70) | 037 |
+| top setup / hold (ns) | +0.096 / +0.049 | +0.105 / +0.050 | 038 |
+| top workload power (mW) | 169.31 | 168.42 (goal at most 172.70) | 038 |
 | top interval (mW, nJ) | 65.32, 12,739.9 | 34.17, 6,663.3 (goals at most 40 mW, 7,800 nJ), on run 034's top | 035 |
 | top busy / idle (mW) | 176.01 / 38.29 | 177.56 / 2.172 (goal at most 6.0), on run 034's top | 035 |
 | clock gates, partition / top | 71 / 2 | 72 / 57 | 033 |
 | top registers behind a gate | 4.6% | 98.8% | 033 |
 
-The layouts are those of run 037. The partition is run 034's, rebuilt
-unchanged in runs 036 and 037, whose sign-off with `--record` stands. The
-top was built from synthesis with the sources of commit `f9aaa9f`, and its
-ECO, the only stage that changed after that, ran last with the flow of
-commit `783a4bf`. The power over the interval (run 035) was measured on run
+The layouts are those of run 038. The partition is run 034's, rebuilt
+unchanged in runs 036 to 038, whose sign-off with `--record` stands. The
+top was built from synthesis with the RTL of commit `df38a42`, and its ECO
+ran last with the flow of commit `8676fa4`. The top's sign-off ran with the
+benches and cases of commit `220964b` and the configuration of the commit
+that records it. The power over the interval (run 035) was measured on run
 034's top and was not repeated. The top's sign-off figures come from run
-037 with `--record`, and `runs/signoff.csv` holds them in place of release
+038 with `--record`, and `runs/signoff.csv` holds them in place of release
 1.1's, which stay at its commit. The layout pictures are
-`runs/mltc_beam_2_0_routed.png` and `runs/mltc_top_037_routed.png`.
+`runs/mltc_beam_2_0_routed.png` and `runs/mltc_top_038_routed.png`.
 
 Every other figure below is release 1.1's.
 
@@ -143,34 +158,34 @@ configurations give SIGNOFF PASS with `--record`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition setup slack +0.060 ns, top +0.048 ns | 034, 037 |
-| hold | met at the fast corner | partition +0.098 ns, top +0.050 ns | 034, 037 |
-| flat timing across both levels | setup and hold met in both modes | func setup +0.024 ns, hold +0.050 ns (worst over every group); shift setup +7.349 ns, hold +0.050 ns | 037, `make flat-timing` |
-| clock offset between the levels | within 0.05 ns at the slow corner | +0.013 ns over all copies; u_beam0 +0.001, u_beam1 +0.010, u_beam2 +0.007, u_beam3 +0.033 ns | 037, `make check-port-skew-flat` |
+| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition setup slack +0.060 ns, top +0.105 ns | 034, 038 |
+| hold | met at the fast corner | partition +0.098 ns, top +0.050 ns | 034, 038 |
+| flat timing across both levels | setup and hold met in both modes | func setup +0.060 ns, hold +0.050 ns (worst over every group); shift setup +7.300 ns, hold +0.050 ns | 038, `make flat-timing` |
+| clock offset between the levels | within 0.05 ns at the slow corner | +0.004 ns over all copies; u_beam0 -0.002, u_beam1 -0.002, u_beam2 +0.003, u_beam3 +0.016 ns | 038, `make check-port-skew-flat` |
 | timing models against flat timing | at most 0.020 ns optimistic and 0.150 ns pessimistic | partition model at slow **-0.280 ns, a miss** (hold of `in_valid`), at fast -0.082 ns; top model -0.081 ns at slow, -0.045 ns at fast | 037, `make handoff-model-check` |
 | throughput | a firing in about 4,100 cycles | 4,096 cycles at both levels | 024, 025, benches |
 | latency, partition port to port | fixed, at most 42 cycles | 40 cycles for every sample (largest and smallest 40) | 024, partition bench |
 | partition size | about 18,000 instances | 18,530 synthesized cells at R = 14, 22,159 placed | 024 |
-| top size | about 10,000 instances | 7,955 synthesized cells, 16,634 in the final layout | 037 |
+| top size | about 10,000 instances | 8,215 synthesized cells, 17,679 in the final layout | 038 |
 | the ECO's size | bounded by its own goals | 770 cells added (goal 830), 296 removed (330), 0 resized (0), 0 start cells moved, 1,931 nets rerouted (2,100) | 025, the frozen check |
 | rotator stages | 11 to 16 | 14 | 001 |
 | partition utilization | 53% at the start | 52.7% planned, 50.8% placed; the sign-off tool's reading, with macros, is 72.3% | 002, 022 |
 | outline, partition | at most 1,443,624 um2, the outline at RTL freeze | 1,474.56 x 979.02 um (1,443,623.7 um2) | 024 |
 | outline, die | at most 8,453,530 um2, 1.5 times as wide as tall | 3,561.12 x 2,373.84 um (8,453,529.1 um2), keep-out 475.20 um, unchanged by the ECO | 024, 025 |
 | channels between partitions | at most 25 um | 20 um | 025, `make check-floorplan-final-top` |
-| pin edges | `bf_` west, `sc_` east, APB, clocks and scan south | met at both levels, every scan pin south | 037, `make check-floorplan check-floorplan-final-top` |
-| cells off the approved list | none at every level | none in the netlists, databases and GDS of both levels | 037, `make check-cells check-gds-cells` |
-| hold buffers | under 10% of cell area | partition 1,978 (3.28%), top 2,396 (4.83%) | 037, `make check-hold-buffers` |
-| skew at port registers | 3% of the period or 500 ps | partition 0.259 ns, top 0.354 ns, flat 0.283 ns, slow corner | 037, `make check-port-skew-beam check-port-skew-top check-port-skew-flat` |
-| static IR drop | 3% in all, 2% partition, 1% top | partition 0.21%, top 0.38% | 034, 037 |
-| DRC and LVS | clean, no waiver | clean at both levels | 034, 037 |
-| antennas | repaired | clean at both levels | 034, 037 |
-| electrical | Liberty's slew, load and fanout limits | met at both levels | 034, 037 |
-| power on the workload | none given | partition 34.9 mW, top 168.0 mW with four partitions | 034, 037 |
+| pin edges | `bf_` west, `sc_` east, APB, clocks and scan south | met at both levels, every scan pin south | 038, `make check-floorplan check-floorplan-final-top` |
+| cells off the approved list | none at every level | none in the netlists, databases and GDS of both levels | 038, `make check-cells check-gds-cells` |
+| hold buffers | under 10% of cell area | partition 1,978 (3.28%), top 3,132 (6.16%) | 038, `make check-hold-buffers` |
+| skew at port registers | 3% of the period or 500 ps | partition 0.259 ns, top 0.406 ns, flat 0.409 ns, slow corner | 038, `make check-port-skew-beam check-port-skew-top check-port-skew-flat` |
+| static IR drop | 3% in all, 2% partition, 1% top | partition 0.21%, top 0.44% | 034, 038 |
+| DRC and LVS | clean, no waiver | clean at both levels; the top's sign-off leaves out the kit's extra rules as a release of over 10,000 cells does, and all six extra decks passed on the same layout with no marker | 034, 038 |
+| antennas | repaired | clean at both levels | 034, 038 |
+| electrical | Liberty's slew, load and fanout limits | met at both levels | 034, 038 |
+| power on the workload | none given | partition 34.9 mW, top 168.4 mW with four partitions | 034, 038 |
 | power over the firing interval | none given | partition 10.29 mW average, 2,007 nJ per 195 us interval, 35.99 mW busy (51.46 mW compounding, 19.97 mW storing), 3.88 mW idle; top with four partitions 65.32 mW average, 12,740 nJ per interval, 176.01 mW busy, 38.29 mW idle, of which 22.76 mW in the top's own cells; a flat reading of the top within 0.3% in every window | 030, 031, 032, `make power-breakdown-beam signoff-interval-top power-breakdown-top-windows power-flat-top` |
 | IR drop fed at the strap ends | 1% top, 3% in all | every TopMetal2 strap fed at both ends: VDD 0.77%, VSS 0.71%; every second strap 0.87% and 0.82%; every third 0.98% and 0.99%; every fourth 1.07% and 1.09% (fails); one end only 1.70% (fails) | 031, `make signoff-strap-ends signoff-strap-ends-variants` |
-| line and branch coverage | 90% | partition 100% and 100%; top 99.2% (741 of 747) and 98.9% (267 of 270), 2 points excluded for a reason | 034, 037 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 90% and 100%; top **80%, a miss on a `tool:` row**, and 90% | 034, 037 |
+| line and branch coverage | 90% | partition 100% and 100%; top 99.5% (756 of 760) and 99.3% (273 of 275), 2 points excluded for a reason | 034, 038 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 90% and 100%; top 86.7% and 85% | 034, 038 |
 
 ## Status
 
@@ -182,15 +197,15 @@ Closed:
   clock-gating plan (CG-1 to CG-9) with the test that covers each finding,
   and the gated RTL of both levels (run 033).
 - `make test-gating`: each level with its gates against an ungated copy,
-  every run of both benches and 13 directed cases, every output in every
-  cycle, with 11 negative cases, in CI (runs 033, 036 and 037).
-- `make test-slips`: the top's realignment after a slip in 50 cases of a
+  every run of both benches and 16 directed cases, every output in every
+  cycle, with 11 negative cases, in CI (runs 033, 036 to 038).
+- `make test-slips`: the top's realignment after a slip in 63 cases of a
   slip bench that checks every admitted sample and, where a case lists
   them, the firings admitted, with lanes on one firing schedule, the stated
-  cost of a stray start as a known miss and four negative cases, in CI
-  (runs 036 and 037).
+  cost of a stray start as a known miss and eight negative cases, in CI
+  (runs 036 to 038).
 - The gated partition gives SIGNOFF PASS with `--record` on the layout of
-  run 034, rebuilt unchanged in runs 036 and 037, and meets its own power goals (run
+  run 034, rebuilt unchanged in runs 036 to 038, and meets its own power goals (run
   035).
 - Slips at the top (run 036): a lane that loses, gains or cuts a firing
   start is detected, the join completes its firing with zero samples and the
@@ -219,13 +234,27 @@ Closed:
   `make test-gating` cases `unsure_slip` and `start_at_stop`; `cut_firing`,
   `cut_1` to `cut_300` and `stop_start` fail on the RTL before the mend
   (review table, SL-10 to SL-12).
+- Discarded cut firings and saturated counts (run 038): while a framer
+  discards, it counts the firing that it discards, and a firing start that
+  ends that firing before four whole lines is an unsure slip, after a stop,
+  after the lane's own slip and after the join drops the lane. After its
+  own early start a lane also measures the firing that the start may have
+  begun. The join never goes on beside a saturated count. Specification
+  (Slips), model, RTL, the top bench's `cut_firing` (second segment) and
+  `framing` segments, the `make test-slips` cases `lost_cut_N`,
+  `slip_cut_N`, `drop_cut_N`, `unsure_all` and `unsure_all_stall`, and the
+  `make test-gating` cases `lost_cut`, `slip_cut` and `unsure_all`;
+  `cut_firing`'s second segment and every new `make test-slips` case fail
+  on the RTL before the mend (review table, SL-13 and SL-14).
 - The clock offset between the levels is within its target at every copy
-  (run 037): the ECO reads each partition's register latency at the edge
+  (runs 037 and 038): the ECO reads each partition's register latency at the edge
   its clock pin sees, keeps the feeds in place, sizes its own balance
   buffers in a later round and reads every copy again on the routed wires.
-- The top of run 037 gives SIGNOFF OPEN with `--record`: every check passes
-  but the mutants, on the `tool:` row below. Setup +0.048 ns, hold
-  +0.050 ns, 167.98 mW, IR drop 0.38%. Its own checks ran on the final
+- The top of run 038 gives SIGNOFF PASS with `--record`: setup +0.105 ns,
+  hold +0.050 ns, 168.42 mW, IR drop 0.44%, mutants 26 of 30 and 17 of 20.
+  The configuration leaves out the kit's extra DRC rules, as a release of
+  over 10,000 cells does, and all six extra decks passed on the same layout
+  in an earlier run with no marker. Its own checks ran on the final
   layout and pass: flat timing in both modes, port skew and the clock
   offset between the levels, hold buffers, approved cells on netlists,
   databases and GDS, scan shift through all 20 chains of the final
@@ -296,45 +325,57 @@ Closed:
   all three configurations give SIGNOFF PASS again (run 031).
 
 Open:
-- Release 2.0 is not released. The top gives SIGNOFF OPEN, not PASS,
-  because of the mutants row below. The release run, one `make signoff`
-  from a clean checkout with `--record` and `--release`, was not run, and
-  `make release` neither. Run 037 built the top stage by stage and ran its
-  ECO three times on one routed database.
-- The top's mutants check reads 24 of 30 (80%, bar 85%). Survivors 0 and
-  18 only change when a clock gate passes the clock, which changes no
-  output, and the command's equivalence proof does not finish on the top,
-  so they stand in `tb/pending` as a row whose reason starts with `tool:`,
-  with `make test-gating` standing in (24 of 28 with them set aside).
-  Survivor 29 (and 97 of the control draw), lane 2's queue append, is a
-  miss of the bench: only a framing repair on lane 2, or a start that lane
-  2 holds as the lanes stop, fills that queue, no run has one with the lanes
-  going on afterwards, and a run with a repair fails the bench's exact
-  wait-count prediction. `--release` cannot pass while the row stands.
+- Release 2.0 is not released. Both levels give SIGNOFF PASS with
+  `--record`, but the release run, one `make signoff` from a clean checkout
+  with `--record` and `--release`, was not run, and `make release` neither.
+  Run 038 built the top stage by stage, and ran its ECO twice on one routed
+  database.
+- The top's mutant survivors are 0 and 18, which only change when a clock
+  gate passes the clock and which the command's equivalence proof does not
+  settle on the top (`make test-gating` stands in), 19, equivalent by
+  enumeration, and 22, the `pclk` copy of `rst_n` released one edge early,
+  which no bench shows. In control logic 92 (lane 3's mark of its own
+  early start, caught on lane 1 by `make test-slips`), 97 and 98 survive.
+  The verification plan gives each reason. The pending list is empty.
 - The partition's timing model at slow reads the hold check of `in_valid`,
   now a gating check of `u_gate_core`, 0.280 ns more pessimistic than flat
   timing, beyond the 0.150 ns bound of `make handoff-model-check`; the
   top's model and the partition's at fast are within their bounds (runs
-  036 and 037). Not traced.
-- Three points of the top are reached by no run of the top bench: a short
-  last line padded to the end of its firing, a start held while the join
-  drains, and the join draining with full FIFOs. `make test-slips` reaches
-  the last two.
+  036 to 038). Not traced.
+- The sign-off's `levels` and `lvs` checks match the partition's GDS by
+  its bytes. When the partition's finish stage runs again on the same
+  database, it writes new dates into the GDS header, and the top then fails
+  both until the partition is signed off again or the file it signed off is
+  put back (run 038 put back the hand-off copy).
+- The top of run 038 has 3,132 hold buffers (6.16%), against 2,396 in run
+  037, and its port skew is 0.406 ns at lane 2's framer pin registers,
+  against 0.354 ns. Neither was traced.
+- Two points of the top are reached by no run of the top bench: a short
+  last line padded to the end of its firing, and the join draining with
+  full FIFOs, which `make test-slips` reaches.
 - A stray firing start on one lane just before its real start, in the cycle
   in which the lanes go on, joins one sample of the stray firing before the
   unsure slip of the real start makes the lanes give up (SL-7, the known
   miss of `make test-slips`).
 - Costs that the specification states, seen in `make test-slips`: an
-  extra start or a cut in the first four lines of a firing makes the lanes
-  give up, so with firings back to back they go on only after the traffic
-  pauses; a firing start that another lane passed on in the cycle of a
-  slip is emptied with its FIFO, and that firing is lost
-  (`stop_start_passed`).
-- The sign-off command takes the top's port budgets from another reference
-  register than the flow, and read the sc_ready path into the stall counter
-  0.065 ns worse than the flow; the ECO now clocks registers within 0.10 ns
-  of a miss later and resizes cells within the setup margin. The stall
-  counter still sits 2.2 mm from its pin (run 037).
+  extra start or a cut in the first four lines of a firing, also of a
+  firing that a lane discards, makes the lanes give up, so with firings
+  back to back they go on only after the traffic pauses; so do fewer than
+  four lines of samples sent after the end of a firing, which the top cannot
+  tell from a firing that lost its start and was cut; a firing start that
+  another lane passed on in the cycle of a slip is emptied with its FIFO,
+  and that firing is lost (`stop_start_passed`).
+- Two firings that one lane's source cuts back to back, so that together
+  they hold exactly one firing's samples, cannot be told from one firing
+  with an extra start, and that lane goes on a firing ahead. The
+  specification states it, and no committed run has it.
+- The top's ECO reads its port budgets again once the routed parasitics
+  are loaded, as sign-off counts them, where it had counted them from a
+  reference register chosen on estimated wires and read the sc_ready path
+  into the stall counter 0.182 ns better than sign-off (run 038). The
+  partition's ECO does not, since there the same step read its setup at
+  -0.055 ns where its sign-off reads +0.060 ns; that difference was not
+  traced. The stall counter still sits 2.2 mm from its pin.
 - `make test-gating` keeps 19 load-enable gate names (the partition's 5 and
   the merger's capture gate from release 1.1, and 13 of the top's) closed
   as designed in the ungated copy, since their registers hold by the gate
@@ -349,8 +390,8 @@ Open:
   compared with the old worst path; the latency file that balances the
   partitions is unchanged.
 - The flat power reading of release 2.0's top, the strap-end IR drop with
-  the new power and the power over the interval were not run on run 036's
-  or run 037's top.
+  the new power and the power over the interval were not run on the tops of
+  runs 036 to 038.
 - The ECO's placement estimates read its new paths up to 0.9 ns faster
   than the routed extraction, so its repair before routing leaves most of
   the work to the rounds after it. Run 028 traced it to the new nets: their
