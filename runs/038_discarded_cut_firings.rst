@@ -190,7 +190,23 @@ The top has 736 more hold buffers than in run 037, and its port skew rose
 from 0.354 ns to 0.406 ns, at lane 2's framer pin registers, which the
 tree clocks 0.406 ns ahead of the mean. Neither was traced.
 
-HANDOFF_RESULT
+Hand-off
+--------
+
+``make handoff`` wrote and read back every view of both levels, and the
+manifest ties both GDS files to the sign-off reports.
+``make handoff-model-check`` and ``make test-handoff-negative``:
+
+::
+
+  top model check slow: PASS, 832 comparisons within the bounds (largest -0.084 ns, scan_out[14])
+  top model check fast: PASS, 832 comparisons within the bounds
+  FAIL slow input hold of in_valid: model 0.280 ns pessimistic at u_beam3 (4 copies outside the bounds)
+  partition model check fast: PASS, 854 comparisons within the bounds
+  test-handoff-negative: 15 passed, 0 failed
+
+The partition's model misses at slow as in runs 036 and 037, on the safe
+side.
 
 Not run on this layout: ``--release``, one clean ``make signoff``, the power
 over the interval, the flat power reading and the strap-end IR drop.

@@ -162,7 +162,7 @@ configurations give SIGNOFF PASS with `--record`.
 | hold | met at the fast corner | partition +0.098 ns, top +0.050 ns | 034, 038 |
 | flat timing across both levels | setup and hold met in both modes | func setup +0.060 ns, hold +0.050 ns (worst over every group); shift setup +7.300 ns, hold +0.050 ns | 038, `make flat-timing` |
 | clock offset between the levels | within 0.05 ns at the slow corner | +0.004 ns over all copies; u_beam0 -0.002, u_beam1 -0.002, u_beam2 +0.003, u_beam3 +0.016 ns | 038, `make check-port-skew-flat` |
-| timing models against flat timing | at most 0.020 ns optimistic and 0.150 ns pessimistic | partition model at slow **-0.280 ns, a miss** (hold of `in_valid`), at fast -0.082 ns; top model -0.081 ns at slow, -0.045 ns at fast | 037, `make handoff-model-check` |
+| timing models against flat timing | at most 0.020 ns optimistic and 0.150 ns pessimistic | partition model at slow **-0.280 ns, a miss** (hold of `in_valid`), at fast -0.083 ns; top model -0.084 ns at slow, -0.045 ns at fast | 038, `make handoff-model-check` |
 | throughput | a firing in about 4,100 cycles | 4,096 cycles at both levels | 024, 025, benches |
 | latency, partition port to port | fixed, at most 42 cycles | 40 cycles for every sample (largest and smallest 40) | 024, partition bench |
 | partition size | about 18,000 instances | 18,530 synthesized cells at R = 14, 22,159 placed | 024 |
