@@ -139,14 +139,18 @@ CHECK_DESIGN := LEVEL=beam BUILD_DIR=$(BUILD)/beam CELLS_TCL=$(CELLS_TCL) CHECK_
 
 test-negative: cells floorplan-beam floorplan-top
 	@mkdir -p $(BUILD)/tests
+	@# The failures that these cases must give go to their logs, so that they are not read as the check's verdict.
 	@echo "test-negative: four-input cell in a netlist"
-	@! $(PYTHON) scripts/tech/check_cells.py tests/cases/cells/nand4_netlist.v --approved $(APPROVED)
+	@! $(PYTHON) scripts/tech/check_cells.py tests/cases/cells/nand4_netlist.v --approved $(APPROVED) \
+	  > $(BUILD)/tests/nand4_netlist.log 2>&1
+	@grep -q "FAIL sg13g2_nand4_1 is not approved (1 instances)" $(BUILD)/tests/nand4_netlist.log
 	@echo "test-negative: delay-like cell in a Liberty excerpt"
 	@$(PYTHON) scripts/tech/approved_cells.py --liberty tests/cases/cells/delay_like.lib --out $(BUILD)/tests/delay_like \
-	  | tee $(BUILD)/tests/delay_like.log
+	  > $(BUILD)/tests/delay_like.log
 	@grep -q "removed case_slow_1 .*delay cell" $(BUILD)/tests/delay_like.log
 	@! $(PYTHON) scripts/tech/check_cells.py tests/cases/cells/delay_like_netlist.v \
-	  --approved $(BUILD)/tests/delay_like/approved_cells.txt
+	  --approved $(BUILD)/tests/delay_like/approved_cells.txt > $(BUILD)/tests/delay_like_netlist.log 2>&1
+	@grep -q "FAIL case_slow_1 is not approved (1 instances)" $(BUILD)/tests/delay_like_netlist.log
 	@echo "test-negative: partition constraints pass as written"
 	@SDC_FILE=flow/sdc/mltc_beam.sdc $(CHECK_DESIGN) > $(BUILD)/tests/constraints_clean.log
 	@echo "test-negative: constraint that matches nothing"
@@ -296,8 +300,8 @@ early-top-synth: synth-top
 	signoff run signoff/mltc_top.toml --early $(BUILD)/top/synth.v --out $(BUILD)/signoff/early/mltc_top
 
 # continuous integration: benches, the partition through global placement, own checks
-ci: test-model signoff-function place-beam test-negative test-gating test-slips check-cells check-floorplan check-xcheck \
-    check-scan-beam early-beam early-top-synth
+ci: test-model signoff-function place-beam test-negative test-antenna-strict test-gating test-slips check-cells check-floorplan \
+    check-xcheck check-scan-beam early-beam early-top-synth
 	@echo "ci: all steps passed"
 
 # early sign-off of constraints
@@ -329,7 +333,7 @@ early: place-top
 # SIGNOFF_RELEASE=1 and SIGNOFF_ARGS=--record, the release check of each configuration follows its recorded run in the
 # same make, so that the whole release procedure is one command.
 SIGNOFF_CHECKS := check-cells check-floorplan check-floorplan-final-top check-xcheck check-scan-final-beam \
-  check-scan-final-top own-checks test-negative test-negative-checks test-gating test-slips
+  check-scan-final-top own-checks test-negative test-negative-checks test-antenna-strict test-gating test-slips
 SIGNOFF_RELEASE ?=
 signoff_release := $(if $(filter 1,$(SIGNOFF_RELEASE)),release-mltc_beam release-mltc_top)
 

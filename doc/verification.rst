@@ -828,6 +828,11 @@ Stimulus
      - weight writes in mid-firing until one waits at the table behind a
        broadcast read, ``rst_n`` 0.5 ns before the edge that ends that
        cycle, the table read back, then two more firings
+   * - ``mltc_top``
+     - ``rst_n_at_firing_done``
+     - two firings, ``rst_n`` 1 ns after the edge at which the framers
+       close firing 0, every ``FIRINGS_b`` read after the release, then two
+       more firings and every ``FIRINGS_b`` read again
 
 Every top case loads 128 weight words first and reads the status registers
 at the end. A copy without the realignment term of the datapath enable gives
@@ -842,13 +847,24 @@ its new value. The weight table's macro wrapper ends any simulation with
 ``$fatal`` when the macro's enables or address change while it is selected
 and its clock is low, which a reset between edges would cause.
 
+``rst_n_at_firing_done`` drops ``rst_n`` in the cycle in which every
+framer's ``firing_done`` pulse opens the gate of its firing count. It ends
+with ``DIRECTED FAIL`` unless every ``FIRINGS_b`` reads 0 after the release
+and 2 after the two firings that follow, as the register table of the
+interface gives. A framer that keeps its pulse through the reset counts a
+firing at the first edge after the release, in the gated and the ungated
+copy alike, so only this case's own check sees it.
+
 Negative cases
    Each file in ``tests/cases/gating/`` describes a mutation of the design side
    only: the level, the run that must catch it, the source file, an exact
    text to find with its number of occurrences (``count``, one if not
    given), its replacement and a regular expression that the ``GATING FAIL``
    line must match. The target passes only if every mutated design fails
-   with such a line at its first failing edge. A find text that does not
+   with such a line at its first failing edge. A case with ``copies: both``
+   mutates the ungated copy too, names a directed case, and must fail with
+   that case's own ``DIRECTED FAIL`` line, for a fault that both copies
+   share. A find text that does not
    occur exactly as often as stated fails the whole target, so a case cannot
    pass by missing its gate. To move a case to another gate, you edit its
    file: point ``file`` at the new source, paste the new gate's lines into
@@ -912,12 +928,16 @@ Negative cases
        gated clock
      - ``workload``
      - ``sc_tag`` at cycle 6494
+   * - ``firing_done_kept_in_reset``
+     - the framer's ``firing_done`` without its reset value, in both copies
+     - ``rst_n_at_firing_done``
+     - ``DIRECTED FAIL FIRINGS_0 reads 00000001 after rst_n``
 
 Run time
-   The target builds 15 benches with Verilator (``-j 4``), one locked and
+   The target builds 16 benches with Verilator (``-j 4``), one locked and
    one directed bench a level and one for each negative case, and then runs
-   48 simulations, four at a time. On 4 threads the whole target takes
-   about 4.5 minutes (run 038). A simulation that runs longer than
+   50 simulations, four at a time. On 4 threads the whole target took
+   about 9 minutes beside two layout runs (run 039). A simulation that runs longer than
    300 seconds, a build longer than 900 seconds, a missing model or tool, a
    crash or a run without a verdict fails the target.
 
@@ -925,8 +945,8 @@ Results on the current RTL
    With every gate open, the top differs at ``apb_prdata`` in the first read
    of every run, which is how the top's load-enable gates in the table
    were found. With them kept, all 21 runs of the two benches and all
-   16 directed cases give the same outputs in every compared cycle (run
-   038).
+   17 directed cases give the same outputs in every compared cycle (run
+   039).
 
    Four faults are caught only by the directed cases: ``u_gate_core``
    without its back-line term or without ``out_valid``, the datapath enable

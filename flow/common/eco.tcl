@@ -466,6 +466,11 @@ if {[info exists eco_setup_sizing] && $eco_setup_sizing} {
 }
 report_stage eco_placed
 
+# diodes for block pins whose nets the buffers above changed
+source $flow_dir/common/antenna_guard.tcl
+antenna_guard::apply $antenna_cell
+global_connect
+
 # legalize with only new and resized cells free to move
 set locked {}
 foreach inst [$block getInsts] {

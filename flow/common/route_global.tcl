@@ -18,6 +18,13 @@ foreach script $pre_route_scripts {
   source $flow_dir/$::env(LEVEL)/$script
 }
 
+# diodes beside the hardened blocks' inputs and the gates that their outputs drive
+source $flow_dir/common/antenna_guard.tcl
+antenna_guard::apply $antenna_cell
+global_connect
+detailed_placement {*}$placement_options
+check_placement -verbose
+
 # route, stopping on overflow with the congestion report
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -29,6 +36,9 @@ report_stage route_global
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization $repair_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+# a buffer put between a block and its net leaves the block's pin without its diode
+antenna_guard::apply $antenna_cell
+global_connect
 detailed_placement {*}$placement_options
 check_placement -verbose
 

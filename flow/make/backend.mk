@@ -10,6 +10,8 @@ beam_ECO ?= 1
 top_ECO ?= 1
 
 BACKEND_TCL := flow/common/backend.tcl flow/common/procs.tcl
+# diodes beside the hardened blocks, placed ahead of global routing and again wherever a buffer changes their nets
+GROUTE_TCL := flow/common/antenna_guard.tcl
 GDS_SCRIPTS := scripts/gds/stream.py scripts/gds/picture.py
 VIEW_CORNERS := slow typ fast
 KLAYOUT_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
@@ -39,7 +41,7 @@ cts-$(1): place-$(1) $($(1)_BACKEND_DEPENDS)
 
 groute-$(1): cts-$(1)
 	@$(STAGE) --name groute-$(1) --stamp $(BUILD)/$(1)/groute.stamp --log $(BUILD)/$(1)/groute.log \
-	  --inputs $(BUILD)/$(1)/cts.odb $$(call level_backend,$(1)) flow/common/route_global.tcl $($(1)_GROUTE_TCL) \
+	  --inputs $(BUILD)/$(1)/cts.odb $$(call level_backend,$(1)) flow/common/route_global.tcl $(GROUTE_TCL) \
 	  --outputs $(BUILD)/$(1)/route_global.odb $(call level_env,$(1)) $($(1)_BACKEND_ENV) \
 	  --step "$(OPENROAD) flow/common/route_global.tcl"
 
@@ -52,7 +54,7 @@ route-$(1): groute-$(1)
 eco-$(1): route-$(1)
 	@$(STAGE) --name eco-$(1) --stamp $(BUILD)/$(1)/eco.stamp --log $(BUILD)/$(1)/eco.log \
 	  --inputs $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route_slow.spef $(BUILD)/$(1)/route_fast.spef \
-	    $$(call level_backend,$(1)) flow/common/eco.tcl $(wildcard flow/$(1)/eco_settings.tcl) $(RCX_RULES) \
+	    $$(call level_backend,$(1)) flow/common/eco.tcl $(GROUTE_TCL) $(wildcard flow/$(1)/eco_settings.tcl) $(RCX_RULES) \
 	    $($(1)_ECO_VIEWS) \
 	  --outputs $(BUILD)/$(1)/eco.odb $(call level_env,$(1)) $($(1)_BACKEND_ENV) \
 	  --step "$(OPENROAD) flow/common/eco.tcl" $($(1)_ECO_STEPS)
@@ -92,7 +94,6 @@ top_BACKEND_VIEWS := $(BUILD)/beam/views/mltc_beam_slow.lib $(BUILD)/beam/views/
   $(BUILD)/beam/views/mltc_beam_slow_clock.txt
 top_BACKEND_ENV := --env BLOCK_VIEW_DIR=$(BUILD)/beam/views
 top_ECO_VIEWS := $(BUILD)/beam/views/mltc_beam_slow_clock_edges.txt
-top_GROUTE_TCL := flow/top/antenna_guard.tcl
 top_BLOCK_GDS := $(BUILD)/beam/final.gds
 
 $(eval $(call backend_rules,beam))

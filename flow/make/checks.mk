@@ -59,7 +59,8 @@ skew_flat_run = $(STA) -threads $(CHECK_THREADS) scripts/timing/port_skew.tcl
 .PHONY: own-checks check-floorplan-final-top flat-timing check-port-skew-beam check-port-skew-top check-port-skew-flat check-hold-buffers \
         check-gds-cells test-negative-checks
 
-own-checks: flat-timing check-port-skew-beam check-port-skew-top check-port-skew-flat check-hold-buffers check-gds-cells
+own-checks: flat-timing check-port-skew-beam check-port-skew-top check-port-skew-flat check-hold-buffers check-gds-cells \
+  check-antenna-strict
 
 # the floorplan targets on the top's final database
 check-floorplan-final-top:
@@ -229,3 +230,34 @@ test-negative-checks:
 	  --work $(NEGATIVE)/scan_count > $(NEGATIVE)/scan_count.log 2>&1
 	@grep -q "FAIL 4 chains traced, flow/top/config.tcl expects 20" $(NEGATIVE)/scan_count.log
 	@echo "test-negative-checks: 16 passed, 0 failed"
+
+# antennas on the GDS, counting a driver or diode only from the metal that joins it, with the metal and gates inside
+# the macros; the partition's deck takes over half an hour
+ANTENNA_CHECKS := $(OWN_CHECKS)/antenna
+ANTENNA_THREADS ?= 4
+ANTENNA_CASES := $(BUILD)/tests/antenna
+antenna_strict = $(PYTHON_EXE) scripts/gds/antenna_strict.py --threads $(ANTENNA_THREADS)
+
+.PHONY: check-antenna-strict check-antenna-strict-beam check-antenna-strict-top test-antenna-strict
+
+check-antenna-strict: check-antenna-strict-beam check-antenna-strict-top
+
+check-antenna-strict-beam:
+	$(antenna_strict) $(BUILD)/beam/final.gds --top $(beam_TOP) --work $(ANTENNA_CHECKS)/beam
+
+check-antenna-strict-top:
+	$(antenna_strict) $(TOP_BUILD)/final.gds --top $(top_TOP) --work $(ANTENNA_CHECKS)/top
+
+# negative test: a long Metal2 wire on a gate fails, the same wire with a diode on Metal1 passes
+test-antenna-strict:
+	@$(PYTHON_EXE) tests/cases/antenna/make_antenna_cases.py --out $(ANTENNA_CASES)
+	@echo "test-antenna-strict: long Metal2 wire on an inverter's input"
+	@! $(antenna_strict) $(ANTENNA_CASES)/long_wire.gds --top long_wire --work $(ANTENNA_CASES)/long_wire \
+	  > $(ANTENNA_CASES)/long_wire.log 2>&1
+	@grep -q "^antenna_strict: FAIL 2 markers above 220, worst 496.7, Ant.b_Metal2 in long_wire" \
+	  $(ANTENNA_CASES)/long_wire.log || { cat $(ANTENNA_CASES)/long_wire.log; exit 1; }
+	@echo "test-antenna-strict: the same wire with a diode on Metal1 passes"
+	@$(antenna_strict) $(ANTENNA_CASES)/guarded_wire.gds --top guarded_wire --work $(ANTENNA_CASES)/guarded_wire \
+	  > $(ANTENNA_CASES)/guarded_wire.log 2>&1 || { cat $(ANTENNA_CASES)/guarded_wire.log; exit 1; }
+	@grep -q "^antenna_strict: PASS" $(ANTENNA_CASES)/guarded_wire.log
+	@echo "test-antenna-strict: 2 passed, 0 failed"

@@ -38,7 +38,7 @@ set max_wire_length 400
 # routing
 set clock_layers Metal3-TopMetal1
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
-set pre_route_scripts {antenna_guard.tcl}
+set pre_route_scripts {}
 set route_threads 8
 set antenna_cell sg13g2_antennanp
 set antenna_rounds 3

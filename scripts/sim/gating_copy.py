@@ -161,8 +161,9 @@ def write_copy(sources, out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='Write a copy of a level\'s RTL, either with every clock gate '
-                                     'passing the clock and every module renamed, or with a mutation applied.')
+    parser = argparse.ArgumentParser(description='Write a copy of a level\'s RTL with every clock gate passing the '
+                                     'clock and every module renamed, with a mutation applied, or both, the '
+                                     'mutation first.')
     parser.add_argument('--design', required=True, help='design JSON with the level\'s file list')
     parser.add_argument('--out', required=True, help='directory for the copy and its files.f')
     parser.add_argument('--open', metavar='SUFFIX', help='rename modules with SUFFIX and open every gate')
@@ -170,14 +171,14 @@ def main():
     parser.add_argument('--mutation', help='mutation file to apply, names unchanged')
     args = parser.parse_args()
 
-    if bool(args.open) == bool(args.mutation):
-        fail('give exactly one of --open and --mutation')
+    if not args.open and not args.mutation:
+        fail('give --open, --mutation or both')
 
     sources = read_sources(read_design(args.design))
+    if args.mutation:
+        mutate(sources, read_mutation(args.mutation))
     if args.open:
         open_gates(sources, args.open, args.keep or [])
-    else:
-        mutate(sources, read_mutation(args.mutation))
     write_copy(sources, args.out)
 
 

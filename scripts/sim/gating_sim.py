@@ -30,7 +30,7 @@ LEVELS = {
         'directed': ('tests/gating/mltc_top_directed_tb.sv', 'mltc_top_directed_tb',
                      ['pause_after_compound', 'bursts', 'ready_toggles', 'lane_ends_early', 'apb_after_rst_n',
                       'apb_after_presetn', 'slip_in_stall', 'slip_gives_up', 'unsure_slip', 'start_at_stop',
-                      'lost_cut', 'slip_cut', 'unsure_all', 'rst_n_at_table_write']),
+                      'lost_cut', 'slip_cut', 'unsure_all', 'rst_n_at_table_write', 'rst_n_at_firing_done']),
     },
 }
 
@@ -112,12 +112,16 @@ def judge(job, code, seconds, text):
     if code is None:
         return False, 'timed out after %.0f s' % seconds
 
-    # A negative case must fail with its message, on one of the ports that differ first
+    # A negative case must fail with its message, on one of the ports that differ first, or, where both copies carry
+    # the mutation, with the directed case's own check
     if 'expect' in job:
-        expected = [line for line in re.findall(r'^GATING FAIL .*$', text, re.MULTILINE)
-                    if re.search(job['expect'], line)]
+        kind = 'DIRECTED' if job.get('both') else 'GATING'
+        found = re.findall(r'^%s FAIL .*$' % kind, text, re.MULTILINE)
+        expected = [line for line in found if re.search(job['expect'], line)]
         if expected:
             return True, 'fails as expected: ' + expected[0]
+        if found:
+            return False, 'fails with another message: ' + found[0]
         if failed:
             return False, 'fails with another message: ' + failed.group(0)
         return False, 'the check missed the mutation, exit code %d' % code
@@ -226,14 +230,29 @@ def main():
         else:
             say('FAIL negative case %s: %s is neither a run nor a directed case of %s' % (name, run, level))
             return 1
+        # A fault that the ungated copy shares shows only against the specification, so such a case mutates both
+        # copies, and the directed case's own check must catch it.
+        both = fields.get('copies', 'gated') == 'both'
+        if fields.get('copies', 'gated') not in ('gated', 'both'):
+            say('FAIL negative case %s: copies must be gated or both' % name)
+            return 1
+        if both and run not in cases:
+            say('FAIL negative case %s: a mutation of both copies needs a directed case' % name)
+            return 1
         ungated = os.path.join(work, level, 'ungated', 'files.f')
+        if both:
+            ungated = os.path.join(case_work, 'ungated', 'files.f')
+            if not write_copy(['--design', setting['design'], '--open', SUFFIX, '--keep'] + keep + ['--mutation', path],
+                              os.path.join(case_work, 'ungated'), os.path.join(case_work, 'copy_ungated.log')):
+                say('FAIL negative case %s: the mutation does not apply to the ungated copy' % name)
+                return 1
         binary = build('negative case %s' % name, case_work, top,
                        args.models + ['-f', os.path.join(case_work, 'gated', 'files.f'), '-f', ungated, COMPARE,
                                       setting['shadow']] + files, args.build_timeout)
         if binary is None:
             return 1
         jobs.append({'name': 'negative %s' % name, 'binary': binary, 'plusargs': [plusarg],
-                     'log': os.path.join(case_work, 'run.log'), 'expect': fields['expect']})
+                     'log': os.path.join(case_work, 'run.log'), 'expect': fields['expect'], 'both': both})
 
     # Run at most four simulations at once
     say('running %d simulations, four at a time' % len(jobs))

@@ -467,6 +467,60 @@ module mltc_top_directed_tb;
     wait_lanes();
   endtask
 
+  // Drop rst_n in the cycle after a framer closes a firing, while its firing_done pulse still opens the firing
+  // count's gate, and read every FIRINGS_b after the release: rst_n clears the counts, so each reads zero, and two
+  // whole firings after the reset count two. A framer that kept its pulse through the reset counts a firing at the
+  // first edge after the release.
+  task automatic rst_n_at_firing_done();
+    bit met = 1'b0;
+
+    add_all(1'b1);
+    add_all(1'b0);
+    fork
+      begin
+        forever begin
+          @(posedge clk);
+          #1ns;
+          if (dut.firing_done != 4'd0) break;
+        end
+        rst_n = 1'b0;
+        met = 1'b1;
+        $display("cycle %0d: rst_n falls 1.0 ns after the edge, firing_done %b", edge_count, dut.firing_done);
+      end
+    join_none
+    while (!met) begin
+      if (lanes_done()) begin
+        $display("DIRECTED FAIL no firing_done pulse before the lanes ran out");
+        $finish;
+      end
+      @(posedge clk);
+    end
+    clear_lanes();
+    clk_cycles(16);
+    @(posedge clk);
+    #1ns rst_n = 1'b1;
+    clk_cycles(RESYNC_CYCLES);
+    check_firings(16'd0, "after rst_n");
+
+    // Count two whole firings after the reset
+    add_all(1'b1);
+    add_all(1'b0);
+    wait_lanes();
+    check_firings(16'd2, "after two firings");
+  endtask
+
+  // read each FIRINGS_b and compare its count
+  task automatic check_firings(logic [15:0] expected, string when);
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_access(1'b0, FIRINGS_ADDRESS + 12'(4 * lane), '0);
+      if (apb_error || apb_read_data !== {16'd0, expected}) begin
+        $display("DIRECTED FAIL FIRINGS_%0d reads %h %s, expected %h", lane, apb_read_data, when, {16'd0, expected});
+        $finish;
+      end
+    end
+    $display("cycle %0d: every FIRINGS_b reads %0d %s", edge_count, expected, when);
+  endtask
+
   initial begin
     string name = "";
 
@@ -489,6 +543,7 @@ module mltc_top_directed_tb;
       "slip_cut": slip_cut();
       "unsure_all": unsure_all();
       "rst_n_at_table_write": rst_n_at_table_write();
+      "rst_n_at_firing_done": rst_n_at_firing_done();
       default: begin
         $display("DIRECTED FAIL no case %s", name);
         $finish;
