@@ -208,6 +208,13 @@ the top's.
 ``make handoff-model-check`` times the same paths both ways, with the model
 and flat with the netlists and their SPEF, and compares them pin by pin. It
 fails where a model is more than 0.020 ns optimistic or 0.150 ns pessimistic.
+An input's setup and hold slack on either side is that of its worst path, as
+a path report gives it, from the top's port, through the first cells inside
+a copy, or to the model's pin. A pin's own slack, read off the timing graph,
+does not follow each path's capture clock inside a copy: at the first cell
+of ``u_beam2``'s ``in_valid`` it read a hold slack of 1.712 ns where the
+worst path through that cell has 1.415 ns, which made the partition's model
+look 0.312 ns pessimistic (run 039).
 The top's constraints count its port budgets from the register nearest the
 mean clock arrival. With the model, as in the top's sign-off, that register
 is one of the top's; flat, the partitions' registers count too and the
@@ -1451,7 +1458,12 @@ alone, or on a simplified supply, and should be read as estimates.
        nominal resistance.
    * - DRC and LVS
      - The kit's SRAMs as black boxes, with density not checked.
-   * - antennas at the top
-     - Nets into the partitions are not checked, because the partition's
-       abstract carries no antenna data. A diode stands beside each
-       partition input instead.
+   * - antennas
+     - The router's check counts an SRAM pin's gate as if the macro's own
+       driver or diode joined every layer of the net, and the partition's
+       abstract carries no antenna data, so at both levels a diode stands
+       beside every input of an SRAM or partition and beside every gate
+       that one of their outputs drives. ``make check-antenna-strict`` reads
+       each level's GDS with the gates and metal inside the macros and
+       counts a driver or diode only from the metal that joins it; the
+       partition of run 039 has no marker.

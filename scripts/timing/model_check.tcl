@@ -35,6 +35,22 @@ proc timing {pin property} {
   return $value
 }
 
+# The worst slack in ns of the paths from, through or to some pins, or "" where no constrained path runs.
+# A pin's own slack property is read off the graph, whose required times at a pin inside a copy do not follow the
+# capture clock of each path: at u_beam2's first input cell of in_valid it read hold 1.712 ns where the worst hold
+# path through that pin has 1.415 ns (run 039). Every slack is therefore that of the worst path, as a path report
+# gives it.
+proc path_slack {how pins delay} {
+  if {![llength $pins]} {
+    return ""
+  }
+  set slacks {}
+  foreach end [find_timing_paths -$how $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    lappend slacks [expr {1e9 * [$end slack]}]
+  }
+  return [worst $slacks min]
+}
+
 proc worst {values side} {
   set values [lmap value $values {expr {$value eq "" ? [continue] : $value}}]
   return [expr {[llength $values] ? [tcl::mathfunc::$side {*}$values] : ""}]
@@ -188,7 +204,7 @@ proc measure_ports {} {
     set name [get_full_name $port]
     if {[port_unloaded $name]} continue
     if {[get_property $port direction] eq "input"} {
-      lappend rows [list $::top $name input [timing $pin slack_max] [timing $pin slack_min]]
+      lappend rows [list $::top $name input [path_slack from $port max] [path_slack from $port min]]
     } else {
       lappend rows [list $::top $name output \
         [worst [list [timing $pin arrival_max_rise] [timing $pin arrival_max_fall]] max] \
@@ -553,7 +569,7 @@ if {[catch {
       set direction [get_property $pin direction]
       if {$direction eq "input" && $side eq "model"} {
         if {[sta::is_clock $pin]} continue
-        lappend rows [list $copy $name input [timing $pin slack_max] [timing $pin slack_min] {*}[margins $pin]]
+        lappend rows [list $copy $name input [path_slack to $pin max] [path_slack to $pin min] {*}[margins $pin]]
       } elseif {$direction eq "input"} {
         set loads {}
         foreach load [get_pins -quiet -of_objects [get_nets -quiet $copy/$name]] {
@@ -562,8 +578,7 @@ if {[catch {
           }
         }
         if {[llength [lmap load $loads {expr {[sta::is_clock $load] ? $load : [continue]}}]]} continue
-        lappend rows [list $copy $name input [worst [lmap load $loads {timing $load slack_max}] min] \
-          [worst [lmap load $loads {timing $load slack_min}] min]]
+        lappend rows [list $copy $name input [path_slack through $loads max] [path_slack through $loads min]]
       } elseif {$direction eq "output"} {
         set loads {}
         foreach net [get_nets -quiet -of_objects $pin] {
