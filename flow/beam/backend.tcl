@@ -34,6 +34,8 @@ set pre_route_scripts {}
 set route_threads 8
 set antenna_cell sg13g2_antennanp
 set antenna_rounds 3
+# masters whose clock inputs get no diode from the antenna guard
+set antenna_guard_skip_clocks {}
 
 # finish
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -83,8 +83,9 @@ proc antenna_guard::outside_point {outline box width height dbu} {
   }
 }
 
-# Put the missing diodes in place, unlegalized, and return how many were added. Supply nets are left out.
-proc antenna_guard::apply {cell} {
+# Put the missing diodes in place, unlegalized, and return how many were added. Supply nets are left out, and so are
+# the clock inputs of the masters in skip_clock_masters.
+proc antenna_guard::apply {cell {skip_clock_masters {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
@@ -102,6 +103,7 @@ proc antenna_guard::apply {cell} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$net getSigType] eq "CLOCK" && [[$inst getMaster] getName] in $skip_clock_masters} continue
       set direction [[$iterm getMTerm] getIoType]
 
       # beside an input, just outside the block's edge

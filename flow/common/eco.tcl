@@ -207,6 +207,7 @@ proc place_in_room {inst room x} {
 # them through legalization, since the estimate has no wires for the moves. In run 036 legalization put u_beam3's
 # feed, sized up to buf_16 in a full row, 94 um from its pin, which left that copy 0.15 ns later than the estimate.
 set pinned {}
+set merged_nets {}
 if {[info exists eco_balance_cells]} {
   set inner_latencies [latency_table $block_view_dir/${partition_master}_slow_clock_edges.txt]
   lassign [::clock_arrival::measure clk] name pins means
@@ -290,6 +291,39 @@ if {[info exists eco_balance_cells]} {
           incr added
         } else {
           remove_buffers [$buffer getName]
+        }
+      }
+
+      # try taking out one of the ECO's buffers of an earlier round ahead of a late feed
+      # Legalization can put an earlier round's buffer far from the feed where the rows are full, and its wires then
+      # make the copy later than that round's estimate (u_beam3 0.137 ns late on the routed wires in run 039). Taking
+      # a buffer out saves about the delay from its input to its load's pin, and is kept where that estimate betters
+      # the best move by more than the tolerance, since a buffer taken out cannot be tried and put back.
+      if {$offset > 0} {
+        set best_removal ""
+        dict for {name record} $chain {
+          set buffer [lindex $record 0]
+          set load [lindex [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+          set saving [expr {1e-9 * ([get_property [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]] \
+            arrival_max_rise] - [get_property [sta::find_pin $name/A] arrival_max_rise])}]
+          set estimate [expr {$offset - $saving}]
+          if {abs($estimate) < abs($best_offset) - $eco_balance_tolerance} {
+            set best_offset $estimate
+            set best_removal $name
+          }
+        }
+        if {$best_removal ne "" && [$block findInst $best_removal] ne "NULL"} {
+          set removed_load [lindex [lmap iterm [[[[$block findInst $best_removal] findITerm X] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+          remove_buffers $best_removal
+          # the merged net keeps the wires of one of its halves, so it is routed again below
+          lappend merged_nets [$removed_load getNet]
+          set chain [dict remove $chain $best_removal]
+          size_cell $feed $feed_cell
+          set offset [partition_offset $pin_name]
+          puts [format "eco: %s took out %s, %.3f ns" [$inst getName] $best_removal [expr {$offset * 1e9}]]
+          continue
         }
       }
 
@@ -468,7 +502,7 @@ report_stage eco_placed
 
 # diodes for block pins whose nets the buffers above changed
 source $flow_dir/common/antenna_guard.tcl
-antenna_guard::apply $antenna_cell
+antenna_guard::apply $antenna_cell $antenna_guard_skip_clocks
 global_connect
 
 # legalize with only new and resized cells free to move
@@ -505,6 +539,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $merged_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -20,7 +20,7 @@ foreach script $pre_route_scripts {
 
 # diodes beside the hardened blocks' inputs and the gates that their outputs drive
 source $flow_dir/common/antenna_guard.tcl
-antenna_guard::apply $antenna_cell
+antenna_guard::apply $antenna_cell $antenna_guard_skip_clocks
 global_connect
 detailed_placement {*}$placement_options
 check_placement -verbose
@@ -37,7 +37,7 @@ repair_design -slew_margin 10 -cap_margin 10 -max_utilization $repair_utilizatio
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 # a buffer put between a block and its net leaves the block's pin without its diode
-antenna_guard::apply $antenna_cell
+antenna_guard::apply $antenna_cell $antenna_guard_skip_clocks
 global_connect
 detailed_placement {*}$placement_options
 check_placement -verbose

@@ -42,6 +42,10 @@ set pre_route_scripts {}
 set route_threads 8
 set antenna_cell sg13g2_antennanp
 set antenna_rounds 3
+# The partitions' clock pins get no diode from the antenna guard. Each is driven by a feed that the clock tree stage
+# puts beside the pin, so its route is a few microns from the feed's own diffusion, and the ECO balances the feed in
+# place with buffers beside it, which need the room.
+set antenna_guard_skip_clocks [list $partition_master]
 
 # finish
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
