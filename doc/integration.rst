@@ -83,16 +83,12 @@ release and the step they give are in the power guide, section "Release
 2.0": about 2.2 mW between firings and 178 mW while busy at the typical
 corner (run 035).
 
-``make handoff`` wrote the views of run 037's layouts, and every view read
-back. ``make handoff-model-check`` passes for the top's model at both
-corners (largest difference -0.081 ns at slow) and for the partition's at
-the fast corner, but the partition's model at slow reads the hold check of
-``in_valid`` 0.280 ns more pessimistic than flat timing at ``u_beam1``,
-beyond the 0.150 ns bound, at all four copies. ``in_valid`` feeds the enable
-of ``u_gate_core``, so its hold check is now a gating check, which the model
-measures from an ideal edge. The difference is on the safe side, and was
-not traced. The tables of this guide other than the pin tables are release
-1.1's.
+``make handoff`` wrote the views of run 039's layouts, and every view read
+back. ``make handoff-model-check`` passes for both models at both corners:
+every difference of the partition's model is pessimistic, by at most
+0.029 ns at slow and 0.015 ns at fast; the top's model lies between
++0.011 ns and -0.080 ns at slow and +0.010 ns and -0.044 ns at fast. The tables of this guide other than the pin tables are
+release 1.1's.
 
 Hand-off views
 --------------

@@ -607,6 +607,22 @@ scripts add a scan shift simulation through every chain of the final
 netlists and a short four-state simulation in Icarus in which no control
 output is unknown after reset.
 
+The layout's own checks include a strict antenna check of each level's GDS
+(``make check-antenna-strict``). It runs a copy of the kit's antenna deck,
+written at run time, in which no net counts as protected by a diode and
+each layer's metal counts only where the net, as joined up to that layer,
+reaches no diode, so that a driver or diode protects only the metal that
+joins it. It reads the gates and metal inside the SRAMs, which the router's
+check does not see. A marker whose cumulative ratio is at most 220 against
+the limit of 200 stands and is listed, since the deck measures drawn shapes;
+any other marker, a marker whose ratio cannot be read, a report without the
+deck's metal categories, a failed run or a run past its time fails it.
+``make test-antenna-strict`` (in CI) shows it failing on an inverter whose
+input takes 120 um2 of Metal2 and passing on the same wire with a diode
+joined on Metal1. On the partition routed without the diodes beside the
+SRAM pins it found 22 markers above 220 (worst 266.3 at Metal3), and none
+on the partition of run 039.
+
 Output status change
 --------------------
 

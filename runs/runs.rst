@@ -399,3 +399,13 @@ reached them.
      - 0
      - 0
      - 437,766 and 369,044 cells
+   * - 039
+     - ``mltc_beam``, ``mltc_top``
+     - df38a42, flow of the commit that records it
+     - diodes beside every hardened block's inputs and the gates its outputs drive, at both levels, and a strict antenna check of each GDS; the model check on worst paths; both levels laid out anew from an empty build folder, the top's ECO taking out a far balance buffer and mending register clock edges; both SIGNOFF PASS with ``--record``
+     - +0.027, +0.135
+     - 0, 0
+     - +0.101, +0.013
+     - 0
+     - 0
+     - 441,794 and 371,386 cells

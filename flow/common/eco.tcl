@@ -356,6 +356,64 @@ if {[info exists eco_balance_cells]} {
   }
 }
 
+# mend the clock edge at registers, where the level asks for it
+# Sign-off bounds the edge at every register's clock pin at the typical corner (0.150 ns). A register that
+# placement put 600 um from the rest of its tree leaf, g_lane[0].u_framer.queue[74]_reg, saw 0.154 ns there and
+# 0.219 ns at slow (run 039). A register whose clock pin sees more than eco_clock_slew at slow gets its leaf buffer
+# sized up where its row has room, kept in place, and where the edge stays above the bound, a buffer of its own
+# beside the pin.
+if {[info exists eco_clock_slew]} {
+  set slow_pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {![string match *df* [$master getName]]} continue
+    set pin [sta::find_pin [$inst getName]/CLK]
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > 1e9 * $eco_clock_slew} {
+      lappend slow_pins [list $slew [$inst getName]]
+    }
+  }
+  set resized 0
+  set buffered 0
+  foreach item [lsort -real -decreasing -index 0 $slow_pins] {
+    lassign $item slew name
+    set pin [sta::find_pin $name/CLK]
+    set slew [get_property $pin slew_max]
+    if {$slew <= 1e9 * $eco_clock_slew} continue
+    set leaf [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
+    if {$leaf ne "NULL"} {
+      set driver [$leaf getInst]
+      set driver_cell [[$driver getMaster] getName]
+      set sizes [lrange $eco_feed_cells [expr {[lsearch -exact $eco_feed_cells $driver_cell] + 1}] end]
+      if {[lsearch -exact $eco_feed_cells $driver_cell] >= 0 && [llength $sizes]} {
+        set room [row_room $driver]
+        set x [lindex [$driver getLocation] 0]
+        foreach cell $sizes {
+          if {![fits_room $room $cell]} continue
+          size_cell $driver $cell
+          place_in_room $driver $room $x
+          lappend pinned $driver
+          incr resized
+          puts [format "eco: %s clock edge %.3f ns, leaf %s sized to %s, %.3f ns" $name $slew [$driver getName] \
+            $cell [get_property $pin slew_max]]
+          break
+        }
+      }
+    }
+    if {[get_property $pin slew_max] > 1e9 * $eco_clock_slew} {
+      insert_buffer -buffer_cell $eco_skew_cell -load_pins [list $pin] -location [pin_location $pin] \
+        -buffer_name eco_clock_edge -net_name eco_clock_edge_net
+      incr buffered
+      puts [format "eco: %s clock edge %.3f ns, a buffer of its own beside the pin" $name $slew]
+    }
+  }
+  puts "eco: [llength $slow_pins] register clock pins over [format %.3f [expr {1e9 * $eco_clock_slew}]] ns at slow,\
+    $resized leaf buffers sized up, $buffered buffers added"
+}
+
 # delay endpoints short of hold
 # Buffers go right in front of each endpoint's own pin, so that other loads of the net, such as a memory enable, keep
 # their timing. A buffer that takes the endpoint below the setup margin is removed again.

@@ -21,3 +21,8 @@ set eco_setup_sizing 1
 # The port budgets count from the mean clock arrival on the routed wires. Read on estimated wires, sc_ready to
 # u_status.stall_count[14] read +0.130 ns in the ECO and -0.052 ns at sign-off (run 038).
 set eco_routed_budgets 1
+
+# A register clock pin whose edge passes 0.19 ns at slow has its leaf buffer sized up, or gets a buffer of its own.
+# Sign-off's bound is 0.150 ns at the typical corner, which reads about 1.42 times less than slow on these leaves
+# (g_lane[0].u_framer.queue[74]_reg: 0.154 ns typical, 0.219 ns slow, run 039).
+set eco_clock_slew 0.19e-9

@@ -10,11 +10,11 @@ subset, as a partition `mltc_beam` (one beam, four two-port SRAMs) hardened
 once and placed four times, and a top `mltc_top` (framers, weight table,
 merger, APB) with three SRAMs.
 
-![Routed top: four partitions in two rows, the spine with its three macros between them, the keep-out at the northeast corner](runs/mltc_top_038_routed.png)
+![Routed top: four partitions in two rows, the spine with its three macros between them, the keep-out at the northeast corner](runs/mltc_top_039_routed.png)
 
-The picture is the routed top of run 038, drawn from its GDS by
-`scripts/gds/picture.py`. The routed partition of release 2.0 is in
-`runs/mltc_beam_2_0_routed.png`, release 1.0.1's top in
+The picture is the routed top of run 039, drawn from its GDS by
+`scripts/gds/picture.py`. The routed partition of run 039 is in
+`runs/mltc_beam_039_routed.png`, release 1.0.1's top in
 `runs/mltc_top_routed.png`, and the top after the `OUTPUT_STATUS` ECO
 (run 025) in `runs/mltc_top_output_status_routed.png`.
 
@@ -76,31 +76,47 @@ The top bench's `cut_firing` and `framing` runs gained segments, and `make
 test-slips` and `make test-gating` gained the cases of both mends. The top's
 ECO now reads its port budgets on the routed wires, as sign-off does.
 
+Run 039 laid both levels out again with diodes at every hardened block. Read
+on the GDS with the gates and metal inside the SRAMs, which the router's own
+check does not see, the partition broke the antenna rule at an SRAM address
+pin, since that check counts a driver or diode that only a higher metal
+joins. A diode now stands beside every input of an SRAM or partition and
+beside every gate that one of their outputs drives, at both levels, and is
+added again wherever a repair or the ECO puts a buffer between a block and
+its net. `make check-antenna-strict` reads each level's GDS with a stricter
+copy of the kit's antenna deck, written at run time: the partition routed
+without the diodes has 22 markers above its bound, and neither level of run
+039 has any. The model check now reads each input's slack from its worst
+path, where it had read the first cell's graph slack inside a copy, which
+made the partition's model look 0.31 ns pessimistic at the hold of
+`in_valid`. The directed gating case `rst_n_at_firing_done` reads every
+firing count after a reset taken while the framers' `firing_done` pulses
+open the counts' gates. The top's ECO can now take out a balance buffer
+that legalization put far from its partition's feed.
+
 | figure | release 1.1 | release 2.0 | run |
 | --- | --- | --- | --- |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` | 034 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, the kit's extra DRC rules left out as at a release (all six passed on the same layout in an earlier run) | 038 |
-| partition setup / hold (ns) | +0.068 / +0.028 | +0.060 / +0.098 | 034 |
-| partition workload power (mW) | 34.86 | 34.93 (goal at most 35.56) | 034 |
-| partition interval (mW, nJ) | 10.29, 2,007.2 | 6.54, 1,275.2 (goal at most 7.5 mW) | 035 |
-| partition busy / idle (mW) | 35.99 / 3.878 | 36.07 / 0.020 (goal at most 0.30) | 035 |
-| top setup / hold (ns) | +0.096 / +0.049 | +0.105 / +0.050 | 038 |
-| top workload power (mW) | 169.31 | 168.42 (goal at most 172.70) | 038 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` | 039 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, the kit's extra DRC rules left out as at a release (all six passed on run 038's layout) | 039 |
+| partition setup / hold (ns) | +0.068 / +0.028 | +0.027 / +0.101 | 039 |
+| partition workload power (mW) | 34.86 | 34.92 (goal at most 35.56) | 039 |
+| partition interval (mW, nJ) | 10.29, 2,007.2 | 6.54, 1,275.2 (goal at most 7.5 mW), on run 034's partition | 035 |
+| partition busy / idle (mW) | 35.99 / 3.878 | 36.07 / 0.020 (goal at most 0.30), on run 034's partition | 035 |
+| top setup / hold (ns) | +0.096 / +0.049 | +0.135 / +0.013 | 039 |
+| top workload power (mW) | 169.31 | 168.37 (goal at most 172.70) | 039 |
 | top interval (mW, nJ) | 65.32, 12,739.9 | 34.17, 6,663.3 (goals at most 40 mW, 7,800 nJ), on run 034's top | 035 |
 | top busy / idle (mW) | 176.01 / 38.29 | 177.56 / 2.172 (goal at most 6.0), on run 034's top | 035 |
 | clock gates, partition / top | 71 / 2 | 72 / 57 | 033 |
 | top registers behind a gate | 4.6% | 98.8% | 033 |
 
-The layouts are those of run 038. The partition is run 034's, rebuilt
-unchanged in runs 036 to 038, whose sign-off with `--record` stands. The
-top was built from synthesis with the RTL of commit `df38a42`, and its ECO
-ran last with the flow of commit `8676fa4`. The top's sign-off ran with the
-benches and cases of commit `220964b` and the configuration of the commit
-that records it. The power over the interval (run 035) was measured on run
-034's top and was not repeated. The top's sign-off figures come from run
-038 with `--record`, and `runs/signoff.csv` holds them in place of release
-1.1's, which stay at its commit. The layout pictures are
-`runs/mltc_beam_2_0_routed.png` and `runs/mltc_top_038_routed.png`.
+The layouts are those of run 039, both built from an empty build folder
+with the RTL of commit `df38a42` (unchanged since run 038) and the flow of
+the commit that records the run, whose files every stage's stamp matches. Both sign-offs ran with `--record` on those layouts, with the benches
+and cases of commit `05cb972`, and `runs/signoff.csv` holds their figures
+in place of release 1.1's, which stay at its commit. The power over the
+interval (run 035) was measured on run 034's layouts and was not repeated.
+The layout pictures are `runs/mltc_beam_039_routed.png` and
+`runs/mltc_top_039_routed.png`.
 
 Every other figure below is release 1.1's.
 
@@ -158,34 +174,34 @@ configurations give SIGNOFF PASS with `--record`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition setup slack +0.060 ns, top +0.105 ns | 034, 038 |
-| hold | met at the fast corner | partition +0.098 ns, top +0.050 ns | 034, 038 |
-| flat timing across both levels | setup and hold met in both modes | func setup +0.060 ns, hold +0.050 ns (worst over every group); shift setup +7.300 ns, hold +0.050 ns | 038, `make flat-timing` |
-| clock offset between the levels | within 0.05 ns at the slow corner | +0.004 ns over all copies; u_beam0 -0.002, u_beam1 -0.002, u_beam2 +0.003, u_beam3 +0.016 ns | 038, `make check-port-skew-flat` |
-| timing models against flat timing | at most 0.020 ns optimistic and 0.150 ns pessimistic | partition model at slow **-0.280 ns, a miss** (hold of `in_valid`), at fast -0.083 ns; top model -0.084 ns at slow, -0.045 ns at fast | 038, `make handoff-model-check` |
+| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV | partition setup slack +0.027 ns, top +0.135 ns | 039 |
+| hold | met at the fast corner | partition +0.101 ns, top +0.013 ns | 039 |
+| flat timing across both levels | setup and hold met in both modes | func setup +0.027 ns, hold +0.013 ns (worst over every group); shift setup +7.344 ns, hold +0.013 ns | 039, `make flat-timing` |
+| clock offset between the levels | within 0.05 ns at the slow corner | +0.006 ns over all copies; u_beam0 +0.005, u_beam1 +0.004, u_beam2 +0.007, u_beam3 +0.009 ns | 039, `make check-port-skew-flat` |
+| timing models against flat timing | at most 0.020 ns optimistic and 0.150 ns pessimistic | partition model between -0.002 and -0.029 ns at slow and -0.005 and -0.015 ns at fast (pessimistic throughout); top model between +0.011 and -0.080 ns at slow and +0.010 and -0.044 ns at fast; every input's slack read from its worst path | 039, `make handoff-model-check` |
 | throughput | a firing in about 4,100 cycles | 4,096 cycles at both levels | 024, 025, benches |
 | latency, partition port to port | fixed, at most 42 cycles | 40 cycles for every sample (largest and smallest 40) | 024, partition bench |
 | partition size | about 18,000 instances | 18,530 synthesized cells at R = 14, 22,159 placed | 024 |
-| top size | about 10,000 instances | 8,215 synthesized cells, 17,679 in the final layout | 038 |
+| top size | about 10,000 instances | 8,215 synthesized cells, 18,110 in the final layout | 039 |
 | the ECO's size | bounded by its own goals | 770 cells added (goal 830), 296 removed (330), 0 resized (0), 0 start cells moved, 1,931 nets rerouted (2,100) | 025, the frozen check |
 | rotator stages | 11 to 16 | 14 | 001 |
 | partition utilization | 53% at the start | 52.7% planned, 50.8% placed; the sign-off tool's reading, with macros, is 72.3% | 002, 022 |
 | outline, partition | at most 1,443,624 um2, the outline at RTL freeze | 1,474.56 x 979.02 um (1,443,623.7 um2) | 024 |
 | outline, die | at most 8,453,530 um2, 1.5 times as wide as tall | 3,561.12 x 2,373.84 um (8,453,529.1 um2), keep-out 475.20 um, unchanged by the ECO | 024, 025 |
 | channels between partitions | at most 25 um | 20 um | 025, `make check-floorplan-final-top` |
-| pin edges | `bf_` west, `sc_` east, APB, clocks and scan south | met at both levels, every scan pin south | 038, `make check-floorplan check-floorplan-final-top` |
-| cells off the approved list | none at every level | none in the netlists, databases and GDS of both levels | 038, `make check-cells check-gds-cells` |
-| hold buffers | under 10% of cell area | partition 1,978 (3.28%), top 3,132 (6.16%) | 038, `make check-hold-buffers` |
-| skew at port registers | 3% of the period or 500 ps | partition 0.259 ns, top 0.406 ns, flat 0.409 ns, slow corner | 038, `make check-port-skew-beam check-port-skew-top check-port-skew-flat` |
-| static IR drop | 3% in all, 2% partition, 1% top | partition 0.21%, top 0.44% | 034, 038 |
-| DRC and LVS | clean, no waiver | clean at both levels; the top's sign-off leaves out the kit's extra rules as a release of over 10,000 cells does, and all six extra decks passed on the same layout with no marker | 034, 038 |
-| antennas | repaired | clean at both levels | 034, 038 |
-| electrical | Liberty's slew, load and fanout limits | met at both levels | 034, 038 |
-| power on the workload | none given | partition 34.9 mW, top 168.4 mW with four partitions | 034, 038 |
+| pin edges | `bf_` west, `sc_` east, APB, clocks and scan south | met at both levels, every scan pin south | 039, `make check-floorplan check-floorplan-final-top` |
+| cells off the approved list | none at every level | none in the netlists, databases and GDS of both levels | 039, `make check-cells check-gds-cells` |
+| hold buffers | under 10% of cell area | partition 1,840 (3.02%), top 3,049 (5.96%) | 039, `make check-hold-buffers` |
+| skew at port registers | 3% of the period or 500 ps | partition 0.257 ns, top 0.425 ns, flat 0.430 ns, slow corner | 039, `make check-port-skew-beam check-port-skew-top check-port-skew-flat` |
+| static IR drop | 3% in all, 2% partition, 1% top | partition 0.20%, top 0.41% | 039 |
+| DRC and LVS | clean, no waiver | clean at both levels; the top's sign-off leaves out the kit's extra rules as a release of over 10,000 cells does, and all six extra decks passed on run 038's layout with no marker, not on run 039's | 039 |
+| antennas | repaired | clean at both levels in sign-off; on the GDS with the macros' gates and metal and a driver or diode counted only from the metal that joins it, the partition has no marker and the top 23 markers at ratios of at most 200.5 (limit 200, up to 220 stands), at two nets | 039, `make check-antenna-strict` |
+| electrical | Liberty's slew, load and fanout limits | met at both levels | 039 |
+| power on the workload | none given | partition 34.9 mW, top 168.4 mW with four partitions | 039 |
 | power over the firing interval | none given | partition 10.29 mW average, 2,007 nJ per 195 us interval, 35.99 mW busy (51.46 mW compounding, 19.97 mW storing), 3.88 mW idle; top with four partitions 65.32 mW average, 12,740 nJ per interval, 176.01 mW busy, 38.29 mW idle, of which 22.76 mW in the top's own cells; a flat reading of the top within 0.3% in every window | 030, 031, 032, `make power-breakdown-beam signoff-interval-top power-breakdown-top-windows power-flat-top` |
 | IR drop fed at the strap ends | 1% top, 3% in all | every TopMetal2 strap fed at both ends: VDD 0.77%, VSS 0.71%; every second strap 0.87% and 0.82%; every third 0.98% and 0.99%; every fourth 1.07% and 1.09% (fails); one end only 1.70% (fails) | 031, `make signoff-strap-ends signoff-strap-ends-variants` |
-| line and branch coverage | 90% | partition 100% and 100%; top 99.5% (756 of 760) and 99.3% (273 of 275), 2 points excluded for a reason | 034, 038 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 90% and 100%; top 86.7% and 85% | 034, 038 |
+| line and branch coverage | 90% | partition 100% and 100%; top 99.5% (756 of 760) and 99.3% (273 of 275), 2 points excluded for a reason | 039 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 86.7% and 100%; top 86.7% and 85% | 039 |
 
 ## Status
 
@@ -197,16 +213,37 @@ Closed:
   clock-gating plan (CG-1 to CG-9) with the test that covers each finding,
   and the gated RTL of both levels (run 033).
 - `make test-gating`: each level with its gates against an ungated copy,
-  every run of both benches and 16 directed cases, every output in every
-  cycle, with 11 negative cases, in CI (runs 033, 036 to 038).
+  every run of both benches and 17 directed cases, every output in every
+  cycle, with 12 negative cases, in CI (runs 033, 036 to 039). The directed
+  case `rst_n_at_firing_done` also checks every `FIRINGS_b` against the
+  interface after a reset taken while the framers' `firing_done` pulses
+  open the counts' gates, a fault that the gated and ungated copies share
+  and that no other test showed; its negative case mutates both copies.
 - `make test-slips`: the top's realignment after a slip in 63 cases of a
   slip bench that checks every admitted sample and, where a case lists
   them, the firings admitted, with lanes on one firing schedule, the stated
   cost of a stray start as a known miss and eight negative cases, in CI
-  (runs 036 to 038).
+  (runs 036 to 039).
 - The gated partition gives SIGNOFF PASS with `--record` on the layout of
-  run 034, rebuilt unchanged in runs 036 to 038, and meets its own power goals (run
-  035).
+  run 039 (setup +0.027 ns, hold +0.101 ns, 34.92 mW, IR drop 0.20%,
+  mutants 26 of 30 and 20 of 20), and met its own power goals on run 034's
+  layout (run 035).
+- Antennas on the GDS (run 039): a diode stands beside every input of an
+  SRAM or partition and beside every gate that one of their outputs
+  drives, at both levels, put in before global routing and again wherever
+  a repair or the ECO puts a buffer between a block and its net; the
+  partitions' clock pins, each with its feed beside it, are left out.
+  `make check-antenna-strict` reads each level's GDS with the macros' gates
+  and metal and counts a driver or diode only from the metal that joins
+  it: the partition routed without the diodes has 22 markers above the
+  bound of 220 (worst 266.3), run 039's partition none, and run 039's top
+  23 markers that stand (two nets, ratios of at most 200.5). Its negative
+  test runs in CI.
+- The model check reads every input's slack from its worst path, and both
+  timing models lie within their bounds at both corners (run 039). The
+  partition's hold of `in_valid` had read 0.28 to 0.31 ns pessimistic
+  because the flat side took the graph slack of a copy's first input cell,
+  whose required time does not follow each path's capture clock.
 - Slips at the top (run 036): a lane that loses, gains or cuts a firing
   start is detected, the join completes its firing with zero samples and the
   lanes go on together at a later firing start marked as a frame start. The
@@ -247,18 +284,20 @@ Closed:
   `cut_firing`'s second segment and every new `make test-slips` case fail
   on the RTL before the mend (review table, SL-13 and SL-14).
 - The clock offset between the levels is within its target at every copy
-  (runs 037 and 038): the ECO reads each partition's register latency at the edge
+  (runs 037 to 039): the ECO reads each partition's register latency at the edge
   its clock pin sees, keeps the feeds in place, sizes its own balance
-  buffers in a later round and reads every copy again on the routed wires.
-- The top of run 038 gives SIGNOFF PASS with `--record`: setup +0.105 ns,
-  hold +0.050 ns, 168.42 mW, IR drop 0.44%, mutants 26 of 30 and 17 of 20.
-  The configuration leaves out the kit's extra DRC rules, as a release of
-  over 10,000 cells does, and all six extra decks passed on the same layout
-  in an earlier run with no marker. Its own checks ran on the final
-  layout and pass: flat timing in both modes, port skew and the clock
-  offset between the levels, hold buffers, approved cells on netlists,
-  databases and GDS, scan shift through all 20 chains of the final
-  netlist, the reset check, the floorplan checks, and their negative cases.
+  buffers in a later round, takes out one that legalization put far from
+  its feed, and reads every copy again on the routed wires.
+- The top of run 039 gives SIGNOFF PASS with `--record`: setup +0.135 ns,
+  hold +0.013 ns, 168.37 mW, IR drop 0.41%, mutants 26 of 30 and 17 of 20,
+  coverage 756 of 760 lines and 273 of 275 branches. The configuration
+  leaves out the kit's extra DRC rules, as a release of over 10,000 cells
+  does; all six extra decks passed on run 038's layout with no marker and
+  were not run on run 039's. Its own checks ran on the final layout and
+  pass: flat timing in both modes, port skew and the clock offset between
+  the levels, hold buffers, approved cells on netlists, databases and GDS,
+  scan shift through all 20 chains of the final netlist, the reset check,
+  the floorplan checks, the strict antenna check, and their negative cases.
 - The interface asks the four beamformer lanes to keep one firing schedule,
   and the stored-lines flag's sentence names the join's zero samples.
 - The interface and specification sentences on the wait-count bound, the
@@ -293,8 +332,9 @@ Closed:
   offset between the levels, the hold-buffer share, the approved-list checks
   on every netlist, database and GDS, the scan shift simulation through all
   24 chains of the final netlists, the four-state reset check and the
-  floorplan check. Each was seen to fail on a bad input
-  (`make test-negative test-negative-checks`, 26 cases).
+  floorplan check, and the strict antenna check of the GDS. Each was seen
+  to fail on a bad input (`make test-negative test-negative-checks
+  test-antenna-strict`, 28 cases).
 - The hand-off views of both levels (`make handoff`), each read back by the
   tool that consumes it and checked against the GDS that was signed off,
   with 15 negative cases, and the integration notes (`doc/integration.rst`).
@@ -328,8 +368,11 @@ Open:
 - Release 2.0 is not released. Both levels give SIGNOFF PASS with
   `--record`, but the release run, one `make signoff` from a clean checkout
   with `--record` and `--release`, was not run, and `make release` neither.
-  Run 038 built the top stage by stage, and ran its ECO twice on one routed
-  database.
+  Run 039 built both levels from an empty build folder, but stage by stage
+  with the targets that `make signoff` runs (the layouts, both sign-off
+  runs, the own checks, the hand-off and the model check), not as that one
+  command; its top ECO ran three times on one routed database as the flow
+  changed.
 - The top's mutant survivors are 0 and 18, which only change when a clock
   gate passes the clock and which the command's equivalence proof does not
   settle on the top (`make test-gating` stands in), 19, equivalent by
@@ -337,19 +380,28 @@ Open:
   which no bench shows. In control logic 92 (lane 3's mark of its own
   early start, caught on lane 1 by `make test-slips`), 97 and 98 survive.
   The verification plan gives each reason. The pending list is empty.
-- The partition's timing model at slow reads the hold check of `in_valid`,
-  now a gating check of `u_gate_core`, 0.280 ns more pessimistic than flat
-  timing, beyond the 0.150 ns bound of `make handoff-model-check`; the
-  top's model and the partition's at fast are within their bounds (runs
-  036 to 038). Not traced.
 - The sign-off's `levels` and `lvs` checks match the partition's GDS by
   its bytes. When the partition's finish stage runs again on the same
   database, it writes new dates into the GDS header, and the top then fails
   both until the partition is signed off again or the file it signed off is
   put back (run 038 put back the hand-off copy).
-- The top of run 038 has 3,132 hold buffers (6.16%), against 2,396 in run
-  037, and its port skew is 0.406 ns at lane 2's framer pin registers,
-  against 0.354 ns. Neither was traced.
+- The top of run 039 has 3,049 hold buffers (5.96%), against 2,396 in run
+  037, and its port skew is 0.425 ns, against 0.354 ns. Neither was traced.
+- The top's strict antenna check leaves 23 markers standing at two nets,
+  the input of the repeater `wire4100` (199.4 on Metal3) and a pin of
+  `g_beam[2].u_weight_to_beam.out_data[19]_reg` (175.4 on Metal2), both at
+  a cumulative ratio of at most 200.5 against the limit of 200; a ratio of
+  up to 220 stands, since the deck measures drawn shapes. The router's own
+  repair passed both. The partition's figure without the diodes comes from
+  a scratch build outside the flow (this run's global route without the
+  guard, routed and finished without the ECO).
+- The top's ECO gives a register whose clock pin sees more than 0.19 ns at
+  slow a larger leaf buffer, or a buffer of its own. Sign-off's bound is
+  0.150 ns at the typical corner, and `g_lane[0].u_framer.queue[74]_reg`,
+  placed 600 um from the rest of its leaf, read 0.154 ns there before the
+  step. The step's bound at slow stands for about 0.134 ns typical, so five
+  `u_join` admit registers got a buffer of their own that the bound alone
+  did not need.
 - Two points of the top are reached by no run of the top bench: a short
   last line padded to the end of its firing, and the join draining with
   full FIFOs, which `make test-slips` reaches.
@@ -391,7 +443,8 @@ Open:
   partitions is unchanged.
 - The flat power reading of release 2.0's top, the strap-end IR drop with
   the new power and the power over the interval were not run on the tops of
-  runs 036 to 038.
+  runs 036 to 039, nor the interval power on run 039's partition, which now
+  carries 847 more diodes.
 - The ECO's placement estimates read its new paths up to 0.9 ns faster
   than the routed extraction, so its repair before routing leaves most of
   the work to the rounds after it. Run 028 traced it to the new nets: their
