@@ -78,21 +78,23 @@ ECO now reads its port budgets on the routed wires, as sign-off does.
 
 Run 039 laid both levels out again with diodes at every hardened block. Read
 on the GDS with the gates and metal inside the SRAMs, which the router's own
-check does not see, the partition broke the antenna rule at an SRAM address
-pin, since that check counts a driver or diode that only a higher metal
+check does not see, nets into the partition's SRAM inputs broke the antenna
+rule, since that check counts a driver or diode that only a higher metal
 joins. A diode now stands beside every input of an SRAM or partition and
 beside every gate that one of their outputs drives, at both levels, and is
 added again wherever a repair or the ECO puts a buffer between a block and
 its net. `make check-antenna-strict` reads each level's GDS with a stricter
 copy of the kit's antenna deck, written at run time: the partition routed
 without the diodes has 22 markers above its bound, and neither level of run
-039 has any. The model check now reads each input's slack from its worst
+039 has any (the top has 23 that stand, at ratios of at most 200.5). The
+model check now reads each input's slack from its worst
 path, where it had read the first cell's graph slack inside a copy, which
 made the partition's model look 0.31 ns pessimistic at the hold of
 `in_valid`. The directed gating case `rst_n_at_firing_done` reads every
 firing count after a reset taken while the framers' `firing_done` pulses
 open the counts' gates. The top's ECO can now take out a balance buffer
-that legalization put far from its partition's feed.
+that legalization put far from its partition's feed, and mends a register's
+clock edge that sign-off's bound at the typical corner would miss.
 
 | figure | release 1.1 | release 2.0 | run |
 | --- | --- | --- | --- |
@@ -533,8 +535,9 @@ tests of the own checks, the approved-list and floorplan checks, the reset
 and scan simulations, and `signoff run --early` on the placed partition and
 on the top's synthesized netlist, and the simulation of each level with its
 clock gates against an ungated copy with its negative cases
-(`make test-gating`), and the slip bench of the top with its known miss and
-negative cases (`make test-slips`). The negative
+(`make test-gating`), the slip bench of the top with its known miss and
+negative cases (`make test-slips`), and the strict antenna check on its two
+small layouts (`make test-antenna-strict`). The negative
 cases of the benches' interval runs, of the power breakdown, of the top's
 power windows, of the partition power counted at the top, of the windows'
 own power goals and of the gates' open shares run there too. The layout, sign-off, power and IR runs are not part
