@@ -177,10 +177,9 @@ test-negative-checks`` (16), ``make test-antenna-strict`` (2), ``make
 test-gating`` (50) and ``make test-slips`` (62 cases, the known miss
 ``align_slip``, 8 of 8 negative cases).
 
-Not run on these layouts: ``--release``, ``make signoff`` as one command
-(its targets ran one by one in the same order), the kit's six extra DRC
-decks, the power over the interval, the flat power reading and the
-strap-end IR drop.
+Not run on these layouts: ``--release``, the kit's six extra DRC decks,
+the power over the interval, the flat power reading and the strap-end IR
+drop.
 
 Hand-off
 --------
@@ -195,3 +194,24 @@ passed. ``make handoff-model-check``:
   partition model check fast: PASS, 854 comparisons within the bounds (largest -0.015 ns, out_data[15])
   top model check slow: PASS, 832 comparisons within the bounds (largest -0.080 ns, scan_out[14])
   top model check fast: PASS, 832 comparisons within the bounds (largest -0.044 ns, scan_out[14])
+
+One command
+-----------
+
+With every layout stage up to date on this build folder, ``make -j3 signoff
+SIGNOFF_ARGS=--record`` ran as one command from 15:30 to 16:41 and ended:
+
+::
+
+  SIGNOFF PASS mltc_beam: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS mltc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  test-handoff-negative: 15 passed, 0 failed
+  partition model check slow: PASS, 854 comparisons within the bounds
+  partition model check fast: PASS, 854 comparisons within the bounds
+  top model check slow: PASS, 832 comparisons within the bounds
+  top model check fast: PASS, 832 comparisons within the bounds
+  signoff: own checks and sign-off runs finished, status 0
+
+Its recorded figures equal those above, and ``runs/signoff.csv`` did not
+change. It did not rebuild the layouts, so it is not a run from a clean
+checkout.

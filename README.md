@@ -370,11 +370,13 @@ Open:
 - Release 2.0 is not released. Both levels give SIGNOFF PASS with
   `--record`, but the release run, one `make signoff` from a clean checkout
   with `--record` and `--release`, was not run, and `make release` neither.
-  Run 039 built both levels from an empty build folder, but stage by stage
-  with the targets that `make signoff` runs (the layouts, both sign-off
-  runs, the own checks, the hand-off and the model check), not as that one
-  command; its top ECO ran three times on one routed database as the flow
-  changed.
+  Run 039 built both levels from an empty build folder stage by stage, its
+  top ECO three times on one routed database as the flow changed. On that
+  build folder, with every layout stage up to date, `make -j3 signoff
+  SIGNOFF_ARGS=--record` then ran as one command and ended with status 0
+  in about 71 minutes: both sign-off runs with SIGNOFF PASS, every own
+  check, the hand-off with its 15 negative cases and all four model checks.
+  It was not run from a clean checkout, nor with `SIGNOFF_RELEASE=1`.
 - The top's mutant survivors are 0 and 18, which only change when a clock
   gate passes the clock and which the command's equivalence proof does not
   settle on the top (`make test-gating` stands in), 19, equivalent by
